@@ -1,0 +1,332 @@
+Hydrus-RPF interface
+====================
+
+This page gives every port and register of ``hydrus_rpf`` and the outcome
+wherever two requests can meet on one address or resource. It is complete
+enough to verify the block from its pins. The design behind it is in the
+Hydrus-RPF specification.
+
+Ports
+-----
+
+Clocks and resets
+~~~~~~~~~~~~~~~~~
+
+=============  =====  =====  =====================================================
+port           dir    width  description
+=============  =====  =====  =====================================================
+clk_core       in     1      core clock, 900 MHz, from the SoC clock controller
+rst_core_n     in     1      core reset, active low, asserted asynchronously
+clk_pix        in     1      pixel clock, up to 350 MHz, asynchronous to clk_core
+rst_pix_n      in     1      pixel reset, active low, asserted asynchronously
+rst_cfg_n      in     1      configuration reset, active low, asserted asynchronously
+cfg_phase      out    1      high in the clk_core cycle that ends with a clk_cfg rise
+=============  =====  =====  =====================================================
+
+``clk_cfg`` is ``clk_core`` divided by two inside the block. Its rising
+edges coincide with the ``clk_core`` rising edges that end the cycles in
+which ``cfg_phase`` is high. The AXI4-Lite port and ``irq`` are timed to
+``clk_cfg``, so the SoC samples and drives them on those edges.
+
+AXI4 read master (clk_core)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port list is in the NoC port's order, which is also the pin order on
+the south edge from west to east.
+
+==================  =====  =====  ================================================
+port                dir    width  description
+==================  =====  =====  ================================================
+m_axi_arid          out    10     bit 9 clear: pixel burst, bits 8:0 its slot;
+                                  bit 9 set: page-table read, bits 1:0 its tag
+m_axi_araddr        out    40     byte address
+m_axi_arlen         out    8      3 for a pixel burst, 0 for a page-table read
+m_axi_arsize        out    3      4 (16 bytes) for a pixel burst, 3 for a
+                                  page-table read
+m_axi_arburst       out    2      1 (INCR)
+m_axi_arlock        out    1      0
+m_axi_arcache       out    4      0b0010 (normal, non-cacheable, non-bufferable)
+m_axi_arprot        out    3      0b010 (unprivileged, non-secure, data)
+m_axi_arqos         out    4      QOS.normal, or QOS.urgent under the deadline
+m_axi_arvalid       out    1
+m_axi_arready       in     1
+m_axi_rid           in     10
+m_axi_rdata         in     128
+m_axi_rresp         in     2      OKAY or EXOKAY are good, SLVERR and DECERR faults
+m_axi_rlast         in     1
+m_axi_rvalid        in     1
+m_axi_rready        out    1
+==================  =====  =====  ================================================
+
+A pixel burst reads one 64-byte tile at a 64-byte aligned address in four
+beats. A page-table read fetches one 8-byte entry. The entry is on
+``m_axi_rdata[63:0]`` when address bit 3 is clear and on
+``m_axi_rdata[127:64]`` when it is set.
+
+Read data of different IDs may interleave. Beats of one ID arrive in
+order. At most four page-table reads and at most 512 pixel bursts are
+outstanding. ``m_axi_rready`` is high except while a page-table beat waits
+for the translation region to take it.
+
+Pixel egress (clk_pix)
+~~~~~~~~~~~~~~~~~~~~~~
+
+In the blender's order, which is the pin order on the south edge from west
+to east.
+
+=============  =====  =====  =====================================================
+port           dir    width  description
+=============  =====  =====  =====================================================
+pix_vblank     in     1      vertical blanking; its rising edge starts a frame
+pix_ready      in     1      blender takes the pixel pair in this cycle
+pix_valid      out    1      a pixel pair is presented
+pix_sof        out    1      with the first pair of the frame
+pix_eol        out    1      with the last pair of each output line
+pix_data       out    80     [39:0] left pixel, [79:40] right pixel
+=============  =====  =====  =====================================================
+
+A pair moves when ``pix_valid`` and ``pix_ready`` are both high at a
+``clk_pix`` rising edge. ``pix_data``, ``pix_sof`` and ``pix_eol`` hold while
+``pix_valid`` is high and ``pix_ready`` low. Each pixel is {A, R, G, B} at
+10 bits each, A in bits 39:30 of the pixel.
+
+AXI4-Lite slave (clk_cfg) and interrupt
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==================  =====  =====  ================================================
+port                dir    width  description
+==================  =====  =====  ================================================
+s_axil_awaddr       in     12
+s_axil_awprot       in     3      ignored
+s_axil_awvalid      in     1
+s_axil_awready      out    1
+s_axil_wdata        in     32
+s_axil_wstrb        in     4      byte enables
+s_axil_wvalid       in     1
+s_axil_wready       out    1
+s_axil_bresp        out    2
+s_axil_bvalid       out    1
+s_axil_bready       in     1
+s_axil_araddr       in     12
+s_axil_arprot       in     3      ignored
+s_axil_arvalid      in     1
+s_axil_arready      out    1
+s_axil_rdata        out    32
+s_axil_rresp        out    2
+s_axil_rvalid       out    1
+s_axil_rready       in     1
+irq                 out    1      level, high while any enabled status bit is set
+==================  =====  =====  ================================================
+
+A write is accepted when address and data are both valid: ``awready`` and
+``wready`` rise together, for one cycle. The response follows in the next
+cycle at the earliest. A new write is accepted only after the previous
+response has been taken. Reads work the same way with ``arready`` and the
+read response.
+
+Scan (scan_clk)
+~~~~~~~~~~~~~~~
+
+=============  =====  =====  =====================================================
+port           dir    width  description
+=============  =====  =====  =====================================================
+test_mode      in     1      selects scan_clk at every clock root, opens every gate
+scan_en        in     1      shift enable
+scan_clk       in     1      scan clock, 100 MHz, shift only
+scan_in        in     16     chain inputs
+scan_out       out    16     chain outputs
+=============  =====  =====  =====================================================
+
+In the RTL the scan inputs are unread and the outputs are tied low. The
+flow stitches 16 chains and connects them to these ports. In functional
+use ``test_mode`` and ``scan_en`` are held low.
+
+Registers
+---------
+
+Offsets are in bytes. Registers are 32 bits wide, and unused bits read as
+zero. The shadow set holds what software programs for the next frame. At
+the start of a frame, if ``CTRL.commit`` is set, the shadow set is copied
+to the active set, which the fetch uses, and ``commit`` clears. Reads return
+the shadow set.
+
+======  ==============  ======  =========================================================
+offset  name            access  fields
+======  ==============  ======  =========================================================
+0x000   CTRL            RW      [0] enable, [1] commit (write 1 to request a copy;
+                                writing 0 has no effect; clears when the copy is made)
+0x004   STATUS          RO      [0] enable seen by the core, [1] fetching a frame,
+                                [2] stopped (drained and idle), [3] commit pending
+0x008   IRQ_STATUS      W1C     [0] frame_done, [1] underrun, [2] translation_fault,
+                                [3] read_error
+0x00C   IRQ_ENABLE      RW      [3:0] enables for the IRQ_STATUS bits
+0x010   SURF_BASE_LO    RW S    [31:12] virtual surface base bits 31:12, [11:0] read as 0
+0x014   SURF_BASE_HI    RW S    [7:0] virtual surface base bits 39:32
+0x018   PT_BASE_LO      RW S    [31:3] physical page-table base bits 31:3, [2:0] read as 0
+0x01C   PT_BASE_HI      RW S    [7:0] physical page-table base bits 39:32
+0x020   SURF_SIZE       RW S    [9:0] width in tiles minus 1, [25:16] height in tiles minus 1
+0x024   FORMAT          RW S    [1:0] format (0 ARGB8888, 1 ARGB2101010, 2 RGB565),
+                                [5:4] rotation (0, 90, 180, 270 degrees clockwise),
+                                [8] mirror
+0x028   QOS             RW S    [3:0] normal ARQOS, [7:4] urgent ARQOS
+0x02C   DEADLINE        RW S    [15:0] underrun deadline in pixels
+0x030   VBLANK_CREDIT   RW S    [15:0] blanking credit in pixels
+0x034   FRAME_COUNT     RO      [15:0] frames started since the configuration reset
+0x038   ID              RO      0x5250_0100
+======  ==============  ======  =========================================================
+
+``S`` marks the shadow set. Every register resets to zero but ID. A read of
+an unmapped offset returns zero with SLVERR, and a write there is dropped
+with SLVERR. Writes to read-only registers are dropped with OKAY.
+
+Format 3 is reserved and is fetched as ARGB8888. A surface whose output
+line, its width at 0 and 180 degrees or its height at 90 and 270, exceeds
+1440 pixels is outside the specification, and the fetch is then undefined
+but ends at the next frame start.
+
+Surface and page table
+----------------------
+
+A tile is one 64-byte burst: 4 x 4 pixels at 32 bits per pixel, 8 x 4 at
+16. Beat b of a tile holds pixel row b. Pixel p of a row lies at bytes
+4p+3..4p at 32 bits per pixel and 2p+1..2p at 16, little-endian.
+
+A 4 KB page holds 8 x 8 tiles. Pages are laid out row by row across the
+surface, and tiles row by row within a page. The virtual address of tile
+(tx, ty), with ``pages_per_row`` = ceil(width_tiles / 8), is::
+
+    page   = (ty / 8) * pages_per_row + (tx / 8)
+    va     = surface_base + page * 4096 + ((ty % 8) * 8 + (tx % 8)) * 64
+
+The page table is linear and indexed by the virtual page number. The entry
+for virtual address ``va`` is the 64-bit word at physical address
+``pt_base + (va >> 12) * 8``, taken modulo 2^40. Its bit 0 is valid and its
+bits 39:12 are the physical page number. The tile's physical address is
+``{ppn, va[11:0]}``.
+
+Pixel formats
+~~~~~~~~~~~~~
+
+===========  ====================================  ===============================
+format       memory word                           egress {A, R, G, B}
+===========  ====================================  ===============================
+ARGB8888     A[31:24] R[23:16] G[15:8] B[7:0]      each x widened to {x, x[7:6]}
+ARGB2101010  A[31:30] R[29:20] G[19:10] B[9:0]     A widened to {a, a, a, a, a}
+RGB565       R[15:11] G[10:5] B[4:0]               A = 0x3FF, R {r, r}, G {g, g[5:2]},
+                                                   B {b, b}
+===========  ====================================  ===============================
+
+A tile that cannot be fetched (its page-table entry invalid, or an error
+response on its page-table read or on any of its beats) is sent as
+transparent black: every component zero.
+
+Output order
+~~~~~~~~~~~~
+
+With a surface of W x H pixels, the output is H pixels wide and W lines
+tall at 90 and 270 degrees, and W x H otherwise. Output pixel (x, y) comes
+from surface pixel (sx, sy). With mirror set, x is first replaced by
+``out_width - 1 - x``.
+
+========  ============  ============
+rotation  sx            sy
+========  ============  ============
+0         x             y
+90        y             H - 1 - x
+180       W - 1 - x     H - 1 - y
+270       W - 1 - y     x
+========  ============  ============
+
+Pixels leave in raster order, two at a time, left pixel first.
+``pix_sof`` marks the frame's first pair and ``pix_eol`` the last pair of
+every line.
+
+Frames
+------
+
+A frame starts at each rising edge of ``pix_vblank`` while ``CTRL.enable``
+is set. At that edge, in this order:
+
+1. A frame still in progress is stopped and drained, as on a disable.
+   If any of its pixels has not left the port, ``IRQ_STATUS.underrun`` is
+   set.
+2. Pixels of earlier frames still in the egress FIFO are discarded by the
+   pixel side. They never appear at the port.
+3. Every translation cache entry is invalidated.
+4. If ``CTRL.commit`` is set, the shadow set is copied and ``commit`` clears.
+5. The walk starts at the frame's first tile.
+
+``IRQ_STATUS.frame_done`` is set when the frame's last pixel pair has been
+written into the egress FIFO. Software must keep the page table and the
+surface unchanged while a frame that uses them is being fetched.
+
+A disable (``CTRL.enable`` cleared) stops the plane. The walk stops, the
+AR handshake in progress completes, every outstanding read lands and is
+dropped, every slot is freed and the plane becomes idle
+(``STATUS.stopped``). Pixels already in the egress FIFO still leave. A
+later enable takes effect at the next frame start.
+
+Outcomes where requests meet
+----------------------------
+
+==========================================  ====================================================
+case                                        outcome
+==========================================  ====================================================
+AXI4-Lite write and read in one cycle,      both complete; the read returns the value from
+same register                               before the write
+write to a shadow register while commit     lands in the shadow set; whether this frame's copy
+is pending                                  takes it is free unless it lands at least one
+                                            clk_cfg cycle before ``pix_vblank`` rises
+write in the clk_cfg cycle of the copy      the copy takes the value from before the write; the
+                                            write stays in the shadow set
+commit written in the clk_cfg cycle of      the copy is made and ``commit`` stays set for the
+the copy                                    next frame
+IRQ_STATUS bit set by hardware and cleared  the bit stays set
+by a write in one cycle
+reorder bank written by a beat and read by  the write goes first; the read waits one core
+the readout in one cycle                    cycle
+slot freed by the readout and reissued      a slot is reissued no earlier than the cycle after
+                                            its release; its new beats never mix with old ones
+page-table fill and lookup of that page     the lookup sees the entry from the cycle after the
+in one cycle                                fill
+page-table read outstanding at frame start  it lands and is dropped before the cache is
+                                            invalidated
+pixel beat of a slot and its release        cannot meet: a slot is released only after its
+                                            four beats have landed
+pix_vblank rising while a frame is sent     that frame is ended as an underrun; see Frames
+==========================================  ====================================================
+
+Resets
+------
+
+Each reset is asserted asynchronously at its pin and reaches the logic
+through a synchronizer in its own domain, on assertion and release alike,
+so every register that it clears is cleared at a clock edge.
+
+=============================  ==========================================================
+reset alone                    outcome
+=============================  ==========================================================
+rst_core_n                     all core logic resets; outstanding reads are dropped (the
+                               NoC port shares this reset); ``clk_cfg`` stops low after a
+                               full high phase and restarts on release; registers keep
+                               their values; the egress FIFO is flushed on both sides;
+                               the plane restarts at the first frame start after release
+rst_cfg_n                      registers reset, so ``enable`` clears and the plane stops
+                               as on a disable; ``irq`` is low
+rst_pix_n                      the pixel side resets, the egress FIFO is flushed on both
+                               sides, and the plane stops as on a disable and restarts
+                               at the next frame start
+=============================  ==========================================================
+
+No port accepts a transfer while the logic behind it is in reset.
+``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are low while
+either the core or the configuration reset is asserted inside the block.
+``pix_valid`` is low until both sides of the egress FIFO are out of reset.
+``m_axi_arvalid`` is low during a core reset. The first ``clk_cfg`` edge
+after a reset ends can accept an AXI4-Lite transfer, and the first
+``clk_pix`` edge after the pixel reset ends can take ``pix_ready``.
+
+The configuration reset must stay asserted for at least two ``clk_cfg``
+edges, which needs a running ``clk_core`` outside a core reset. The core
+reset must stay asserted for at least four ``clk_core`` edges, and the
+pixel reset for at least four ``clk_pix`` edges.

@@ -1,0 +1,296 @@
+Hydrus-RPF specification
+========================
+
+Hydrus-RPF is the rotating plane fetcher of a display controller. One
+instance fetches one hardware plane. It reads a tiled ARGB surface through
+an AXI4 read master, rotates it by 0, 90, 180 or 270 degrees with an
+optional horizontal mirror, and sends it to the blender in raster order as
+two 40-bit pixels per pixel clock. The ports, registers, memory layout,
+output order and reset outcomes are in the Hydrus-RPF interface document,
+which this page does not repeat. The block is built flat as one level,
+``hydrus_rpf``, in ASAP7, with 22 SRAM macros.
+
+Data flow
+---------
+
+The walk generator produces the frame's tiles in output order. The
+translation prefetcher runs ahead of it through the same order at page
+granularity and fills the translation cache from page-table reads. The
+request scheduler takes each translated tile, allocates the next slot of
+the reorder buffer and issues a 64-byte burst with the slot as its ID.
+Returned beats are written into the reorder banks. The readout walks the
+output lines of each band, reads the tiles' beats from the banks, turns
+them into output order in the transpose block, unpacks them, and writes
+pixel pairs into the egress FIFO, which crosses to ``clk_pix``.
+
+=========================  ===================  ======  =========================================
+unit                       module               region  job
+=========================  ===================  ======  =========================================
+registers                  hydrus_regs          cfg     AXI4-Lite slave, shadow set, IRQ status
+walk generator             hydrus_walk          wt      tiles in output order and their addresses
+translation                hydrus_xlat          wt      prefetch, page-table reads, cache, lookup
+request scheduler          hydrus_sched         ss      frame control, issue decision, AR port
+scoreboard                 hydrus_scoreboard    ss      slot ring, beat counts, fault flags, tile
+                                                        coordinates
+return path                hydrus_rpath         rp      R port registers, slot and beat decode
+reorder banks              hydrus_rob_banks     rb      16 banks and their distribution registers
+readout                    hydrus_readout       ro      band and line order, transpose, unpack
+egress FIFO                hydrus_egress_fifo   ro/pix  two-clock FIFO of pixel pairs
+clock and reset control    hydrus_clk_ctrl      none    divider, clock muxes, regional gates,
+                                                        reset and event synchronizers
+=========================  ===================  ======  =========================================
+
+Bands and slots
+---------------
+
+The output is produced in bands. A band is the set of output lines covered
+by one row of tiles in output order. Its height is 4 lines, or 8 for
+RGB565 at 90 and 270 degrees. Its width in tiles, N, is the output width
+divided by the tile's extent along the output line: 4 pixels, or 8 for
+RGB565 at 0 and 180 degrees.
+
+=============  ===========  ==========  ============  =================
+rotation       out width    band lines  N             bands
+=============  ===========  ==========  ============  =================
+0, 180         W            4           width_tiles   height_tiles
+90, 270        H            tile width  height_tiles  width_tiles
+=============  ===========  ==========  ============  =================
+
+Tile k of band j in output order is surface tile (tx, ty):
+
+========  ====================  ====================  ====================  ====================
+rotation  tx                    ty                    tx, mirror            ty, mirror
+========  ====================  ====================  ====================  ====================
+0         k                     j                     wt - 1 - k           j
+90        j                     ht - 1 - k            j                     k
+180       wt - 1 - k            ht - 1 - j            k                     ht - 1 - j
+270       wt - 1 - j            k                     wt - 1 - j            ht - 1 - k
+========  ====================  ====================  ====================  ====================
+
+Within a tile, output pixel u of band line v comes from tile column c and
+row r (tile width tw, 4 or 8):
+
+========  =============  ==========  ==============  ==========
+rotation  c              r           c, mirror       r, mirror
+========  =============  ==========  ==============  ==========
+0         u              v           tw - 1 - u      v
+90        v              3 - u       v               u
+180       tw - 1 - u     3 - v       u               3 - v
+270       tw - 1 - v     u           tw - 1 - v      3 - u
+========  =============  ==========  ==============  ==========
+
+Each tile in walk order takes the next of 512 slots in ring order, so slot
+s holds tile number s modulo 512 of the frame. A band of 1440 pixels needs
+at most 360 slots, which leaves 152 slots to fetch the next band while the
+current one is read out. A slot is freed when the readout has read its
+tile for the band's last line. Slots are freed in ring order.
+
+Reorder banks
+~~~~~~~~~~~~~
+
+Slot s, beat b and half h (the 64-bit halves of a beat) are stored in bank
+{s[0], b, h} at address s[8:1]. One slot's tile therefore lies in eight
+banks, and two consecutive slots in all sixteen. Each bank is a
+``fakeram_256x64`` single-port macro behind ``hydrus_sram_256x64``. A bank
+takes a write or a read in a cycle. A beat's write goes first, and a
+readout read that meets it waits one cycle.
+
+The path from an R beat at the port to the readout's read of it takes five
+core clock edges without contention:
+
+====  =============================================================
+edge  action
+====  =============================================================
+1     R port registers take the beat
+2     the beat count of its slot is read, the bank chosen, and the
+      distribution registers, which drive the bank's pins, take it
+3     the bank writes the beat, and the slot's beat count increments
+4     the readout, which saw the count in the cycle before, registers
+      the read address at the bank
+5     the bank reads, and its data is valid after this edge
+====  =============================================================
+
+The beat number at edge 2 is the slot's count plus one when a beat of the
+same slot is in the distribution registers, so back-to-back beats of one
+slot go to consecutive rows. The count of a slot is its landed state: beat
+b is readable once the count exceeds b.
+
+Scoreboard
+~~~~~~~~~~
+
+The scoreboard holds the ring: the head (next slot to allocate), the tail
+(next slot to free) and the count of allocated slots. For each slot it
+keeps a three-bit beat count (0 to 4) and a fault flag in registers, and
+the tile's coordinate entry in two ``fakeram7_256x32`` macros, even slots
+in one and odd slots in the other at address s[8:1].
+
+The coordinate entry is {end of frame [31], end of band [30], tile x
+[25:16], tile y [9:0]}. The readout reads it to find where each band ends.
+An allocation's write goes first at a coordinate macro, and a readout read
+that meets it waits one cycle.
+
+An allocation without a read (a translation fault) sets the slot's count
+to 4 and its fault flag. A beat with an error response sets the slot's
+fault flag. The readout sends a faulted tile as transparent black.
+
+Translation
+~~~~~~~~~~~
+
+The cache has 256 entries in two ways of 128 sets. Each way is a
+``fakeram7_128x64`` macro at the set's address, holding {fault [58],
+virtual page number [55:28], physical page number [27:0]}. The valid bits
+are 256 registers beside the macros, so that a frame start clears them in
+one cycle.
+
+The set of a page is its position along the output line: the page column
+(tx / 8) at 0 and 180 degrees, the page row (ty / 8) at 90 and 270, modulo
+128. An output line crosses at most 45 pages, so the pages of one band
+never share a set, and those of two consecutive bands share at most two
+to a set. A set keeps one bit that names the way the walk used last, and a
+fill replaces the other way.
+
+The prefetcher steps through the frame's walk order one page at a time and
+stays at most one band ahead of the walk. For each page it looks up the
+cache and, on a miss, issues a page-table read with one of four tags, and
+fills the entry when the data returns. An entry whose valid bit is clear,
+or whose read returned an error, is filled as a fault. The walk looks up
+each tile's page. A miss stalls the walk until the fill.
+
+Request scheduler
+~~~~~~~~~~~~~~~~~
+
+The scheduler issues a pixel burst when the walk presents a translated
+tile, the scoreboard has a free slot, the AR register is free, and at
+least four cycles have passed since the previous pixel burst. The decision
+is made in one core cycle from registered inputs. A page-table read takes
+the AR register in a cycle in which no pixel burst is issued. A faulted
+tile takes its slot without a read, and costs no AR cycle.
+
+ARQOS is QOS.urgent while the buffered pixels are below DEADLINE, and
+QOS.normal otherwise. The buffered pixels are the pixels in output order
+from the readout position up to the first tile that has not fully landed,
+plus the pixel pairs in the egress FIFO times two, plus VBLANK_CREDIT
+while ``pix_vblank`` is high. The landed frontier moves one tile per cycle
+at most, and the sum is registered, so ARQOS follows it with a delay of a
+few cycles. The frontier is counted in whole tiles, which can understate
+the buffered pixels by part of a tile but never overstates them.
+
+Frame control
+~~~~~~~~~~~~~
+
+The frame controller sits in the scheduler. Its states are STOPPED,
+DRAINING, STARTING and RUNNING. A frame start request (a ``pix_vblank``
+rise with ``enable`` set) from STOPPED goes to STARTING; from RUNNING it
+goes to DRAINING first. A disable, a configuration reset or a pixel reset
+also goes to DRAINING, and from there to STOPPED. DRAINING waits until no
+AR request is presented and no read is outstanding, then frees every slot
+and returns the ring pointers and beat counts to zero. STARTING
+invalidates the cache, copies the shadow set if commit is set, and starts
+the walk, the prefetcher and the readout at the frame's first tile.
+
+Readout
+~~~~~~~
+
+The readout holds its position as the band's first slot, the band line and
+the slot within the line. For each slot of each line it waits until the
+tile's beats that the line needs have landed, reads them from the banks
+into the transpose block, picks the line's pixels in output order, unpacks
+them and writes pixel pairs into the egress FIFO. At the end of the band's
+last line it frees the band's slots and moves to the next band.
+
+The transpose block is a register array of ``TRANSPOSE_W`` x
+``TRANSPOSE_H`` 32-bit words. ``TRANSPOSE_H`` is the number of tile rows
+read in one bank access (2 or 4) and ``TRANSPOSE_W`` the number of words
+across (4, one tile, or 8, two consecutive slots, which lie in disjoint
+banks). A line's segment of a tile needs one access when the block holds
+the rows that it uses, and two otherwise. Every size reads far faster than
+egress drains, so throughput is the same at every size.
+
+Egress FIFO
+~~~~~~~~~~~
+
+Each entry is 92 bits, split over two ``fakeregfile_32x46`` macros: the two
+pixels, ``sof``, ``eol``, and the frame parity. The write side runs on
+``clk_core_ro`` and the read side on ``clk_pix``. The pointers cross in Gray
+code through synchronizers. The read side keeps a pixel-pair output
+register that drives the ``pix_`` outputs.
+
+The core side toggles its frame parity at every synchronized ``pix_vblank``
+rise and writes it into each entry. The pixel side toggles its own at every
+``pix_vblank`` rise and discards entries of the other parity, so pixels of
+an earlier frame never leave.
+
+A reset of either side flushes both. Each side's reset reaches the other
+through a synchronizer, the write pointer crosses through three stages
+against the reset's two, so the pixel side is always in reset before it can
+see a pointer that the core reset has changed, and ``pix_valid`` stays low
+until both sides are out of reset.
+
+Clocks and gating
+-----------------
+
+========  =====================  ==========  ================  ================
+clock     source                 period      uncertainty       domain
+========  =====================  ==========  ================  ================
+clk_core  south edge, middle     1.1111 ns   33 ps setup       fetch, readout
+clk_cfg   clk_core / 2           2.2222 ns   67 ps setup       registers
+clk_pix   south edge, east half  2.857 ns    86 ps setup       egress read side
+scan_clk  north edge             10 ns       100 ps setup      shift mode only
+========  =====================  ==========  ================  ================
+
+Hold uncertainty is 10 ps for every clock. ``clk_cfg`` is synchronous to
+``clk_core`` and timed both ways. ``clk_pix`` is asynchronous to both.
+
+``clk_core`` runs from its pin as a trunk to five regional gates:
+
+======  ===========  =====================================================
+region  gated net    closes when
+======  ===========  =====================================================
+wt      clk_core_wt  plane stopped, or reorder buffer full, and wt idle
+ss      clk_core_ss  plane stopped, or reorder buffer full, and ss idle
+rp      clk_core_rp  plane stopped
+rb      clk_core_rb  plane stopped
+ro      clk_core_ro  plane stopped, or ``pix_vblank`` high with the egress
+                     FIFO full
+======  ===========  =====================================================
+
+A region is idle when it holds no request that has been presented and not
+accepted (``m_axi_arvalid`` high counts) and no read is outstanding. Each
+gate is an ICG cell behind ``hydrus_icg``, whose enable is a register in
+``hydrus_clk_ctrl`` on ungated ``clk_core``. The enable computed in one
+cycle passes or stops the next edge.
+
+An event into a closed region is held by its sender, and the enable logic
+opens the region the cycle after the event is pending:
+
+==========================  ==========  =========================================
+event                       into        held by
+==========================  ==========  =========================================
+slot release                ss          readout, until ss takes it
+page-table beat             wt          return path, with ``m_axi_rready`` low
+egress FIFO space           ro          the ungated read-pointer synchronizer
+frame start, stop request   ss          clock control
+==========================  ==========  =========================================
+
+Every regional enable resets to open and is held open while the core
+reset is asserted inside the block, so every flop behind a gate sees its
+synchronous reset. In shift mode ``test_mode`` opens every gate through its
+test enable and selects ``scan_clk`` at each clock root. The ungated
+``clk_core`` flops are the enable registers, the divider, the synchronizers
+and the reset synchronizers, well under 10% of the ``clk_core`` flops.
+
+Resets
+------
+
+Each domain has its own reset, asserted asynchronously at its pin and
+passed through a two-stage synchronizer in its own domain on assertion and
+release. All logic behind a synchronizer uses synchronous resets, because
+no ASAP7 scan flop has an asynchronous one. The divider is held by the
+synchronized core reset alone, so ``clk_cfg`` stops low after a full high
+phase during a core reset and runs during a configuration reset.
+
+The AXI4-Lite ready outputs are masked while the core or configuration
+reset is asserted inside the block. A configuration reset clears the
+enable, and the plane stops as on a disable. A pixel reset stops the plane
+in the same way, so that the walk, scoreboard and readout restart together
+at the next frame.
