@@ -118,11 +118,12 @@ s_axil_rready       in     1
 irq                 out    1      level, high while any enabled status bit is set
 ==================  =====  =====  ================================================
 
-A write is accepted when address and data are both valid: ``awready`` and
-``wready`` rise together, for one cycle. The response follows in the next
-cycle at the earliest. A new write is accepted only after the previous
-response has been taken. Reads work the same way with ``arready`` and the
-read response.
+A write is accepted when address and data are both valid. ``awready`` and
+``wready`` rise together for one cycle, in the ``clk_cfg`` cycle after the
+one in which both valids are first seen high, so the ready outputs depend
+on no input in the same cycle. The response follows in the next cycle. A
+new write is accepted only after the previous response has been taken.
+Reads work the same way with ``arready`` and the read response.
 
 Scan (scan_clk)
 ~~~~~~~~~~~~~~~
@@ -322,9 +323,10 @@ No port accepts a transfer while the logic behind it is in reset.
 ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are low while
 either the core or the configuration reset is asserted inside the block.
 ``pix_valid`` is low until both sides of the egress FIFO are out of reset.
-``m_axi_arvalid`` is low during a core reset. The first ``clk_cfg`` edge
-after a reset ends can accept an AXI4-Lite transfer, and the first
-``clk_pix`` edge after the pixel reset ends can take ``pix_ready``.
+``m_axi_arvalid`` is low during a core reset. An AXI4-Lite transfer
+presented in the first ``clk_cfg`` cycle after a reset ends is accepted in
+the next cycle, as at any other time, and the first ``clk_pix`` edge after
+the pixel reset ends can take ``pix_ready``.
 
 The configuration reset must stay asserted for at least two ``clk_cfg``
 edges, which needs a running ``clk_core`` outside a core reset. The core

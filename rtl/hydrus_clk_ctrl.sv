@@ -1,0 +1,231 @@
+module hydrus_clk_ctrl (
+    input  logic clk_core,
+    input  logic clk_pix,
+    input  logic scan_clk,
+    input  logic test_mode,
+    input  logic rst_core_n,
+    input  logic rst_cfg_n,
+    input  logic rst_pix_n,
+    input  logic pix_vblank,
+
+    input  logic cfg_enable,
+    input  logic plane_stopped,
+    input  logic plane_changing,
+    input  logic frame_copy,
+    input  logic fetch_idle,
+    input  logic sb_full,
+    input  logic free_req,
+    input  logic rp_pt_pending,
+    input  logic fifo_full_core,
+
+    output logic clk_core_g,
+    output logic clk_core_wt,
+    output logic clk_core_ss,
+    output logic clk_core_rp,
+    output logic clk_core_rb,
+    output logic clk_core_ro,
+    output logic clk_cfg,
+    output logic clk_pix_g,
+    output logic cfg_phase,
+
+    output logic rst_core_n_s,
+    output logic rst_cfg_n_s,
+    output logic rst_pix_n_s,
+    output logic rst_pix_in_core_n_s,
+    output logic rst_core_in_pix_n_s,
+
+    output logic vblank_core,
+    output logic vblank_rise_core,
+    output logic enable_core,
+    output logic start_pending,
+    output logic stop_request,
+
+    output logic en_wt,
+    output logic en_ss,
+    output logic en_rp,
+    output logic en_ro
+);
+
+    // clock roots
+    hydrus_clk_mux u_core_mux (
+        .clk       (clk_core),
+        .scan_clk  (scan_clk),
+        .test_mode (test_mode),
+        .clk_out   (clk_core_g)
+    );
+
+    hydrus_clk_mux u_pix_mux (
+        .clk       (clk_pix),
+        .scan_clk  (scan_clk),
+        .test_mode (test_mode),
+        .clk_out   (clk_pix_g)
+    );
+
+    // reset synchronizers
+    hydrus_sync u_rst_core_sync (
+        .clk   (clk_core_g),
+        .rst_n (1'b1),
+        .d     (rst_core_n),
+        .q     (rst_core_n_s)
+    );
+
+    hydrus_sync u_rst_cfg_sync (
+        .clk   (clk_cfg),
+        .rst_n (1'b1),
+        .d     (rst_cfg_n),
+        .q     (rst_cfg_n_s)
+    );
+
+    hydrus_sync u_rst_pix_sync (
+        .clk   (clk_pix_g),
+        .rst_n (1'b1),
+        .d     (rst_pix_n),
+        .q     (rst_pix_n_s)
+    );
+
+    hydrus_sync u_rst_pix_in_core_sync (
+        .clk   (clk_core_g),
+        .rst_n (1'b1),
+        .d     (rst_pix_n_s),
+        .q     (rst_pix_in_core_n_s)
+    );
+
+    hydrus_sync u_rst_core_in_pix_sync (
+        .clk   (clk_pix_g),
+        .rst_n (1'b1),
+        .d     (rst_core_n_s),
+        .q     (rst_core_in_pix_n_s)
+    );
+
+    // divider
+    logic divide;
+    logic clk_cfg_div;
+
+    always_ff @(posedge clk_core_g) begin
+        if (!rst_core_n_s)
+            divide <= 1'b0;
+        else
+            divide <= !divide;
+    end
+
+    // clk_cfg is defined on the output of this buffer
+    BUFx4_ASAP7_75t_L u_cfg_buf (
+        .A (divide),
+        .Y (clk_cfg_div)
+    );
+
+    hydrus_clk_mux u_cfg_mux (
+        .clk       (clk_cfg_div),
+        .scan_clk  (scan_clk),
+        .test_mode (test_mode),
+        .clk_out   (clk_cfg)
+    );
+
+    assign cfg_phase = rst_core_n_s & !divide;
+
+    // vertical blanking
+    logic vblank_last;
+
+    hydrus_sync u_vblank_sync (
+        .clk   (clk_core_g),
+        .rst_n (rst_core_n_s),
+        .d     (pix_vblank),
+        .q     (vblank_core)
+    );
+
+    // a blanking interval already under way at reset release is not a frame start
+    always_ff @(posedge clk_core_g) begin
+        if (!rst_core_n_s)
+            vblank_last <= 1'b1;
+        else
+            vblank_last <= vblank_core;
+    end
+
+    assign vblank_rise_core = vblank_core & !vblank_last;
+
+    // frame start and stop requests
+    logic start_event;
+
+    always_ff @(posedge clk_core_g) begin
+        if (!rst_core_n_s)
+            enable_core <= 1'b0;
+        else
+            enable_core <= cfg_enable;
+    end
+
+    assign stop_request = !enable_core | !rst_pix_in_core_n_s;
+    assign start_event = vblank_rise_core & enable_core & rst_pix_in_core_n_s;
+
+    always_ff @(posedge clk_core_g) begin
+        if (!rst_core_n_s)
+            start_pending <= 1'b0;
+        else
+            start_pending <= (start_pending & !frame_copy & !stop_request) | start_event;
+    end
+
+    // regional enables
+    logic en_rb;
+    logic plane_active;
+    logic plane_control;
+    logic fetch_parked;
+    logic readout_parked;
+
+    assign plane_active = !plane_stopped | start_pending;
+    assign plane_control = plane_changing | start_pending | stop_request;
+    assign fetch_parked = sb_full & fetch_idle;
+    assign readout_parked = vblank_core & fifo_full_core;
+
+    always_ff @(posedge clk_core_g) begin
+        if (!rst_core_n_s) begin
+            en_wt <= 1'b1;
+            en_ss <= 1'b1;
+            en_rp <= 1'b1;
+            en_rb <= 1'b1;
+            en_ro <= 1'b1;
+        end
+        else begin
+            en_wt <= plane_active & (plane_control | rp_pt_pending | !fetch_parked);
+            en_ss <= plane_active & (plane_control | free_req | !fetch_parked);
+            en_rp <= plane_active;
+            en_rb <= plane_active;
+            en_ro <= !rst_pix_in_core_n_s | (plane_active & (plane_control | free_req | !readout_parked));
+        end
+    end
+
+    // regional gates
+    hydrus_icg u_gate_wt (
+        .clk         (clk_core_g),
+        .enable      (en_wt),
+        .test_enable (test_mode),
+        .gclk        (clk_core_wt)
+    );
+
+    hydrus_icg u_gate_ss (
+        .clk         (clk_core_g),
+        .enable      (en_ss),
+        .test_enable (test_mode),
+        .gclk        (clk_core_ss)
+    );
+
+    hydrus_icg u_gate_rp (
+        .clk         (clk_core_g),
+        .enable      (en_rp),
+        .test_enable (test_mode),
+        .gclk        (clk_core_rp)
+    );
+
+    hydrus_icg u_gate_rb (
+        .clk         (clk_core_g),
+        .enable      (en_rb),
+        .test_enable (test_mode),
+        .gclk        (clk_core_rb)
+    );
+
+    hydrus_icg u_gate_ro (
+        .clk         (clk_core_g),
+        .enable      (en_ro),
+        .test_enable (test_mode),
+        .gclk        (clk_core_ro)
+    );
+
+endmodule

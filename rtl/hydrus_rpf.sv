@@ -1,0 +1,573 @@
+module hydrus_rpf #(
+    parameter int TRANSPOSE_W = 4,
+    parameter int TRANSPOSE_H = 4
+) (
+    input  logic         clk_core,
+    input  logic         rst_core_n,
+    input  logic         clk_pix,
+    input  logic         rst_pix_n,
+    input  logic         rst_cfg_n,
+
+    output logic [9:0]   m_axi_arid,
+    output logic [39:0]  m_axi_araddr,
+    output logic [7:0]   m_axi_arlen,
+    output logic [2:0]   m_axi_arsize,
+    output logic [1:0]   m_axi_arburst,
+    output logic         m_axi_arlock,
+    output logic [3:0]   m_axi_arcache,
+    output logic [2:0]   m_axi_arprot,
+    output logic [3:0]   m_axi_arqos,
+    output logic         m_axi_arvalid,
+    input  logic         m_axi_arready,
+    input  logic [9:0]   m_axi_rid,
+    input  logic [127:0] m_axi_rdata,
+    input  logic [1:0]   m_axi_rresp,
+    input  logic         m_axi_rlast,
+    input  logic         m_axi_rvalid,
+    output logic         m_axi_rready,
+
+    input  logic         pix_vblank,
+    input  logic         pix_ready,
+    output logic         pix_valid,
+    output logic         pix_sof,
+    output logic         pix_eol,
+    output logic [79:0]  pix_data,
+
+    input  logic [11:0]  s_axil_awaddr,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  logic [2:0]   s_axil_awprot,
+    /* verilator lint_on UNUSEDSIGNAL */
+    input  logic         s_axil_awvalid,
+    output logic         s_axil_awready,
+    input  logic [31:0]  s_axil_wdata,
+    input  logic [3:0]   s_axil_wstrb,
+    input  logic         s_axil_wvalid,
+    output logic         s_axil_wready,
+    output logic [1:0]   s_axil_bresp,
+    output logic         s_axil_bvalid,
+    input  logic         s_axil_bready,
+    input  logic [11:0]  s_axil_araddr,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  logic [2:0]   s_axil_arprot,
+    /* verilator lint_on UNUSEDSIGNAL */
+    input  logic         s_axil_arvalid,
+    output logic         s_axil_arready,
+    output logic [31:0]  s_axil_rdata,
+    output logic [1:0]   s_axil_rresp,
+    output logic         s_axil_rvalid,
+    input  logic         s_axil_rready,
+    output logic         irq,
+
+    output logic         cfg_phase,
+
+    input  logic         test_mode,
+    // scan chains are stitched by the flow
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  logic         scan_en,
+    /* verilator lint_on UNUSEDSIGNAL */
+    input  logic         scan_clk,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  logic [15:0]  scan_in,
+    /* verilator lint_on UNUSEDSIGNAL */
+    output logic [15:0]  scan_out
+);
+
+    assign scan_out = 16'b0;
+
+    // clocks and resets
+    logic clk_core_g;
+    logic clk_core_wt;
+    logic clk_core_ss;
+    logic clk_core_rp;
+    logic clk_core_rb;
+    logic clk_core_ro;
+    logic clk_cfg;
+    logic clk_pix_g;
+    logic rst_core_n_s;
+    logic rst_cfg_n_s;
+    logic rst_pix_n_s;
+    logic rst_pix_in_core_n_s;
+    logic rst_core_in_pix_n_s;
+    logic vblank_core;
+    logic vblank_rise_core;
+    logic enable_core;
+    logic start_pending;
+    logic stop_request;
+    logic en_wt;
+    logic en_ss;
+    logic en_rp;
+    logic en_ro;
+
+    // frame control
+    logic cfg_enable;
+    logic plane_stopped;
+    logic plane_changing;
+    logic plane_fetching;
+    logic sched_idle;
+    logic xlat_idle;
+    logic frame_copy;
+    logic frame_start;
+    logic ring_clear;
+    logic ev_underrun;
+    logic ev_fault;
+
+    // active configuration
+    logic [1:0]   act_format;
+    logic [1:0]   act_rotation;
+    logic         act_mirror;
+    logic [9:0]   act_width_m1;
+    logic [9:0]   act_height_m1;
+    logic [39:12] act_surf_base;
+    logic [39:3]  act_pt_base;
+    logic [3:0]   act_qos_normal;
+    logic [3:0]   act_qos_urgent;
+    logic [15:0]  act_deadline;
+    logic [15:0]  act_vblank_credit;
+
+    // walk and translation
+    logic         walk_valid;
+    logic [9:0]   walk_x;
+    logic [9:0]   walk_y;
+    logic         walk_end_band;
+    logic         walk_end_frame;
+    logic [27:0]  walk_vpn;
+    logic [5:0]   walk_offset;
+    logic [6:0]   walk_set;
+    logic         walk_take;
+    logic         translated_valid;
+    logic         translated_fault;
+    logic [39:0]  translated_addr;
+    logic [9:0]   translated_x;
+    logic [9:0]   translated_y;
+    logic         translated_end_band;
+    logic         translated_end_frame;
+    logic         translated_take;
+    logic         pt_req_valid;
+    logic [39:0]  pt_req_addr;
+    logic [1:0]   pt_req_tag;
+    logic         pt_req_take;
+    logic         pt_tags_free;
+
+    // reorder buffer boundary
+    logic         alloc_valid;
+    logic         alloc_fault;
+    logic [31:0]  alloc_coord;
+    logic [8:0]   sb_head;
+    logic         sb_credit;
+    logic         sb_full;
+    logic [9:0]   sb_landed_ahead;
+    logic         pt_valid;
+    logic [1:0]   pt_tag;
+    logic [127:0] pt_data;
+    logic         pt_error;
+    logic         pt_ready;
+    logic         rd_last;
+    logic         ev_read_error;
+    logic         rp_pt_pending;
+    logic         free_req;
+    logic [15:0]  ro_buffered_pixels;
+    logic         ev_frame_done;
+    logic         ro_active;
+    logic         fifo_full_core;
+    logic [5:0]   fifo_pairs_core;
+
+    hydrus_clk_ctrl u_clk_ctrl (
+        .clk_core            (clk_core),
+        .clk_pix             (clk_pix),
+        .scan_clk            (scan_clk),
+        .test_mode           (test_mode),
+        .rst_core_n          (rst_core_n),
+        .rst_cfg_n           (rst_cfg_n),
+        .rst_pix_n           (rst_pix_n),
+        .pix_vblank          (pix_vblank),
+        .cfg_enable          (cfg_enable),
+        .plane_stopped       (plane_stopped),
+        .plane_changing      (plane_changing),
+        .frame_copy          (frame_copy),
+        .fetch_idle          (sched_idle & xlat_idle),
+        .sb_full             (sb_full),
+        .free_req            (free_req),
+        .rp_pt_pending       (rp_pt_pending),
+        .fifo_full_core      (fifo_full_core),
+        .clk_core_g          (clk_core_g),
+        .clk_core_wt         (clk_core_wt),
+        .clk_core_ss         (clk_core_ss),
+        .clk_core_rp         (clk_core_rp),
+        .clk_core_rb         (clk_core_rb),
+        .clk_core_ro         (clk_core_ro),
+        .clk_cfg             (clk_cfg),
+        .clk_pix_g           (clk_pix_g),
+        .cfg_phase           (cfg_phase),
+        .rst_core_n_s        (rst_core_n_s),
+        .rst_cfg_n_s         (rst_cfg_n_s),
+        .rst_pix_n_s         (rst_pix_n_s),
+        .rst_pix_in_core_n_s (rst_pix_in_core_n_s),
+        .rst_core_in_pix_n_s (rst_core_in_pix_n_s),
+        .vblank_core         (vblank_core),
+        .vblank_rise_core    (vblank_rise_core),
+        .enable_core         (enable_core),
+        .start_pending       (start_pending),
+        .stop_request        (stop_request),
+        .en_wt               (en_wt),
+        .en_ss               (en_ss),
+        .en_rp               (en_rp),
+        .en_ro               (en_ro)
+    );
+
+    hydrus_regs u_regs (
+        .clk_cfg           (clk_cfg),
+        .clk_core_g        (clk_core_g),
+        .clk_core_ss       (clk_core_ss),
+        .rst_cfg_n_s       (rst_cfg_n_s),
+        .rst_core_n_s      (rst_core_n_s),
+        .cfg_phase         (cfg_phase),
+        .s_axil_awaddr     (s_axil_awaddr),
+        .s_axil_awvalid    (s_axil_awvalid),
+        .s_axil_awready    (s_axil_awready),
+        .s_axil_wdata      (s_axil_wdata),
+        .s_axil_wstrb      (s_axil_wstrb),
+        .s_axil_wvalid     (s_axil_wvalid),
+        .s_axil_wready     (s_axil_wready),
+        .s_axil_bresp      (s_axil_bresp),
+        .s_axil_bvalid     (s_axil_bvalid),
+        .s_axil_bready     (s_axil_bready),
+        .s_axil_araddr     (s_axil_araddr),
+        .s_axil_arvalid    (s_axil_arvalid),
+        .s_axil_arready    (s_axil_arready),
+        .s_axil_rdata      (s_axil_rdata),
+        .s_axil_rresp      (s_axil_rresp),
+        .s_axil_rvalid     (s_axil_rvalid),
+        .s_axil_rready     (s_axil_rready),
+        .irq               (irq),
+        .en_ss             (en_ss),
+        .en_rp             (en_rp),
+        .en_ro             (en_ro),
+        .frame_copy        (frame_copy),
+        .frame_start       (frame_start),
+        .ev_frame_done     (ev_frame_done),
+        .ev_underrun       (ev_underrun),
+        .ev_fault          (ev_fault),
+        .ev_read_error     (ev_read_error),
+        .enable_core       (enable_core),
+        .plane_fetching    (plane_fetching),
+        .plane_stopped     (plane_stopped),
+        .cfg_enable        (cfg_enable),
+        .act_format        (act_format),
+        .act_rotation      (act_rotation),
+        .act_mirror        (act_mirror),
+        .act_width_m1      (act_width_m1),
+        .act_height_m1     (act_height_m1),
+        .act_surf_base     (act_surf_base),
+        .act_pt_base       (act_pt_base),
+        .act_qos_normal    (act_qos_normal),
+        .act_qos_urgent    (act_qos_urgent),
+        .act_deadline      (act_deadline),
+        .act_vblank_credit (act_vblank_credit)
+    );
+
+    hydrus_walk u_walk (
+        .clk            (clk_core_wt),
+        .rst_n          (rst_core_n_s),
+        .frame_copy     (frame_copy),
+        .frame_start    (frame_start),
+        .act_rotation   (act_rotation),
+        .act_mirror     (act_mirror),
+        .act_width_m1   (act_width_m1),
+        .act_height_m1  (act_height_m1),
+        .act_surf_base  (act_surf_base),
+        .walk_valid     (walk_valid),
+        .walk_x         (walk_x),
+        .walk_y         (walk_y),
+        .walk_end_band  (walk_end_band),
+        .walk_end_frame (walk_end_frame),
+        .walk_vpn       (walk_vpn),
+        .walk_offset    (walk_offset),
+        .walk_set       (walk_set),
+        .walk_take      (walk_take)
+    );
+
+    hydrus_xlat u_xlat (
+        .clk            (clk_core_wt),
+        .rst_n          (rst_core_n_s),
+        .en_wt          (en_wt),
+        .frame_copy     (frame_copy),
+        .frame_start    (frame_start),
+        .act_rotation   (act_rotation),
+        .act_mirror     (act_mirror),
+        .act_width_m1   (act_width_m1),
+        .act_height_m1  (act_height_m1),
+        .act_surf_base  (act_surf_base),
+        .act_pt_base    (act_pt_base),
+        .walk_valid     (walk_valid),
+        .walk_x         (walk_x),
+        .walk_y         (walk_y),
+        .walk_end_band  (walk_end_band),
+        .walk_end_frame (walk_end_frame),
+        .walk_vpn       (walk_vpn),
+        .walk_offset    (walk_offset),
+        .walk_set       (walk_set),
+        .walk_take      (walk_take),
+        .tile_valid     (translated_valid),
+        .tile_fault     (translated_fault),
+        .tile_addr      (translated_addr),
+        .tile_x         (translated_x),
+        .tile_y         (translated_y),
+        .tile_end_band  (translated_end_band),
+        .tile_end_frame (translated_end_frame),
+        .tile_take      (translated_take),
+        .pt_req_valid   (pt_req_valid),
+        .pt_req_addr    (pt_req_addr),
+        .pt_req_tag     (pt_req_tag),
+        .pt_req_take    (pt_req_take),
+        .pt_valid       (pt_valid),
+        .pt_tag         (pt_tag),
+        .pt_data        (pt_data),
+        .pt_error       (pt_error),
+        .pt_ready       (pt_ready),
+        .pt_tags_free   (pt_tags_free),
+        .xlat_idle      (xlat_idle)
+    );
+
+    hydrus_sched u_sched (
+        .clk                (clk_core_ss),
+        .rst_n              (rst_core_n_s),
+        .en_wt              (en_wt),
+        .en_ss              (en_ss),
+        .start_pending      (start_pending),
+        .stop_request       (stop_request),
+        .tile_valid         (translated_valid),
+        .tile_fault         (translated_fault),
+        .tile_addr          (translated_addr),
+        .tile_x             (translated_x),
+        .tile_y             (translated_y),
+        .tile_end_band      (translated_end_band),
+        .tile_end_frame     (translated_end_frame),
+        .tile_take          (translated_take),
+        .pt_req_valid       (pt_req_valid),
+        .pt_req_addr        (pt_req_addr),
+        .pt_req_tag         (pt_req_tag),
+        .pt_tags_free       (pt_tags_free),
+        .pt_req_take        (pt_req_take),
+        .sb_credit          (sb_credit),
+        .sb_head            (sb_head),
+        .alloc_valid        (alloc_valid),
+        .alloc_fault        (alloc_fault),
+        .alloc_coord        (alloc_coord),
+        .ring_clear         (ring_clear),
+        .frame_copy         (frame_copy),
+        .frame_start        (frame_start),
+        .rd_last            (rd_last),
+        .ro_buffered_pixels (ro_buffered_pixels),
+        .vblank_core        (vblank_core),
+        .ro_active          (ro_active),
+        .fifo_pairs_core    (fifo_pairs_core),
+        .act_qos_normal     (act_qos_normal),
+        .act_qos_urgent     (act_qos_urgent),
+        .act_deadline       (act_deadline),
+        .act_vblank_credit  (act_vblank_credit),
+        .m_axi_arid         (m_axi_arid),
+        .m_axi_araddr       (m_axi_araddr),
+        .m_axi_arlen        (m_axi_arlen),
+        .m_axi_arsize       (m_axi_arsize),
+        .m_axi_arburst      (m_axi_arburst),
+        .m_axi_arlock       (m_axi_arlock),
+        .m_axi_arcache      (m_axi_arcache),
+        .m_axi_arprot       (m_axi_arprot),
+        .m_axi_arqos        (m_axi_arqos),
+        .m_axi_arvalid      (m_axi_arvalid),
+        .m_axi_arready      (m_axi_arready),
+        .plane_stopped      (plane_stopped),
+        .plane_changing     (plane_changing),
+        .plane_fetching     (plane_fetching),
+        .fetch_idle         (sched_idle),
+        .ev_underrun        (ev_underrun),
+        .ev_fault           (ev_fault)
+    );
+
+    // reorder buffer nets
+    logic [8:0]    cnt_rd_slot;
+    logic [2:0]    cnt_rd_value;
+    logic          land_valid;
+    logic [8:0]    land_slot;
+    logic          land_error;
+    logic          beat_valid;
+    logic [8:0]    beat_slot;
+    logic [1:0]    beat_number;
+    logic [127:0]  beat_data;
+    logic [8:0]    sb_tail;
+    logic [8:0]    release_end;
+    logic [8:0]    tile_slot;
+    logic [8:0]    next_tile_slot;
+    logic [2:0]    tile_count;
+    logic          tile_fault;
+    logic [2:0]    next_tile_count;
+    logic          next_tile_fault;
+    logic          coord_req;
+    logic [8:0]    coord_slot;
+    logic          coord_done;
+    logic          coord_busy;
+    logic          coord_end_band;
+    logic          coord_end_frame;
+    logic [15:0]   read_banks;
+    logic [7:0]    read_address_even;
+    logic [7:0]    read_address_odd;
+    logic          read_stall;
+    logic [1023:0] read_data;
+    logic          frame_parity_core;
+    logic          pair_valid;
+    logic [79:0]   pair_pixels;
+    logic          pair_sof;
+    logic          pair_eol;
+    logic          pair_parity;
+
+    hydrus_scoreboard u_scoreboard (
+        .clk             (clk_core_ss),
+        .rst_n           (rst_core_n_s),
+        .en_ss           (en_ss),
+        .alloc_valid     (alloc_valid),
+        .alloc_fault     (alloc_fault),
+        .alloc_coord     (alloc_coord),
+        .ring_clear      (ring_clear),
+        .sb_head         (sb_head),
+        .sb_credit       (sb_credit),
+        .sb_full         (sb_full),
+        .sb_landed_ahead (sb_landed_ahead),
+        .cnt_rd_slot     (cnt_rd_slot),
+        .cnt_rd_value    (cnt_rd_value),
+        .land_valid      (land_valid),
+        .land_slot       (land_slot),
+        .land_error      (land_error),
+        .sb_tail         (sb_tail),
+        .release_end     (release_end),
+        .tile_slot       (tile_slot),
+        .next_tile_slot  (next_tile_slot),
+        .tile_count      (tile_count),
+        .tile_fault      (tile_fault),
+        .next_tile_count (next_tile_count),
+        .next_tile_fault (next_tile_fault),
+        .coord_req       (coord_req),
+        .coord_slot      (coord_slot),
+        .coord_done      (coord_done),
+        .coord_busy      (coord_busy),
+        .coord_end_band  (coord_end_band),
+        .coord_end_frame (coord_end_frame)
+    );
+
+    hydrus_rpath u_rpath (
+        .clk           (clk_core_rp),
+        .rst_n         (rst_core_n_s),
+        .m_axi_rvalid  (m_axi_rvalid),
+        .m_axi_rready  (m_axi_rready),
+        .m_axi_rid     (m_axi_rid),
+        .m_axi_rdata   (m_axi_rdata),
+        .m_axi_rresp   (m_axi_rresp),
+        .m_axi_rlast   (m_axi_rlast),
+        .pt_valid      (pt_valid),
+        .pt_tag        (pt_tag),
+        .pt_data       (pt_data),
+        .pt_error      (pt_error),
+        .pt_ready      (pt_ready),
+        .rd_last       (rd_last),
+        .ev_read_error (ev_read_error),
+        .rp_pt_pending (rp_pt_pending),
+        .cnt_rd_slot   (cnt_rd_slot),
+        .cnt_rd_value  (cnt_rd_value),
+        .land_valid    (land_valid),
+        .land_slot     (land_slot),
+        .land_error    (land_error),
+        .beat_valid    (beat_valid),
+        .beat_slot     (beat_slot),
+        .beat_number   (beat_number),
+        .beat_data     (beat_data)
+    );
+
+    hydrus_rob_banks u_rob_banks (
+        .clk               (clk_core_rb),
+        .rst_n             (rst_core_n_s),
+        .beat_valid        (beat_valid),
+        .beat_slot         (beat_slot),
+        .beat_number       (beat_number),
+        .beat_data         (beat_data),
+        .read_banks        (read_banks),
+        .read_address_even (read_address_even),
+        .read_address_odd  (read_address_odd),
+        .read_stall        (read_stall),
+        .read_data         (read_data)
+    );
+
+    hydrus_readout #(
+        .TRANSPOSE_W (TRANSPOSE_W),
+        .TRANSPOSE_H (TRANSPOSE_H)
+    ) u_readout (
+        .clk                (clk_core_ro),
+        .clk_core_g         (clk_core_g),
+        .rst_n              (rst_core_n_s),
+        .frame_start        (frame_start),
+        .ring_clear         (ring_clear),
+        .act_format         (act_format),
+        .act_rotation       (act_rotation),
+        .act_mirror         (act_mirror),
+        .act_width_m1       (act_width_m1),
+        .act_height_m1      (act_height_m1),
+        .sb_tail            (sb_tail),
+        .sb_landed_ahead    (sb_landed_ahead),
+        .release_end        (release_end),
+        .free_req           (free_req),
+        .tile_slot          (tile_slot),
+        .next_tile_slot     (next_tile_slot),
+        .tile_count         (tile_count),
+        .tile_fault         (tile_fault),
+        .next_tile_count    (next_tile_count),
+        .next_tile_fault    (next_tile_fault),
+        .coord_req          (coord_req),
+        .coord_slot         (coord_slot),
+        .coord_done         (coord_done),
+        .coord_busy         (coord_busy),
+        .coord_end_band     (coord_end_band),
+        .coord_end_frame    (coord_end_frame),
+        .read_banks         (read_banks),
+        .read_address_even  (read_address_even),
+        .read_address_odd   (read_address_odd),
+        .read_stall         (read_stall),
+        .read_data          (read_data),
+        .fifo_pairs_core    (fifo_pairs_core),
+        .frame_parity_core  (frame_parity_core),
+        .pair_valid         (pair_valid),
+        .pair_pixels        (pair_pixels),
+        .pair_sof           (pair_sof),
+        .pair_eol           (pair_eol),
+        .pair_parity        (pair_parity),
+        .ro_buffered_pixels (ro_buffered_pixels),
+        .ev_frame_done      (ev_frame_done),
+        .ro_active          (ro_active),
+        .beat_valid         (beat_valid),
+        .beat_slot          (beat_slot),
+        .beat_number        (beat_number)
+    );
+
+    hydrus_egress_fifo u_egress_fifo (
+        .clk_core_ro         (clk_core_ro),
+        .clk_core_g          (clk_core_g),
+        .rst_core_n_s        (rst_core_n_s),
+        .rst_pix_in_core_n_s (rst_pix_in_core_n_s),
+        .vblank_rise_core    (vblank_rise_core),
+        .write_valid         (pair_valid),
+        .write_pixels        (pair_pixels),
+        .write_sof           (pair_sof),
+        .write_eol           (pair_eol),
+        .write_parity        (pair_parity),
+        .fifo_full_core      (fifo_full_core),
+        .fifo_pairs_core     (fifo_pairs_core),
+        .frame_parity_core   (frame_parity_core),
+        .clk_pix_g           (clk_pix_g),
+        .rst_pix_n_s         (rst_pix_n_s),
+        .rst_core_in_pix_n_s (rst_core_in_pix_n_s),
+        .pix_vblank          (pix_vblank),
+        .pix_ready           (pix_ready),
+        .pix_valid           (pix_valid),
+        .pix_sof             (pix_sof),
+        .pix_eol             (pix_eol),
+        .pix_data            (pix_data)
+    );
+
+endmodule
