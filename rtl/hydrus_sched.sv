@@ -128,7 +128,8 @@ module hydrus_sched (
     assign plane_stopped = state == STOPPED;
     assign plane_changing = state == DRAINING | state == STARTING;
     assign plane_fetching = state == STARTING | state == RUNNING;
-    assign fetch_idle = !ar_pending & outstanding_zero;
+    // a request taken in this cycle counts as busy, or ss could close on the edge that presents it
+    assign fetch_idle = !ar_pending & outstanding_zero & !issue_pixel & !pt_req_take;
 
     // issue decision
     assign tile_ready = running & en_ss & en_wt & tile_valid & sb_credit;
