@@ -279,20 +279,22 @@ module hydrus_readout #(
         if (!rst_n || ring_clear || frame_start) begin
             read_valid <= 1'b0;
             read_release <= 1'b0;
+            read_banks <= 16'd0;
         end
         else if (decide) begin
             read_valid <= 1'b1;
             read_release <= band_end;
+            read_banks <= tile_banks | next_tile_banks;
         end
         else if (read_fire) begin
             read_valid <= 1'b0;
             read_release <= 1'b0;
+            read_banks <= 16'd0;
         end
     end
 
     always_ff @(posedge clk) begin
         if (decide) begin
-            read_banks <= tile_banks | next_tile_banks;
             read_address_even <= slot[0] ? slot_next[8:1] : slot[8:1];
             read_address_odd <= slot[0] ? slot[8:1] : slot_next[8:1];
             release_target <= slot + step;
@@ -469,8 +471,8 @@ module hydrus_readout #(
     end
 
     // FIFO room for the next cycle is registered, with every sum formed ahead of the
-    // late issue decision. A read-pointer move is seen a cycle late, which only
-    // understates the room.
+    // late issue decision, and a read-pointer move is seen a cycle late, which only
+    // understates the room
     logic [5:0] reserved_kept;
     logic [5:0] reserved_one;
     logic [5:0] reserved_two;
@@ -521,9 +523,9 @@ module hydrus_readout #(
     end
 
     // landed frontier as whole bands and a part band, counted from the band start
-    // This runs on the ungated clock so the count keeps up while ro is parked. It follows
-    // the scoreboard one tile per cycle, so it can only lag and understate, and it holds
-    // for the cycle in which the band base moves.
+    // it runs on the ungated clock to keep counting while ro is parked, follows the
+    // scoreboard one tile per cycle (so it can only understate) and holds for the cycle
+    // in which the band base moves
     logic [9:0]  band_tiles_m1;
     logic [9:0]  band_tiles;
     logic [2:0]  lines_m1;
@@ -574,25 +576,33 @@ module hydrus_readout #(
 
     // buffered pixels, in registered stages
     logic        band_landed_full;
+    logic [2:0]  lines_left;
     logic [9:0]  line_rest;
-    logic [12:0] later_lines;
     logic [12:0] later_bands;
+    logic        later_full;
+    logic [12:0] later_lines;
+    logic [9:0]  later_rest;
+    logic [12:0] later_bands_kept;
     logic [12:0] tiles_ahead;
 
-    // the stage holds while the band base moves, because position and frontier change
-    // on different edges
+    // the first stage holds while the band base moves, because position and frontier
+    // change on different edges
     always_ff @(posedge clk_core_g) begin
         if (!band_moved) begin
             band_landed_full <= full_tiles != 10'd0;
+            lines_left <= lines_m1 - line;
             line_rest <= full_tiles != 10'd0 ? band_tiles - {1'b0, tile}
                        : part_tiles > {1'b0, tile} ? part_tiles - {1'b0, tile}
                        : 10'd0;
-            later_lines <= 13'(lines_m1 - line) * 13'(band_tiles);
             later_bands <= full_tiles == 10'd0 ? 13'd0
                          : (lines_m1[2] ? {full_tiles - band_tiles, 3'd0} : {1'b0, full_tiles - band_tiles, 2'd0})
                          + {3'd0, part_tiles};
         end
-        tiles_ahead <= {3'd0, line_rest} + (band_landed_full ? later_lines : 13'd0) + later_bands;
+        later_full <= band_landed_full;
+        later_lines <= 13'(lines_left) * 13'(band_tiles);
+        later_rest <= line_rest;
+        later_bands_kept <= later_bands;
+        tiles_ahead <= {3'd0, later_rest} + (later_full ? later_lines : 13'd0) + later_bands_kept;
     end
 
     always_ff @(posedge clk_core_g) begin
