@@ -217,9 +217,11 @@ RGB565       R[15:11] G[10:5] B[4:0]               A = 0x3FF, R {r, r}, G {g, g[
                                                    B {b, b}
 ===========  ====================================  ===============================
 
-A tile that cannot be fetched (its page-table entry invalid, or an error
-response on its page-table read or on any of its beats) is sent as
-transparent black: every component zero.
+A tile whose page-table entry is invalid, or whose page-table read
+returned an error response, is sent as transparent black: every component
+zero. A beat that returns an error response (SLVERR or DECERR) is sent as
+transparent black for the pixels that it carries, which is one pixel row
+of the tile, and the tile's other beats are sent as fetched.
 
 Output order
 ~~~~~~~~~~~~

@@ -120,7 +120,8 @@ Scoreboard
 
 The scoreboard holds the ring: the head (next slot to allocate), the tail
 (next slot to free) and the count of allocated slots. For each slot it
-keeps a three-bit beat count (0 to 4) and a fault flag in registers, and
+keeps a three-bit beat count (0 to 4) and four fault flags, one per beat,
+in registers, and
 the tile's coordinate entry in two ``fakeram7_256x32`` macros, even slots
 in one and odd slots in the other at address s[8:1].
 
@@ -130,8 +131,12 @@ An allocation's write goes first at a coordinate macro, and a readout read
 that meets it waits one cycle.
 
 An allocation without a read (a translation fault) sets the slot's count
-to 4 and its fault flag. A beat with an error response sets the slot's
-fault flag. The readout sends a faulted tile as transparent black.
+to 4 and all four fault flags. A beat with an error response sets the
+fault flag of its own beat, in the same cycle as the count increments, so
+a flag is always settled before the readout can read that beat. The
+readout sends the pixels of a faulted beat as transparent black. A flag
+per beat keeps the outcome independent of when the readout reads the
+tile's other beats.
 
 Translation
 ~~~~~~~~~~~

@@ -21,9 +21,9 @@ module hydrus_readout #(
     output logic [8:0]    tile_slot,
     output logic [8:0]    next_tile_slot,
     input  logic [2:0]    tile_count,
-    input  logic          tile_fault,
+    input  logic [3:0]    tile_fault,
     input  logic [2:0]    next_tile_count,
-    input  logic          next_tile_fault,
+    input  logic [3:0]    next_tile_fault,
     output logic          coord_req,
     output logic [8:0]    coord_slot,
     input  logic          coord_done,
@@ -63,7 +63,7 @@ module hydrus_readout #(
         logic       half;
         logic       group;
         logic       parity;
-        logic [1:0] fault;
+        logic [7:0] fault;
         logic       sof;
         logic       eol;
         logic       eof;
@@ -269,9 +269,9 @@ module hydrus_readout #(
             next_tile_banks[{!slot[0], 2'(beat), 1'b0}] = beat_mask[beat];
             next_tile_banks[{!slot[0], 2'(beat), 1'b1}] = beat_mask[beat];
         end
-        if (tile_fault)
+        if (&tile_fault)
             tile_banks = 16'd0;
-        if (!two || next_tile_fault)
+        if (!two || &next_tile_fault)
             next_tile_banks = 16'd0;
     end
 
@@ -330,7 +330,7 @@ module hydrus_readout #(
     logic         emit_two;
     logic [2:0]   emit_line;
     logic         emit_half;
-    logic [1:0]   emit_fault;
+    logic [7:0]   emit_fault;
     logic         emit_sof;
     logic         emit_eol;
     logic         emit_eof;
@@ -401,10 +401,7 @@ module hydrus_readout #(
         logic [2:0]  u;
         logic [2:0]  v;
         logic [2:0]  column;
-        // with two block rows the row's upper bit was already used to pick the banks
-        /* verilator lint_off UNUSEDSIGNAL */
         logic [1:0]  row;
-        /* verilator lint_on UNUSEDSIGNAL */
         logic [$clog2(ROWS)-1:0] block_row;
         logic [1:0]  word_index;
         logic [31:0] word;
@@ -447,7 +444,7 @@ module hydrus_readout #(
                 default: pixel[side] = {word[31:24], word[31:30], word[23:16], word[23:22], word[15:8], word[15:14],
                                         word[7:0], word[7:6]};
             endcase
-            if (emit_fault[emit_tile])
+            if (emit_fault[{emit_tile, row}])
                 pixel[side] = 40'd0;
         end
     end

@@ -24,6 +24,7 @@ module hydrus_rpath (
     output logic         land_valid,
     output logic [8:0]   land_slot,
     output logic         land_error,
+    output logic [1:0]   land_beat,
 
     output logic         beat_valid,
     output logic [8:0]   beat_slot,
@@ -80,6 +81,7 @@ module hydrus_rpath (
     logic        land_pixel;
     logic [8:0]  land_id;
     logic        land_bad;
+    logic [1:0]  land_number;
     logic        land_last;
     logic        bypass;
 
@@ -113,11 +115,13 @@ module hydrus_rpath (
     always_ff @(posedge clk) begin
         land_id <= port_id[8:0];
         land_bad <= port_error;
+        land_number <= beat_number;
     end
 
     assign land_valid = land_pixel;
     assign land_slot = land_id;
     assign land_error = land_bad;
+    assign land_beat = land_number;
 
     // rd_last leaves with the landing stage, so ss stays open through the count increment
     assign rd_last = land_last;

@@ -390,6 +390,7 @@ module hydrus_rpf #(
     logic          land_valid;
     logic [8:0]    land_slot;
     logic          land_error;
+    logic [1:0]    land_beat;
     logic          beat_valid;
     logic [8:0]    beat_slot;
     logic [1:0]    beat_number;
@@ -399,9 +400,9 @@ module hydrus_rpf #(
     logic [8:0]    tile_slot;
     logic [8:0]    next_tile_slot;
     logic [2:0]    tile_count;
-    logic          tile_fault;
+    logic [3:0]    tile_fault;
     logic [2:0]    next_tile_count;
-    logic          next_tile_fault;
+    logic [3:0]    next_tile_fault;
     logic          coord_req;
     logic [8:0]    coord_slot;
     logic          coord_done;
@@ -437,6 +438,7 @@ module hydrus_rpf #(
         .land_valid      (land_valid),
         .land_slot       (land_slot),
         .land_error      (land_error),
+        .land_beat       (land_beat),
         .sb_tail         (sb_tail),
         .release_end     (release_end),
         .tile_slot       (tile_slot),
@@ -475,6 +477,7 @@ module hydrus_rpf #(
         .land_valid    (land_valid),
         .land_slot     (land_slot),
         .land_error    (land_error),
+        .land_beat     (land_beat),
         .beat_valid    (beat_valid),
         .beat_slot     (beat_slot),
         .beat_number   (beat_number),

@@ -17,15 +17,16 @@ module hydrus_scoreboard (
     input  logic        land_valid,
     input  logic [8:0]  land_slot,
     input  logic        land_error,
+    input  logic [1:0]  land_beat,
 
     output logic [8:0]  sb_tail,
     input  logic [8:0]  release_end,
     input  logic [8:0]  tile_slot,
     input  logic [8:0]  next_tile_slot,
     output logic [2:0]  tile_count,
-    output logic        tile_fault,
+    output logic [3:0]  tile_fault,
     output logic [2:0]  next_tile_count,
-    output logic        next_tile_fault,
+    output logic [3:0]  next_tile_fault,
 
     input  logic        coord_req,
     input  logic [8:0]  coord_slot,
@@ -42,7 +43,7 @@ module hydrus_scoreboard (
     logic        release_take;
 
     logic [2:0]  beat_count [512];
-    logic        fault_flag [512];
+    logic [3:0]  fault_flag [512];
 
     logic [8:0]  frontier;
     logic [9:0]  landed_ahead;
@@ -79,15 +80,15 @@ module hydrus_scoreboard (
         for (int slot = 0; slot < 512; slot++) begin
             if (!rst_n || ring_clear) begin
                 beat_count[slot] <= 3'd0;
-                fault_flag[slot] <= 1'b0;
+                fault_flag[slot] <= 4'b0;
             end
             else if (alloc_valid && head == 9'(slot)) begin
                 beat_count[slot] <= alloc_fault ? 3'd4 : 3'd0;
-                fault_flag[slot] <= alloc_fault;
+                fault_flag[slot] <= {4{alloc_fault}};
             end
             else if (land_valid && land_slot == 9'(slot)) begin
                 beat_count[slot] <= beat_count[slot] + 3'd1;
-                fault_flag[slot] <= fault_flag[slot] | land_error;
+                fault_flag[slot][land_beat] <= fault_flag[slot][land_beat] | land_error;
             end
         end
     end
