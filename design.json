@@ -89,9 +89,10 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/hydrus_rpf/config.mk",
+    "config": "flow/hydrus_rpf/setup.tcl",
     "sdc": [
-      "constraints/hydrus_rpf_func.sdc"
+      "constraints/hydrus_rpf_func.sdc",
+      "constraints/hydrus_rpf_shift.sdc"
     ]
   },
   "goal": {

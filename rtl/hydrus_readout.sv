@@ -627,7 +627,15 @@ module hydrus_readout #(
         need_history <= '{need, need_history[0], need_history[1]};
     end
 
-    assert property (@(posedge clk) disable iff (!rst_n || ring_clear || frame_start)
+    // armed by the first reset, so a random start cannot fire it
+    logic armed = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n)
+            armed <= 1'b1;
+    end
+
+    assert property (@(posedge clk) disable iff (!armed || !rst_n || ring_clear || frame_start)
         !(hit_history[2] && !(read_valid && read_slot == slot_history[2] && read_need == need_history[2])));
 
 endmodule

@@ -21,6 +21,14 @@ module hydrus_rob_banks (
     assign read_stall = |(read_banks & write_valid);
     assign bank_read = read_stall ? 16'd0 : read_banks;
 
+    // armed by the first reset, so a random start cannot fire the assertion
+    logic armed = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n)
+            armed <= 1'b1;
+    end
+
     for (genvar bank = 0; bank < 16; bank++) begin : g_bank
         logic        select;
         logic [7:0]  write_address;
@@ -53,7 +61,7 @@ module hydrus_rob_banks (
         );
 
         // no bank is written and read in one cycle
-        assert property (@(posedge clk) disable iff (!rst_n) !(write_valid[bank] && bank_read[bank]));
+        assert property (@(posedge clk) disable iff (!armed || !rst_n) !(write_valid[bank] && bank_read[bank]));
     end
 
 endmodule

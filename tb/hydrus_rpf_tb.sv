@@ -1,0 +1,2619 @@
+`timescale 1ns/1ps
+
+module hydrus_rpf_tb;
+
+  localparam int SLOTS = 512;
+  localparam int FRAMES = 64;
+  localparam int RING = 8192;
+
+  // windows in clock edges, each covering a synchronizer and the register behind it
+  localparam int SWITCH_WINDOW = 16;
+  localparam int STOP_WINDOW = 12;
+  localparam int CFG_STOP_WINDOW = 24;
+  localparam int PIX_STOP_WINDOW = 32;
+  localparam int FLUSH_EDGES = 8;
+
+  // egress FIFO, output register and transpose block, in pairs
+  localparam int FIFO_SLACK = 48;
+
+  localparam int QOS_MARGIN = 64;
+  localparam int QOS_HISTORY = 24;
+
+  localparam logic [11:0] A_CTRL = 12'h000;
+  localparam logic [11:0] A_STATUS = 12'h004;
+  localparam logic [11:0] A_IRQ_STATUS = 12'h008;
+  localparam logic [11:0] A_IRQ_ENABLE = 12'h00C;
+  localparam logic [11:0] A_SURF_BASE_LO = 12'h010;
+  localparam logic [11:0] A_SURF_BASE_HI = 12'h014;
+  localparam logic [11:0] A_PT_BASE_LO = 12'h018;
+  localparam logic [11:0] A_PT_BASE_HI = 12'h01C;
+  localparam logic [11:0] A_SURF_SIZE = 12'h020;
+  localparam logic [11:0] A_FORMAT = 12'h024;
+  localparam logic [11:0] A_QOS = 12'h028;
+  localparam logic [11:0] A_DEADLINE = 12'h02C;
+  localparam logic [11:0] A_VBLANK_CREDIT = 12'h030;
+  localparam logic [11:0] A_FRAME_COUNT = 12'h034;
+  localparam logic [11:0] A_ID = 12'h038;
+  localparam logic [31:0] ID_VALUE = 32'h5250_0100;
+
+  localparam logic [3:0] IRQ_FRAME_DONE = 4'b0001;
+  localparam logic [3:0] IRQ_UNDERRUN = 4'b0010;
+  localparam logic [3:0] IRQ_FAULT = 4'b0100;
+  localparam logic [3:0] IRQ_READ_ERROR = 4'b1000;
+
+  localparam int READY_HIGH = 0;
+  localparam int READY_RANDOM = 1;
+  localparam int READY_PERIODIC = 2;
+  localparam int READY_FORCED = 3;
+
+  localparam int COMMAND_PROGRAM = 0;
+  localparam int COMMAND_START = 1;
+  localparam int COMMAND_WAIT = 2;
+  localparam int COMMAND_REGISTERS = 3;
+  localparam int COMMAND_IRQ_STATUS = 4;
+  localparam int COMMAND_IRQ_PIN = 5;
+
+  typedef struct packed {
+    logic [1:0]  format;
+    logic [1:0]  rotation;
+    logic        mirror;
+    logic [9:0]  width_m1;
+    logic [9:0]  height_m1;
+    logic [39:0] surf_base;
+    logic [39:0] pt_base;
+    logic [3:0]  qos_normal;
+    logic [3:0]  qos_urgent;
+    logic [15:0] deadline;
+    logic [15:0] vblank_credit;
+  } plane_set_t;
+
+  // memory contents are functions of the address and these seeds, so nothing is stored
+  typedef struct packed {
+    logic [31:0]  data_seed;
+    logic [31:0]  entry_seed;
+    logic [31:0]  fault_seed;
+    logic [9:0]   invalid_pm;
+    logic [9:0]   entry_error_pm;
+    logic [9:0]   beat_error_pm;
+    logic [3:0]   forced_on;
+    logic [3:0]   forced_error;
+    logic [159:0] forced_entry;
+  } memory_t;
+
+  // ports
+  logic         clk_core, clk_pix, scan_clk;
+  logic         rst_core_n, rst_cfg_n, rst_pix_n;
+  logic         cfg_phase;
+  logic [9:0]   m_axi_arid;
+  logic [39:0]  m_axi_araddr;
+  logic [7:0]   m_axi_arlen;
+  logic [2:0]   m_axi_arsize;
+  logic [1:0]   m_axi_arburst;
+  logic         m_axi_arlock;
+  logic [3:0]   m_axi_arcache;
+  logic [2:0]   m_axi_arprot;
+  logic [3:0]   m_axi_arqos;
+  logic         m_axi_arvalid, m_axi_arready;
+  logic [9:0]   m_axi_rid;
+  logic [127:0] m_axi_rdata;
+  logic [1:0]   m_axi_rresp;
+  logic         m_axi_rlast, m_axi_rvalid, m_axi_rready;
+  logic         pix_vblank, pix_ready, pix_valid, pix_sof, pix_eol;
+  logic [79:0]  pix_data;
+  logic [11:0]  s_axil_awaddr, s_axil_araddr;
+  logic [2:0]   s_axil_awprot, s_axil_arprot;
+  logic         s_axil_awvalid, s_axil_awready, s_axil_wvalid, s_axil_wready;
+  logic [31:0]  s_axil_wdata, s_axil_rdata;
+  logic [3:0]   s_axil_wstrb;
+  logic [1:0]   s_axil_bresp, s_axil_rresp;
+  logic         s_axil_bvalid, s_axil_bready, s_axil_arvalid, s_axil_arready;
+  logic         s_axil_rvalid, s_axil_rready;
+  logic         irq;
+  logic         test_mode, scan_en;
+  logic [15:0]  scan_in, scan_out;
+
+  hydrus_rpf dut (
+    .clk_core(clk_core), .rst_core_n(rst_core_n), .clk_pix(clk_pix), .rst_pix_n(rst_pix_n),
+    .rst_cfg_n(rst_cfg_n), .cfg_phase(cfg_phase),
+    .m_axi_arid(m_axi_arid), .m_axi_araddr(m_axi_araddr), .m_axi_arlen(m_axi_arlen),
+    .m_axi_arsize(m_axi_arsize), .m_axi_arburst(m_axi_arburst), .m_axi_arlock(m_axi_arlock),
+    .m_axi_arcache(m_axi_arcache), .m_axi_arprot(m_axi_arprot), .m_axi_arqos(m_axi_arqos),
+    .m_axi_arvalid(m_axi_arvalid), .m_axi_arready(m_axi_arready),
+    .m_axi_rid(m_axi_rid), .m_axi_rdata(m_axi_rdata), .m_axi_rresp(m_axi_rresp),
+    .m_axi_rlast(m_axi_rlast), .m_axi_rvalid(m_axi_rvalid), .m_axi_rready(m_axi_rready),
+    .pix_vblank(pix_vblank), .pix_ready(pix_ready), .pix_valid(pix_valid), .pix_sof(pix_sof),
+    .pix_eol(pix_eol), .pix_data(pix_data),
+    .s_axil_awaddr(s_axil_awaddr), .s_axil_awprot(s_axil_awprot), .s_axil_awvalid(s_axil_awvalid),
+    .s_axil_awready(s_axil_awready), .s_axil_wdata(s_axil_wdata), .s_axil_wstrb(s_axil_wstrb),
+    .s_axil_wvalid(s_axil_wvalid), .s_axil_wready(s_axil_wready), .s_axil_bresp(s_axil_bresp),
+    .s_axil_bvalid(s_axil_bvalid), .s_axil_bready(s_axil_bready), .s_axil_araddr(s_axil_araddr),
+    .s_axil_arprot(s_axil_arprot), .s_axil_arvalid(s_axil_arvalid), .s_axil_arready(s_axil_arready),
+    .s_axil_rdata(s_axil_rdata), .s_axil_rresp(s_axil_rresp), .s_axil_rvalid(s_axil_rvalid),
+    .s_axil_rready(s_axil_rready), .irq(irq),
+    .test_mode(test_mode), .scan_en(scan_en), .scan_clk(scan_clk), .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // run state
+  string       test_name;
+  int          errors;
+  int          shown;
+  realtime     core_period, pix_period;
+  realtime     watchdog_limit;
+  longint      core_cycle, pix_cycle;
+  logic [63:0] prng;
+  bit          model_live;
+
+  // reset tracking
+  int  core_reset_edges, core_run_edges, pix_reset_edges, core_reset_pix_edges, pix_run_edges;
+  int  cfg_reset_ticks, cfg_run_ticks;
+  int  core_flush_countdown;
+  bit  core_reset_seen, pix_reset_seen, cfg_reset_seen;
+  bit  previous_cfg_phase;
+
+  // register model
+  logic [31:0] shadow [16];
+  bit          model_enable, model_commit;
+  int          model_frame_count;
+  plane_set_t  active;
+  longint      last_cfg_write;
+  logic [3:0]  irq_must, irq_may;
+  longint      last_irq_clear;
+  int          irq_high_ticks, irq_low_ticks;
+
+  // frames
+  int          frames;
+  int          last_rise_frame;
+  plane_set_t  frame_set [FRAMES];
+  memory_t     frame_memory [FRAMES];
+  int          frame_width_tiles [FRAMES], frame_height_tiles [FRAMES], frame_tile_width [FRAMES];
+  int          frame_width [FRAMES], frame_height [FRAMES], frame_out_width [FRAMES], frame_out_lines [FRAMES];
+  int          frame_band_lines [FRAMES], frame_band_tiles [FRAMES], frame_tile_span [FRAMES];
+  int          frame_tiles [FRAMES], frame_pairs [FRAMES], frame_pages_per_row [FRAMES], frame_page_rows [FRAMES];
+  bit          frame_faulty [FRAMES], frame_running [FRAMES];
+  longint      frame_rise [FRAMES], frame_stop_at [FRAMES];
+  int          frame_sent [FRAMES];
+  longint      frame_first_cycle [FRAMES], frame_last_cycle [FRAMES];
+  realtime     frame_first_valid [FRAMES];
+
+  // memory model
+  memory_t     mem;
+  int          latency_min, latency_max, r_gap_pm, ar_ready_pm, ar_long_stall_pm, ar_stall_left;
+  bit          r_interleave, ar_hold;
+  int          beat_limit;
+  bit          request_busy [1024];
+  logic [39:0] request_addr [1024];
+  int          request_length [1024], request_beat [1024], request_tile [1024], request_frame [1024];
+  longint      request_ready_at [1024];
+  int          request_order [$];
+  int          pixel_outstanding, entry_outstanding;
+  logic        arready_next, rvalid_next, rlast_next;
+  logic [9:0]  rid_next;
+  logic [127:0] rdata_next;
+  logic [1:0]  rresp_next;
+  longint      entry_delivered [longint];
+  int          entry_reads [longint];
+  realtime     first_beat_time;
+  bit          first_beat_armed;
+
+  // request checking
+  int          ar_frame, ar_next;
+  longint      ar_next_since;
+  int          ar_cursor [FRAMES], ar_after_last [FRAMES];
+  bit          ar_previous_pending;
+  logic [74:0] ar_previous_bundle;
+  int          pending_tile, pending_frame;
+  int          requests_checked, ar_handshakes, beats_taken;
+  longint      issue_stamp [1024];
+  int          issue_count;
+  bit          last_beat_entry;
+  int          rready_low_run;
+
+  // landed frontier for the ARQOS rule
+  bit          landed [RING];
+  int          frontier, lag_frontier;
+  int          frontier_history [8];
+  int          qos_high [QOS_HISTORY], qos_low [QOS_HISTORY];
+  int          qos_fill;
+  int          qos_urgent_checked, qos_normal_checked;
+
+  // egress checking
+  int          pix_frame;
+  bit          rise_pending;
+  int          rise_frame;
+  bit          previous_valid, previous_ready, drop_excused;
+  int          pairs_checked, faulted_pairs;
+  int          ready_mode, ready_low_pm, ready_period, ready_run;
+  bit          ready_level, ready_force, vblank_request;
+  int          probe_frame, probe_first, probe_last;
+  longint      probe_first_cycle, probe_last_cycle;
+
+  // AXI4-Lite
+  event        cfg_tick;
+  longint      cfg_ticks;
+  bit          seen_awready, seen_wready, seen_bvalid, seen_arready, seen_rvalid;
+  logic [1:0]  seen_bresp, seen_rresp;
+  logic [31:0] seen_rdata;
+  bit          lite_jitter;
+  bit          write_owed, read_owed, write_response_due, read_response_due;
+  int          write_owed_ticks, read_owed_ticks, write_seen, read_seen;
+  bit          previous_awready, previous_bvalid, previous_bready, previous_rvalid, previous_rready;
+  logic [1:0]  previous_bresp, previous_rresp_value;
+  logic [31:0] previous_rdata;
+  logic [11:0] write_addr, read_addr;
+  logic [31:0] write_data, read_value;
+  logic [3:0]  write_strobe;
+  logic [1:0]  write_resp, read_resp;
+  bit          write_aligned, read_aligned, read_compare;
+  int          write_requested, write_completed, read_requested, read_completed;
+  longint      write_cycle, write_tick, read_cycle, read_tick;
+
+  // command process
+  int          command_code, command_requested, command_completed, command_frame, command_count;
+  plane_set_t  command_set;
+  realtime     command_time;
+
+  // utilities
+
+  function automatic void fail(string message);
+    errors++;
+    if (shown < 40) begin
+      shown++;
+      $display("[%0t] error: %s", $realtime, message);
+    end
+  endfunction
+
+  function automatic void finish_run();
+    $display("summary: %s, frames %0d, pairs %0d (%0d faulted), requests %0d, beats %0d, errors %0d",
+             test_name, frames, pairs_checked, faulted_pairs, requests_checked, beats_taken, errors);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  endfunction
+
+  function automatic logic [31:0] random32();
+    prng = prng ^ (prng << 13);
+    prng = prng ^ (prng >> 7);
+    prng = prng ^ (prng << 17);
+    return prng[31:0];
+  endfunction
+
+  function automatic int pick(int n);
+    return int'(random32() % n);
+  endfunction
+
+  function automatic bit chance(int permille);
+    return int'(random32() % 1000) < permille;
+  endfunction
+
+  function automatic logic [63:0] mix(logic [63:0] value);
+    value = value ^ (value >> 33);
+    value = value * 64'hff51afd7ed558ccd;
+    value = value ^ (value >> 33);
+    value = value * 64'hc4ceb9fe1a85ec53;
+    value = value ^ (value >> 33);
+    return value;
+  endfunction
+
+  // memory contents
+
+  function automatic int permille_of(memory_t m, logic [39:0] addr, logic [7:0] kind);
+    logic [63:0] h = mix({24'd0, addr} ^ {m.fault_seed, 24'd0, kind});
+    return int'(h[31:0] % 1000);
+  endfunction
+
+  function automatic logic [31:0] memory_word(memory_t m, logic [39:0] addr);
+    logic [63:0] h = mix({24'd0, addr[39:2], 2'b00} ^ {m.data_seed, 32'h9e3779b9});
+    return h[63:32] ^ h[31:0];
+  endfunction
+
+  function automatic int forced_kind(memory_t m, logic [39:0] addr);
+    for (int i = 0; i < 4; i++)
+      if (m.forced_on[i] && m.forced_entry[40*i +: 40] == addr) return m.forced_error[i] ? 2 : 1;
+    return 0;
+  endfunction
+
+  function automatic bit entry_error(memory_t m, logic [39:0] addr);
+    return forced_kind(m, addr) == 2 || permille_of(m, addr, 8'd2) < int'(m.entry_error_pm);
+  endfunction
+
+  // junk outside the valid bit and the PPN, so that the design must mask it
+  function automatic logic [63:0] entry_word(memory_t m, logic [39:0] addr);
+    logic [63:0] h = mix({24'd0, addr} ^ {m.entry_seed, 32'h51ed270b});
+    logic [63:0] word = mix(h ^ 64'h2545f4914f6cdd1d);
+    word[39:12] = h[27:0];
+    word[0] = !(forced_kind(m, addr) == 1 || permille_of(m, addr, 8'd1) < int'(m.invalid_pm));
+    return word;
+  endfunction
+
+  function automatic bit beat_error(memory_t m, logic [39:0] tile_addr, int beat);
+    return permille_of(m, {tile_addr[39:6], 4'd0, beat[1:0]}, 8'd3) < int'(m.beat_error_pm);
+  endfunction
+
+  function automatic logic [1:0] response_code(memory_t m, logic [39:0] addr, bit error);
+    logic [63:0] h = mix({24'd0, addr} ^ {m.fault_seed, 32'h7f4a7c15});
+    if (error) return h[7] ? 2'b11 : 2'b10;
+    return h[9] ? 2'b01 : 2'b00;
+  endfunction
+
+  function automatic bit memory_faulty(memory_t m);
+    return m.invalid_pm != 0 || m.entry_error_pm != 0 || m.beat_error_pm != 0 || m.forced_on != 0;
+  endfunction
+
+  // frame geometry
+
+  function automatic void frame_derive(int f);
+    plane_set_t s = frame_set[f];
+    frame_width_tiles[f] = int'(s.width_m1) + 1;
+    frame_height_tiles[f] = int'(s.height_m1) + 1;
+    frame_tile_width[f] = (s.format == 2'd2) ? 8 : 4;
+    frame_width[f] = frame_width_tiles[f] * frame_tile_width[f];
+    frame_height[f] = frame_height_tiles[f] * 4;
+    if (s.rotation[0]) begin
+      frame_out_width[f] = frame_height[f];
+      frame_out_lines[f] = frame_width[f];
+      frame_band_lines[f] = frame_tile_width[f];
+      frame_band_tiles[f] = frame_height_tiles[f];
+      frame_tile_span[f] = 4;
+    end else begin
+      frame_out_width[f] = frame_width[f];
+      frame_out_lines[f] = frame_height[f];
+      frame_band_lines[f] = 4;
+      frame_band_tiles[f] = frame_width_tiles[f];
+      frame_tile_span[f] = frame_tile_width[f];
+    end
+    frame_tiles[f] = frame_width_tiles[f] * frame_height_tiles[f];
+    frame_pairs[f] = frame_out_width[f] * frame_out_lines[f] / 2;
+    frame_pages_per_row[f] = (frame_width_tiles[f] + 7) / 8;
+    frame_page_rows[f] = (frame_height_tiles[f] + 7) / 8;
+  endfunction
+
+  function automatic void surface_xy(int f, int x, int y, output int sx, output int sy);
+    if (frame_set[f].mirror) x = frame_out_width[f] - 1 - x;
+    case (frame_set[f].rotation)
+      2'd0: begin sx = x; sy = y; end
+      2'd1: begin sx = y; sy = frame_height[f] - 1 - x; end
+      2'd2: begin sx = frame_width[f] - 1 - x; sy = frame_height[f] - 1 - y; end
+      default: begin sx = frame_width[f] - 1 - y; sy = x; end
+    endcase
+  endfunction
+
+  function automatic void walk_tile(int f, int t, output int tx, output int ty);
+    int j = t / frame_band_tiles[f];
+    int k = t % frame_band_tiles[f];
+    bit m = frame_set[f].mirror;
+    case (frame_set[f].rotation)
+      2'd0: begin tx = m ? frame_width_tiles[f] - 1 - k : k; ty = j; end
+      2'd1: begin tx = j; ty = m ? k : frame_height_tiles[f] - 1 - k; end
+      2'd2: begin tx = m ? k : frame_width_tiles[f] - 1 - k; ty = frame_height_tiles[f] - 1 - j; end
+      default: begin tx = frame_width_tiles[f] - 1 - j; ty = m ? frame_height_tiles[f] - 1 - k : k; end
+    endcase
+  endfunction
+
+  function automatic logic [39:0] tile_va(int f, int tx, int ty);
+    logic [39:0] page = 40'((ty / 8) * frame_pages_per_row[f] + tx / 8);
+    return frame_set[f].surf_base + (page << 12) + 40'(((ty % 8) * 8 + tx % 8) * 64);
+  endfunction
+
+  function automatic logic [39:0] entry_addr(int f, logic [39:0] virtual_address);
+    return frame_set[f].pt_base + {9'd0, virtual_address[39:12], 3'b000};
+  endfunction
+
+  // 0 good, 1 invalid entry, 2 error on the entry read, 3 error on a beat
+  function automatic int tile_fault(int f, int tx, int ty, output logic [39:0] physical);
+    logic [39:0] virtual_address = tile_va(f, tx, ty);
+    logic [39:0] entry_address = entry_addr(f, virtual_address);
+    logic [63:0] entry = entry_word(frame_memory[f], entry_address);
+    physical = {entry[39:12], virtual_address[11:0]};
+    if (entry_error(frame_memory[f], entry_address)) return 2;
+    if (!entry[0]) return 1;
+    for (int b = 0; b < 4; b++)
+      if (beat_error(frame_memory[f], physical, b)) return 3;
+    return 0;
+  endfunction
+
+  function automatic bit walk_fault(int f, int t);
+    int tx, ty, cause;
+    logic [39:0] physical;
+    walk_tile(f, t, tx, ty);
+    cause = tile_fault(f, tx, ty, physical);
+    return cause == 1 || cause == 2;
+  endfunction
+
+  function automatic logic [39:0] widen(logic [1:0] format, logic [31:0] w);
+    case (format)
+      2'd1: return {{5{w[31:30]}}, w[29:20], w[19:10], w[9:0]};
+      2'd2: return {10'h3ff, w[15:11], w[15:11], w[10:5], w[10:7], w[4:0], w[4:0]};
+      default: return {w[31:24], w[31:30], w[23:16], w[23:22], w[15:8], w[15:14], w[7:0], w[7:6]};
+    endcase
+  endfunction
+
+  function automatic logic [39:0] reference_pixel(int f, int x, int y, output int cause);
+    int sx, sy, tx, ty, column, row;
+    logic [39:0] physical;
+    logic [31:0] word;
+    surface_xy(f, x, y, sx, sy);
+    tx = sx / frame_tile_width[f];
+    ty = sy / 4;
+    column = sx % frame_tile_width[f];
+    row = sy % 4;
+    cause = tile_fault(f, tx, ty, physical);
+    if (cause == 3 && !beat_error(frame_memory[f], physical, row)) cause = 0;
+    if (cause != 0) return 40'd0;
+    if (frame_tile_width[f] == 4)
+      return widen(frame_set[f].format, memory_word(frame_memory[f], physical + 40'(16 * row + 4 * column)));
+    word = memory_word(frame_memory[f], physical + 40'(16 * row + 4 * (column / 2)));
+    return widen(2'd2, (column % 2 == 1) ? {16'd0, word[31:16]} : {16'd0, word[15:0]});
+  endfunction
+
+  // {eol, sof, right, left}
+  function automatic logic [81:0] expected_pair(int f, int index, output int cause);
+    int p = 2 * index;
+    int y = p / frame_out_width[f];
+    int x = p % frame_out_width[f];
+    int left_cause, right_cause;
+    logic [39:0] left = reference_pixel(f, x, y, left_cause);
+    logic [39:0] right = reference_pixel(f, x + 1, y, right_cause);
+    cause = left_cause != 0 ? left_cause : right_cause;
+    return {x + 2 == frame_out_width[f], index == 0, right, left};
+  endfunction
+
+  // pixels in output order from the port up to the first tile that has not landed
+  function automatic int buffered_pixels(int f, int sent_pairs, int front);
+    int p = 2 * sent_pairs;
+    int ow = frame_out_width[f];
+    int y, x, j, v, fj, fk;
+    if (front >= frame_tiles[f]) return 2 * frame_pairs[f] - p;
+    y = p / ow;
+    x = p % ow;
+    j = y / frame_band_lines[f];
+    v = y % frame_band_lines[f];
+    fj = front / frame_band_tiles[f];
+    fk = front % frame_band_tiles[f];
+    if (fj < j) return 0;
+    if (fj == j) return (fk * frame_tile_span[f] > x) ? fk * frame_tile_span[f] - x : 0;
+    return (frame_band_lines[f] - v) * ow - x + (fj - j - 1) * frame_band_lines[f] * ow + fk * frame_tile_span[f];
+  endfunction
+
+  // register model
+
+  function automatic logic [31:0] register_mask(logic [11:0] addr);
+    case (addr)
+      A_IRQ_ENABLE: return 32'h0000_000F;
+      A_SURF_BASE_LO: return 32'hFFFF_F000;
+      A_SURF_BASE_HI: return 32'h0000_00FF;
+      A_PT_BASE_LO: return 32'hFFFF_FFF8;
+      A_PT_BASE_HI: return 32'h0000_00FF;
+      A_SURF_SIZE: return 32'h03FF_03FF;
+      A_FORMAT: return 32'h0000_0133;
+      A_QOS: return 32'h0000_00FF;
+      A_DEADLINE: return 32'h0000_FFFF;
+      A_VBLANK_CREDIT: return 32'h0000_FFFF;
+      default: return 32'h0;
+    endcase
+  endfunction
+
+  function automatic bit mapped(logic [11:0] addr);
+    return addr[1:0] == 2'b00 && addr <= A_ID;
+  endfunction
+
+  function automatic plane_set_t shadow_set();
+    plane_set_t s;
+    s.surf_base = {shadow[5][7:0], shadow[4][31:12], 12'd0};
+    s.pt_base = {shadow[7][7:0], shadow[6][31:3], 3'd0};
+    s.width_m1 = shadow[8][9:0];
+    s.height_m1 = shadow[8][25:16];
+    s.format = shadow[9][1:0];
+    s.rotation = shadow[9][5:4];
+    s.mirror = shadow[9][8];
+    s.qos_normal = shadow[10][3:0];
+    s.qos_urgent = shadow[10][7:4];
+    s.deadline = shadow[11][15:0];
+    s.vblank_credit = shadow[12][15:0];
+    return s;
+  endfunction
+
+  function automatic void model_write(logic [11:0] addr, logic [31:0] data, logic [3:0] strobe, longint cycle);
+    logic [31:0] bytes = {{8{strobe[3]}}, {8{strobe[2]}}, {8{strobe[1]}}, {8{strobe[0]}}};
+    int index = int'(addr[5:2]);
+    last_cfg_write = cycle;
+    case (addr)
+      A_CTRL:
+        if (strobe[0]) begin
+          if (model_enable && !data[0]) stop_plane(cycle + STOP_WINDOW);
+          model_enable = data[0];
+          if (data[1]) model_commit = 1;
+        end
+      A_IRQ_STATUS:
+        if (strobe[0]) begin
+          irq_must = irq_must & ~data[3:0];
+          irq_may = irq_may & ~data[3:0];
+          last_irq_clear = cycle;
+        end
+      A_IRQ_ENABLE, A_SURF_BASE_LO, A_SURF_BASE_HI, A_PT_BASE_LO, A_PT_BASE_HI, A_SURF_SIZE, A_FORMAT,
+      A_QOS, A_DEADLINE, A_VBLANK_CREDIT:
+        shadow[index] = ((shadow[index] & ~bytes) | (data & bytes)) & register_mask(addr);
+      default: ;
+    endcase
+  endfunction
+
+  function automatic void stop_plane(longint deadline);
+    for (int f = 0; f < frames; f++) begin
+      if (frame_running[f]) begin
+        frame_running[f] = 0;
+        if (frame_stop_at[f] > deadline) frame_stop_at[f] = deadline;
+      end
+    end
+  endfunction
+
+  // frame start, in the pixel clock's driver at the rising edge of pix_vblank
+
+  function automatic int new_frame(plane_set_t s);
+    int f = frames;
+    if (f == FRAMES) begin
+      fail("bench error: too many frames in one run");
+      finish_run();
+    end
+    frames++;
+    frame_set[f] = s;
+    frame_memory[f] = mem;
+    frame_derive(f);
+    frame_faulty[f] = memory_faulty(mem);
+    frame_running[f] = 1;
+    frame_rise[f] = core_cycle;
+    frame_stop_at[f] = 64'h7fff_ffff_ffff_ffff;
+    frame_sent[f] = 0;
+    frame_first_cycle[f] = -1;
+    frame_last_cycle[f] = -1;
+    frame_first_valid[f] = 0;
+    ar_cursor[f] = 0;
+    ar_after_last[f] = 0;
+    if (frame_faulty[f]) irq_may = irq_may | IRQ_FAULT | IRQ_READ_ERROR;
+    if (frame_pairs[f] <= FIFO_SLACK) irq_may = irq_may | IRQ_FRAME_DONE;
+    return f;
+  endfunction
+
+  function automatic void vblank_rose();
+    int f = -1;
+    if (model_enable) begin
+      if (model_commit) begin
+        active = shadow_set();
+        model_commit = 0;
+      end
+      f = new_frame(active);
+      model_frame_count++;
+      ar_next = f;
+      ar_next_since = core_cycle;
+    end
+    rise_pending = 1;
+    rise_frame = f;
+    last_rise_frame = f;
+  endfunction
+
+  // clocks
+
+  initial begin
+    init_bench();
+    clk_core = 0;
+    clk_pix = 0;
+    fork
+      forever #(core_period / 2.0) clk_core = ~clk_core;
+      begin
+        #(0.37);
+        forever #(pix_period / 2.0) clk_pix = ~clk_pix;
+      end
+      begin
+        #(watchdog_limit);
+        fail($sformatf("time-out: watchdog at %0t", $realtime));
+        finish_run();
+      end
+      write_engine();
+      read_engine();
+      command_engine();
+    join_none
+    run_test();
+    repeat (20) @(posedge clk_core);
+    finish_run();
+  end
+
+  function automatic void init_bench();
+    real period;
+    int seed;
+    errors = 0;
+    shown = 0;
+    core_period = 1.1111;
+    pix_period = 2.857;
+    if ($value$plusargs("period_ns=%f", period)) core_period = period;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    prng = 64'h9e37_79b9_7f4a_7c15;
+    if ($value$plusargs("seed=%d", seed)) prng = prng ^ 64'(seed);
+    watchdog_limit = 400000.0;
+    core_cycle = 0;
+    pix_cycle = 0;
+    model_live = 0;
+
+    rst_core_n = 0;
+    rst_cfg_n = 0;
+    rst_pix_n = 0;
+    scan_clk = 0;
+    test_mode = 0;
+    scan_en = 0;
+    scan_in = 0;
+    core_reset_edges = 0;
+    core_run_edges = 0;
+    pix_reset_edges = 0;
+    pix_run_edges = 0;
+    core_reset_pix_edges = 0;
+    cfg_reset_ticks = 0;
+    cfg_run_ticks = 0;
+    core_flush_countdown = 0;
+    core_reset_seen = 0;
+    pix_reset_seen = 0;
+    cfg_reset_seen = 0;
+    previous_cfg_phase = 0;
+
+    for (int i = 0; i < 16; i++) shadow[i] = 0;
+    model_enable = 0;
+    model_commit = 0;
+    model_frame_count = 0;
+    active = '0;
+    last_cfg_write = 0;
+    irq_must = 0;
+    irq_may = 0;
+    last_irq_clear = 0;
+    irq_high_ticks = 0;
+    irq_low_ticks = 0;
+
+    frames = 0;
+    last_rise_frame = -1;
+    for (int f = 0; f < FRAMES; f++) begin
+      frame_running[f] = 0;
+      frame_sent[f] = 0;
+      ar_cursor[f] = 0;
+    end
+
+    mem = '0;
+    mem.data_seed = 32'h1234_5678;
+    mem.entry_seed = 32'h0bad_cafe;
+    mem.fault_seed = 32'h0d15_ea5e;
+    latency_min = 20;
+    latency_max = 20;
+    r_gap_pm = 0;
+    ar_ready_pm = 1000;
+    ar_long_stall_pm = 0;
+    ar_stall_left = 0;
+    r_interleave = 0;
+    ar_hold = 0;
+    beat_limit = 3;
+    for (int i = 0; i < 1024; i++) request_busy[i] = 0;
+    request_order.delete();
+    pixel_outstanding = 0;
+    entry_outstanding = 0;
+    entry_delivered.delete();
+    entry_reads.delete();
+    first_beat_armed = 0;
+    first_beat_time = 0;
+    arready_next = 0;
+    rvalid_next = 0;
+    rlast_next = 0;
+    rid_next = 0;
+    rdata_next = 0;
+    rresp_next = 0;
+    m_axi_arready = 0;
+    m_axi_rvalid = 0;
+    m_axi_rid = 0;
+    m_axi_rdata = 0;
+    m_axi_rresp = 0;
+    m_axi_rlast = 0;
+
+    ar_frame = -1;
+    ar_next = -1;
+    ar_next_since = 0;
+    ar_previous_pending = 0;
+    ar_previous_bundle = 0;
+    pending_tile = -1;
+    pending_frame = -1;
+    requests_checked = 0;
+    ar_handshakes = 0;
+    beats_taken = 0;
+    issue_count = 0;
+    last_beat_entry = 0;
+    rready_low_run = 0;
+    for (int i = 0; i < RING; i++) landed[i] = 0;
+    frontier = 0;
+    lag_frontier = 0;
+    for (int i = 0; i < 8; i++) frontier_history[i] = 0;
+    qos_fill = 0;
+    qos_urgent_checked = 0;
+    qos_normal_checked = 0;
+
+    pix_frame = -1;
+    rise_pending = 0;
+    rise_frame = -1;
+    previous_valid = 0;
+    previous_ready = 0;
+    drop_excused = 1;
+    pairs_checked = 0;
+    faulted_pairs = 0;
+    ready_mode = READY_HIGH;
+    ready_low_pm = 0;
+    ready_period = 1;
+    ready_run = 0;
+    ready_level = 1;
+    ready_force = 0;
+    vblank_request = 0;
+    pix_vblank = 0;
+    pix_ready = 0;
+    probe_frame = -1;
+    probe_first = 0;
+    probe_last = 0;
+    probe_first_cycle = -1;
+    probe_last_cycle = -1;
+
+    cfg_ticks = 0;
+    lite_jitter = 1;
+    write_owed = 0;
+    read_owed = 0;
+    write_owed_ticks = 0;
+    read_owed_ticks = 0;
+    write_response_due = 0;
+    read_response_due = 0;
+    write_seen = 0;
+    read_seen = 0;
+    previous_awready = 0;
+    previous_bvalid = 0;
+    previous_bready = 0;
+    previous_rvalid = 0;
+    previous_rready = 0;
+    previous_bresp = 0;
+    previous_rresp_value = 0;
+    previous_rdata = 0;
+    s_axil_awaddr = 0;
+    s_axil_awprot = 0;
+    s_axil_awvalid = 0;
+    s_axil_wdata = 0;
+    s_axil_wstrb = 0;
+    s_axil_wvalid = 0;
+    s_axil_bready = 0;
+    s_axil_araddr = 0;
+    s_axil_arprot = 0;
+    s_axil_arvalid = 0;
+    s_axil_rready = 0;
+    command_requested = 0;
+    command_completed = 0;
+    write_requested = 0;
+    write_completed = 0;
+    read_requested = 0;
+    read_completed = 0;
+  endfunction
+
+  // core clock: request checks, memory model, AXI4-Lite monitor
+
+  always @(posedge clk_core) begin
+    core_cycle++;
+    if (rst_core_n) begin
+      core_reset_edges = 0;
+      core_run_edges++;
+    end else begin
+      core_reset_edges++;
+      core_run_edges = 0;
+    end
+    if (model_live && core_reset_edges >= 4) core_reset_seen = 1;
+
+    if (model_live && core_reset_seen) begin
+      core_checks();
+      memory_step();
+    end
+    previous_cfg_phase = cfg_phase;
+
+    if (cfg_phase === 1'b1 && model_live) begin
+      cfg_ticks++;
+      if (rst_cfg_n) begin
+        cfg_reset_ticks = 0;
+        cfg_run_ticks++;
+      end else begin
+        cfg_reset_ticks++;
+        cfg_run_ticks = 0;
+      end
+      if (cfg_reset_ticks >= 4) cfg_reset_seen = 1;
+      seen_awready = s_axil_awready;
+      seen_wready = s_axil_wready;
+      seen_bvalid = s_axil_bvalid;
+      seen_bresp = s_axil_bresp;
+      seen_arready = s_axil_arready;
+      seen_rvalid = s_axil_rvalid;
+      seen_rresp = s_axil_rresp;
+      seen_rdata = s_axil_rdata;
+      if (cfg_reset_seen && core_reset_seen) lite_checks();
+      -> cfg_tick;
+    end
+  end
+
+  always @(negedge clk_core) begin
+    if (errors >= 200) finish_run();
+    m_axi_arready = arready_next;
+    m_axi_rvalid = rvalid_next;
+    m_axi_rid = rid_next;
+    m_axi_rdata = rdata_next;
+    m_axi_rresp = rresp_next;
+    m_axi_rlast = rlast_next;
+    if (model_live) scan_in = 16'(random32());
+  end
+
+  function automatic void core_checks();
+    bit running = rst_core_n && core_run_edges >= 1;
+    logic [74:0] bundle = {m_axi_arid, m_axi_araddr, m_axi_arlen, m_axi_arsize, m_axi_arburst, m_axi_arlock,
+                           m_axi_arcache, m_axi_arprot, m_axi_arqos};
+    bit handshake = m_axi_arvalid && m_axi_arready;
+
+    // clk_cfg phase
+    if (core_run_edges >= 8 && cfg_phase === previous_cfg_phase)
+      fail($sformatf("cfg_phase did not alternate (%b twice)", cfg_phase));
+    if (core_reset_edges >= 5 && cfg_phase !== 1'b0) fail("cfg_phase high during a core reset");
+
+    // AXI4-Lite ready outputs are masked in a core reset
+    if (core_reset_edges >= 3 && (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_arready !== 1'b0))
+      fail("AXI4-Lite ready high during a core reset");
+
+    // the AR register sits behind a gate that may start closed, and the enable register opens it one edge
+    // after the synchronizer, so the register is first seen reset at the fifth edge
+    if (core_reset_edges >= 5 && m_axi_arvalid !== 1'b0) fail("m_axi_arvalid high during a core reset");
+    if (!running) begin
+      ar_previous_pending = 0;
+      rready_low_run = 0;
+      return;
+    end
+
+    // request channel
+    if (m_axi_arvalid !== 1'b0 && m_axi_arvalid !== 1'b1) fail("m_axi_arvalid unknown");
+    if (ar_previous_pending) begin
+      if (m_axi_arvalid !== 1'b1) fail("m_axi_arvalid dropped while the request was stalled");
+      else if (bundle !== ar_previous_bundle)
+        fail($sformatf("AR fields changed while stalled: %h -> %h", ar_previous_bundle, bundle));
+    end else if (m_axi_arvalid === 1'b1) begin
+      check_request();
+    end
+    if (handshake) accept_request();
+    ar_previous_pending = m_axi_arvalid === 1'b1 && !m_axi_arready;
+    ar_previous_bundle = bundle;
+
+    // read data channel
+    if (core_run_edges >= 4) begin
+      if (m_axi_rready !== 1'b1) begin
+        rready_low_run++;
+        if (!last_beat_entry) fail("m_axi_rready low with no page-table beat waiting");
+        if (rready_low_run > 32) fail("m_axi_rready low for over 32 cycles");
+      end else begin
+        rready_low_run = 0;
+        last_beat_entry = 0;
+      end
+    end
+    if (m_axi_rvalid && m_axi_rready === 1'b1) take_beat();
+
+    qos_track();
+  endfunction
+
+  // attribute a new request to a frame, moving to a started frame once the old one is drained
+
+  function automatic int attribute_request(bit pixel);
+    int outstanding = pixel_outstanding + entry_outstanding;
+    bit in_window = core_cycle <= ar_next_since + SWITCH_WINDOW;
+    bit old_live = ar_frame >= 0 && frame_running[ar_frame];
+    if (ar_next < 0) return ar_frame;
+    if (in_window && old_live) begin
+      if (pixel && matches_next_tile(ar_frame)) return ar_frame;
+      if (!pixel && outstanding > 0 && entry_in_frame(ar_frame, m_axi_araddr)) return ar_frame;
+    end
+    if (outstanding != 0)
+      fail($sformatf("request of frame %0d presented while %0d reads of the previous frame are outstanding",
+                     ar_next, outstanding));
+    if (ar_frame >= 0) frame_running[ar_frame] = 0;
+    ar_frame = ar_next;
+    ar_next = -1;
+    advance_cursor(ar_frame);
+    for (int i = 0; i < RING; i++) landed[i] = 0;
+    frontier = 0;
+    lag_frontier = 0;
+    for (int i = 0; i < 8; i++) frontier_history[i] = 0;
+    qos_fill = 0;
+    issue_count = 0;
+    entry_reads.delete();
+    return ar_frame;
+  endfunction
+
+  function automatic void advance_cursor(int f);
+    while (ar_cursor[f] < frame_tiles[f] && walk_fault(f, ar_cursor[f])) ar_cursor[f]++;
+  endfunction
+
+  function automatic bit matches_next_tile(int f);
+    int tx, ty;
+    logic [39:0] physical;
+    int t = ar_cursor[f];
+    if (t >= frame_tiles[f]) return 0;
+    walk_tile(f, t, tx, ty);
+    void'(tile_fault(f, tx, ty, physical));
+    return m_axi_arid[8:0] == 9'(t % SLOTS) && m_axi_araddr == physical;
+  endfunction
+
+  function automatic int page_of_tile(int f, int t);
+    int tx, ty;
+    walk_tile(f, t, tx, ty);
+    return (ty / 8) * frame_pages_per_row[f] + tx / 8;
+  endfunction
+
+  // the walk sits between the tile after the last burst and a few tiles past the next one to issue, and the
+  // prefetcher at most one band further. Faulted tiles are passed without a burst, so the low end stays put.
+  function automatic bit entry_within_reach(int f, logic [39:0] addr);
+    logic [39:0] offset = addr - frame_set[f].pt_base;
+    int page = int'(offset[30:3] - frame_set[f].surf_base[39:12]);
+    int walk_limit = ar_cursor[f] + 8;
+    int last = (walk_limit / frame_band_tiles[f] + 2) * frame_band_tiles[f] - 1;
+    if (last >= frame_tiles[f]) last = frame_tiles[f] - 1;
+    for (int t = ar_after_last[f]; t <= last; t++)
+      if (page_of_tile(f, t) == page) return 1;
+    return 0;
+  endfunction
+
+  function automatic bit entry_in_frame(int f, logic [39:0] addr);
+    logic [39:0] offset = addr - frame_set[f].pt_base;
+    logic [27:0] page = offset[30:3] - frame_set[f].surf_base[39:12];
+    if (offset[39:31] != 0 || offset[2:0] != 0) return 0;
+    return int'(page) < frame_pages_per_row[f] * frame_page_rows[f];
+  endfunction
+
+  function automatic void check_request();
+    bit pixel = !m_axi_arid[9];
+    int f, t, tx, ty, px, py, sx, sy;
+    logic [39:0] physical, virtual_address, entry_address;
+    requests_checked++;
+    pending_tile = -1;
+    pending_frame = -1;
+
+    if (m_axi_arburst !== 2'b01 || m_axi_arlock !== 1'b0 || m_axi_arcache !== 4'b0010 || m_axi_arprot !== 3'b010)
+      fail($sformatf("AR attributes burst %b lock %b cache %b prot %b", m_axi_arburst, m_axi_arlock,
+                     m_axi_arcache, m_axi_arprot));
+    if (pixel) begin
+      if (m_axi_arlen !== 8'd3 || m_axi_arsize !== 3'd4 || m_axi_araddr[5:0] !== 6'd0)
+        fail($sformatf("pixel burst len %0d size %0d addr %h", m_axi_arlen, m_axi_arsize, m_axi_araddr));
+      if (pixel_outstanding >= SLOTS) fail("more than 512 pixel bursts outstanding");
+    end else begin
+      if (m_axi_arlen !== 8'd0 || m_axi_arsize !== 3'd3 || m_axi_araddr[2:0] !== 3'd0)
+        fail($sformatf("page-table read len %0d size %0d addr %h", m_axi_arlen, m_axi_arsize, m_axi_araddr));
+      if (entry_outstanding >= 4) fail("more than four page-table reads outstanding");
+    end
+    if (request_busy[m_axi_arid]) fail($sformatf("ARID %h reused while outstanding", m_axi_arid));
+
+    f = attribute_request(pixel);
+    if (f < 0) begin
+      fail($sformatf("request with no frame started: id %h addr %h", m_axi_arid, m_axi_araddr));
+      return;
+    end
+    if (core_cycle > frame_stop_at[f])
+      fail($sformatf("request of frame %0d after the plane was stopped: id %h addr %h", f, m_axi_arid, m_axi_araddr));
+    qos_check(f);
+
+    if (!pixel) begin
+      if (!entry_in_frame(f, m_axi_araddr))
+        fail($sformatf("page-table read at %h outside the entries of frame %0d", m_axi_araddr, f));
+      else if (!entry_within_reach(f, m_axi_araddr))
+        fail($sformatf("page-table read at %h for a page outside tiles %0d to one band past %0d of frame %0d",
+                       m_axi_araddr, ar_after_last[f], ar_cursor[f], f));
+      entry_reads[longint'(m_axi_araddr)] = entry_reads.exists(longint'(m_axi_araddr)) ?
+                                            entry_reads[longint'(m_axi_araddr)] + 1 : 1;
+      pending_frame = f;
+      return;
+    end
+
+    t = ar_cursor[f];
+    if (t >= frame_tiles[f]) begin
+      fail($sformatf("pixel burst beyond the last tile of frame %0d: id %h addr %h", f, m_axi_arid, m_axi_araddr));
+      return;
+    end
+    walk_tile(f, t, tx, ty);
+    px = (t % frame_band_tiles[f]) * frame_tile_span[f];
+    py = (t / frame_band_tiles[f]) * frame_band_lines[f];
+    surface_xy(f, px, py, sx, sy);
+    if (sx / frame_tile_width[f] != tx || sy / 4 != ty)
+      fail($sformatf("bench error: walk order and output order disagree at tile %0d", t));
+    void'(tile_fault(f, tx, ty, physical));
+    if (m_axi_arid[8:0] !== 9'(t % SLOTS) || m_axi_araddr !== physical)
+      fail($sformatf("pixel burst mismatch in frame %0d tile %0d (%0d,%0d): expected id %0d addr %h, got %0d %h",
+                     f, t, tx, ty, t % SLOTS, physical, m_axi_arid[8:0], m_axi_araddr));
+    virtual_address = tile_va(f, tx, ty);
+    entry_address = entry_addr(f, virtual_address);
+    if (!entry_delivered.exists(longint'(entry_address)) || entry_delivered[longint'(entry_address)] <= frame_rise[f])
+      fail($sformatf("pixel burst for tile %0d before its page-table entry %h was read in frame %0d",
+                     t, entry_address, f));
+
+    // a slot is reissued only after its band has been read out
+    if (t >= SLOTS && pix_frame == f) begin
+      int old_band = (t - SLOTS) / frame_band_tiles[f];
+      int band_end = (old_band + 1) * frame_band_lines[f] * frame_out_width[f];
+      if (2 * (frame_sent[f] + FIFO_SLACK) < band_end)
+        fail($sformatf("slot %0d reissued for tile %0d while band %0d is unsent (%0d pixels sent)",
+                       t % SLOTS, t, old_band, 2 * frame_sent[f]));
+    end
+
+    pending_tile = t;
+    pending_frame = f;
+    ar_after_last[f] = t + 1;
+    ar_cursor[f] = t + 1;
+    advance_cursor(f);
+  endfunction
+
+  function automatic void accept_request();
+    int id = int'(m_axi_arid);
+    ar_handshakes++;
+    if (request_busy[id]) return;
+    request_busy[id] = 1;
+    request_addr[id] = m_axi_araddr;
+    request_length[id] = int'(m_axi_arlen) + 1;
+    request_beat[id] = 0;
+    request_tile[id] = m_axi_arid[9] ? -1 : pending_tile;
+    request_frame[id] = pending_frame;
+    request_ready_at[id] = core_cycle + latency_min;
+    if (latency_max > latency_min) request_ready_at[id] += pick(latency_max - latency_min + 1);
+    request_order.push_back(id);
+    if (m_axi_arid[9]) entry_outstanding++;
+    else begin
+      pixel_outstanding++;
+      if (pending_frame == ar_frame && pending_frame >= 0 && issue_count < 1024) begin
+        issue_stamp[issue_count] = core_cycle;
+        issue_count++;
+      end
+    end
+  endfunction
+
+  function automatic void take_beat();
+    int id = int'(m_axi_rid);
+    beats_taken++;
+    last_beat_entry = m_axi_rid[9];
+    if (!request_busy[id]) return;
+    if (first_beat_armed && !m_axi_rid[9] && m_axi_rid[8:0] == 0 && request_beat[id] == 0) begin
+      first_beat_time = $realtime;
+      first_beat_armed = 0;
+    end
+    request_beat[id]++;
+    if (request_beat[id] < request_length[id]) return;
+    if (m_axi_rid[9]) begin
+      entry_outstanding--;
+      entry_delivered[longint'(request_addr[id])] = core_cycle;
+    end else begin
+      pixel_outstanding--;
+      if (request_frame[id] == ar_frame && request_tile[id] >= 0) landed[request_tile[id] % RING] = 1;
+    end
+    request_busy[id] = 0;
+    for (int i = 0; i < request_order.size(); i++)
+      if (request_order[i] == id) begin
+        request_order.delete(i);
+        break;
+      end
+  endfunction
+
+  // ARQOS against the buffered-pixel rule, with the design's delays as margins
+
+  // a translation-faulted tile lands when the walk passes it, which needs its entry
+  function automatic bit fault_settled(int f, int t);
+    int tx, ty;
+    logic [39:0] entry_address;
+    if (!walk_fault(f, t)) return 1;
+    walk_tile(f, t, tx, ty);
+    entry_address = entry_addr(f, tile_va(f, tx, ty));
+    return entry_delivered.exists(longint'(entry_address)) && entry_delivered[longint'(entry_address)] > frame_rise[f]
+           && entry_delivered[longint'(entry_address)] + 8 < core_cycle;
+  endfunction
+
+
+  function automatic void qos_track();
+    int f = ar_frame;
+    int credit, high, low;
+    if (f < 0 || ar_next >= 0 || pix_frame != f || !frame_running[f]) begin
+      qos_fill = 0;
+      return;
+    end
+    while (frontier < ar_cursor[f] && (landed[frontier % RING] || walk_fault(f, frontier))) begin
+      landed[frontier % RING] = 0;
+      frontier++;
+    end
+    for (int i = 7; i > 0; i--) frontier_history[i] = frontier_history[i - 1];
+    frontier_history[0] = frontier;
+    if (lag_frontier > frontier_history[6]) lag_frontier = frontier_history[6];
+    else if (lag_frontier < frontier_history[6] && fault_settled(f, lag_frontier)) lag_frontier++;
+    credit = pix_vblank ? int'(frame_set[f].vblank_credit) : 0;
+    high = buffered_pixels(f, frame_sent[f], frontier) + credit;
+    low = buffered_pixels(f, frame_sent[f], lag_frontier) + credit;
+    for (int i = QOS_HISTORY - 1; i > 0; i--) begin
+      qos_high[i] = qos_high[i - 1];
+      qos_low[i] = qos_low[i - 1];
+    end
+    qos_high[0] = high;
+    qos_low[0] = low;
+    if (qos_fill < QOS_HISTORY) qos_fill++;
+  endfunction
+
+  function automatic void qos_check(int f);
+    int high = 0, low = 32'h7fff_ffff;
+    int deadline = int'(frame_set[f].deadline);
+    if (f != ar_frame || qos_fill < QOS_HISTORY || core_cycle < frame_rise[f] + 64) return;
+    for (int i = 0; i < QOS_HISTORY; i++) begin
+      if (qos_high[i] > high) high = qos_high[i];
+      if (qos_low[i] < low) low = qos_low[i];
+    end
+    if (high + QOS_MARGIN < deadline) begin
+      qos_urgent_checked++;
+      if (m_axi_arqos !== frame_set[f].qos_urgent)
+        fail($sformatf("ARQOS %h, expected urgent %h with at most %0d pixels buffered (deadline %0d)",
+                       m_axi_arqos, frame_set[f].qos_urgent, high, deadline));
+    end else if (low - QOS_MARGIN > deadline) begin
+      qos_normal_checked++;
+      if (m_axi_arqos !== frame_set[f].qos_normal)
+        fail($sformatf("ARQOS %h, expected normal %h with at least %0d pixels buffered (deadline %0d)",
+                       m_axi_arqos, frame_set[f].qos_normal, low, deadline));
+    end
+  endfunction
+
+  // memory: AR acceptance pattern and R beats, one per cycle at most
+
+  function automatic void memory_step();
+    bit busy = m_axi_rvalid && !(m_axi_rready === 1'b1);
+    int id;
+    if (!rst_core_n) begin
+      arready_next = 0;
+      rvalid_next = 0;
+      return;
+    end
+
+    if (ar_hold) arready_next = 0;
+    else if (ar_stall_left > 0) begin
+      ar_stall_left--;
+      arready_next = 0;
+    end else if (ar_long_stall_pm > 0 && chance(ar_long_stall_pm)) begin
+      ar_stall_left = 20 + pick(40);
+      arready_next = 0;
+    end else arready_next = chance(ar_ready_pm);
+
+    if (busy) return;
+    rvalid_next = 0;
+    if (r_gap_pm > 0 && chance(r_gap_pm)) return;
+    id = choose_request();
+    if (id < 0) return;
+    rvalid_next = 1;
+    rid_next = 10'(id);
+    rlast_next = request_beat[id] == request_length[id] - 1;
+    if (id >= SLOTS) begin
+      logic [63:0] entry = entry_word(mem, request_addr[id]);
+      logic [63:0] junk = mix({24'd0, request_addr[id]} ^ 64'h0123_4567_89ab_cdef);
+      rdata_next = request_addr[id][3] ? {entry, junk} : {junk, entry};
+      rresp_next = response_code(mem, request_addr[id], entry_error(mem, request_addr[id]));
+    end else begin
+      logic [39:0] addr = request_addr[id] + 40'(16 * request_beat[id]);
+      for (int i = 0; i < 4; i++) rdata_next[32*i +: 32] = memory_word(mem, addr + 40'(4 * i));
+      rresp_next = response_code(mem, addr, beat_error(mem, request_addr[id], request_beat[id]));
+    end
+  endfunction
+
+  function automatic int choose_request();
+    int candidates [8];
+    int count = 0;
+    for (int i = 0; i < request_order.size() && i < 64 && count < 8; i++) begin
+      int id = request_order[i];
+      if (request_ready_at[id] <= core_cycle && (id >= SLOTS || request_beat[id] <= beat_limit)) begin
+        candidates[count] = id;
+        count++;
+        if (!r_interleave) break;
+      end
+    end
+    if (count == 0) return -1;
+    return candidates[r_interleave ? pick(count) : 0];
+  endfunction
+
+  function automatic void memory_flush();
+    for (int i = 0; i < 1024; i++) request_busy[i] = 0;
+    request_order.delete();
+    pixel_outstanding = 0;
+    entry_outstanding = 0;
+    arready_next = 0;
+    rvalid_next = 0;
+    m_axi_arready = 0;
+    m_axi_rvalid = 0;
+    last_beat_entry = 0;
+  endfunction
+
+  // AXI4-Lite slave protocol, at clk_cfg edges
+
+  function automatic void lite_checks();
+    bit write_taken = s_axil_awvalid && seen_awready;
+    bit read_taken = s_axil_arvalid && seen_arready;
+
+    // two synchronizer edges after a configuration reset, ready rises in the cycle after the valids are
+    // first seen, and the response in the cycle after that
+    bit write_eligible = s_axil_awvalid && s_axil_wvalid && cfg_run_ticks >= 3 && !write_owed;
+    bit read_eligible = s_axil_arvalid && cfg_run_ticks >= 3 && !read_owed;
+    if (write_eligible && seen_awready !== (write_seen > 0))
+      fail($sformatf("s_axil_awready %b after the write was seen for %0d cycles", seen_awready, write_seen));
+    if (read_eligible && seen_arready !== (read_seen > 0))
+      fail($sformatf("s_axil_arready %b after the read was seen for %0d cycles", seen_arready, read_seen));
+    if (write_response_due && !seen_bvalid) fail("no write response in the cycle after the write was accepted");
+    if (read_response_due && !seen_rvalid) fail("no read response in the cycle after the read was accepted");
+    write_seen = write_eligible && !write_taken ? write_seen + 1 : 0;
+    read_seen = read_eligible && !read_taken ? read_seen + 1 : 0;
+    write_response_due = write_taken;
+    read_response_due = read_taken;
+
+    if (cfg_reset_ticks >= 3 && (seen_awready || seen_wready || seen_arready))
+      fail("AXI4-Lite ready high during a configuration reset");
+    if (cfg_reset_ticks >= 4) begin
+      if (seen_bvalid || seen_rvalid) fail("AXI4-Lite response valid during a configuration reset");
+      write_owed = 0;
+      read_owed = 0;
+    end
+    if (seen_awready !== seen_wready) fail("s_axil_awready and s_axil_wready differ");
+    if (seen_awready && !(s_axil_awvalid && s_axil_wvalid))
+      fail("s_axil_awready high without address and data valid");
+    if (seen_awready && previous_awready) fail("s_axil_awready high for two cycles");
+    if (seen_arready && !s_axil_arvalid) fail("s_axil_arready high without s_axil_arvalid");
+
+    // write response
+    if (previous_bvalid && !previous_bready && (!seen_bvalid || seen_bresp !== previous_bresp))
+      fail("write response changed before it was taken");
+    if (seen_bvalid && !write_owed) fail("write response with no write accepted");
+    if (seen_bvalid && s_axil_bready) write_owed = 0;
+    if (write_taken) begin
+      if (write_owed) fail("write accepted before the previous response was taken");
+      write_owed = 1;
+      write_owed_ticks = 0;
+    end else if (write_owed) begin
+      write_owed_ticks++;
+    end
+    if (write_owed && write_owed_ticks > 64) begin
+      fail("time-out: no write response in 64 clk_cfg cycles");
+      write_owed = 0;
+    end
+
+    // read response
+    if (previous_rvalid && !previous_rready &&
+        (!seen_rvalid || seen_rresp !== previous_rresp_value || seen_rdata !== previous_rdata))
+      fail("read response changed before it was taken");
+    if (seen_rvalid && !read_owed) fail("read response with no read accepted");
+    if (seen_rvalid && s_axil_rready) read_owed = 0;
+    if (read_taken) begin
+      if (read_owed) fail("read accepted before the previous response was taken");
+      read_owed = 1;
+      read_owed_ticks = 0;
+    end else if (read_owed) begin
+      read_owed_ticks++;
+    end
+    if (read_owed && read_owed_ticks > 64) begin
+      fail("time-out: no read response in 64 clk_cfg cycles");
+      read_owed = 0;
+    end
+
+    // irq follows the model once a condition has held for eight edges, which covers the model's lag
+    if ((irq_must & shadow[3][3:0]) != 0) irq_high_ticks++;
+    else irq_high_ticks = 0;
+    if (((irq_must | irq_may) & shadow[3][3:0]) == 0 || cfg_reset_ticks >= 4) irq_low_ticks++;
+    else irq_low_ticks = 0;
+    if (irq_high_ticks >= 8 && irq !== 1'b1)
+      fail($sformatf("irq low with IRQ_STATUS bits %b set and IRQ_ENABLE %b", irq_must, shadow[3][3:0]));
+    if (irq_low_ticks >= 8 && irq !== 1'b0)
+      fail($sformatf("irq high with no enabled IRQ_STATUS bit possible (enable %b)", shadow[3][3:0]));
+
+    previous_awready = seen_awready;
+    previous_bvalid = seen_bvalid;
+    previous_bready = s_axil_bready;
+    previous_bresp = seen_bresp;
+    previous_rvalid = seen_rvalid;
+    previous_rready = s_axil_rready;
+    previous_rresp_value = seen_rresp;
+    previous_rdata = seen_rdata;
+  endfunction
+
+  // pixel clock: egress checks and the blender's drive
+
+  always @(posedge clk_pix) begin
+    pix_cycle++;
+    if (rst_pix_n) begin
+      pix_reset_edges = 0;
+      pix_run_edges++;
+    end else begin
+      pix_reset_edges++;
+      pix_run_edges = 0;
+    end
+    if (rst_core_n) core_reset_pix_edges = 0;
+    else core_reset_pix_edges++;
+    if (model_live && pix_reset_edges >= 4) pix_reset_seen = 1;
+    if (model_live && pix_reset_seen && core_reset_seen) egress_checks();
+  end
+
+  always @(negedge clk_pix) begin
+    if (model_live && vblank_request && !pix_vblank) vblank_rose();
+    pix_vblank = vblank_request;
+    case (ready_mode)
+      READY_HIGH: pix_ready = 1;
+      READY_RANDOM: begin
+        if (ready_run == 0) begin
+          ready_level = !chance(ready_low_pm);
+          ready_run = 1 + pick(8);
+        end
+        ready_run--;
+        pix_ready = ready_level;
+      end
+      READY_PERIODIC: pix_ready = (pix_cycle % ready_period) == 0;
+      default: pix_ready = ready_force;
+    endcase
+  end
+
+  function automatic void egress_checks();
+    bit held_low = pix_reset_edges >= 4 || core_reset_pix_edges >= FLUSH_EDGES;
+    bit excuse = drop_excused;
+    int cause, f;
+    logic [81:0] expected, got;
+
+    if (core_flush_countdown > 0) begin
+      core_flush_countdown--;
+      if (core_flush_countdown == 0) pix_frame = -1;
+    end
+    if (pix_reset_edges == 4) pix_frame = -1;
+    if (held_low && pix_valid !== 1'b0) fail("pix_valid high while the egress FIFO is in reset");
+    if (pix_valid !== 1'b0 && pix_valid !== 1'b1) fail("pix_valid unknown");
+
+    if (pix_valid === 1'b1 && !held_low) begin
+      f = pix_frame;
+      if (f < 0 || frame_sent[f] >= frame_pairs[f]) begin
+        fail($sformatf("pix_valid with no pair due (frame %0d), data %h sof %b eol %b",
+                       f, pix_data, pix_sof, pix_eol));
+      end else begin
+        if (frame_first_valid[f] == 0) frame_first_valid[f] = $realtime;
+        expected = expected_pair(f, frame_sent[f], cause);
+        got = {pix_eol, pix_sof, pix_data};
+        if (got !== expected) begin
+          int p = 2 * frame_sent[f];
+          fail($sformatf("pixel mismatch in frame %0d pair %0d (x %0d, line %0d): expected %b%b %h %h, got %b%b %h %h",
+                         f, frame_sent[f], p % frame_out_width[f], p / frame_out_width[f], expected[81], expected[80],
+                         expected[79:40], expected[39:0], got[81], got[80], got[79:40], got[39:0]));
+        end
+        if (pix_ready) sent_pair(f, cause);
+      end
+    end
+
+    if (previous_valid && !previous_ready && pix_valid !== 1'b1 && !excuse)
+      fail("pix_valid dropped before the pair was taken");
+    drop_excused = !rst_pix_n || !rst_core_n || pix_run_edges < FLUSH_EDGES || core_flush_countdown > 0;
+    previous_valid = pix_valid === 1'b1 && !held_low;
+    previous_ready = pix_ready;
+
+    if (rise_pending) begin
+      rise_pending = 0;
+      drop_excused = 1;
+      f = pix_frame;
+      if (f >= 0 && frame_sent[f] < frame_pairs[f]) begin
+        if (frame_running[f] && frame_sent[f] < frame_pairs[f] - 4 && frame_rise[f] > last_irq_clear)
+          irq_must |= IRQ_UNDERRUN;
+        else
+          irq_may |= IRQ_UNDERRUN;
+      end
+      pix_frame = rise_frame;
+    end
+  endfunction
+
+  function automatic void sent_pair(int f, int cause);
+    bit clean = frame_rise[f] > last_irq_clear;
+    if (frame_first_cycle[f] < 0) frame_first_cycle[f] = pix_cycle;
+    frame_last_cycle[f] = pix_cycle;
+    if (f == probe_frame && frame_sent[f] == probe_first) probe_first_cycle = pix_cycle;
+    if (f == probe_frame && frame_sent[f] == probe_last) probe_last_cycle = pix_cycle;
+    frame_sent[f]++;
+    pairs_checked++;
+    if (cause != 0) faulted_pairs++;
+    if (frame_sent[f] >= frame_pairs[f] - FIFO_SLACK) irq_may |= IRQ_FRAME_DONE;
+    if (frame_sent[f] == frame_pairs[f] && clean) irq_must |= IRQ_FRAME_DONE;
+    if (frame_faulty[f]) irq_may |= IRQ_FAULT | IRQ_READ_ERROR;
+    if (clean && cause == 1) irq_must |= IRQ_FAULT;
+    if (clean && cause == 3) irq_must |= IRQ_READ_ERROR;
+  endfunction
+
+  // AXI4-Lite master, driven after the clk_cfg edge and sampled at the next one
+
+  task automatic lite_align();
+    @(cfg_tick);
+    @(negedge clk_core);
+  endtask
+
+  task automatic lite_write(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strobe,
+                            input bit align, output logic [1:0] resp, output longint accept_cycle,
+                            output longint accept_tick);
+    int address_delay = lite_jitter ? pick(3) : 0;
+    int data_delay = lite_jitter ? pick(3) : 0;
+    int response_delay = lite_jitter ? pick(3) : 0;
+    int t = 0;
+    bit address_done = 0, data_done = 0;
+    logic [31:0] prot = random32();
+    resp = 2'bxx;
+    accept_cycle = 0;
+    accept_tick = 0;
+    if (align) lite_align();
+    else @(negedge clk_core);
+    s_axil_awaddr = addr;
+    s_axil_awprot = prot[2:0];
+    s_axil_wdata = data;
+    s_axil_wstrb = strobe;
+    while (!(address_done && data_done)) begin
+      if (!address_done) s_axil_awvalid = t >= address_delay;
+      if (!data_done) s_axil_wvalid = t >= data_delay;
+      @(cfg_tick);
+      if (s_axil_awvalid && seen_awready) address_done = 1;
+      if (s_axil_wvalid && seen_wready) data_done = 1;
+      if (address_done && data_done && accept_cycle == 0) begin
+        accept_cycle = core_cycle;
+        accept_tick = cfg_ticks;
+        model_write(addr, data, strobe, core_cycle);
+      end
+      @(negedge clk_core);
+      if (address_done) begin
+        s_axil_awvalid = 0;
+        s_axil_awaddr = 12'(random32());
+      end
+      if (data_done) begin
+        s_axil_wvalid = 0;
+        s_axil_wdata = random32();
+        s_axil_wstrb = 4'(random32());
+      end
+      t++;
+      if (t > 400) begin
+        fail($sformatf("time-out: AXI4-Lite write to %h not accepted", addr));
+        s_axil_awvalid = 0;
+        s_axil_wvalid = 0;
+        return;
+      end
+    end
+    t = 0;
+    forever begin
+      s_axil_bready = t >= response_delay;
+      @(cfg_tick);
+      if (s_axil_bready && seen_bvalid) begin
+        resp = seen_bresp;
+        break;
+      end
+      @(negedge clk_core);
+      t++;
+      if (t > 400) begin
+        fail($sformatf("time-out: no AXI4-Lite write response for %h", addr));
+        break;
+      end
+    end
+    @(negedge clk_core);
+    s_axil_bready = 0;
+  endtask
+
+  task automatic lite_read(input logic [11:0] addr, input bit align, output logic [31:0] data,
+                           output logic [1:0] resp, output longint accept_cycle, output longint accept_tick);
+    int address_delay = lite_jitter ? pick(3) : 0;
+    int response_delay = lite_jitter ? pick(3) : 0;
+    int t = 0;
+    logic [31:0] prot = random32();
+    data = 'x;
+    resp = 2'bxx;
+    accept_cycle = 0;
+    accept_tick = 0;
+    if (align) lite_align();
+    else @(negedge clk_core);
+    s_axil_araddr = addr;
+    s_axil_arprot = prot[2:0];
+    forever begin
+      s_axil_arvalid = t >= address_delay;
+      @(cfg_tick);
+      if (s_axil_arvalid && seen_arready) begin
+        accept_cycle = core_cycle;
+        accept_tick = cfg_ticks;
+        break;
+      end
+      @(negedge clk_core);
+      t++;
+      if (t > 400) begin
+        fail($sformatf("time-out: AXI4-Lite read of %h not accepted", addr));
+        s_axil_arvalid = 0;
+        return;
+      end
+    end
+    @(negedge clk_core);
+    s_axil_arvalid = 0;
+    s_axil_araddr = 12'(random32());
+    t = 0;
+    forever begin
+      s_axil_rready = t >= response_delay;
+      @(cfg_tick);
+      if (s_axil_rready && seen_rvalid) begin
+        data = seen_rdata;
+        resp = seen_rresp;
+        break;
+      end
+      @(negedge clk_core);
+      t++;
+      if (t > 400) begin
+        fail($sformatf("time-out: no AXI4-Lite read response for %h", addr));
+        break;
+      end
+    end
+    @(negedge clk_core);
+    s_axil_rready = 0;
+  endtask
+
+  // access engines, so that every register access is a short request to one process per channel
+
+  task automatic write_engine();
+    forever begin
+      wait (write_requested != write_completed);
+      lite_write(write_addr, write_data, write_strobe, write_aligned, write_resp, write_cycle, write_tick);
+      if (write_cycle != 0) begin
+        if (write_resp !== (mapped(write_addr) ? 2'b00 : 2'b10))
+          fail($sformatf("write to %h answered %b", write_addr, write_resp));
+      end
+      write_completed++;
+    end
+  endtask
+
+  task automatic read_engine();
+    logic [31:0] expected;
+    forever begin
+      wait (read_requested != read_completed);
+      lite_read(read_addr, read_aligned, read_value, read_resp, read_cycle, read_tick);
+      if (read_cycle != 0) begin
+        if (read_resp !== (mapped(read_addr) ? 2'b00 : 2'b10))
+          fail($sformatf("read of %h answered %b", read_addr, read_resp));
+        expected = model_value(read_addr, read_value);
+        if (read_compare && read_value !== expected)
+          fail($sformatf("register %h reads %h, expected %h", read_addr, read_value, expected));
+      end
+      read_completed++;
+    end
+  endtask
+
+  // STATUS and IRQ_STATUS have their own checks
+  function automatic logic [31:0] model_value(logic [11:0] addr, logic [31:0] seen);
+    if (!mapped(addr)) return 32'd0;
+    case (addr)
+      A_CTRL: return {30'd0, model_commit, model_enable};
+      A_FRAME_COUNT: return {16'd0, 16'(model_frame_count)};
+      A_ID: return ID_VALUE;
+      A_STATUS, A_IRQ_STATUS: return seen;
+      default: return shadow[addr[5:2]];
+    endcase
+  endfunction
+
+  task automatic reg_write(logic [11:0] addr, logic [31:0] data, logic [3:0] strobe = 4'hF);
+    write_addr = addr;
+    write_data = data;
+    write_strobe = strobe;
+    write_aligned = 1;
+    write_requested++;
+    wait (write_completed == write_requested);
+  endtask
+
+  task automatic reg_read(logic [11:0] addr, output logic [31:0] data);
+    read_addr = addr;
+    read_aligned = 1;
+    read_compare = 0;
+    read_requested++;
+    wait (read_completed == read_requested);
+    data = read_value;
+  endtask
+
+  task automatic reg_check(logic [11:0] addr);
+    read_addr = addr;
+    read_aligned = 1;
+    read_compare = 1;
+    read_requested++;
+    wait (read_completed == read_requested);
+  endtask
+
+  task automatic check_registers_body();
+    for (int a = 0; a <= 14; a++) reg_check(12'(4 * a));
+  endtask
+
+  task automatic check_irq_status_body();
+    logic [31:0] data;
+    logic [3:0] must = irq_must;
+    reg_read(A_IRQ_STATUS, data);
+    if (data[31:4] != 0 || (data[3:0] & must) != must || (data[3:0] & ~(irq_must | irq_may)) != 0)
+      fail($sformatf("IRQ_STATUS %b, expected bits %b set and no bits outside %b",
+                     data[3:0], must, irq_must | irq_may));
+  endtask
+
+  task automatic check_irq_pin_body();
+    logic [31:0] first, second, enable;
+    logic line;
+    reg_read(A_IRQ_STATUS, first);
+    reg_read(A_IRQ_ENABLE, enable);
+    @(cfg_tick);
+    line = irq;
+    reg_read(A_IRQ_STATUS, second);
+    if (first == second && line !== |(first[3:0] & enable[3:0]))
+      fail($sformatf("irq %b with IRQ_STATUS %b and IRQ_ENABLE %b", line, first[3:0], enable[3:0]));
+  endtask
+
+  task automatic clear_irq();
+    reg_write(A_IRQ_STATUS, 32'hF);
+  endtask
+
+  task automatic check_status(logic [3:0] expected, logic [3:0] care);
+    logic [31:0] data;
+    reg_read(A_STATUS, data);
+    if (data[31:4] != 0 || ((data[3:0] ^ expected) & care) != 0)
+      fail($sformatf("STATUS %b, expected %b in bits %b", data[3:0], expected, care));
+  endtask
+
+  task automatic wait_stopped(realtime timeout);
+    logic [31:0] data;
+    realtime limit = $realtime + timeout;
+    do reg_read(A_STATUS, data);
+    while (!(data[2] && !data[1]) && $realtime < limit);
+    if (!(data[2] && !data[1])) fail($sformatf("time-out: STATUS %b, plane not stopped", data[3:0]));
+    else if (pixel_outstanding + entry_outstanding != 0)
+      fail($sformatf("STATUS.stopped with %0d reads outstanding", pixel_outstanding + entry_outstanding));
+    if (data[0] !== model_enable) fail($sformatf("STATUS.enable %b, CTRL.enable %b", data[0], model_enable));
+  endtask
+
+  // plane programming and frames
+
+  function automatic plane_set_t make_set(int format, int rotation, bit mirror, int wt, int ht);
+    plane_set_t s = '0;
+    logic [31:0] high = random32();
+    logic [31:0] low = random32();
+    s.format = 2'(format);
+    s.rotation = 2'(rotation);
+    s.mirror = mirror;
+    s.width_m1 = 10'(wt - 1);
+    s.height_m1 = 10'(ht - 1);
+    s.surf_base = {high[7:0], low[19:0], 12'd0};
+    high = random32();
+    low = random32();
+    s.pt_base = {high[7:0], low[28:0], 3'd0};
+    s.qos_normal = 4'h2;
+    s.qos_urgent = 4'hd;
+    s.deadline = 16'd256;
+    s.vblank_credit = 16'd512;
+    return s;
+  endfunction
+
+  task automatic program_set_body(plane_set_t s);
+    logic [31:0] junk = random32();
+    reg_write(A_SURF_BASE_LO, {s.surf_base[31:12], junk[11:0]});
+    reg_write(A_SURF_BASE_HI, {junk[31:8], s.surf_base[39:32]});
+    reg_write(A_PT_BASE_LO, {s.pt_base[31:3], junk[2:0]});
+    reg_write(A_PT_BASE_HI, {junk[23:0], s.pt_base[39:32]});
+    reg_write(A_SURF_SIZE, {junk[31:26], s.height_m1, junk[15:10], s.width_m1});
+    reg_write(A_FORMAT, {junk[31:9], s.mirror, junk[7:6], s.rotation, junk[3:2], s.format});
+    reg_write(A_QOS, {junk[31:8], s.qos_urgent, s.qos_normal});
+    reg_write(A_DEADLINE, {junk[31:16], s.deadline});
+    reg_write(A_VBLANK_CREDIT, {junk[15:0], s.vblank_credit});
+  endtask
+
+  task automatic raise_vblank(output int f);
+    if (pix_vblank) fail("bench error: pix_vblank already high");
+    while (core_cycle < last_cfg_write + 40) @(posedge clk_core);
+    vblank_request = 1;
+    wait (pix_vblank === 1'b1);
+    f = last_rise_frame;
+  endtask
+
+  task automatic lower_vblank();
+    vblank_request = 0;
+    wait (pix_vblank === 1'b0);
+  endtask
+
+  task automatic start_frame_body(realtime high_time, output int f);
+    raise_vblank(f);
+    #(high_time);
+    lower_vblank();
+  endtask
+
+  task automatic wait_pairs_body(int f, int count, realtime timeout);
+    realtime limit = $realtime + timeout;
+    if (f < 0) begin
+      fail("frame expected but none started");
+      return;
+    end
+    while (frame_sent[f] < count && $realtime < limit) @(posedge clk_pix);
+    if (frame_sent[f] < count) fail($sformatf("time-out: frame %0d sent %0d of %0d pairs", f, frame_sent[f], count));
+  endtask
+
+  task automatic wait_frame(int f, realtime timeout);
+    wait_pairs(f, f >= 0 ? frame_pairs[f] : 0, timeout);
+  endtask
+
+  // command process, so that each task below is expanded once
+
+  task automatic command_engine();
+    forever begin
+      wait (command_requested != command_completed);
+      case (command_code)
+        COMMAND_PROGRAM: program_set_body(command_set);
+        COMMAND_START: start_frame_body(command_time, command_frame);
+        COMMAND_WAIT: wait_pairs_body(command_frame, command_count, command_time);
+        COMMAND_REGISTERS: check_registers_body();
+        COMMAND_IRQ_STATUS: check_irq_status_body();
+        default: check_irq_pin_body();
+      endcase
+      command_completed++;
+    end
+  endtask
+
+  task automatic command(int code);
+    command_code = code;
+    command_requested++;
+    wait (command_completed == command_requested);
+  endtask
+
+  task automatic program_set(plane_set_t s);
+    command_set = s;
+    command(COMMAND_PROGRAM);
+  endtask
+
+  task automatic start_frame(realtime high_time, output int f);
+    command_time = high_time;
+    command(COMMAND_START);
+    f = command_frame;
+  endtask
+
+  task automatic wait_pairs(int f, int count, realtime timeout);
+    command_frame = f;
+    command_count = count;
+    command_time = timeout;
+    command(COMMAND_WAIT);
+  endtask
+
+  task automatic check_registers();
+    command(COMMAND_REGISTERS);
+  endtask
+
+  task automatic check_irq_status();
+    command(COMMAND_IRQ_STATUS);
+  endtask
+
+  task automatic check_irq_pin();
+    command(COMMAND_IRQ_PIN);
+  endtask
+
+  task automatic wait_cycles(int n);
+    repeat (n) @(posedge clk_core);
+  endtask
+
+  task automatic wait_idle();
+    int quiet = 0;
+    realtime limit = $realtime + 100000.0;
+    while (quiet < 64 && $realtime < limit) begin
+      @(posedge clk_core);
+      if (m_axi_arvalid || pixel_outstanding + entry_outstanding != 0) quiet = 0;
+      else quiet++;
+    end
+    if (quiet < 64) fail("time-out: reads still outstanding");
+  endtask
+
+  function automatic void memory_speed(int low, int high, int gap, bit interleave, int ready_pm, int stall_pm);
+    latency_min = low;
+    latency_max = high;
+    r_gap_pm = gap;
+    r_interleave = interleave;
+    ar_ready_pm = ready_pm;
+    ar_long_stall_pm = stall_pm;
+  endfunction
+
+  function automatic void clean_memory(logic [31:0] seed);
+    mem = '0;
+    mem.data_seed = seed ^ 32'h1234_5678;
+    mem.entry_seed = seed ^ 32'h0bad_cafe;
+    mem.fault_seed = seed ^ 32'h0d15_ea5e;
+  endfunction
+
+  function automatic logic [39:0] page_entry(plane_set_t s, int page);
+    return s.pt_base + {9'd0, s.surf_base[39:12] + 28'(page), 3'b000};
+  endfunction
+
+  // resets
+
+  function automatic void core_reset_begin();
+    memory_flush();
+    stop_plane(core_cycle);
+    ar_frame = -1;
+    ar_next = -1;
+    qos_fill = 0;
+    core_flush_countdown = FLUSH_EDGES;
+  endfunction
+
+  function automatic void cfg_reset_begin();
+    for (int i = 0; i < 16; i++) shadow[i] = 0;
+    model_enable = 0;
+    model_commit = 0;
+    model_frame_count = 0;
+    irq_must = 0;
+    irq_may = 0;
+    last_irq_clear = core_cycle;
+    stop_plane(core_cycle + CFG_STOP_WINDOW);
+  endfunction
+
+  function automatic void pix_reset_begin();
+    stop_plane(core_cycle + PIX_STOP_WINDOW);
+  endfunction
+
+  task automatic reset_all();
+    model_live = 1;
+    rst_core_n = 0;
+    rst_cfg_n = 0;
+    rst_pix_n = 0;
+    core_reset_begin();
+    cfg_reset_begin();
+    pix_reset_begin();
+    repeat (8) @(negedge clk_core);
+    rst_core_n = 1;
+    fork
+      begin
+        repeat (6) @(negedge clk_pix);
+        rst_pix_n = 1;
+      end
+      begin
+        repeat (16) @(negedge clk_core);
+        rst_cfg_n = 1;
+      end
+    join
+    repeat (8) @(negedge clk_core);
+  endtask
+
+  task automatic pulse_pix_reset(int edges);
+    @(negedge clk_pix);
+    rst_pix_n = 0;
+    pix_reset_begin();
+    repeat (edges) @(negedge clk_pix);
+    rst_pix_n = 1;
+  endtask
+
+  // a write presented while the reset is asserted must be taken within a few clk_cfg edges of the release
+  task automatic write_across_release(logic [11:0] addr, logic [31:0] data, ref longint release_tick);
+    write_addr = addr;
+    write_data = data;
+    write_strobe = 4'hF;
+    write_aligned = 0;
+    write_requested++;
+    wait (write_completed == write_requested);
+    if (write_cycle == 0) return;
+    if (release_tick < 0) fail($sformatf("write to %h accepted while the reset was asserted", addr));
+    else if (write_tick - release_tick > 4)
+      fail($sformatf("write across a reset accepted %0d clk_cfg edges after the release", write_tick - release_tick));
+  endtask
+
+  // runs
+
+  task automatic run_test();
+    case (test_name)
+      "workload": test_workload();
+      "issue": test_issue();
+      "formats": test_formats();
+      "backpressure": test_backpressure();
+      "errors": test_errors();
+      "disable": test_disable();
+      "resets": test_resets();
+      "underrun": test_underrun();
+      "commit": test_commit();
+      "qos": test_qos();
+      "latency": test_latency();
+      "powerup": test_powerup();
+      default: fail($sformatf("bench error: unknown test %s", test_name));
+    endcase
+  endtask
+
+  task automatic test_workload();
+    plane_set_t s = make_set(0, 1, 0, 4, 360);
+    int f;
+    real rate;
+    reset_all();
+    memory_speed(100, 100, 0, 0, 1000, 0);
+    s.deadline = 16'd1200;
+    s.vblank_credit = 16'd1500;
+    program_set(s);
+    reg_write(A_IRQ_ENABLE, 32'h1);
+    reg_write(A_CTRL, 32'h3);
+    start_frame(1000.0, f);
+    wait_frame(f, 150000.0);
+    if (frame_last_cycle[f] > frame_first_cycle[f]) begin
+      rate = 2.0 * frame_pairs[f] / real'(frame_last_cycle[f] - frame_first_cycle[f] + 1);
+      $display("FIGURE egress_pixels_per_clock %.3f", rate);
+      if (rate < 1.9995) fail($sformatf("egress rate %.4f pixels per clock, below 2", rate));
+    end
+    wait_idle();
+    check_irq_status();
+    check_irq_pin();
+    check_registers();
+  endtask
+
+  task automatic test_issue();
+    plane_set_t s = make_set(0, 1, 0, 1024, 360);
+    plane_set_t closing = make_set(1, 3, 1, 5, 7);
+    int f, g;
+    real per_burst, rate;
+    reset_all();
+    memory_speed(24, 24, 0, 0, 1000, 0);
+    s.surf_base[18:12] = 7'd0;
+    program_set(s);
+    reg_write(A_CTRL, 32'h3);
+    probe_frame = frames;
+    probe_first = 4 * 720;
+    probe_last = 12 * 720 - 1;
+    start_frame(500.0, f);
+
+    // issue rate while every slot is free and arready is high
+    for (int i = 0; i < 20000 && issue_count < 401; i++) @(posedge clk_core);
+    if (issue_count < 401) fail($sformatf("time-out: %0d pixel bursts issued", issue_count));
+    else begin
+      per_burst = real'(issue_stamp[400] - issue_stamp[0]) / 400.0;
+      $display("FIGURE issue_cycles_per_burst %.3f", per_burst);
+      if (per_burst > 4.0) fail($sformatf("%.3f core cycles per pixel burst, above 4", per_burst));
+    end
+
+    // a 4096-pixel surface at 90 degrees keeps its 45 pages per band in distinct sets
+    wait_pairs(f, 12 * 720, 80000.0);
+    if (probe_last_cycle > probe_first_cycle) begin
+      rate = 2.0 * (probe_last - probe_first + 1) / real'(probe_last_cycle - probe_first_cycle + 1);
+      $display("egress rate over output lines 4 to 11: %.4f pixels per clock", rate);
+      if (rate < 1.999) fail($sformatf("egress rate %.4f on the 4096-pixel surface, below 2", rate));
+    end
+    foreach (entry_reads[a])
+      if (entry_reads[a] > 1) fail($sformatf("page-table entry %h read %0d times in one frame", a, entry_reads[a]));
+
+    // the frame ends as an underrun, and the next one is whole
+    program_set(closing);
+    reg_write(A_CTRL, 32'h3);
+    start_frame(300.0, g);
+    wait_frame(g, 40000.0);
+    wait_idle();
+    check_irq_status();
+  endtask
+
+  task automatic test_formats();
+    int sizes [8][2] = '{'{3, 2}, '{9, 5}, '{2, 9}, '{10, 3}, '{1, 1}, '{4, 17}, '{17, 2}, '{6, 6}};
+    int f, index;
+    plane_set_t s;
+    reset_all();
+    memory_speed(10, 60, 100, 1, 900, 0);
+    ready_mode = READY_RANDOM;
+    ready_low_pm = 150;
+    reg_write(A_IRQ_ENABLE, 32'hF);
+    index = 0;
+    for (int format = 0; format < 3; format++)
+      for (int rotation = 0; rotation < 4; rotation++)
+        for (int mirror = 0; mirror < 2; mirror++) begin
+          s = make_set(format, rotation, mirror[0], sizes[index % 8][0], sizes[index % 8][1]);
+          if (index == 5) s.pt_base = 40'h0 - {9'd0, s.surf_base[39:12], 3'b000} - 40'd8;
+          program_set(s);
+          reg_write(A_CTRL, 32'h3);
+          start_frame(200.0, f);
+          wait_frame(f, 60000.0);
+          if (index % 6 == 5) begin
+            wait_idle();
+            check_irq_status();
+            clear_irq();
+          end
+          index++;
+        end
+
+    // reserved format 3 is fetched as ARGB8888
+    s = make_set(3, 1, 1, 7, 5);
+    program_set(s);
+    reg_write(A_CTRL, 32'h3);
+    start_frame(200.0, f);
+    wait_frame(f, 60000.0);
+    wait_idle();
+    check_irq_status();
+    check_irq_pin();
+    check_registers();
+  endtask
+
+  task automatic test_backpressure();
+    plane_set_t s;
+    int f, previous_count, fill;
+    real rate;
+    reset_all();
+    memory_speed(20, 300, 300, 1, 700, 10);
+    ready_mode = READY_RANDOM;
+    ready_low_pm = 500;
+    reg_write(A_IRQ_ENABLE, 32'h3);
+
+    // random stalls everywhere
+    s = make_set(1, 1, 0, 6, 40);
+    program_set(s);
+    reg_write(A_CTRL, 32'h3);
+    start_frame(300.0, f);
+    wait_frame(f, 80000.0);
+    s = make_set(2, 3, 1, 4, 24);
+    program_set(s);
+    reg_write(A_CTRL, 32'h3);
+    start_frame(300.0, f);
+    wait_frame(f, 80000.0);
+    s = make_set(0, 2, 0, 12, 10);
+    program_set(s);
+    reg_write(A_CTRL, 32'h3);
+    start_frame(300.0, f);
+    wait_frame(f, 80000.0);
+    wait_idle();
+    check_irq_status();
+    clear_irq();
+
+    // slow egress fills every slot
+    memory_speed(30, 60, 0, 1, 1000, 0);
+    ready_mode = READY_PERIODIC;
+    ready_period = 12;
+    s = make_set(0, 0, 0, 16, 36);
+    program_set(s);
+    reg_write(A_CTRL, 32'h3);
+    start_frame(200.0, f);
+    fill = 0;
+    while (fill < 600) begin
+      previous_count = ar_cursor[f];
+      wait_cycles(50);
+      fill = (ar_cursor[f] == previous_count && pixel_outstanding == 0) ? fill + 50 : 0;
+      if (core_cycle > frame_rise[f] + 40000) break;
+    end
+    begin
+      int freed = (2 * frame_sent[f] / (frame_band_lines[f] * frame_out_width[f])) * frame_band_tiles[f];
+      if (ar_cursor[f] < SLOTS + freed)
+        fail($sformatf("only %0d tiles issued with %0d freed at most: the ring did not fill", ar_cursor[f], freed));
+    end
+
+    // a frame starting in blanking with the egress stalled
+    ready_mode = READY_FORCED;
+    ready_force = 0;
+    s = make_set(0, 0, 0, 16, 36);
+    program_set(s);
+    reg_write(A_CTRL, 32'h3);
+    raise_vblank(f);
+    wait_cycles(4000);
+    if (ar_cursor[f] != SLOTS) fail($sformatf("%0d tiles issued in blanking, expected all 512 slots", ar_cursor[f]));
+    if (pix_valid !== 1'b1) fail("no pair presented in blanking");
+
+    // single takes in blanking must each find a pair, well past the FIFO depth
+    for (int i = 0; i < 64; i++) begin
+      repeat (15) @(posedge clk_pix);
+      previous_count = frame_sent[f];
+      ready_force = 1;
+      @(posedge clk_pix);
+      ready_force = 0;
+      @(posedge clk_pix);
+      if (frame_sent[f] != previous_count + 1) begin
+        fail($sformatf("take %0d in blanking found no pair", i));
+        break;
+      end
+    end
+
+    // active video drains at the full rate
+    probe_frame = f;
+    probe_first = frame_sent[f] + 8;
+    probe_last = frame_sent[f] + 1007;
+    lower_vblank();
+    ready_mode = READY_HIGH;
+    wait_pairs(f, probe_last + 1, 20000.0);
+    if (probe_last_cycle > probe_first_cycle) begin
+      rate = 2.0 * (probe_last - probe_first + 1) / real'(probe_last_cycle - probe_first_cycle + 1);
+      if (rate < 1.999) fail($sformatf("egress rate %.4f after blanking, below 2", rate));
+    end
+
+    // close with a small whole frame
+    ready_mode = READY_RANDOM;
+    s = make_set(2, 1, 1, 3, 10);
+    program_set(s);
+    reg_write(A_CTRL, 32'h3);
+    start_frame(200.0, f);
+    wait_frame(f, 40000.0);
+    wait_idle();
+    check_irq_status();
+    check_irq_pin();
+  endtask
+
+  task automatic test_errors();
+    plane_set_t s;
+    int f;
+    reset_all();
+    memory_speed(10, 80, 200, 1, 800, 0);
+    ready_mode = READY_RANDOM;
+    ready_low_pm = 200;
+
+    // one invalid entry, one entry read error, and beat errors
+    s = make_set(0, 0, 0, 20, 12);
+    clean_memory(32'h600d);
+    mem.beat_error_pm = 10'd40;
+    mem.forced_on = 4'b0011;
+    mem.forced_error = 4'b0010;
+    mem.forced_entry[39:0] = page_entry(s, 1);
+    mem.forced_entry[79:40] = page_entry(s, 3);
+    reg_write(A_IRQ_ENABLE, 32'h0);
+    program_set(s);
+    reg_write(A_CTRL, 32'h3);
+    start_frame(200.0, f);
+    wait_frame(f, 60000.0);
+    wait_idle();
+    check_irq_status();
+    check_irq_pin();
+    reg_write(A_IRQ_ENABLE, 32'h4);
+    check_irq_pin();
+    reg_write(A_IRQ_ENABLE, 32'h8);
+    check_irq_pin();
+
+    // random faults at every level, over every slot
+    clear_irq();
+    clean_memory(32'hfa17);
+    mem.invalid_pm = 10'd120;
+    mem.entry_error_pm = 10'd120;
+    mem.beat_error_pm = 10'd30;
+    s = make_set(0, 1, 1, 13, 44);
+    program_set(s);
+    reg_write(A_IRQ_ENABLE, 32'hC);
+    reg_write(A_CTRL, 32'h3);
+    start_frame(200.0, f);
+    wait_frame(f, 60000.0);
+    s = make_set(1, 2, 0, 17, 9);
+    program_set(s);
+    reg_write(A_CTRL, 32'h3);
+    start_frame(200.0, f);
+    wait_frame(f, 60000.0);
+    wait_idle();
+    check_irq_status();
+    check_irq_pin();
+
+    // every slot faulted, first by its entry and then by its beats, so that no slot's flag is left out
+    clean_memory(32'hdead);
+    mem.invalid_pm = 10'd1000;
+    ready_mode = READY_HIGH;
+    s = make_set(0, 0, 0, 16, 33);
+    program_set(s);
+    reg_write(A_CTRL, 32'h3);
+    start_frame(200.0, f);
+    wait_frame(f, 60000.0);
+    wait_idle();
+    clean_memory(32'hbeef);
+    mem.beat_error_pm = 10'd1000;
+    s = make_set(2, 2, 1, 8, 66);
+    program_set(s);
+    reg_write(A_CTRL, 32'h3);
+    start_frame(200.0, f);
+    wait_frame(f, 60000.0);
+    wait_idle();
+
+    // a clean frame over every slot raises no fault and shows no stale one
+    ready_mode = READY_RANDOM;
+    clean_memory(32'hc1ea);
+    clear_irq();
+    s = make_set(1, 3, 0, 13, 44);
+    program_set(s);
+    reg_write(A_IRQ_ENABLE, 32'hF);
+    reg_write(A_CTRL, 32'h3);
+    start_frame(200.0, f);
+    wait_frame(f, 60000.0);
+    wait_idle();
+    check_irq_status();
+    check_irq_pin();
+  endtask
+
+  task automatic test_disable();
+    plane_set_t s = make_set(0, 1, 0, 8, 100);
+    int f, handshakes;
+    reset_all();
+    memory_speed(40, 90, 100, 1, 800, 0);
+    ready_mode = READY_RANDOM;
+    ready_low_pm = 200;
+    program_set(s);
+    reg_write(A_CTRL, 32'h3);
+
+    // disable mid-frame, re-enable while stopped
+    start_frame(200.0, f);
+    wait_pairs(f, 1000, 40000.0);
+    check_status(4'b0011, 4'b0111);
+    reg_write(A_CTRL, 32'h0);
+    wait_stopped(20000.0);
+    check_status(4'b0100, 4'b1111);
+    reg_write(A_CTRL, 32'h1);
+    wait_cycles(2000);
+    check_status(4'b0101, 4'b1111);
+    start_frame(200.0, f);
+    wait_frame(f, 60000.0);
+
+    // disable while a request is stalled: it completes once and nothing follows
+    start_frame(200.0, f);
+    wait_pairs(f, 300, 40000.0);
+    ar_hold = 1;
+    wait (m_axi_arvalid === 1'b1);
+    wait_cycles(20);
+    reg_write(A_CTRL, 32'h0);
+    wait_cycles(200);
+    if (m_axi_arvalid !== 1'b1) fail("stalled request withdrawn after the disable");
+    handshakes = ar_handshakes;
+    ar_hold = 0;
+    wait_cycles(2000);
+    if (ar_handshakes != handshakes + 1)
+      fail($sformatf("%0d requests taken after the stalled one was released, expected one",
+                     ar_handshakes - handshakes));
+    wait_stopped(20000.0);
+
+    // disable and re-enable before the drain ends
+    reg_write(A_CTRL, 32'h1);
+    start_frame(200.0, f);
+    wait_pairs(f, 500, 40000.0);
+    reg_write(A_CTRL, 32'h0);
+    reg_write(A_CTRL, 32'h1);
+    wait_cycles(3000);
+    wait_stopped(20000.0);
+    start_frame(200.0, f);
+    wait_frame(f, 60000.0);
+    wait_idle();
+    check_registers();
+  endtask
+
+  task automatic test_resets();
+    plane_set_t s = make_set(0, 0, 1, 16, 20);
+    int f;
+    longint release_tick;
+    reset_all();
+    memory_speed(20, 120, 100, 1, 850, 0);
+    ready_mode = READY_RANDOM;
+    ready_low_pm = 200;
+    program_set(s);
+    reg_write(A_IRQ_ENABLE, 32'h3);
+    reg_write(A_CTRL, 32'h3);
+
+    // core reset alone
+    start_frame(200.0, f);
+    wait_pairs(f, 300, 40000.0);
+    release_tick = -1;
+    fork
+      begin
+        @(negedge clk_core);
+        rst_core_n = 0;
+        core_reset_begin();
+        repeat (10) @(negedge clk_core);
+        release_tick = cfg_ticks;
+        rst_core_n = 1;
+      end
+      begin
+        wait_cycles(4);
+        write_across_release(A_DEADLINE, 32'h0000_0777, release_tick);
+      end
+    join
+    wait_cycles(200);
+    check_registers();
+    check_status(4'b0101, 4'b0111);
+    start_frame(200.0, f);
+    wait_frame(f, 60000.0);
+
+    // configuration reset alone
+    start_frame(200.0, f);
+    wait_pairs(f, 300, 40000.0);
+    release_tick = -1;
+    fork
+      begin
+        @(negedge clk_core);
+        rst_cfg_n = 0;
+        cfg_reset_begin();
+        repeat (5) @(cfg_tick);
+        @(negedge clk_core);
+        release_tick = cfg_ticks;
+        rst_cfg_n = 1;
+      end
+      begin
+        repeat (2) @(cfg_tick);
+        write_across_release(A_QOS, 32'h0000_00c3, release_tick);
+      end
+    join
+    if (irq !== 1'b0) fail("irq high after a configuration reset");
+    check_registers();
+    wait_stopped(20000.0);
+    check_irq_status();
+    program_set(s);
+    reg_write(A_IRQ_ENABLE, 32'h3);
+    reg_write(A_CTRL, 32'h3);
+    start_frame(200.0, f);
+    wait_frame(f, 60000.0);
+
+    // pixel reset alone, with pix_ready high from the first edge after it
+    start_frame(200.0, f);
+    wait_pairs(f, 300, 40000.0);
+    ready_mode = READY_HIGH;
+    pulse_pix_reset(6);
+    wait_stopped(20000.0);
+    check_registers();
+    ready_mode = READY_RANDOM;
+    start_frame(200.0, f);
+    wait_frame(f, 60000.0);
+    wait_idle();
+    check_irq_status();
+  endtask
+
+  task automatic test_underrun();
+    plane_set_t big = make_set(0, 0, 0, 32, 16);
+    plane_set_t next = make_set(1, 1, 0, 5, 30);
+    int f, g;
+    logic [31:0] data;
+    reset_all();
+    memory_speed(20, 60, 0, 0, 1000, 0);
+    reg_write(A_IRQ_ENABLE, 32'h2);
+    program_set(big);
+    reg_write(A_CTRL, 32'h3);
+    start_frame(200.0, f);
+    wait_pairs(f, 1000, 40000.0);
+    reg_read(A_IRQ_STATUS, data);
+    if (data[1:0] != 2'b00) fail($sformatf("IRQ_STATUS %b in the middle of a frame", data[3:0]));
+
+    // vblank rises with most of the frame unsent
+    program_set(next);
+    reg_write(A_CTRL, 32'h3);
+    start_frame(200.0, g);
+    reg_read(A_IRQ_STATUS, data);
+    if (data[1:0] != 2'b10) fail($sformatf("IRQ_STATUS %b after the underrun, expected underrun alone", data[3:0]));
+    check_irq_pin();
+    wait_frame(g, 60000.0);
+    clear_irq();
+
+    // again with a pair held at the port by pix_ready low
+    program_set(big);
+    reg_write(A_CTRL, 32'h3);
+    ready_mode = READY_RANDOM;
+    ready_low_pm = 300;
+    start_frame(200.0, f);
+    wait_pairs(f, 700, 40000.0);
+    ready_mode = READY_FORCED;
+    ready_force = 0;
+    wait_cycles(100);
+    program_set(next);
+    reg_write(A_CTRL, 32'h3);
+    start_frame(200.0, g);
+    ready_mode = READY_HIGH;
+    wait_frame(g, 60000.0);
+
+    // a whole frame, then a rise: no underrun
+    clear_irq();
+    start_frame(200.0, f);
+    wait_frame(f, 60000.0);
+    wait_cycles(100);
+    start_frame(200.0, g);
+    wait_frame(g, 60000.0);
+    wait_idle();
+    check_irq_status();
+    check_irq_pin();
+  endtask
+
+  task automatic test_commit();
+    plane_set_t first = make_set(0, 0, 0, 6, 5);
+    plane_set_t second = make_set(2, 2, 1, 3, 7);
+    plane_set_t moved;
+    int f;
+    logic [31:0] old_value;
+    reset_all();
+    memory_speed(10, 40, 0, 1, 900, 0);
+    ready_mode = READY_RANDOM;
+    ready_low_pm = 100;
+
+    // reset values, read-only and unmapped offsets, strobes, masks
+    check_registers();
+    check_status(4'b0100, 4'b1111);
+    reg_write(A_ID, 32'hffff_ffff);
+    reg_write(A_FRAME_COUNT, 32'h1234);
+    reg_write(A_STATUS, 32'hf);
+    reg_write(12'h03C, 32'h5555_5555);
+    reg_write(12'h100, 32'h5555_5555);
+    reg_write(12'hFFC, 32'h5555_5555);
+    reg_check(12'h03C);
+    reg_check(12'h800);
+    reg_write(A_DEADLINE, 32'hffff_ffff);
+    reg_write(A_DEADLINE, 32'h0000_1234, 4'b0001);
+    reg_write(A_SURF_SIZE, 32'h1234_5678, 4'b0100);
+    reg_write(A_IRQ_ENABLE, 32'hffff_fff5);
+    check_registers();
+
+    // a write and a read of one register in the same cycle
+    lite_jitter = 0;
+    reg_read(A_VBLANK_CREDIT, old_value);
+    write_addr = A_VBLANK_CREDIT;
+    write_data = 32'h0000_abcd;
+    write_strobe = 4'hF;
+    write_aligned = 1;
+    read_addr = A_VBLANK_CREDIT;
+    read_aligned = 1;
+    read_compare = 0;
+    write_requested++;
+    read_requested++;
+    wait (write_completed == write_requested && read_completed == read_requested);
+    if (write_cycle != read_cycle) fail("write and read presented together were taken in different cycles");
+    if (read_value !== old_value)
+      fail($sformatf("read beside a write returned %h, expected the old %h", read_value, old_value));
+    lite_jitter = 1;
+    check_registers();
+
+    // commit copies the whole set once
+    program_set(first);
+    reg_write(A_CTRL, 32'h3);
+    check_status(4'b1001, 4'b1001);
+    reg_check(A_CTRL);
+    start_frame(200.0, f);
+    wait_cycles(100);
+    reg_check(A_CTRL);
+    check_status(4'b0011, 4'b1011);
+    wait_frame(f, 40000.0);
+
+    // shadow writes without commit, before and across the rise, are not used
+    program_set(second);
+    check_status(4'b0000, 4'b1000);
+    start_frame(200.0, f);
+    wait_frame(f, 40000.0);
+    vblank_request = 1;
+    reg_write(A_FORMAT, 32'h0000_0031);
+    reg_write(A_SURF_SIZE, 32'h0004_0002);
+    wait (pix_vblank === 1'b1);
+    f = last_rise_frame;
+    reg_write(A_SURF_BASE_LO, 32'h0013_3000);
+    reg_write(A_QOS, 32'h0000_0077);
+    lower_vblank();
+    wait_frame(f, 40000.0);
+    reg_write(A_CTRL, 32'h3);
+    check_status(4'b1001, 4'b1001);
+    start_frame(200.0, f);
+    wait_cycles(100);
+    reg_check(A_CTRL);
+    check_status(4'b0001, 4'b1001);
+    wait_frame(f, 40000.0);
+
+    // a new page table with commit
+    moved = shadow_set();
+    moved.pt_base = moved.pt_base ^ 40'h00_4000_0000;
+    program_set(moved);
+    reg_write(A_CTRL, 32'h3);
+    start_frame(200.0, f);
+    wait_frame(f, 40000.0);
+
+    // new entries at the same base between frames, so the cache must not carry over
+    wait_idle();
+    mem.entry_seed = mem.entry_seed ^ 32'h5a5a_0001;
+    start_frame(200.0, f);
+    wait_frame(f, 40000.0);
+
+    // entries that wrap at the top of the address space
+    wait_idle();
+    moved = make_set(0, 1, 1, 9, 10);
+    moved.pt_base = 40'h0 - {9'd0, moved.surf_base[39:12], 3'b000} - 40'd16;
+    program_set(moved);
+    reg_write(A_CTRL, 32'h3);
+    start_frame(200.0, f);
+    wait_frame(f, 40000.0);
+    wait_idle();
+    check_registers();
+    check_irq_status();
+  endtask
+
+  task automatic test_qos();
+    plane_set_t s = make_set(0, 1, 0, 4, 120);
+    int f;
+    reset_all();
+    s.qos_normal = 4'h3;
+    s.qos_urgent = 4'hc;
+    s.deadline = 16'd1000;
+    s.vblank_credit = 16'd3000;
+    program_set(s);
+    reg_write(A_CTRL, 32'h3);
+
+    // slow memory: the blanking credit holds normal, then urgent once active video starts
+    memory_speed(300, 300, 850, 0, 1000, 0);
+    start_frame(3000.0, f);
+    wait_cycles(6000);
+
+    // stalled blender and a fast memory: buffered pixels rise above the deadline
+    ready_mode = READY_FORCED;
+    ready_force = 0;
+    memory_speed(40, 40, 0, 0, 1000, 0);
+    wait_cycles(3000);
+    ready_mode = READY_HIGH;
+    wait_frame(f, 80000.0);
+    if (qos_urgent_checked < 10 || qos_normal_checked < 10)
+      fail($sformatf("ARQOS judged urgent %0d and normal %0d times, too few",
+                     qos_urgent_checked, qos_normal_checked));
+    $display("ARQOS judged urgent %0d and normal %0d times", qos_urgent_checked, qos_normal_checked);
+    wait_idle();
+    check_irq_status();
+  endtask
+
+  task automatic test_latency();
+    plane_set_t s = make_set(0, 0, 0, 8, 4);
+    int f;
+    realtime bound = 12 * core_period + 8 * pix_period;
+    reset_all();
+    memory_speed(4, 4, 0, 0, 1000, 0);
+
+    // each output line of a band needs only its own beat of every tile
+    for (int pass = 0; pass < 2; pass++) begin
+      if (pass == 1) s = make_set(2, 0, 1, 4, 4);
+      program_set(s);
+      reg_write(A_CTRL, 32'h3);
+      beat_limit = 0;
+      first_beat_armed = 1;
+      start_frame(100.0, f);
+      for (int line = 0; line < 3; line++) begin
+        wait_pairs(f, (line + 1) * frame_out_width[f] / 2, 5000.0);
+        beat_limit = line + 1;
+      end
+      wait_frame(f, 20000.0);
+      if (first_beat_time > 0 && frame_first_valid[f] > 0) begin
+        $display("first pair %.2f ns after beat 0 of slot 0, bound %.2f ns",
+                 frame_first_valid[f] - first_beat_time, bound);
+        if (frame_first_valid[f] - first_beat_time > bound)
+          fail($sformatf("first pair %.2f ns after its beat, above the %.2f ns bound",
+                         frame_first_valid[f] - first_beat_time, bound));
+      end
+      wait_idle();
+    end
+    check_irq_status();
+  endtask
+
+  task automatic test_powerup();
+    plane_set_t s = make_set(1, 3, 1, 12, 9);
+    int f;
+    longint release_tick;
+    logic [31:0] data;
+
+    // clocks run with every reset released and the state unknown
+    rst_core_n = 1;
+    rst_cfg_n = 1;
+    rst_pix_n = 1;
+    repeat (40) begin
+      @(negedge clk_core);
+      vblank_request = random32() % 5 == 0;
+      ready_force = random32() % 2 == 0;
+    end
+    ready_mode = READY_FORCED;
+    vblank_request = 0;
+    reset_all();
+    ready_mode = READY_HIGH;
+    if (m_axi_arvalid !== 1'b0 || pix_valid !== 1'b0 || irq !== 1'b0) fail("outputs active after reset");
+    check_registers();
+    check_status(4'b0100, 4'b1111);
+    check_irq_status();
+    program_set(s);
+    reg_write(A_IRQ_ENABLE, 32'hF);
+    reg_write(A_CTRL, 32'h3);
+    start_frame(200.0, f);
+    wait_frame(f, 60000.0);
+
+    // every reset at once in mid-frame, with the first access right after it
+    s = make_set(2, 0, 0, 6, 11);
+    program_set(s);
+    reg_write(A_CTRL, 32'h3);
+    start_frame(200.0, f);
+    wait_pairs(f, 100, 40000.0);
+    release_tick = -1;
+    fork
+      begin
+        @(negedge clk_core);
+        rst_core_n = 0;
+        rst_cfg_n = 0;
+        rst_pix_n = 0;
+        core_reset_begin();
+        cfg_reset_begin();
+        pix_reset_begin();
+        repeat (8) @(negedge clk_core);
+        rst_core_n = 1;
+        repeat (4) @(negedge clk_pix);
+        rst_pix_n = 1;
+        repeat (4) @(negedge clk_core);
+        release_tick = cfg_ticks;
+        rst_cfg_n = 1;
+      end
+      begin
+        wait_cycles(4);
+        write_across_release(A_IRQ_ENABLE, 32'h1, release_tick);
+      end
+    join
+    check_registers();
+    wait_stopped(20000.0);
+    s = make_set(0, 2, 1, 7, 6);
+    program_set(s);
+    reg_write(A_CTRL, 32'h3);
+    start_frame(200.0, f);
+    wait_frame(f, 60000.0);
+    wait_idle();
+    check_irq_status();
+    check_irq_pin();
+  endtask
+
+endmodule
