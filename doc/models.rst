@@ -37,8 +37,9 @@ pt_base             physical page-table base, bits 2:0 zero
 64-bit word at the physical address of a page-table entry. Each can be a
 function or a dict. ``page_table`` returns ``None`` for an entry whose read
 has an error response, and the optional ``beat_error`` returns true for a
-beat, given by its 16-byte aligned physical address, that has one. Such a
-tile, and a tile whose entry is invalid, is sent as transparent black. The
+beat, given by its 16-byte aligned physical address, that has one. A tile
+whose entry is invalid or unreadable is sent as transparent black, and so
+is the pixel row of a beat with an error response. The
 model raises ``ValueError`` for an output line over 1440 pixels, where the
 fetch is undefined. Virtual addresses wrap modulo 2^40 like physical ones,
 which the specification does not state.

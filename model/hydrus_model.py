@@ -118,13 +118,16 @@ class Fetcher:
         if entry is None or not entry & 1:
             return None
         pa = (entry >> 12 & PPN_MASK) << 12 | va & 0xFFF
-        if any(self.beat_error(pa + beat * BEAT_BYTES) for beat in range(TILE_ROWS)):
-            return None
-        return bytes(self.memory(pa + i) for i in range(TILE_BYTES))
+        faulted = [self.beat_error(pa + beat * BEAT_BYTES) for beat in range(TILE_ROWS)]
+        return bytes(self.memory(pa + i) for i in range(TILE_BYTES)), faulted
 
     def pixel(self, tx, ty, column, row):
-        data = self.tile(tx, ty)
-        if data is None:
+        tile = self.tile(tx, ty)
+        if tile is None:
+            return 0
+        data, faulted = tile
+        # an error response blacks only the row that its beat carries
+        if faulted[row]:
             return 0
         size = self.surface.bytes_per_pixel
         start = row * BEAT_BYTES + column * size

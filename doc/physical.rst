@@ -1,0 +1,227 @@
+Hydrus-RPF physical design
+==========================
+
+``hydrus_rpf`` is implemented flat in ASAP7 by the project's own Yosys and
+OpenROAD scripts under ``flow/``, driven by the top-level Makefile. Each
+stage reads the database of the stage before it and writes its own under
+``build/hydrus_rpf/``. A stage is run again when the content of one of its
+inputs changes, not its date, because each stage depends on a stamp file
+that ``scripts/stamp.sh`` rewrites only when a checksum differs.
+
+==============  ==========================================  ===============================================
+make target     result                                      contents
+==============  ==========================================  ===============================================
+``synth``       ``synth/hydrus_rpf.v``, ``cell_count.txt``  mapped netlist, cell count by kind and flavour
+``floorplan``   ``floorplan.odb``                           die, macros, pins, taps, power grid
+``place``       ``global.odb``, ``scan.odb``,               global placement, scan chains, repair and
+                ``place.odb``                               legal placement, placed timing reports
+``image``       ``place.png``                               picture of the placed block
+``early``       ``build/signoff/hydrus_rpf.early``          sign-off's constraint and tap checks
+``ci-flow``     all of the above but the picture            the CI gate, with ``check-floorplan``
+==============  ==========================================  ===============================================
+
+Every OpenROAD stage uses 4 threads unless ``THREADS`` is given (8 at
+most). Reports go to ``build/hydrus_rpf/reports``.
+
+Synthesis
+---------
+
+The RTL is read with ``read_slang`` in the order of ``design.json``.
+Register arrays are not inferred as memories, because every memory of the
+block is a macro and the scoreboard's slot array would otherwise be a
+memory with 1536 write ports. The ten units of the specification keep
+their boundary through technology mapping and are flattened afterwards,
+so every cell name starts with its unit's instance path. The placement
+guides and the scan stitching find cells by these paths, together with
+``synth/hierarchy.tsv``, which maps every instance path to its module.
+Registers are renamed after the signal that they drive before
+``dfflibmap``.
+
+Flops and clock cells are LVT. Logic is mapped by ABC to LVT, RVT and
+SLVT together, with the platform's excluded cells and ``DFFHQx4``, which
+has no scan twin, left out. Constant outputs are tied with
+``TIELOx1``/``TIEHIx1``, and pass-through nets are buffered.
+
+Floorplan
+---------
+
+The die is a rectangle of 1.6:1 with the long side south. Its area is
+(macro area + cell area) / 0.54, where both areas are summed from the
+synthesized netlist by the floorplan script, and its sides are rounded up
+to 20 placement sites and 4 rows. The core is inset by 1.08 um.
+
+=========================  =====  ==============  ========================================
+macro                      count  size (um)       place
+=========================  =====  ==============  ========================================
+``fakeram_256x64``         16     16.72 x 42.0    two rows of eight, flush with the north
+                                                  and east core edges
+``fakeram7_128x64``        2      16.72 x 21.6    north-west corner, stacked
+``fakeram7_256x32``        2      8.36 x 42.0     west edge, below the translation ways
+``fakeregfile_32x46``      2      6.08 x 16.8     south-east corner, stacked
+=========================  =====  ==============  ========================================
+
+The macros are found through the modules that instantiate them
+(``hydrus_rob_banks``, ``hydrus_xlat``, ``hydrus_scoreboard`` and
+``hydrus_egress_fifo``), so instance names in the RTL can change freely.
+Every macro is placed on the site and row grid of the core. All signal
+pins of these macros are on one side, and every macro is turned so that
+this side faces the logic.
+
+Bank ``{slot[0], beat, half}`` goes to the row of its slot parity (row 0,
+the southern one, holds the even slots), and its beat gives the pair from
+west to east. The two halves of a beat form a mirrored pair, half 0 in
+``MY`` and half 1 in ``R0``, so that both pin sides face one 9.72 um pin
+channel, which holds the pair's distribution registers. The backs of
+neighbouring pairs are 2.16 um apart, twice the halo, so no rows remain
+between them. The read channel between the two rows is 8.64 um.
+
+A halo of 1.08 um surrounds every macro. Rows are cut to it by
+``tapcell``, which also places ``TAPCELL_ASAP7_75t_L`` every 25 um.
+
+Pins are placed on M5 at the south and north die edges, spread evenly
+over their span. The order is read from the port tables of the Hydrus-RPF
+interface document by the floorplan script, bit 0 of a bus first.
+
+======  ===========================  =============================================================
+edge    span                         pins, west to east
+======  ===========================  =============================================================
+south   west end to 2 um short of    AXI4 read master, in the table's order (the NoC port order)
+        the middle
+south   2 um either side of middle   ``clk_core``, ``rst_core_n``
+south   middle to east end           pixel egress in the blender's order, then ``clk_pix``,
+                                     ``rst_pix_n``
+north   whole edge                   AXI4-Lite slave and ``irq``, ``cfg_phase``, ``test_mode``,
+                                     ``scan_en``, ``scan_in``, ``scan_out``, ``rst_cfg_n``,
+                                     ``scan_clk``
+======  ===========================  =============================================================
+
+Power grid
+~~~~~~~~~~
+
+=====  ==========  ==========  =========  =============================================
+layer  direction   width (um)  pitch      use
+=====  ==========  ==========  =========  =============================================
+M1     horizontal  0.018       0.54       rails on the rows
+M2     horizontal  0.018       0.54       rails on the rows
+M5     vertical    0.12        5.4        core straps; 2.16 um over macros to their M4 bars
+M6     horizontal  0.288       10.8       core straps
+M7     vertical    0.544       10.8       core straps and the block's supply pins
+=====  ==========  ==========  =========  =============================================
+
+The macros' supply bars on M4 reach M5 straps of a macro grid. The vias
+between M6 and M7 use a cut pitch of 0.34 by 0.08 um, because the default
+arrays break the kit's V6 spacing. The IR budget is 3% per rail, with
+2 mW for each reorder bank and 1 mW for every other macro.
+
+Placement
+---------
+
+Global placement is timing-driven at a target density of 0.62. During it
+each clock region (wt, ss, rp, rb, ro) is held to a region guide that
+holds every cell under the region's modules. Each guide is sized for its
+cell area at 55% plus its macros:
+
+======  ===============================  ==================================================
+region  modules                          guide
+======  ===============================  ==================================================
+rb      ``hydrus_rob_banks``             the bank rows with their pin and read channels
+wt      ``hydrus_walk``, ``hydrus_xlat``  top of the west column, as tall as it needs
+ss      ``hydrus_sched``,                rest of the west column, then east along the south
+        ``hydrus_scoreboard``            edge under the banks
+rp      ``hydrus_rpath``                 next along the south edge, at least 10 um wide
+ro      ``hydrus_readout``,              against the east edge, south of the banks
+        ``hydrus_egress_fifo``
+======  ===============================  ==================================================
+
+The placer keeps cells of no guide off every guide. The registers, clock
+control and top level therefore fill the south band between the return
+path and the readout. The guides are removed after global placement, so
+that repair buffers and legalization are not bound by them.
+
+The placer's timing-driven net weighting is done once, at 30% overflow.
+At the default points its internal repair stopped with RSZ-2008 on a
+readout register.
+
+Scan
+~~~~
+
+After global placement every ``DFFHQN`` is replaced in place by the
+``SDFH`` of the same drive and flavour, and ``SE`` is tied to
+``scan_en``. ASAP7 scan flops have ``QN`` only, so every chain inverts at
+each stage. The flops are then stitched into 16 chains:
+
+* Flops are grouped by the net on their clock pin, so each chain keeps to
+  one clock region or ungated domain. Each domain gets one chain, and the
+  rest go to the domains with the longest chains.
+* Within a domain the flops are split into vertical stripes of equal
+  count and ordered in a serpentine through 5.4 um bands.
+* The stages of each synchronizer (``hydrus_sync``) stay together in stage
+  order, so no chain ends on a first stage and a first stage feeds only
+  its second.
+* Chain numbers follow the chain heads from west to east, like the scan
+  pins. ``scan_in[i]`` drives the first ``SI``, and the last ``QN``
+  drives ``scan_out[i]``.
+* Only when there are more domains than chains is the smallest domain
+  appended to the shortest chain behind a ``DLLx1`` lockup latch.
+
+``build/hydrus_rpf/reports/scan_chains.tsv`` lists every chain position.
+The chains are not flushed in simulation yet.
+
+``repair_design`` and ``detailed_placement`` follow, and the placed
+timing is reported at the slow corner with the estimated parasitics.
+
+Constraints
+-----------
+
+``constraints/hydrus_rpf_func.sdc`` and ``constraints/hydrus_rpf_shift.sdc``
+are in ps and fF. Both set 5% derates early and late on every cell and
+net, 10% on the four macros, which have a typical view only, the driver
+``BUFx4_ASAP7_75t_L`` on every input and 10 fF on every output. Port
+delays count from the mean clock arrival at the registers
+(``at_mean_arrival``).
+
+========  ===========  =====================================  ========================================
+mode      clock        ports                                  delay in and out (ps)
+========  ===========  =====================================  ========================================
+func      ``clk_core``  ``m_axi_*``                           555
+func      ``clk_core``  ``cfg_phase``, ``scan_out``           222.2 (20% of the period)
+func      ``clk_cfg``   ``s_axil_*``, ``irq``                 1000
+func      ``clk_pix``   ``pix_*``                             1140
+shift     ``scan_clk``  every port but the clocks and         2000 (20% of the period)
+                        case-analysis ports
+========  ===========  =====================================  ========================================
+
+In func mode ``test_mode``, ``scan_en``, ``scan_clk`` and ``scan_in`` are
+held at 0. In shift mode ``test_mode`` and ``scan_en`` are held at 1 and
+the functional clocks at 0. Each exception carries its reason in the SDC:
+the resets are bounded from their pins by one period of their own domain,
+every path between ``clk_pix`` and the core clocks is bounded to one core
+period without clock latency and has no hold check, and ``pix_vblank``
+into the core synchronizer is bounded by its input delay plus one core
+period.
+
+Checks
+------
+
+``make check-floorplan`` runs ``scripts/check_floorplan.tcl`` on the
+floorplan and placed databases. It judges the utilization against 0.54
+(within 0.01), the outline, the macros' grid, orientation and pairing,
+the halos against rows and placed cells, the pin edges and order against
+the interface document, the pin layer, the top layer (M7), the scan
+replacement, the 16 chains traced from port to port, the clock domain
+within each chain, the chain ends and the scan enable. Its settings are
+environment variables, so a wrong one can be fed in::
+
+    CHECK_UTILIZATION=0.60 openroad -no_init -exit scripts/check_floorplan.tcl
+
+``make check-floorplan-fails`` shows that every one of these checks fails
+on a bad input, either a wrong setting or a copy of a database damaged by
+``scripts/damage.tcl`` (a macro off the grid or turned to the core edge, a
+bank without its partner, two pins swapped, a moved clock pin, a cell in
+a halo, a flop without scan, a chain that changes clock or ends on a
+synchronizer's first stage, a cut scan enable).
+
+The flow itself stops when the SDC names an object that matches nothing,
+when ``check_setup`` is not clean in func mode, when a macro is outside
+the core, off the grid, unfixed or overlapping another, and when a supply
+pin is unconnected or a supply net fails ``check_power_grid``.
