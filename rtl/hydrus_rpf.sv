@@ -1,6 +1,6 @@
 module hydrus_rpf #(
     parameter int TRANSPOSE_W = 4,
-    parameter int TRANSPOSE_H = 4
+    parameter int TRANSPOSE_H = 2
 ) (
     input  logic         clk_core,
     input  logic         rst_core_n,
