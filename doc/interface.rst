@@ -324,6 +324,10 @@ rst_pix_n                      the pixel side resets, the egress FIFO is flushed
 No port accepts a transfer while the logic behind it is in reset.
 ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are low while
 either the core or the configuration reset is asserted inside the block.
+The core reset reaches them through a ``clk_cfg`` register, and the
+divider runs for two more ``clk_core`` cycles after the core reset asserts,
+so they are low before ``clk_cfg`` stops. A transfer accepted on the last
+``clk_cfg`` edge before it stops gets its response after the reset.
 ``pix_valid`` is low until both sides of the egress FIFO are out of reset.
 ``m_axi_arvalid`` is low during a core reset. An AXI4-Lite transfer
 presented in the first ``clk_cfg`` cycle after a reset ends is accepted in

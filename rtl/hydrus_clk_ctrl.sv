@@ -98,11 +98,18 @@ module hydrus_clk_ctrl (
     );
 
     // divider
-    logic divide;
-    logic clk_cfg_div;
+    logic       divide;
+    logic       clk_cfg_div;
+    logic [1:0] divider_hold_n;
+
+    // the divider stops two cycles after the core reset asserts, so clk_cfg has an edge on which the registers
+    // see the reset and mask the AXI4-Lite ready outputs
+    always_ff @(posedge clk_core_g) begin
+        divider_hold_n <= {divider_hold_n[0], rst_core_n_s};
+    end
 
     always_ff @(posedge clk_core_g) begin
-        if (!rst_core_n_s)
+        if (!divider_hold_n[1])
             divide <= 1'b0;
         else
             divide <= !divide;
@@ -121,7 +128,7 @@ module hydrus_clk_ctrl (
         .clk_out   (clk_cfg)
     );
 
-    assign cfg_phase = rst_core_n_s & !divide;
+    assign cfg_phase = divider_hold_n[1] & !divide;
 
     // vertical blanking
     logic vblank_last;

@@ -119,6 +119,7 @@ module hydrus_regs (
 
     // write channel
     logic        reset_clear;
+    logic        core_running;
     logic        write_ready;
     logic        write_fire;
     logic [9:0]  write_index;
@@ -127,7 +128,13 @@ module hydrus_regs (
     logic [31:0] write_bits;
     logic [31:0] write_clear;
 
-    assign reset_clear = rst_cfg_n_s & rst_core_n_s;
+    // the core reset is sampled on clk_cfg, which keeps running for at least one edge after the core reset asserts,
+    // so the ready outputs come from clk_cfg registers alone and are masked before clk_cfg stops
+    always_ff @(posedge clk_cfg) begin
+        core_running <= rst_core_n_s;
+    end
+
+    assign reset_clear = rst_cfg_n_s & core_running;
     assign write_fire = write_ready & s_axil_awvalid & s_axil_wvalid & reset_clear;
     assign s_axil_awready = write_ready & reset_clear;
     assign s_axil_wready = write_ready & reset_clear;
