@@ -49,6 +49,11 @@ module hydrus_readout #(
     output logic          ev_frame_done,
     output logic          ro_active,
 
+    input  logic          land_valid,
+    input  logic [8:0]    land_slot,
+    input  logic          land_error,
+    input  logic [1:0]    land_beat,
+
     input  logic          beat_valid,
     input  logic [8:0]    beat_slot,
     input  logic [1:0]    beat_number
@@ -118,6 +123,29 @@ module hydrus_readout #(
     assign need = !sideways ? flat_row : split ? {group, 1'b1} : 2'd3;
     assign beat_mask = !sideways ? 4'b0001 << flat_row : !split ? 4'b1111 : group ? 4'b1100 : 4'b0011;
 
+    // slot state, registered one cycle after the lookup
+    // the lookup's 512-way multiplexer would not fit in front of the issue decision, so its result is registered
+    // with the landing beat added; the slot register is compared so that a moved slot costs one cycle
+    logic [8:0] count_slot;
+    logic       count_fresh;
+    logic [2:0] count_this;
+    logic [2:0] count_next;
+    logic [3:0] fault_this;
+    logic [3:0] fault_next;
+    logic [3:0] land_fault;
+
+    assign land_fault = land_error ? 4'b0001 << land_beat : 4'b0000;
+
+    always_ff @(posedge clk) begin
+        count_slot <= slot;
+        count_this <= tile_count + {2'b0, land_valid && land_slot == slot};
+        count_next <= next_tile_count + {2'b0, land_valid && land_slot == slot_next};
+        fault_this <= tile_fault | (land_valid && land_slot == slot ? land_fault : 4'b0000);
+        fault_next <= next_tile_fault | (land_valid && land_slot == slot_next ? land_fault : 4'b0000);
+    end
+
+    assign count_fresh = count_slot == slot;
+
     // issue decision
     logic       read_valid;
     logic       read_fire;
@@ -149,8 +177,8 @@ module hydrus_readout #(
     assign pair_known = {1'b0, tile_next} != scan_count;
     assign last_one = found && {1'b0, tile_next} == scan_count;
     assign last_two = found && {1'b0, tile_next} + 10'd1 == scan_count;
-    assign landed_this = tile_count > {1'b0, need};
-    assign landed_next = next_tile_count > {1'b0, need};
+    assign landed_this = count_fresh && count_this > {1'b0, need};
+    assign landed_next = count_fresh && count_next > {1'b0, need};
 
     // a read is issued only if its capture cannot overwrite pairs still to be emitted,
     // and emission never stalls because FIFO room is reserved at issue
@@ -269,9 +297,9 @@ module hydrus_readout #(
             next_tile_banks[{!slot[0], 2'(beat), 1'b0}] = beat_mask[beat];
             next_tile_banks[{!slot[0], 2'(beat), 1'b1}] = beat_mask[beat];
         end
-        if (&tile_fault)
+        if (&fault_this)
             tile_banks = 16'd0;
-        if (!two || &next_tile_fault)
+        if (!two || &fault_next)
             next_tile_banks = 16'd0;
     end
 
@@ -305,7 +333,7 @@ module hydrus_readout #(
             read_access.half <= half;
             read_access.group <= !sideways ? flat_row[1] : group;
             read_access.parity <= slot[0];
-            read_access.fault <= {next_tile_fault, tile_fault};
+            read_access.fault <= {fault_next, fault_this};
             read_access.sof <= first;
             read_access.eol <= end_of_line;
             read_access.eof <= band_end && last_band;

@@ -543,6 +543,10 @@ module hydrus_rpf #(
         .ro_buffered_pixels (ro_buffered_pixels),
         .ev_frame_done      (ev_frame_done),
         .ro_active          (ro_active),
+        .land_valid         (land_valid),
+        .land_slot          (land_slot),
+        .land_error         (land_error),
+        .land_beat          (land_beat),
         .beat_valid         (beat_valid),
         .beat_slot          (beat_slot),
         .beat_number        (beat_number)
