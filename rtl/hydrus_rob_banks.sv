@@ -45,7 +45,8 @@ module hydrus_rob_banks (
         end
 
         always_ff @(posedge clk) begin
-            if (select) begin
+            // address and data wait only for the slot's parity, not for the beat count lookup
+            if (beat_valid && beat_slot[0] == 1'(bank >> 3)) begin
                 write_address <= beat_slot[8:1];
                 write_data <= beat_data[64 * (bank % 2) +: 64];
             end

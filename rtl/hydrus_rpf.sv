@@ -424,7 +424,6 @@ module hydrus_rpf #(
     hydrus_scoreboard u_scoreboard (
         .clk             (clk_core_ss),
         .rst_n           (rst_core_n_s),
-        .en_ss           (en_ss),
         .alloc_valid     (alloc_valid),
         .alloc_fault     (alloc_fault),
         .alloc_coord     (alloc_coord),

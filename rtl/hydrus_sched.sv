@@ -132,15 +132,16 @@ module hydrus_sched (
     assign fetch_idle = !ar_pending & outstanding_zero & !issue_pixel & !pt_req_take;
 
     // issue decision
-    assign tile_ready = running & en_ss & en_wt & tile_valid & sb_credit;
+    // en_ss is left out of what stays in ss, whose clock it already gates, and kept on what the walk sees
+    assign tile_ready = running & en_wt & tile_valid & sb_credit;
     assign issue_pixel = tile_ready & !tile_fault & !ar_pending & burst_gap == 2'd0;
     assign issue_fault = tile_ready & tile_fault;
-    assign tile_take = issue_pixel | issue_fault;
+    assign tile_take = (issue_pixel | issue_fault) & en_ss;
     // a page-table read takes the AR register only where it cannot delay the next pixel burst
     assign pt_req_take = running & en_ss & en_wt & pt_req_valid & !ar_pending & (burst_gap == 2'd2 | (burst_gap == 2'd0 & !tile_ready));
     assign ev_fault = issue_fault;
 
-    assign alloc_valid = tile_take;
+    assign alloc_valid = issue_pixel | issue_fault;
     assign alloc_fault = tile_fault;
     assign alloc_coord = {tile_end_frame, tile_end_band, 4'b0, tile_x, 6'b0, tile_y};
 

@@ -1,7 +1,6 @@
 module hydrus_scoreboard (
     input  logic        clk,
     input  logic        rst_n,
-    input  logic        en_ss,
 
     input  logic        alloc_valid,
     input  logic        alloc_fault,
@@ -50,7 +49,7 @@ module hydrus_scoreboard (
     logic        frontier_step;
 
     // ring pointers
-    assign release_take = (tail != release_end) & en_ss;
+    assign release_take = tail != release_end;
     assign allocated_next = allocated + {9'd0, alloc_valid} - {9'd0, release_take};
 
     always_ff @(posedge clk) begin
