@@ -75,15 +75,35 @@ module hydrus_scoreboard (
     assign sb_tail = tail;
 
     // beat counts and fault flags
+    // allocation and clear reach the 512 slots one cycle late, from registers, because the issue decision cannot
+    // also drive their decode; no beat can land in that cycle, and the frontier skips a slot still being written
+    logic       array_alloc;
+    logic       array_fault;
+    logic [8:0] array_slot;
+    logic       array_clear;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            array_alloc <= 1'b0;
+            array_clear <= 1'b1;
+        end
+        else begin
+            array_alloc <= alloc_valid && !ring_clear;
+            array_clear <= ring_clear;
+        end
+        array_fault <= alloc_fault;
+        array_slot <= head;
+    end
+
     always_ff @(posedge clk) begin
         for (int slot = 0; slot < 512; slot++) begin
-            if (!rst_n || ring_clear) begin
+            if (!rst_n || array_clear) begin
                 beat_count[slot] <= 3'd0;
                 fault_flag[slot] <= 4'b0;
             end
-            else if (alloc_valid && head == 9'(slot)) begin
-                beat_count[slot] <= alloc_fault ? 3'd4 : 3'd0;
-                fault_flag[slot] <= {4{alloc_fault}};
+            else if (array_alloc && array_slot == 9'(slot)) begin
+                beat_count[slot] <= array_fault ? 3'd4 : 3'd0;
+                fault_flag[slot] <= {4{array_fault}};
             end
             else if (land_valid && land_slot == 9'(slot)) begin
                 beat_count[slot] <= beat_count[slot] + 3'd1;
@@ -100,7 +120,8 @@ module hydrus_scoreboard (
 
     // landed frontier
     // a release that overtakes the frontier drags it along with the tail
-    assign frontier_step = landed_ahead != allocated && beat_count[frontier] == 3'd4;
+    assign frontier_step = landed_ahead != allocated && beat_count[frontier] == 3'd4
+                         && !(array_alloc && array_slot == frontier);
 
     always_ff @(posedge clk) begin
         if (!rst_n || ring_clear) begin
