@@ -91,8 +91,7 @@
   "flow": {
     "config": "flow/hydrus_rpf/setup.tcl",
     "sdc": [
-      "constraints/hydrus_rpf_func.sdc",
-      "constraints/hydrus_rpf_shift.sdc"
+      "constraints/hydrus_rpf_func.sdc"
     ]
   },
   "goal": {

@@ -15,9 +15,10 @@ make target     result                                      contents
 ``floorplan``   ``floorplan.odb``                           die, macros, pins, taps, power grid
 ``place``       ``global.odb``, ``scan.odb``,               global placement, scan chains, repair and
                 ``place.odb``                               legal placement, placed timing reports
-``image``       ``place.png``                               picture of the placed block
+``image``       ``runs/hydrus_rpf_placed.png``              picture of the placed block
 ``early``       ``build/signoff/hydrus_rpf.early``          sign-off's constraint and tap checks
-``ci-flow``     all of the above but the picture            the CI gate, with ``check-floorplan``
+``ci-flow``     all of the above but the picture            the flow's CI gate, with ``check-floorplan``
+``ci``          the above                                   sign-off's lock, design and bench checks first
 ==============  ==========================================  ===============================================
 
 Every OpenROAD stage uses 4 threads unless ``THREADS`` is given (8 at
@@ -29,10 +30,12 @@ Synthesis
 The RTL is read with ``read_slang`` in the order of ``design.json``.
 Register arrays are not inferred as memories, because every memory of the
 block is a macro and the scoreboard's slot array would otherwise be a
-memory with 1536 write ports. The ten units of the specification keep
-their boundary through technology mapping and are flattened afterwards,
-so every cell name starts with its unit's instance path. The placement
-guides and the scan stitching find cells by these paths, together with
+memory with 1536 write ports. The ten units of the specification and
+``hydrus_sync`` keep their boundary through technology mapping and are
+flattened afterwards, so every cell name starts with its unit's instance
+path. Flattened earlier, the last stage of a synchronizer would take the
+name of the net that it drives outside. The placement guides and the scan
+stitching find cells by these paths, together with
 ``synth/hierarchy.tsv``, which maps every instance path to its module.
 Registers are renamed after the signal that they drive before
 ``dfflibmap``.
@@ -121,17 +124,17 @@ each clock region (wt, ss, rp, rb, ro) is held to a region guide that
 holds every cell under the region's modules. Each guide is sized for its
 cell area at 55% plus its macros:
 
-======  ===============================  ==================================================
-region  modules                          guide
-======  ===============================  ==================================================
-rb      ``hydrus_rob_banks``             the bank rows with their pin and read channels
-wt      ``hydrus_walk``, ``hydrus_xlat``  top of the west column, as tall as it needs
-ss      ``hydrus_sched``,                rest of the west column, then east along the south
-        ``hydrus_scoreboard``            edge under the banks
-rp      ``hydrus_rpath``                 next along the south edge, at least 10 um wide
-ro      ``hydrus_readout``,              against the east edge, south of the banks
+======  =================================  ==================================================
+region  modules                            guide
+======  =================================  ==================================================
+rb      ``hydrus_rob_banks``               the bank rows with their pin and read channels
+wt      ``hydrus_walk``, ``hydrus_xlat``   top of the west column, as tall as it needs
+ss      ``hydrus_sched``,                  rest of the west column, then east along the south
+        ``hydrus_scoreboard``              edge under the banks
+rp      ``hydrus_rpath``                   next along the south edge, at least 10 um wide
+ro      ``hydrus_readout``,                against the east edge, south of the banks
         ``hydrus_egress_fifo``
-======  ===============================  ==================================================
+======  =================================  ==================================================
 
 The placer keeps cells of no guide off every guide. The registers, clock
 control and top level therefore fill the south band between the return
@@ -157,7 +160,8 @@ each stage. The flops are then stitched into 16 chains:
   count and ordered in a serpentine through 5.4 um bands.
 * The stages of each synchronizer (``hydrus_sync``) stay together in stage
   order, so no chain ends on a first stage and a first stage feeds only
-  its second.
+  its second. The stage order is found from the registers in each stage's
+  fan-in.
 * Chain numbers follow the chain heads from west to east, like the scan
   pins. ``scan_in[i]`` drives the first ``SI``, and the last ``QN``
   drives ``scan_out[i]``.
@@ -180,16 +184,16 @@ net, 10% on the four macros, which have a typical view only, the driver
 delays count from the mean clock arrival at the registers
 (``at_mean_arrival``).
 
-========  ===========  =====================================  ========================================
-mode      clock        ports                                  delay in and out (ps)
-========  ===========  =====================================  ========================================
-func      ``clk_core``  ``m_axi_*``                           555
-func      ``clk_core``  ``cfg_phase``, ``scan_out``           222.2 (20% of the period)
-func      ``clk_cfg``   ``s_axil_*``, ``irq``                 1000
-func      ``clk_pix``   ``pix_*``                             1140
-shift     ``scan_clk``  every port but the clocks and         2000 (20% of the period)
-                        case-analysis ports
-========  ===========  =====================================  ========================================
+======  ============  ===================================  ==========================
+mode    clock         ports                                delay in and out (ps)
+======  ============  ===================================  ==========================
+func    ``clk_core``  ``m_axi_*``                          555
+func    ``clk_core``  ``cfg_phase``, ``scan_out``          222.2 (20% of the period)
+func    ``clk_cfg``   ``s_axil_*``, ``irq``                1000
+func    ``clk_pix``   ``pix_*``                            1140
+shift   ``scan_clk``  every port but the clocks and the    2000 (20% of the period)
+                      case-analysis ports
+======  ============  ===================================  ==========================
 
 In func mode ``test_mode``, ``scan_en``, ``scan_clk`` and ``scan_in`` are
 held at 0. In shift mode ``test_mode`` and ``scan_en`` are held at 1 and
@@ -203,23 +207,25 @@ period.
 Checks
 ------
 
-``make check-floorplan`` runs ``scripts/check_floorplan.tcl`` on the
-floorplan and placed databases. It judges the utilization against 0.54
-(within 0.01), the outline, the macros' grid, orientation and pairing,
-the halos against rows and placed cells, the pin edges and order against
-the interface document, the pin layer, the top layer (M7), the scan
-replacement, the 16 chains traced from port to port, the clock domain
-within each chain, the chain ends and the scan enable. Its settings are
-environment variables, so a wrong one can be fed in::
+``make check-floorplan`` runs ``scripts/check_floorplan.tcl`` once on the
+floorplan database and once on the placed one (``CHECK_PARTS``). It
+judges the utilization against 0.54 (within 0.01), the outline, the
+macros' grid, orientation and pairing, the halos against rows and placed
+cells, the pin edges and order against the interface document, the pin
+layer, the top layer (M7), the scan replacement, the 16 chains traced from
+port to port, the clock domain within each chain, the chain ends and the
+scan enable. Its settings are environment variables, so a wrong one can
+be fed in::
 
-    CHECK_UTILIZATION=0.60 openroad -no_init -exit scripts/check_floorplan.tcl
+    CHECK_PARTS=floorplan CHECK_UTILIZATION=0.60 openroad -no_init -exit scripts/check_floorplan.tcl
 
 ``make check-floorplan-fails`` shows that every one of these checks fails
 on a bad input, either a wrong setting or a copy of a database damaged by
 ``scripts/damage.tcl`` (a macro off the grid or turned to the core edge, a
-bank without its partner, two pins swapped, a moved clock pin, a cell in
-a halo, a flop without scan, a chain that changes clock or ends on a
-synchronizer's first stage, a cut scan enable).
+bank without its partner, two pins swapped, a pin on the west edge, a
+moved clock pin, a cell in a halo, a flop without scan, a chain that
+changes clock or ends on a synchronizer's first stage, a cut scan
+enable).
 
 The flow itself stops when the SDC names an object that matches nothing,
 when ``check_setup`` is not clean in func mode, when a macro is outside

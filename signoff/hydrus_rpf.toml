@@ -1,10 +1,13 @@
 include = "signoff/hydrus_rpf.limits.toml"
 design = "design.json"
 
+[vars]
+stage = "final"
+
 [files]
 synth = "build/hydrus_rpf/synth/hydrus_rpf.v"
-odb = "build/hydrus_rpf/final/hydrus_rpf.odb"
-gds = "build/hydrus_rpf/final/hydrus_rpf.gds"
+odb = "build/hydrus_rpf/$stage.odb"
+gds = "build/hydrus_rpf/$stage.gds"
 
 [[macro]]
 name = "fakeram_256x64"
@@ -29,3 +32,54 @@ sdc = ["constraints/hydrus_rpf_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/hydrus_rpf_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for its scan twin and stitches 16 chains after global placement; the RTL leaves scan_in unread and scan_out low"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axi_arburst", "m_axi_arlock", "m_axi_arcache", "m_axi_arprot", "m_axi_arlen[2]", "m_axi_arlen[3]",
+  "m_axi_arlen[4]", "m_axi_arlen[5]", "m_axi_arlen[6]", "m_axi_arlen[7]", "s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the interface document fixes these AR fields, ARLEN is 3 or 0, and the AXI4-Lite responses are OKAY or SLVERR"
+
+[[allow]]
+what = "unread_input"
+names = ["m_axi_rresp[0]", "s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]",
+  "s_axil_awprot", "s_axil_arprot"]
+reason = "registers are word aligned, the protection fields are ignored, and OKAY and EXOKAY differ only in RRESP[0]"
+
+[power]
+mode = "func"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["pix_vblank"]
+to = ["u_clk_ctrl.u_vblank_sync.stage"]
+reason = "pix_vblank is timed on clk_pix at the pins and enters the core through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_egress_fifo.read_gray", "u_egress_fifo.write_gray"]
+reason = "the egress FIFO pointers cross in Gray code, the write pointer through three stages and the read pointer through two"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_cfg_n", "rst_pix_n"]
+to = ["u_clk_ctrl.u_rst_core_sync.stage", "u_clk_ctrl.u_rst_cfg_sync.stage", "u_clk_ctrl.u_rst_pix_sync.stage"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously at its pin and synchronized in its own domain on assertion and release"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_clk_ctrl.u_rst_core_sync.q", "u_clk_ctrl.u_rst_pix_sync.q"]
+modes = ["func"]
+reason = "a reset of either side of the egress FIFO reaches the other side through a reset synchronizer, so both sides flush"
+
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out"]
+reason = "scan_out shows the last flop of a chain, which only the tester samples, and only in shift mode"

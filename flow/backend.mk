@@ -1,0 +1,95 @@
+# clock tree, routing, final layout and views; included by the Makefile, after its stage variables
+
+KIT_DIR := $(FLOW_HOME)/platforms/asap7
+KIT_LEFS := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,fakeram_256x64 fakeram7_256x32 fakeram7_128x64 fakeregfile_32x46,$(KIT_DIR)/lef/$(macro).lef)
+KIT_GDS := $(foreach vt,L R SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# cores for the back-end sessions, e.g. PIN="taskset -c 7-14"
+PIN ?=
+BACKEND_LIBS := flow/lib/report.tcl flow/lib/clock_tree.tcl
+
+TREE_DB := $(BUILD)/tree.odb
+CTS_DB := $(BUILD)/cts.odb
+ROUTED := $(BUILD)/route.odb
+FINAL := $(BUILD)/final.odb
+FINAL_GDS := $(BUILD)/final.gds
+VIEWS := $(BUILD)/views
+VIEW_SDC := $(VIEWS)/$(DESIGN)_func_board.sdc
+TRUNK_STAGE ?= cts
+SIGNOFF_STAGE ?= final
+SIGNOFF_OUT ?= build/signoff_full
+
+.PHONY: tree cts route final gds views trunk-report signoff-full
+tree: $(TREE_DB)
+cts: $(CTS_DB)
+route: $(ROUTED)
+final: $(FINAL) $(FINAL_GDS)
+gds: $(FINAL_GDS)
+views: $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_ff.lib $(VIEWS)/$(DESIGN)_shift_ss.sdc
+
+$(STAMPS)/tree: FORCE $(PLACED)
+	@scripts/stamp.sh $@ $(PLACED) $(SESSION) $(BACKEND_LIBS) $(SDC) $(BLOCK)/clock.tcl
+$(STAMPS)/cts: FORCE $(TREE_DB)
+	@scripts/stamp.sh $@ $(TREE_DB) $(SESSION) $(BACKEND_LIBS) $(SDC) $(BLOCK)/cts_repair.tcl
+$(STAMPS)/route: FORCE $(CTS_DB)
+	@scripts/stamp.sh $@ $(CTS_DB) $(SESSION) $(BACKEND_LIBS) $(SDC) $(BLOCK)/route.tcl
+$(STAMPS)/final: FORCE $(ROUTED)
+	@scripts/stamp.sh $@ $(ROUTED) $(SESSION) $(BACKEND_LIBS) $(SDC) $(BLOCK)/final.tcl
+
+$(TREE_DB): $(STAMPS)/tree
+	@mkdir -p $(LOGS)
+	SDC=$(SDC) $(PIN) $(OPENROAD) $(BLOCK)/clock.tcl > $(LOGS)/clock.log 2>&1 || (tail -20 $(LOGS)/clock.log; false)
+	@grep -E '^(clock|balance|tree) ' $(LOGS)/clock.log | tail -20
+
+$(CTS_DB): $(STAMPS)/cts
+	SDC=$(SDC) $(PIN) $(OPENROAD) $(BLOCK)/cts_repair.tcl > $(LOGS)/cts_repair.log 2>&1 || (tail -20 $(LOGS)/cts_repair.log; false)
+	@cat $(REPORTS)/cts_slack.txt
+
+$(ROUTED): $(STAMPS)/route
+	SDC=$(SDC) $(PIN) $(OPENROAD) $(BLOCK)/route.tcl > $(LOGS)/route.log 2>&1 || (tail -20 $(LOGS)/route.log; false)
+	@cat $(REPORTS)/route_overflow.txt $(REPORTS)/route_violations.txt $(REPORTS)/route_slack.txt
+
+$(FINAL): $(STAMPS)/final
+	SDC=$(SDC) $(PIN) $(OPENROAD) $(BLOCK)/final.tcl > $(LOGS)/final.log 2>&1 || (tail -20 $(LOGS)/final.log; false)
+	@cat $(REPORTS)/final_slack.txt
+
+# stream with the platform's layer map; LEF paths in the .lyt count from the DEF's folder
+$(BUILD)/klayout.lyt: $(KIT_DIR)/KLayout/asap7.lyt
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ --lef-files $(KIT_LEFS) \
+	  --reference-dir $(BUILD)
+
+# the fake macros ship no layout and stay empty cells
+$(FINAL_GDS): $(FINAL) $(BUILD)/klayout.lyt
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(BUILD)/final.def \
+	  -rd in_files="$(KIT_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/gds.log 2>&1 || (tail -20 $(LOGS)/gds.log; false)
+
+# views from an SDC without the board's driving cell, which would count into every arc, one corner a session
+$(VIEW_SDC): $(SDC)
+	@mkdir -p $(VIEWS)
+	grep -v '^set_driving_cell' $< > $@
+$(VIEWS)/$(DESIGN)_shift_board.sdc: $(SHIFT_SDC)
+	@mkdir -p $(VIEWS)
+	grep -v '^set_driving_cell' $< > $@
+
+$(VIEWS)/$(DESIGN)_%.lib: $(FINAL) $(VIEW_SDC)
+	VIEW_CORNER=$* VIEW_MODE=func VIEW_SDC=$(VIEW_SDC) $(PIN) $(OPENROAD) $(BLOCK)/views.tcl \
+	  > $(LOGS)/views_$*.log 2>&1 || (tail -20 $(LOGS)/views_$*.log; false)
+$(VIEWS)/$(DESIGN)_shift_ss.sdc: $(FINAL) $(VIEWS)/$(DESIGN)_shift_board.sdc
+	VIEW_CORNER=ss VIEW_MODE=shift VIEW_SDC=$(VIEWS)/$(DESIGN)_shift_board.sdc $(PIN) $(OPENROAD) $(BLOCK)/views.tcl \
+	  > $(LOGS)/views_shift.log 2>&1 || (tail -20 $(LOGS)/views_shift.log; false)
+
+# insertion delay and skew by region, one corner a session; limits can be given on the command line
+trunk-report:
+	@mkdir -p $(REPORTS)
+	for corner in ss ff; do \
+	  TRUNK_ODB=$(BUILD)/$(TRUNK_STAGE).odb TRUNK_CORNER=$$corner SDC=$(SDC) $(PIN) $(OPENROAD) scripts/trunk_report.tcl \
+	    2>&1 | grep -v -E '^\[(INFO|WARNING)' | tee $(REPORTS)/trunk_$(TRUNK_STAGE)_$$corner.txt; \
+	done
+	@! grep -q '^CHECK FAIL' $(REPORTS)/trunk_$(TRUNK_STAGE)_ss.txt $(REPORTS)/trunk_$(TRUNK_STAGE)_ff.txt
+
+# sign-off reads [files] from build/hydrus_rpf/$stage; another build folder is reached by a relative stage
+signoff-full: $(FINAL_GDS)
+	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) -D stage=$(SIGNOFF_STAGE) -j $(THREADS) \
+	  | tee $(REPORTS)/signoff.txt | grep -E '^(PASS|FAIL|SIGNOFF|  )'

@@ -1,0 +1,280 @@
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/../lib/session.tcl
+source [file dirname [info script]]/../lib/report.tcl
+source [file dirname [info script]]/../lib/clock_tree.tcl
+set start [clock seconds]
+
+open_stage place
+set_routing_layers -signal [join $routing_layers -] -clock [join $clock_routing_layers -]
+# the platform's clock wire estimate is 51 ohm/um, and M5, where most of the tree runs, has 19
+set_wire_rc -clock -layer M5
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set root_cell BUFx16f_ASAP7_75t_SL
+set tap_cell BUFx12f_ASAP7_75t_SL
+set delay_cell BUFx4f_ASAP7_75t_SL
+set repeater_cell BUFx12f_ASAP7_75t_SL
+set inverter_cell INVx4_ASAP7_75t_SL
+set repeater_step 60.0
+set gate_cell ICGx4_ASAP7_75t_SL
+set mux_cell AO22x2_ASAP7_75t_SL
+set divider_cell SDFHx2_ASAP7_75t_SL
+set tree_cells {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set gate_path u_clk_ctrl.u_gate_%s.u_gate
+set divider {u_clk_ctrl.divide$_SDFF_PN0_}
+
+proc find_inst {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  require {$inst ne "NULL"} "no instance $name"
+  return $inst
+}
+
+proc centroid {iterms} {
+  set x 0.0
+  set y 0.0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] ix iy
+    set x [expr {$x + $ix}]
+    set y [expr {$y + $iy}]
+  }
+  return [list [expr {round($x / [llength $iterms])}] [expr {round($y / [llength $iterms])}]]
+}
+
+proc swap_cell {inst master_name} {
+  require {[$inst swapMaster [[ord::get_db] findMaster $master_name]]} "cannot swap [$inst getName] to $master_name"
+}
+
+proc move_inst {inst xy} {
+  $inst setLocation {*}$xy
+  $inst setPlacementStatus PLACED
+}
+
+# a buffer from one net to a new one, placed at xy
+proc add_buffer {name master_name input_net output_name xy} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  set output [odb::dbNet_create $block $output_name]
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm Y] connect $output
+  move_inst $inst $xy
+  return $output
+}
+
+# repeaters every step um along an L from one point to another, the vertical leg first; returns the net at the far end
+proc repeater_chain {input_net name from to step} {
+  global dbu repeater_cell
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set length [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+  set count [expr {int(ceil($length / $step)) - 1}]
+  set net $input_net
+  for {set index 1} {$index <= $count} {incr index} {
+    set along [expr {$index * $step * $dbu}]
+    set rise [expr {abs($y1 - $y0)}]
+    if {$along <= $rise} {
+      set xy [list $x0 [expr {$y0 + ($y1 > $y0 ? 1 : -1) * round($along)}]]
+    } else {
+      set xy [list [expr {$x0 + ($x1 > $x0 ? 1 : -1) * round($along - $rise)}] $y1]
+    }
+    set net [add_buffer ${name}_$index $repeater_cell $net ${name}_$index $xy]
+  }
+  return $net
+}
+
+proc pin_xy {name} {
+  set box [[[ord::get_db_block] findBTerm $name] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc offset {xy dx dy} {
+  global dbu
+  lassign $xy x y
+  return [list [expr {$x + round($dx * $dbu)}] [expr {$y + round($dy * $dbu)}]]
+}
+
+# macro clock pins come off the tree here and go onto a leaf net after it
+set macro_pins {}
+foreach net_name {clk_core_g clk_core_wt clk_core_ss clk_core_rp clk_core_rb clk_core_ro clk_pix_g clk_cfg} {
+  foreach iterm [[$block findNet $net_name] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lappend macro_pins [list $iterm $net_name]
+      $iterm disconnect
+    }
+  }
+}
+puts "clock: [llength $macro_pins] macro clock pins set aside"
+
+# clock roots beside their pins
+set core_row_y [[$block getCoreArea] yMin]
+set core_xy [list [lindex [pin_xy clk_core] 0] $core_row_y]
+set pix_xy [list [expr {[lindex [pin_xy clk_pix] 0] - round(4 * $dbu)}] $core_row_y]
+move_inst [find_inst u_clk_ctrl.u_core_mux.u_mux] $core_xy
+move_inst [find_inst u_clk_ctrl.u_core_mux.u_select_inv] [offset $core_xy 1.5 0]
+move_inst [find_inst u_clk_ctrl.u_pix_mux.u_mux] $pix_xy
+foreach mux {core pix cfg} { swap_cell [find_inst u_clk_ctrl.u_${mux}_mux.u_mux] $mux_cell }
+
+# trunk root: the core mux drives one buffer, which drives the trunk taps
+set root_net [$block findNet clk_core_g]
+set loads [lmap iterm [$root_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+foreach iterm $loads { $iterm disconnect }
+set trunk_xy [offset $core_xy 0 1.5]
+set trunk [add_buffer clk_trunk_root $root_cell $root_net clk_core_trunk $trunk_xy]
+
+# sinks split in halves along their longer side, for regions too large for one tree
+proc bisect {iterms levels} {
+  if {$levels == 0 || [llength $iterms] < 2} { return [list $iterms] }
+  set xs [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 0}]
+  set ys [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -integer -index 1 [lmap iterm $iterms {list $iterm [lindex [[$iterm getInst] getLocation] $axis]}]]
+  set half [expr {[llength $sorted] / 2}]
+  set low [lmap pair [lrange $sorted 0 [expr {$half - 1}]] {lindex $pair 0}]
+  set high [lmap pair [lrange $sorted $half end] {lindex $pair 0}]
+  return [concat [bisect $low [expr {$levels - 1}]] [bisect $high [expr {$levels - 1}]]]
+}
+
+# taps: one at each region's sink centroid, its gate beside it; a large region gets a branch buffer for each part
+set sinks_per_tree [expr {[info exists ::env(SINKS_PER_TREE)] ? $::env(SINKS_PER_TREE) : 1000}]
+set tree_nets {}
+foreach region [dict keys $clock_regions] {
+  set gated_name [dict get $clock_regions $region net]
+  set gated_net [$block findNet $gated_name]
+  set gate [find_inst [format $gate_path $region]]
+  swap_cell $gate $gate_cell
+  set sinks [lmap iterm [$gated_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set xy [centroid $sinks]
+  move_inst $gate $xy
+  set feed [repeater_chain $trunk clk_trunk_$region $trunk_xy $xy $repeater_step]
+  set tap_net [add_buffer clk_tap_$region $tap_cell $feed clk_tap_$region [offset $xy -3 0]]
+  [$gate findITerm CLK] connect $tap_net
+  dict set tap_nets $region clk_tap_$region
+  set levels [expr {max(0, round(log(double([llength $sinks]) / $sinks_per_tree) / log(2)))}]
+  if {$levels == 0} {
+    lappend tree_nets $gated_name
+  } else {
+    set part 0
+    foreach group [bisect $sinks $levels] {
+      foreach iterm $group { $iterm disconnect }
+      set branch_xy [centroid $group]
+      set feed [repeater_chain $gated_net clk_branch_${region}_${part}_repeater $xy $branch_xy $repeater_step]
+      set branch [add_buffer clk_branch_${region}_$part $tap_cell $feed ${gated_name}_$part $branch_xy]
+      foreach iterm $group { $iterm connect $branch }
+      lappend tree_nets ${gated_name}_$part
+      incr part
+    }
+  }
+  puts [format "clock: tap %s at %.1f %.1f for %d sinks in %d trees" $region {*}[lmap v $xy {expr {$v / double($dbu)}}] \
+    [llength $sinks] [expr {1 << $levels}]]
+}
+
+# the divider is a clock generation point on a tap of its own at the clk_cfg registers, with its buffer and mux, so
+# the trunk carries clk_core to them and clk_cfg leaves start early
+set divider_inst [find_inst $divider]
+set cfg_sinks [lmap iterm [[$block findNet clk_cfg] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+set cfg_xy [centroid $cfg_sinks]
+swap_cell $divider_inst $divider_cell
+swap_cell [find_inst u_clk_ctrl.u_cfg_buf] $tap_cell
+# the divider has only QN, and synthesis left a small inverter between it and the clk_cfg buffer
+set divider_inverter [[[[find_inst u_clk_ctrl.u_cfg_buf] findITerm A] getNet] getFirstOutput]
+if {[string match INV* [[[$divider_inverter getInst] getMaster] getName]]} {
+  swap_cell [$divider_inverter getInst] $inverter_cell
+  move_inst [$divider_inverter getInst] [offset $cfg_xy 1.5 0]
+}
+move_inst $divider_inst $cfg_xy
+move_inst [find_inst u_clk_ctrl.u_cfg_buf] [offset $cfg_xy 3 0]
+move_inst [find_inst u_clk_ctrl.u_cfg_mux.u_mux] [offset $cfg_xy 6 0]
+move_inst [find_inst u_clk_ctrl.u_cfg_mux.u_select_inv] [offset $cfg_xy 6 1]
+set feed [repeater_chain $trunk clk_trunk_cfg $trunk_xy $cfg_xy $repeater_step]
+add_buffer clk_tap_divider $tap_cell $feed clk_tap_divider [offset $cfg_xy -3 0]
+[$divider_inst findITerm CLK] connect [$block findNet clk_tap_divider]
+dict set tap_nets cfg clk_tap_divider
+
+# ungated sinks: enable registers, synchronizers and the rest, on a leaf net from their own tap
+set free_sinks {}
+foreach iterm $loads {
+  set inst [$iterm getInst]
+  if {[string match ICG* [[$inst getMaster] getName]] || $inst eq $divider_inst} continue
+  lappend free_sinks $iterm
+}
+set free_xy [centroid $free_sinks]
+set feed [repeater_chain $trunk clk_trunk_free $trunk_xy $free_xy $repeater_step]
+set free_net [add_buffer clk_tap_free $tap_cell $feed clk_core_free $free_xy]
+foreach iterm $free_sinks { $iterm connect $free_net }
+dict set tap_nets free clk_core_free
+puts "clock: [llength $free_sinks] ungated sinks on clk_core_free"
+
+# the trunk keeps to double width and spacing
+create_ndr -name clock_trunk -spacing {M4:M7 *2} -width {M4:M7 *2}
+foreach net [$block getNets] {
+  if {[regexp {^clk_(core_trunk|trunk_.*|tap_.*)$} [$net getName]]} { assign_ndr -ndr clock_trunk -net [$net getName] }
+}
+
+# legal places for the trunk, then held
+detailed_placement
+set trunk_insts [list clk_trunk_root clk_tap_divider clk_tap_free u_clk_ctrl.u_core_mux.u_mux u_clk_ctrl.u_pix_mux.u_mux]
+foreach region [dict keys $clock_regions] { lappend trunk_insts clk_tap_$region [format $gate_path $region] }
+foreach name $trunk_insts { [find_inst $name] setPlacementStatus FIRM }
+foreach inst [$block getInsts] {
+  if {[string match clk_trunk_* [$inst getName]] || [string match clk_branch_* [$inst getName]]} { $inst setPlacementStatus FIRM }
+}
+
+# trees below the gates, the ungated leaf net, clk_cfg and clk_pix; the trunk above them is left as placed
+lappend tree_nets clk_core_free clk_cfg clk_pix_g
+clock_tree_synthesis -clk_nets $tree_nets -root_buf $tap_cell -buf_list $tree_cells -sink_clustering_enable \
+  -apply_ndr none
+set_propagated_clock [all_clocks]
+
+# macro clock pins onto the nearest leaf net of their own tree
+foreach pair $macro_pins {
+  lassign $pair iterm net_name
+  lassign [[$iterm getInst] getLocation] mx my
+  set best ""
+  set best_distance 1e12
+  foreach net [tree_leaf_nets $net_name] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lassign [[$driver getInst] getLocation] dx dy
+    set distance [expr {abs($dx - $mx) + abs($dy - $my)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  $iterm connect $best
+}
+
+# balance the clk_core trees: a delay buffer after the root of each tree whose registers are early
+estimate_parasitics -placement
+set tolerance 12.0
+set step_delay 18.0
+set core_trees [lsearch -all -inline -not -regexp $tree_nets {^clk_(cfg|pix_g)$}]
+for {set round 0} {$round < 10} {incr round} {
+  set means {}
+  foreach net $core_trees {
+    lassign [group_latency $net] count low mean high
+    dict set means $net $mean
+    puts [format "balance %d: %-16s %5d sinks %6.1f %6.1f %6.1f ps" $round $net $count $low $mean $high]
+  }
+  set target [tcl::mathfunc::max {*}[dict values $means]]
+  set changed 0
+  foreach net $core_trees {
+    set gap [expr {$target - [dict get $means $net]}]
+    if {$gap <= $tolerance} continue
+    set driver [[[$block findNet $net] getFirstOutput] getInst]
+    lassign [$driver getLocation] x y
+    for {set index 0} {$index < min(4, max(1, int($gap / $step_delay)))} {incr index} {
+      insert_buffer -net $net -buffer_cell $delay_cell \
+        -location [list [expr {$x / double($dbu) + 1.0}] [expr {$y / double($dbu)}]] -buffer_name clk_balance_${round}_
+    }
+    incr changed
+  }
+  estimate_parasitics -placement
+  if {$changed == 0} break
+}
+foreach net {clk_cfg clk_pix_g} {
+  puts [format "tree %-16s %5d sinks %6.1f %6.1f %6.1f ps" $net {*}[group_latency $net]]
+}
+detailed_placement
+save_stage tree
+stage_time clock_tree $start

@@ -1,0 +1,70 @@
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/../lib/session.tcl
+source [file dirname [info script]]/../lib/scan.tcl
+source [file dirname [info script]]/../lib/report.tcl
+set start [clock seconds]
+
+open_stage floorplan
+set_routing_layers -signal [join $routing_layers -] -clock [join $clock_routing_layers -]
+
+# region guides: each clock region's cells stay in its part of the floorplan
+set place_density 0.62
+source [file dirname [info script]]/regions.tcl
+add_guides
+
+# at the default re-weighting points the placer's repair stopped on RSZ-2008 at a readout flop
+global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0 \
+  -timing_driven_net_reweight_overflow {30}
+remove_guides
+save_stage global
+stage_time global_placement $start
+
+# scan: swap, then stitch by location into chains that each keep to one clock domain
+set start [clock seconds]
+set scan_chains 16
+set scan_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set lockup_cell DLLx1_ASAP7_75t_L
+set chain_band_um 5.4
+set flops [scan_replace $scan_twins scan_en]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set chains [scan_stitch $flops $scan_chains [module_prefixes hydrus_sync] "scan_in\[%d\]" "scan_out\[%d\]" \
+  $lockup_cell [expr {round($chain_band_um * $dbu)}]]
+puts "scan: [llength $flops] flops in [dict size $chains] chains, [remove_dangling] dangling cells removed"
+global_connect
+
+set handle [open $report_dir/scan_chains.tsv w]
+puts $handle "chain\tposition\tinstance\tclock_net"
+dict for {chain members} $chains {
+  foreach flop $members position [lsearch -all $members *] {
+    puts $handle "$chain\t$position\t[$flop getName]\t[clock_net_of $flop]"
+  }
+}
+close $handle
+save_stage scan
+stage_time scan $start
+
+# electrical repair and legal placement
+set start [clock seconds]
+estimate_parasitics -placement
+repair_design
+stage_time repair_design $start
+
+set start [clock seconds]
+detailed_placement
+check_placement -verbose
+optimize_mirroring
+global_connect
+check_supplies
+save_stage place
+stage_time detailed_placement $start
+
+# placed timing with ideal clocks, setup worst at the slow corner and hold at the fast one
+estimate_parasitics -placement
+report_clock_slack $report_dir/place_slack.txt
+report_worst_paths $report_dir/place_paths.txt 20
+report_unit_slack $report_dir/place_units.txt
+report_utilization $report_dir/place_utilization.txt
+check_constraints $report_dir/place_check_setup.txt
+
+# the shift constraints must name only what exists
+read_constraints $::env(SHIFT_SDC)

@@ -1,0 +1,77 @@
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/../lib/session.tcl
+source [file dirname [info script]]/../lib/report.tcl
+set start [clock seconds]
+
+# the tree is built, so the SDC's port budgets follow it
+set ::clock_tree_built 1
+open_stage cts
+set_routing_layers -signal [join $routing_layers -] -clock [join $clock_routing_layers -]
+set_wire_rc -clock -layer M5
+
+# scan_en is held constant by case analysis in both modes, so repair_design left its 7,000 loads on one driver; the
+# case analysis is lifted for one repair with a fanout limit, then the SDC is read again
+unset_case_analysis [get_ports scan_en]
+set_max_fanout 32 [current_design]
+repair_design
+detailed_placement
+read_constraints $::env(SDC)
+
+# total overflow from the router's final congestion table
+proc route_overflow {text} {
+  set overflow -1
+  foreach line [split $text \n] {
+    if {[regexp {^Total\s.*\s(\d+)\s*$} $line -> value]} { set overflow $value }
+  }
+  return $overflow
+}
+
+utl::teeStringBegin
+global_route -congestion_iterations 20 -allow_congestion -congestion_report_file $report_dir/route_congestion.rpt
+set overflow [route_overflow [utl::teeStringEnd]]
+puts "route: global overflow $overflow"
+set handle [open $report_dir/route_overflow.txt w]
+puts $handle "overflow $overflow"
+close $handle
+require {$overflow == 0} "global routing left an overflow of $overflow"
+
+# repair on global-route parasitics at both corners, then route the changes again
+estimate_parasitics -global_routing
+report_clock_slack $report_dir/groute_slack_before.txt
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 10 -repair_tns 50 -max_passes 100
+repair_timing -hold -hold_margin 20 -allow_setup_violations
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_clock_slack $report_dir/groute_slack.txt
+save_stage groute
+stage_time global_route $start
+
+# detailed routing only once timing is near; the limit is for trial runs and defaults to 50 ps
+set start [clock seconds]
+set worst_setup 1e9
+dict for {clock values} [slack_by_clock max] { set worst_setup [expr {min($worst_setup, [lindex $values 0])}] }
+set route_limit [expr {[info exists ::env(ROUTE_WNS_LIMIT)] ? $::env(ROUTE_WNS_LIMIT) : 50}]
+require {[sta::time_sta_ui $worst_setup] >= -$route_limit} \
+  [format "setup WNS %.1f ps is worse than -%s ps, detailed routing skipped" [sta::time_sta_ui $worst_setup] $route_limit]
+
+# a run that has not converged in 24 passes is stopped and its markers reported
+utl::teeStringBegin
+detailed_route -output_drc $report_dir/route_drc.rpt -droute_end_iter 24 -verbose 1
+set violations [lindex [regexp -all -inline {Number of violations = (\d+)} [utl::teeStringEnd]] end]
+set handle [open $report_dir/route_violations.txt w]
+puts $handle "violations $violations"
+close $handle
+
+# plain fill, so that no new metal meets the routed wires
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+global_connect
+check_placement -verbose
+save_stage route
+stage_time detailed_route $start
+
+estimate_parasitics -placement
+report_clock_slack $report_dir/route_slack.txt
+report_utilization $report_dir/route_utilization.txt

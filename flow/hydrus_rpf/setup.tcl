@@ -1,0 +1,22 @@
+set design hydrus_rpf
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set lef_dir $platform_dir/lef
+
+# threshold flavours, flops and clock cells from the first
+set vt_list {L R SL}
+set macros {fakeram_256x64 fakeram7_256x32 fakeram7_128x64 fakeregfile_32x46}
+set corners {ss ff}
+set corner_tag {ss SS ff FF tt TT}
+set macro_halo 1.08
+set routing_layers {M2 M7}
+set clock_routing_layers {M4 M7}
+
+# clock regions: gated net and the modules whose flops it clocks
+set clock_regions {
+  wt {net clk_core_wt modules {hydrus_walk hydrus_xlat}}
+  ss {net clk_core_ss modules {hydrus_sched hydrus_scoreboard}}
+  rp {net clk_core_rp modules {hydrus_rpath}}
+  rb {net clk_core_rb modules {hydrus_rob_banks}}
+  ro {net clk_core_ro modules {hydrus_readout hydrus_egress_fifo}}
+}

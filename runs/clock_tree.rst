@@ -1,0 +1,84 @@
+Clock trunk and tree
+====================
+
+These runs built the ``clk_core`` trunk, the regional trees, ``clk_cfg`` and
+``clk_pix`` with ``flow/hydrus_rpf/clock.tcl`` on the placed database of
+08:00 (place.odb, setup WNS -373.7 ps at SS), in a build folder of their own
+(``BUILD=/var/cache/hydrus/be``, eight threads on cores 7 to 14). Latencies
+are those of ``scripts/trunk_report.tcl``: the late arrival of the rising
+edge at every register clock pin, from the clock port, with the placement
+estimate and clock wires at M5's resistance, one corner a session.
+
+Trunk
+-----
+
+The core mux is placed at the ``clk_core`` pin and drives one BUFx16f, which
+feeds a chain of BUFx12f repeaters to each tap, one every 60 um along an L
+from the root. A tap is a BUFx12f at the centroid of its region's sinks, with
+the region's ICG beside it. The scheduler and scoreboard region (3,916
+sinks) is split in four quarters by bisection, each fed by a branch buffer
+from the gate, so that no tree serves more than about 1,000 sinks. The
+ungated sinks hang on their own tap (``clk_core_free``), and the divider has
+a tap at the ``clk_cfg`` registers, with its inverter, buffer and mux beside
+it. Trunk nets carry a double-width, double-spacing rule on M4 to M7.
+
+Macro clock pins are taken off before the tree is built and put on the
+nearest leaf net of their own tree afterwards. Balancing inserts BUFx4f
+delay cells after the root of each ``clk_core`` tree whose mean is more than
+12 ps early, until none is.
+
+Cause and fix
+-------------
+
+The first tree, with every tap on one trunk net and one tree a region, had
+the scheduler region at 386 to 443 ps and ``clk_cfg`` at 510 to 553 ps. With
+the clock wire at M5's resistance, a single BUFx16f driving about 600 um of
+trunk was most of it, and the scheduler's L-shaped region made one deep
+tree. Repeaters on the trunk, the split of the scheduler region and SLVT
+gates and muxes brought every tree under 375 ps before balancing. Moving the
+divider to its registers and sizing up its inverter (an INVx1 that took
+57 ps at SS) brought ``clk_cfg`` under its limit.
+
+===========  ===================  ==================  ==================
+figure, SS   one trunk net        repeaters, split    and divider moved
+===========  ===================  ==================  ==================
+ss region    386 to 443 ps        346 to 374 ps       346 to 374 ps
+clk_cfg      510 to 553 ps        444 to 502 ps       339 to 394 ps
+clk_pix      147 to 168 ps        139 to 160 ps       139 to 160 ps
+===========  ===================  ==================  ==================
+
+Result
+------
+
+On tree.odb, after balancing (the tool's own lines)::
+
+    clock      sinks insertion_ps   limit_ps  skew_ps   limit_ps
+    clk_core    6968        385.4      350.0     46.5       80.0
+    FAIL clk_core insertion 385.4 ps over 350.0 ps
+    clk_cfg      196        394.0      420.0     55.3       80.0
+    clk_pix      203        160.3      350.0     21.3       80.0
+    CHECK FAIL trunk ss, 1 failures
+
+    clk_core    6968        264.3      350.0     38.3       80.0
+    clk_cfg      196        271.2      420.0     51.5       80.0
+    clk_pix      203         98.0      350.0     10.4       80.0
+    CHECK PASS trunk ff
+
+Skew meets 80 ps in every domain at both corners. ``clk_core`` misses its
+insertion limit at SS by 35 ps. The balancing target is the latest tree's
+mean, so the deepest trees (the scheduler's fourth quarter and the banks, up
+to 375 ps before balancing) set it. The estimate counts the trunk at M5's
+resistance, where the routed trunk on M6 and M7 at double width has about a
+third of it, so a figure from extracted parasitics is still to be taken.
+
+A trial with trees of about 500 sinks (eight scheduler quarters, two bank
+halves) was worse: the eighth scheduler tree reached 418 ps, because each
+branch adds its own repeater chain from the gate.
+
+Not checked
+-----------
+
+Latency is from the placement estimate only; no routed or extracted figure
+exists yet. Macro clock pins are left out of the insertion and skew figures.
+The trunk keeps to the clock layers M4 to M7, not to M6 and M7 alone, since
+the router takes no layer range for one net.
