@@ -86,10 +86,14 @@ ci:
 
 # the whole sign-off of the final layout
 signoff:
+	$(MAKE) final views
 	signoff run signoff/$(DESIGN).toml
+	$(MAKE) trunk-report check-floorplan
+	CHECK_ODB=$(BUILD)/final.odb $(OPENROAD) scripts/clock_report.tcl
 
 # reference model and Murphi models
 model:
 	$(MAKE) -C model BUILD=../build/model THREADS=$(THREADS)
 
 FORCE:
+include flow/backend.mk

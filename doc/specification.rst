@@ -61,7 +61,7 @@ Tile k of band j in output order is surface tile (tx, ty):
 ========  ====================  ====================  ====================  ====================
 rotation  tx                    ty                    tx, mirror            ty, mirror
 ========  ====================  ====================  ====================  ====================
-0         k                     j                     wt - 1 - k           j
+0         k                     j                     wt - 1 - k            j
 90        j                     ht - 1 - k            j                     k
 180       wt - 1 - k            ht - 1 - j            k                     ht - 1 - j
 270       wt - 1 - j            k                     wt - 1 - j            ht - 1 - k
@@ -129,6 +129,13 @@ The coordinate entry is {end of frame [31], end of band [30], tile x
 [25:16], tile y [9:0]}. The readout reads it to find where each band ends.
 An allocation's write goes first at a coordinate macro, and a readout read
 that meets it waits one cycle.
+
+The head, the tail and the count of allocated slots change on the edge of
+the allocation. The beat count and fault flags of the new slot are written
+one cycle later, and so is the clear of all slots when the ring is reset,
+so that the issue decision does not drive the 512-slot decode. No beat of
+the slot can land in that cycle, and the landed frontier does not step onto
+a slot whose write is still pending.
 
 An allocation without a read (a translation fault) sets the slot's count
 to 4 and all four fault flags. A beat with an error response sets the
@@ -202,6 +209,12 @@ tile's beats that the line needs have landed, reads them from the banks
 into the transpose block, picks the line's pixels in output order, unpacks
 them and writes pixel pairs into the egress FIFO. At the end of the band's
 last line it frees the band's slots and moves to the next band.
+
+The readout registers the beat count and fault flags of its slot every
+cycle, with a beat that lands in the same cycle already added, and uses
+the registered value only while its slot has not moved. A move to a new
+slot therefore costs one cycle, and a beat that lands at the slot where the
+readout waits is still read on the fifth edge.
 
 The transpose block is a register array of ``TRANSPOSE_W`` x
 ``TRANSPOSE_H`` 32-bit words. ``TRANSPOSE_H`` is the number of tile rows
@@ -283,6 +296,27 @@ synchronous reset. In shift mode ``test_mode`` opens every gate through its
 test enable and selects ``scan_clk`` at each clock root. The ungated
 ``clk_core`` flops are the enable registers, the divider, the synchronizers
 and the reset synchronizers, well under 10% of the ``clk_core`` flops.
+
+Floorplan
+---------
+
+The die is a rectangle of 1.6:1 with the long side south. Its area is the
+synthesized cell area plus the macro area, divided by the starting
+utilization of 0.54. At the 4x2 transpose size the cells take 6,507 um2 and
+the 22 macros 12,865 um2, which gives 239.76 x 150.12 um (35,993 um2) on the
+site and row grid. Every wide interface is on the south edge: the AXI4 read
+master on the west half in the NoC port's order, ``clk_core`` and
+``rst_core_n`` in the middle, and the egress port, ``clk_pix`` and
+``rst_pix_n`` on the east half in the blender's order. AXI4-Lite, ``irq``,
+``cfg_phase``, the scan ports and ``rst_cfg_n`` are on the north edge.
+
+The sixteen reorder banks stand in two rows of eight across the middle and
+east, even slots in the southern row, each bank pair mirrored about a pin
+channel that holds its distribution registers. The translation ways are in
+the north-west corner, the coordinate macros on the west edge below them,
+and the egress FIFO macros in the south-east corner beside the egress pins.
+The placement, the power grid and the flow are described in the Hydrus-RPF
+physical design document.
 
 Resets
 ------

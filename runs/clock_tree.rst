@@ -75,6 +75,40 @@ A trial with trees of about 500 sinks (eight scheduler quarters, two bank
 halves) was worse: the eighth scheduler tree reached 418 ps, because each
 branch adds its own repeater chain from the gate.
 
+Repair after the tree
+---------------------
+
+``flow/hydrus_rpf/cts_repair.tcl`` reads tree.odb, sources the SDC again with
+the tree built, and repairs at both corners. Setup repair is bounded to 20
+passes on the worst endpoint, because placement left 3,314 failing
+endpoints. Hold repair stopped at its budget of 10% of the instances::
+
+    final |       0 |    6794 |            0 |    +2.3% | -121.953 | -30673.131 | u_rob_banks.g_bank[10].u_bank.u_macro/wd_in[57]
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    [ERROR RSZ-0060] Max buffer count reached.
+
+===================  ============  ============  ============
+slack, both corners  placed        tree          cts.odb
+===================  ============  ============  ============
+setup clk_core WNS   -373.7 ps     -543.6 ps     -329.3 ps
+setup clk_cfg WNS    -561.1 ps     -692.9 ps     -512.5 ps
+setup clk_pix WNS    +893.8 ps     +889.9 ps     +908.1 ps
+hold clk_core WNS    -10.7 ps      -208.7 ps     -121.8 ps
+hold clk_cfg WNS     +18.3 ps      -60.0 ps      -17.4 ps
+hold clk_pix WNS     +17.0 ps      -6.0 ps       +16.9 ps
+failing setup, core  3,314         4,859         3,537
+failing hold, core   934           1,436         667
+===================  ============  ============  ============
+
+The placed figures are with ideal clocks. The worst ``clk_core`` setup path
+after the tree starts at the ungated enable register ``u_clk_ctrl.en_wt``,
+whose QN drives an INVx1 (170 ps at SS) into the scheduler and scoreboard.
+The worst ``clk_cfg`` path is ``s_axil_wready``, launched by the core reset
+synchronizer on ``clk_core``. cts.odb has 74,704 cells, 60.2% core
+utilization, and 21.1% SLVT cells (``scripts/clock_report.tcl``: gated
+share 97.1%, CHECK PASS). The trunk report gives the same latencies on
+cts.odb as on tree.odb.
+
 Not checked
 -----------
 

@@ -1,8 +1,8 @@
 First placement
 ===============
 
-The RTL of commit 398820a was taken through synthesis, floorplan and
-placement with scan chains by ``make ci-flow THREADS=6``, at 4x2 transpose
+The RTL of commit 27b05c3 was taken through synthesis, floorplan and
+placement with scan chains by ``make ci-flow THREADS=8``, at 4x2 transpose
 size. The figures below are from ``build/hydrus_rpf/reports`` of that run,
 with ideal clocks and the placement's estimated parasitics. Setup is worst
 at the slow corner.
@@ -27,35 +27,40 @@ removed after global placement, and repair and legalization take about
 =========================  ==========================================
 item                       result
 =========================  ==========================================
-synthesized cells          56,064 (50,335 without buffers and ties)
-registers                  6,571, all on 16 scan chains of 157 to 551
-die                        239.76 x 150.12 um, 54% of it cells and
+synthesized cells          56,655 (50,778 without buffers and ties)
+registers                  6,583, all on 16 scan chains of 157 to 551
+die                        240.84 x 150.12 um, 53.8% of it cells and
                            macros at synthesis
-placed cells               62,580 (7,454 um2), 56.5% of the die
-synthesis                  316 s
-floorplan                  119 s
-global placement           739 s
-scan                       15 s
-repair and legalization    611 s
-early sign-off, checks     about 3 minutes, every check passed
+placed cells               63,151 (7,511 um2), 56.4% of the die
+synthesis                  281 s
+floorplan                  133 s
+global placement           758 s
+scan                       12 s
+repair_design              41 s
+legalization and checks    521 s
+early sign-off, checks     about 4 minutes, every check passed
+whole ``ci-flow``          32 minutes
 =========================  ==========================================
 
 ::
 
     check  clock          wns_ps       tns_ps  failing endpoints
-    setup  clk_core       -372.9    -144498.4     2229     13913
-    setup  clk_pix         816.0          0.0        0       506
-    setup  clk_cfg         293.0          0.0        0       433
-    hold   clk_core        -11.5       -429.9       97     13903
+    setup  clk_core       -415.7      -7977.8      121     13937
+    setup  clk_pix         844.5          0.0        0       506
+    setup  clk_cfg         365.4          0.0        0       433
+    hold   clk_core        -11.6       -421.5      100     13927
 
     unit                wns_ps  failing  worst path
-    u_readout           -372.9       99  u_readout.tile_slot[0] -> u_readout.count_this[1]
-    u_scoreboard        -338.7     2120  u_clk_ctrl.en_wt -> u_scoreboard.beat_count[1073]
-    u_rob_banks         -245.2        8  u_rpath.beat_slot[0] -> u_rob_banks.g_bank[2].u_bank.write
-    u_rpath             -115.5        2  u_rpath.beat_slot[0] -> u_rpath.land_beat[1]
+    u_readout           -415.7       89  u_readout.tile_slot[0] -> u_readout.count_this[1]
+    u_rob_banks         -210.0        8  u_rpath.beat_slot[1] -> u_rob_banks.g_bank[0].u_bank.write
+    u_clk_ctrl          -185.1        2  u_readout.coord_slot[6] -> u_clk_ctrl.en_ro
+    u_scoreboard        -143.9       21  u_readout.coord_slot[6] -> u_scoreboard.u_coord_even.u_macro/ce_in
+    u_rpath              -93.2        1  u_rpath.beat_slot[1] -> u_rpath.land_beat[1]
 
 The target for placed ``clk_core`` setup is -56 ps, so the placement
-misses it by 317 ps.
+misses it by 360 ps, at 121 endpoints. The run before the last RTL commit
+(398820a) had 2,229 failing endpoints and a TNS of -144,498 ps, most of
+them slot-array updates from the regional enables.
 
 On the RTL of commit 4282129, before the last three commits,
 ``repair_timing`` on the placed database, an experiment outside the flow
@@ -77,10 +82,11 @@ remain are in the RTL:
 * The readout's ``tile_slot`` selects a beat count out of the scoreboard's
   512 entries, 22 cells deep with the select's buffer tree, into
   ``count_this`` in one cycle.
-* A regional enable (``en_wt``, ``en_ss``) and the scheduler's issue
-  decision reach the update of every scoreboard slot in one cycle.
 * The R port registers (``u_rpath.beat_slot``) reach the write enables of
   the distribution registers at the banks, which are spread over 180 um.
+* The readout's ``coord_slot`` drives the address and enable of the
+  coordinate macros in the west column and the readout's regional enable
+  in the clock control, both far from the readout in the south-east.
 
 Not checked yet: hold (the clocks are ideal), shift-mode timing in the
 flow (OpenSTA passes no clock through an ICG whose test enable is held

@@ -40,8 +40,10 @@ estimate_parasitics -global_routing
 report_clock_slack $report_dir/groute_slack_before.txt
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 10 -repair_tns 50 -max_passes 100
-repair_timing -hold -hold_margin 20 -allow_setup_violations
+repair_timing -setup -setup_margin 10 -repair_tns 0 -max_passes 20 -skip_last_gasp
+if {[catch {repair_timing -hold -hold_margin 20 -allow_setup_violations -max_buffer_percent 5} message]} {
+  puts "route: hold repair stopped: $message"
+}
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
