@@ -92,3 +92,32 @@ Not checked yet: hold (the clocks are ideal), shift-mode timing in the
 flow (OpenSTA passes no clock through an ICG whose test enable is held
 high), a flush of the scan chains in simulation, IR drop, routability and
 pin access of the macros.
+
+After the slot arrays' writes
+-----------------------------
+
+Commit 27b05c3 writes allocations and the ring clear into the slot arrays
+one cycle late and drops the ss enable from the paths that stay in ss. A
+clean checkout of commit ee2076e, which has that RTL, was taken through
+``make ci`` (run 5 in the run table). The paths into the slot arrays are
+gone, and the failing endpoints fell from 2,229 to 121::
+
+    check  clock          wns_ps       tns_ps  failing endpoints
+    setup  clk_core       -415.7      -7977.8      121     13937
+    setup  clk_pix         844.5          0.0        0       506
+    setup  clk_cfg         365.4          0.0        0       433
+    hold   clk_core        -11.6       -421.5      100     13927
+
+    unit                wns_ps  failing  worst path
+    u_readout           -415.7       89  u_readout.tile_slot[0] -> u_readout.count_this[1]
+    u_rob_banks         -210.0        8  u_rpath.beat_slot[1] -> u_rob_banks.g_bank[0].u_bank.write
+    u_clk_ctrl          -185.1        2  u_readout.coord_slot[6] -> u_clk_ctrl.en_ro
+    u_scoreboard        -143.9       21  u_readout.coord_slot[6] -> u_scoreboard.u_coord_even.u_macro/ce_in
+    u_rpath              -93.2        1  u_rpath.beat_slot[1] -> u_rpath.land_beat[1]
+
+What is left is the 512-way selection by a register (the readout's slot
+and the R port's ID) into one cycle, and the coordinate read's enable. The
+next changes are a two-level lookup with the landing beat added at each
+level, so that the five-edge path keeps its length, and ``repair_timing``
+in the placement stage, which recovered 305 ps of the older miss in the
+experiment above. The placed ``clk_core`` target of -56 ps is still missed.

@@ -14,10 +14,11 @@ run   RTL         size       stage        WNS (ps)    TNS (ps)      hold (ps)   
 3     4282129     4x2        repair       -69.0       -14,804       \-          \-        \-     \-            placement (repair_timing
                              experiment                                                                          outside the flow)
 4     398820a     4x2        placement    -372.9      -144,498      -11.5       \-        \-     7,454 um2     placement
+5     27b05c3     4x2        placement    -415.7      -7,978        -11.6       \-        \-     7,511 um2     placement (CI of ee2076e)
 ====  ==========  =========  ===========  ==========  ============  ==========  ========  =====  ============  ===========================
 
 WNS and TNS are for ``clk_core``; ``clk_cfg`` and ``clk_pix`` met their
-setup in run 4 (+293 ps and +816 ps). Hold is the placed, ideal-clock
+setup in runs 4 and 5 (+365 ps and +845 ps in run 5). Hold is the placed, ideal-clock
 figure and is repaired after the clock tree. Trial syntheses of the
 transpose block sizes are in transpose_size.rst. The clock trunk and
 tree runs, which started from the database of run 2, are in
