@@ -78,6 +78,9 @@ module hydrus_rpf_tb;
     logic [3:0]   forced_on;
     logic [3:0]   forced_error;
     logic [159:0] forced_entry;
+    logic [3:0]   forced_beat_on;
+    logic [135:0] forced_beat_tile;
+    logic [15:0]  forced_beat_mask;
   } memory_t;
 
   // ports
@@ -139,6 +142,8 @@ module hydrus_rpf_tb;
   int          errors;
   int          shown;
   realtime     core_period, pix_period;
+  bit          core_hold, scan_run;
+  int          scan_edges;
   realtime     watchdog_limit;
   longint      core_cycle, pix_cycle;
   logic [63:0] prng;
@@ -195,6 +200,7 @@ module hydrus_rpf_tb;
   int          entry_reads [longint];
   realtime     first_beat_time;
   bit          first_beat_armed;
+  int          forced_beats_sent;
 
   // request checking
   int          ar_frame, ar_next;
@@ -326,7 +332,15 @@ module hydrus_rpf_tb;
     return word;
   endfunction
 
+  function automatic bit forced_beat(memory_t m, logic [39:0] tile_addr, int beat);
+    for (int i = 0; i < 4; i++)
+      if (m.forced_beat_on[i] && m.forced_beat_tile[34*i +: 34] == tile_addr[39:6] && m.forced_beat_mask[4*i + beat])
+        return 1;
+    return 0;
+  endfunction
+
   function automatic bit beat_error(memory_t m, logic [39:0] tile_addr, int beat);
+    if (forced_beat(m, tile_addr, beat)) return 1;
     return permille_of(m, {tile_addr[39:6], 4'd0, beat[1:0]}, 8'd3) < int'(m.beat_error_pm);
   endfunction
 
@@ -337,7 +351,8 @@ module hydrus_rpf_tb;
   endfunction
 
   function automatic bit memory_faulty(memory_t m);
-    return m.invalid_pm != 0 || m.entry_error_pm != 0 || m.beat_error_pm != 0 || m.forced_on != 0;
+    return m.invalid_pm != 0 || m.entry_error_pm != 0 || m.beat_error_pm != 0 || m.forced_on != 0 ||
+           m.forced_beat_on != 0;
   endfunction
 
   // frame geometry
@@ -597,10 +612,18 @@ module hydrus_rpf_tb;
     clk_core = 0;
     clk_pix = 0;
     fork
-      forever #(core_period / 2.0) clk_core = ~clk_core;
+      forever begin
+        #(core_period / 2.0);
+        if (!core_hold || clk_core) clk_core = ~clk_core;
+      end
       begin
         #(0.37);
         forever #(pix_period / 2.0) clk_pix = ~clk_pix;
+      end
+      forever begin
+        #(5.0);
+        if (scan_run || scan_clk) scan_clk = ~scan_clk;
+        if (scan_clk) scan_edges++;
       end
       begin
         #(watchdog_limit);
@@ -622,6 +645,9 @@ module hydrus_rpf_tb;
     errors = 0;
     shown = 0;
     core_period = 1.1111;
+    core_hold = 0;
+    scan_run = 0;
+    scan_edges = 0;
     pix_period = 2.857;
     if ($value$plusargs("period_ns=%f", period)) core_period = period;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -693,6 +719,7 @@ module hydrus_rpf_tb;
     entry_reads.delete();
     first_beat_armed = 0;
     first_beat_time = 0;
+    forced_beats_sent = 0;
     arready_next = 0;
     rvalid_next = 0;
     rlast_next = 0;
@@ -1189,6 +1216,7 @@ module hydrus_rpf_tb;
       logic [39:0] addr = request_addr[id] + 40'(16 * request_beat[id]);
       for (int i = 0; i < 4; i++) rdata_next[32*i +: 32] = memory_word(mem, addr + 40'(4 * i));
       rresp_next = response_code(mem, addr, beat_error(mem, request_addr[id], request_beat[id]));
+      if (forced_beat(mem, request_addr[id], request_beat[id])) forced_beats_sent++;
     end
   endfunction
 
@@ -1880,6 +1908,40 @@ module hydrus_rpf_tb;
       fail($sformatf("write across a reset accepted %0d clk_cfg edges after the release", write_tick - release_tick));
   endtask
 
+  // one AXI4-Lite read in test mode, checked after every scan_clk edge
+  task automatic scan_read(logic [11:0] addr, logic [31:0] expected);
+    logic [35:0] early, late;
+    if (!(s_axil_arvalid && s_axil_araddr == addr)) begin
+      @(negedge scan_clk);
+      s_axil_araddr = addr;
+      s_axil_arvalid = 1;
+    end
+    for (int edge_count = 1; edge_count <= 3; edge_count++) begin
+      @(posedge scan_clk);
+      #(1.0);
+      early = {s_axil_arready, s_axil_rvalid, s_axil_rresp, s_axil_rdata};
+      case (edge_count)
+        1: if (s_axil_arready !== 1'b1 || s_axil_rvalid !== 1'b0)
+             fail($sformatf("test mode: arready %b rvalid %b after the first scan_clk edge, expected 1 0",
+                            s_axil_arready, s_axil_rvalid));
+        2: if (s_axil_arready !== 1'b0 || s_axil_rvalid !== 1'b1 || s_axil_rresp !== 2'b00 ||
+               s_axil_rdata !== expected)
+             fail($sformatf("test mode: read of %h gave arready %b rvalid %b resp %b data %h, expected 0 1 00 %h",
+                            addr, s_axil_arready, s_axil_rvalid, s_axil_rresp, s_axil_rdata, expected));
+        default: if (s_axil_arready !== 1'b0 || s_axil_rvalid !== 1'b0)
+             fail($sformatf("test mode: arready %b rvalid %b after the response was taken",
+                            s_axil_arready, s_axil_rvalid));
+      endcase
+      @(negedge scan_clk);
+      if (edge_count == 2) s_axil_arvalid = 0;
+      s_axil_rready = edge_count == 2;
+      #(4.0);
+      late = {s_axil_arready, s_axil_rvalid, s_axil_rresp, s_axil_rdata};
+      if (late !== early) fail("test mode: AXI4-Lite read outputs moved between scan_clk rising edges");
+    end
+    s_axil_rready = 0;
+  endtask
+
   // runs
 
   task automatic run_test();
@@ -2175,6 +2237,32 @@ module hydrus_rpf_tb;
     wait_frame(f, 60000.0);
     wait_idle();
 
+    // a single faulted beat in a tile, odd and even, blacks its own row alone
+    ready_mode = READY_RANDOM;
+    for (int rotation = 0; rotation < 2; rotation++) begin
+      logic [63:0] entry;
+      int sent;
+      clean_memory(32'h0dd0 + 32'(rotation));
+      s = make_set(0, rotation, 0, 4, 2);
+      entry = entry_word(mem, page_entry(s, 0));
+      mem.forced_beat_on = 4'b0111;
+      mem.forced_beat_tile[33:0] = {entry[39:12], 6'd0};
+      mem.forced_beat_mask[3:0] = 4'b0010;
+      mem.forced_beat_tile[67:34] = {entry[39:12], 6'd1};
+      mem.forced_beat_mask[7:4] = 4'b1000;
+      mem.forced_beat_tile[101:68] = {entry[39:12], 6'd10};
+      mem.forced_beat_mask[11:8] = 4'b0100;
+      sent = forced_beats_sent;
+      program_set(s);
+      reg_write(A_CTRL, 32'h3);
+      start_frame(200.0, f);
+      wait_frame(f, 20000.0);
+      wait_idle();
+      if (forced_beats_sent - sent != 3)
+        fail($sformatf("%0d of the three chosen error beats answered at %0d degrees", forced_beats_sent - sent,
+                       90 * rotation));
+    end
+
     // a clean frame over every slot raises no fault and shows no stale one
     ready_mode = READY_RANDOM;
     clean_memory(32'hc1ea);
@@ -2402,6 +2490,32 @@ module hydrus_rpf_tb;
     reg_write(A_DEADLINE, 32'h0000_1234, 4'b0001);
     reg_write(A_SURF_SIZE, 32'h1234_5678, 4'b0100);
     reg_write(A_IRQ_ENABLE, 32'hffff_fff5);
+    check_registers();
+
+    // test mode with clk_core still: the AXI4-Lite port runs on scan_clk
+    reg_write(A_QOS, 32'h0000_005a);
+    core_hold = 1;
+    #(4 * core_period);
+    test_mode = 1;
+    s_axil_araddr = A_QOS;
+    s_axil_arvalid = 1;
+    #(30.0);
+    if (s_axil_arready !== 1'b0 || s_axil_rvalid !== 1'b0)
+      fail("test mode: AXI4-Lite read moved with clk_core and scan_clk still");
+    scan_run = 1;
+    scan_read(A_QOS, 32'h0000_005a);
+    scan_read(A_ID, ID_VALUE);
+
+    // end on an even count of scan_clk edges, so that the clk_cfg divider is back in step with the
+    // cfg_phase check when clk_core restarts
+    if (scan_edges % 2 == 1) @(posedge scan_clk);
+    scan_run = 0;
+    wait (scan_clk === 1'b0);
+    #(20.0);
+    test_mode = 0;
+    #(20.0);
+    core_hold = 0;
+    repeat (8) @(negedge clk_core);
     check_registers();
 
     // a write and a read of one register in the same cycle

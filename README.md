@@ -42,9 +42,9 @@ every figure that passes through a macro is an estimate.
 | size | about 50,000 placed instances | 58,286 placed cells at 4x2, the smallest transpose size | run 5; runs/transpose_size.rst | above the estimate |
 | hand-off | GDS, netlist, SDC, pin order, trunk report | SDC of both modes and the pin order; no GDS yet | | open |
 
-The testbench passes all twelve runs. Sign-off's mutation check catches 24
-of 30 mutants against a bar of 26 and 18 of 20 in control logic; the
-survivors are listed in signoff/pending. Every check that needs the routed
+The testbench passes all twelve runs. Sign-off's mutation check catches 25
+of 30 mutants against a bar of 26 and 20 of 20 in control logic; the
+survivors and their causes are listed in signoff/pending. Every check that needs the routed
 layout is listed there too, because the flow does not yet route.
 
 ## Running
