@@ -168,7 +168,7 @@ begin
        | !(frame = STOPPED | (vblank & fifo = FIFO_DEPTH));
 end;
 
--- readout helpers
+-- readout functions
 function current_tile(): tile_t;
 begin
   return readout.band * BAND + readout.column;
