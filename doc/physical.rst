@@ -106,7 +106,7 @@ layer  direction   width (um)  pitch      use
 =====  ==========  ==========  =========  =============================================
 M1     horizontal  0.018       0.54       rails on the rows
 M2     horizontal  0.018       0.54       rails on the rows
-M5     vertical    0.12        5.4        core straps; 2.16 um over macros to their M4 bars
+M5     vertical    0.12        5.4        core straps, and 2.16 um over macros to their M4 bars
 M6     horizontal  0.288       10.8       core straps
 M7     vertical    0.544       10.8       core straps and the block's supply pins
 =====  ==========  ==========  =========  =============================================

@@ -15,14 +15,17 @@ so ``read_slang`` now keeps register arrays as registers
 Global placement stopped with RSZ-2008 ("wire step options empty") on a
 readout register when the placer's timing-driven repair ran at its default
 overflow points, virtual or kept. With one re-weighting at 30% overflow
-it completes. That repair is also most of the stage's time: the stage took
-about 15 minutes, where plain global placement of the same netlist took
-2.3 minutes.
+it completes. That repair is also most of the stage's time. The stage
+took about 13 minutes, where plain global placement of the same netlist
+took 2.3 minutes.
 
-Legalization with the region guides still in the database took over ten
-minutes, because repair buffers belong to no guide. The guides are now
-removed after global placement, and repair and legalization take about
-7 minutes.
+Legalization with the region guides still in the database did not finish
+in ten minutes, because repair buffers belong to no guide. The guides are
+now removed after global placement. Legalization still takes 7 to 9
+minutes. It moves cells by 3.7 um on average and adds 28% to the wire
+length. Swapping the scan flops ahead of global placement, in one
+experiment, changed little (6.5 minutes, 26%), so the cause is still
+open.
 
 =========================  ==========================================
 item                       result
