@@ -41,7 +41,7 @@ $(STAMPS)/floorplan: FORCE $(NETLIST)
 	  $(BLOCK)/floorplan.tcl $(BLOCK)/macros.tcl $(BLOCK)/pins.tcl $(BLOCK)/grid.tcl
 $(STAMPS)/place: FORCE $(FLOORPLAN)
 	@scripts/stamp.sh $@ $(FLOORPLAN) $(SESSION) flow/lib/scan.tcl flow/lib/report.tcl $(SDC) $(SHIFT_SDC) \
-	  $(BLOCK)/place.tcl $(BLOCK)/regions.tcl
+	  $(BLOCK)/place.tcl
 
 # stages
 $(NETLIST): $(STAMPS)/synth
@@ -88,7 +88,8 @@ ci:
 signoff:
 	$(MAKE) final views
 	signoff run signoff/$(DESIGN).toml
-	$(MAKE) trunk-report check-floorplan
+	$(MAKE) trunk-report check-floorplan fourstate
+	$(MAKE) scan-sim SCAN_ODB=$(BUILD)/final.odb
 	CHECK_ODB=$(BUILD)/final.odb $(OPENROAD) scripts/clock_report.tcl
 
 # reference model and Murphi models
@@ -97,3 +98,4 @@ model:
 
 FORCE:
 include flow/backend.mk
+include scripts/checks.mk

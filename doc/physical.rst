@@ -34,8 +34,8 @@ memory with 1536 write ports. The ten units of the specification and
 ``hydrus_sync`` keep their boundary through technology mapping and are
 flattened afterwards, so every cell name starts with its unit's instance
 path. Flattened earlier, the last stage of a synchronizer would take the
-name of the net that it drives outside. The placement guides and the scan
-stitching find cells by these paths, together with
+name of the net that it drives outside. The scan stitching and the
+clock scripts find cells by these paths, together with
 ``synth/hierarchy.tsv``, which maps every instance path to its module.
 Registers are renamed after the signal that they drive before
 ``dfflibmap``.
@@ -119,31 +119,18 @@ arrays break the kit's V6 spacing. The IR budget is 3% per rail, with
 Placement
 ---------
 
-Global placement is timing-driven at a target density of 0.62. During it
-each clock region (wt, ss, rp, rb, ro) is held to a region guide that
-holds every cell under the region's modules. Each guide is sized for its
-cell area at 55% plus its macros:
+Global placement is plain wire-length placement at a target density of
+0.62, with the macros fixed and their halos kept out. The clock regions
+are not held to placement guides. The placer keeps each region's cells
+near its own macros and ports by connectivity alone, and the clock trunk
+finds each region's gate at the centroid of its registers after
+placement.
 
-======  =================================  ==================================================
-region  modules                            guide
-======  =================================  ==================================================
-rb      ``hydrus_rob_banks``               the bank rows with their pin and read channels
-wt      ``hydrus_walk``, ``hydrus_xlat``   top of the west column, as tall as it needs
-ss      ``hydrus_sched``,                  rest of the west column, then east along the south
-        ``hydrus_scoreboard``              edge under the banks
-rp      ``hydrus_rpath``                   next along the south edge, at least 10 um wide
-ro      ``hydrus_readout``,                against the east edge, south of the banks
-        ``hydrus_egress_fifo``
-======  =================================  ==================================================
-
-The placer keeps cells of no guide off every guide. The registers, clock
-control and top level therefore fill the south band between the return
-path and the readout. The guides are removed after global placement, so
-that repair buffers and legalization are not bound by them.
-
-The placer's timing-driven net weighting is done once, at 30% overflow.
-At the default points its internal repair stopped with RSZ-2008 on a
-readout register.
+Timing is repaired in a stage of its own after legalization
+(``resize``): ``repair_design`` with the scan enable's case analysis
+lifted, so that its 6,600 loads get a buffer tree, then
+``repair_timing`` at both corners with a setup margin of 20 ps to cover
+the clock tree's skew. The clock tree starts from that database.
 
 Scan
 ~~~~

@@ -9,6 +9,7 @@ KIT_GDS := $(foreach vt,L R SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 PIN ?=
 BACKEND_LIBS := flow/lib/report.tcl flow/lib/clock_tree.tcl
 
+RESIZED := $(BUILD)/resize.odb
 TREE_DB := $(BUILD)/tree.odb
 CTS_DB := $(BUILD)/cts.odb
 ROUTED := $(BUILD)/route.odb
@@ -20,7 +21,8 @@ TRUNK_STAGE ?= cts
 SIGNOFF_STAGE ?= final
 SIGNOFF_OUT ?= build/signoff_full
 
-.PHONY: tree cts route final gds views trunk-report signoff-full
+.PHONY: resize tree cts route final gds views trunk-report signoff-full
+resize: $(RESIZED)
 tree: $(TREE_DB)
 cts: $(CTS_DB)
 route: $(ROUTED)
@@ -28,14 +30,21 @@ final: $(FINAL) $(FINAL_GDS)
 gds: $(FINAL_GDS)
 views: $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_ff.lib $(VIEWS)/$(DESIGN)_shift_ss.sdc
 
-$(STAMPS)/tree: FORCE $(PLACED)
-	@scripts/stamp.sh $@ $(PLACED) $(SESSION) $(BACKEND_LIBS) $(SDC) $(BLOCK)/clock.tcl
+$(STAMPS)/resize: FORCE $(PLACED)
+	@scripts/stamp.sh $@ $(PLACED) $(SESSION) $(BACKEND_LIBS) $(SDC) $(BLOCK)/resize.tcl
+$(STAMPS)/tree: FORCE $(RESIZED)
+	@scripts/stamp.sh $@ $(RESIZED) $(SESSION) $(BACKEND_LIBS) $(SDC) $(BLOCK)/clock.tcl
 $(STAMPS)/cts: FORCE $(TREE_DB)
 	@scripts/stamp.sh $@ $(TREE_DB) $(SESSION) $(BACKEND_LIBS) $(SDC) $(BLOCK)/cts_repair.tcl
 $(STAMPS)/route: FORCE $(CTS_DB)
 	@scripts/stamp.sh $@ $(CTS_DB) $(SESSION) $(BACKEND_LIBS) $(SDC) $(BLOCK)/route.tcl
 $(STAMPS)/final: FORCE $(ROUTED)
 	@scripts/stamp.sh $@ $(ROUTED) $(SESSION) $(BACKEND_LIBS) $(SDC) $(BLOCK)/final.tcl
+
+$(RESIZED): $(STAMPS)/resize
+	@mkdir -p $(LOGS)
+	SDC=$(SDC) $(PIN) $(OPENROAD) $(BLOCK)/resize.tcl > $(LOGS)/resize.log 2>&1 || (tail -20 $(LOGS)/resize.log; false)
+	@cat $(REPORTS)/resize_slack.txt
 
 $(TREE_DB): $(STAMPS)/tree
 	@mkdir -p $(LOGS)

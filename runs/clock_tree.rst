@@ -116,3 +116,62 @@ Latency is from the placement estimate only; no routed or extracted figure
 exists yet. Macro clock pins are left out of the insertion and skew figures.
 The trunk keeps to the clock layers M4 to M7, not to M6 and M7 alone, since
 the router takes no layer range for one net.
+
+Macro clocks
+------------
+
+The tree of run 10 (on run 6's resized placement) hung each macro clock
+pin on the leaf net nearest to the macro's origin. The bank tree has 280
+registers, so its leaves are few, and up to six banks shared one leaf net
+across 118 um. The last bank's clock then had a slew of 925 ps at SS, and
+its pins missed hold by up to 359 ps at FF::
+
+    0.0    0.0   clock clk_core (rise edge)
+  637.2  637.2   clock network delay (propagated)
+               ^ u_rob_banks.g_bank[15].u_bank.u_macro/clk (fakeram_256x64)
+   50.0  689.8   library hold time
+ -359.0          slack (VIOLATED)
+
+Hold repair then stopped at its budget (RSZ-0060, 6,503 buffers) and
+left setup at -612.9 ps. In run 11 (on run 9's placement) each macro got
+a buffer of its own at its clock pin, still fed from the nearest leaf.
+The macros then followed the registers, and their 50 ps of hold needed
+4,058 buffers, some of them on the bank ``write`` registers, whose nets
+also carry the readout's stall path. Setup went from +11.3 ps after
+setup repair to -238.2 ps after hold repair.
+
+The macro pins are now fed from their region's gated net, at the gate,
+through repeaters every 60 um to the buffer at the pin (run 12). They are
+clocked ahead of the registers, so the registered inputs beside them meet
+hold without buffers, and read data leaves them earlier.
+
+==================  ============  ============  ============
+after cts repair    run 10        run 11        run 12
+==================  ============  ============  ============
+macro clock from    leaf net      leaf, buffer  root, repeaters
+hold buffers        6,503         4,058         1,220
+setup clk_core      -612.9 ps     -238.2 ps     +11.3 ps
+hold clk_core       -248.1 ps     -2.6 ps       +10.0 ps
+==================  ============  ============  ============
+
+The flow's own reports load both corners in one session. There,
+``clk_cfg`` hold reads -211.8 ps after repair in run 12, because the
+divided clock takes the slow corner's latency up to its divider at the
+fast corner too. Read with the fast corner alone, the same database
+gives::
+
+    check  clock          wns_ps       tns_ps  failing endpoints
+    setup  clk_core        305.6          0.0        0     13937
+    setup  clk_pix         925.2          0.0        0       506
+    setup  clk_cfg         774.2          0.0        0       433
+    hold   clk_cfg          10.0          0.0        0       432
+    hold   clk_core         10.0          0.0        0     13927
+    hold   clk_pix          10.7          0.0        0       498
+
+Before balancing, the trees of run 12 had these mean latencies at SS on
+the placement estimate: wt 331.9 ps, the four scheduler quarters 336.6,
+376.6, 330.5 and 349.6 ps, rp 211.3 ps, rb 351.1 ps, ro 309.7 ps and the
+ungated registers 307.8 ps. Balancing brings every tree to the latest
+one, so ``clk_core`` reaches about 380 ps on this estimate, over its
+350 ps limit. Without the region guides the scheduler's registers spread
+further, and its second quarter sets the figure.

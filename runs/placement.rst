@@ -124,3 +124,57 @@ next changes are a two-level lookup with the landing beat added at each
 level, so that the five-edge path keeps its length, and ``repair_timing``
 in the placement stage, which recovered 305 ps of the older miss in the
 experiment above. The placed ``clk_core`` target of -56 ps is still missed.
+
+Placement without region guides
+-------------------------------
+
+Run 6 repeated run 5 on the same RTL and gave the same figures. Its
+legalization again took 528 s and added 28% to the wire length, with an
+average move of 3.7 um. A count on its globally placed database found
+9,148 of 56,655 cells lying over macros, 6,310 of them in the
+scoreboard, 1,277 in translation, 1,149 in the banks and 343 in the
+egress FIFO. Each of those modules had a region guide that contained its
+own macros, and the placer spread the region's cells over the whole
+guide, macros included. Legalization then moved them off the macros.
+
+Cutting the guides around the macros and their halos (run 8) moved
+translation's cells off its macros, since its guide became one box, but
+the scoreboard's five boxes and the banks' twelve still drew cells over
+the macros (7,791 cells), and the legalizer still moved cells by 3.3 um
+on average. The guides were then left out (run 9), together with the
+placer's timing mode, which had cost 13 minutes a run and had not paid
+for itself once ``repair_timing`` ran after legalization (run 7).
+
+==========================  ============  ============  ============  ============
+figure                      run 6         run 7         run 8         run 9
+==========================  ============  ============  ============  ============
+guides                      yes           yes           cut           none
+timing-driven placement     yes           no            no            no
+global placement            947 s         121 s         127 s         79 s
+legalization                528 s         456 s         \-            128 s
+average move                3.7 um        \-            3.3 um        0.3 um
+wire length, legalized      750,525 um    \-            726,711 um    516,608 um
+placed clk_core WNS         -415.7 ps     -555.7 ps     \-            -117.9 ps
+after ``resize``, WNS       -87.8 ps      -102.6 ps     \-            +18.8 ps
+after ``resize``, TNS       -267.6 ps     -292.1 ps     \-            0.0 ps
+==========================  ============  ============  ============  ============
+
+The ``resize`` stage (``flow/hydrus_rpf/resize.tcl``) runs
+``repair_design`` with the scan enable's case analysis lifted and
+``repair_timing`` with a 20 ps setup margin, and took about 5 minutes.
+In runs 6 and 7 its worst paths were all the readout's 512-way slot
+lookup into ``count_this``. Run 9 meets ``clk_core`` at placement with
+the RTL of commit f2b6279 unchanged::
+
+    check  clock          wns_ps       tns_ps  failing endpoints
+    setup  clk_core         18.8          0.0        0     13937
+    setup  clk_pix         763.2          0.0        0       506
+    setup  clk_cfg         627.6          0.0        0       433
+    hold   clk_cfg          13.7          0.0        0       432
+    hold   clk_core        -10.4       -671.0      195     13927
+    hold   clk_pix          13.9          0.0        0       498
+
+Hold is the placement's ideal-clock figure and is repaired after the
+clock tree. Runs 7, 8 and 9 were started from run 6's floorplan with
+four threads, beside other runs, so their times are only comparable with
+each other.

@@ -4,7 +4,7 @@ source [file dirname [info script]]/../lib/report.tcl
 source [file dirname [info script]]/../lib/clock_tree.tcl
 set start [clock seconds]
 
-open_stage place
+open_stage resize
 set_routing_layers -signal [join $routing_layers -] -clock [join $clock_routing_layers -]
 # the platform's clock wire estimate is 51 ohm/um, and M5, where most of the tree runs, has 19
 set_wire_rc -clock -layer M5
@@ -77,7 +77,7 @@ proc repeater_chain {input_net name from to step} {
     } else {
       set xy [list [expr {$x0 + ($x1 > $x0 ? 1 : -1) * round($along - $rise)}] $y1]
     }
-    set net [add_buffer ${name}_$index $repeater_cell $net ${name}_$index $xy]
+    set net [add_buffer ${name}_$index $repeater_cell $net ${name}_${index}_net $xy]
   }
   return $net
 }
@@ -146,9 +146,8 @@ foreach region [dict keys $clock_regions] {
   set xy [centroid $sinks]
   move_inst $gate $xy
   set feed [repeater_chain $trunk clk_trunk_$region $trunk_xy $xy $repeater_step]
-  set tap_net [add_buffer clk_tap_$region $tap_cell $feed clk_tap_$region [offset $xy -3 0]]
+  set tap_net [add_buffer clk_tap_$region $tap_cell $feed clk_tap_${region}_net [offset $xy -3 0]]
   [$gate findITerm CLK] connect $tap_net
-  dict set tap_nets $region clk_tap_$region
   set levels [expr {max(0, round(log(double([llength $sinks]) / $sinks_per_tree) / log(2)))}]
   if {$levels == 0} {
     lappend tree_nets $gated_name
@@ -183,12 +182,18 @@ if {[string match INV* [[[$divider_inverter getInst] getMaster] getName]]} {
 }
 move_inst $divider_inst $cfg_xy
 move_inst [find_inst u_clk_ctrl.u_cfg_buf] [offset $cfg_xy 3 0]
+
+# the nets from the divider to its clock buffer carry clk_cfg; repair would take them for data, since the divider's
+# output also feeds its own input and a scan chain, and its hold buffers there once delayed clk_cfg by 226 ps
+foreach iterm [list [$divider_inst findITerm QN] [[find_inst u_clk_ctrl.u_cfg_buf] findITerm A] \
+  [[find_inst u_clk_ctrl.u_cfg_buf] findITerm Y]] {
+  [$iterm getNet] setDoNotTouch 1
+}
 move_inst [find_inst u_clk_ctrl.u_cfg_mux.u_mux] [offset $cfg_xy 6 0]
 move_inst [find_inst u_clk_ctrl.u_cfg_mux.u_select_inv] [offset $cfg_xy 6 1]
 set feed [repeater_chain $trunk clk_trunk_cfg $trunk_xy $cfg_xy $repeater_step]
-add_buffer clk_tap_divider $tap_cell $feed clk_tap_divider [offset $cfg_xy -3 0]
-[$divider_inst findITerm CLK] connect [$block findNet clk_tap_divider]
-dict set tap_nets cfg clk_tap_divider
+set divider_net [add_buffer clk_tap_divider $tap_cell $feed clk_tap_divider_net [offset $cfg_xy -3 0]]
+[$divider_inst findITerm CLK] connect $divider_net
 
 # ungated sinks: enable registers, synchronizers and the rest, on a leaf net from their own tap
 set free_sinks {}
@@ -201,7 +206,6 @@ set free_xy [centroid $free_sinks]
 set feed [repeater_chain $trunk clk_trunk_free $trunk_xy $free_xy $repeater_step]
 set free_net [add_buffer clk_tap_free $tap_cell $feed clk_core_free $free_xy]
 foreach iterm $free_sinks { $iterm connect $free_net }
-dict set tap_nets free clk_core_free
 puts "clock: [llength $free_sinks] ungated sinks on clk_core_free"
 
 # the trunk keeps to double width and spacing
@@ -225,23 +229,24 @@ clock_tree_synthesis -clk_nets $tree_nets -root_buf $tap_cell -buf_list $tree_ce
   -apply_ndr none
 set_propagated_clock [all_clocks]
 
-# macro clock pins onto the nearest leaf net of their own tree
+# macro clock pins are fed from their tree's root, through repeaters to a buffer of their own at the pin, so that
+# they are clocked ahead of the registers; their inputs are registered beside them and need about 50 ps of hold,
+# which an early clock gives without hold buffers on nets that also carry setup paths
+set macro_buffer_cell BUFx6f_ASAP7_75t_SL
+set macro_index 0
 foreach pair $macro_pins {
   lassign $pair iterm net_name
-  lassign [[$iterm getInst] getLocation] mx my
-  set best ""
-  set best_distance 1e12
-  foreach net [tree_leaf_nets $net_name] {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} continue
-    lassign [[$driver getInst] getLocation] dx dy
-    set distance [expr {abs($dx - $mx) + abs($dy - $my)}]
-    if {$distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  $iterm connect $best
+  lassign [$iterm getAvgXY] found mx my
+  if {!$found} { lassign [[$iterm getInst] getLocation] mx my }
+  set root [$block findNet $net_name]
+  set root_xy [[[$root getFirstOutput] getInst] getLocation]
+  set macro_box [[$iterm getInst] getBBox]
+  set buffer_x [expr {$mx <= ([$macro_box xMin] + [$macro_box xMax]) / 2 ? [$macro_box xMin] - round(($macro_halo + 1.0) * $dbu) \
+    : [$macro_box xMax] + round(($macro_halo + 0.5) * $dbu)}]
+  set feed [repeater_chain $root clk_macro_${macro_index}_repeater $root_xy [list $buffer_x $my] $repeater_step]
+  set output [add_buffer clk_macro_$macro_index $macro_buffer_cell $feed clk_macro_${macro_index}_net [list $buffer_x $my]]
+  $iterm connect $output
+  incr macro_index
 }
 
 # balance the clk_core trees: a delay buffer after the root of each tree whose registers are early

@@ -12,13 +12,17 @@ estimate_parasitics -placement
 report_clock_slack $report_dir/tree_slack.txt
 repair_design
 
-# setup is far from met after placement, so this pass is bounded and takes the worst paths only
-repair_timing -setup -setup_margin 10 -repair_tns 0 -max_passes 20 -skip_last_gasp
+repair_timing -setup -setup_margin 10 -max_passes 40 -skip_last_gasp
 
-# hold repair stops with RSZ-0060 at its buffer budget and keeps what it inserted; the rest is reported below
-if {[catch {repair_timing -hold -hold_margin 20 -allow_setup_violations -max_buffer_percent 10} message]} {
+# hold repair keeps what it inserted if it stops at its buffer budget (RSZ-0060)
+# with both corners in one session, clk_cfg takes the slow corner's latency up to its divider at the fast corner
+# too, so hold into clk_cfg registers reads about 200 ps worse than with the fast corner alone; those endpoints are
+# left out of this repair, which would otherwise string 30 buffers on core-to-cfg paths and break their setup
+set_false_path -hold -to [get_clocks clk_cfg]
+if {[catch {repair_timing -hold -hold_margin 10 -allow_setup_violations -max_buffer_percent 10} message]} {
   puts "cts: hold repair stopped: $message"
 }
+unset_path_exceptions -hold -to [get_clocks clk_cfg]
 detailed_placement
 check_placement -verbose
 global_connect

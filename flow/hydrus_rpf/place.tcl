@@ -7,15 +7,10 @@ set start [clock seconds]
 open_stage floorplan
 set_routing_layers -signal [join $routing_layers -] -clock [join $clock_routing_layers -]
 
-# region guides: each clock region's cells stay in its part of the floorplan
+# plain global placement; the placer's timing mode and the region guides both cost wire length and slack here, so
+# timing is repaired in the resize stage (runs/placement.rst)
 set place_density 0.62
-source [file dirname [info script]]/regions.tcl
-add_guides
-
-# at the default re-weighting points the placer's repair stopped on RSZ-2008 at a readout flop
-global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0 \
-  -timing_driven_net_reweight_overflow {30}
-remove_guides
+global_placement -density $place_density
 save_stage global
 stage_time global_placement $start
 

@@ -9,15 +9,7 @@ open_stage cts
 set_routing_layers -signal [join $routing_layers -] -clock [join $clock_routing_layers -]
 set_wire_rc -clock -layer M5
 
-# scan_en is held constant by case analysis in both modes, so repair_design left its 7,000 loads on one driver; the
-# case analysis is lifted for one repair with a fanout limit, then the SDC is read again
-unset_case_analysis [get_ports scan_en]
-set_max_fanout 32 [current_design]
-repair_design
-detailed_placement
-read_constraints $::env(SDC)
-
-# total overflow from the router's final congestion table
+# total overflow from the router's final congestion table, which it prints only when verbose
 proc route_overflow {text} {
   set overflow -1
   foreach line [split $text \n] {
@@ -27,7 +19,7 @@ proc route_overflow {text} {
 }
 
 utl::teeStringBegin
-global_route -congestion_iterations 20 -allow_congestion -congestion_report_file $report_dir/route_congestion.rpt
+global_route -congestion_iterations 20 -allow_congestion -verbose -congestion_report_file $report_dir/route_congestion.rpt
 set overflow [route_overflow [utl::teeStringEnd]]
 puts "route: global overflow $overflow"
 set handle [open $report_dir/route_overflow.txt w]
@@ -40,10 +32,15 @@ estimate_parasitics -global_routing
 report_clock_slack $report_dir/groute_slack_before.txt
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 10 -repair_tns 0 -max_passes 20 -skip_last_gasp
-if {[catch {repair_timing -hold -hold_margin 20 -allow_setup_violations -max_buffer_percent 5} message]} {
+repair_timing -setup -setup_margin 10 -max_passes 40 -skip_last_gasp
+# with both corners in one session, clk_cfg takes the slow corner's latency up to its divider at the fast corner
+# too, so hold into clk_cfg registers reads about 200 ps worse than with the fast corner alone; those endpoints are
+# left out of this repair, which would otherwise string 30 buffers on core-to-cfg paths and break their setup
+set_false_path -hold -to [get_clocks clk_cfg]
+if {[catch {repair_timing -hold -hold_margin 10 -allow_setup_violations -max_buffer_percent 5} message]} {
   puts "route: hold repair stopped: $message"
 }
+unset_path_exceptions -hold -to [get_clocks clk_cfg]
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
