@@ -20,7 +20,7 @@ step() {
 }
 
 function_checks() {
-    signoff run signoff/hydrus_rpf.toml --only lock,design,bench,mutants --out build/ci/function -j 6
+    signoff run signoff/hydrus_rpf.toml --only lock,design,bench,mutants,coverage --out build/ci/function -j 6
 }
 
 # function checks run beside the flow, which keeps eight threads busy
@@ -31,6 +31,8 @@ step model python3 model/hydrus_model.py --check
 step flow make ci-flow THREADS=8
 step clock_report env CHECK_ODB=build/hydrus_rpf/place.odb \
     openroad -no_init -no_splash -exit scripts/clock_report.tcl
+step fourstate make fourstate THREADS=4
+step scan_sim make scan-sim THREADS=4
 
 if wait $function_pid; then
     echo "ci: function passed"
@@ -42,6 +44,7 @@ else
 fi
 grep -E '^(PASS|FAIL|SIGNOFF|OPEN)' build/ci/function.log
 grep -E '^(PASS|FAIL|CHECK|setup|hold|clk_core_flops|cells)' build/ci/flow.log build/ci/clock_report.log | cut -d: -f2-
+grep -E '^(FOURSTATE|SCAN SHIFT)' build/ci/fourstate.log build/ci/scan_sim.log | cut -d: -f2-
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

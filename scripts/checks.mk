@@ -1,0 +1,74 @@
+SIMS ?= $(BUILD)/sims
+SIM_CELLS := $(SIMS)/cells.v
+MACRO_MODELS := $(wildcard rtl/models/*.v)
+ICARUS := iverilog -g2012
+VERILATOR := verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
+
+.PHONY: fourstate fourstate-fails scan-sim scan-sim-fails
+
+# kit cells from Liberty, for both simulations
+$(SIM_CELLS): scripts/sim_cells.tcl flow/lib/libs.tcl $(BLOCK)/setup.tcl
+	@mkdir -p $(SIMS)
+	SIM_CELLS=$@ yosys -q -l $(SIMS)/sim_cells.log -c scripts/sim_cells.tcl
+
+# four-state reset simulation of the synthesized netlist, because Icarus cannot elaborate the RTL
+FOURSTATE_NETLIST ?= $(NETLIST)
+
+define fourstate_compile
+	@mkdir -p $(1)
+	@! grep -nE '^\s*initial\b' $(2) $(MACRO_MODELS) $(SIM_CELLS) || (echo "FOURSTATE FAIL: initial values in the design"; false)
+	$(ICARUS) -s fourstate_tb -o $(1)/fourstate.vvp $(2) $(MACRO_MODELS) $(SIM_CELLS) tb/clock_gate_model.v \
+	  tb/fourstate_tb.sv > $(1)/compile.log 2>&1 || (tail -20 $(1)/compile.log; false)
+endef
+
+fourstate_run = (vvp -n $(1)/fourstate.vvp > $(1)/fourstate.log 2>&1; status=$$?; \
+  grep -E '^(FAIL|FOURSTATE|read|checked|checking)' $(1)/fourstate.log | head -30; exit $$status)
+
+fourstate: $(FOURSTATE_NETLIST) $(SIM_CELLS)
+	$(call fourstate_compile,$(SIMS)/fourstate,$(FOURSTATE_NETLIST))
+	$(call fourstate_run,$(SIMS)/fourstate)
+
+# bad input: the reset of s_axil_bvalid removed from a copy of the RTL, which is then synthesized as usual
+FAILS_DIR := $(SIMS)/fourstate_fails
+
+fourstate-fails: $(SIM_CELLS)
+	rm -rf $(FAILS_DIR)
+	mkdir -p $(FAILS_DIR)/rtl
+	cp $(RTL_FILES) $(FAILS_DIR)/rtl/
+	sed -i '/if (!rst_cfg_n_s) begin/{n;/s_axil_bvalid <= 1.b0;/d}' $(FAILS_DIR)/rtl/hydrus_regs.sv
+	! diff rtl/hydrus_regs.sv $(FAILS_DIR)/rtl/hydrus_regs.sv
+	TMPDIR=/tmp SYNTH_DIR=$(FAILS_DIR)/synth RTL_TOP=$(RTL_TOP) \
+	  RTL_FILES="$(addprefix $(FAILS_DIR)/rtl/,$(notdir $(RTL_FILES)))" \
+	  yosys -q -l $(FAILS_DIR)/synth.log -c $(BLOCK)/synth.tcl
+	$(call fourstate_compile,$(FAILS_DIR),$(FAILS_DIR)/synth/$(DESIGN).v)
+	! $(call fourstate_run,$(FAILS_DIR))
+	grep -q '^FAIL at .*: s_axil_bvalid is x' $(FAILS_DIR)/fourstate.log
+	@echo "fourstate-fails: caught"
+
+# scan shift through every chain of a placed or final database
+SCAN_ODB ?= $(PLACED)
+SCAN_CHAINS ?= $(dir $(SCAN_ODB))reports/scan_chains.tsv
+
+define scan_build
+	@mkdir -p $(1)
+	SCAN_ODB=$(SCAN_ODB) SCAN_CHAINS=$(SCAN_CHAINS) SCAN_TABLE=$(1)/chains.txt SCAN_NETLIST=$(1)/$(DESIGN).v $(2) \
+	  $(OPENROAD) scripts/scan_shift_netlist.tcl > $(1)/netlist.log 2>&1 || (tail -20 $(1)/netlist.log; false)
+	grep -E '^(chain|swap|wrote)' $(1)/netlist.log
+	$(VERILATOR) --top-module scan_shift_tb --Mdir $(1)/obj -o scan_shift $(1)/$(DESIGN).v $(MACRO_MODELS) \
+	  $(SIM_CELLS) tb/clock_gate_model.v tb/scan_shift_tb.sv > $(1)/verilator.log 2>&1 || (tail -20 $(1)/verilator.log; false)
+endef
+
+scan_run = ($(1)/obj/scan_shift +table=$(1)/chains.txt > $(1)/scan_shift.log 2>&1; status=$$?; \
+  grep -E '^(chain|SCAN)' $(1)/scan_shift.log; exit $$status)
+
+scan-sim: $(SCAN_ODB) $(SIM_CELLS)
+	$(call scan_build,$(SIMS)/scan)
+	$(call scan_run,$(SIMS)/scan)
+
+# bad input: the SI connections of two flops in chains 3 and 12 swapped before the netlist is written
+scan-sim-fails: $(SCAN_ODB) $(SIM_CELLS)
+	$(call scan_build,$(SIMS)/scan_fails,SCAN_SWAP="3 12")
+	! $(call scan_run,$(SIMS)/scan_fails)
+	grep -q '^SCAN SHIFT FAIL: chains 3 12$$' $(SIMS)/scan_fails/scan_shift.log
+	@echo "scan-sim-fails: caught"
