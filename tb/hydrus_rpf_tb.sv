@@ -81,6 +81,8 @@ module hydrus_rpf_tb;
     logic [3:0]   forced_beat_on;
     logic [135:0] forced_beat_tile;
     logic [15:0]  forced_beat_mask;
+    logic [9:0]   lone_beat_pm;
+    logic [3:0]   lone_beat_beats;
   } memory_t;
 
   // ports
@@ -201,6 +203,7 @@ module hydrus_rpf_tb;
   realtime     first_beat_time;
   bit          first_beat_armed;
   int          forced_beats_sent;
+  int          lone_beats_sent;
 
   // request checking
   int          ar_frame, ar_next;
@@ -339,8 +342,22 @@ module hydrus_rpf_tb;
     return 0;
   endfunction
 
+  // a chosen tile fails on exactly one of the allowed beats
+  function automatic bit lone_beat(memory_t m, logic [39:0] tile_addr, int beat);
+    logic [63:0] h = mix({24'd0, tile_addr[39:6], 6'd0} ^ {m.fault_seed, 32'h2f1c_53a7});
+    int index;
+    if (m.lone_beat_beats == 0 || permille_of(m, {tile_addr[39:6], 6'd0}, 8'd4) >= int'(m.lone_beat_pm)) return 0;
+    index = int'(h[31:0] % 32'($countones(m.lone_beat_beats)));
+    for (int b = 0; b < 4; b++)
+      if (m.lone_beat_beats[b]) begin
+        if (index == 0) return b == beat;
+        index--;
+      end
+    return 0;
+  endfunction
+
   function automatic bit beat_error(memory_t m, logic [39:0] tile_addr, int beat);
-    if (forced_beat(m, tile_addr, beat)) return 1;
+    if (forced_beat(m, tile_addr, beat) || lone_beat(m, tile_addr, beat)) return 1;
     return permille_of(m, {tile_addr[39:6], 4'd0, beat[1:0]}, 8'd3) < int'(m.beat_error_pm);
   endfunction
 
@@ -352,7 +369,7 @@ module hydrus_rpf_tb;
 
   function automatic bit memory_faulty(memory_t m);
     return m.invalid_pm != 0 || m.entry_error_pm != 0 || m.beat_error_pm != 0 || m.forced_on != 0 ||
-           m.forced_beat_on != 0;
+           m.forced_beat_on != 0 || m.lone_beat_pm != 0;
   endfunction
 
   // frame geometry
@@ -720,6 +737,7 @@ module hydrus_rpf_tb;
     first_beat_armed = 0;
     first_beat_time = 0;
     forced_beats_sent = 0;
+    lone_beats_sent = 0;
     arready_next = 0;
     rvalid_next = 0;
     rlast_next = 0;
@@ -1217,6 +1235,7 @@ module hydrus_rpf_tb;
       for (int i = 0; i < 4; i++) rdata_next[32*i +: 32] = memory_word(mem, addr + 40'(4 * i));
       rresp_next = response_code(mem, addr, beat_error(mem, request_addr[id], request_beat[id]));
       if (forced_beat(mem, request_addr[id], request_beat[id])) forced_beats_sent++;
+      if (lone_beat(mem, request_addr[id], request_beat[id])) lone_beats_sent++;
     end
   endfunction
 
@@ -2170,7 +2189,7 @@ module hydrus_rpf_tb;
 
   task automatic test_errors();
     plane_set_t s;
-    int f;
+    int f, lone_sent;
     reset_all();
     memory_speed(10, 80, 200, 1, 800, 0);
     ready_mode = READY_RANDOM;
@@ -2262,6 +2281,24 @@ module hydrus_rpf_tb;
         fail($sformatf("%0d of the three chosen error beats answered at %0d degrees", forced_beats_sent - sent,
                        90 * rotation));
     end
+
+    // one failed even beat in every tile, over every slot
+    // A band of 32 tiles and a slow blender keep the readout far behind the fetch, so every row is read long
+    // after its beat landed, and the odd row beside a failed beat must still be sent as fetched.
+    ready_low_pm = 500;
+    clean_memory(32'h1011);
+    mem.lone_beat_pm = 10'd1000;
+    mem.lone_beat_beats = 4'b0101;
+    s = make_set(0, 0, 0, 32, 17);
+    lone_sent = lone_beats_sent;
+    program_set(s);
+    reg_write(A_CTRL, 32'h3);
+    start_frame(200.0, f);
+    wait_frame(f, 80000.0);
+    wait_idle();
+    if (lone_beats_sent - lone_sent != frame_tiles[f])
+      fail($sformatf("%0d lone error beats answered for %0d tiles", lone_beats_sent - lone_sent, frame_tiles[f]));
+    ready_low_pm = 200;
 
     // a clean frame over every slot raises no fault and shows no stale one
     ready_mode = READY_RANDOM;
@@ -2631,6 +2668,7 @@ module hydrus_rpf_tb;
   task automatic test_latency();
     plane_set_t s = make_set(0, 0, 0, 8, 4);
     int f;
+    real rate;
     realtime bound = 12 * core_period + 8 * pix_period;
     reset_all();
     memory_speed(4, 4, 0, 0, 1000, 0);
@@ -2657,6 +2695,20 @@ module hydrus_rpf_tb;
       end
       wait_idle();
     end
+
+    // memory slower than the blender over every slot, so the readout meets each tile at the landing frontier
+    memory_speed(20, 20, 900, 0, 1000, 0);
+    s = make_set(1, 0, 0, 16, 34);
+    program_set(s);
+    reg_write(A_CTRL, 32'h3);
+    start_frame(100.0, f);
+    wait_frame(f, 60000.0);
+    if (frame_last_cycle[f] > frame_first_cycle[f]) begin
+      rate = 2.0 * frame_pairs[f] / real'(frame_last_cycle[f] - frame_first_cycle[f] + 1);
+      $display("egress rate %.3f pixels per clock with the slow memory", rate);
+      if (rate > 1.5) fail($sformatf("egress rate %.3f pixels per clock, so the memory did not limit the frame", rate));
+    end
+    wait_idle();
     check_irq_status();
   endtask
 
