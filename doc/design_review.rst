@@ -34,8 +34,8 @@ DR6     serious   The readout region stayed open through the whole      The read
 DR7     serious   ARQOS counted every landed pixel, so it stayed        Buffered pixels are counted in output order up to     ``test=qos``
                   normal until underrun, and went urgent on every       the first tile that has not landed, plus the FIFO,
                   plane at frame start.                                 plus a blanking credit while ``pix_vblank`` is high.
-DR8     serious   The five-cycle R-to-readout budget left out the       The distribution registers are the banks' write       RTL assertion in the readout; pipeline
-                  banks' own registers, and a per-slot landed flag      inputs, and the per-slot beat count is the landed     model; ``test=latency`` at the pins
+DR8     serious   The five-cycle R-to-readout budget left out the       The distribution registers are the banks' write       ``test=latency``: beat-to-pair time at
+                  banks' own registers, and a per-slot landed flag      inputs, and the per-slot beat count is the landed     the pins on every slot; pipeline model
                   made beat 0 wait for beat 3.                          state, per beat.
 DR9     serious   Enable registers clocked from the trunk taps made     No ``clk_core`` sink is clocked from a tap. The       open: needs the clock tree and the trunk
                   the domain's skew exceed 80 ps.                       divider's clock pin is a clock-generation point.      report

@@ -102,18 +102,39 @@ core clock edges without contention:
 edge  action
 ====  =============================================================
 1     R port registers take the beat
-2     the beat count of its slot is read, the bank chosen, and the
-      distribution registers, which drive the bank's pins, take it
-3     the bank writes the beat, and the slot's beat count increments
-4     the readout, which saw the count in the cycle before, registers
-      the read address at the bank
+2     the beat count of its slot is read and the beat number
+      registered, and the landing registers take the beat
+3     the slot's beat count increments, the distribution registers,
+      which drive the bank's pins, take the beat, and the readout
+      registers the count with the beat added
+4     the bank writes the beat, and the readout, which saw the count
+      in the cycle before, registers the read address at the bank
 5     the bank reads, and its data is valid after this edge
 ====  =============================================================
 
 The beat number at edge 2 is the slot's count plus one when a beat of the
-same slot is in the distribution registers, so back-to-back beats of one
-slot go to consecutive rows. The count of a slot is its landed state: beat
-b is readable once the count exceeds b.
+same slot is in the landing registers, so back-to-back beats of one slot
+go to consecutive rows. The count of a slot is its landed state: beat b is
+readable once the count exceeds b. The bank is written one edge before the
+earliest read that the count allows. It is chosen from the landing
+registers, because the banks are spread over the block and the beat count
+lookup does not fit in the same cycle as the wire to them.
+
+After the read, the transpose block takes the bank data at edge 6, the
+pair register takes the first pixel pair at edge 7, and the egress FIFO
+writes it at edge 8. On the pixel side the pair then passes the three
+stages of the write pointer's synchronizer, the FIFO macro is read from
+the third stage, and the output register presents it on ``pix_data``.
+From the core edge that takes the last needed beat to the pixel edge at
+which the blender first samples the pair, a waiting readout therefore
+takes at most seven core periods and six pixel periods.
+
+The scoreboard keeps its own copy of the R port and landing registers
+beside the slot array, with the landing slot decoded as one of 32 groups
+and one of 16 entries. The beat number lookup and the update of the beat
+counts and fault flags therefore start from local registers. The readout
+keeps a copy of the banks' write enables on ungated ``clk_core``, so that
+its issue decision does not wait for the banks' stall across the block.
 
 Scoreboard
 ~~~~~~~~~~
@@ -127,8 +148,10 @@ in one and odd slots in the other at address s[8:1].
 
 The coordinate entry is {end of frame [31], end of band [30], tile x
 [25:16], tile y [9:0]}. The readout reads it to find where each band ends.
-An allocation's write goes first at a coordinate macro, and a readout read
-that meets it waits one cycle.
+Its request is registered in the scoreboard before it reaches the macros,
+and the result is held with its slot until the next read, so the readout
+scans one slot every four cycles. An allocation's write goes first at a
+coordinate macro, and a readout read that meets it waits one cycle.
 
 The head, the tail and the count of allocated slots change on the edge of
 the allocation. The beat count and fault flags of the new slot are written
@@ -210,11 +233,20 @@ into the transpose block, picks the line's pixels in output order, unpacks
 them and writes pixel pairs into the egress FIFO. At the end of the band's
 last line it frees the band's slots and moves to the next band.
 
-The readout registers the beat count and fault flags of its slot every
-cycle, with a beat that lands in the same cycle already added, and uses
-the registered value only while its slot has not moved. A move to a new
-slot therefore costs one cycle, and a beat that lands at the slot where the
-readout waits is still read on the fifth edge.
+The beat count and fault flags of the readout's slot are looked up in two
+levels, because the slot array is in the west column and the readout in
+the south-east. The scoreboard registers the 16 entries of the group of
+the readout's slot (slot bits 8:4) every cycle, with the group as a tag.
+The readout registers its own slot's entry out of that group. A beat that
+lands in a cycle is added at both levels, so neither register misses it.
+An allocation's write is not added, because the readout reaches a slot
+only after reading its coordinate entry, several cycles after the write.
+
+The readout uses the registered value only while the slot and the tag
+that it was registered with still match the readout's slot. A move within
+a group therefore costs one cycle, and a move to another group two. A beat for the slot where the readout waits is read
+on the fifth edge if the readout was at that slot when the R port
+registers took the beat.
 
 The transpose block is a register array of ``TRANSPOSE_W`` x
 ``TRANSPOSE_H`` 32-bit words. ``TRANSPOSE_H`` is the number of tile rows
@@ -279,7 +311,9 @@ gate is an ICG cell behind ``hydrus_icg``, whose enable is a register in
 cycle passes or stops the next edge.
 
 An event into a closed region is held by its sender, and the enable logic
-opens the region the cycle after the event is pending:
+opens the region the cycle after the event is pending. A slot release or
+a coordinate request from the readout is first registered in the clock
+control, because it crosses the block, and opens ss one cycle later.
 
 ==========================  ==========  =========================================
 event                       into        held by
@@ -294,16 +328,18 @@ Every regional enable resets to open and is held open while the core
 reset is asserted inside the block, so every flop behind a gate sees its
 synchronous reset. In shift mode ``test_mode`` opens every gate through its
 test enable and selects ``scan_clk`` at each clock root. The ungated
-``clk_core`` flops are the enable registers, the divider, the synchronizers
-and the reset synchronizers, well under 10% of the ``clk_core`` flops.
+``clk_core`` flops are the enable registers, the divider, the synchronizers,
+the reset synchronizers, and the readout's frontier count, first level of
+its beat count lookup and copy of the bank writes, well under 10% of the
+``clk_core`` flops.
 
 Floorplan
 ---------
 
 The die is a rectangle of 1.6:1 with the long side south. Its area is the
 synthesized cell area plus the macro area, divided by the starting
-utilization of 0.54. At the 4x2 transpose size the cells take 6,507 um2 and
-the 22 macros 12,865 um2, which gives 239.76 x 150.12 um (35,993 um2) on the
+utilization of 0.54. At the 4x2 transpose size the cells take 5,755 um2 and
+the 22 macros 12,865 um2, which gives 235.44 x 146.88 um (34,581 um2) on the
 site and row grid. Every wide interface is on the south edge: the AXI4 read
 master on the west half in the NoC port's order, ``clk_core`` and
 ``rst_core_n`` in the middle, and the egress port, ``clk_pix`` and

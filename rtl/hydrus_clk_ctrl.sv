@@ -171,11 +171,21 @@ module hydrus_clk_ctrl (
     end
 
     // regional enables
+    // the readout's release and coordinate requests are registered on arrival, because they come from the far side
+    // of the block; ss opens a cycle later for them, and the readout holds them until they are taken
     logic en_rb;
+    logic free_seen;
     logic plane_active;
     logic plane_control;
     logic fetch_parked;
     logic readout_parked;
+
+    always_ff @(posedge clk_core_g) begin
+        if (!rst_core_n_s)
+            free_seen <= 1'b0;
+        else
+            free_seen <= free_req;
+    end
 
     assign plane_active = !plane_stopped | start_pending;
     assign plane_control = plane_changing | start_pending | stop_request;
@@ -192,10 +202,10 @@ module hydrus_clk_ctrl (
         end
         else begin
             en_wt <= plane_active & (plane_control | rp_pt_pending | !fetch_parked);
-            en_ss <= plane_active & (plane_control | free_req | !fetch_parked);
+            en_ss <= plane_active & (plane_control | free_seen | !fetch_parked);
             en_rp <= plane_active;
             en_rb <= plane_active;
-            en_ro <= !rst_pix_in_core_n_s | (plane_active & (plane_control | free_req | !readout_parked));
+            en_ro <= !rst_pix_in_core_n_s | (plane_active & (plane_control | free_seen | !readout_parked));
         end
     end
 

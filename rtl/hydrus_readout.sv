@@ -20,21 +20,22 @@ module hydrus_readout #(
     output logic          free_req,
     output logic [8:0]    tile_slot,
     output logic [8:0]    next_tile_slot,
-    input  logic [2:0]    tile_count,
-    input  logic [3:0]    tile_fault,
-    input  logic [2:0]    next_tile_count,
-    input  logic [3:0]    next_tile_fault,
+    input  logic [4:0]    tile_group,
+    input  logic [47:0]   tile_counts,
+    input  logic [63:0]   tile_faults,
+    input  logic [4:0]    next_group,
+    input  logic [47:0]   next_counts,
+    input  logic [63:0]   next_faults,
     output logic          coord_req,
     output logic [8:0]    coord_slot,
-    input  logic          coord_done,
-    input  logic          coord_busy,
+    input  logic          coord_valid,
+    input  logic [8:0]    coord_result_slot,
     input  logic          coord_end_band,
     input  logic          coord_end_frame,
 
     output logic [15:0]   read_banks,
     output logic [7:0]    read_address_even,
     output logic [7:0]    read_address_odd,
-    input  logic          read_stall,
     input  logic [1023:0] read_data,
 
     input  logic [5:0]    fifo_pairs_core,
@@ -52,11 +53,7 @@ module hydrus_readout #(
     input  logic          land_valid,
     input  logic [8:0]    land_slot,
     input  logic          land_error,
-    input  logic [1:0]    land_beat,
-
-    input  logic          beat_valid,
-    input  logic [8:0]    beat_slot,
-    input  logic [1:0]    beat_number
+    input  logic [1:0]    land_beat
 );
 
     localparam int TILES = TRANSPOSE_W / 4;
@@ -109,6 +106,7 @@ module hydrus_readout #(
     logic [8:0] scan_slot;
     logic       found;
     logic       last_band;
+    logic       coord_done;
     logic       frame_parity;
     logic       pair_eof;
 
@@ -123,28 +121,64 @@ module hydrus_readout #(
     assign need = !sideways ? flat_row : split ? {group, 1'b1} : 2'd3;
     assign beat_mask = !sideways ? 4'b0001 << flat_row : !split ? 4'b1111 : group ? 4'b1100 : 4'b0011;
 
-    // slot state, registered one cycle after the lookup
-    // the lookup's 512-way multiplexer would not fit in front of the issue decision, so its result is registered
-    // with the landing beat added; the slot register is compared so that a moved slot costs one cycle
+    // slot state, second level of the lookup
+    // the scoreboard registers the 16 slots of the slot's group, and this level picks the slot with the landing beat
+    // added again; the state is fresh once the slot and the group both match, which costs one cycle after a move
+    // inside a group and two after a move into another group
     logic [8:0] count_slot;
+    logic       count_group;
+    logic       count_group_next;
     logic       count_fresh;
     logic [2:0] count_this;
     logic [2:0] count_next;
     logic [3:0] fault_this;
     logic [3:0] fault_next;
     logic [3:0] land_fault;
+    logic       land_this;
+    logic       land_next;
 
     assign land_fault = land_error ? 4'b0001 << land_beat : 4'b0000;
+    assign land_this = land_valid && land_slot == slot;
 
     always_ff @(posedge clk) begin
         count_slot <= slot;
-        count_this <= tile_count + {2'b0, land_valid && land_slot == slot};
-        count_next <= next_tile_count + {2'b0, land_valid && land_slot == slot_next};
-        fault_this <= tile_fault | (land_valid && land_slot == slot ? land_fault : 4'b0000);
-        fault_next <= next_tile_fault | (land_valid && land_slot == slot_next ? land_fault : 4'b0000);
+        count_group <= tile_group == slot[8:4];
+        count_this <= tile_counts[3 * slot[3:0] +: 3] + {2'b0, land_this};
+        fault_this <= tile_faults[4 * slot[3:0] +: 4] | (land_this ? land_fault : 4'b0000);
     end
 
-    assign count_fresh = count_slot == slot;
+    // the next tile's state is needed only where an access can take two tiles
+    if (TILES == 2) begin : g_next
+        assign land_next = land_valid && land_slot == slot_next;
+
+        always_ff @(posedge clk) begin
+            count_group_next <= next_group == slot_next[8:4];
+            count_next <= next_counts[3 * slot_next[3:0] +: 3] + {2'b0, land_next};
+            fault_next <= next_faults[4 * slot_next[3:0] +: 4] | (land_next ? land_fault : 4'b0000);
+        end
+    end
+    else begin : g_no_next
+        assign land_next = 1'b0;
+        assign count_group_next = 1'b0;
+        assign count_next = 3'd0;
+        assign fault_next = 4'd0;
+    end
+
+    assign count_fresh = count_slot == slot && count_group;
+
+    // bank writes of this cycle, copied from the landing stage
+    // the banks compute their own stall from the same registers; this copy saves a round trip across the banks
+    // before the issue decision, and runs on the ungated clock so that it is current whenever ro opens
+    logic [15:0] bank_writes;
+
+    always_ff @(posedge clk_core_g) begin
+        for (int bank = 0; bank < 16; bank++) begin
+            if (!rst_n)
+                bank_writes[bank] <= 1'b0;
+            else
+                bank_writes[bank] <= land_valid && {land_slot[0], land_beat} == 3'(bank >> 1);
+        end
+    end
 
     // issue decision
     logic       read_valid;
@@ -178,11 +212,11 @@ module hydrus_readout #(
     assign last_one = found && {1'b0, tile_next} == scan_count;
     assign last_two = found && {1'b0, tile_next} + 10'd1 == scan_count;
     assign landed_this = count_fresh && count_this > {1'b0, need};
-    assign landed_next = count_fresh && count_next > {1'b0, need};
+    assign landed_next = count_fresh && count_group_next && count_next > {1'b0, need};
 
     // a read is issued only if its capture cannot overwrite pairs still to be emitted,
     // and emission never stalls because FIFO room is reserved at issue
-    assign read_fire = read_valid && !read_stall;
+    assign read_fire = read_valid && !(|(read_banks & bank_writes));
     assign block_free = read_valid ? read_fire && read_access.pairs <= 4'd1
                       : capture ? capture_access.pairs <= 4'd2
                       : emit_left <= 4'd3;
@@ -199,6 +233,7 @@ module hydrus_readout #(
 
     assign tile_slot = slot;
     assign next_tile_slot = slot_next;
+    assign coord_done = coord_valid && coord_result_slot == scan_slot;
 
     always_ff @(posedge clk) begin
         if (!rst_n || ring_clear) begin
@@ -351,7 +386,7 @@ module hydrus_readout #(
 
     // ss is also woken for a coordinate read, because it parks while the ring is full
     assign release_end = release_point;
-    assign free_req = sb_tail != release_point || coord_busy;
+    assign free_req = sb_tail != release_point || (coord_req && !coord_done);
 
     // transpose block
     logic [127:0] block [TILES][ROWS];
@@ -638,21 +673,22 @@ module hydrus_readout #(
                                 + {9'd0, fifo_pairs_core, 1'b0};
     end
 
-    // five edges from the R port to the read of a beat that the readout waits for
+    // five edges from the R port to the read of a beat that the readout waits for, checked from the landing stage
+    // for a readout that was already at the slot when the port took the beat
     logic       wait_hit;
-    logic [2:0] hit_history;
-    logic [8:0] slot_history [3];
-    logic [1:0] need_history [3];
+    logic [1:0] hit_history;
+    logic [8:0] slot_history [2];
+    logic [1:0] need_history [2];
 
-    assign wait_hit = wait_valid && beat_valid && beat_slot == slot && beat_number == need;
+    assign wait_hit = wait_valid && count_slot == slot && land_valid && land_slot == slot && land_beat == need;
 
     always_ff @(posedge clk) begin
         if (!rst_n || ring_clear || frame_start)
-            hit_history <= 3'd0;
+            hit_history <= 2'd0;
         else
-            hit_history <= {hit_history[1:0], wait_hit};
-        slot_history <= '{slot, slot_history[0], slot_history[1]};
-        need_history <= '{need, need_history[0], need_history[1]};
+            hit_history <= {hit_history[0], wait_hit};
+        slot_history <= '{slot, slot_history[0]};
+        need_history <= '{need, need_history[0]};
     end
 
     // armed by the first reset, so a random start cannot fire it
@@ -664,6 +700,6 @@ module hydrus_readout #(
     end
 
     assert property (@(posedge clk) disable iff (!armed || !rst_n || ring_clear || frame_start)
-        !(hit_history[2] && !(read_valid && read_slot == slot_history[2] && read_need == need_history[2])));
+        !(hit_history[1] && !(read_valid && read_slot == slot_history[1] && read_need == need_history[1])));
 
 endmodule

@@ -2,19 +2,19 @@ module hydrus_rob_banks (
     input  logic          clk,
     input  logic          rst_n,
 
-    input  logic          beat_valid,
-    input  logic [8:0]    beat_slot,
-    input  logic [1:0]    beat_number,
-    input  logic [127:0]  beat_data,
+    input  logic          land_valid,
+    input  logic [8:0]    land_slot,
+    input  logic [1:0]    land_beat,
+    input  logic [127:0]  land_data,
 
     input  logic [15:0]   read_banks,
     input  logic [7:0]    read_address_even,
     input  logic [7:0]    read_address_odd,
-    output logic          read_stall,
     output logic [1023:0] read_data
 );
 
     logic [15:0] write_valid;
+    logic        read_stall;
     logic [15:0] bank_read;
 
     // a beat write takes its bank, and the whole readout access waits a cycle
@@ -35,7 +35,7 @@ module hydrus_rob_banks (
         logic [63:0] write_data;
 
         // distribution registers, bank {slot[0], beat, half}
-        assign select = beat_valid && {beat_slot[0], beat_number} == 3'(bank >> 1);
+        assign select = land_valid && {land_slot[0], land_beat} == 3'(bank >> 1);
 
         always_ff @(posedge clk) begin
             if (!rst_n)
@@ -45,10 +45,10 @@ module hydrus_rob_banks (
         end
 
         always_ff @(posedge clk) begin
-            // address and data wait only for the slot's parity, not for the beat count lookup
-            if (beat_valid && beat_slot[0] == 1'(bank >> 3)) begin
-                write_address <= beat_slot[8:1];
-                write_data <= beat_data[64 * (bank % 2) +: 64];
+            // address and data wait only for the slot's parity, not for the beat number
+            if (land_valid && land_slot[0] == 1'(bank >> 3)) begin
+                write_address <= land_slot[8:1];
+                write_data <= land_data[64 * (bank % 2) +: 64];
             end
         end
 

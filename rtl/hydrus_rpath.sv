@@ -19,17 +19,10 @@ module hydrus_rpath (
     output logic         ev_read_error,
     output logic         rp_pt_pending,
 
-    output logic [8:0]   cnt_rd_slot,
-    input  logic [2:0]   cnt_rd_value,
     output logic         land_valid,
     output logic [8:0]   land_slot,
     output logic         land_error,
-    output logic [1:0]   land_beat,
-
-    output logic         beat_valid,
-    output logic [8:0]   beat_slot,
-    output logic [1:0]   beat_number,
-    output logic [127:0] beat_data
+    output logic [127:0] land_data
 );
 
     logic         ready;
@@ -77,30 +70,20 @@ module hydrus_rpath (
     assign pt_error = port_error;
     assign rp_pt_pending = pt_hold;
 
-    // beat number with the count bypass
-    logic        land_pixel;
-    logic [8:0]  land_id;
-    logic        land_bad;
-    logic [1:0]  land_number;
-    logic        land_last;
-    logic        bypass;
-
-    assign cnt_rd_slot = port_id[8:0];
-    assign bypass = land_pixel && land_id == port_id[8:0];
-
-    assign beat_valid = port_valid && !port_id[9];
-    assign beat_slot = port_id[8:0];
-    assign beat_number = cnt_rd_value[1:0] + {1'b0, bypass};
-
-    // a slot takes four beats, so its count is below 4 while one of them arrives
-    logic unused_count;
     logic unused_exclusive;
 
-    assign unused_count = cnt_rd_value[2];
     assign unused_exclusive = m_axi_rresp[0];
-    assign beat_data = port_data;
 
     // landing stage
+    // the scoreboard finds the beat number in this cycle, and the distribution registers take the beat from here
+    logic       beat_valid;
+    logic       land_pixel;
+    logic       land_last;
+    logic       land_bad;
+    logic [8:0] land_id;
+
+    assign beat_valid = port_valid && !port_id[9];
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             land_pixel <= 1'b0;
@@ -115,13 +98,13 @@ module hydrus_rpath (
     always_ff @(posedge clk) begin
         land_id <= port_id[8:0];
         land_bad <= port_error;
-        land_number <= beat_number;
+        if (beat_valid)
+            land_data <= port_data;
     end
 
     assign land_valid = land_pixel;
     assign land_slot = land_id;
     assign land_error = land_bad;
-    assign land_beat = land_number;
 
     // rd_last leaves with the landing stage, so ss stays open through the count increment
     assign rd_last = land_last;

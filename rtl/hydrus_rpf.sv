@@ -385,34 +385,30 @@ module hydrus_rpf #(
     );
 
     // reorder buffer nets
-    logic [8:0]    cnt_rd_slot;
-    logic [2:0]    cnt_rd_value;
     logic          land_valid;
     logic [8:0]    land_slot;
     logic          land_error;
     logic [1:0]    land_beat;
-    logic          beat_valid;
-    logic [8:0]    beat_slot;
-    logic [1:0]    beat_number;
-    logic [127:0]  beat_data;
+    logic [127:0]  land_data;
     logic [8:0]    sb_tail;
     logic [8:0]    release_end;
     logic [8:0]    tile_slot;
     logic [8:0]    next_tile_slot;
-    logic [2:0]    tile_count;
-    logic [3:0]    tile_fault;
-    logic [2:0]    next_tile_count;
-    logic [3:0]    next_tile_fault;
+    logic [4:0]    tile_group;
+    logic [47:0]   tile_counts;
+    logic [63:0]   tile_faults;
+    logic [4:0]    next_group;
+    logic [47:0]   next_counts;
+    logic [63:0]   next_faults;
     logic          coord_req;
     logic [8:0]    coord_slot;
-    logic          coord_done;
-    logic          coord_busy;
+    logic          coord_valid;
+    logic [8:0]    coord_result_slot;
     logic          coord_end_band;
     logic          coord_end_frame;
     logic [15:0]   read_banks;
     logic [7:0]    read_address_even;
     logic [7:0]    read_address_odd;
-    logic          read_stall;
     logic [1023:0] read_data;
     logic          frame_parity_core;
     logic          pair_valid;
@@ -421,37 +417,41 @@ module hydrus_rpf #(
     logic          pair_eol;
     logic          pair_parity;
 
-    hydrus_scoreboard u_scoreboard (
-        .clk             (clk_core_ss),
-        .rst_n           (rst_core_n_s),
-        .alloc_valid     (alloc_valid),
-        .alloc_fault     (alloc_fault),
-        .alloc_coord     (alloc_coord),
-        .ring_clear      (ring_clear),
-        .sb_head         (sb_head),
-        .sb_credit       (sb_credit),
-        .sb_full         (sb_full),
-        .sb_landed_ahead (sb_landed_ahead),
-        .cnt_rd_slot     (cnt_rd_slot),
-        .cnt_rd_value    (cnt_rd_value),
-        .land_valid      (land_valid),
-        .land_slot       (land_slot),
-        .land_error      (land_error),
-        .land_beat       (land_beat),
-        .sb_tail         (sb_tail),
-        .release_end     (release_end),
-        .tile_slot       (tile_slot),
-        .next_tile_slot  (next_tile_slot),
-        .tile_count      (tile_count),
-        .tile_fault      (tile_fault),
-        .next_tile_count (next_tile_count),
-        .next_tile_fault (next_tile_fault),
-        .coord_req       (coord_req),
-        .coord_slot      (coord_slot),
-        .coord_done      (coord_done),
-        .coord_busy      (coord_busy),
-        .coord_end_band  (coord_end_band),
-        .coord_end_frame (coord_end_frame)
+    hydrus_scoreboard #(
+        .SIDES (TRANSPOSE_W / 4)
+    ) u_scoreboard (
+        .clk               (clk_core_ss),
+        .clk_core_g        (clk_core_g),
+        .rst_n             (rst_core_n_s),
+        .alloc_valid       (alloc_valid),
+        .alloc_fault       (alloc_fault),
+        .alloc_coord       (alloc_coord),
+        .ring_clear        (ring_clear),
+        .sb_head           (sb_head),
+        .sb_credit         (sb_credit),
+        .sb_full           (sb_full),
+        .sb_landed_ahead   (sb_landed_ahead),
+        .r_valid           (m_axi_rvalid),
+        .r_ready           (m_axi_rready),
+        .r_id              (m_axi_rid),
+        .r_error           (m_axi_rresp[1]),
+        .land_beat         (land_beat),
+        .sb_tail           (sb_tail),
+        .release_end       (release_end),
+        .tile_slot         (tile_slot),
+        .next_tile_slot    (next_tile_slot),
+        .tile_group        (tile_group),
+        .tile_counts       (tile_counts),
+        .tile_faults       (tile_faults),
+        .next_group        (next_group),
+        .next_counts       (next_counts),
+        .next_faults       (next_faults),
+        .coord_req         (coord_req),
+        .coord_slot        (coord_slot),
+        .coord_valid       (coord_valid),
+        .coord_result_slot (coord_result_slot),
+        .coord_end_band    (coord_end_band),
+        .coord_end_frame   (coord_end_frame)
     );
 
     hydrus_rpath u_rpath (
@@ -471,29 +471,22 @@ module hydrus_rpf #(
         .rd_last       (rd_last),
         .ev_read_error (ev_read_error),
         .rp_pt_pending (rp_pt_pending),
-        .cnt_rd_slot   (cnt_rd_slot),
-        .cnt_rd_value  (cnt_rd_value),
         .land_valid    (land_valid),
         .land_slot     (land_slot),
         .land_error    (land_error),
-        .land_beat     (land_beat),
-        .beat_valid    (beat_valid),
-        .beat_slot     (beat_slot),
-        .beat_number   (beat_number),
-        .beat_data     (beat_data)
+        .land_data     (land_data)
     );
 
     hydrus_rob_banks u_rob_banks (
         .clk               (clk_core_rb),
         .rst_n             (rst_core_n_s),
-        .beat_valid        (beat_valid),
-        .beat_slot         (beat_slot),
-        .beat_number       (beat_number),
-        .beat_data         (beat_data),
+        .land_valid        (land_valid),
+        .land_slot         (land_slot),
+        .land_beat         (land_beat),
+        .land_data         (land_data),
         .read_banks        (read_banks),
         .read_address_even (read_address_even),
         .read_address_odd  (read_address_odd),
-        .read_stall        (read_stall),
         .read_data         (read_data)
     );
 
@@ -517,20 +510,21 @@ module hydrus_rpf #(
         .free_req           (free_req),
         .tile_slot          (tile_slot),
         .next_tile_slot     (next_tile_slot),
-        .tile_count         (tile_count),
-        .tile_fault         (tile_fault),
-        .next_tile_count    (next_tile_count),
-        .next_tile_fault    (next_tile_fault),
+        .tile_group         (tile_group),
+        .tile_counts        (tile_counts),
+        .tile_faults        (tile_faults),
+        .next_group         (next_group),
+        .next_counts        (next_counts),
+        .next_faults        (next_faults),
         .coord_req          (coord_req),
         .coord_slot         (coord_slot),
-        .coord_done         (coord_done),
-        .coord_busy         (coord_busy),
+        .coord_valid        (coord_valid),
+        .coord_result_slot  (coord_result_slot),
         .coord_end_band     (coord_end_band),
         .coord_end_frame    (coord_end_frame),
         .read_banks         (read_banks),
         .read_address_even  (read_address_even),
         .read_address_odd   (read_address_odd),
-        .read_stall         (read_stall),
         .read_data          (read_data),
         .fifo_pairs_core    (fifo_pairs_core),
         .frame_parity_core  (frame_parity_core),
@@ -545,10 +539,7 @@ module hydrus_rpf #(
         .land_valid         (land_valid),
         .land_slot          (land_slot),
         .land_error         (land_error),
-        .land_beat          (land_beat),
-        .beat_valid         (beat_valid),
-        .beat_slot          (beat_slot),
-        .beat_number        (beat_number)
+        .land_beat          (land_beat)
     );
 
     hydrus_egress_fifo u_egress_fifo (

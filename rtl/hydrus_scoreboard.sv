@@ -1,5 +1,8 @@
-module hydrus_scoreboard (
+module hydrus_scoreboard #(
+    parameter int SIDES = 1
+) (
     input  logic        clk,
+    input  logic        clk_core_g,
     input  logic        rst_n,
 
     input  logic        alloc_valid,
@@ -11,26 +14,27 @@ module hydrus_scoreboard (
     output logic        sb_full,
     output logic [9:0]  sb_landed_ahead,
 
-    input  logic [8:0]  cnt_rd_slot,
-    output logic [2:0]  cnt_rd_value,
-    input  logic        land_valid,
-    input  logic [8:0]  land_slot,
-    input  logic        land_error,
-    input  logic [1:0]  land_beat,
+    input  logic        r_valid,
+    input  logic        r_ready,
+    input  logic [9:0]  r_id,
+    input  logic        r_error,
+    output logic [1:0]  land_beat,
 
     output logic [8:0]  sb_tail,
     input  logic [8:0]  release_end,
     input  logic [8:0]  tile_slot,
     input  logic [8:0]  next_tile_slot,
-    output logic [2:0]  tile_count,
-    output logic [3:0]  tile_fault,
-    output logic [2:0]  next_tile_count,
-    output logic [3:0]  next_tile_fault,
+    output logic [4:0]  tile_group,
+    output logic [47:0] tile_counts,
+    output logic [63:0] tile_faults,
+    output logic [4:0]  next_group,
+    output logic [47:0] next_counts,
+    output logic [63:0] next_faults,
 
     input  logic        coord_req,
     input  logic [8:0]  coord_slot,
-    output logic        coord_done,
-    output logic        coord_busy,
+    output logic        coord_valid,
+    output logic [8:0]  coord_result_slot,
     output logic        coord_end_band,
     output logic        coord_end_frame
 );
@@ -74,9 +78,50 @@ module hydrus_scoreboard (
     assign sb_head = head;
     assign sb_tail = tail;
 
+    // R beats, taken again beside the array
+    // the port and landing registers of the return path are copied here, so that the beat number lookup and the
+    // array's decode start from local registers; the landing slot is kept decoded as a group and an entry
+    // the copies stay exact because ss is open while any read is outstanding
+    logic        beat_pixel;
+    logic [8:0]  beat_slot;
+    logic        beat_error;
+    logic        bypass;
+    logic [1:0]  beat_number;
+    logic [31:0] hit_group;
+    logic [15:0] hit_entry;
+    logic [3:0]  hit_fault;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n)
+            beat_pixel <= 1'b0;
+        else
+            beat_pixel <= r_valid && r_ready && !r_id[9];
+        if (r_valid) begin
+            beat_slot <= r_id[8:0];
+            beat_error <= r_error;
+        end
+    end
+
+    assign bypass = hit_group[beat_slot[8:4]] && hit_entry[beat_slot[3:0]];
+    assign beat_number = beat_count[beat_slot][1:0] + {1'b0, bypass};
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            hit_group <= 32'd0;
+            hit_fault <= 4'd0;
+        end
+        else begin
+            hit_group <= beat_pixel ? 32'd1 << beat_slot[8:4] : 32'd0;
+            hit_fault <= beat_pixel && beat_error ? 4'd1 << beat_number : 4'd0;
+        end
+        hit_entry <= 16'd1 << beat_slot[3:0];
+        land_beat <= beat_number;
+    end
+
     // beat counts and fault flags
     // allocation and clear reach the 512 slots one cycle late, from registers, because the issue decision cannot
     // also drive their decode; no beat can land in that cycle, and the frontier skips a slot still being written
+    // the clear is set by the core reset, so the array needs no reset of its own
     logic       array_alloc;
     logic       array_fault;
     logic [8:0] array_slot;
@@ -97,7 +142,7 @@ module hydrus_scoreboard (
 
     always_ff @(posedge clk) begin
         for (int slot = 0; slot < 512; slot++) begin
-            if (!rst_n || array_clear) begin
+            if (array_clear) begin
                 beat_count[slot] <= 3'd0;
                 fault_flag[slot] <= 4'b0;
             end
@@ -105,18 +150,74 @@ module hydrus_scoreboard (
                 beat_count[slot] <= array_fault ? 3'd4 : 3'd0;
                 fault_flag[slot] <= {4{array_fault}};
             end
-            else if (land_valid && land_slot == 9'(slot)) begin
+            else if (hit_group[slot / 16] && hit_entry[slot % 16]) begin
                 beat_count[slot] <= beat_count[slot] + 3'd1;
-                fault_flag[slot][land_beat] <= fault_flag[slot][land_beat] | land_error;
+                fault_flag[slot] <= fault_flag[slot] | hit_fault;
             end
         end
     end
 
-    assign cnt_rd_value = beat_count[cnt_rd_slot];
-    assign tile_count = beat_count[tile_slot];
-    assign tile_fault = fault_flag[tile_slot];
-    assign next_tile_count = beat_count[next_tile_slot];
-    assign next_tile_fault = fault_flag[next_tile_slot];
+    // group lookup for the readout, first level
+    // the 16 slots of the readout's group are registered with the landing beat added, and the group is kept as a tag;
+    // it runs on the ungated clock because the readout moves while ss is parked
+    // an allocation's write is not added, because the readout reaches a slot only after its coordinate read
+    logic [8:0]  look_slot [2];
+    logic [31:0] look_select [2];
+    logic [4:0]  look_tag [2];
+    logic [47:0] look_counts [2];
+    logic [63:0] look_faults [2];
+
+    assign look_slot[0] = tile_slot;
+
+    for (genvar side = 0; side < SIDES; side++) begin : g_look
+        logic group_landing;
+
+        assign look_select[side] = 32'd1 << look_slot[side][8:4];
+
+        always_ff @(posedge clk_core_g) begin
+            look_tag[side] <= look_slot[side][8:4];
+        end
+
+        assign group_landing = |(hit_group & look_select[side]);
+
+        for (genvar entry = 0; entry < 16; entry++) begin : g_entry
+            logic [2:0] picked_count;
+            logic [3:0] picked_fault;
+            logic       landing;
+
+            always_comb begin
+                picked_count = 3'd0;
+                picked_fault = 4'd0;
+                for (int group = 0; group < 32; group++) begin
+                    picked_count = picked_count | (beat_count[16 * group + entry] & {3{look_select[side][group]}});
+                    picked_fault = picked_fault | (fault_flag[16 * group + entry] & {4{look_select[side][group]}});
+                end
+            end
+
+            assign landing = group_landing && hit_entry[entry];
+
+            always_ff @(posedge clk_core_g) begin
+                look_counts[side][3 * entry +: 3] <= picked_count + {2'b0, landing};
+                look_faults[side][4 * entry +: 4] <= picked_fault | (landing ? hit_fault : 4'b0000);
+            end
+        end
+    end
+
+    assign tile_group = look_tag[0];
+    assign tile_counts = look_counts[0];
+    assign tile_faults = look_faults[0];
+    // the next tile's group is looked up only where an access can take two tiles
+    if (SIDES == 2) begin : g_next
+        assign look_slot[1] = next_tile_slot;
+        assign next_group = look_tag[1];
+        assign next_counts = look_counts[1];
+        assign next_faults = look_faults[1];
+    end
+    else begin : g_no_next
+        assign next_group = 5'd0;
+        assign next_counts = 48'd0;
+        assign next_faults = 64'd0;
+    end
 
     // landed frontier
     // a release that overtakes the frontier drags it along with the tail
@@ -141,6 +242,7 @@ module hydrus_scoreboard (
     assign sb_landed_ahead = landed_ahead;
 
     // coordinate write, one cycle after the allocation
+    // slot and entry are taken every cycle, so that the issue decision drives only the valid
     logic        write_valid;
     logic [8:0]  write_slot;
     logic [31:0] write_coord;
@@ -150,18 +252,16 @@ module hydrus_scoreboard (
             write_valid <= 1'b0;
         else
             write_valid <= alloc_valid;
+        write_slot <= head;
+        write_coord <= alloc_coord;
     end
 
-    always_ff @(posedge clk) begin
-        if (alloc_valid) begin
-            write_slot <= head;
-            write_coord <= alloc_coord;
-        end
-    end
-
-    // coordinate read for the readout
+    // coordinate read for the readout, from a request registered on arrival
+    logic        request_valid;
+    logic [8:0]  request_slot;
     logic [8:0]  coord_offset;
     logic        coord_allocated;
+    logic        coord_held;
     logic        coord_issue;
     logic        read_busy;
     logic [8:0]  read_slot;
@@ -172,15 +272,22 @@ module hydrus_scoreboard (
     logic [31:0] odd_data;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    assign coord_offset = coord_slot - tail;
+    always_ff @(posedge clk) begin
+        if (!rst_n || ring_clear)
+            request_valid <= 1'b0;
+        else
+            request_valid <= coord_req;
+        request_slot <= coord_slot;
+    end
+
+    assign coord_offset = request_slot - tail;
     assign coord_allocated = {1'b0, coord_offset} < allocated;
-    assign coord_done = result_valid && result_slot == coord_slot;
-    assign coord_busy = coord_req && coord_allocated && !coord_done;
+    assign coord_held = result_valid && result_slot == request_slot;
 
     // the allocation write goes first, the read waits a cycle
-    assign coord_issue = coord_busy
-                       && !(read_busy && read_slot == coord_slot)
-                       && !(write_valid && write_slot[0] == coord_slot[0]);
+    assign coord_issue = request_valid && coord_allocated && !coord_held
+                       && !(read_busy && read_slot == request_slot)
+                       && !(write_valid && write_slot[0] == request_slot[0]);
 
     always_ff @(posedge clk) begin
         if (!rst_n || ring_clear) begin
@@ -198,12 +305,15 @@ module hydrus_scoreboard (
 
     always_ff @(posedge clk) begin
         if (coord_issue)
-            read_slot <= coord_slot;
+            read_slot <= request_slot;
         if (read_busy) begin
             result_slot <= read_slot;
             {coord_end_frame, coord_end_band} <= read_slot[0] ? odd_data[31:30] : even_data[31:30];
         end
     end
+
+    assign coord_valid = result_valid;
+    assign coord_result_slot = result_slot;
 
     // coordinate macros, even and odd slots
     logic        even_write;
@@ -214,18 +324,18 @@ module hydrus_scoreboard (
 
     hydrus_sram_256x32 u_coord_even (
         .clk        (clk),
-        .enable     (even_write || (coord_issue && !coord_slot[0])),
+        .enable     (even_write || (coord_issue && !request_slot[0])),
         .write      (even_write),
-        .address    (even_write ? write_slot[8:1] : coord_slot[8:1]),
+        .address    (even_write ? write_slot[8:1] : request_slot[8:1]),
         .write_data (write_coord),
         .read_data  (even_data)
     );
 
     hydrus_sram_256x32 u_coord_odd (
         .clk        (clk),
-        .enable     (odd_write || (coord_issue && coord_slot[0])),
+        .enable     (odd_write || (coord_issue && request_slot[0])),
         .write      (odd_write),
-        .address    (odd_write ? write_slot[8:1] : coord_slot[8:1]),
+        .address    (odd_write ? write_slot[8:1] : request_slot[8:1]),
         .write_data (write_coord),
         .read_data  (odd_data)
     );
