@@ -15,11 +15,25 @@ run   RTL         size       stage        WNS (ps)    TNS (ps)      hold (ps)   
                              experiment                                                                          outside the flow)
 4     398820a     4x2        placement    -372.9      -144,498      -11.5       \-        \-     7,454 um2     placement
 5     27b05c3     4x2        placement    -415.7      -7,978        -11.6       \-        \-     7,511 um2     placement (CI of ee2076e)
+6     f2b6279     4x2        resize       -87.8       -268          -11.0       \-        \-     \-            placement (without region
+                                                                                                             guides)
+7     f2b6279     4x2        resize       -102.6      -292          -11.5       \-        \-     \-            placement (without region
+                                                                                                             guides)
+8     f2b6279     4x2        global       \-          \-            \-          \-        \-     \-            placement (without region
+                             placement                                                                       guides)
+9     f2b6279     4x2        resize       +18.8       0             -10.4       \-        \-     \-            placement (without region
+                                                                                                             guides)
+10    f2b6279     4x2        cts repair   -612.9      -80,933       -248.1      \-        \-     \-            clock_tree (macro clocks)
+11    f2b6279     4x2        cts repair   -238.2      -19,695       -2.6        \-        \-     \-            clock_tree (macro clocks)
+12    f2b6279     4x2        cts repair   +11.3       0             +10.0       \-        \-     \-            clock_tree (macro clocks)
 ====  ==========  =========  ===========  ==========  ============  ==========  ========  =====  ============  ===========================
 
 WNS and TNS are for ``clk_core``; ``clk_cfg`` and ``clk_pix`` met their
-setup in runs 4 and 5 (+365 ps and +845 ps in run 5). Hold is the placed, ideal-clock
-figure and is repaired after the clock tree. Trial syntheses of the
+setup in runs 4 to 12 (+365 ps and +845 ps in run 5). Run 6 added the
+``resize`` stage to run 5's flow, runs 7 to 9 changed the placement, and
+runs 10 to 12 built the clock tree on runs 6 and 9. Hold in runs 1 to 9
+is the placed, ideal-clock figure, which the tree's repair takes up. In
+runs 10 to 12 it is ``clk_core`` hold after that repair. Trial syntheses of the
 transpose block sizes are in transpose_size.rst. The clock trunk and
 tree runs, which started from the database of run 2, are in
 clock_tree.rst.
@@ -31,6 +45,7 @@ Records
 record              what it decided
 ==================  ==========================================================
 transpose_size.rst  the transpose block size, from four trial syntheses
-placement.rst       the first placed timing and the RTL paths that set it
-clock_tree.rst      the clock trunk and the regional trees
+placement.rst       the first placed timing, the RTL paths that set it, and
+                    placement without region guides
+clock_tree.rst      the clock trunk, the regional trees and the macro clocks
 ==================  ==========================================================

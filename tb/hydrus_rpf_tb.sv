@@ -237,6 +237,17 @@ module hydrus_rpf_tb;
   int          probe_frame, probe_first, probe_last;
   longint      probe_first_cycle, probe_last_cycle;
 
+  // beat-to-egress latency
+  realtime     latency_bound;
+  int          beat_frame [RING], beat_tile [RING];
+  realtime     beat_time [RING][4];
+  bit          beat_contended [RING][4];
+  longint      previous_beat_cycle;
+  int          previous_beat_entry, previous_beat_number;
+  realtime     frame_taken_time [FRAMES];
+  int          timed_frame, timed_pair, timed_pairs;
+  realtime     timed_low, timed_high;
+
   // AXI4-Lite
   event        cfg_tick;
   longint      cfg_ticks;
@@ -275,6 +286,9 @@ module hydrus_rpf_tb;
   function automatic void finish_run();
     $display("summary: %s, frames %0d, pairs %0d (%0d faulted), requests %0d, beats %0d, errors %0d",
              test_name, frames, pairs_checked, faulted_pairs, requests_checked, beats_taken, errors);
+    if (timed_pairs > 0)
+      $display("waited pairs %0d, %.3f to %.3f ns from the last beat, bound %.3f ns",
+               timed_pairs, timed_low, timed_high, latency_bound);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors", errors);
     $finish;
@@ -794,6 +808,19 @@ module hydrus_rpf_tb;
     probe_last = 0;
     probe_first_cycle = -1;
     probe_last_cycle = -1;
+    latency_bound = 7 * core_period + 6 * pix_period + 0.02;
+    for (int i = 0; i < RING; i++) begin
+      beat_frame[i] = -1;
+      beat_tile[i] = -1;
+    end
+    previous_beat_cycle = -2;
+    previous_beat_entry = 0;
+    previous_beat_number = 0;
+    timed_frame = -1;
+    timed_pair = -1;
+    timed_pairs = 0;
+    timed_low = 0;
+    timed_high = 0;
 
     cfg_ticks = 0;
     lite_jitter = 1;
@@ -1113,7 +1140,10 @@ module hydrus_rpf_tb;
     int id = int'(m_axi_rid);
     beats_taken++;
     last_beat_entry = m_axi_rid[9];
+    if (!m_axi_rid[9] && previous_beat_cycle == core_cycle - 1)
+      beat_contended[previous_beat_entry][previous_beat_number] = 1;
     if (!request_busy[id]) return;
+    if (!m_axi_rid[9] && request_tile[id] >= 0 && request_frame[id] >= 0) record_beat(id);
     if (first_beat_armed && !m_axi_rid[9] && m_axi_rid[8:0] == 0 && request_beat[id] == 0) begin
       first_beat_time = $realtime;
       first_beat_armed = 0;
@@ -1133,6 +1163,24 @@ module hydrus_rpf_tb;
         request_order.delete(i);
         break;
       end
+  endfunction
+
+  function automatic void record_beat(int id);
+    int t = request_tile[id];
+    int entry = t % RING;
+    int number = request_beat[id];
+    if (beat_frame[entry] != request_frame[id] || beat_tile[entry] != t) begin
+      beat_frame[entry] = request_frame[id];
+      beat_tile[entry] = t;
+      for (int b = 0; b < 4; b++) begin
+        beat_time[entry][b] = -1.0;
+        beat_contended[entry][b] = 0;
+      end
+    end
+    beat_time[entry][number] = $realtime;
+    previous_beat_cycle = core_cycle;
+    previous_beat_entry = entry;
+    previous_beat_number = number;
   endfunction
 
   // ARQOS against the buffered-pixel rule, with the design's delays as margins
@@ -1411,6 +1459,11 @@ module hydrus_rpf_tb;
                        f, pix_data, pix_sof, pix_eol));
       end else begin
         if (frame_first_valid[f] == 0) frame_first_valid[f] = $realtime;
+        if (f != timed_frame || frame_sent[f] != timed_pair) begin
+          timed_frame = f;
+          timed_pair = frame_sent[f];
+          time_pair(f, frame_sent[f]);
+        end
         expected = expected_pair(f, frame_sent[f], cause);
         got = {pix_eol, pix_sof, pix_data};
         if (got !== expected) begin
@@ -1443,8 +1496,54 @@ module hydrus_rpf_tb;
     end
   endfunction
 
+  // beat-to-egress latency of a tile that the readout waits for
+  // the blender must sample the pair within 7 core and 6 pixel periods of the edge that took the last beat that its
+  // line needs from the tile. The core edges are the five to the bank read, then the transpose block, the pair
+  // register and the FIFO write. The first clk_pix edge after that write, up to a period later, is the first of the
+  // three write-pointer synchronizer stages, followed by the FIFO macro read, the output register and the blender's
+  // sampling edge. The 20 ps cover the rounding of the half periods to the 1 ps time step.
+  // the readout is known to be waiting when the previous pair left the port no later than that beat. A pixel beat
+  // taken in the next core cycle can hold the read for a cycle at its bank, so such pairs are not timed.
+  function automatic void time_pair(int f, int index);
+    int p = 2 * index;
+    int y = p / frame_out_width[f];
+    int x = p % frame_out_width[f];
+    int k = x / frame_tile_span[f];
+    int t = (y / frame_band_lines[f]) * frame_band_tiles[f] + k;
+    int entry = t % RING;
+    int sx, sy, last_row = -1;
+    realtime last_time = -1.0;
+    realtime latency;
+    if (index == 0 || beat_frame[entry] != f || beat_tile[entry] != t) return;
+    for (int u = 0; u < frame_tile_span[f]; u++) begin
+      surface_xy(f, k * frame_tile_span[f] + u, y, sx, sy);
+      if (beat_time[entry][sy % 4] < 0) return;
+      if (beat_time[entry][sy % 4] > last_time) begin
+        last_time = beat_time[entry][sy % 4];
+        last_row = sy % 4;
+      end
+    end
+    if (frame_taken_time[f] > last_time || beat_contended[entry][last_row]) return;
+
+    // a pair that takes no pixel from that beat can be read before it at some transpose sizes
+    surface_xy(f, x, y, sx, sy);
+    if (sy % 4 != last_row) begin
+      surface_xy(f, x + 1, y, sx, sy);
+      if (sy % 4 != last_row) return;
+    end
+
+    latency = $realtime - last_time;
+    if (timed_pairs == 0 || latency < timed_low) timed_low = latency;
+    if (timed_pairs == 0 || latency > timed_high) timed_high = latency;
+    timed_pairs++;
+    if (latency > latency_bound)
+      fail($sformatf("pair %0d of frame %0d (line %0d, tile %0d) %.3f ns after beat %0d of slot %0d, above %.3f ns",
+                     index, f, y, t, latency, last_row, t % SLOTS, latency_bound));
+  endfunction
+
   function automatic void sent_pair(int f, int cause);
     bit clean = frame_rise[f] > last_irq_clear;
+    frame_taken_time[f] = $realtime;
     if (frame_first_cycle[f] < 0) frame_first_cycle[f] = pix_cycle;
     frame_last_cycle[f] = pix_cycle;
     if (f == probe_frame && frame_sent[f] == probe_first) probe_first_cycle = pix_cycle;
@@ -2667,7 +2766,7 @@ module hydrus_rpf_tb;
 
   task automatic test_latency();
     plane_set_t s = make_set(0, 0, 0, 8, 4);
-    int f;
+    int f, timed;
     real rate;
     realtime bound = 12 * core_period + 8 * pix_period;
     reset_all();
@@ -2701,8 +2800,11 @@ module hydrus_rpf_tb;
     s = make_set(1, 0, 0, 16, 34);
     program_set(s);
     reg_write(A_CTRL, 32'h3);
+    timed = timed_pairs;
     start_frame(100.0, f);
     wait_frame(f, 60000.0);
+    if (timed_pairs - timed < 100)
+      fail($sformatf("only %0d pairs of the slow frame were timed from their last beat", timed_pairs - timed));
     if (frame_last_cycle[f] > frame_first_cycle[f]) begin
       rate = 2.0 * frame_pairs[f] / real'(frame_last_cycle[f] - frame_first_cycle[f] + 1);
       $display("egress rate %.3f pixels per clock with the slow memory", rate);
