@@ -1,9 +1,9 @@
 Design review
 =============
 
-The plan was reviewed before design work against the requirements alone,
-by reviewers who had no part in it. They worked concrete cases through it
-and reported the faults that they could show. A second reading of the plan
+The plan was reviewed before design work against the requirements alone.
+The review worked concrete cases through it and reported the faults that
+it could show. A second reading of the plan
 added cases R1 to R6. The table keeps each failing case, its severity, the
 fix now in the specification, and the test or run that covers it. A
 "covered by" entry names a testbench run (``test=NAME``), a model, or a
@@ -37,8 +37,8 @@ DR7     serious   ARQOS counted every landed pixel, so it stayed        Buffered
 DR8     serious   The five-cycle R-to-readout budget left out the       The distribution registers are the banks' write       ``test=latency``: beat-to-pair time at
                   banks' own registers, and a per-slot landed flag      inputs, and the per-slot beat count is the landed     the pins on every slot; pipeline model
                   made beat 0 wait for beat 3.                          state, per beat.
-DR9     serious   Enable registers clocked from the trunk taps made     No ``clk_core`` sink is clocked from a tap. The       open: needs the clock tree and the trunk
-                  the domain's skew exceed 80 ps.                       divider's clock pin is a clock-generation point.      report
+DR9     serious   Enable registers clocked from the trunk taps made     No ``clk_core`` sink is clocked from a tap. The       trunk report after the tree (run 13):
+                  the domain's skew exceed 80 ps.                       divider's clock pin is a clock-generation point.      ``clk_core`` skew 42.4 ps SS, 40.6 ps FF
 DR10    minor     The first outline gave 51.7% utilization, not 54%.    The die is (macro area + cell area) / 0.54 at 1.6:1,  floorplan target check in CI
                                                                         from the synthesized area.
 R1      serious   At 90 degrees on a 4096-pixel-wide surface the        The set index is the page's position along the        ``test=issue``
@@ -50,8 +50,8 @@ R2      serious   Pixels left in the egress FIFO by an underrun or a    Every fr
 R3      serious   Cached translations survived a change of page table,  Every frame start invalidates the whole cache after   ``test=commit``
                   so a new frame read released memory.                  the drain. Software keeps the table unchanged while
                                                                         a frame uses it.
-R4      serious   An asynchronous core reset cut a ``clk_cfg`` pulse    Both edges of every reset are synchronized in their   ``test=resets``, ``test=powerup``; the four-
-                  short, and an asynchronous configuration reset was    domain, and the divider stops ``clk_cfg`` low after   state simulation is still open
+R4      serious   An asynchronous core reset cut a ``clk_cfg`` pulse    Both edges of every reset are synchronized in their   ``test=resets``, ``test=powerup``;
+                  short, and an asynchronous configuration reset was    domain, and the divider stops ``clk_cfg`` low after   ``make fourstate`` on the netlist
                   sampled unsynchronized by core logic.                 a full high phase.
 R5      serious   The copy at ``pix_vblank`` could take a half-written  A commit bit, written last, requests the copy. The    ``test=commit``
                   40-bit base or a mix of old and new settings.         copy happens only when it is set, and clears it.

@@ -18,7 +18,14 @@ make target     result                                      contents
 ``image``       ``runs/hydrus_rpf_placed.png``              picture of the placed block
 ``early``       ``build/signoff/hydrus_rpf.early``          sign-off's constraint and tap checks
 ``ci-flow``     all of the above but the picture            the flow's CI gate, with ``check-floorplan``
-``ci``          the above                                   sign-off's lock, design and bench checks first
+``ci``          the above                                   sign-off's function checks beside the flow
+``resize``      ``resize.odb``                              scan enable buffering and setup repair
+``tree``        ``tree.odb``                                clock trunk, regional trees, macro clocks
+``cts``         ``cts.odb``                                 setup and hold repair after the tree
+``route``       ``groute.odb``, ``route.odb``               global route, repair, detailed route, filler
+``final``       ``final.odb``, ``final.gds``, ``final.v``   database, netlist, parasitics, GDS
+``views``       ``views/``                                  Liberty per corner, LEF, netlist, SPEF, SDC
+``signoff``     all of the above                            the whole sign-off run and the own checks
 ==============  ==========================================  ===============================================
 
 Every OpenROAD stage uses 4 threads unless ``THREADS`` is given (8 at
@@ -156,10 +163,60 @@ each stage. The flops are then stitched into 16 chains:
   appended to the shortest chain behind a ``DLLx1`` lockup latch.
 
 ``build/hydrus_rpf/reports/scan_chains.tsv`` lists every chain position.
-The chains are not flushed in simulation yet.
+``make scan-sim`` flushes every chain of a database in simulation.
 
 ``repair_design`` and ``detailed_placement`` follow, and the placed
 timing is reported at the slow corner with the estimated parasitics.
+
+Clock tree
+----------
+
+``flow/hydrus_rpf/clock.tcl`` builds the ``clk_core`` trunk by hand from
+the core clock mux at the south pin: one ``BUFx16f`` root, then chains of
+``BUFx12f`` repeaters every 60 um along an L to a tap at the centroid of
+each region's registers, with the region's gate beside it. The scheduler
+region is split in four by bisection, each quarter fed by a branch
+buffer. The ungated registers get a tap of their own, and the divider
+sits at the ``clk_cfg`` registers on its own tap. Trunk nets carry a
+rule of double width and spacing. The tree builder then builds a tree
+under each gate, branch and tap with ``-clk_nets``, and separate trees for
+``clk_cfg`` and ``clk_pix``. Balancing adds ``BUFx4f`` delay cells after
+the root of each ``clk_core`` tree whose mean latency is more than 12 ps
+early.
+
+Macro clock pins are taken off before the tree is built. Each is then
+fed from its region's gated net through its own repeaters and a
+``BUFx6f`` at the pin, so the macros are clocked ahead of the registers
+and their registered inputs meet the macros' 50 ps hold without hold
+buffers. The nets from the divider to the ``clk_cfg`` buffer are kept
+from repair, and the divider's data loads (its own input and a scan
+chain) hang on a buffer of their own.
+
+After the tree, ``cts_repair.tcl`` reads the SDC with the tree built and
+repairs setup and then hold at both corners. Hold repair leaves out the
+endpoints of ``clk_cfg``: with both corners in one session, a divided
+clock takes the slow corner's latency up to its divider at the fast
+corner too, and those paths read about 200 ps worse than with one corner
+loaded. ``make trunk-report`` gives insertion delay and skew by region
+and domain, one corner a session.
+
+Routing and the final database
+------------------------------
+
+``route.tcl`` routes globally on M2 to M7 (clock nets on M4 to M7) with
+up to 20 congestion iterations and stops on any overflow. It then repairs
+setup and hold on the global route's parasitics and routes the changed
+nets again. Detailed routing starts only when the worst setup slack is
+within 50 ps (``ROUTE_WNS_LIMIT``), and is followed by filler cells.
+``final.tcl`` writes the final database, DEF and netlist, extracts
+parasitics with the platform's rules into one SPEF per corner, and
+reports the extracted timing. ``make gds`` streams the DEF with the
+platform's layer map. The four fake macros have no layout and stay empty
+cells in the GDS.
+
+``make views`` writes the hand-off views, one corner a session, from an
+SDC without the board's driving cell: Liberty at SS and FF, the SDC of
+both modes, the SPEF, an abstract LEF and the netlist.
 
 Constraints
 -----------
@@ -213,6 +270,17 @@ bank without its partner, two pins swapped, a pin on the west edge, a
 moved clock pin, a cell in a halo, a flop without scan, a chain that
 changes clock or ends on a synchronizer's first stage, a cut scan
 enable).
+
+``make fourstate`` simulates the synthesized netlist in Icarus with no
+initial values anywhere, releases the three resets, and fails when a
+control output is X or Z on any edge of the next 600 core cycles
+(Icarus cannot elaborate the RTL, so the netlist is used). ``make
+scan-sim`` traces the 16 chains of a database, checks them against
+``scan_chains.tsv``, and shifts a pseudo-random stream longer than each
+chain through all of them in Verilator, with cell models written from the
+kit's Liberty and an own model of the clock gates. ``make fourstate-fails``
+and ``make scan-sim-fails`` show each failing on a bad input (a reset
+removed from a copy of the RTL, two chain connections swapped).
 
 The flow itself stops when the SDC names an object that matches nothing,
 when ``check_setup`` is not clean in func mode, when a macro is outside

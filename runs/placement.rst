@@ -178,3 +178,41 @@ Hold is the placement's ideal-clock figure and is repaired after the
 clock tree. Runs 7, 8 and 9 were started from run 6's floorplan with
 four threads, beside other runs, so their times are only comparable with
 each other.
+
+Two-level slot lookup
+---------------------
+
+The worst paths of run 5 were all in the RTL: a 512-way lookup of the
+readout's slot, the R port registers fanning out to the banks, and the
+coordinate request crossing the block. The RTL of commit 0e64094 splits
+the lookup in two levels with the landing beat added at each, gives the
+scoreboard its own copy of the R port and landing registers with the
+landing slot decoded, loads the banks from the landing stage and
+registers the coordinate and free requests. The five-edge latency from
+the R port to the readout's read is unchanged. A readout move into
+another group of 16 slots now costs two cycles, and the coordinate scan
+takes one coordinate every four cycles. Both rates stay above what the
+egress needs, and the bench still gives 2.000 pixels per clock and 4.000
+cycles per burst.
+
+The steps were judged by placed runs on the flow of commit f2b6279, with
+region guides and timing-driven placement, in a build folder of their
+own:
+
+=========================================  ==================  ========  ==========  ===========
+RTL                                        clk_core WNS / TNS  failing   synthesis   placed
+=========================================  ==================  ========  ==========  ===========
+f2b6279 (run 5)                            -415.7 / -7,978     121       56,655      63,151
+two-level lookup, R port copy, landing     -221.4 / -3,918     128       57,066      63,364
+stage ahead of the banks, registered
+requests
+and one-hot group select, decoded landing  -21.3 / -176        9         45,793      52,057
+slot, one array clear, bank-write copy
+final (0e64094 less the next-tile          -39.8 / -117        11        45,386      51,606
+generate)
+=========================================  ==================  ========  ==========  ===========
+
+The one-hot select and the decoded landing slot took most of the
+multiplexers out of the scoreboard, which is why the cell count fell by
+11,000. With the flow of this commit (no guides, plain placement), the
+final RTL places at +63.7 ps before the ``resize`` stage (run 13).

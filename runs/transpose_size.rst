@@ -24,3 +24,22 @@ the translation valid bits, which the specification fixes, so the estimate
 stays missed and nothing is added or removed to meet it. Throughput does
 not depend on the size: the bench's workload run gives 2.000 egress pixels
 per pixel clock at 4x2 and at 4x4.
+
+After the two-level lookup
+--------------------------
+
+The RTL of commit 0e64094 removed most of the slot lookup's multiplexers,
+and the count fell by about 11,000 cells. Two sizes were synthesized again
+by the same script (4x4 with ``read_slang -G TRANSPOSE_H=4`` in a scratch
+copy of it):
+
+=====  ===========  ======================  =========  ==============
+size   cells        cells without buffers   registers  cell area um2
+=====  ===========  ======================  =========  ==============
+4x2    45,375       41,433                  6,902      5,748
+4x4    46,980       43,091                  7,147      5,920
+=====  ===========  ======================  =========  ==============
+
+Placement of 4x2 (run 13) gives 51,109 placed cells with taps and repair
+buffers, 2.2% over the estimate, and 4x4 adds about 1,600 more, so 4x2 is
+still nearest and stays the default.
