@@ -76,8 +76,9 @@ early: $(PLACED)
 # a small picture of the placed block, drawn headless
 image: runs/$(DESIGN)_placed.png
 runs/$(DESIGN)_placed.png: $(PLACED)
-	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(PLACED) IMAGE_PNG=$@ IMAGE_RESOLUTION=0.25 $(OPENROAD) flow/lib/image.tcl \
+	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(PLACED) IMAGE_PNG=$@ IMAGE_RESOLUTION=0.27 $(OPENROAD) flow/lib/image.tcl \
 	  > $(LOGS)/image.log 2>&1
+	convert $@ -colors 8 PNG8:$@
 
 ci-flow: early check-floorplan
 

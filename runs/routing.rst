@@ -1,51 +1,71 @@
-Routing of the first clock tree
-===============================
+Routing
+=======
 
-``flow/hydrus_rpf/route.tcl`` was started on cts.odb (see the run record
-Clock trunk and tree) with eight threads on cores 7 to 14, in the build
-folder ``/var/cache/hydrus/be``.
+Two runs went on from the clock tree to routing with
+``flow/hydrus_rpf/route.tcl``: run 14 on the RTL of commit f2b6279 with
+eight threads, and run 13 on the RTL of commit 0e64094 with six, side by
+side and beside other work.
 
-scan_en
--------
-
-The placed database had ``scan_en`` as one net with 7,369 pins. Both modes
-hold it by case analysis, so ``repair_design`` at placement never saw it,
-and the global router warned::
-
-    [WARNING GRT-0281] Net scan_en has a large fanout of 7369 terminals.
-
-The routing script now lifts the case analysis on ``scan_en`` for one
-``repair_design`` with a fanout limit of 32, then reads the SDC again::
-
-    [INFO RSZ-0035] Found 1 fanout violations.
-    [INFO RSZ-0038] Inserted 270 buffers in 1 nets.
-
-The placement stage is the better place for this, because the chains'
-shift timing then sees the buffers from the start.
-
-Global routing
+Overflow check
 --------------
 
-A trial global route of tree.odb, before the ``scan_en`` repair, was still
-running extra iterations to remove overflow after six of them (about a
-minute each) and was stopped. The script now allows 20 iterations, routes
-with congestion allowed, and stops the run when the final congestion table
-shows any overflow. Detailed routing is skipped unless the worst setup
-slack is within 50 ps, since a routed database with setup 330 ps short would
-only have to be routed again.
+The first global route of run 14 stopped the flow with an overflow of -1.
+The router prints its final congestion table only when it is verbose, so
+the script found no table. The route now runs with ``-verbose``, and a
+table that cannot be read still stops the flow. The next attempt routed
+with no overflow::
 
-The run on cts.odb, after the ``scan_en`` repair, had been in global
-routing for over 20 minutes when this record was written (maze routing, in
-``grt::FastRouteCore::mazeRouteMSMD``). The overflow and the global-route
-slack are not known yet. The script will stop on its own, at the overflow
-check or at the slack limit before detailed routing.
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              843377        277100           32.86%             0 /  0 /  0
+    M3             1072290        315673           29.44%             0 /  0 /  0
+    M4              824975        211083           25.59%             0 /  0 /  0
+    M5              968840         82840            8.55%             0 /  0 /  0
+    M6              926028        144469           15.60%             0 /  0 /  0
+    M7              878006          4587            0.52%             0 /  0 /  0
+    Total          5513516       1035752           18.79%             0 /  0 /  0
 
-Not run
+Hold repair on clk_cfg
+----------------------
+
+Repair at global route then took ``clk_core`` setup from -11.7 ps to
+-297.4 ps (4,010 endpoints) and ``clk_cfg`` to -181.5 ps, so detailed
+routing was skipped. Hold repair had strung up to 30 ``BUFx2`` cells on
+paths from ``clk_core`` registers to ``clk_cfg`` registers, such as
+``u_regs.start_seen`` to ``u_regs.frame_count[14]``. Those hold misses
+exist only in a session that loads both corners, where the divided clock
+takes the slow corner's latency up to its divider at the fast corner too.
+With the fast corner alone the same database had ``clk_cfg`` hold at
++10.0 ps. Hold repair in ``cts_repair.tcl`` and ``route.tcl`` now leaves
+the ``clk_cfg`` endpoints out.
+
+The trunk report of the rebuilt tree then gave ``clk_cfg`` 639.6 ps of
+insertion at SS, against 413.4 ps before the tree's repair. Hold repair
+had put eight buffers on the divider's output, whose net also feeds the
+divider's input and the next flop of its scan chain. The divider's clock
+nets are now kept from repair, and in run 13 its data loads hang on a
+buffer of their own. Run 14 has only the first part of that fix, so the
+scan flop after the divider keeps a hold miss of -161.3 ps at FF.
+
+Results
 -------
 
-Detailed routing, filler, the final database, extraction, the GDS of a
-routed block, the views and the full sign-off were not reached. The GDS
-step (``make gds``) and the first half of ``final.tcl`` were run once on an
-unrouted copy of tree.odb in a scratch folder, only to prove the commands:
-klayout streamed the DEF with the platform's layer map and left the four
-fake macros as empty cells, and extraction found no wires, as expected.
+=====================  ===============  ===============
+after repair at        run 13           run 14
+global route
+=====================  ===============  ===============
+RTL                    0e64094          f2b6279
+overflow               0                0
+setup ``clk_core``     +17.4 ps         +11.5 ps
+setup ``clk_cfg``      +531.6 ps        +467.2 ps
+setup ``clk_pix``      +726.3 ps        +762.0 ps
+hold ``clk_core``      +7.8 ps          -161.3 ps (1)
+=====================  ===============  ===============
+
+Hold is the flow's two-corner figure. ``clk_cfg`` hold, which that figure
+misreads, is not given.
+
+Detailed routing of run 14 started with 58,766 violations after its
+first pass, which took 50 minutes, and had 33,314 after 90% of its
+second pass. Run 13 was stopped in its first pass to free the cores for
+run 14 and for CI. The GDS, the extracted timing, the views and the whole
+sign-off run have not been reached on either.

@@ -26,12 +26,17 @@ run   RTL         size       stage        WNS (ps)    TNS (ps)      hold (ps)   
 10    f2b6279     4x2        cts repair   -612.9      -80,933       -248.1      \-        \-     \-            clock_tree (macro clocks)
 11    f2b6279     4x2        cts repair   -238.2      -19,695       -2.6        \-        \-     \-            clock_tree (macro clocks)
 12    f2b6279     4x2        cts repair   +11.3       0             +10.0       \-        \-     \-            clock_tree (macro clocks)
+13    0e64094     4x2        global       +17.4       0             +7.8        0         \-     6,868 um2     routing (this session's
+                             route                                                                           passes)
+14    f2b6279     4x2        detailed     +11.5       0             -161.3      0         \-     7,759 um2     routing (this session's
+                             route                                                                           passes)
 ====  ==========  =========  ===========  ==========  ============  ==========  ========  =====  ============  ===========================
 
 WNS and TNS are for ``clk_core``; ``clk_cfg`` and ``clk_pix`` met their
 setup in runs 4 to 12 (+365 ps and +845 ps in run 5). Run 6 added the
 ``resize`` stage to run 5's flow, runs 7 to 9 changed the placement, and
-runs 10 to 12 built the clock tree on runs 6 and 9. Hold in runs 1 to 9
+runs 10 to 12 built the clock tree on runs 6 and 9. Runs 13 and 14 went
+on to routing, and their figures are from repair at global route. Hold in runs 1 to 9
 is the placed, ideal-clock figure, which the tree's repair takes up. In
 runs 10 to 12 it is ``clk_core`` hold after that repair. Trial syntheses of the
 transpose block sizes are in transpose_size.rst. The clock trunk and

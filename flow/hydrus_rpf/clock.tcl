@@ -184,11 +184,25 @@ move_inst $divider_inst $cfg_xy
 move_inst [find_inst u_clk_ctrl.u_cfg_buf] [offset $cfg_xy 3 0]
 
 # the nets from the divider to its clock buffer carry clk_cfg; repair would take them for data, since the divider's
-# output also feeds its own input and a scan chain, and its hold buffers there once delayed clk_cfg by 226 ps
-foreach iterm [list [$divider_inst findITerm QN] [[find_inst u_clk_ctrl.u_cfg_buf] findITerm A] \
-  [[find_inst u_clk_ctrl.u_cfg_buf] findITerm Y]] {
-  [$iterm getNet] setDoNotTouch 1
+# output also feeds its own input and a scan chain, and its hold buffers there once delayed clk_cfg by 226 ps; the
+# data loads move behind a buffer of their own, where repair is free, and the clock nets are kept from it
+set clock_path [list [$divider_inverter getInst] [find_inst u_clk_ctrl.u_cfg_buf]]
+set side_index 0
+foreach iterm [list [$divider_inst findITerm QN] [[find_inst u_clk_ctrl.u_cfg_buf] findITerm A]] {
+  set net [$iterm getNet]
+  set side_loads [lmap load [$net getITerms] {
+    expr {[$load isInputSignal] && [$load getInst] ni $clock_path ? $load : [continue]}
+  }]
+  if {[llength $side_loads]} {
+    foreach load $side_loads { $load disconnect }
+    set side_net [add_buffer clk_divider_side_$side_index BUFx2_ASAP7_75t_R $net clk_divider_side_${side_index}_net \
+      [offset $cfg_xy 1.5 [expr {1.5 + $side_index}]]]
+    foreach load $side_loads { $load connect $side_net }
+    incr side_index
+  }
+  $net setDoNotTouch 1
 }
+[[[find_inst u_clk_ctrl.u_cfg_buf] findITerm Y] getNet] setDoNotTouch 1
 move_inst [find_inst u_clk_ctrl.u_cfg_mux.u_mux] [offset $cfg_xy 6 0]
 move_inst [find_inst u_clk_ctrl.u_cfg_mux.u_select_inv] [offset $cfg_xy 6 1]
 set feed [repeater_chain $trunk clk_trunk_cfg $trunk_xy $cfg_xy $repeater_step]

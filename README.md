@@ -4,48 +4,75 @@ Hydrus-RPF is the rotating plane fetcher of a phone display controller. It
 reads a tiled ARGB surface through a 128-bit AXI4 read master, rotates it by
 0, 90, 180 or 270 degrees with an optional mirror, and sends it to the
 blender as two 40-bit pixels per pixel clock. It is built flat in ASAP7 at
-900 MHz as one level, `hydrus_rpf`, with 22 SRAM macros. The specification
+900 MHz as one level, `hydrus_rpf`, with 22 SRAM macros. With one level
+there is no hierarchy to time across, so the block's own timing is its flat
+timing and the IR-drop limit is not shared out. The specification
 is in [doc/specification.rst](doc/specification.rst), the ports and
 registers in [doc/interface.rst](doc/interface.rst).
 
 ![placed hydrus_rpf](runs/hydrus_rpf_placed.png)
 
-The design is **not signed off**. The flow reaches placement in CI and a
-first clock trunk and tree outside it. Routing, GDS and the whole sign-off
-run are still open, and `clk_core` misses its setup target.
+The design is **not signed off**. CI takes the block through synthesis,
+floorplan and placement. Outside CI the flow has taken it through the
+clock tree and global routing on the RTL of this commit (run 13), and
+into detailed routing on the RTL before the two-level lookup (run 14),
+which had not finished when these figures were taken. No routed
+database, GDS, hand-off view or whole sign-off run exists yet, and
+`clk_core` misses its insertion delay limit at SS on the placement
+estimate.
 
 ## Targets
 
-Figures come from a clean checkout of commit ee2076e taken through `make ci` (run 5), and from the runs named in
-[runs/runs.rst](runs/runs.rst). Placement figures use the placer's
-estimated parasitics; clock figures use the first clock tree on an earlier
-placement of the same transpose size. The SRAM views are typical only, so
-every figure that passes through a macro is an estimate.
+Figures come from the runs named in [runs/runs.rst](runs/runs.rst). Run
+13 is commit 0e64094's RTL through `make route` up to global routing; CI
+figures are from a clean checkout of commit 75fde93. Placement and global
+route figures use estimated parasitics, and the flow's reports load both
+corners in one session. The SRAM views are typical only, so every figure
+that passes through a macro is an estimate.
 
 | target | required | measured | source | state |
 |---|---|---|---|---|
-| clk_core | 900 MHz, setup at SS with 5% OCV and 33 ps | WNS -415.7 ps, TNS -7,978 ps placed (121 endpoints); -329.3 ps after the first tree and repair on run 2's placement | run 5; runs/clock_tree.rst | open |
-| clk_cfg | 450 MHz, divided on the block, timed both ways | WNS +365.4 ps placed | run 5 | met at placement |
-| clk_pix | 350 MHz, asynchronous | WNS +844.5 ps placed | run 5 | met at placement |
-| scan_clk | 100 MHz, shift only | shift SDC read and checked early; not timed after the tree | CI early check | open |
-| hold at SS and FF, 10 ps | no negative slack | -121.8 ps clk_core after the first hold repair | runs/clock_tree.rst | open |
-| insertion delay | 350 ps clk_core and clk_pix, 420 ps clk_cfg | SS: 385.4, 160.1, 387.5 ps; FF: 264.3, 97.9, 268.1 ps | runs/clock_tree.rst | clk_core open |
-| skew per domain, regions included | 80 ps | SS: 46.5, 21.1, 55.3 ps; FF: 38.3, 10.3, 51.5 ps | runs/clock_tree.rst | met on the first tree |
-| port budgets | AXI 555 ps, egress 1.14 ns, AXI4-Lite 1.0 ns | in the SDC by `at_mean_arrival`; sign-off's sdc check passes | CI early check | constrained, not yet timed after routing |
-| SLVT share | at most 35% of cells | 20.0% placed, 21.1% after the tree | scripts/clock_report.tcl | met |
-| gated clk_core flops | at least 90% | 96.7% (5,981 of 6,183) placed | scripts/clock_report.tcl | met |
-| outline | about 1.6:1, long side south, 54% | 240.84 x 150.12 um, 1.604, 53.8% | CI floorplan check | met |
-| routing layers | M1 to M7 | signals limited to M2 to M7 by the flow | CI floorplan check | not routed yet |
+| clk_core | 900 MHz, setup at SS with 5% OCV and 33 ps | +63.7 ps placed; +23.5 ps after the tree and its repair; +17.4 ps after repair at global route | run 13 | met on estimates; not yet routed |
+| clk_cfg | 450 MHz, divided on the block, timed both ways | +531.6 ps at global route | run 13 | met on estimates |
+| clk_pix | 350 MHz, asynchronous | +726.3 ps at global route | run 13 | met on estimates |
+| scan_clk | 100 MHz, shift only | shift SDC read and checked by sign-off's early checks; not timed after the tree | CI | open |
+| hold at SS and FF, 10 ps | no negative slack | `clk_core` +7.8 ps at global route; with the fast corner alone after the tree (run 12): +10.0 ps on every clock | runs 12, 13 | met on estimates |
+| insertion delay | 350 ps clk_core and clk_pix, 420 ps clk_cfg | SS: 377.5, 142.0, 391.2 ps; FF: 264.5, 87.0, 269.0 ps | run 13, `make trunk-report` on cts.odb | clk_core open at SS |
+| skew per domain, regions included | 80 ps | SS: 42.4, 4.3, 6.9 ps; FF: 40.6, 3.4, 8.3 ps | run 13, `make trunk-report` | met on estimates |
+| port budgets | AXI 555 ps, egress 1.14 ns, AXI4-Lite 1.0 ns | in the SDC by `at_mean_arrival`; sign-off's sdc, constrained and exceptions checks pass | CI | not yet timed after routing |
+| SLVT share | at most 35% of cells | 21.5% placed, 22.9% after the tree | `scripts/clock_report.tcl`, run 13 | met |
+| gated clk_core flops | at least 90% | 95.0% (6,174 of 6,502) | `scripts/clock_report.tcl`, CI | met |
+| outline | about 1.6:1, long side south, 54% | 235.44 x 146.88 um, 1.603, 53.8% | CI floorplan check | met |
+| routing layers | M1 to M7 | signals on M2 to M7, grid to M7; global route overflow 0 | CI floorplan check, run 13 | not yet routed in detail |
 | static IR drop | at most 3% per rail | not run | | open |
 | egress rate | 2 pixels per pixel clock | 2.000 | bench `test=workload` | met |
 | issue rate | one burst per 4 core cycles | 4.000 cycles per burst | bench `test=issue` | met |
-| size | about 50,000 placed instances | 58,286 placed cells at 4x2, the smallest transpose size | run 5; runs/transpose_size.rst | above the estimate |
-| hand-off | GDS, netlist, SDC, pin order, trunk report | SDC of both modes and the pin order; no GDS yet | | open |
+| size | about 50,000 placed instances | 51,109 placed cells at 4x2, the size nearest the estimate | CI, runs/transpose_size.rst | 2.2% over the estimate |
+| scan shift | every chain shifts | 16 chains of 157 to 552 flops pass | `make scan-sim`, CI | met on the placed database |
+| reset | no control output unknown after reset | 600 core cycles checked | `make fourstate`, CI | met on the synthesized netlist |
+| hand-off | GDS, netlist, SDC, pin order, trunk report | SDC of both modes, the pin order and the trunk report; no GDS yet | | open |
 
-The testbench passes all twelve runs. Sign-off's mutation check catches 25
-of 30 mutants against a bar of 26 and 20 of 20 in control logic; the
-survivors and their causes are listed in signoff/pending. Every check that needs the routed
-layout is listed there too, because the flow does not yet route.
+The testbench passes all twelve runs. Sign-off's coverage check gives
+99.9% of lines and 99.4% of branches, and the mutation check catches 26
+of 30 mutants (bar 26) and 19 of 20 in control logic. The survivors
+change no output that a test can see:
+
+| mutant | change | why no run sees it |
+|---|---|---|
+| 8 | `free_seen` stuck at 1 in the clock control | ss and ro then close only when the plane stops, which costs power and changes no output |
+| 10 | one address bit of a translation way inverted at the macro | reads and writes pass the same pin, so only the sets are renumbered |
+| 11, 14 | a bank's or a coordinate macro's clock inverted | every macro input comes from a register, so the falling edge samples what the next rising edge would; reads of one macro on consecutive cycles do not occur at the 4x2 size |
+| 90 | the egress skid entry also loaded while empty | the entry is read only while it is valid, and every load that sets valid is unchanged |
+
+Sign-off's equivalence proofs of the survivors did not finish within its
+time limit, so none is set aside as proved.
+
+## RTL freeze
+
+The RTL is frozen at commit 0e64094. Coverage runs in CI from this
+commit on. At 54% starting utilization the outline is 235.44 x 146.88 um
+(34,581 um2). A later RTL change needs a reason from a report, a review
+or a failing test, recorded in runs/.
 
 ## Running
 
@@ -57,8 +84,10 @@ repository. The ASAP7 platform is taken from `$FLOW_HOME/platforms/asap7`.
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the CI test: `make ci` |
-| `make ci` | sign-off's lock, design, bench and mutants checks, beside synthesis, floorplan and placement with sign-off's early checks, the floorplan and scan target check, the gated-flop and SLVT check, and the reference model's self-test; it ends with a line of passed and failed steps |
-| `make tree cts route final gds views trunk-report signoff-full` | the back end after placement, from flow/backend.mk; only tree and cts have been run so far |
+| `make ci` | sign-off's lock, design, bench, coverage and mutants checks, beside synthesis, floorplan and placement with sign-off's early checks, the floorplan and scan target check, the gated-flop and SLVT check, the four-state and scan shift simulations and the reference model's self-test; it ends with a line of passed and failed steps (about 24 minutes on a clean checkout) |
+| `make resize tree cts route final gds views trunk-report` | the back end after placement, from flow/backend.mk; route has reached global routing and the start of detailed routing |
+| `make signoff` | the whole flow to GDS and the views, `signoff run`, the trunk report, the floorplan check, both simulations on the final netlist and database, and the gated-flop and SLVT check |
+| `make fourstate`, `make scan-sim` | the four-state reset simulation and the scan shift simulation; `make fourstate-fails` and `make scan-sim-fails` show each failing on a bad input |
 | `make synth`, `make floorplan`, `make place` | one flow stage each; a stage reruns when the content of its inputs changes |
 | `make model` | the Murphi models and the reference model's self-test (outside CI; needs the Debian package rumur, which `make -C model tools` installs) |
 | `signoff run signoff/hydrus_rpf.toml --only design,bench` | the testbench on the RTL |
