@@ -175,3 +175,18 @@ ungated registers 307.8 ps. Balancing brings every tree to the latest
 one, so ``clk_core`` reaches about 380 ps on this estimate, over its
 350 ps limit. Without the region guides the scheduler's registers spread
 further, and its second quarter sets the figure.
+
+Insertion delay on the new RTL
+------------------------------
+
+On run 13's placement the trees before balancing had these mean
+latencies at SS: wt 327.5 ps, scheduler quarters 330.8, 354.3, 323.9 and
+351.2 ps, rp 277.1 ps, rb 345.5 ps, ro 291.6 ps and the ungated
+registers 282.6 ps. After balancing and repair, ``make trunk-report``
+gives 377.5 ps at SS (ss region, skew 42.4 ps) and 264.5 ps at FF, so
+``clk_core`` still misses 350 ps at SS by 27.5 ps on the placement
+estimate. A trial that let the tree builder use ``BUFx16f`` and
+``BUFx24`` as well made the two latest quarters later (358.4 and
+358.9 ps), so the buffer list was kept. The figure from extracted
+parasitics, where the trunk runs on M6 and M7 at double width, is still
+to be taken.
