@@ -89,7 +89,8 @@ ci:
 signoff:
 	$(MAKE) final views
 	signoff run signoff/$(DESIGN).toml
-	$(MAKE) trunk-report check-floorplan fourstate
+	$(MAKE) trunk-report TRUNK_STAGE=final
+	$(MAKE) check-floorplan fourstate
 	$(MAKE) scan-sim SCAN_ODB=$(BUILD)/final.odb
 	CHECK_ODB=$(BUILD)/final.odb $(OPENROAD) scripts/clock_report.tcl
 
