@@ -55,6 +55,12 @@ reason = "registers are word aligned, the protection fields are ignored, and OKA
 mode = "func"
 
 [[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out"]
+reason = "scan_out shows the last flop of a chain, which only the tester samples, and only in shift mode"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["pix_vblank"]
 to = ["u_clk_ctrl.u_vblank_sync.stage"]
@@ -77,9 +83,3 @@ scheme = "reset"
 from = ["u_clk_ctrl.u_rst_core_sync.q", "u_clk_ctrl.u_rst_pix_sync.q"]
 modes = ["func"]
 reason = "a reset of either side of the egress FIFO reaches the other side through a reset synchronizer, so both sides flush"
-
-[[crossing]]
-scheme = "other"
-from = ["*"]
-to = ["scan_out"]
-reason = "scan_out shows the last flop of a chain, which only the tester samples, and only in shift mode"
