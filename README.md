@@ -67,6 +67,13 @@ change no output that a test can see:
 Sign-off's equivalence proofs of the survivors did not finish within its
 time limit, so none is set aside as proved.
 
+Sign-off's netlist and layout checks cannot run whole without a final
+database. Pointed at run 13's clock-tree database (`-D stage=cts`), its
+size, structure, equiv, crossings, placement, macros and grid checks
+pass, and its rtl check did not finish within its time limit. Every
+check that needs the routed layout stands in signoff/pending with its
+reason.
+
 ## RTL freeze
 
 The RTL is frozen at commit 0e64094. Coverage runs in CI from this
