@@ -219,28 +219,67 @@ Pipeline model
 R beat the memory presents, whether the scheduler issues a pixel burst or
 a page-table read, ``m_axi_arready``, and whether wt takes a held
 page-table beat. Every register takes its next value from the values
-before the edge. Three start states fix the readout's row order: rows
-ascending (0 degrees), rows descending (180 degrees) and all rows in one
-access (90 and 270 degrees).
+before the edge, so a beat passes the R port, landing and distribution
+registers at the edges given in the Hydrus-RPF specification, section
+Reorder banks. Six start states combine three row orders of the readout
+with two layouts of the lookup groups. The row orders are rows ascending
+(0 degrees), rows descending (180 degrees) and all rows in one access (90
+and 270 degrees).
 
-=============  =====  ================================================================
-constant       value  reason
-=============  =====  ================================================================
-SLOTS          4      slots 0 and 2 share banks at two addresses, so a read and a write
-                      meet on one bank, and bands alternate between two slot pairs
-BAND           2      tiles per band
-LINES          2      lines per band
-BEATS          2      beats per burst, with a bank for each beat row
-=============  =====  ================================================================
+=============  ===========  ================================================================
+constant       value        reason
+=============  ===========  ================================================================
+SLOTS          4            slots 0 and 2 share banks at two addresses, so a read and a write
+                            meet on one bank, and bands alternate between two slot pairs
+GROUP          2            slots per lookup group in the paired layout
+BAND           2            tiles per band
+LINES          2            lines per band
+BEATS          2            beats per burst, with a bank for each beat row
+READS          SLOTS + 1    reads the memory holds at once, so no limit here
+=============  ===========  ================================================================
 
-The state holds the R port register, the distribution register, the beat
-count of every slot, the bank cells, the readout's read-address register,
-the ring, the AR register, the outstanding-read count and the ss enable
-register. A bank is {s[0], row} at address s[1], and the two 64-bit halves
-of a beat are one bank here. The enable register takes at each edge the
-enable computed from the state before it, and gates the next edge. The
-scoreboard counts, the ring, the releases and the outstanding count change
-only at an edge that ss passes.
+In the paired layout the groups are {0, 1} and {2, 3}, so every move
+inside a band stays in its group and every move to the next band changes
+group. In the single layout each slot is a group of its own, and every move
+changes group. With two tiles in a band no one layout has both kinds of
+move inside a band, and a fault in the group tag shows only in the single
+layout.
+
+The state holds the registers and tables below. A bank is {s[0], row} at
+address s[1], and the two 64-bit halves of a beat are one bank here.
+
+==========  =================================================================================
+clock       registers and tables
+==========  =================================================================================
+ss          ring, AR register, outstanding count, beat count of every slot, the allocation
+            write one edge late, the coordinate entry of every slot, the coordinate request,
+            read and result registers, the copies of the R port and landing registers, and
+            the beat number
+rp          R port registers, landing registers with ``rd_last``
+rb          distribution registers, bank cells
+ungated     first level of the lookup (the group's counts and its tag), the readout's copy
+            of the bank write enables, ``free_seen``, the ss enable register
+ro          second level of the lookup (the slot's count, the slot and the tag match), the
+            read-address register, the readout's position, band scan and release point
+==========  =================================================================================
+
+The ss enable register takes at each edge the enable computed from the
+state before it, and gates the next edge. Every ss register, including the
+scoreboard's copies, changes only at an edge that ss passes. A release or
+a coordinate request of the readout is registered in ``free_seen`` first,
+so it opens ss one edge later than the other events. The rp, rb and ro
+regions are always open.
+
+The readout scans its band one coordinate read at a time, and reaches a
+tile only after that tile's read has returned. The read is registered in
+the scoreboard, waits for an allocation write at the same macro, and needs
+the slot to be allocated, as in the RTL. The beat count of a slot is
+written one edge after its allocation and is not cleared when the slot is
+freed. Neither lookup level adds the allocation write, so only the band
+scan keeps the readout from the old count of a reissued slot. The release
+point moves after the bank read of a band's last access, and ss takes one
+release at each open edge, as the RTL does with its release pointer. The
+readout does not wait for the releases of the previous band.
 
 .. list-table::
    :header-rows: 1
@@ -249,34 +288,54 @@ only at an edge that ss passes.
    * - check
      - what it catches
    * - beat written to another slot or row, beat number beyond the tile
-     - a wrong distribution or bypass
+     - a wrong beat number or landing bypass
    * - read sees a beat before it is written
      - a read of a cell that does not yet hold the beat of the slot's current owner
+   * - readout finds another tile in its slot
+     - a read of a slot before its allocation or after its release
    * - slot reissued under a pending read
      - old and new beats mixed by a reissue
-   * - slot released with a beat in flight, slot released out of ring order, slot reissued before it is free
+   * - coordinate read sees an old entry
+     - a coordinate read ahead of the allocation write
+   * - beat lands in the cycle of its slot's allocation write
+     - a count increment lost to the allocation write
+   * - the scoreboard's copy differs from the return path
+     - copies of the R port and landing registers that miss a beat at a closed ss
+   * - the readout's copy of the bank writes differs from the banks
+     - a read issued into a bank that is written in the same cycle
+   * - slot released with a beat in flight, slot released out of ring order, slot reissued before it is free, release point laps the tail
      - a release too early or out of order
    * - beat count update at a closed ss, read issue or completion at a closed ss
      - an event lost at the ss gate
    * - read address not registered at the fourth edge, beat not read at the fifth edge
      - the five-edge latency (below)
-   * - a free slot has no landed beat, the ring holds the slots from the tail
+   * - a free slot has no read or beat in flight, the ring holds the slots from the tail
      - ring state
-   * - the readout returns to the first slot
+   * - the readout can always register another read
      - the readout can always go on (liveness)
 
-The five-edge check follows one beat at a time. It starts when a beat
-enters the R port register, the readout has no read pending, and that beat
-is the last one its next access needs. Counting that edge as the first, the
-read address must be registered at the fourth edge and the bank read at
-the fifth. Only two things may delay it: a write to one of the read's
-banks at the fifth edge, and the readout holding the last access of a band
-until the previous band's releases are taken. Nine cover properties show
-that beats interleave, back-to-back beats take the bypass, a read meets a
-write at its bank, a watched beat is read at the fifth edge and another is
-delayed by a write, a page-table beat holds the R port, ss closes on a full
-ring, the last beat lands as ss closes, and a slot is reissued while the
-next band is read.
+The five-edge check follows one beat at a time. It starts when a pixel
+beat enters the R port registers while the readout is at the beat's slot,
+the slot's coordinate read has returned, the beat is the last one that the
+readout's next access needs, and no earlier read of the readout is held by
+a write. Counting that edge as the first, the read address must be
+registered at the fourth edge and the bank read at the fifth. Only a write
+to one of the read's banks at the fifth edge may delay it. The check
+includes a readout that moves to the slot at the first edge from another
+group.
+
+Twelve cover properties show that beats interleave, back-to-back beats
+take the landing bypass, a read meets a write at its bank, a watched beat
+is read at the fifth edge (also after a move into another group) and
+another is delayed by a write, a page-table beat holds the R port, ss
+closes on a full ring and while the readout waits for a coordinate read,
+a coordinate read waits for the allocation write, the last beat lands just
+before ss closes, and a slot is reissued while the next band is read.
+
+A readout that decides from the first lookup level and the landing beat,
+one edge earlier than the second level allows, still passes, because its
+read meets the write of its own beat and waits. A readout that decides two
+edges early reads the bank before the write.
 
 Decisions
 ---------
@@ -315,8 +374,8 @@ section.
      - yes, the enable counts the issue decision of that cycle as busy
      - 5
    * - when is a slot's beat count cleared
-     - implied, since an allocation without a read sets it to 4
-     - when the slot is freed
+     - it is written one cycle after the allocation
+     - the pipeline model writes it one edge after the allocation, and the message model, which has no edges, clears it when the slot is freed
      -
    * - does the readout run in DRAINING
      - implied, since only pixels already in the FIFO still leave
@@ -332,7 +391,7 @@ section.
      -
    * - when does the outstanding count drop
      - nothing
-     - at the edge after the last beat enters the R port register, which leaves one edge of margin before the count lands at edge 3
+     - at edge 3, from the landing registers, where the last beat's count increments
      -
    * - how does a read of several banks wait when one of them is written
      - a read that meets a write waits one cycle
@@ -344,8 +403,8 @@ Counterexamples
 
 Each case below failed under the literal reading and passes under the
 decision above. Each is a case for the testbench. ``make -C model negative``
-repeats them, along with seeded faults that show every check above failing
-once.
+repeats them, along with seeded faults of the checks above, whose pipeline
+part is described under Results.
 
 1. **Ring clear or frame start lost at a closed ro.** A frame is running
    and the egress FIFO is full. ``pix_vblank`` rises, which closes ro, and
@@ -374,8 +433,10 @@ once.
    256 tiles in a band (an output line over 1024 pixels at 4 pixels per
    tile). Testbench: ARGB8888 at 0 degrees with a 1440-pixel output line
    over several bands, checked pixel by pixel. In the RTL the egress rate
-   throttles the readout, so the bench may not reach the race, and the
-   RTL guard must be checked by review.
+   throttles the readout, so the bench may not reach the race. The band
+   scan also guards it. The readout scans one coordinate every four
+   cycles, while ss, which a held release keeps open, takes one release a
+   cycle, so the releases of a band run ahead of the scan of the next.
 
 4. **Drain that never completes.** The ring is full and every read has
    landed, so ss is idle and, under the closing rule alone, closed. A
@@ -394,11 +455,12 @@ once.
    still runs ahead (a surface whose next band starts a new page row), and
    let the memory model fail on an AR whose ID is already outstanding.
 
-The pipeline model also shows a margin that the testbench should keep. If
-the outstanding count dropped at the edge at which the last beat enters the
-R port, ss could close before that beat's count lands, and the slot would
-never show four beats. Case: a full ring whose last outstanding burst is
-the one that completes it, after which the frame must complete.
+The pipeline model also shows a margin that the testbench should keep.
+The outstanding count drops at edge 3, and the model still passes with the
+drop one edge earlier. If it dropped at edge 1, where the R port takes the
+last beat, ss could close before that beat's count lands, and the slot
+would never show four beats. Case: a full ring whose last outstanding burst
+is the one that completes it, after which the frame must complete.
 
 Left out
 --------
@@ -412,33 +474,50 @@ register's delay. Without that delay, the message model cannot show
 whether a pulse reaches a region that opens one cycle late.
 
 The pipeline model leaves out frame control and the stop and drain, the
-rp, rb and ro gates (rp and rb are open, and ro never closes), faulted
-allocations, page-table contents, the readout beyond its bank reads, the
-four-cycle issue spacing (the scheduler may issue at every edge, which
-includes every spaced pattern), and the liveness of the memory (it may
-withhold beats for ever, so only the possibility of progress is checked).
+ring clear, the rp, rb and ro gates (rp and rb are open, and ro never
+closes), faulted allocations and the fault flags, page-table contents, the
+end-of-band flags of the coordinate entries (every band has two tiles), the
+landed frontier, the readout beyond its bank reads (the transpose block,
+FIFO room and the split access of the 4x2 transpose size at 90 and 270
+degrees), the second lookup side of the two-tile access, an R beat
+presented while ``m_axi_rready`` is low, the four-cycle issue spacing (the
+scheduler may issue at every edge, which includes every spaced pattern),
+and the liveness of the memory (it may withhold beats for ever, so only
+the possibility of progress is checked). The readout may issue its next
+access at the edge at which the previous one reads, which is earlier than
+the transpose block allows.
 
 Both models run at far below the real sizes of 512 slots, four beats and
 bands of up to 360 tiles. ``make -C model pipeline-wide`` runs the pipeline
-model with four beats and four lines.
+model with four beats and four lines. To finish in five minutes, its
+memory holds at most two reads at once (READS is 2), so at most two
+bursts, or a burst and a page-table read, are in flight.
 
 Results
 -------
 
-The runs below used four threads on the shared 15-core machine, with Rumur
-2025.02.02 and the verifier built with ``gcc -O2 -mcx16``.
+The runs below used three threads on the shared 15-core machine while
+other jobs kept about ten cores busy, with Rumur 2025.02.02 and the
+verifier built with ``gcc -O2 -mcx16``. The times are the wall times that
+the Makefile prints.
 
-======================  ============  =============  ========  ===============
-run                     states        rules fired    time (s)  result
-======================  ============  =============  ========  ===============
-rob_messages            6,573,424     36,474,120     83        no error
-rob_pipeline            280,268       1,434,747      16        no error
-rob_pipeline, wide      2,686,269     17,445,586     284       no error
-======================  ============  =============  ========  ===============
+=========================================  =================  =========  ==========  ========  ========
+command                                    run                states     rules       time (s)  result
+=========================================  =================  =========  ==========  ========  ========
+``make -C model THREADS=3``                rob_messages       6,573,424  36,474,120  123       no error
+``make -C model pipeline THREADS=3``       rob_pipeline       2,106,406  11,136,040  172       no error
+``make -C model pipeline-wide THREADS=3``  rob_pipeline_wide  1,911,876  7,291,930   122       no error
+=========================================  =================  =========  ==========  ========  ========
 
-About half the time of ``rob_messages`` goes to the liveness proof. The
-reference self-test passed 195 comparisons. ``make -C model negative`` ran
-38 mutants in about 9 minutes, and every one failed with its expected message,
-including the seven literal readings behind cases 1 to 5. The mutants run
-on one thread, so that the first error found, and with it the message, is
-the same on every run.
+The search itself takes under a minute in every run, and the rest goes to
+the liveness proof. The reference self-test passed 195 comparisons.
+
+``make -C model negative`` holds 24 seeded faults of the pipeline model,
+written for the current pipeline as sed edits. Each was run on one thread
+with the same edits outside ``negative.sh`` and failed with its expected
+message; ``negative.sh`` itself has not been run with them. Between them
+every check in the pipeline table fails, except "release point laps the
+tail", which no seeded fault reaches before another check. The slowest,
+which keeps every request from opening ss and fails the liveness
+property, took 273 s, so each mutant now has ten minutes.
+The message model's and the reference model's mutants were not run again.

@@ -28,14 +28,13 @@ messages: $(BUILD)/rob_messages
 pipeline: $(BUILD)/rob_pipeline
 	$(call verify,$<)
 
-# four beats and four lines, as in a real tile, outside the five-minute budget
-pipeline-wide: TIME_LIMIT = 900
+# four beats and four lines, as in a real tile, with at most two reads at the memory to stay in five minutes
 pipeline-wide: $(BUILD)/rob_pipeline_wide
 	$(call verify,$<)
 
 $(BUILD)/rob_pipeline_wide.m: rob_pipeline.m
 	@mkdir -p $(BUILD)
-	sed -e 's/^  LINES: 2;/  LINES: 4;/' -e 's/^  BEATS: 2;/  BEATS: 4;/' $< > $@
+	sed -e 's/^  LINES: 2;/  LINES: 4;/' -e 's/^  BEATS: 2;/  BEATS: 4;/' -e 's/^  READS: SLOTS + 1;/  READS: 2;/' $< > $@
 	@! cmp -s $< $@
 
 $(BUILD)/%.c: %.m

@@ -30,7 +30,7 @@ mutant() {
     rumur --threads "$threads" --deadlock-detection stuck --pack-state off \
         "$copy" -o "$build/$name.c" > /dev/null \
       && gcc -O2 -mcx16 -std=c11 "$build/$name.c" -o "$build/$name" -lpthread \
-      && timeout 300 "$build/$name" > "$log" 2>&1
+      && timeout 600 "$build/$name" > "$log" 2>&1
   fi
   local status=$?
 
@@ -99,40 +99,61 @@ mutant rp_closed_in_drain rob_messages.m "beat at a closed return path" \
 mutant tail_stuck rob_messages.m 'invariant "the ring holds consecutive tiles from the tail" failed' \
   -e 's/^  tail := (tail + 1) % SLOTS;/  tail := tail;/'
 
-# pipeline model, literal reading of the specification
+# pipeline model, seeded faults
 mutant issue_not_busy rob_pipeline.m "read issue or completion at a closed ss" \
   -e 's/ & request = IDLE & old_outstanding = 0)/ \& old_outstanding = 0)/'
-
-# pipeline model, seeded faults
-mutant rd_last_at_port rob_pipeline.m "beat count update at a closed ss" \
-  -e 's/^    rd_last := old_port.valid & old_port.fresh/    rd_last := port.valid \& port.fresh/' \
-  -e 's/^             & (old_port.table | old_port.beat = BEATS - 1);/             \& (port.table | port.beat = BEATS - 1);/'
+mutant rd_last_at_take rob_pipeline.m "beat count update at a closed ss" \
+  -e 's/^    if (old_landing.last | accept) \& !gate then/    if ((port.valid \& port.fresh \& (port.table | port.beat = BEATS - 1)) | accept) \& !gate then/' \
+  -e 's/^    outstanding := old_outstanding + (accept ? 1 : 0) - (old_landing.last ? 1 : 0);/    outstanding := old_outstanding + (accept ? 1 : 0) - (port.valid \& port.fresh \& (port.table | port.beat = BEATS - 1) ? 1 : 0);/'
 mutant no_bypass rob_pipeline.m "beat written to another slot or row" \
   -e 's/^        row := row + 1;/        row := row;/'
 mutant bypass_two rob_pipeline.m "beat number beyond the tile" \
   -e 's/^        row := row + 1;/        row := row + 2;/'
-mutant count_same_cycle rob_pipeline.m "read address not registered at the fourth edge" \
-  -e 's/^    landed := old_count\[next_slot()\]/    landed := count[next_slot()]/'
-mutant wait_on_any_write rob_pipeline.m "beat not read at the fifth edge" \
-  -e '/^              & old_distribution.slot % 2 = old_access.slot % 2$/d' \
-  -e 's/^              & reads_row(old_access, old_distribution.row);/              ;/'
+mutant no_first_level_bypass rob_pipeline.m "read address not registered at the fourth edge" \
+  -e 's/^          + (old_copy_landing.valid \& old_copy_landing.slot = slot ? 1 : 0);/          + 0;/'
+mutant no_second_level_bypass rob_pipeline.m "read address not registered at the fourth edge" \
+  -e 's/^      + (old_landing.valid \& old_landing.slot = old_slot ? 1 : 0);/      + 0;/'
+mutant group_tag_ignored rob_pipeline.m "read sees a beat before it is written" \
+  -e 's/^    slot_lookup.group_match := old_group_lookup.group = group_of(old_slot);/    slot_lookup.group_match := true;/'
+mutant read_waits_for_landing rob_pipeline.m "beat not read at the fifth edge" \
+  -e 's/^    read := old_access.valid \& !conflict;/    read := old_access.valid \& !conflict \& !old_landing.valid;/'
+mutant write_copy_row rob_pipeline.m "the readout's copy of the bank writes differs from the banks" \
+  -e 's/^      writes.row := old_copy_landing.row;/      writes.row := 0;/'
+mutant copy_landing_slot rob_pipeline.m "the scoreboard's copy differs from the return path" \
+  -e 's/^      copy_landing.slot := old_copy_port.slot;/      copy_landing.slot := (old_copy_port.slot + 1) % SLOTS;/'
 mutant read_one_row_early rob_pipeline.m "read sees a beat before it is written" \
   -e 's/>= (next_all() ? BEATS : next_row() + 1)/>= (next_all() ? BEATS - 1 : next_row() + 1)/'
-mutant release_at_register rob_pipeline.m "slot reissued under a pending read" \
+mutant read_two_edges_early rob_pipeline.m "read sees a beat before it is written" \
+  -e 's/^      landed := old_slot_lookup.slot = old_slot \& old_slot_lookup.group_match$/      landed := old_group_lookup.group = group_of(old_slot)/' \
+  -e 's/^              \& old_slot_lookup.count >= (next_all() ? BEATS : next_row() + 1);/              \& old_group_lookup.count[entry_of(old_slot)] + (old_landing.valid \& old_landing.slot = old_slot ? 1 : 0) + (old_port.valid \& !old_port.table \& old_port.slot = old_slot ? 1 : 0) >= (next_all() ? BEATS : next_row() + 1);/'
+mutant release_at_register rob_pipeline.m "slot released out of ring order" \
   -e 's/^      if old_access.last then/      if false then/' \
   -e 's/^      access := next;/      access := next;\n      if next.last then release := BAND; end;/'
-mutant count_kept rob_pipeline.m 'invariant "a free slot has no landed beat" failed' \
-  -e '/^      count\[tail\] := 0;/d'
+mutant no_allocation_write rob_pipeline.m "beat number beyond the tile" \
+  -e '/^      count\[old_written.slot\] := 0;/d'
+mutant allocation_write_held rob_pipeline.m "beat lands in the cycle of its slot's allocation write" \
+  -e 's/^        clear_pending(written);/        written := written;/'
+mutant coordinate_before_write rob_pipeline.m "coordinate read sees an old entry" \
+  -e 's/^             \& !(old_written.valid \& old_written.slot % 2 = old_request.slot % 2);/             ;/'
+mutant no_band_scan rob_pipeline.m "readout finds another tile in its slot" \
+  -e 's/^    known := column < scan;/    known := true;/' \
+  -e 's/^    if column >= scan | write_meets(writes, access) then/    if write_meets(writes, access) then/'
+mutant read_unscanned_slot rob_pipeline.m "slot reissued under a pending read" \
+  -e 's/^    known := column < scan;/    known := true;/' \
+  -e 's/^    if column >= scan | write_meets(writes, access) then/    if write_meets(writes, access) then/' \
+  -e '/^      if !allocated\[old_slot\] | gen\[old_slot\] = lap then/,+2d'
 mutant rows_down_first_only rob_pipeline.m "slot released with a beat in flight" \
   -e 's/^  case ROWS_DOWN: return BEATS - 1 - line;/  case ROWS_DOWN: return 0;/'
 mutant short_band_release rob_pipeline.m "slot released out of ring order" \
-  -e 's/^        release := BAND;/        release := BAND - 1;/'
+  -e 's/^        release := old_release + BAND;/        release := old_release + BAND - 1;/'
 mutant pipeline_no_credit rob_pipeline.m "slot reissued before it is free" \
   -e 's/ & request = PIXEL & used < SLOTS & !ar.valid)/ \& request = PIXEL \& !ar.valid)/'
 mutant pipeline_tail_stuck rob_pipeline.m 'invariant "the ring holds the slots from the tail" failed' \
   -e 's/^      tail := (tail + 1) % SLOTS;/      tail := tail;/'
-mutant release_closed rob_pipeline.m "liveness property" \
-  -e 's/^           | old_release > 0;/           ;/'
+mutant allocation_unmarked rob_pipeline.m 'invariant "a free slot has no read or beat in flight" failed' \
+  -e 's/^      allocated\[head\] := true;/      allocated[head] := allocated[head];/'
+mutant nothing_opens_ss rob_pipeline.m "liveness property" \
+  -e 's/^    free_seen := old_release > 0 | (requested \& !done);/    free_seen := false;/'
 
 echo "negative: $passed passed, $failed failed"
 [[ $failed -eq 0 ]]
