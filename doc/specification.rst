@@ -329,9 +329,9 @@ reset is asserted inside the block, so every flop behind a gate sees its
 synchronous reset. In shift mode ``test_mode`` opens every gate through its
 test enable and selects ``scan_clk`` at each clock root. The ungated
 ``clk_core`` flops are the enable registers, the divider, the synchronizers,
-the reset synchronizers, and the readout's frontier count, first level of
-its beat count lookup and copy of the bank writes, well under 10% of the
-``clk_core`` flops.
+the reset synchronizers, the scoreboard's first level of the readout's
+beat count lookup, and the readout's frontier count and copy of the bank
+writes, 328 of the 6,502 ``clk_core`` flops (5.0%).
 
 Floorplan
 ---------
