@@ -64,8 +64,19 @@ hold ``clk_core``      +7.8 ps          -161.3 ps (1)
 Hold is the flow's two-corner figure. ``clk_cfg`` hold, which that figure
 misreads, is not given.
 
-Detailed routing of run 14 left 58,766 violations after its first pass,
-which took 44 minutes with eight threads, and 25,867 after its second.
+Detailed routing of run 14 left these violations after its first four
+passes, which took 44, 32, 23 and 22 minutes with eight threads beside
+other runs:
+
+====  ==========
+pass  violations
+====  ==========
+1     58,766
+2     25,867
+3     24,371
+4     11,986
+====  ==========
+
 Most are on M2, where the rails and the cells' pins crowd the tracks::
 
     Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
@@ -75,6 +86,7 @@ Most are on M2, where the rails and the cells' pins crowd the tracks::
     Short                0   9445    444   2995     59   2085     27    218
     eolKeepOut           0  16290      0   4441      0   3831      0    328
 
-(first pass; the M6 and M7 columns hold under 250 together). Run 13 was stopped in its first pass to free the cores for
+(first pass; the M6 and M7 columns hold under 250 together). The run was
+still in its fifth pass when this record was written. Run 13 was stopped in its first pass to free the cores for
 run 14 and for CI. The GDS, the extracted timing, the views and the whole
 sign-off run have not been reached on either.
