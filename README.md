@@ -25,7 +25,7 @@ estimate.
 
 Figures come from the runs named in [runs/runs.rst](runs/runs.rst). Run
 13 is commit 0e64094's RTL through `make route` up to global routing; CI
-figures are from a clean checkout of commit 75fde93. Placement and global
+figures are from `.ci/run` on a clean checkout of commit 44e8702 (17 minutes). Placement and global
 route figures use estimated parasitics, and the flow's reports load both
 corners in one session. The SRAM views are typical only, so every figure
 that passes through a macro is an estimate.
@@ -91,7 +91,7 @@ repository. The ASAP7 platform is taken from `$FLOW_HOME/platforms/asap7`.
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the CI test: `make ci` |
-| `make ci` | sign-off's lock, design, bench, coverage and mutants checks, beside synthesis, floorplan and placement with sign-off's early checks, the floorplan and scan target check, the gated-flop and SLVT check, the four-state and scan shift simulations and the reference model's self-test; it ends with a line of passed and failed steps (about 24 minutes on a clean checkout) |
+| `make ci` | sign-off's lock, design, bench, coverage and mutants checks, beside synthesis, floorplan and placement with sign-off's early checks, the floorplan and scan target check, the gated-flop and SLVT check, the four-state and scan shift simulations and the reference model's self-test; it ends with a line of passed and failed steps (17 minutes on a clean checkout of 44e8702) |
 | `make resize tree cts route final gds views trunk-report` | the back end after placement, from flow/backend.mk; route has reached global routing and the start of detailed routing |
 | `make signoff` | the whole flow to GDS and the views, `signoff run`, the trunk report, the floorplan check, both simulations on the final netlist and database, and the gated-flop and SLVT check |
 | `make fourstate`, `make scan-sim` | the four-state reset simulation and the scan shift simulation; `make fourstate-fails` and `make scan-sim-fails` show each failing on a bad input |
