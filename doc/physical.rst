@@ -21,6 +21,7 @@ make target     result                                      contents
 ``ci``          the above                                   sign-off's function checks beside the flow
 ``resize``      ``resize.odb``                              scan enable buffering and setup repair
 ``tree``        ``tree.odb``                                clock trunk, regional trees, macro clocks
+``scan-clock``  ``scan_clock.odb``                          scan clock feeds balanced in shift mode
 ``cts``         ``cts.odb``                                 setup and hold repair after the tree
 ``route``       ``groute.odb``, ``route.odb``               global route, repair, detailed route, filler
 ``final``       ``final.odb``, ``final.gds``, ``final.v``   database, netlist, parasitics, GDS
@@ -174,15 +175,25 @@ Clock tree
 ``flow/hydrus_rpf/clock.tcl`` builds the ``clk_core`` trunk by hand from
 the core clock mux at the south pin: one ``BUFx16f`` root, then chains of
 ``BUFx12f`` repeaters every 60 um along an L to a tap at the centroid of
-each region's registers, with the region's gate beside it. The scheduler
+each region's registers, with the region's gate beside it. The gates are
+``ICGx8DC``, the largest of the kit's clock gates with the same function
+as ``ICGx4``: the scheduler's gate drives four branch feeds, and an
+``ICGx4`` there took 63 ps with a 139 ps output slew. The scheduler
 region is split in four by bisection, each quarter fed by a branch
-buffer. The ungated registers get a tap of their own, and the divider
-sits at the ``clk_cfg`` registers on its own tap. Trunk nets carry a
-rule of double width and spacing. The tree builder then builds a tree
-under each gate, branch and tap with ``-clk_nets``, and separate trees for
-``clk_cfg`` and ``clk_pix``. Balancing adds ``BUFx4f`` delay cells after
-the root of each ``clk_core`` tree whose mean latency is more than 12 ps
-early.
+buffer. The ungated registers get a tap of their own and are split in
+four by location in the same way, and the divider sits at the
+``clk_cfg`` registers on its own tap. Trunk nets carry a rule of double
+width and spacing. The tree builder then builds a tree under each gate,
+branch and tap with ``-clk_nets``, and separate trees for ``clk_cfg``
+and ``clk_pix``.
+
+Balancing then takes the latest ``clk_core`` tree's mean latency as its
+target and puts ``BUFx4f`` delay cells (about 16 ps each at SS) in front
+of the driver of every earlier tree, on the driver's clock input alone,
+until each tree's mean is within half a step of the target. A buffer
+there drives one pin and adds a known step; one after the driver drives
+the whole root net, macro feeds included, and added 50 ps to the banks'
+tree in one step.
 
 Macro clock pins are taken off before the tree is built. Each is then
 fed from its region's gated net through its own repeaters and a
@@ -192,7 +203,22 @@ buffers. The nets from the divider to the ``clk_cfg`` buffer are kept
 from repair, and the divider's data loads (its own input and a scan
 chain) hang on a buffer of their own.
 
-After the tree, ``cts_repair.tcl`` reads the SDC with the tree built and
+In shift mode ``scan_clk`` reaches every register through the test input
+of its domain's clock mux. The core mux drives the trunk and the regional
+trees, while the ``clk_cfg`` and ``clk_pix`` muxes drive small trees of
+their own, so the registers of those domains were clocked about 280 ps
+before the core's and every path between the domains missed hold in
+shift mode; the ``scan_clk`` pin also drove its three muxes across the
+die without a buffer (77 fF). ``scan_clock.tcl`` reads the tree with the
+shift SDC, feeds the three muxes from a buffer at the pin through
+repeaters, and puts ``BUFx4f`` delay cells in front of the ``clk_cfg``
+and ``clk_pix`` muxes until the mean arrival of their registers is within
+10 ps of the core's. It then repairs hold in shift mode, which leaves
+the tester's inputs, timed from the mean arrival, into registers clocked
+up to 80 ps after it. ``scan_clk`` is held at 0 in func mode, so none of
+this changes functional timing.
+
+After that, ``cts_repair.tcl`` reads the SDC with the tree built and
 repairs setup and then hold at both corners. Hold repair leaves out the
 endpoints of ``clk_cfg``: with both corners in one session, a divided
 clock takes the slow corner's latency up to its divider at the fast
@@ -204,7 +230,8 @@ Routing and the final database
 ------------------------------
 
 ``route.tcl`` routes globally on M2 to M7 (clock nets on M4 to M7) with
-up to 20 congestion iterations and stops on any overflow. It then repairs
+15% of every layer's tracks kept for the detailed router and up to 20
+congestion iterations, and stops on any overflow. It then repairs
 setup and hold on the global route's parasitics and routes the changed
 nets again. Detailed routing starts only when the worst setup slack is
 within 50 ps (``ROUTE_WNS_LIMIT``), and is followed by filler cells.

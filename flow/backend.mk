@@ -11,6 +11,7 @@ BACKEND_LIBS := flow/lib/report.tcl flow/lib/clock_tree.tcl
 
 RESIZED := $(BUILD)/resize.odb
 TREE_DB := $(BUILD)/tree.odb
+SCAN_CLOCK_DB := $(BUILD)/scan_clock.odb
 CTS_DB := $(BUILD)/cts.odb
 ROUTED := $(BUILD)/route.odb
 FINAL := $(BUILD)/final.odb
@@ -21,9 +22,10 @@ TRUNK_STAGE ?= cts
 SIGNOFF_STAGE ?= final
 SIGNOFF_OUT ?= build/signoff_full
 
-.PHONY: resize tree cts route final gds views trunk-report signoff-full
+.PHONY: resize tree scan-clock cts route final gds views trunk-report signoff-full
 resize: $(RESIZED)
 tree: $(TREE_DB)
+scan-clock: $(SCAN_CLOCK_DB)
 cts: $(CTS_DB)
 route: $(ROUTED)
 final: $(FINAL) $(FINAL_GDS)
@@ -33,9 +35,11 @@ views: $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_ff.lib $(VIEWS)/$(DESIGN)_sh
 $(STAMPS)/resize: FORCE $(PLACED)
 	@scripts/stamp.sh $@ $(PLACED) $(SESSION) $(BACKEND_LIBS) $(SDC) $(BLOCK)/resize.tcl
 $(STAMPS)/tree: FORCE $(RESIZED)
-	@scripts/stamp.sh $@ $(RESIZED) $(SESSION) $(BACKEND_LIBS) $(SDC) $(BLOCK)/clock.tcl
-$(STAMPS)/cts: FORCE $(TREE_DB)
-	@scripts/stamp.sh $@ $(TREE_DB) $(SESSION) $(BACKEND_LIBS) $(SDC) $(BLOCK)/cts_repair.tcl
+	@scripts/stamp.sh $@ $(RESIZED) $(SESSION) $(BACKEND_LIBS) flow/lib/clock_build.tcl $(SDC) $(BLOCK)/clock.tcl
+$(STAMPS)/scan_clock: FORCE $(TREE_DB)
+	@scripts/stamp.sh $@ $(TREE_DB) $(SESSION) $(BACKEND_LIBS) flow/lib/clock_build.tcl $(SHIFT_SDC) $(BLOCK)/scan_clock.tcl
+$(STAMPS)/cts: FORCE $(SCAN_CLOCK_DB)
+	@scripts/stamp.sh $@ $(SCAN_CLOCK_DB) $(SESSION) $(BACKEND_LIBS) $(SDC) $(BLOCK)/cts_repair.tcl
 $(STAMPS)/route: FORCE $(CTS_DB)
 	@scripts/stamp.sh $@ $(CTS_DB) $(SESSION) $(BACKEND_LIBS) $(SDC) $(BLOCK)/route.tcl
 $(STAMPS)/final: FORCE $(ROUTED)
@@ -50,6 +54,10 @@ $(TREE_DB): $(STAMPS)/tree
 	@mkdir -p $(LOGS)
 	SDC=$(SDC) $(PIN) $(OPENROAD) $(BLOCK)/clock.tcl > $(LOGS)/clock.log 2>&1 || (tail -20 $(LOGS)/clock.log; false)
 	@grep -E '^(clock|balance|tree) ' $(LOGS)/clock.log | tail -20
+
+$(SCAN_CLOCK_DB): $(STAMPS)/scan_clock
+	SHIFT_SDC=$(SHIFT_SDC) $(PIN) $(OPENROAD) $(BLOCK)/scan_clock.tcl > $(LOGS)/scan_clock.log 2>&1 || (tail -20 $(LOGS)/scan_clock.log; false)
+	@grep -E '^scan (balance|clock)' $(LOGS)/scan_clock.log | tail -4
 
 $(CTS_DB): $(STAMPS)/cts
 	SDC=$(SDC) $(PIN) $(OPENROAD) $(BLOCK)/cts_repair.tcl > $(LOGS)/cts_repair.log 2>&1 || (tail -20 $(LOGS)/cts_repair.log; false)
@@ -89,11 +97,14 @@ $(VIEWS)/$(DESIGN)_shift_ss.sdc: $(FINAL) $(VIEWS)/$(DESIGN)_shift_board.sdc
 	VIEW_CORNER=ss VIEW_MODE=shift VIEW_SDC=$(VIEWS)/$(DESIGN)_shift_board.sdc $(PIN) $(OPENROAD) $(BLOCK)/views.tcl \
 	  > $(LOGS)/views_shift.log 2>&1 || (tail -20 $(LOGS)/views_shift.log; false)
 
-# insertion delay and skew by region, one corner a session; limits can be given on the command line
+# insertion delay and skew by region, one corner a session, on the extracted parasitics for the final database;
+# limits can be given on the command line
 trunk-report:
 	@mkdir -p $(REPORTS)
 	for corner in ss ff; do \
-	  TRUNK_ODB=$(BUILD)/$(TRUNK_STAGE).odb TRUNK_CORNER=$$corner SDC=$(SDC) $(PIN) $(OPENROAD) scripts/trunk_report.tcl \
+	  TRUNK_ODB=$(BUILD)/$(TRUNK_STAGE).odb TRUNK_CORNER=$$corner \
+	  $(if $(filter final,$(TRUNK_STAGE)),TRUNK_SPEF=$(BUILD)/final_$$corner.spef) \
+	  SDC=$(SDC) $(PIN) $(OPENROAD) scripts/trunk_report.tcl \
 	    2>&1 | grep -v -E '^\[(INFO|WARNING)' | tee $(REPORTS)/trunk_$(TRUNK_STAGE)_$$corner.txt; \
 	done
 	@! grep -q '^CHECK FAIL' $(REPORTS)/trunk_$(TRUNK_STAGE)_ss.txt $(REPORTS)/trunk_$(TRUNK_STAGE)_ff.txt

@@ -2,6 +2,7 @@ source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/../lib/session.tcl
 source [file dirname [info script]]/../lib/report.tcl
 source [file dirname [info script]]/../lib/clock_tree.tcl
+source [file dirname [info script]]/../lib/clock_build.tcl
 set start [clock seconds]
 
 open_stage resize
@@ -17,81 +18,12 @@ set delay_cell BUFx4f_ASAP7_75t_SL
 set repeater_cell BUFx12f_ASAP7_75t_SL
 set inverter_cell INVx4_ASAP7_75t_SL
 set repeater_step 60.0
-set gate_cell ICGx4_ASAP7_75t_SL
+set gate_cell ICGx8DC_ASAP7_75t_SL
 set mux_cell AO22x2_ASAP7_75t_SL
 set divider_cell SDFHx2_ASAP7_75t_SL
 set tree_cells {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set gate_path u_clk_ctrl.u_gate_%s.u_gate
 set divider {u_clk_ctrl.divide$_SDFF_PN0_}
-
-proc find_inst {name} {
-  set inst [[ord::get_db_block] findInst $name]
-  require {$inst ne "NULL"} "no instance $name"
-  return $inst
-}
-
-proc centroid {iterms} {
-  set x 0.0
-  set y 0.0
-  foreach iterm $iterms {
-    lassign [[$iterm getInst] getLocation] ix iy
-    set x [expr {$x + $ix}]
-    set y [expr {$y + $iy}]
-  }
-  return [list [expr {round($x / [llength $iterms])}] [expr {round($y / [llength $iterms])}]]
-}
-
-proc swap_cell {inst master_name} {
-  require {[$inst swapMaster [[ord::get_db] findMaster $master_name]]} "cannot swap [$inst getName] to $master_name"
-}
-
-proc move_inst {inst xy} {
-  $inst setLocation {*}$xy
-  $inst setPlacementStatus PLACED
-}
-
-# a buffer from one net to a new one, placed at xy
-proc add_buffer {name master_name input_net output_name xy} {
-  set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
-  set output [odb::dbNet_create $block $output_name]
-  [$inst findITerm A] connect $input_net
-  [$inst findITerm Y] connect $output
-  move_inst $inst $xy
-  return $output
-}
-
-# repeaters every step um along an L from one point to another, the vertical leg first; returns the net at the far end
-proc repeater_chain {input_net name from to step} {
-  global dbu repeater_cell
-  lassign $from x0 y0
-  lassign $to x1 y1
-  set length [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
-  set count [expr {int(ceil($length / $step)) - 1}]
-  set net $input_net
-  for {set index 1} {$index <= $count} {incr index} {
-    set along [expr {$index * $step * $dbu}]
-    set rise [expr {abs($y1 - $y0)}]
-    if {$along <= $rise} {
-      set xy [list $x0 [expr {$y0 + ($y1 > $y0 ? 1 : -1) * round($along)}]]
-    } else {
-      set xy [list [expr {$x0 + ($x1 > $x0 ? 1 : -1) * round($along - $rise)}] $y1]
-    }
-    set net [add_buffer ${name}_$index $repeater_cell $net ${name}_${index}_net $xy]
-  }
-  return $net
-}
-
-proc pin_xy {name} {
-  set box [[[ord::get_db_block] findBTerm $name] getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc offset {xy dx dy} {
-  global dbu
-  lassign $xy x y
-  return [list [expr {$x + round($dx * $dbu)}] [expr {$y + round($dy * $dbu)}]]
-}
 
 # macro clock pins come off the tree here and go onto a leaf net after it
 set macro_pins {}
@@ -219,8 +151,18 @@ foreach iterm $loads {
 set free_xy [centroid $free_sinks]
 set feed [repeater_chain $trunk clk_trunk_free $trunk_xy $free_xy $repeater_step]
 set free_net [add_buffer clk_tap_free $tap_cell $feed clk_core_free $free_xy]
-foreach iterm $free_sinks { $iterm connect $free_net }
-puts "clock: [llength $free_sinks] ungated sinks on clk_core_free"
+# the ungated sinks lie all over the die, and one tree over them spread by 38 ps (307 to 345 ps at SS, 12/20
+# trial): they are split in four by location, each part on a branch buffer at its centroid, balanced apart
+set part 0
+foreach group [bisect $free_sinks 2] {
+  set branch_xy [centroid $group]
+  set feed [repeater_chain $free_net clk_branch_free_${part}_repeater $free_xy $branch_xy $repeater_step]
+  set branch [add_buffer clk_branch_free_$part $tap_cell $feed clk_core_free_$part $branch_xy]
+  foreach iterm $group { $iterm connect $branch }
+  lappend tree_nets clk_core_free_$part
+  incr part
+}
+puts "clock: [llength $free_sinks] ungated sinks on clk_core_free, in $part parts"
 
 # the trunk keeps to double width and spacing
 create_ndr -name clock_trunk -spacing {M4:M7 *2} -width {M4:M7 *2}
@@ -238,7 +180,7 @@ foreach inst [$block getInsts] {
 }
 
 # trees below the gates, the ungated leaf net, clk_cfg and clk_pix; the trunk above them is left as placed
-lappend tree_nets clk_core_free clk_cfg clk_pix_g
+lappend tree_nets clk_cfg clk_pix_g
 clock_tree_synthesis -clk_nets $tree_nets -root_buf $tap_cell -buf_list $tree_cells -sink_clustering_enable \
   -apply_ndr none
 set_propagated_clock [all_clocks]
@@ -263,28 +205,34 @@ foreach pair $macro_pins {
   incr macro_index
 }
 
-# balance the clk_core trees: a delay buffer after the root of each tree whose registers are early
+# balance the clk_core trees: delay buffers ahead of the driver of each tree whose registers are early, on the
+# driver's clock input alone, where a buffer drives one pin and adds a known step; a buffer after the driver would
+# drive the whole root net, macro feeds included, and one added 50 ps to the banks' tree in a single step
 estimate_parasitics -placement
-set tolerance 12.0
-set step_delay 18.0
+# the target is the latest tree's mean before balancing, held fixed: a target that followed the latest mean
+# ratcheted up by each overshoot, since one step (about 16 ps at SS) is more than the tolerance (12/20 trial)
+set step_delay 16.0
 set core_trees [lsearch -all -inline -not -regexp $tree_nets {^clk_(cfg|pix_g)$}]
-for {set round 0} {$round < 10} {incr round} {
+set target ""
+for {set round 0} {$round < 12} {incr round} {
   set means {}
   foreach net $core_trees {
     lassign [group_latency $net] count low mean high
     dict set means $net $mean
     puts [format "balance %d: %-16s %5d sinks %6.1f %6.1f %6.1f ps" $round $net $count $low $mean $high]
   }
-  set target [tcl::mathfunc::max {*}[dict values $means]]
+  if {$target eq ""} { set target [tcl::mathfunc::max {*}[dict values $means]] }
   set changed 0
   foreach net $core_trees {
-    set gap [expr {$target - [dict get $means $net]}]
-    if {$gap <= $tolerance} continue
+    set steps [expr {min(4, int(($target - [dict get $means $net]) / $step_delay + 0.5))}]
+    if {$steps <= 0} continue
     set driver [[[$block findNet $net] getFirstOutput] getInst]
+    set clock_input [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]]
+    set pin_name [$driver getName]/[[$clock_input getMTerm] getName]
     lassign [$driver getLocation] x y
-    for {set index 0} {$index < min(4, max(1, int($gap / $step_delay)))} {incr index} {
-      insert_buffer -net $net -buffer_cell $delay_cell \
-        -location [list [expr {$x / double($dbu) + 1.0}] [expr {$y / double($dbu)}]] -buffer_name clk_balance_${round}_
+    for {set index 0} {$index < $steps} {incr index} {
+      insert_buffer -net [[$clock_input getNet] getName] -load_pins [get_pins $pin_name] -buffer_cell $delay_cell \
+        -location [list [expr {$x / double($dbu) - 1.0}] [expr {$y / double($dbu)}]] -buffer_name clk_balance_${round}_
     }
     incr changed
   }

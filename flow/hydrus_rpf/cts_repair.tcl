@@ -5,7 +5,7 @@ set start [clock seconds]
 
 # port budgets from the built tree, then repair at both corners
 set ::clock_tree_built 1
-open_stage tree
+open_stage scan_clock
 set_routing_layers -signal [join $routing_layers -] -clock [join $clock_routing_layers -]
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement

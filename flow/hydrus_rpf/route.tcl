@@ -18,6 +18,12 @@ proc route_overflow {text} {
   return $overflow
 }
 
+# part of each layer's tracks is kept from global routing for the detailed router; with none, run 13 routed
+# globally at 29% of M2 and 30% of M3, but detailed routing of run 14 left 58,766 violations after its first pass,
+# mostly shorts and end-of-line keep-outs on M2 to M4. The kit flow's 0.25 overflowed the horizontal layers below
+# and beside the banks and did not converge in 14 extra rounds (run 16); 0.15 converged in 12 (about 13 minutes)
+set_global_routing_layer_adjustment [join $routing_layers -] 0.15
+
 utl::teeStringBegin
 global_route -congestion_iterations 20 -allow_congestion -verbose -congestion_report_file $report_dir/route_congestion.rpt
 set overflow [route_overflow [utl::teeStringEnd]]
