@@ -23,7 +23,8 @@ make target     result                                      contents
 ``tree``        ``tree.odb``                                clock trunk, regional trees, macro clocks
 ``scan-clock``  ``scan_clock.odb``                          scan clock feeds balanced in shift mode
 ``cts``         ``cts.odb``                                 setup and hold repair after the tree
-``route``       ``groute.odb``, ``route.odb``               global route, repair, detailed route, filler
+``groute``      ``groute.odb``                              global route and repair
+``route``       ``route.odb``                               detailed route, filler
 ``final``       ``final.odb``, ``final.gds``, ``final.v``   database, netlist, parasitics, GDS
 ``views``       ``views/``                                  Liberty per corner, LEF, netlist, SPEF, SDC
 ``signoff``     all of the above                            the whole sign-off run and the own checks
@@ -128,7 +129,10 @@ Placement
 ---------
 
 Global placement is plain wire-length placement at a target density of
-0.62, with the macros fixed and their halos kept out. The clock regions
+0.50, with the macros fixed and their halos kept out. The cells take a
+third of the area that the macros leave; at 0.62 the scheduler's and
+walker's cells were packed into bins of 59 to 64% below and beside the
+banks, and global routing after the tree failed there (run 18). The clock regions
 are not held to placement guides. The placer keeps each region's cells
 near its own macros and ports by connectivity alone, and the clock trunk
 finds each region's gate at the centroid of its registers after
@@ -233,8 +237,10 @@ Routing and the final database
 15% of every layer's tracks kept for the detailed router and up to 20
 congestion iterations, and stops on any overflow. It then repairs
 setup and hold on the global route's parasitics and routes the changed
-nets again. Detailed routing starts only when the worst setup slack is
-within 50 ps (``ROUTE_WNS_LIMIT``), and is followed by filler cells.
+nets again, and saves ``groute.odb``. ``route.tcl`` starts detailed
+routing from that database only when the worst setup slack is within
+``ROUTE_WNS_LIMIT`` (50 ps unless given), stops it after 24 passes, and
+adds filler cells.
 ``final.tcl`` writes the final database, DEF and netlist, extracts
 parasitics with the platform's rules into one SPEF per corner, and
 reports the extracted timing. ``make gds`` streams the DEF with the

@@ -13,6 +13,7 @@ RESIZED := $(BUILD)/resize.odb
 TREE_DB := $(BUILD)/tree.odb
 SCAN_CLOCK_DB := $(BUILD)/scan_clock.odb
 CTS_DB := $(BUILD)/cts.odb
+GROUTED := $(BUILD)/groute.odb
 ROUTED := $(BUILD)/route.odb
 FINAL := $(BUILD)/final.odb
 FINAL_GDS := $(BUILD)/final.gds
@@ -22,11 +23,12 @@ TRUNK_STAGE ?= cts
 SIGNOFF_STAGE ?= final
 SIGNOFF_OUT ?= build/signoff_full
 
-.PHONY: resize tree scan-clock cts route final gds views trunk-report signoff-full
+.PHONY: resize tree scan-clock cts groute route final gds views trunk-report signoff-full
 resize: $(RESIZED)
 tree: $(TREE_DB)
 scan-clock: $(SCAN_CLOCK_DB)
 cts: $(CTS_DB)
+groute: $(GROUTED)
 route: $(ROUTED)
 final: $(FINAL) $(FINAL_GDS)
 gds: $(FINAL_GDS)
@@ -40,8 +42,10 @@ $(STAMPS)/scan_clock: FORCE $(TREE_DB)
 	@scripts/stamp.sh $@ $(TREE_DB) $(SESSION) $(BACKEND_LIBS) flow/lib/clock_build.tcl $(SHIFT_SDC) $(BLOCK)/scan_clock.tcl
 $(STAMPS)/cts: FORCE $(SCAN_CLOCK_DB)
 	@scripts/stamp.sh $@ $(SCAN_CLOCK_DB) $(SESSION) $(BACKEND_LIBS) $(SDC) $(BLOCK)/cts_repair.tcl
-$(STAMPS)/route: FORCE $(CTS_DB)
-	@scripts/stamp.sh $@ $(CTS_DB) $(SESSION) $(BACKEND_LIBS) $(SDC) $(BLOCK)/route.tcl
+$(STAMPS)/groute: FORCE $(CTS_DB)
+	@scripts/stamp.sh $@ $(CTS_DB) $(SESSION) $(BACKEND_LIBS) $(SDC) $(BLOCK)/groute.tcl
+$(STAMPS)/route: FORCE $(GROUTED)
+	@scripts/stamp.sh $@ $(GROUTED) $(SESSION) $(BACKEND_LIBS) $(SDC) $(BLOCK)/route.tcl -vlimit=$(ROUTE_WNS_LIMIT)
 $(STAMPS)/final: FORCE $(ROUTED)
 	@scripts/stamp.sh $@ $(ROUTED) $(SESSION) $(BACKEND_LIBS) $(SDC) $(BLOCK)/final.tcl
 
@@ -63,9 +67,16 @@ $(CTS_DB): $(STAMPS)/cts
 	SDC=$(SDC) $(PIN) $(OPENROAD) $(BLOCK)/cts_repair.tcl > $(LOGS)/cts_repair.log 2>&1 || (tail -20 $(LOGS)/cts_repair.log; false)
 	@cat $(REPORTS)/cts_slack.txt
 
+$(GROUTED): $(STAMPS)/groute
+	SDC=$(SDC) $(PIN) $(OPENROAD) $(BLOCK)/groute.tcl > $(LOGS)/groute.log 2>&1 || (tail -20 $(LOGS)/groute.log; false)
+	@cat $(REPORTS)/route_overflow.txt $(REPORTS)/groute_slack.txt
+
+# detailed routing starts only when setup at global route is within ROUTE_WNS_LIMIT ps
+ROUTE_WNS_LIMIT ?= 50
 $(ROUTED): $(STAMPS)/route
-	SDC=$(SDC) $(PIN) $(OPENROAD) $(BLOCK)/route.tcl > $(LOGS)/route.log 2>&1 || (tail -20 $(LOGS)/route.log; false)
-	@cat $(REPORTS)/route_overflow.txt $(REPORTS)/route_violations.txt $(REPORTS)/route_slack.txt
+	SDC=$(SDC) ROUTE_WNS_LIMIT=$(ROUTE_WNS_LIMIT) $(PIN) $(OPENROAD) $(BLOCK)/route.tcl > $(LOGS)/route.log 2>&1 \
+	  || (tail -20 $(LOGS)/route.log; false)
+	@cat $(REPORTS)/route_violations.txt $(REPORTS)/route_slack.txt
 
 $(FINAL): $(STAMPS)/final
 	SDC=$(SDC) $(PIN) $(OPENROAD) $(BLOCK)/final.tcl > $(LOGS)/final.log 2>&1 || (tail -20 $(LOGS)/final.log; false)

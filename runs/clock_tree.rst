@@ -75,6 +75,66 @@ A trial with trees of about 500 sinks (eight scheduler quarters, two bank
 halves) was worse: the eighth scheduler tree reached 418 ps, because each
 branch adds its own repeater chain from the gate.
 
+Gates and balancing (runs 17 and 18)
+------------------------------------
+
+The worst register of run 13's tree (``u_scoreboard.fault_flag[289]``,
+377.5 ps at SS on the placement estimate) was clocked through::
+
+    core mux AO22x2          23.4 ps   (slew 66 ps into the root)
+    root BUFx16f             28.1
+    trunk repeater BUFx12f   54.2
+    tap BUFx12f              19.2
+    gate ICGx4               62.6      (48.8 fF, 139 ps output slew)
+    branch BUFx12f           44.2
+    tree, four levels        32.5  48.6  28.5  34.5
+
+Swapping only the scheduler's gate on run 13's cts.odb gave its latest
+register at 367.5 ps with ``ICGx5``, 349.7 ps with ``ICGx6p67DC`` and
+344.2 ps with ``ICGx8DC``, which has the same clock-gating function. All
+five gates are now ``ICGx8DC``.
+
+With the larger gates the first balancing step overshot: a delay buffer
+after the banks' gate drove the whole root net, macro feeds included,
+and moved that tree from 307.3 to 357.6 ps in one step, so every other
+tree was then delayed to it. The delay cells now go on the driver's clock
+input, where each drives one pin (about 16 ps at SS). With a target that
+followed the latest mean, each overshoot raised the target again, since a
+step is longer than the 12 ps tolerance, and the means crept from 341.5
+to 365.9 ps in ten rounds; the target is now the latest mean before
+balancing, held fixed. The ungated registers, one tree over the whole die
+with a 38 ps spread, are split in four by location.
+
+==================  =====================  =====================
+SS, estimate        run 18 (density 0.62)  run 17 (density 0.50)
+==================  =====================  =====================
+latest tree mean    321.3 ps               341.5 ps
+before balancing
+tree means after    313.6 to 327.3 ps      334.0 to 349.3 ps
+latest register     343.1 ps               370.8 ps
+==================  =====================  =====================
+
+Both are on the tree stage's own estimate (``clock.log``). Run 17's
+placement spreads the scheduler's registers further, and its fourth
+quarter and the readout tree have 36 and 50 ps of spread inside
+themselves.
+
+Scan clock in shift mode
+------------------------
+
+Timed in shift mode on run 13's cts.odb at FF alone, hold failed by up to
+208.2 ps (TNS -5,023 ps): ``scan_clk`` reached the ``clk_cfg`` registers
+at 164 ps and the core's at 448 ps, since the ``clk_cfg`` and ``clk_pix``
+muxes drive small trees of their own, and the pin drove its three muxes
+over 77 fF of wire. ``scan_clock.tcl`` (run 18) buffers the pin, feeds
+each mux through repeaters and delays the ``clk_cfg`` and ``clk_pix``
+feeds, which gave means of 510.8 ps for the core, 505.8 ps for
+``clk_cfg`` and 509.7 ps for ``clk_pix`` at SS. Hold in shift mode, both
+corners in the session, was then -179.3 ps on 386 endpoints, mostly the
+tester's inputs into late registers and ``D`` inputs between trees, and
++10.0 ps after repair with 258 buffers; setup in shift mode kept
+6,973.8 ps.
+
 Repair after the tree
 ---------------------
 

@@ -9,7 +9,10 @@ set_routing_layers -signal [join $routing_layers -] -clock [join $clock_routing_
 
 # plain global placement; the placer's timing mode and the region guides both cost wire length and slack here, so
 # timing is repaired in the resize stage (runs/placement.rst)
-set place_density 0.62
+# a target density of 0.62 packed the scheduler and walker logic below and beside the banks into bins of 59 to 64%
+# cell area, and their east-west wires overflowed M2, M4 and M6 there at global routing (run 16), while a third of
+# the strip below the banks stayed empty; the cells take 33% of the area that the macros leave
+set place_density 0.50
 global_placement -density $place_density
 save_stage global
 stage_time global_placement $start

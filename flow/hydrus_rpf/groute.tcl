@@ -1,0 +1,55 @@
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/../lib/session.tcl
+source [file dirname [info script]]/../lib/report.tcl
+set start [clock seconds]
+
+# the tree is built, so the SDC's port budgets follow it
+set ::clock_tree_built 1
+open_stage cts
+set_routing_layers -signal [join $routing_layers -] -clock [join $clock_routing_layers -]
+set_wire_rc -clock -layer M5
+
+# total overflow from the router's final congestion table, which it prints only when verbose
+proc route_overflow {text} {
+  set overflow -1
+  foreach line [split $text \n] {
+    if {[regexp {^Total\s.*\s(\d+)\s*$} $line -> value]} { set overflow $value }
+  }
+  return $overflow
+}
+
+# part of each layer's tracks is kept from global routing for the detailed router; with none, run 13 routed
+# globally at 29% of M2 and 30% of M3, but detailed routing of run 14 left 58,766 violations after its first pass,
+# mostly shorts and end-of-line keep-outs on M2 to M4. The kit flow's 0.25 overflowed the horizontal layers below
+# and beside the banks and did not converge in 14 extra rounds (run 16); 0.15 converged in 12 (about 13 minutes)
+set_global_routing_layer_adjustment [join $routing_layers -] 0.15
+
+utl::teeStringBegin
+global_route -congestion_iterations 20 -allow_congestion -verbose -congestion_report_file $report_dir/route_congestion.rpt
+set overflow [route_overflow [utl::teeStringEnd]]
+puts "route: global overflow $overflow"
+set handle [open $report_dir/route_overflow.txt w]
+puts $handle "overflow $overflow"
+close $handle
+require {$overflow == 0} "global routing left an overflow of $overflow"
+
+# repair on global-route parasitics at both corners, then route the changes again
+estimate_parasitics -global_routing
+report_clock_slack $report_dir/groute_slack_before.txt
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 10 -max_passes 40 -skip_last_gasp
+# with both corners in one session, clk_cfg takes the slow corner's latency up to its divider at the fast corner
+# too, so hold into clk_cfg registers reads about 200 ps worse than with the fast corner alone; those endpoints are
+# left out of this repair, which would otherwise string 30 buffers on core-to-cfg paths and break their setup
+set_false_path -hold -to [get_clocks clk_cfg]
+if {[catch {repair_timing -hold -hold_margin 10 -allow_setup_violations -max_buffer_percent 5} message]} {
+  puts "route: hold repair stopped: $message"
+}
+unset_path_exceptions -hold -to [get_clocks clk_cfg]
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_clock_slack $report_dir/groute_slack.txt
+save_stage groute
+stage_time global_route $start
