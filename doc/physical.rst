@@ -25,6 +25,7 @@ make target     result                                      contents
 ``cts``         ``cts.odb``                                 setup and hold repair after the tree
 ``groute``      ``groute.odb``                              global route and repair
 ``route``       ``route.odb``                               detailed route, filler
+``eco``         ``route.spef``, ``eco.odb``                 repair on extracted parasitics, reroute
 ``final``       ``final.odb``, ``final.gds``, ``final.v``   database, netlist, parasitics, GDS
 ``views``       ``views/``                                  Liberty per corner, LEF, netlist, SPEF, SDC
 ``signoff``     all of the above                            the whole sign-off run and the own checks
@@ -233,7 +234,7 @@ and domain, one corner a session.
 Routing and the final database
 ------------------------------
 
-``route.tcl`` routes globally on M2 to M7 (clock nets on M4 to M7) with
+``groute.tcl`` routes globally on M2 to M7 (clock nets on M4 to M7) with
 15% of every layer's tracks kept for the detailed router and up to 20
 congestion iterations, and stops on any overflow. It then repairs
 setup and hold on the global route's parasitics and routes the changed
@@ -241,9 +242,19 @@ nets again, and saves ``groute.odb``. ``route.tcl`` starts detailed
 routing from that database only when the worst setup slack is within
 ``ROUTE_WNS_LIMIT`` (50 ps unless given), stops it after 24 passes, and
 adds filler cells.
-``final.tcl`` writes the final database, DEF and netlist, extracts
-parasitics with the platform's rules into one SPEF per corner, and
-reports the extracted timing. ``make gds`` streams the DEF with the
+
+``make eco`` extracts the routed database in a session of its own
+(``extract.tcl``, since extraction drops the router's patches from the
+database that it reads), then ``eco.tcl`` reads that SPEF at both
+corners, removes the filler, repairs setup and then hold (``clk_cfg``
+endpoints left out, as before), legalizes the new and resized cells with
+every other cell locked, removes the wires of every net on a changed
+cell, and routes again.
+
+``final.tcl`` starts from ``route.odb``, or from ``eco.odb`` with
+``FINAL_FROM=eco``, writes the final database, DEF
+and netlist, extracts parasitics with the platform's rules into one SPEF
+per corner, and reports the extracted timing. ``make gds`` streams the DEF with the
 platform's layer map. The four fake macros have no layout and stay empty
 cells in the GDS.
 

@@ -15,6 +15,7 @@ SCAN_CLOCK_DB := $(BUILD)/scan_clock.odb
 CTS_DB := $(BUILD)/cts.odb
 GROUTED := $(BUILD)/groute.odb
 ROUTED := $(BUILD)/route.odb
+ECO_DB := $(BUILD)/eco.odb
 FINAL := $(BUILD)/final.odb
 FINAL_GDS := $(BUILD)/final.gds
 VIEWS := $(BUILD)/views
@@ -23,13 +24,14 @@ TRUNK_STAGE ?= cts
 SIGNOFF_STAGE ?= final
 SIGNOFF_OUT ?= build/signoff_full
 
-.PHONY: resize tree scan-clock cts groute route final gds views trunk-report signoff-full
+.PHONY: resize tree scan-clock cts groute route eco final gds views trunk-report signoff-full
 resize: $(RESIZED)
 tree: $(TREE_DB)
 scan-clock: $(SCAN_CLOCK_DB)
 cts: $(CTS_DB)
 groute: $(GROUTED)
 route: $(ROUTED)
+eco: $(ECO_DB)
 final: $(FINAL) $(FINAL_GDS)
 gds: $(FINAL_GDS)
 views: $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_ff.lib $(VIEWS)/$(DESIGN)_shift_ss.sdc
@@ -45,9 +47,13 @@ $(STAMPS)/cts: FORCE $(SCAN_CLOCK_DB)
 $(STAMPS)/groute: FORCE $(CTS_DB)
 	@scripts/stamp.sh $@ $(CTS_DB) $(SESSION) $(BACKEND_LIBS) $(SDC) $(BLOCK)/groute.tcl
 $(STAMPS)/route: FORCE $(GROUTED)
-	@scripts/stamp.sh $@ $(GROUTED) $(SESSION) $(BACKEND_LIBS) $(SDC) $(BLOCK)/route.tcl -vlimit=$(ROUTE_WNS_LIMIT)
-$(STAMPS)/final: FORCE $(ROUTED)
-	@scripts/stamp.sh $@ $(ROUTED) $(SESSION) $(BACKEND_LIBS) $(SDC) $(BLOCK)/final.tcl
+	@scripts/stamp.sh $@ $(GROUTED) $(SESSION) $(BACKEND_LIBS) $(SDC) $(BLOCK)/route.tcl -vlimit=$(ROUTE_WNS_LIMIT) -vpasses=$(ROUTE_END_ITER)
+$(STAMPS)/eco: FORCE $(ROUTED)
+	@scripts/stamp.sh $@ $(ROUTED) $(SESSION) $(BACKEND_LIBS) $(SDC) $(BLOCK)/extract.tcl $(BLOCK)/eco.tcl
+# the final database comes from the routed one unless FINAL_FROM=eco names the timing ECO's
+FINAL_FROM ?= route
+$(STAMPS)/final: FORCE $(BUILD)/$(FINAL_FROM).odb
+	@scripts/stamp.sh $@ $(BUILD)/$(FINAL_FROM).odb $(SESSION) $(BACKEND_LIBS) $(SDC) $(BLOCK)/final.tcl
 
 $(RESIZED): $(STAMPS)/resize
 	@mkdir -p $(LOGS)
@@ -73,13 +79,22 @@ $(GROUTED): $(STAMPS)/groute
 
 # detailed routing starts only when setup at global route is within ROUTE_WNS_LIMIT ps
 ROUTE_WNS_LIMIT ?= 50
+# and stops after ROUTE_END_ITER passes
+ROUTE_END_ITER ?= 24
 $(ROUTED): $(STAMPS)/route
-	SDC=$(SDC) ROUTE_WNS_LIMIT=$(ROUTE_WNS_LIMIT) $(PIN) $(OPENROAD) $(BLOCK)/route.tcl > $(LOGS)/route.log 2>&1 \
+	SDC=$(SDC) ROUTE_WNS_LIMIT=$(ROUTE_WNS_LIMIT) ROUTE_END_ITER=$(ROUTE_END_ITER) $(PIN) $(OPENROAD) $(BLOCK)/route.tcl > $(LOGS)/route.log 2>&1 \
 	  || (tail -20 $(LOGS)/route.log; false)
 	@cat $(REPORTS)/route_violations.txt $(REPORTS)/route_slack.txt
 
+# timing repair on the routed database, timed on its extracted parasitics
+$(ECO_DB): $(STAMPS)/eco
+	EXTRACT_STAGE=route $(PIN) $(OPENROAD) $(BLOCK)/extract.tcl > $(LOGS)/extract_route.log 2>&1 \
+	  || (tail -20 $(LOGS)/extract_route.log; false)
+	SDC=$(SDC) $(PIN) $(OPENROAD) $(BLOCK)/eco.tcl > $(LOGS)/eco.log 2>&1 || (tail -20 $(LOGS)/eco.log; false)
+	@cat $(REPORTS)/eco_slack_before.txt $(REPORTS)/eco_violations.txt $(REPORTS)/eco_slack.txt
+
 $(FINAL): $(STAMPS)/final
-	SDC=$(SDC) $(PIN) $(OPENROAD) $(BLOCK)/final.tcl > $(LOGS)/final.log 2>&1 || (tail -20 $(LOGS)/final.log; false)
+	SDC=$(SDC) FINAL_FROM=$(FINAL_FROM) $(PIN) $(OPENROAD) $(BLOCK)/final.tcl > $(LOGS)/final.log 2>&1 || (tail -20 $(LOGS)/final.log; false)
 	@cat $(REPORTS)/final_slack.txt
 
 # stream with the platform's layer map; LEF paths in the .lyt count from the DEF's folder

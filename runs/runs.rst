@@ -30,13 +30,27 @@ run   RTL         size       stage        WNS (ps)    TNS (ps)      hold (ps)   
                              route                                                                           passes)
 14    f2b6279     4x2        detailed     +11.5       0             -161.3      0         \-     7,759 um2     routing (this session's
                              route                                                                           passes)
+15    0e64094     4x2        global       \-          \-            \-          not       \-     \-            routing (reserve)
+                             route                                              converged
+16    0e64094     4x2        global       \-          \-            \-          not       \-     \-            routing (reserve)
+                             route                                              converged
+17    0e64094     4x2        RUN17STAGE   RUN17WNS    RUN17TNS      RUN17HOLD   0         RUN17  RUN17AREA     routing (density 0.50)
+18    0e64094     4x2        global       -254.2      -2,266        -139.8      0, then   \-     \-            routing (density 0.50)
+                             route                                              failed
 ====  ==========  =========  ===========  ==========  ============  ==========  ========  =====  ============  ===========================
 
 WNS and TNS are for ``clk_core``; ``clk_cfg`` and ``clk_pix`` met their
 setup in runs 4 to 12 (+365 ps and +845 ps in run 5). Run 6 added the
 ``resize`` stage to run 5's flow, runs 7 to 9 changed the placement, and
 runs 10 to 12 built the clock tree on runs 6 and 9. Runs 13 and 14 went
-on to routing, and their figures are from repair at global route. Hold in runs 1 to 9
+on to routing, and their figures are from repair at global route. Runs
+15 and 16 started from run 13's clock-tree database and stopped in global
+routing, which was still removing overflow after 13 and 14 extra rounds
+with a reserve of 0.5 on M2 to 0.2 on M7 (run 15) and 0.25 on every layer
+(run 16). Runs 17 and 18 have the new clock gates, balancing and scan
+clock; run 17 is placed at a density of 0.50, run 18 is run 13's placement
+at 0.62. Run 18's figures are before repair at global route, whose
+reroute then failed with congestion. Hold in runs 1 to 9
 is the placed, ideal-clock figure, which the tree's repair takes up. In
 runs 10 to 12 it is ``clk_core`` hold after that repair. Trial syntheses of the
 transpose block sizes are in transpose_size.rst. The clock trunk and

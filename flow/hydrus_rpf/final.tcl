@@ -4,7 +4,8 @@ source [file dirname [info script]]/../lib/report.tcl
 set start [clock seconds]
 
 set ::clock_tree_built 1
-open_stage route
+# the routed database, or the one after the timing ECO (FINAL_FROM=eco)
+open_stage $::env(FINAL_FROM)
 
 # database, DEF and netlist go out before extraction, which drops the router's patches
 save_stage final

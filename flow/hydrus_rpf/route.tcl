@@ -16,9 +16,10 @@ set route_limit [expr {[info exists ::env(ROUTE_WNS_LIMIT)] ? $::env(ROUTE_WNS_L
 require {[sta::time_sta_ui $worst_setup] >= -$route_limit} \
   [format "setup WNS %.1f ps is worse than -%s ps, detailed routing skipped" [sta::time_sta_ui $worst_setup] $route_limit]
 
-# a run that has not converged in 24 passes is stopped and its markers reported
+# a run that has not converged in ROUTE_END_ITER passes (24 unless given) is stopped and its markers reported
+set end_iter [expr {[info exists ::env(ROUTE_END_ITER)] ? $::env(ROUTE_END_ITER) : 24}]
 utl::teeStringBegin
-detailed_route -output_drc $report_dir/route_drc.rpt -droute_end_iter 24 -verbose 1
+detailed_route -output_drc $report_dir/route_drc.rpt -droute_end_iter $end_iter -verbose 1
 set violations [lindex [regexp -all -inline {Number of violations = (\d+)} [utl::teeStringEnd]] end]
 set handle [open $report_dir/route_violations.txt w]
 puts $handle "violations $violations"
