@@ -26,7 +26,7 @@ NETLIST := $(BUILD)/synth/$(DESIGN).v
 FLOORPLAN := $(BUILD)/floorplan.odb
 PLACED := $(BUILD)/place.odb
 
-.PHONY: all synth floorplan place image check-floorplan check-floorplan-fails early ci ci-flow signoff model FORCE
+.PHONY: all synth floorplan place image image-final check-floorplan check-floorplan-fails early ci ci-flow signoff model FORCE
 all: place
 
 synth: $(NETLIST)
@@ -73,11 +73,16 @@ check-floorplan-fails: $(PLACED)
 early: $(PLACED)
 	signoff run signoff/$(DESIGN).toml --early $(PLACED) | tee $(REPORTS)/early.txt | grep -E '^(PASS|FAIL|SIGNOFF|  )'
 
-# a small picture of the placed block, drawn headless
+# small pictures of the placed and the final block, drawn headless
 image: runs/$(DESIGN)_placed.png
+image-final: runs/$(DESIGN)_final.png
 runs/$(DESIGN)_placed.png: $(PLACED)
 	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(PLACED) IMAGE_PNG=$@ IMAGE_RESOLUTION=0.27 $(OPENROAD) flow/lib/image.tcl \
 	  > $(LOGS)/image.log 2>&1
+	convert $@ -colors 8 PNG8:$@
+runs/$(DESIGN)_final.png: $(BUILD)/final.odb
+	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$< IMAGE_PNG=$@ IMAGE_RESOLUTION=0.27 $(OPENROAD) flow/lib/image.tcl \
+	  > $(LOGS)/image_final.log 2>&1
 	convert $@ -colors 8 PNG8:$@
 
 ci-flow: early check-floorplan

@@ -77,10 +77,11 @@ $(GROUTED): $(STAMPS)/groute
 	SDC=$(SDC) $(PIN) $(OPENROAD) $(BLOCK)/groute.tcl > $(LOGS)/groute.log 2>&1 || (tail -20 $(LOGS)/groute.log; false)
 	@cat $(REPORTS)/route_overflow.txt $(REPORTS)/groute_slack.txt
 
-# detailed routing starts only when setup at global route is within ROUTE_WNS_LIMIT ps
-ROUTE_WNS_LIMIT ?= 50
-# and stops after ROUTE_END_ITER passes
-ROUTE_END_ITER ?= 24
+# detailed routing starts only when setup at global route is within ROUTE_WNS_LIMIT ps, which the timing ECO
+# after it is to take up, and stops after ROUTE_END_ITER + 1 passes: the first full pass to a layout, however
+# unclean, for the whole sign-off run (runs/routing.rst)
+ROUTE_WNS_LIMIT ?= 100
+ROUTE_END_ITER ?= 4
 $(ROUTED): $(STAMPS)/route
 	SDC=$(SDC) ROUTE_WNS_LIMIT=$(ROUTE_WNS_LIMIT) ROUTE_END_ITER=$(ROUTE_END_ITER) $(PIN) $(OPENROAD) $(BLOCK)/route.tcl > $(LOGS)/route.log 2>&1 \
 	  || (tail -20 $(LOGS)/route.log; false)

@@ -1,10 +1,11 @@
 Routing
 =======
 
-Two runs went on from the clock tree to routing with
+Runs 13 and 14 went on from the clock tree to routing with
 ``flow/hydrus_rpf/route.tcl``: run 14 on the RTL of commit f2b6279 with
 eight threads, and run 13 on the RTL of commit 0e64094 with six, side by
-side and beside other work.
+side and beside other work. Runs 15 to 18, on the RTL of 0e64094, are at
+the end.
 
 Overflow check
 --------------
@@ -90,3 +91,43 @@ Most are on M2, where the rails and the cells' pins crowd the tracks::
 still in its fifth pass when this record was written. Run 13 was stopped in its first pass to free the cores for
 run 14 and for CI. The GDS, the extracted timing, the views and the whole
 sign-off run have not been reached on either.
+
+Track reserve and placement density (runs 15 to 18)
+---------------------------------------------------
+
+Global routing had kept no tracks back for the detailed router. Runs 15
+and 16 routed run 13's clock-tree database again with a reserve: 0.5 of
+M2's tracks, 0.4 of M3's, 0.3 of M4's and 0.2 above (run 15), and the kit
+flow's 0.25 on every layer (run 16). Both were still removing overflow
+after 13 and 14 extra rounds and were stopped. One round at 0.25 left
+13,539 of overflow, all on the horizontal layers (M2 6,974, M4 4,248, M6
+2,276), in the 20 um bins at x = 40 to 100 um and y = 0 to 80 um: the
+strip below the lower row of banks and the channel beside bank 0, where
+the placer had packed the scheduler's and walker's cells into bins of 59
+to 64% cell area while the strip's east end stayed empty.
+
+One round on run 17's placed database (target density 0.50, bins at most
+49%) left an overflow of 3 with no reserve, 158 at 0.1, 1,038 at 0.15 and
+10,347 at 0.25, still in the same place. With 20 rounds, 0.15 converged
+to no overflow in 12 rounds (12.5 minutes) and 0.1 in 7. The flow keeps
+0.15.
+
+=====================  ======================  ======================
+global route, 0.15     run 18 (density 0.62)   run 17 (density 0.50)
+=====================  ======================  ======================
+extra rounds           19                      18
+overflow               0                       0
+setup ``clk_core``     -254.2 ps, 71 ends      -216.9 ps, 28 ends
+before repair
+hold ``clk_core``      -139.8 ps, 578 ends     -102.8 ps, 579 ends
+before repair
+after setup repair     +12.2 ps                +13.3 ps
+after hold repair      reroute failed with     setup -76.8 ps (17
+                       congestion (GRT-0116)   ends), hold -21.0 ps
+                                               (2 ends), 17 buffers
+=====================  ======================  ======================
+
+The slack before repair is on the global route's parasitics, after a
+tree and repair that had met setup (+28.3 and +11.1 ps) and hold on the
+placement estimate. Hold repair is allowed to cost setup, and in run 17
+it did; detailed routing of run 17 was started with a limit of 100 ps.
