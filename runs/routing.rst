@@ -131,3 +131,52 @@ The slack before repair is on the global route's parasitics, after a
 tree and repair that had met setup (+28.3 and +11.1 ps) and hold on the
 placement estimate. Hold repair is allowed to cost setup, and in run 17
 it did; detailed routing of run 17 was started with a limit of 100 ps.
+
+Detailed routing of run 17
+--------------------------
+
+The first detailed route from run 17's global-route database (14 threads)
+left 40,595 violations after its first pass, 17 minutes in, against
+58,766 in run 14, and was stopped in its second pass so that a bounded
+run could reach a complete layout. Started again with seven passes on 15
+threads, it gave:
+
+====  ==========  =======
+pass  violations  minutes
+====  ==========  =======
+1     40,595      13
+2     16,752      16
+3     15,404      14
+4     4,093       about 19
+5     2,298       for passes
+6     1,596       4 to 7
+7     1,170
+====  ==========  =======
+
+(pin access before the first pass took about 6 minutes). The script then
+stopped in ``filler_placement``: the kit's rows take a filler of the
+gap's own threshold flavour, and only the L fillers were offered
+(DPL-0050, no filler for RVTN). The routing was not saved, and the next
+``make final`` ran the route stage again with the default limit, which
+skipped detailed routing and overwrote the log; the figures above were
+read from the log before that. ``route.tcl`` now writes ``droute.odb``
+before the fill and offers the fillers of all three flavours, and the
+Makefile's defaults are the bounds of the runs that follow
+(``ROUTE_WNS_LIMIT`` 100 ps, ``ROUTE_END_ITER`` 4, that is five passes).
+Run 19 is that route from the same global-route database, on 12 threads.
+
+Run 19 routed run 17's global-route database in five passes on 12
+threads (started 20:24, done 21:46, beside the sign-off function
+checks): 40,595, 16,752, 15,404, 4,093 and 2,298 violations, the same
+figures as run 17's first five passes. The markers left::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+    CutSpcTbl            0      0      0      0     80      0     41      0      2      0
+    EOL                  0    103      0     60      0     45      0      8      0      0
+    Metal Spacing       24     73      0     90      0     44      0      5      0      0
+    Rect Only            0      0      0      0      0     42      0     60      0      0
+    Short                0    374     29    158      4    119      0     10      1      3
+    eolKeepOut           0    447      0    210      0    224      0     39      0      3
+
+The routed database has 56,380 cells without fill (7,130.8 um2, 59.2%
+of the core with the macros) and 707,559 um of signal wire.

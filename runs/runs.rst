@@ -12,31 +12,31 @@ run   RTL         size       stage        WNS (ps)    TNS (ps)      hold (ps)   
 1     6f1c9b7     4x4        placement    -491.9      -368,121      -13.1       \-        \-     8,171 um2     placement (first timing)
 2     4282129     4x2        placement    -373.7      -305,407      -10.7       \-        \-     \-            placement
 3     4282129     4x2        repair       -69.0       -14,804       \-          \-        \-     \-            placement (repair_timing
-                             experiment                                                                          outside the flow)
+                             experiment                                                                        outside the flow)
 4     398820a     4x2        placement    -372.9      -144,498      -11.5       \-        \-     7,454 um2     placement
 5     27b05c3     4x2        placement    -415.7      -7,978        -11.6       \-        \-     7,511 um2     placement (CI of ee2076e)
 6     f2b6279     4x2        resize       -87.8       -268          -11.0       \-        \-     \-            placement (without region
-                                                                                                             guides)
+                                                                                                               guides)
 7     f2b6279     4x2        resize       -102.6      -292          -11.5       \-        \-     \-            placement (without region
-                                                                                                             guides)
+                                                                                                               guides)
 8     f2b6279     4x2        global       \-          \-            \-          \-        \-     \-            placement (without region
-                             placement                                                                       guides)
+                             placement                                                                         guides)
 9     f2b6279     4x2        resize       +18.8       0             -10.4       \-        \-     \-            placement (without region
-                                                                                                             guides)
+                                                                                                               guides)
 10    f2b6279     4x2        cts repair   -612.9      -80,933       -248.1      \-        \-     \-            clock_tree (macro clocks)
 11    f2b6279     4x2        cts repair   -238.2      -19,695       -2.6        \-        \-     \-            clock_tree (macro clocks)
 12    f2b6279     4x2        cts repair   +11.3       0             +10.0       \-        \-     \-            clock_tree (macro clocks)
 13    0e64094     4x2        global       +17.4       0             +7.8        0         \-     6,868 um2     routing (this session's
-                             route                                                                           passes)
+                             route                                                                             passes)
 14    f2b6279     4x2        detailed     +11.5       0             -161.3      0         \-     7,759 um2     routing (this session's
-                             route                                                                           passes)
-15    0e64094     4x2        global       \-          \-            \-          not       \-     \-            routing (reserve)
-                             route                                              converged
-16    0e64094     4x2        global       \-          \-            \-          not       \-     \-            routing (reserve)
-                             route                                              converged
-17    0e64094     4x2        RUN17STAGE   RUN17WNS    RUN17TNS      RUN17HOLD   0         RUN17  RUN17AREA     routing (density 0.50)
+                             route                                                                             passes)
+15    0e64094     4x2        global       \-          \-            \-          stopped   \-     \-            routing (reserve)
+16    0e64094     4x2        global       \-          \-            \-          stopped   \-     \-            routing (reserve)
+17    0e64094     4x2        global       -76.8       -687          -21.0       0         1,170  \-            routing (density 0.50)
+                             route                                                        lost
 18    0e64094     4x2        global       -254.2      -2,266        -139.8      0, then   \-     \-            routing (density 0.50)
                              route                                              failed
+19    0e64094     4x2        final        -165.1      -4,578        -25.4       0         2,298  7,131 um2     routing, signoff_run
 ====  ==========  =========  ===========  ==========  ============  ==========  ========  =====  ============  ===========================
 
 WNS and TNS are for ``clk_core``; ``clk_cfg`` and ``clk_pix`` met their
@@ -50,7 +50,10 @@ with a reserve of 0.5 on M2 to 0.2 on M7 (run 15) and 0.25 on every layer
 (run 16). Runs 17 and 18 have the new clock gates, balancing and scan
 clock; run 17 is placed at a density of 0.50, run 18 is run 13's placement
 at 0.62. Run 18's figures are before repair at global route, whose
-reroute then failed with congestion. Hold in runs 1 to 9
+reroute then failed with congestion. Run 17's detailed route (1,170
+markers after seven passes) was lost at the fill; run 19 routed its
+global-route database again in five passes and went on to the final
+database, GDS and sign-off, and its figures are extracted. Hold in runs 1 to 9
 is the placed, ideal-clock figure, which the tree's repair takes up. In
 runs 10 to 12 it is ``clk_core`` hold after that repair. Trial syntheses of the
 transpose block sizes are in transpose_size.rst. The clock trunk and
@@ -66,5 +69,8 @@ record              what it decided
 transpose_size.rst  the transpose block size, from four trial syntheses
 placement.rst       the first placed timing, the RTL paths that set it, and
                     placement without region guides
-clock_tree.rst      the clock trunk, the regional trees and the macro clocks
+clock_tree.rst      the clock trunk, the regional trees and the macro clocks,
+                    the gates, balancing and the scan clock
+routing.rst         the routing reserve, placement density and detailed routing
+signoff_run.rst     the sign-off of run 19's final database
 ==================  ==========================================================

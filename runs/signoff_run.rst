@@ -1,0 +1,73 @@
+Sign-off of run 19
+==================
+
+Run 19's final database (``build/hydrus_rpf/final.odb``, its GDS and the
+synthesized netlist) was judged by ``signoff run signoff/hydrus_rpf.toml``
+in parts, each with ``--only`` and an output folder of its own, so that
+the parts could run beside detailed routing and beside each other:
+
+* function: ``lock,design,bench,coverage,mutants`` (with ``--record``),
+  run while detailed routing went on;
+* netlist: ``size,structure,crossings,equiv,gatesim``;
+* timing: ``corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions``;
+* layout: ``placement,macros,grid,routing,antenna,frozen,rebuilt,levels,goals,faults``;
+* power: ``power,ir``;
+* decks: ``drc,lvs``;
+* rtl: ``rtl``.
+
+A check that fails only on its own pending row ("nothing fails under the
+pending row") passed, and its row has been removed.
+
+==========  ==========  =====================================================
+check       result      figure or cause
+==========  ==========  =====================================================
+lock        pass
+design      pass
+bench       pass        17 of 17 items
+coverage    pass
+mutants     pass        26 of 30; survivors 8, 10, 11, 14, 90; their
+                        equivalence proofs did not finish within the limit
+record      pass        runs/signoff.csv holds the two bench figures
+size        pass        41,433 cells without buffers and ties
+structure   pass
+equiv       pass        compared with scan_en = 0
+crossings   pass        shift mode is not searched
+placement   pass
+grid        pass
+antenna     pass        the kit has no antenna rules
+frozen      N/A         nothing is frozen
+rebuilt     N/A         no view is listed
+lvs         open        256 shorts, where detailed routing stopped with
+                        2,298 markers
+power       pass        activity from the workload run on the final netlist
+gatesim     pass        every run on the synthesized and the final netlist
+corners     pass        one set of RC rules serves both corners
+parasitics  pass
+slack       open        setup func SS -165.1 ps on 144 endpoints; hold func
+                        FF -11.2 ps on 19; hold shift SS -107.1 ps on 11,
+                        FF -77.4 ps on 152 (``scan_in[13]`` into a chain
+                        head); output hold shift FF -3.9 ps on 3
+electrical  open        slew over the limit on 1,174 pins at SS, worst
+                        8.98 ns on the pixel reset's path; 47 ports meet
+                        logic without a buffer
+macros,     running     still running when this record was written, with
+                        constrained and exceptions
+routing,
+clocks,
+sdc,
+levels,
+goals,
+faults
+ir, drc     running     still running
+rtl         open        its reader maps the register arrays as memories;
+                        run alone, the read took 32 minutes (4.6 GB netlist)
+==========  ==========  =====================================================
+
+The flow's own extracted report of the same database (``final.tcl``,
+both corners in one session) gives ``clk_core`` setup -165.1 ps on 82
+endpoints and hold -25.4 ps on 30, ``clk_cfg`` setup +117.6 ps and
+``clk_pix`` +822.7 ps. The worst setup paths run from
+``u_readout.tile_slot`` into the scoreboard's ``tile_faults`` through
+``BUFx2`` fan-out chains at 174 to 359 ps of slew. ``make scan-sim`` on
+the final database passes (16 chains), and ``scripts/clock_report.tcl``
+gives 95.0% gated ``clk_core`` flops and 21.9% SLVT cells.

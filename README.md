@@ -10,47 +10,51 @@ timing and the IR-drop limit is not shared out. The specification
 is in [doc/specification.rst](doc/specification.rst), the ports and
 registers in [doc/interface.rst](doc/interface.rst).
 
-![placed hydrus_rpf](runs/hydrus_rpf_placed.png)
+![final hydrus_rpf, run 19](runs/hydrus_rpf_final.png)
 
 The design is **not signed off**. CI takes the block through synthesis,
-floorplan and placement. Outside CI the flow has taken it through the
-clock tree and global routing on the RTL of this commit (run 13), and
-into detailed routing on the RTL before the two-level lookup (run 14),
-which had not finished when these figures were taken. No routed
-database, GDS, hand-off view or whole sign-off run exists yet, and
-`clk_core` misses its insertion delay limit at SS on the placement
-estimate.
+floorplan and placement. Outside CI, run 19 took the RTL of this commit
+through placement, the clock tree, global routing and five passes of
+detailed routing, which left 2,298 router markers, to a final database.
+Sign-off's function checks pass on it; the results of its layout and
+timing checks are in [runs/signoff_run.rst](runs/signoff_run.rst), and
+every miss stands in signoff/pending. `clk_core` misses its insertion
+delay limit at SS.
 
 ## Targets
 
 Figures come from the runs named in [runs/runs.rst](runs/runs.rst). Run
-13 is commit 0e64094's RTL through `make route` up to global routing; CI
-figures are from `.ci/run` on a clean checkout of commit 44e8702 (17 minutes). Placement and global
-route figures use estimated parasitics, and the flow's reports load both
-corners in one session. The SRAM views are typical only, so every figure
-that passes through a macro is an estimate.
+19 is this commit's RTL and flow (RTL frozen at 0e64094) through the
+final database and GDS; its placement, tree and global route are run
+17's. Final figures are on parasitics extracted with the kit's rules;
+the flow's own timing reports load both corners in one session, while
+sign-off times one corner a session. CI figures are from `.ci/run` on a
+clean checkout of commit 1efb7a9 (6 passed, 0 failed; the run shared the
+machine with detailed routing, so its time is not representative). The
+SRAM views are typical only, so every figure that passes through a
+macro is an estimate.
 
 | target | required | measured | source | state |
 |---|---|---|---|---|
-| clk_core | 900 MHz, setup at SS with 5% OCV and 33 ps | +63.7 ps placed; +23.5 ps after the tree and its repair; +17.4 ps after repair at global route | run 13 | met on estimates; not yet routed |
-| clk_cfg | 450 MHz, divided on the block, timed both ways | +531.6 ps at global route | run 13 | met on estimates |
-| clk_pix | 350 MHz, asynchronous | +726.3 ps at global route | run 13 | met on estimates |
-| scan_clk | 100 MHz, shift only | shift SDC read and checked by sign-off's early checks; not timed after the tree | CI | open |
-| hold at SS and FF, 10 ps | no negative slack | `clk_core` +7.8 ps at global route; with the fast corner alone after the tree (run 12): +10.0 ps on every clock | runs 12, 13 | met on estimates |
-| insertion delay | 350 ps clk_core and clk_pix, 420 ps clk_cfg | SS: 377.5, 142.0, 391.2 ps; FF: 264.5, 87.0, 269.0 ps | run 13, `make trunk-report` on cts.odb | clk_core open at SS |
-| skew per domain, regions included | 80 ps | SS: 42.4, 4.3, 6.9 ps; FF: 40.6, 3.4, 8.3 ps | run 13, `make trunk-report` | met on estimates |
-| port budgets | AXI 555 ps, egress 1.14 ns, AXI4-Lite 1.0 ns | in the SDC by `at_mean_arrival`; sign-off's sdc, constrained and exceptions checks pass | CI | not yet timed after routing |
-| SLVT share | at most 35% of cells | 21.5% placed, 22.9% after the tree | `scripts/clock_report.tcl`, run 13 | met |
-| gated clk_core flops | at least 90% | 95.0% (6,174 of 6,502) | `scripts/clock_report.tcl`, CI | met |
+| clk_core | 900 MHz, setup at SS with 5% OCV and 33 ps | +45.5 ps placed; +11.1 ps after the tree and its repair; -76.8 ps after repair at global route; -165.1 ps on 82 endpoints extracted | runs 17, 19 | open |
+| clk_cfg | 450 MHz, divided on the block, timed both ways | +117.6 ps extracted | run 19 | met in the flow's report |
+| clk_pix | 350 MHz, asynchronous | +822.7 ps extracted | run 19 | met in the flow's report |
+| scan_clk | 100 MHz, shift only | shift hold +10.0 ps, setup +6,973.8 ps after the scan-clock stage (estimate) | run 18 | met on estimates |
+| hold at SS and FF, 10 ps | no negative slack | `clk_core` -25.4 ps on 30 endpoints extracted | run 19 | open |
+| insertion delay | 350 ps clk_core and clk_pix, 420 ps clk_cfg | SS: 492.7, 126.9, 373.9 ps; FF: 372.2, 79.8, 251.0 ps | run 19, `make trunk-report` on final.odb | clk_core open |
+| skew per domain, regions included | 80 ps | SS: 207.5, 6.5, 15.5 ps; FF: 176.9, 6.6, 14.3 ps | run 19, `make trunk-report` | clk_core open |
+| port budgets | AXI 555 ps, egress 1.14 ns, AXI4-Lite 1.0 ns | in the SDC by `at_mean_arrival` | CI | see runs/signoff_run.rst |
+| SLVT share | at most 35% of cells | 21.9% of the final cells | `scripts/clock_report.tcl`, run 19 | met |
+| gated clk_core flops | at least 90% | 95.0% (6,174 of 6,502) | `scripts/clock_report.tcl`, run 19 | met |
 | outline | about 1.6:1, long side south, 54% | 235.44 x 146.88 um, 1.603, 53.8% | CI floorplan check | met |
-| routing layers | M1 to M7 | signals on M2 to M7, grid to M7; global route overflow 0 | CI floorplan check, run 13 | not yet routed in detail |
-| static IR drop | at most 3% per rail | not run | | open |
+| routing layers | M1 to M7 | signals on M2 to M7, grid to M7; global route overflow 0; 2,298 router markers after five passes | run 19 | open |
+| static IR drop | at most 3% per rail | see runs/signoff_run.rst | run 19 | open |
 | egress rate | 2 pixels per pixel clock | 2.000 | bench `test=workload` | met |
 | issue rate | one burst per 4 core cycles | 4.000 cycles per burst | bench `test=issue` | met |
-| size | about 50,000 placed instances | 51,109 placed cells at 4x2, the size nearest the estimate | CI, runs/transpose_size.rst | 2.2% over the estimate |
-| scan shift | every chain shifts | 16 chains of 157 to 552 flops pass | `make scan-sim`, CI | met on the placed database |
+| size | about 50,000 placed instances | 51,043 placed cells at 4x2, the size nearest the estimate; 56,380 after the tree and repairs | CI, run 19 | 2.1% over the estimate at placement |
+| scan shift | every chain shifts | 16 chains pass | `make scan-sim`, CI | met on the placed database |
 | reset | no control output unknown after reset | 600 core cycles checked | `make fourstate`, CI | met on the synthesized netlist |
-| hand-off | GDS, netlist, SDC, pin order, trunk report | SDC of both modes, the pin order and the trunk report; no GDS yet | | open |
+| hand-off | GDS, netlist, SDC, pin order, trunk report | GDS, netlist, SPEF and SDC of run 19 built by `make final`; the trunk report | run 19 | views not yet built |
 
 The testbench passes all twelve runs. Sign-off's coverage check gives
 99.9% of lines and 99.4% of branches, and the mutation check catches 26
@@ -67,12 +71,17 @@ change no output that a test can see:
 Sign-off's equivalence proofs of the survivors did not finish within its
 time limit, so none is set aside as proved.
 
-Sign-off's netlist and layout checks cannot run whole without a final
-database. Pointed at run 13's clock-tree database (`-D stage=cts`), its
-size, structure, equiv, crossings, placement, macros and grid checks
-pass, and its rtl check did not finish within its time limit. Every
-check that needs the routed layout stands in signoff/pending with its
-reason.
+Run 19's sign-off ran in parts: the function checks (lock, design,
+bench, coverage, mutants) pass; on the final database size, structure,
+equiv, crossings, gatesim, placement, grid, antenna (the kit has no
+antenna rules), power, corners and parasitics pass. slack (setup -165.1
+ps at SS, hold in both modes), electrical (slew on 1,174 pins, 47 ports
+without a buffer) and lvs (256 shorts where routing stopped) are open. The
+rest, and what was still running when this was written, are in
+[runs/signoff_run.rst](runs/signoff_run.rst) and signoff/pending. The
+rtl check cannot read this RTL within its limit: its reader maps the
+register arrays as memories, which alone took 32 minutes and wrote a
+4.6 GB netlist; the flow reads them as registers.
 
 ## RTL freeze
 
