@@ -58,7 +58,9 @@ sdc,
 levels,
 goals,
 faults
-ir, drc     running     still running
+ir          pass        2.42% (17.0 mV) static drop, fed over the M7 pins;
+                        103.7 mW, 90.3 mW of it the macros' stated power
+drc         running     still running
 rtl         open        its reader maps the register arrays as memories;
                         run alone, the read took 32 minutes (4.6 GB netlist)
 ==========  ==========  =====================================================

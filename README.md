@@ -48,7 +48,7 @@ macro is an estimate.
 | gated clk_core flops | at least 90% | 95.0% (6,174 of 6,502) | `scripts/clock_report.tcl`, run 19 | met |
 | outline | about 1.6:1, long side south, 54% | 235.44 x 146.88 um, 1.603, 53.8% | CI floorplan check | met |
 | routing layers | M1 to M7 | signals on M2 to M7, grid to M7; global route overflow 0; 2,298 router markers after five passes | run 19 | open |
-| static IR drop | at most 3% per rail | see runs/signoff_run.rst | run 19 | open |
+| static IR drop | at most 3% per rail | 2.42% (17.0 mV) at 103.7 mW, fed over the M7 pins | sign-off's ir, run 19 | met |
 | egress rate | 2 pixels per pixel clock | 2.000 | bench `test=workload` | met |
 | issue rate | one burst per 4 core cycles | 4.000 cycles per burst | bench `test=issue` | met |
 | size | about 50,000 placed instances | 51,043 placed cells at 4x2, the size nearest the estimate; 56,380 after the tree and repairs | CI, run 19 | 2.1% over the estimate at placement |
@@ -74,7 +74,7 @@ time limit, so none is set aside as proved.
 Run 19's sign-off ran in parts: the function checks (lock, design,
 bench, coverage, mutants) pass; on the final database size, structure,
 equiv, crossings, gatesim, placement, grid, antenna (the kit has no
-antenna rules), power, corners and parasitics pass. slack (setup -165.1
+antenna rules), power, ir (2.42% drop), corners and parasitics pass. slack (setup -165.1
 ps at SS, hold in both modes), electrical (slew on 1,174 pins, 47 ports
 without a buffer) and lvs (256 shorts where routing stopped) are open. The
 rest, and what was still running when this was written, are in
