@@ -143,7 +143,11 @@ Timing is repaired in a stage of its own after legalization
 (``resize``): ``repair_design`` with the scan enable's case analysis
 lifted, so that its 6,600 loads get a buffer tree, then
 ``repair_timing`` at both corners with a setup margin of 20 ps to cover
-the clock tree's skew. The clock tree starts from that database.
+the clock tree's skew. Before that, each load of a constant gets a tie
+cell of its own beside it (``repair_tie_fanout``): synthesis maps every
+constant to one tie cell, and in run 19 one ``TIEHI`` drove 106 pins
+across the die with 8.98 ns of slew. The clock tree starts from that
+database.
 
 Scan
 ~~~~
@@ -177,16 +181,21 @@ timing is reported at the slow corner with the estimated parasitics.
 Clock tree
 ----------
 
-``flow/hydrus_rpf/clock.tcl`` builds the ``clk_core`` trunk by hand from
-the core clock mux at the south pin: one ``BUFx16f`` root, then chains of
+``flow/hydrus_rpf/clock.tcl`` puts a ``BUFx12f`` between each clock port
+and its mux, as every switching port needs a buffer, and builds the
+``clk_core`` trunk by hand from the core clock mux at the south pin: one ``BUFx16f`` root, then chains of
 ``BUFx12f`` repeaters every 60 um along an L to a tap at the centroid of
 each region's registers, with the region's gate beside it. The gates are
 ``ICGx8DC``, the largest of the kit's clock gates with the same function
 as ``ICGx4``: the scheduler's gate drives four branch feeds, and an
 ``ICGx4`` there took 63 ps with a 139 ps output slew. The scheduler
 region is split in four by bisection, each quarter fed by a branch
-buffer. The ungated registers get a tap of their own and are split in
-four by location in the same way, and the divider sits at the
+buffer. Each branch's run starts at a ``BUFx12f`` of its own beside the
+gate, since the gate driving the four runs itself (320 um of wire) added
+84 to 122 ps over the estimate in run 19's extracted timing. The ungated
+registers get a tap of their own and are split in
+four by location in the same way, with a buffer for each run beside the
+tap, and the divider sits at the
 ``clk_cfg`` registers on its own tap. Trunk nets carry a rule of double
 width and spacing. The tree builder then builds a tree under each gate,
 branch and tap with ``-clk_nets``, and separate trees for ``clk_cfg``
@@ -200,9 +209,13 @@ there drives one pin and adds a known step; one after the driver drives
 the whole root net, macro feeds included, and added 50 ps to the banks'
 tree in one step.
 
-Macro clock pins are taken off before the tree is built. Each is then
-fed from its region's gated net through its own repeaters and a
-``BUFx6f`` at the pin, so the macros are clocked ahead of the registers
+Macro clock pins are taken off before the tree is built. The macros of
+each root net are then split by location into groups of up to four; each
+group hangs on a ``BUFx12f`` beside the root's driver, with repeaters to
+a buffer at the group's centroid, and each macro is fed from there through
+its own repeaters and a ``BUFx6f`` at the pin. The gate thus drives its
+tree and one pin for each group (run 19's banks' gate drove 17 loads and
+lost 94 ps in the extracted wire). The macros are clocked ahead of the registers
 and their registered inputs meet the macros' 50 ps hold without hold
 buffers. The nets from the divider to the ``clk_cfg`` buffer are kept
 from repair, and the divider's data loads (its own input and a scan
@@ -238,18 +251,25 @@ Routing and the final database
 15% of every layer's tracks kept for the detailed router and up to 20
 congestion iterations, and stops on any overflow. It then repairs
 setup and hold on the global route's parasitics and routes the changed
-nets again, and saves ``groute.odb``. ``route.tcl`` starts detailed
-routing from that database only when the worst setup slack is within
-``ROUTE_WNS_LIMIT`` (50 ps unless given), stops it after 24 passes, and
-adds filler cells.
+nets again, and saves ``groute.odb``. Repair removes some of the port
+buffers that placement put in (47 ports met logic directly in run 19), so
+a ``BUFx2`` goes at every port whose input loads or output driver are not
+all buffers or hold cells (``flow/lib/ports.tcl``; an inverter counts as
+logic there, though the sign-off counts it as a buffer). ``route.tcl``
+starts detailed routing from that database only when the worst setup
+slack is within ``ROUTE_WNS_LIMIT`` (150 ps unless given), stops it after
+``ROUTE_END_ITER`` + 1 passes (five unless given), saves
+``droute.odb``, and adds filler cells.
 
 ``make eco`` extracts the routed database in a session of its own
 (``extract.tcl``, since extraction drops the router's patches from the
 database that it reads), then ``eco.tcl`` reads that SPEF at both
-corners, removes the filler, repairs setup and then hold (``clk_cfg``
-endpoints left out, as before), legalizes the new and resized cells with
-every other cell locked, removes the wires of every net on a changed
-cell, and routes again.
+corners, removes the filler, gives each constant's load a tie of its
+own, repairs slew, capacitance and fan-out, then setup and hold
+(``clk_cfg`` endpoints left out, as before), buffers ports as above,
+legalizes the new and resized cells with every other cell locked,
+removes the wires of every net on a changed cell and of every net whose
+pins changed, and routes again for up to 25 passes.
 
 ``final.tcl`` starts from ``route.odb``, or from ``eco.odb`` with
 ``FINAL_FROM=eco``, writes the final database, DEF

@@ -7,7 +7,7 @@ KIT_GDS := $(foreach vt,L R SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 # cores for the back-end sessions, e.g. PIN="taskset -c 7-14"
 PIN ?=
-BACKEND_LIBS := flow/lib/report.tcl flow/lib/clock_tree.tcl
+BACKEND_LIBS := flow/lib/report.tcl flow/lib/clock_tree.tcl flow/lib/ports.tcl
 
 RESIZED := $(BUILD)/resize.odb
 TREE_DB := $(BUILD)/tree.odb
@@ -79,8 +79,10 @@ $(GROUTED): $(STAMPS)/groute
 
 # detailed routing starts only when setup at global route is within ROUTE_WNS_LIMIT ps, which the timing ECO
 # after it is to take up, and stops after ROUTE_END_ITER + 1 passes: the first full pass to a layout, however
-# unclean, for the whole sign-off run (runs/routing.rst)
-ROUTE_WNS_LIMIT ?= 100
+# unclean, for the whole sign-off run (runs/routing.rst). Run 20 reached -106.2 ps at global route on the
+# readout-to-scoreboard fault paths, where its repair had read +17.3 ps before the changed nets were routed again;
+# the ECO on run 19's routed database took the same paths from -153.6 to +5.0 ps
+ROUTE_WNS_LIMIT ?= 150
 ROUTE_END_ITER ?= 4
 $(ROUTED): $(STAMPS)/route
 	SDC=$(SDC) ROUTE_WNS_LIMIT=$(ROUTE_WNS_LIMIT) ROUTE_END_ITER=$(ROUTE_END_ITER) $(PIN) $(OPENROAD) $(BLOCK)/route.tcl > $(LOGS)/route.log 2>&1 \

@@ -250,3 +250,37 @@ estimate. A trial that let the tree builder use ``BUFx16f`` and
 358.9 ps), so the buffer list was kept. The figure from extracted
 parasitics, where the trunk runs on M6 and M7 at double width, is still
 to be taken.
+
+Extracted latency of run 19
+---------------------------
+
+On run 19's final database, with its extracted parasitics at SS, the
+scheduler's four trees had mean latencies of 391.6, 368.8, 443.2 and
+449.9 ps, the banks' tree 397.6 ps, and the tree stage's estimate for
+the same trees was 319.8 to 333.3 ps. The extra delay lay in a few
+nets, compared stage by stage along the latest register's clock path
+in both timings:
+
+========================  =========  ==========  =======================
+net                       estimate   extracted   what drives what
+========================  =========  ==========  =======================
+``clk_core_ss``           11 ps      122 ps      the scheduler's gate
+                                                 (ICGx8DC) drives four
+                                                 runs to its branch
+                                                 buffers, 320 um of wire
+                                                 and 60 fF
+``clk_core_rb``           12 ps      94 ps       the banks' gate drives
+                                                 its tree and a run to
+                                                 each of the banks'
+                                                 macro clock pins, 17
+                                                 loads
+``clk_core_free``         12 ps      35 ps       the ungated tap drives
+                                                 four runs
+========================  =========  ==========  =======================
+
+Cell delays agreed within a few picoseconds. The gates drove their runs
+directly, and the estimate misjudged those long nets with many pins. The
+tree stage now starts each run at a BUFx12f of its own beside the gate
+or tap, and puts the macros of a root net in groups of up to four, each
+on one buffer beside the root's driver and a run to a buffer at the
+group's centroid (run 20).

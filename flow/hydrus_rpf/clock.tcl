@@ -3,6 +3,7 @@ source [file dirname [info script]]/../lib/session.tcl
 source [file dirname [info script]]/../lib/report.tcl
 source [file dirname [info script]]/../lib/clock_tree.tcl
 source [file dirname [info script]]/../lib/clock_build.tcl
+source [file dirname [info script]]/../lib/ports.tcl
 set start [clock seconds]
 
 open_stage resize
@@ -45,6 +46,8 @@ move_inst [find_inst u_clk_ctrl.u_core_mux.u_mux] $core_xy
 move_inst [find_inst u_clk_ctrl.u_core_mux.u_select_inv] [offset $core_xy 1.5 0]
 move_inst [find_inst u_clk_ctrl.u_pix_mux.u_mux] $pix_xy
 foreach mux {core pix cfg} { swap_cell [find_inst u_clk_ctrl.u_${mux}_mux.u_mux] $mux_cell }
+# the clock ports meet their muxes through a buffer at the pin, as every switching port does
+buffer_bare_ports $tap_cell {clk_core clk_pix}
 
 # trunk root: the core mux drives one buffer, which drives the trunk taps
 set root_net [$block findNet clk_core_g]
@@ -84,11 +87,15 @@ foreach region [dict keys $clock_regions] {
   if {$levels == 0} {
     lappend tree_nets $gated_name
   } else {
+    # each part's run starts at a buffer of its own beside the gate: the gate drove the four runs itself in run 19,
+    # about 320 um of wire, which added 84 to 122 ps in the extracted timing over the placement estimate
     set part 0
     foreach group [bisect $sinks $levels] {
       foreach iterm $group { $iterm disconnect }
       set branch_xy [centroid $group]
-      set feed [repeater_chain $gated_net clk_branch_${region}_${part}_repeater $xy $branch_xy $repeater_step]
+      set fan [add_buffer clk_fan_${region}_$part $tap_cell $gated_net clk_fan_${region}_${part}_net \
+        [offset $xy 0 [expr {1.0 + $part}]]]
+      set feed [repeater_chain $fan clk_branch_${region}_${part}_repeater $xy $branch_xy $repeater_step]
       set branch [add_buffer clk_branch_${region}_$part $tap_cell $feed ${gated_name}_$part $branch_xy]
       foreach iterm $group { $iterm connect $branch }
       lappend tree_nets ${gated_name}_$part
@@ -156,7 +163,8 @@ set free_net [add_buffer clk_tap_free $tap_cell $feed clk_core_free $free_xy]
 set part 0
 foreach group [bisect $free_sinks 2] {
   set branch_xy [centroid $group]
-  set feed [repeater_chain $free_net clk_branch_free_${part}_repeater $free_xy $branch_xy $repeater_step]
+  set fan [add_buffer clk_fan_free_$part $tap_cell $free_net clk_fan_free_${part}_net [offset $free_xy 0 [expr {1.0 + $part}]]]
+  set feed [repeater_chain $fan clk_branch_free_${part}_repeater $free_xy $branch_xy $repeater_step]
   set branch [add_buffer clk_branch_free_$part $tap_cell $feed clk_core_free_$part $branch_xy]
   foreach iterm $group { $iterm connect $branch }
   lappend tree_nets clk_core_free_$part
@@ -188,21 +196,40 @@ set_propagated_clock [all_clocks]
 # macro clock pins are fed from their tree's root, through repeaters to a buffer of their own at the pin, so that
 # they are clocked ahead of the registers; their inputs are registered beside them and need about 50 ps of hold,
 # which an early clock gives without hold buffers on nets that also carry setup paths
+# In run 19 each macro's run left the root net itself, and the rob banks' gate drove 18 pins: 94 ps of extracted wire
+# delay before its registers' tree, against 12 ps estimated. The macros on a root net now go in groups of up to four by
+# location, each group on a buffer beside the root's driver and a run to a buffer at the group's centroid.
 set macro_buffer_cell BUFx6f_ASAP7_75t_SL
 set macro_index 0
+set macro_groups [dict create]
 foreach pair $macro_pins {
   lassign $pair iterm net_name
-  lassign [$iterm getAvgXY] found mx my
-  if {!$found} { lassign [[$iterm getInst] getLocation] mx my }
+  dict lappend macro_groups $net_name $iterm
+}
+set group_index 0
+dict for {net_name iterms} $macro_groups {
   set root [$block findNet $net_name]
   set root_xy [[[$root getFirstOutput] getInst] getLocation]
-  set macro_box [[$iterm getInst] getBBox]
-  set buffer_x [expr {$mx <= ([$macro_box xMin] + [$macro_box xMax]) / 2 ? [$macro_box xMin] - round(($macro_halo + 1.0) * $dbu) \
-    : [$macro_box xMax] + round(($macro_halo + 0.5) * $dbu)}]
-  set feed [repeater_chain $root clk_macro_${macro_index}_repeater $root_xy [list $buffer_x $my] $repeater_step]
-  set output [add_buffer clk_macro_$macro_index $macro_buffer_cell $feed clk_macro_${macro_index}_net [list $buffer_x $my]]
-  $iterm connect $output
-  incr macro_index
+  set levels [expr {int(ceil(log(max(1.0, [llength $iterms] / 4.0)) / log(2)))}]
+  foreach group [bisect $iterms $levels] {
+    set group_xy [centroid $group]
+    set fan [add_buffer clk_macro_fan_$group_index $repeater_cell $root clk_macro_fan_${group_index}_net \
+      [offset $root_xy 0 [expr {-1.0 - ($group_index % 4)}]]]
+    set feed [repeater_chain $fan clk_macro_group_${group_index}_repeater $root_xy $group_xy $repeater_step]
+    set group_net [add_buffer clk_macro_group_$group_index $repeater_cell $feed clk_macro_group_${group_index}_net $group_xy]
+    foreach iterm $group {
+      lassign [$iterm getAvgXY] found mx my
+      if {!$found} { lassign [[$iterm getInst] getLocation] mx my }
+      set macro_box [[$iterm getInst] getBBox]
+      set buffer_x [expr {$mx <= ([$macro_box xMin] + [$macro_box xMax]) / 2 ? [$macro_box xMin] - round(($macro_halo + 1.0) * $dbu) \
+        : [$macro_box xMax] + round(($macro_halo + 0.5) * $dbu)}]
+      set feed [repeater_chain $group_net clk_macro_${macro_index}_repeater $group_xy [list $buffer_x $my] $repeater_step]
+      set output [add_buffer clk_macro_$macro_index $macro_buffer_cell $feed clk_macro_${macro_index}_net [list $buffer_x $my]]
+      $iterm connect $output
+      incr macro_index
+    }
+    incr group_index
+  }
 }
 
 # balance the clk_core trees: delay buffers ahead of the driver of each tree whose registers are early, on the

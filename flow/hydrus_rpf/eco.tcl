@@ -1,6 +1,7 @@
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/../lib/session.tcl
 source [file dirname [info script]]/../lib/report.tcl
+source [file dirname [info script]]/../lib/ports.tcl
 set start [clock seconds]
 
 # Timing repair on the routed database, timed on parasitics extracted from its wires: cells are resized or
@@ -24,12 +25,28 @@ proc cell_state {} {
   return $state
 }
 
+# the pins on each signal net, so that every net whose connections change loses its wires
+proc net_state {} {
+  set state [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set pins [lmap iterm [$net getITerms] {expr {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}}]
+    lappend pins {*}[lmap bterm [$net getBTerms] {$bterm getName}]
+    dict set state [$net getName] [lsort $pins]
+  }
+  return $state
+}
+
 # the incremental global router needs a global route of its own in this session, with the same reserve as before
 remove_fillers
 set_global_routing_layer_adjustment [join $routing_layers -] 0.15
 global_route -congestion_iterations 20 -allow_congestion
 set before [cell_state]
+set nets_before [net_state]
 global_route -start_incremental
+# a tie of its own beside each load, then slew, capacitance and fan-out, then setup
+split_ties {TIEHIx1_ASAP7_75t_L H TIELOx1_ASAP7_75t_L L}
+repair_design
 repair_timing -setup -setup_margin 5 -max_passes 40 -skip_last_gasp
 # with both corners in one session, clk_cfg hold reads about 200 ps worse than with the fast corner alone, which is
 # how sign-off times it; those endpoints are left out here as in the earlier repairs
@@ -38,6 +55,7 @@ if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 2} message]} 
   puts "eco: hold repair stopped: $message"
 }
 unset_path_exceptions -hold -to [get_clocks clk_cfg]
+buffer_bare_ports BUFx2_ASAP7_75t_R
 
 # only new and resized cells move into legal places
 set repaired [cell_state]
@@ -64,6 +82,12 @@ foreach name $changed {
   foreach iterm [[$block findInst $name] getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set nets [$net getName] $net }
+  }
+}
+# and every net whose pins changed, such as a tie's or a port's, whose cells may have gone
+dict for {name pins} [net_state] {
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+    dict set nets $name [$block findNet $name]
   }
 }
 foreach net [dict values $nets] {

@@ -1,6 +1,7 @@
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/../lib/session.tcl
 source [file dirname [info script]]/../lib/report.tcl
+source [file dirname [info script]]/../lib/ports.tcl
 set start [clock seconds]
 
 # the tree is built, so the SDC's port budgets follow it
@@ -47,6 +48,8 @@ if {[catch {repair_timing -hold -hold_margin 10 -allow_setup_violations -max_buf
   puts "route: hold repair stopped: $message"
 }
 unset_path_exceptions -hold -to [get_clocks clk_cfg]
+# repair takes out some of the port buffers that placement put in (run 19: 47 ports met logic directly)
+buffer_bare_ports BUFx2_ASAP7_75t_R
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

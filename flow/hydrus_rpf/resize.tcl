@@ -1,10 +1,12 @@
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/../lib/session.tcl
 source [file dirname [info script]]/../lib/report.tcl
+source [file dirname [info script]]/../lib/ports.tcl
 set start [clock seconds]
 
 open_stage place
 set_routing_layers -signal [join $routing_layers -] -clock [join $clock_routing_layers -]
+split_ties {TIEHIx1_ASAP7_75t_L H TIELOx1_ASAP7_75t_L L}
 estimate_parasitics -placement
 
 # scan_en is held by case analysis in both modes, so repair_design leaves its 7,000 loads on one driver; the case
