@@ -269,10 +269,16 @@ own, repairs slew, capacitance and fan-out, then setup and hold
 (``clk_cfg`` endpoints left out, as before), buffers ports as above,
 legalizes the new and resized cells with every other cell locked,
 removes the wires of every net on a changed cell and of every net whose
-pins changed, and routes again for up to 25 passes.
+pins changed, and routes again. The router's first pass goes over the
+whole block again, so the ECO's routing is bounded like the first one, at
+``ECO_END_ITER`` + 1 passes (five unless given).
 
 ``final.tcl`` starts from ``route.odb``, or from ``eco.odb`` with
-``FINAL_FROM=eco``, writes the final database, DEF
+``FINAL_FROM=eco``, gives each port's net the port's name
+(``flow/lib/port_nets.tcl``: a port buffer leaves the port on a new net
+and the old net, named after the port, inside, and a netlist written so
+shorts the buffer; sign-off's equivalence check found 171 such loops in
+run 20's first final netlist), writes the final database, DEF
 and netlist, extracts parasitics with the platform's rules into one SPEF
 per corner, and reports the extracted timing. ``make gds`` streams the DEF with the
 platform's layer map. The four fake macros have no layout and stay empty

@@ -49,11 +49,11 @@ $(STAMPS)/groute: FORCE $(CTS_DB)
 $(STAMPS)/route: FORCE $(GROUTED)
 	@scripts/stamp.sh $@ $(GROUTED) $(SESSION) $(BACKEND_LIBS) $(SDC) $(BLOCK)/route.tcl -vlimit=$(ROUTE_WNS_LIMIT) -vpasses=$(ROUTE_END_ITER)
 $(STAMPS)/eco: FORCE $(ROUTED)
-	@scripts/stamp.sh $@ $(ROUTED) $(SESSION) $(BACKEND_LIBS) $(SDC) $(BLOCK)/extract.tcl $(BLOCK)/eco.tcl
+	@scripts/stamp.sh $@ $(ROUTED) $(SESSION) $(BACKEND_LIBS) $(SDC) $(BLOCK)/extract.tcl $(BLOCK)/eco.tcl -vpasses=$(ECO_END_ITER)
 # the final database comes from the routed one unless FINAL_FROM=eco names the timing ECO's
 FINAL_FROM ?= route
 $(STAMPS)/final: FORCE $(BUILD)/$(FINAL_FROM).odb
-	@scripts/stamp.sh $@ $(BUILD)/$(FINAL_FROM).odb $(SESSION) $(BACKEND_LIBS) $(SDC) $(BLOCK)/final.tcl
+	@scripts/stamp.sh $@ $(BUILD)/$(FINAL_FROM).odb $(SESSION) $(BACKEND_LIBS) $(SDC) $(BLOCK)/final.tcl flow/lib/port_nets.tcl
 
 $(RESIZED): $(STAMPS)/resize
 	@mkdir -p $(LOGS)
@@ -89,11 +89,13 @@ $(ROUTED): $(STAMPS)/route
 	  || (tail -20 $(LOGS)/route.log; false)
 	@cat $(REPORTS)/route_violations.txt $(REPORTS)/route_slack.txt
 
-# timing repair on the routed database, timed on its extracted parasitics
+# timing repair on the routed database, timed on its extracted parasitics; its detailed routing stops after
+# ECO_END_ITER + 1 passes
+ECO_END_ITER ?= 4
 $(ECO_DB): $(STAMPS)/eco
 	EXTRACT_STAGE=route $(PIN) $(OPENROAD) $(BLOCK)/extract.tcl > $(LOGS)/extract_route.log 2>&1 \
 	  || (tail -20 $(LOGS)/extract_route.log; false)
-	SDC=$(SDC) $(PIN) $(OPENROAD) $(BLOCK)/eco.tcl > $(LOGS)/eco.log 2>&1 || (tail -20 $(LOGS)/eco.log; false)
+	SDC=$(SDC) ECO_END_ITER=$(ECO_END_ITER) $(PIN) $(OPENROAD) $(BLOCK)/eco.tcl > $(LOGS)/eco.log 2>&1 || (tail -20 $(LOGS)/eco.log; false)
 	@cat $(REPORTS)/eco_slack_before.txt $(REPORTS)/eco_violations.txt $(REPORTS)/eco_slack.txt
 
 $(FINAL): $(STAMPS)/final

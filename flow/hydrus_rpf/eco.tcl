@@ -97,8 +97,10 @@ foreach net [dict values $nets] {
 puts "eco: [llength $changed] cells changed, [dict size $nets] nets to route again"
 global_route -end_incremental
 
+# the router's first pass goes over the whole block again (run 20a: 36,921 markers at 80% of it), so the ECO is
+# bounded like the first route
 utl::teeStringBegin
-detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 24 -verbose 1
+detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $::env(ECO_END_ITER) -verbose 1
 set violations [lindex [regexp -all -inline {Number of violations = (\d+)} [utl::teeStringEnd]] end]
 set handle [open $report_dir/eco_violations.txt w]
 puts $handle "changed_cells [llength $changed]"

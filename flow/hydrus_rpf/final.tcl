@@ -1,11 +1,13 @@
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/../lib/session.tcl
 source [file dirname [info script]]/../lib/report.tcl
+source [file dirname [info script]]/../lib/port_nets.tcl
 set start [clock seconds]
 
 set ::clock_tree_built 1
 # the routed database, or the one after the timing ECO (FINAL_FROM=eco)
 open_stage $::env(FINAL_FROM)
+name_port_nets
 
 # database, DEF and netlist go out before extraction, which drops the router's patches
 save_stage final
