@@ -284,3 +284,38 @@ tree stage now starts each run at a BUFx12f of its own beside the gate
 or tap, and puts the macros of a root net in groups of up to four, each
 on one buffer beside the root's driver and a run to a buffer at the
 group's centroid (run 20).
+
+Run 20: buffered runs, extracted
+--------------------------------
+
+With a buffer at the start of every run, run 20's tree read 368.5 ps of
+``clk_core`` insertion and 55.0 ps of skew at SS on the tree stage's
+estimate (``make trunk-report`` on cts.odb; 265.1 and 44.2 ps at FF).
+On the final database's extracted parasitics ``make trunk-report
+TRUNK_STAGE=final`` gives:
+
+========  ===================  ===================
+corner    clk_core insertion   clk_core skew
+========  ===================  ===================
+SS        421.4 ps             134.8 ps
+FF        303.8 ps             107.9 ps
+========  ===================  ===================
+
+against 492.7 and 207.5 ps at SS in run 19. ``clk_cfg`` (399.2 ps at SS)
+and ``clk_pix`` (139.0 ps) meet their limits, with skews of 15.2 and 6.2
+ps. The wt, rp, rb, ro and ungated trees lie between 286.7 and
+353.4 ps at SS; the scheduler's third and fourth quarters set the figure
+(means 403.0 and 359.3 ps, latest 421.4 ps). The same stage-by-stage
+comparison finds the rest in routed length:
+
+* the run from the scheduler's gate to its third quarter's branch spans
+  59 um and was routed in 180 um (109 um of it on M5, around the
+  congestion below the banks): 60 ps extracted against 7 ps estimated;
+* the tree builder's upper nets in the same quarters took 25 and 31 ps
+  against 10 and 11 ps estimated.
+
+Cell delays again agreed within a few picoseconds. The repeater step is
+60 um, so a run of up to 60 um has no repeater however it is routed.
+Not yet tried: repeaters every 30 um, the trunk's double-width rule on
+the branch runs, and balancing the trees on extracted parasitics in the
+ECO stage. ``clk_core`` insertion and skew stay open with these figures.

@@ -180,3 +180,44 @@ figures as run 17's first five passes. The markers left::
 
 The routed database has 56,380 cells without fill (7,130.8 um2, 59.2%
 of the core with the macros) and 707,559 um of signal wire.
+
+Timing ECO trial on run 19 (run 20a)
+------------------------------------
+
+``eco.tcl`` ran on run 19's routed database (7 threads), timed on the
+parasitics that ``extract.tcl`` wrote from it. It gave each of the 166
+constant loads a tie of its own, repaired slew on 250 nets (247
+buffers), took setup from -153.6 to +5.0 ps on its estimate of the
+changed nets (167 cells resized), put in 98 hold buffers, and buffered
+216 ports: the flow counts an inverter at a port as logic, though
+sign-off counts it as a buffer and flagged only 47. Of 867 changed cells,
+1,606 nets lost their wires. The detailed router's first pass then went
+over the whole block again (45,850 markers), and the next two left
+20,582 and 18,011. The run was stopped there to free the cores for run
+20's ECO, so it reached no database; the ECO's routing is now bounded at
+five passes like the first route.
+
+Run 20
+------
+
+Run 20 started from run 17's placement at the resize stage, with split
+ties, port buffers and the new clock runs. Global routing removed its
+overflow in 18 extra rounds. Repair at global route read +17.3 ps of
+setup before the changed nets were routed again, and -106.2 ps on 44
+endpoints after (readout to scoreboard fault paths, where wires of 24 fF
+on ``OAI22x1`` outputs slowed the last gates); hold read -43.6 ps on 15.
+Detailed routing therefore started under a limit of 150 ps and ran five
+passes on 8 threads in 98 minutes: 40,633, 16,623, 15,240, 4,308 and
+2,654 markers. The markers left::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6
+    CutSpcTbl            0      0      0      0     80      0     37      0      4      0      4
+    EOL                  0    147      0     84      0     53      0      5      0      5      0
+    Metal Spacing       30     94      0    104      0     38      0      5      0      7      0
+    Recheck              0      4      0      2      0      0      0      0      0      0      0
+    Rect Only            0      0      0      0      0     27      0     72      0      3      0
+    Short                0    375     19    157      0    109      4     22      1     13      0
+    eolKeepOut           0    525      0    276      0    279      0     45      0     24      0
+
+The routed database has 56,068 cells without fill (7,102.2 um2, 59.1%
+of the core with the macros) and 706,122 um of signal wire.

@@ -37,6 +37,10 @@ run   RTL         size       stage        WNS (ps)    TNS (ps)      hold (ps)   
 18    0e64094     4x2        global       -254.2      -2,266        -139.8      0, then   \-     \-            routing (density 0.50)
                              route                                              failed
 19    0e64094     4x2        final        -165.1      -4,578        -25.4       0         2,298  7,131 um2     routing, signoff_run
+20a   0e64094     4x2        ECO trial    \-          \-            \-          \-        \-     \-            routing (ECO on run 19)
+                             stopped
+20    0e64094     4x2        final        -206.9      -10,121       -35.5       0         2,654  7,102 um2     clock_tree, routing,
+                                                                                                               signoff_run
 ====  ==========  =========  ===========  ==========  ============  ==========  ========  =====  ============  ===========================
 
 WNS and TNS are for ``clk_core``; ``clk_cfg`` and ``clk_pix`` met their
@@ -53,7 +57,12 @@ at 0.62. Run 18's figures are before repair at global route, whose
 reroute then failed with congestion. Run 17's detailed route (1,170
 markers after seven passes) was lost at the fill; run 19 routed its
 global-route database again in five passes and went on to the final
-database, GDS and sign-off, and its figures are extracted. Hold in runs 1 to 9
+database, GDS and sign-off, and its figures are extracted. Run 20a was
+the timing ECO on run 19's routed database, stopped in its third routing
+pass (18,011 markers) to free the cores for run 20. Run 20 rebuilt run 17's placement from
+the resize stage with split ties, port buffers and a buffer at the start
+of every clock run; its figures are extracted from the routed database
+before any ECO. Hold in runs 1 to 9
 is the placed, ideal-clock figure, which the tree's repair takes up. In
 runs 10 to 12 it is ``clk_core`` hold after that repair. Trial syntheses of the
 transpose block sizes are in transpose_size.rst. The clock trunk and

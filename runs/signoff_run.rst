@@ -1,5 +1,77 @@
+Sign-off runs
+=============
+
+Sign-off of run 20
+------------------
+
+Run 20's final database, GDS and synthesized netlist were judged by one
+whole ``signoff run signoff/hydrus_rpf.toml -j 7`` on cores of their own
+(``build/signoff_r20``, 40 minutes), beside run 21's ECO. The first
+attempt was stopped when its equivalence check found 171 loops in the
+final netlist: the port buffers had left each buffered port on a new net
+and the old net, with the port's name, inside, so that the written
+netlist shorted each buffer. ``final.tcl`` now names each port's net
+after its port, and the final database was written again before this
+run. Verdict: SIGNOFF FAIL, 21 passed; record failed because the run was
+made without ``--record``; the rest below.
+
+=============  ==========  =====================================================
+check          result      figure or cause
+=============  ==========  =====================================================
+lock           pass
+design         pass
+bench          pass        17 of 17 items
+coverage       pass
+mutants        pass        86.7% (26 of 30), 95.0% in control logic; the
+                           survivors' equivalence proofs did not finish
+size           pass        41,433 logic cells
+structure      pass
+equiv          pass        compared with scan_en = 0
+crossings      pass
+gatesim        pass        24 of 24 items
+placement      pass
+macros         pass
+grid           pass
+power          pass        103.6 mW, 90.3 mW of it the macros' stated power
+ir             pass        2.24% (15.7 mV), fed over the M7 pins
+corners        pass
+parasitics     pass
+sdc            pass
+constrained    pass
+exceptions     pass
+goals          pass
+antenna        N/A         the kit has no antenna rules
+frozen,        N/A         nothing is frozen, rebuilt, hardened or listed
+rebuilt,
+levels,
+faults
+slack          open        setup func SS -206.9 ps on 109 endpoints (TT +116.4,
+                           FF +176.1); hold func -21.9/-22.3/-35.5 ps at
+                           SS/TT/FF; hold shift -19.4/-21.8/-51.7 ps
+clocks         open        port registers up to 141.3 ps from the mean at SS
+                           (limit 55.6 ps), 12 of 234, the earliest the
+                           clk_cfg divider; clock pin slew 103.4 ps at TT
+                           (limit 60 ps) on 29 of 6,902 pins
+electrical     open        slew over 320 ps on 1,099 pins at SS, worst 0.879 ns
+                           on test_mode's net (held by case analysis, so
+                           repair leaves it); one pin at 51.1 fF against
+                           46.08 fF; every port has a buffer
+routing        open        2,649 router markers
+drc            open        256 violations, among them the clock trunk's
+                           double-width wires (M4 to M7 widths may not be an
+                           even multiple of the minimum)
+lvs            open        257 shorts where routing stopped
+rtl            open        its yosys grew to 17.8 GB and was killed for
+                           memory; see signoff/pending
+record         fail        the run was made without ``--record``
+=============  ==========  =====================================================
+
+The first attempt at run 21's ECO, which ran beside this sign-off, was
+killed for memory (14.2 GB) a few minutes before the rtl check's yosys,
+and was started again.
+
 Sign-off of run 19
-==================
+------------------
 
 Run 19's final database (``build/hydrus_rpf/final.odb``, its GDS and the
 synthesized netlist) was judged by ``signoff run signoff/hydrus_rpf.toml``

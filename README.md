@@ -10,23 +10,25 @@ timing and the IR-drop limit is not shared out. The specification
 is in [doc/specification.rst](doc/specification.rst), the ports and
 registers in [doc/interface.rst](doc/interface.rst).
 
-![final hydrus_rpf, run 19](runs/hydrus_rpf_final.png)
+![final hydrus_rpf, run 20](runs/hydrus_rpf_final.png)
 
 The design is **not signed off**. CI takes the block through synthesis,
-floorplan and placement. Outside CI, run 19 took the RTL of this commit
-through placement, the clock tree, global routing and five passes of
-detailed routing, which left 2,298 router markers, to a final database.
-Sign-off's function checks pass on it; the results of its layout and
-timing checks are in [runs/signoff_run.rst](runs/signoff_run.rst), and
-every miss stands in signoff/pending. `clk_core` misses its insertion
-delay limit at SS.
+floorplan and placement. Outside CI, run 20 took the RTL of this commit
+from run 17's placement through the clock tree, global routing and five
+passes of detailed routing, which left 2,654 router markers, to a final
+database and GDS. The whole `signoff run` on it ends SIGNOFF FAIL: 21
+checks pass, rtl, routing, drc, lvs, slack, clocks and electrical are
+open with the figures in signoff/pending, and record failed in that run,
+which was made without `--record` (see
+[runs/signoff_run.rst](runs/signoff_run.rst)). `clk_core` misses its
+insertion delay and skew limits and its setup at SS.
 
 ## Targets
 
 Figures come from the runs named in [runs/runs.rst](runs/runs.rst). Run
-19 is this commit's RTL and flow (RTL frozen at 0e64094) through the
-final database and GDS; its placement, tree and global route are run
-17's. Final figures are on parasitics extracted with the kit's rules;
+20 is this commit's RTL and flow (RTL frozen at 0e64094) through the
+final database and GDS, started from run 17's placement at the resize
+stage; runs 17 and 19 are the earlier flow. Final figures are on parasitics extracted with the kit's rules;
 the flow's own timing reports load both corners in one session, while
 sign-off times one corner a session. CI figures are from `.ci/run` on a
 clean checkout of commit 1efb7a9 (6 passed, 0 failed; the run shared the
@@ -36,25 +38,25 @@ macro is an estimate.
 
 | target | required | measured | source | state |
 |---|---|---|---|---|
-| clk_core | 900 MHz, setup at SS with 5% OCV and 33 ps | +45.5 ps placed; +11.1 ps after the tree and its repair; -76.8 ps after repair at global route; -165.1 ps on 82 endpoints extracted | runs 17, 19 | open |
-| clk_cfg | 450 MHz, divided on the block, timed both ways | +117.6 ps extracted | run 19 | met in the flow's report |
-| clk_pix | 350 MHz, asynchronous | +822.7 ps extracted | run 19 | met in the flow's report |
+| clk_core | 900 MHz, setup at SS with 5% OCV and 33 ps | +45.5 ps placed (run 17); +23.0 ps after the tree and its repair; -106.2 ps at global route; -206.9 ps on 109 endpoints in sign-off's timing | run 20 | open |
+| clk_cfg | 450 MHz, divided on the block, timed both ways | +513.8 ps extracted | run 20 | met in the flow's report |
+| clk_pix | 350 MHz, asynchronous | +847.5 ps extracted | run 20 | met in the flow's report |
 | scan_clk | 100 MHz, shift only | shift hold +10.0 ps, setup +6,973.8 ps after the scan-clock stage (estimate) | run 18 | met on estimates |
-| hold at SS and FF, 10 ps | no negative slack | `clk_core` -25.4 ps on 30 endpoints extracted | run 19 | open |
-| insertion delay | 350 ps clk_core and clk_pix, 420 ps clk_cfg | SS: 492.7, 126.9, 373.9 ps; FF: 372.2, 79.8, 251.0 ps | run 19, `make trunk-report` on final.odb | clk_core open |
-| skew per domain, regions included | 80 ps | SS: 207.5, 6.5, 15.5 ps; FF: 176.9, 6.6, 14.3 ps | run 19, `make trunk-report` | clk_core open |
+| hold at SS and FF, 10 ps | no negative slack | sign-off: func -35.5 ps at FF on 23 endpoints; shift -51.7 ps at FF on 210 | run 20 | open |
+| insertion delay | 350 ps clk_core and clk_pix, 420 ps clk_cfg | SS: 421.4, 139.0, 399.2 ps; FF: 303.8, 87.9, 265.0 ps | run 20, `make trunk-report TRUNK_STAGE=final` | clk_core open at SS |
+| skew per domain, regions included | 80 ps | SS: 134.8, 6.2, 15.2 ps; FF: 107.9, 6.2, 14.1 ps | run 20, `make trunk-report TRUNK_STAGE=final` | clk_core open |
 | port budgets | AXI 555 ps, egress 1.14 ns, AXI4-Lite 1.0 ns | in the SDC by `at_mean_arrival` | CI | see runs/signoff_run.rst |
-| SLVT share | at most 35% of cells | 21.9% of the final cells | `scripts/clock_report.tcl`, run 19 | met |
-| gated clk_core flops | at least 90% | 95.0% (6,174 of 6,502) | `scripts/clock_report.tcl`, run 19 | met |
+| SLVT share | at most 35% of cells | 22.1% of the final cells | `scripts/clock_report.tcl`, run 20 | met |
+| gated clk_core flops | at least 90% | 95.0% (6,174 of 6,502) | `scripts/clock_report.tcl`, run 20 | met |
 | outline | about 1.6:1, long side south, 54% | 235.44 x 146.88 um, 1.603, 53.8% | CI floorplan check | met |
-| routing layers | M1 to M7 | signals on M2 to M7, grid to M7; global route overflow 0; 2,298 router markers after five passes | run 19 | open |
-| static IR drop | at most 3% per rail | 2.42% (17.0 mV) at 103.7 mW, fed over the M7 pins | sign-off's ir, run 19 | met |
+| routing layers | M1 to M7 | signals on M2 to M7, grid to M7; global route overflow 0; 2,654 router markers after five passes | run 20 | open |
+| static IR drop | at most 3% per rail | 2.24% (15.7 mV) at 103.6 mW, fed over the M7 pins | sign-off's ir, run 20 | met |
 | egress rate | 2 pixels per pixel clock | 2.000 | bench `test=workload` | met |
 | issue rate | one burst per 4 core cycles | 4.000 cycles per burst | bench `test=issue` | met |
-| size | about 50,000 placed instances | 51,043 placed cells at 4x2, the size nearest the estimate; 56,380 after the tree and repairs | CI, run 19 | 2.1% over the estimate at placement |
+| size | about 50,000 placed instances | 51,043 placed cells at 4x2, the size nearest the estimate; 56,068 after the tree and repairs | CI, run 20 | 2.1% over the estimate at placement |
 | scan shift | every chain shifts | 16 chains pass | `make scan-sim`, CI | met on the placed database |
 | reset | no control output unknown after reset | 600 core cycles checked | `make fourstate`, CI | met on the synthesized netlist |
-| hand-off | GDS, netlist, SDC, pin order, trunk report | GDS, netlist, SPEF and SDC of run 19 built by `make final`; the trunk report | run 19 | views not yet built |
+| hand-off | GDS, netlist, SDC, pin order, trunk report | GDS, netlist, SPEF and SDC of run 20 built by `make final`; the trunk report | run 20 | views not yet built |
 
 The testbench passes all twelve runs. Sign-off's coverage check gives
 99.9% of lines and 99.4% of branches, and the mutation check catches 26
@@ -71,17 +73,22 @@ change no output that a test can see:
 Sign-off's equivalence proofs of the survivors did not finish within its
 time limit, so none is set aside as proved.
 
-Run 19's sign-off ran in parts: the function checks (lock, design,
-bench, coverage, mutants) pass; on the final database size, structure,
-equiv, crossings, gatesim, placement, grid, antenna (the kit has no
-antenna rules), power, ir (2.42% drop), corners and parasitics pass. slack (setup -165.1
-ps at SS, hold in both modes), electrical (slew on 1,174 pins, 47 ports
-without a buffer) and lvs (256 shorts where routing stopped) are open. The
-rest, and what was still running when this was written, are in
-[runs/signoff_run.rst](runs/signoff_run.rst) and signoff/pending. The
-rtl check cannot read this RTL within its limit: its reader maps the
-register arrays as memories, which alone took 32 minutes and wrote a
-4.6 GB netlist; the flow reads them as registers.
+Run 20's whole sign-off (`signoff run signoff/hydrus_rpf.toml`, one run
+on 7 cores, 40 minutes) passes lock, design, bench, coverage, mutants,
+size, structure, equiv, crossings, gatesim, placement, macros, grid,
+power, ir (2.24% drop), corners, parasitics, sdc, constrained,
+exceptions and goals; antenna (the kit has no antenna rules), frozen,
+rebuilt, levels and faults have nothing to judge. Open: slack (setup
+-206.9 ps at SS, hold in both modes), clocks (port registers up to
+141.3 ps from the mean against 55.6 ps; clock pin slew 103.4 ps at TT
+against 60 ps), electrical (slew on 1,099 pins at SS, most on
+`test_mode`'s net and the scoreboard's fault flags), routing (2,649
+markers), drc (256 violations) and lvs (257 shorts where routing
+stopped). The rtl check cannot read this RTL: its reader maps the
+register arrays as memories, which alone took 32 minutes and a 4.6 GB
+netlist in run 19, and in run 20 its process grew to 17.8 GB beside the
+other checks and was killed for memory; the flow reads the arrays as
+registers. Details are in [runs/signoff_run.rst](runs/signoff_run.rst).
 
 ## RTL freeze
 
