@@ -13,7 +13,11 @@ and the old net, with the port's name, inside, so that the written
 netlist shorted each buffer. ``final.tcl`` now names each port's net
 after its port, and the final database was written again before this
 run. Verdict: SIGNOFF FAIL, 21 passed; record failed because the run was
-made without ``--record``; the rest below.
+made without ``--record``; the rest below. The same run again with
+``--record`` (``build/signoff_r20rec``, 37 minutes) gave the same
+results for every check, wrote runs/signoff.csv, and ended SIGNOFF OPEN:
+every failure is on the pending list. Its rtl check's yosys was again
+killed for memory (18.2 GB), while the ECO beside it was kept.
 
 =============  ==========  =====================================================
 check          result      figure or cause
@@ -63,7 +67,8 @@ drc            open        256 violations, among them the clock trunk's
 lvs            open        257 shorts where routing stopped
 rtl            open        its yosys grew to 17.8 GB and was killed for
                            memory; see signoff/pending
-record         fail        the run was made without ``--record``
+record         fail        the run was made without ``--record``; N/A in the
+                           recording run, which wrote the figures
 =============  ==========  =====================================================
 
 The first attempt at run 21's ECO, which ran beside this sign-off, was

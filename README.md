@@ -16,10 +16,9 @@ The design is **not signed off**. CI takes the block through synthesis,
 floorplan and placement. Outside CI, run 20 took the RTL of this commit
 from run 17's placement through the clock tree, global routing and five
 passes of detailed routing, which left 2,654 router markers, to a final
-database and GDS. The whole `signoff run` on it ends SIGNOFF FAIL: 21
-checks pass, rtl, routing, drc, lvs, slack, clocks and electrical are
-open with the figures in signoff/pending, and record failed in that run,
-which was made without `--record` (see
+database and GDS. The whole `signoff run --record` on it ends SIGNOFF
+OPEN: 21 checks pass, and rtl, routing, drc, lvs, slack, clocks and
+electrical are open with the figures in signoff/pending (see
 [runs/signoff_run.rst](runs/signoff_run.rst)). `clk_core` misses its
 insertion delay and skew limits and its setup at SS.
 
@@ -73,8 +72,8 @@ change no output that a test can see:
 Sign-off's equivalence proofs of the survivors did not finish within its
 time limit, so none is set aside as proved.
 
-Run 20's whole sign-off (`signoff run signoff/hydrus_rpf.toml`, one run
-on 7 cores, 40 minutes) passes lock, design, bench, coverage, mutants,
+Run 20's whole sign-off (`signoff run signoff/hydrus_rpf.toml --record`,
+on 7 cores, 37 minutes) passes lock, design, bench, coverage, mutants,
 size, structure, equiv, crossings, gatesim, placement, macros, grid,
 power, ir (2.24% drop), corners, parasitics, sdc, constrained,
 exceptions and goals; antenna (the kit has no antenna rules), frozen,
