@@ -71,6 +71,13 @@ record         fail        the run was made without ``--record``; N/A in the
                            recording run, which wrote the figures
 =============  ==========  =====================================================
 
+On the same final database ``make scan-sim
+SCAN_ODB=build/hydrus_rpf/final.odb`` passes (16 chains, 1,168 shift
+cycles), ``scripts/clock_report.tcl`` gives 95.0% gated ``clk_core``
+flops and 22.1% SLVT cells, and ``make views`` wrote the Liberty views at
+SS and FF (one session a corner), the abstract LEF, the netlist, the
+SPEF and the SDC of both modes.
+
 The first attempt at run 21's ECO, which ran beside this sign-off, was
 killed for memory (14.2 GB) a few minutes before the rtl check's yosys,
 and was started again.

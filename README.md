@@ -30,8 +30,8 @@ final database and GDS, started from run 17's placement at the resize
 stage; runs 17 and 19 are the earlier flow. Final figures are on parasitics extracted with the kit's rules;
 the flow's own timing reports load both corners in one session, while
 sign-off times one corner a session. CI figures are from `.ci/run` on a
-clean checkout of commit 1efb7a9 (6 passed, 0 failed; the run shared the
-machine with detailed routing, so its time is not representative). The
+clean checkout of commit ed94cba with an empty HOME (6 passed, 0 failed,
+17 minutes on 7 cores beside the ECO's detailed routing). The
 SRAM views are typical only, so every figure that passes through a
 macro is an estimate.
 
@@ -53,9 +53,9 @@ macro is an estimate.
 | egress rate | 2 pixels per pixel clock | 2.000 | bench `test=workload` | met |
 | issue rate | one burst per 4 core cycles | 4.000 cycles per burst | bench `test=issue` | met |
 | size | about 50,000 placed instances | 51,043 placed cells at 4x2, the size nearest the estimate; 56,068 after the tree and repairs | CI, run 20 | 2.1% over the estimate at placement |
-| scan shift | every chain shifts | 16 chains pass | `make scan-sim`, CI | met on the placed database |
+| scan shift | every chain shifts | 16 chains pass on the placed database (CI) and on run 20's final database | `make scan-sim` | met |
 | reset | no control output unknown after reset | 600 core cycles checked | `make fourstate`, CI | met on the synthesized netlist |
-| hand-off | GDS, netlist, SDC, pin order, trunk report | GDS, netlist, SPEF and SDC of run 20 built by `make final`; the trunk report | run 20 | views not yet built |
+| hand-off | GDS, netlist, SDC, pin order, trunk report | GDS, netlist and SPEF of run 20 by `make final`; `make views`: Liberty at SS and FF (one session a corner, from the SDC without the board's driving cell), abstract LEF, netlist, SPEF and the SDC of both modes; the trunk report | run 20 | built |
 
 The testbench passes all twelve runs. Sign-off's coverage check gives
 99.9% of lines and 99.4% of branches, and the mutation check catches 26
@@ -106,7 +106,7 @@ repository. The ASAP7 platform is taken from `$FLOW_HOME/platforms/asap7`.
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the CI test: `make ci` |
-| `make ci` | sign-off's lock, design, bench, coverage and mutants checks, beside synthesis, floorplan and placement with sign-off's early checks, the floorplan and scan target check, the gated-flop and SLVT check, the four-state and scan shift simulations and the reference model's self-test; it ends with a line of passed and failed steps (17 minutes on a clean checkout of 44e8702) |
+| `make ci` | sign-off's lock, design, bench, coverage and mutants checks, beside synthesis, floorplan and placement with sign-off's early checks, the floorplan and scan target check, the gated-flop and SLVT check, the four-state and scan shift simulations and the reference model's self-test; it ends with a line of passed and failed steps (17 minutes on a clean checkout of ed94cba) |
 | `make resize tree scan-clock cts groute route final gds views trunk-report` | the back end after placement, from flow/backend.mk; `ROUTE_WNS_LIMIT` and `ROUTE_END_ITER` bound detailed routing |
 | `make eco`, `make final FINAL_FROM=eco` | timing repair on the routed database's extracted parasitics, and the final database from it |
 | `make image`, `make image-final` | the pictures of the placed and the final block in runs/ |
