@@ -40,8 +40,8 @@ macro is an estimate.
 | clk_core | 900 MHz, setup at SS with 5% OCV and 33 ps | +45.5 ps placed (run 17); +23.0 ps after the tree and its repair; -106.2 ps at global route; -206.9 ps on 109 endpoints in sign-off's timing | run 20 | open |
 | clk_cfg | 450 MHz, divided on the block, timed both ways | +513.8 ps extracted | run 20 | met in the flow's report |
 | clk_pix | 350 MHz, asynchronous | +847.5 ps extracted | run 20 | met in the flow's report |
-| scan_clk | 100 MHz, shift only | shift hold +10.0 ps, setup +6,973.8 ps after the scan-clock stage (estimate) | run 18 | met on estimates |
-| hold at SS and FF, 10 ps | no negative slack | sign-off: func -35.5 ps at FF on 23 endpoints; shift -51.7 ps at FF on 210 | run 20 | open |
+| scan_clk | 100 MHz, shift only | sign-off's shift mode: setup +7,230.0 ps at SS; hold in the next row | run 20 | setup met |
+| hold at SS and FF, 10 ps | no negative slack | sign-off: func -21.9 ps at SS on 6 endpoints, -35.5 ps at FF on 23; shift -19.4 ps at SS on 6, -51.7 ps at FF on 210 | run 20 | open |
 | insertion delay | 350 ps clk_core and clk_pix, 420 ps clk_cfg | SS: 421.4, 139.0, 399.2 ps; FF: 303.8, 87.9, 265.0 ps | run 20, `make trunk-report TRUNK_STAGE=final` | clk_core open at SS |
 | skew per domain, regions included | 80 ps | SS: 134.8, 6.2, 15.2 ps; FF: 107.9, 6.2, 14.1 ps | run 20, `make trunk-report TRUNK_STAGE=final` | clk_core open |
 | port budgets | AXI 555 ps, egress 1.14 ns, AXI4-Lite 1.0 ns | in the SDC by `at_mean_arrival` | CI | see runs/signoff_run.rst |
