@@ -221,3 +221,22 @@ passes on 8 threads in 98 minutes: 40,633, 16,623, 15,240, 4,308 and
 
 The routed database has 56,068 cells without fill (7,102.2 um2, 59.1%
 of the core with the macros) and 706,122 um of signal wire.
+
+Timing ECO on run 20 (run 21)
+-----------------------------
+
+``make eco``'s two scripts ran on a copy of run 20's routed database (8
+threads). On the extracted parasitics repair fixed slew on 228 nets (246
+buffers) and one capacitance miss, took setup from -123.7 ps to -27.4 ps
+on its estimate of the changed nets (141 cells resized; three endpoints
+of the readout-to-scoreboard lookup left) and put in 17 hold buffers. It
+also replaced the 166 ties that resize had already split, since
+``repair_tie_fanout`` gives every load a new tie whatever its fan-out;
+no port needed a buffer. Of 546 changed cells, 983 nets lost their
+wires. Detailed routing's first pass went over the whole block again
+(31,185 markers), the second left 10,178, and the third stopped at once
+with DRT-1231: the pin ``u_scoreboard.fault_flag[1170]$_SDFFE_PP0P_/D``
+had no access point. The run reached no database. The first attempt of
+this ECO had been killed for memory beside the sign-off. Not yet done:
+on DRT-1231, remove the wires of the named pin's net as well and route
+again.

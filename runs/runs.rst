@@ -41,6 +41,7 @@ run   RTL         size       stage        WNS (ps)    TNS (ps)      hold (ps)   
                              stopped
 20    0e64094     4x2        final        -206.9      -10,121       -35.5       0         2,654  7,102 um2     clock_tree, routing,
                                                                                                                signoff_run
+21    0e64094     4x2        ECO, failed  \-          \-            \-          \-        \-     \-            routing (ECO on run 20)
 ====  ==========  =========  ===========  ==========  ============  ==========  ========  =====  ============  ===========================
 
 WNS and TNS are for ``clk_core``; ``clk_cfg`` and ``clk_pix`` met their
@@ -62,7 +63,9 @@ the timing ECO on run 19's routed database, stopped in its third routing
 pass (18,011 markers) to free the cores for run 20. Run 20 rebuilt run 17's placement from
 the resize stage with split ties, port buffers and a buffer at the start
 of every clock run; its figures are extracted from the routed database
-before any ECO. Hold in runs 1 to 9
+before any ECO. Run 21 was the timing ECO on run 20's routed database;
+its detailed routing stopped in the third pass on a pin without an
+access point, so it reached no database. Hold in runs 1 to 9
 is the placed, ideal-clock figure, which the tree's repair takes up. In
 runs 10 to 12 it is ``clk_core`` hold after that repair. Trial syntheses of the
 transpose block sizes are in transpose_size.rst. The clock trunk and

@@ -20,7 +20,10 @@ database and GDS. The whole `signoff run --record` on it ends SIGNOFF
 OPEN: 21 checks pass, and rtl, routing, drc, lvs, slack, clocks and
 electrical are open with the figures in signoff/pending (see
 [runs/signoff_run.rst](runs/signoff_run.rst)). `clk_core` misses its
-insertion delay and skew limits and its setup at SS.
+insertion delay and skew limits and its setup at SS. The timing ECO on
+run 20's routed database (run 21) took setup from -123.7 to -27.4 ps on
+its own estimate, but its detailed routing stopped in the third pass on
+a pin without an access point, so no final database comes from it yet.
 
 ## Targets
 
