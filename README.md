@@ -33,8 +33,8 @@ final database and GDS, started from run 17's placement at the resize
 stage; runs 17 and 19 are the earlier flow. Final figures are on parasitics extracted with the kit's rules;
 the flow's own timing reports load both corners in one session, while
 sign-off times one corner a session. CI figures are from `.ci/run` on a
-clean checkout of commit ed94cba with an empty HOME (6 passed, 0 failed,
-17 minutes on 7 cores beside the ECO's detailed routing). The
+clean checkout of commit 8d9bf97 with an empty HOME (6 passed, 0 failed,
+17 minutes on the idle machine). The
 SRAM views are typical only, so every figure that passes through a
 macro is an estimate.
 
@@ -109,7 +109,7 @@ repository. The ASAP7 platform is taken from `$FLOW_HOME/platforms/asap7`.
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the CI test: `make ci` |
-| `make ci` | sign-off's lock, design, bench, coverage and mutants checks, beside synthesis, floorplan and placement with sign-off's early checks, the floorplan and scan target check, the gated-flop and SLVT check, the four-state and scan shift simulations and the reference model's self-test; it ends with a line of passed and failed steps (17 minutes on a clean checkout of ed94cba) |
+| `make ci` | sign-off's lock, design, bench, coverage and mutants checks, beside synthesis, floorplan and placement with sign-off's early checks, the floorplan and scan target check, the gated-flop and SLVT check, the four-state and scan shift simulations and the reference model's self-test; it ends with a line of passed and failed steps (17 minutes on a clean checkout of 8d9bf97) |
 | `make resize tree scan-clock cts groute route final gds views trunk-report` | the back end after placement, from flow/backend.mk; `ROUTE_WNS_LIMIT` and `ROUTE_END_ITER` bound detailed routing |
 | `make eco`, `make final FINAL_FROM=eco` | timing repair on the routed database's extracted parasitics, and the final database from it |
 | `make image`, `make image-final` | the pictures of the placed and the final block in runs/ |
