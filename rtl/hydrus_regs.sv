@@ -167,7 +167,7 @@ module hydrus_regs (
     end
 
     function automatic logic write_hits(input logic [9:0] index);
-        return write_fire & write_index == index;
+        write_hits = write_fire & write_index == index;
     endfunction
 
     // control and status
