@@ -16,8 +16,11 @@ synthesized netlist.
    Effect: none on the design. The flow's synthesis of the changed RTL
    wrote a netlist byte for byte equal to the frozen one's (cmp of the two
    hydrus_rpf.v files), so the placement and every later stage stand.
-   The rtl check's other reader still runs out of memory on the
-   scoreboard's 512-entry arrays (signoff/pending, rtl).
+   The read_verilog reader, run by hand on the changed RTL with sign-off's
+   script, then stops at the first concurrent assertion
+   (``rtl/hydrus_rob_banks.sv:65``), which it does not parse; the check's
+   other reader, read_slang, still runs out of memory on the scoreboard's
+   512-entry arrays (signoff/pending, rtl).
 
 Considered and not made
 -----------------------
