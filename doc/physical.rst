@@ -234,7 +234,13 @@ and ``clk_pix`` muxes until the mean arrival of their registers is within
 10 ps of the core's. It then repairs hold in shift mode, which leaves
 the tester's inputs, timed from the mean arrival, into registers clocked
 up to 80 ps after it. ``scan_clk`` is held at 0 in func mode, so none of
-this changes functional timing.
+this changes functional timing. This stage still reads the kit's stock
+views, under which the registers behind the clock gates are untimed in
+shift mode (see the ECO below), so its hold repair cannot see them, and
+its mean arrivals rest on the registers that the timer reaches (not
+measured apart). The ECO's shift session repairs the hold that this
+leaves; the stage itself is to read the copied views at the next rebuild
+from the tree.
 
 After that, ``cts_repair.tcl`` reads the SDC with the tree built and
 repairs setup and then hold at both corners. Hold repair leaves out the
@@ -263,18 +269,42 @@ slack is within ``ROUTE_WNS_LIMIT`` (150 ps unless given), stops it after
 
 ``make eco`` extracts the routed database in a session of its own
 (``extract.tcl``, since extraction drops the router's patches from the
-database that it reads), then ``eco.tcl`` reads that SPEF at both
-corners, removes the filler, gives each constant's load a tie of its
-own, repairs slew, capacitance and fan-out, then setup and hold
-(``clk_cfg`` endpoints left out, as before), buffers ports as above,
-legalizes the new and resized cells with every other cell locked,
-removes the wires of every net on a changed cell and of every net whose
-pins changed, and routes again. The router's first pass goes over the
-whole block again, so the ECO's routing is bounded like the first one, at
-``ECO_END_ITER`` + 1 passes (five unless given).
+database that it reads), then runs three sessions on that SPEF, read at
+both corners:
 
-``final.tcl`` starts from ``route.odb``, or from ``eco.odb`` with
-``FINAL_FROM=eco``, gives each port's net the port's name
+- ``eco.tcl`` (functional mode) removes the filler and records every
+  cell and every net's pins (``eco_state.tcl``); gives each clock net
+  whose register pins see over 50 ps of slew at SS a copy of its driver
+  beside the far half of its pins; splits ties only where one still
+  drives more than one pin; repairs slew, capacitance and fan-out with
+  the case analysis on ``test_mode`` and ``scan_en`` lifted (held, their
+  nets show no slew, and run 20 left 0.879 ns on ``test_mode``'s); then
+  setup and hold (``clk_cfg`` endpoints left out, as before); buffers
+  ports as above; and legalizes the new and resized cells with every
+  other cell locked (``eco_repair.odb``).
+- ``eco_shift.tcl`` (shift mode) repairs hold. Under shift mode's case
+  analysis every clock gate's test enable is held at 1, and the kit's
+  gates pass the clock only "when ENA + !ENA * SE", so with the stock
+  views the timer passes no edge through them and every register behind
+  a gate is untimed: run 20's flow saw 1,453 shift endpoints and no miss
+  where sign-off found 210. This session reads a run-time copy of the
+  sequential Liberty, written under the build folder, without that
+  condition on the gates' clock arcs (``flow/lib/timed_gates.tcl``), and
+  so times 15,507 endpoints (``eco_shift.odb``).
+- ``eco_route.tcl`` removes the wires of every net on a cell changed
+  since the routed database and of every net whose pins changed,
+  routes globally with the first route's reserve, and routes in
+  detail. The router's first pass goes over the whole block again, so
+  the ECO's routing is bounded at ``ECO_END_ITER`` + 1 passes (fifteen
+  unless given). A pin without an access point (DRT-1231, which stopped
+  run 21 in its third pass on a net that the ECO had not touched) makes
+  the session remove the wires of that pin's cell's nets as well and
+  route again, at most three times; the pins are kept in
+  ``reports/eco_access_pins.txt``, so that a session run again by hand
+  starts with them.
+
+``final.tcl`` starts from ``eco.odb``, or from ``route.odb`` with
+``FINAL_FROM=route``, gives each port's net the port's name
 (``flow/lib/port_nets.tcl``: a port buffer leaves the port on a new net
 and the old net, named after the port, inside, and a netlist written so
 shorts the buffer; sign-off's equivalence check found 171 such loops in

@@ -49,9 +49,10 @@ $(STAMPS)/groute: FORCE $(CTS_DB)
 $(STAMPS)/route: FORCE $(GROUTED)
 	@scripts/stamp.sh $@ $(GROUTED) $(SESSION) $(BACKEND_LIBS) $(SDC) $(BLOCK)/route.tcl -vlimit=$(ROUTE_WNS_LIMIT) -vpasses=$(ROUTE_END_ITER)
 $(STAMPS)/eco: FORCE $(ROUTED)
-	@scripts/stamp.sh $@ $(ROUTED) $(SESSION) $(BACKEND_LIBS) $(SDC) $(BLOCK)/extract.tcl $(BLOCK)/eco.tcl -vpasses=$(ECO_END_ITER)
-# the final database comes from the routed one unless FINAL_FROM=eco names the timing ECO's
-FINAL_FROM ?= route
+	@scripts/stamp.sh $@ $(ROUTED) $(SESSION) $(BACKEND_LIBS) $(SDC) $(SHIFT_SDC) $(BLOCK)/extract.tcl flow/lib/clock_build.tcl flow/lib/timed_gates.tcl $(BLOCK)/eco_state.tcl \
+	  $(BLOCK)/eco.tcl $(BLOCK)/eco_shift.tcl $(BLOCK)/eco_route.tcl -vpasses=$(ECO_END_ITER)
+# the final database comes from the timing ECO's; FINAL_FROM=route takes the routed one as it is
+FINAL_FROM ?= eco
 $(STAMPS)/final: FORCE $(BUILD)/$(FINAL_FROM).odb
 	@scripts/stamp.sh $@ $(BUILD)/$(FINAL_FROM).odb $(SESSION) $(BACKEND_LIBS) $(SDC) $(BLOCK)/final.tcl flow/lib/port_nets.tcl
 
@@ -89,14 +90,19 @@ $(ROUTED): $(STAMPS)/route
 	  || (tail -20 $(LOGS)/route.log; false)
 	@cat $(REPORTS)/route_violations.txt $(REPORTS)/route_slack.txt
 
-# timing repair on the routed database, timed on its extracted parasitics; its detailed routing stops after
-# ECO_END_ITER + 1 passes
-ECO_END_ITER ?= 4
+# timing repair on the routed database, timed on its extracted parasitics, in three sessions: functional repair,
+# shift-mode hold repair, then routing of the changed nets, which stops after ECO_END_ITER + 1 passes
+ECO_END_ITER ?= 14
 $(ECO_DB): $(STAMPS)/eco
 	EXTRACT_STAGE=route $(PIN) $(OPENROAD) $(BLOCK)/extract.tcl > $(LOGS)/extract_route.log 2>&1 \
 	  || (tail -20 $(LOGS)/extract_route.log; false)
-	SDC=$(SDC) ECO_END_ITER=$(ECO_END_ITER) $(PIN) $(OPENROAD) $(BLOCK)/eco.tcl > $(LOGS)/eco.log 2>&1 || (tail -20 $(LOGS)/eco.log; false)
-	@cat $(REPORTS)/eco_slack_before.txt $(REPORTS)/eco_violations.txt $(REPORTS)/eco_slack.txt
+	SDC=$(SDC) $(PIN) $(OPENROAD) $(BLOCK)/eco.tcl > $(LOGS)/eco.log 2>&1 || (tail -20 $(LOGS)/eco.log; false)
+	SDC=$(SDC) SHIFT_SDC=$(SHIFT_SDC) $(PIN) $(OPENROAD) $(BLOCK)/eco_shift.tcl > $(LOGS)/eco_shift.log 2>&1 \
+	  || (tail -20 $(LOGS)/eco_shift.log; false)
+	SDC=$(SDC) ECO_END_ITER=$(ECO_END_ITER) $(PIN) $(OPENROAD) $(BLOCK)/eco_route.tcl > $(LOGS)/eco_route.log 2>&1 \
+	  || (tail -20 $(LOGS)/eco_route.log; false)
+	@cat $(REPORTS)/eco_slack_before.txt $(REPORTS)/eco_repair_slack.txt $(REPORTS)/eco_shift_slack.txt \
+	  $(REPORTS)/eco_violations.txt $(REPORTS)/eco_slack.txt
 
 $(FINAL): $(STAMPS)/final
 	SDC=$(SDC) FINAL_FROM=$(FINAL_FROM) $(PIN) $(OPENROAD) $(BLOCK)/final.tcl > $(LOGS)/final.log 2>&1 || (tail -20 $(LOGS)/final.log; false)

@@ -2,11 +2,14 @@ source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/../lib/session.tcl
 source [file dirname [info script]]/../lib/report.tcl
 source [file dirname [info script]]/../lib/ports.tcl
+source [file dirname [info script]]/../lib/clock_tree.tcl
+source [file dirname [info script]]/../lib/clock_build.tcl
+source [file dirname [info script]]/eco_state.tcl
 set start [clock seconds]
 
-# Timing repair on the routed database, timed on parasitics extracted from its wires: cells are resized or
-# buffered, placed legally, the wires of every net whose pins changed or moved are removed, and the router
-# routes those nets again. Unchanged cells are held in place.
+# Timing ECO on the routed database, first of three sessions: functional repair, timed on parasitics extracted from
+# the routed wires. Cells are resized or buffered and placed legally, with unchanged cells held in place. The shift
+# mode's hold repair follows in eco_shift.tcl, and eco_route.tcl routes every net that the two changed.
 set ::clock_tree_built 1
 open_stage route
 set_routing_layers -signal [join $routing_layers -] -clock [join $clock_routing_layers -]
@@ -16,37 +19,70 @@ set_routing_layers -signal [join $routing_layers -] -clock [join $clock_routing_
 foreach corner $corners { read_spef -corner $corner $build_dir/route.spef }
 report_clock_slack $report_dir/eco_slack_before.txt
 
+# the routed database's cells and nets, against which eco_route.tcl finds what changed
 set block [ord::get_db_block]
-proc cell_state {} {
-  set state [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  }
-  return $state
-}
-
-# the pins on each signal net, so that every net whose connections change loses its wires
-proc net_state {} {
-  set state [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set pins [lmap iterm [$net getITerms] {expr {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}}]
-    lappend pins {*}[lmap bterm [$net getBTerms] {$bterm getName}]
-    dict set state [$net getName] [lsort $pins]
-  }
-  return $state
-}
-
-# the incremental global router needs a global route of its own in this session, with the same reserve as before
+set dbu [$block getDbUnitsPerMicron]
 remove_fillers
-set_global_routing_layer_adjustment [join $routing_layers -] 0.15
-global_route -congestion_iterations 20 -allow_congestion
-set before [cell_state]
-set nets_before [net_state]
-global_route -start_incremental
-# a tie of its own beside each load, then slew, capacitance and fan-out, then setup
-split_ties {TIEHIx1_ASAP7_75t_L H TIELOx1_ASAP7_75t_L L}
+write_eco_state $build_dir/eco_before.state
+file delete -force $report_dir/eco_access_pins.txt
+
+# clock nets whose register pins see more than 50 ps of slew at SS (the limit is 60 ps at TT, where these wires
+# give about the same): the far half of the pins gets a copy of the net's driver beside it (run 20: two BUFx12f
+# nets of the ungated readout tree, 13 and 17 pins, up to 105 ps)
+proc split_clock_net {net} {
+  set block [ord::get_db_block]
+  set driver NULL
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm } else { lappend sinks $iterm }
+  }
+  require {$driver ne "NULL" && [llength $sinks] >= 2} "eco: clock net [$net getName] has no driver or one pin"
+  set driver_inst [$driver getInst]
+  set input [$driver_inst findITerm A]
+  require {$input ne "NULL" && [$input getNet] ne "NULL"} "eco: clock driver [$driver_inst getName] is not a buffer"
+  set xs [lmap iterm $sinks {lindex [[$iterm getInst] getLocation] 0}]
+  set ys [lmap iterm $sinks {lindex [[$iterm getInst] getLocation] 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sinks [lsort -command [list apply {{axis a b} {
+    expr {[lindex [[$a getInst] getLocation] $axis] - [lindex [[$b getInst] getLocation] $axis]}
+  }} $axis] $sinks]
+  set half [expr {[llength $sinks] / 2}]
+  set low [lrange $sinks 0 [expr {$half - 1}]]
+  set high [lrange $sinks $half end]
+  set here [lindex [$driver_inst getLocation] $axis]
+  set far [expr {abs([lindex [centroid $low] $axis] - $here) > abs([lindex [centroid $high] $axis] - $here) ? $low : $high}]
+  set name [$driver_inst getName]_split
+  set output [add_buffer $name [[$driver_inst getMaster] getName] [$input getNet] [$net getName]_split [centroid $far]]
+  $output setSigType CLOCK
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  puts "eco: [$net getName] split, [llength $far] of [llength $sinks] pins to $name"
+}
+set slow_nets [dict create]
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] ni {CLK clk rclk wclk} || [$iterm getNet] eq "NULL"} continue
+    set pin [sta_pin $iterm]
+    if {[get_property $pin slew_max] > 50.0} { dict set slow_nets [[$iterm getNet] getName] [$iterm getNet] }
+  }
+}
+foreach net [dict values $slow_nets] { split_clock_net $net }
+
+# a tie of its own beside each load, only where a tie still drives more than one (run 21 replaced 166 ties that
+# were already split)
+if {[tie_fanout_max] > 1} { split_ties {TIEHIx1_ASAP7_75t_L H TIELOx1_ASAP7_75t_L L} }
+
+# test_mode and scan_en are held by case analysis, so repair_design sees no slew on their nets (run 20: 0.879 ns
+# on test_mode's net at SS, from one port buffer to every clock gate's test enable and clock mux select); the case
+# analysis is lifted for this repair, then the SDC is read again
+unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design
+read_constraints $::env(SDC)
+set_dont_use $dont_use_cells
 repair_timing -setup -setup_margin 5 -max_passes 40 -skip_last_gasp
 # with both corners in one session, clk_cfg hold reads about 200 ps worse than with the fast corner alone, which is
 # how sign-off times it; those endpoints are left out here as in the earlier repairs
@@ -57,63 +93,7 @@ if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 2} message]} 
 unset_path_exceptions -hold -to [get_clocks clk_cfg]
 buffer_bare_ports BUFx2_ASAP7_75t_R
 
-# only new and resized cells move into legal places
-set repaired [cell_state]
-set fixed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [dict get $repaired $name] && \
-      [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend fixed $inst
-  }
-}
-detailed_placement
-foreach inst $fixed { $inst setPlacementStatus PLACED }
-
-# nets on every new, resized or moved cell lose their wires and are routed again
-set after [cell_state]
-set changed {}
-dict for {name value} $after {
-  if {![dict exists $before $name] || [dict get $before $name] ne $value} { lappend changed $name }
-}
-set nets {}
-foreach name $changed {
-  foreach iterm [[$block findInst $name] getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set nets [$net getName] $net }
-  }
-}
-# and every net whose pins changed, such as a tie's or a port's, whose cells may have gone
-dict for {name pins} [net_state] {
-  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
-    dict set nets $name [$block findNet $name]
-  }
-}
-foreach net [dict values $nets] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-puts "eco: [llength $changed] cells changed, [dict size $nets] nets to route again"
-global_route -end_incremental
-
-# the router's first pass goes over the whole block again (run 20a: 36,921 markers at 80% of it), so the ECO is
-# bounded like the first route
-utl::teeStringBegin
-detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $::env(ECO_END_ITER) -verbose 1
-set violations [lindex [regexp -all -inline {Number of violations = (\d+)} [utl::teeStringEnd]] end]
-set handle [open $report_dir/eco_violations.txt w]
-puts $handle "changed_cells [llength $changed]"
-puts $handle "rerouted_nets [dict size $nets]"
-puts $handle "violations $violations"
-close $handle
-
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
-  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-global_connect
-check_placement -verbose
-save_stage eco
-stage_time eco $start
-
-estimate_parasitics -placement
-report_clock_slack $report_dir/eco_slack.txt
+place_changed_cells $build_dir/eco_before.state
+save_stage eco_repair
+stage_time eco_repair $start
+report_clock_slack $report_dir/eco_repair_slack.txt

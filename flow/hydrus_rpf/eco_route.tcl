@@ -1,0 +1,94 @@
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/../lib/session.tcl
+source [file dirname [info script]]/../lib/report.tcl
+source [file dirname [info script]]/eco_state.tcl
+set start [clock seconds]
+
+# Timing ECO, last session: the nets on every new, resized or moved cell, and every net whose pins changed, lose
+# their wires and are routed again; the other wires stay
+set ::clock_tree_built 1
+open_stage eco_shift
+set_routing_layers -signal [join $routing_layers -] -clock [join $clock_routing_layers -]
+set block [ord::get_db_block]
+
+set changed [changed_cells $build_dir/eco_before.state]
+set nets [changed_nets $build_dir/eco_before.state]
+
+# pins that the router found without an access point in an earlier attempt (DRT-1231): their cells' nets are
+# routed again too
+set access_file $report_dir/eco_access_pins.txt
+set access_pins {}
+if {[file exists $access_file]} {
+  set handle [open $access_file]
+  set access_pins [split [string trim [read $handle]] \n]
+  close $handle
+}
+
+proc add_cell_nets {nets_name pin} {
+  upvar 1 $nets_name nets
+  set block [ord::get_db_block]
+  set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+  require {$inst ne "NULL"} "eco: no cell for pin $pin"
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set nets [$net getName] $net }
+  }
+}
+foreach pin $access_pins { add_cell_nets nets $pin }
+
+proc destroy_wires {nets} {
+  foreach net [dict values $nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+}
+destroy_wires $nets
+puts "eco: [llength $changed] cells changed, [dict size $nets] nets to route again"
+
+# a global route of every net, with the reserve of the first route, gives the guides of the nets without wires
+set_global_routing_layer_adjustment [join $routing_layers -] 0.15
+global_route -congestion_iterations 20 -allow_congestion
+
+# the router's first pass goes over the whole block again (run 20a: 36,921 markers at 80% of it), so the ECO is
+# bounded like the first route. A pin without an access point (DRT-1231) stops the router on nets that were not
+# touched (run 21, in its third pass): the wires of that pin's cell's nets are removed as well and routing starts
+# again, at most three times
+set attempt 0
+while 1 {
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $::env(ECO_END_ITER) -verbose 1
+  } message]
+  set text [utl::teeStringEnd]
+  if {!$failed} break
+  set pins [lmap {- pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+    string map {\\ {}} $pin
+  }]
+  incr attempt
+  require {[llength $pins] > 0 && $attempt <= 3} "eco: detailed routing stopped: $message"
+  set handle [open $access_file a]
+  foreach pin $pins { puts $handle $pin }
+  close $handle
+  set more [dict create]
+  foreach pin $pins { add_cell_nets more $pin }
+  destroy_wires $more
+  puts "eco: no access point on [join $pins {, }]: [dict size $more] more nets lose their wires, attempt [expr {$attempt + 1}]"
+  set nets [dict merge $nets $more]
+}
+set violations [lindex [regexp -all -inline {Number of violations = (\d+)} $text] end]
+set handle [open $report_dir/eco_violations.txt w]
+puts $handle "changed_cells [llength $changed]"
+puts $handle "rerouted_nets [dict size $nets]"
+puts $handle "route_attempts [expr {$attempt + 1}]"
+puts $handle "violations $violations"
+close $handle
+
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+global_connect
+check_placement -verbose
+save_stage eco
+stage_time eco $start
+
+estimate_parasitics -placement
+report_clock_slack $report_dir/eco_slack.txt

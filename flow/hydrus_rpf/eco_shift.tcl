@@ -1,0 +1,31 @@
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/../lib/session.tcl
+source [file dirname [info script]]/../lib/report.tcl
+source [file dirname [info script]]/../lib/timed_gates.tcl
+source [file dirname [info script]]/eco_state.tcl
+set start [clock seconds]
+
+# Timing ECO, second session: hold in shift mode. There every register is clocked by scan_clk, so paths between
+# the functional domains and the scan paths between neighbours are timed for hold, which the functional repair
+# does not see (run 20: -51.7 ps on 210 endpoints at FF). Shift setup has about 7 ns to spare. With test_mode at 1
+# the clock gates' test enables are held at 1, so the kit's views are read with the gates' condition lifted
+# (timed_gates.tcl): with the stock views the registers behind every gate were untimed in shift mode.
+set ::clock_tree_built 1
+read_kit_timed_gates
+read_db $build_dir/eco_repair.odb
+read_constraints $::env(SHIFT_SDC)
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal [join $routing_layers -] -clock [join $clock_routing_layers -]
+
+# the routed database's extracted parasitics; nets that the first session changed keep the old wires' values
+foreach corner $corners { read_spef -corner $corner $build_dir/route.spef }
+report_clock_slack $report_dir/eco_shift_before.txt
+
+if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 2} message]} {
+  puts "eco shift: hold repair stopped: $message"
+}
+place_changed_cells $build_dir/eco_before.state
+save_stage eco_shift
+stage_time eco_shift $start
+report_clock_slack $report_dir/eco_shift_slack.txt

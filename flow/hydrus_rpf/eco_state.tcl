@@ -1,0 +1,97 @@
+# cells and nets of a database as the timing ECO's sessions compare them
+
+# each cell's master, place and orientation
+proc cell_state {} {
+  set state [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $state
+}
+
+# the pins on each signal net, so that every net whose connections change loses its wires
+proc net_state {} {
+  set state [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set pins [lmap iterm [$net getITerms] {expr {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}}]
+    lappend pins {*}[lmap bterm [$net getBTerms] {$bterm getName}]
+    dict set state [$net getName] [lsort $pins]
+  }
+  return $state
+}
+
+proc write_eco_state {file} {
+  set handle [open $file w]
+  puts $handle [list [cell_state] [net_state]]
+  close $handle
+}
+
+proc read_eco_state {file} {
+  set handle [open $file]
+  set state [read $handle]
+  close $handle
+  require {[llength $state] == 2} "$file is not a state written by write_eco_state"
+  return $state
+}
+
+# the most pins that one tie cell drives
+proc tie_fanout_max {} {
+  set most 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match TIE* [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isOutputSignal]} continue
+      set most [expr {max($most, [llength [$net getITerms]] + [llength [$net getBTerms]] - 1)}]
+    }
+  }
+  return $most
+}
+
+# cells that are new, resized or moved since the state in FILE
+proc changed_cells {file} {
+  lassign [read_eco_state $file] before
+  set changed {}
+  dict for {name value} [cell_state] {
+    if {![dict exists $before $name] || [dict get $before $name] ne $value} { lappend changed $name }
+  }
+  return $changed
+}
+
+# only new and resized cells move into legal places: every cell unchanged since FILE is locked meanwhile
+proc place_changed_cells {file} {
+  lassign [read_eco_state $file] before
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] && \
+        [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held { $inst setPlacementStatus PLACED }
+  check_placement -verbose
+}
+
+# signal nets on every cell changed since FILE, and every net whose pins changed, such as a tie's or a port's whose
+# cells may have gone
+proc changed_nets {file} {
+  lassign [read_eco_state $file] before_cells before_nets
+  set block [ord::get_db_block]
+  set nets [dict create]
+  foreach name [changed_cells $file] {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set nets [$net getName] $net }
+    }
+  }
+  dict for {name pins} [net_state] {
+    if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne $pins} {
+      dict set nets $name [$block findNet $name]
+    }
+  }
+  return $nets
+}

@@ -111,7 +111,7 @@ repository. The ASAP7 platform is taken from `$FLOW_HOME/platforms/asap7`.
 | `bash .ci/run` | the CI test: `make ci` |
 | `make ci` | sign-off's lock, design, bench, coverage and mutants checks, beside synthesis, floorplan and placement with sign-off's early checks, the floorplan and scan target check, the gated-flop and SLVT check, the four-state and scan shift simulations and the reference model's self-test; it ends with a line of passed and failed steps (17 minutes on a clean checkout of 8d9bf97) |
 | `make resize tree scan-clock cts groute route final gds views trunk-report` | the back end after placement, from flow/backend.mk; `ROUTE_WNS_LIMIT` and `ROUTE_END_ITER` bound detailed routing |
-| `make eco`, `make final FINAL_FROM=eco` | timing repair on the routed database's extracted parasitics, and the final database from it |
+| `make eco`, `make final` | timing repair on the routed database's extracted parasitics (functional repair, shift-mode hold, then routing of the changed nets), and the final database from it (`FINAL_FROM=route` takes the routed database as it is) |
 | `make image`, `make image-final` | the pictures of the placed and the final block in runs/ |
 | `make signoff` | the whole flow to GDS and the views, `signoff run`, the trunk report, the floorplan check, both simulations on the final netlist and database, and the gated-flop and SLVT check |
 | `make fourstate`, `make scan-sim` | the four-state reset simulation and the scan shift simulation; `make fourstate-fails` and `make scan-sim-fails` show each failing on a bad input |
