@@ -279,7 +279,8 @@ both corners:
   drives more than one pin; repairs slew, capacitance and fan-out with
   the case analysis on ``test_mode`` and ``scan_en`` lifted (held, their
   nets show no slew, and run 20 left 0.879 ns on ``test_mode``'s); then
-  setup and hold (``clk_cfg`` endpoints left out, as before); buffers
+  setup, with the repair's last gasp (without it, run 22's first attempt
+  left -27.5 ps), and hold (``clk_cfg`` endpoints left out, as before); buffers
   ports as above; and legalizes the new and resized cells with every
   other cell locked (``eco_repair.odb``).
 - ``eco_shift.tcl`` (shift mode) repairs hold. Under shift mode's case
@@ -295,8 +296,9 @@ both corners:
   since the routed database and of every net whose pins changed,
   routes globally with the first route's reserve, and routes in
   detail. The router's first pass goes over the whole block again, so
-  the ECO's routing is bounded at ``ECO_END_ITER`` + 1 passes (fifteen
-  unless given). A pin without an access point (DRT-1231, which stopped
+  the ECO's routing is bounded at ``ECO_END_ITER`` + 1 passes (nine
+  unless given: run 22's first attempt had 59 markers after its seventh
+  pass, and each later stubborn-tile pass took about 16 minutes). A pin without an access point (DRT-1231, which stopped
   run 21 in its third pass on a net that the ECO had not touched) makes
   the session remove the wires of that pin's cell's nets as well and
   route again, at most three times; the pins are kept in

@@ -92,7 +92,9 @@ $(ROUTED): $(STAMPS)/route
 
 # timing repair on the routed database, timed on its extracted parasitics, in three sessions: functional repair,
 # shift-mode hold repair, then routing of the changed nets, which stops after ECO_END_ITER + 1 passes
-ECO_END_ITER ?= 14
+# nine passes: run 22's first attempt had 59 markers left after its seventh, and its stubborn-tile passes then took
+# about 16 minutes each
+ECO_END_ITER ?= 8
 $(ECO_DB): $(STAMPS)/eco
 	EXTRACT_STAGE=route $(PIN) $(OPENROAD) $(BLOCK)/extract.tcl > $(LOGS)/extract_route.log 2>&1 \
 	  || (tail -20 $(LOGS)/extract_route.log; false)
