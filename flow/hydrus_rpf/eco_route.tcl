@@ -45,9 +45,22 @@ proc destroy_wires {nets} {
 destroy_wires $nets
 puts "eco: [llength $changed] cells changed, [dict size $nets] nets to route again"
 
-# a global route of every net, with the reserve of the first route, gives the guides of the nets without wires
+# a global route of every net, with the reserve of the first route, gives the guides of the nets without wires. It
+# must end without overflow: run 22's first full ECO stopped after 20 rounds with congestion, and the rerouted nets
+# then took detours (one of 123 um went to 515 um, 258 um of it on M7), which cost 250 ps of setup once extracted
+proc route_overflow {text} {
+  set overflow -1
+  foreach line [split $text \n] {
+    if {[regexp {^Total\s.*\s(\d+)\s*$} $line -> value]} { set overflow $value }
+  }
+  return $overflow
+}
 set_global_routing_layer_adjustment [join $routing_layers -] 0.15
-global_route -congestion_iterations 20 -allow_congestion
+utl::teeStringBegin
+global_route -congestion_iterations 100 -allow_congestion -verbose -congestion_report_file $report_dir/eco_congestion.rpt
+set overflow [route_overflow [utl::teeStringEnd]]
+puts "eco: global overflow $overflow"
+require {$overflow == 0} "eco: global routing left an overflow of $overflow"
 
 # the router's first pass goes over the whole block again (run 20a: 36,921 markers at 80% of it), so the ECO is
 # bounded like the first route. A pin without an access point (DRT-1231) stops the router on nets that were not
