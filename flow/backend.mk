@@ -50,7 +50,7 @@ $(STAMPS)/route: FORCE $(GROUTED)
 	@scripts/stamp.sh $@ $(GROUTED) $(SESSION) $(BACKEND_LIBS) $(SDC) $(BLOCK)/route.tcl -vlimit=$(ROUTE_WNS_LIMIT) -vpasses=$(ROUTE_END_ITER)
 $(STAMPS)/eco: FORCE $(ROUTED)
 	@scripts/stamp.sh $@ $(ROUTED) $(SESSION) $(BACKEND_LIBS) $(SDC) $(SHIFT_SDC) $(BLOCK)/extract.tcl flow/lib/clock_build.tcl flow/lib/timed_gates.tcl $(BLOCK)/eco_state.tcl \
-	  $(BLOCK)/eco.tcl $(BLOCK)/eco_shift.tcl $(BLOCK)/eco_route.tcl -vpasses=$(ECO_END_ITER)
+	  $(BLOCK)/eco.tcl $(BLOCK)/eco_shift.tcl $(BLOCK)/eco_route.tcl -vpasses=$(ECO_END_ITER) -vwires=$(ECO_WIRES)
 # the final database comes from the timing ECO's; FINAL_FROM=route takes the routed one as it is
 FINAL_FROM ?= eco
 $(STAMPS)/final: FORCE $(BUILD)/$(FINAL_FROM).odb
@@ -95,13 +95,15 @@ $(ROUTED): $(STAMPS)/route
 # nine passes: run 22's first attempt had 59 markers left after its seventh, and its stubborn-tile passes then took
 # about 16 minutes each
 ECO_END_ITER ?= 8
+# every signal net is routed again (all), or only the changed ones around the kept wires (changed; see eco_route.tcl)
+ECO_WIRES ?= all
 $(ECO_DB): $(STAMPS)/eco
 	EXTRACT_STAGE=route $(PIN) $(OPENROAD) $(BLOCK)/extract.tcl > $(LOGS)/extract_route.log 2>&1 \
 	  || (tail -20 $(LOGS)/extract_route.log; false)
 	SDC=$(SDC) $(PIN) $(OPENROAD) $(BLOCK)/eco.tcl > $(LOGS)/eco.log 2>&1 || (tail -20 $(LOGS)/eco.log; false)
 	SDC=$(SDC) SHIFT_SDC=$(SHIFT_SDC) $(PIN) $(OPENROAD) $(BLOCK)/eco_shift.tcl > $(LOGS)/eco_shift.log 2>&1 \
 	  || (tail -20 $(LOGS)/eco_shift.log; false)
-	SDC=$(SDC) ECO_END_ITER=$(ECO_END_ITER) $(PIN) $(OPENROAD) $(BLOCK)/eco_route.tcl > $(LOGS)/eco_route.log 2>&1 \
+	SDC=$(SDC) ECO_END_ITER=$(ECO_END_ITER) ECO_WIRES=$(ECO_WIRES) $(PIN) $(OPENROAD) $(BLOCK)/eco_route.tcl > $(LOGS)/eco_route.log 2>&1 \
 	  || (tail -20 $(LOGS)/eco_route.log; false)
 	@cat $(REPORTS)/eco_slack_before.txt $(REPORTS)/eco_repair_slack.txt $(REPORTS)/eco_shift_slack.txt \
 	  $(REPORTS)/eco_violations.txt $(REPORTS)/eco_slack.txt

@@ -4,8 +4,12 @@ source [file dirname [info script]]/../lib/report.tcl
 source [file dirname [info script]]/eco_state.tcl
 set start [clock seconds]
 
-# Timing ECO, last session: the nets on every new, resized or moved cell, and every net whose pins changed, lose
-# their wires and are routed again; the other wires stay
+# Timing ECO, last session: routing after the repairs. With ECO_WIRES=changed, only the nets on every new, resized
+# or moved cell and every net whose pins changed lose their wires. The global router then routes those nets alone,
+# around the kept wires, which it counts as used tracks: in run 22 it routed 2,325 nets, and nets of about 120 um
+# came out at 510 um through the crowded scoreboard (setup -607.1 ps extracted, against -27.5 ps on the estimate).
+# With ECO_WIRES=all (the default) every signal net loses its wires and the whole block is routed again from a
+# fresh global route of every net, as in the route stage.
 set ::clock_tree_built 1
 open_stage eco_shift
 set_routing_layers -signal [join $routing_layers -] -clock [join $clock_routing_layers -]
@@ -41,6 +45,13 @@ proc destroy_wires {nets} {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   }
+}
+if {$::env(ECO_WIRES) eq "all"} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial]} { dict set nets [$net getName] $net }
+  }
+} else {
+  require {$::env(ECO_WIRES) eq "changed"} "eco: ECO_WIRES is all or changed, not $::env(ECO_WIRES)"
 }
 destroy_wires $nets
 puts "eco: [llength $changed] cells changed, [dict size $nets] nets to route again"
