@@ -292,18 +292,23 @@ both corners:
   sequential Liberty, written under the build folder, without that
   condition on the gates' clock arcs (``flow/lib/timed_gates.tcl``), and
   so times 15,507 endpoints (``eco_shift.odb``).
-- ``eco_route.tcl`` removes the wires of every net on a cell changed
-  since the routed database and of every net whose pins changed,
-  routes globally with the first route's reserve, and routes in
-  detail. The router's first pass goes over the whole block again, so
-  the ECO's routing is bounded at ``ECO_END_ITER`` + 1 passes (nine
-  unless given: run 22's first attempt had 59 markers after its seventh
-  pass, and each later stubborn-tile pass took about 16 minutes). A pin without an access point (DRT-1231, which stopped
-  run 21 in its third pass on a net that the ECO had not touched) makes
-  the session remove the wires of that pin's cell's nets as well and
-  route again, at most three times; the pins are kept in
-  ``reports/eco_access_pins.txt``, so that a session run again by hand
-  starts with them.
+- ``eco_route.tcl`` removes the wires of every signal net
+  (``ECO_WIRES=all``, the default), routes globally with the first
+  route's reserve until no overflow is left (at most 100 rounds; any
+  overflow stops the flow), and routes in detail, bounded at
+  ``ECO_END_ITER`` + 1 passes (nine unless given: run 22's first attempt
+  had 59 markers after its seventh pass, and each later stubborn-tile
+  pass took about 16 minutes). With ``ECO_WIRES=changed`` only the nets
+  on a cell changed since the routed database and the nets whose pins
+  changed lose their wires; the global router then routes those nets
+  alone around the kept wires, which it counts as used tracks, and in
+  run 22 nets of about 120 um came out at 510 um through the crowded
+  scoreboard (extracted setup -607.1 ps), and one trunk net was left
+  open. A pin without an access point (DRT-1231, which stopped run 21 in
+  its third pass on a net that the ECO had not touched) makes the session
+  remove the wires of that pin's cell's nets as well and route again, at
+  most three times; the pins are kept in ``reports/eco_access_pins.txt``,
+  so that a session run again by hand starts with them.
 
 ``final.tcl`` starts from ``eco.odb``, or from ``route.odb`` with
 ``FINAL_FROM=route``, gives each port's net the port's name

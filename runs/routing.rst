@@ -240,3 +240,62 @@ had no access point. The run reached no database. The first attempt of
 this ECO had been killed for memory beside the sign-off. Not yet done:
 on DRT-1231, remove the wires of the named pin's net as well and route
 again.
+
+Timing ECO on run 20 in three sessions (run 22)
+-----------------------------------------------
+
+Run 22 ran ``make eco``'s three sessions on a copy of run 20's routed
+database and its extracted SPEF (8 threads for the first two attempts'
+repairs and routing, 14 for the third attempt's routing).
+
+Functional repair (``eco.tcl``), as in the final attempt: four clock nets
+whose pins saw over 50 ps of slew at SS got a copy of their driver beside
+the far half of their pins (``clknet_3_3_0_clk_core_free_2``, 8 of 17
+pins; ``clknet_3_2_0_clk_core_free_2``, 7 of 13; two leaf nets of the
+banks' and the scheduler's trees); with the case analysis on ``test_mode``
+and ``scan_en`` lifted, repair_design put 262 buffers on 236 nets and
+resized 7 cells; setup went from -123.8 ps to +6.2 ps on the estimate of
+the changed nets (146 cells resized, 3 pins swapped), and hold from
+-36.5 ps to +5.1 ps (54 buffers). No tie needed splitting and no port a
+buffer. The first attempt, with the repair's last gasp left out, stopped
+at -27.5 ps on three endpoints; a session on its database took them to
++5.1 ps with the last gasp, so the flow now keeps it.
+
+Shift-mode hold (``eco_shift.tcl``): with the Liberty copies that time
+the clock gates under shift mode's case analysis, the timer saw 15,507
+shift endpoints (1,453 with the kit's views, where this session first
+found only -4.6 ps on one endpoint), and hold at -30.4 ps on 199 of them;
+741 buffers (+0.3% area) took it to +10.0 ps.
+
+Routing (``eco_route.tcl``), 1,183 changed cells, 2,325 nets unwired:
+
+==========  ===========================  ==================================
+attempt     global route                 detailed passes (markers)
+==========  ===========================  ==================================
+first       20 rounds, ended congested   24,494, 3,832, 3,078, 629, 283,
+                                         75, 59, 59; stopped in the ninth
+                                         pass (each stubborn-tile pass
+                                         took about 16 minutes)
+second      20 rounds, ended congested   24,847, 3,795, 2,983, 770, 344,
+                                         169, 76, 67, 56
+third       overflow 0 after 38 rounds   22,348, 3,803, 2,984, 1,009,
+                                         474, 263, 134, 89, 83
+==========  ===========================  ==================================
+
+The second and third attempts went to a final database. Their extracted
+timing was far worse than the estimate: setup -455.5 ps on 397 endpoints
+(second) and -607.1 ps on 398 (third) in the flow's report, against
+-206.9 ps before the ECO. The paths run through the scoreboard's fan-out
+buffers, whose nets the ECO had rerouted: ``_28844_``
+(``u_scoreboard.g14154_``, 11 pins in a box of 87 x 11 um) had 123 um of
+wire in run 20 and 509 um after the third attempt, 210 um of it on M7;
+``u_scoreboard.g582_``'s net went from 119 to 513 um, while its
+neighbour ``g581_``'s, not rerouted, kept 106 um. The global router's
+log gives the cause: it routed only the 2,325 nets without wires
+(``Routed nets: 2325``, 100,925 um), around the kept wires, which it
+counts as used tracks, so in the crowded scoreboard the changed nets
+found room only far away; letting it remove its overflow (third attempt)
+made no difference. The ECO now removes every signal net's wires by
+default (``ECO_WIRES=all``), so that the global router routes the whole
+block afresh as in the route stage, and the detailed router starts from
+that; the kept-wire route stays available as ``ECO_WIRES=changed``.

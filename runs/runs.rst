@@ -42,6 +42,8 @@ run   RTL         size       stage        WNS (ps)    TNS (ps)      hold (ps)   
 20    0e64094     4x2        final        -206.9      -10,121       -35.5       0         2,654  7,102 um2     clock_tree, routing,
                                                                                                                signoff_run
 21    0e64094     4x2        ECO, failed  \-          \-            \-          \-        \-     \-            routing (ECO on run 20)
+22    0e64094     4x2        ECO, final   -607.1      -58,323       -16.5       0         83     7,184 um2     routing, signoff_run
+                                                                                                               (ECO on run 20)
 ====  ==========  =========  ===========  ==========  ============  ==========  ========  =====  ============  ===========================
 
 WNS and TNS are for ``clk_core``; ``clk_cfg`` and ``clk_pix`` met their
@@ -65,7 +67,12 @@ the resize stage with split ties, port buffers and a buffer at the start
 of every clock run; its figures are extracted from the routed database
 before any ECO. Run 21 was the timing ECO on run 20's routed database;
 its detailed routing stopped in the third pass on a pin without an
-access point, so it reached no database. Hold in runs 1 to 9
+access point, so it reached no database. Run 22 was the ECO in its
+three sessions on run 20's routed database (flow of 4de1802; RTL of
+f08e1e3, whose synthesized netlist equals 0e64094's); its routing kept
+the unchanged nets' wires, the changed nets took long detours around
+them, and its extracted setup is far worse than before the ECO (see
+routing.rst). Hold in runs 1 to 9
 is the placed, ideal-clock figure, which the tree's repair takes up. In
 runs 10 to 12 it is ``clk_core`` hold after that repair. Trial syntheses of the
 transpose block sizes are in transpose_size.rst. The clock trunk and

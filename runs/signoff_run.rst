@@ -1,6 +1,80 @@
 Sign-off runs
 =============
 
+Sign-off of run 22
+------------------
+
+Run 22's final database (the ECO on run 20, third attempt: see
+routing.rst), its GDS and the synthesized netlist were judged by one
+whole ``signoff run signoff/hydrus_rpf.toml -j 10 --record`` on 14 cores
+(``build/signoff_r22``, 23 minutes, sign-off 1.6d), which wrote
+runs/signoff.csv. Verdict: SIGNOFF FAIL, 20 passed; parasitics failed,
+which is not on the pending list: the ECO's routing left one open net.
+
+=============  ==========  =====================================================
+check          result      figure or cause
+=============  ==========  =====================================================
+lock, design,  pass        bench 17 of 17; coverage 99.9% of lines, 99.4% of
+bench,                     branches; mutants 86.7% (26 of 30), 95.0% in
+coverage,                  control logic (the survivors' equivalence proof was
+mutants                    killed, -9, while memory was short)
+size           pass        45,375 synthesized cells, 41,433 of them logic
+structure,     pass
+equiv,
+crossings,
+gatesim,
+placement,
+macros, grid
+power          pass        103.7 mW
+ir             pass        2.63% (18.4 mV)
+corners, sdc,  pass
+constrained,
+exceptions,
+goals
+parasitics     fail        ``clk_trunk_ss_1_net`` has no or partial parasitics
+                           at every corner: it is open (below)
+slack          open        setup func SS -607.1 ps on 387 endpoints (TT
+                           -248.0 ps on 45, FF -80.6 ps on 6), through the
+                           scoreboard's rerouted fan-out nets; hold func SS
+                           +4.0 ps, TT -7.7 ps on 6, FF -16.5 ps on 16 (scan
+                           paths between fault flags); hold shift SS -15.2 ps
+                           on 2, TT -20.2 ps on 14, FF -59.1 ps on 94
+                           (``clk_cfg`` registers into the scheduler region's)
+clocks         open        port registers up to 139.7 ps from the mean at SS,
+                           13 of 234, the divider earliest; clock pin slew at
+                           TT 60.7 ps against 60 ps on 3 of 6,902 pins (29 pins
+                           up to 103.4 ps in run 20)
+electrical     open        slew over 320 ps on 724 pins at SS, worst 1.376 ns
+                           on the rerouted scoreboard nets (``test_mode``'s net
+                           is no longer among them); capacitance on 5 pins,
+                           worst 55.2 fF on a fault flag's QN
+routing        open        one open (``clk_trunk_ss_1_net``), 18 shorts, and
+                           rule markers: 195 M4 and 118 M5 spacing, 102
+                           rect-only on the trunk's double-width wires, the
+                           rest a few dozen, most around x 80 to 95 um, y 11
+                           to 39 um in the scoreboard
+drc            open        89 violations (256 in run 20), most on the trunk's
+                           double-width wires (even width, bends on M4, M5,
+                           M7), beside 44,076 markers counted as the stock
+                           cells'
+lvs            open        15 shorts (257 in run 20) and the one open
+rtl            open        its read_slang reader's yosys was killed (-9)
+                           again; read_verilog now stops at the first
+                           concurrent assertion (hydrus_rob_banks.sv:65)
+antenna,       N/A         the kit has no antenna rules; nothing is frozen,
+frozen,                    rebuilt, hardened or listed
+rebuilt,
+levels,
+faults
+record         N/A         15 figures written to runs/signoff.csv
+=============  ==========  =====================================================
+
+The shift-mode hold that the ECO's second session left (-59.1 ps at FF
+against +10.0 ps in its own two-corner session) is not yet explained;
+the ECO read the routed database's SPEF there, while the rerouted nets
+and the split clock nets changed after it.
+
+
 Sign-off of run 20
 ------------------
 
