@@ -10,7 +10,7 @@ timing and the IR-drop limit is not shared out. The specification
 is in [doc/specification.rst](doc/specification.rst), the ports and
 registers in [doc/interface.rst](doc/interface.rst).
 
-![final hydrus_rpf, run 20](runs/hydrus_rpf_final.png)
+![final hydrus_rpf, run 22](runs/hydrus_rpf_final.png)
 
 The design is **not signed off**. CI takes the block through synthesis,
 floorplan and placement. Outside CI, run 20 took the RTL from run 17's
