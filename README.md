@@ -41,8 +41,9 @@ the flow of 4de1802 (the ECO's routing then kept the unchanged nets'
 wires; it now routes every net again). Final figures are on parasitics
 extracted with the kit's rules; the flow's own timing reports load both
 corners in one session, while sign-off times one corner a session. CI
-figures are from `.ci/run` on a clean checkout of commit 8d9bf97 with an
-empty HOME (6 passed, 0 failed, 17 minutes on the idle machine). The
+figures are from `.ci/run` on a clean checkout of commit 6afbb16 with an
+empty HOME (6 passed, 0 failed, 18 minutes beside a detailed route on 14
+threads). The
 SRAM views are typical only, so every figure that passes through a macro
 is an estimate.
 
@@ -119,7 +120,7 @@ repository. The ASAP7 platform is taken from `$FLOW_HOME/platforms/asap7`.
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the CI test: `make ci` |
-| `make ci` | sign-off's lock, design, bench, coverage and mutants checks, beside synthesis, floorplan and placement with sign-off's early checks, the floorplan and scan target check, the gated-flop and SLVT check, the four-state and scan shift simulations and the reference model's self-test; it ends with a line of passed and failed steps (17 minutes on a clean checkout of 8d9bf97) |
+| `make ci` | sign-off's lock, design, bench, coverage and mutants checks, beside synthesis, floorplan and placement with sign-off's early checks, the floorplan and scan target check, the gated-flop and SLVT check, the four-state and scan shift simulations and the reference model's self-test; it ends with a line of passed and failed steps (18 minutes on a clean checkout of 6afbb16, beside a detailed route) |
 | `make resize tree scan-clock cts groute route final gds views trunk-report` | the back end after placement, from flow/backend.mk; `ROUTE_WNS_LIMIT` and `ROUTE_END_ITER` bound detailed routing |
 | `make eco`, `make final` | timing repair on the routed database's extracted parasitics (functional repair, shift-mode hold, then routing again, of every net unless `ECO_WIRES=changed`, in `ECO_END_ITER` + 1 passes), and the final database from it (`FINAL_FROM=route` takes the routed database as it is) |
 | `make image`, `make image-final` | the pictures of the placed and the final block in runs/ |
