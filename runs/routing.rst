@@ -299,3 +299,28 @@ made no difference. The ECO now removes every signal net's wires by
 default (``ECO_WIRES=all``), so that the global router routes the whole
 block afresh as in the route stage, and the detailed router starts from
 that; the kept-wire route stays available as ``ECO_WIRES=changed``.
+
+Every net routed again after the ECO's repairs (run 23)
+--------------------------------------------------------
+
+Run 23 started from run 22's shift-repaired database (the same 1,183
+changed cells) and ran ``eco_route.tcl`` with ``ECO_WIRES=all`` and
+``ECO_END_ITER=6`` on 14 threads, in a folder of its own. The global
+router routed all 53,205 nets and removed its overflow in 18 extra rounds
+(run 22: 2,325 nets around the kept wires). Seven detailed passes took 58
+minutes: 38,131, 15,601, 14,617, 4,098, 2,373, 1,693 and 1,301 markers,
+with 702,309 um of wire (run 20: 706,122; run 22: 737,962), so the
+detours are gone. The flow's extracted report (both corners in one
+session) gives ``clk_core`` setup -182.3 ps on 48 endpoints, TNS -1,444
+ps (run 20: -206.9 ps on 138, -10,121 ps), on the same readout-to-
+scoreboard lookup, where long nets on ``OA22x2`` and ``AND4x1`` outputs
+(36 and 20 fF) slow the last gates; ``clk_core`` hold -44.5 ps on 78
+endpoints. The trunk report (``scripts/trunk_report.tcl`` on its final
+database and SPEF, one corner a session) gives ``clk_core`` 447.3 ps of
+insertion and 163.0 ps of skew at SS and 331.2 / 135.1 ps at FF, worse
+than run 20's 421.4 / 134.8 ps: the clock nets were routed again as
+well, and the scheduler region spreads from 319.4 to 447.3 ps; ``clk_cfg``
+387.9 ps and ``clk_pix`` 137.4 ps meet theirs. The repairs were made on run 20's extracted wires and the
+whole block was then routed anew, so their estimate (+6.2 ps setup, +5.1
+ps hold) does not carry over: the next step is a second repair round on
+run 23's own extracted parasitics.

@@ -44,6 +44,8 @@ run   RTL         size       stage        WNS (ps)    TNS (ps)      hold (ps)   
 21    0e64094     4x2        ECO, failed  \-          \-            \-          \-        \-     \-            routing (ECO on run 20)
 22    0e64094     4x2        ECO, final   -607.1      -58,323       -16.5       0         83     7,184 um2     routing, signoff_run
                                                                                                                (ECO on run 20)
+23    0e64094     4x2        ECO, final   -182.3      -1,444        -44.5       0         1,301  7,184 um2     routing (run 22's repairs,
+                                                                                                               every net routed again)
 ====  ==========  =========  ===========  ==========  ============  ==========  ========  =====  ============  ===========================
 
 WNS and TNS are for ``clk_core``; ``clk_cfg`` and ``clk_pix`` met their
@@ -72,7 +74,10 @@ three sessions on run 20's routed database (flow of 4de1802; RTL of
 f08e1e3, whose synthesized netlist equals 0e64094's); its routing kept
 the unchanged nets' wires, the changed nets took long detours around
 them, and its extracted setup is far worse than before the ECO (see
-routing.rst). Hold in runs 1 to 9
+routing.rst). Run 23 took run 22's repaired database and routed every
+signal net again from a fresh global route (flow of 531a4b7, seven
+passes on 14 threads, in its own folder); its figures are from the
+flow's extracted report. Hold in runs 1 to 9
 is the placed, ideal-clock figure, which the tree's repair takes up. In
 runs 10 to 12 it is ``clk_core`` hold after that repair. Trial syntheses of the
 transpose block sizes are in transpose_size.rst. The clock trunk and

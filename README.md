@@ -29,7 +29,12 @@ parasitics fails on that open net, and rtl, routing, drc, lvs, slack,
 clocks and electrical are open with the figures in signoff/pending (see
 [runs/signoff_run.rst](runs/signoff_run.rst) and
 [runs/routing.rst](runs/routing.rst)). The ECO now routes every net again
-(`ECO_WIRES=all`).
+(`ECO_WIRES=all`): run 23 did so on run 22's repaired database, in a
+folder of its own, and the detours are gone (702,309 um of wire; 1,301
+router markers after seven passes), but the repairs, made on run 20's
+wires, do not carry over to the new ones: the flow's extracted report
+gives setup -182.3 ps on 48 endpoints (TNS -1,444 ps against run 20's
+-10,121 ps) and hold -44.5 ps. Run 23 has had no whole sign-off.
 
 ## Targets
 
@@ -49,7 +54,7 @@ is an estimate.
 
 | target | required | measured | source | state |
 |---|---|---|---|---|
-| clk_core | 900 MHz, setup at SS with 5% OCV and 33 ps | +45.5 ps placed (run 17); +23.0 ps after the tree and its repair; -106.2 ps at global route; -206.9 ps on 109 endpoints in sign-off's timing (run 20); the ECO's repair reached +6.2 ps on its estimate, then its routing's detours gave -607.1 ps on 387 endpoints in sign-off (run 22) | runs 20, 22 | open |
+| clk_core | 900 MHz, setup at SS with 5% OCV and 33 ps | +45.5 ps placed (run 17); +23.0 ps after the tree and its repair; -106.2 ps at global route; -206.9 ps on 109 endpoints in sign-off's timing (run 20); the ECO's repair reached +6.2 ps on its estimate, then its routing's detours gave -607.1 ps on 387 endpoints in sign-off (run 22); every net routed again: -182.3 ps on 48 endpoints in the flow's extracted report (run 23) | runs 20, 22, 23 | open |
 | clk_cfg | 450 MHz, divided on the block, timed both ways | +515.1 ps extracted | run 22 | met in the flow's report |
 | clk_pix | 350 MHz, asynchronous | +847.3 ps extracted | run 22 | met in the flow's report |
 | scan_clk | 100 MHz, shift only | sign-off's shift mode: setup +7,170.3 ps at SS; hold in the next row | run 22 | setup met |
