@@ -1,6 +1,24 @@
 Sign-off runs
 =============
 
+Sign-off checks on run 23
+-------------------------
+
+``signoff run signoff/hydrus_rpf.toml --only slack,parasitics,electrical
+-j 10`` on run 23's final database in its own folder
+(``-D stage=../../run23/hydrus_rpf/final``, ``build/signoff_r23``, 5
+minutes): SIGNOFF FAIL for the partial run. parasitics: every loaded net
+now has parasitics (run 22's open net is gone), and the check fails only
+because the pending row for run 22's open net has nothing left under it
+on this database. slack: setup func SS -182.3 ps on 40 endpoints (the
+readout-to-scoreboard lookup); hold func SS -11.4 ps on 3, TT -32.6 ps on
+15, FF -44.5 ps on 67 (scan paths between fault flags); hold shift SS
+-11.4 ps on 5, TT -56.2 ps on 27, FF -91.5 ps on 123 (``clk_cfg``
+registers into the scheduler region's). electrical: no capacitance miss;
+slew over 320 ps on 502 pins at SS (59 at TT, 27 at FF), worst 0.658 ns
+on scan inputs in the scoreboard. The other checks were not run on run
+23.
+
 Sign-off of run 22
 ------------------
 

@@ -34,7 +34,10 @@ folder of its own, and the detours are gone (702,309 um of wire; 1,301
 router markers after seven passes), but the repairs, made on run 20's
 wires, do not carry over to the new ones: the flow's extracted report
 gives setup -182.3 ps on 48 endpoints (TNS -1,444 ps against run 20's
--10,121 ps) and hold -44.5 ps. Run 23 has had no whole sign-off.
+-10,121 ps) and hold -44.5 ps. Run 23 has had no whole sign-off; its
+slack, parasitics and electrical checks (runs/signoff_run.rst) give setup
+-182.3 ps at SS on 40 endpoints, hold down to -44.5 ps in func and -91.5
+ps in shift mode at FF, no open net, and slew over the limit on 502 pins.
 
 ## Targets
 
