@@ -16,6 +16,7 @@ CTS_DB := $(BUILD)/cts.odb
 GROUTED := $(BUILD)/groute.odb
 ROUTED := $(BUILD)/route.odb
 ECO_DB := $(BUILD)/eco.odb
+ECO2_DB := $(BUILD)/eco2.odb
 FINAL := $(BUILD)/final.odb
 FINAL_GDS := $(BUILD)/final.gds
 VIEWS := $(BUILD)/views
@@ -24,7 +25,7 @@ TRUNK_STAGE ?= cts
 SIGNOFF_STAGE ?= final
 SIGNOFF_OUT ?= build/signoff_full
 
-.PHONY: resize tree scan-clock cts groute route eco final gds views trunk-report signoff-full
+.PHONY: resize tree scan-clock cts groute route eco eco2 final gds views trunk-report signoff-full
 resize: $(RESIZED)
 tree: $(TREE_DB)
 scan-clock: $(SCAN_CLOCK_DB)
@@ -32,6 +33,7 @@ cts: $(CTS_DB)
 groute: $(GROUTED)
 route: $(ROUTED)
 eco: $(ECO_DB)
+eco2: $(ECO2_DB)
 final: $(FINAL) $(FINAL_GDS)
 gds: $(FINAL_GDS)
 views: $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_ff.lib $(VIEWS)/$(DESIGN)_shift_ss.sdc
@@ -48,11 +50,16 @@ $(STAMPS)/groute: FORCE $(CTS_DB)
 	@scripts/stamp.sh $@ $(CTS_DB) $(SESSION) $(BACKEND_LIBS) $(SDC) $(BLOCK)/groute.tcl
 $(STAMPS)/route: FORCE $(GROUTED)
 	@scripts/stamp.sh $@ $(GROUTED) $(SESSION) $(BACKEND_LIBS) $(SDC) $(BLOCK)/route.tcl -vlimit=$(ROUTE_WNS_LIMIT) -vpasses=$(ROUTE_END_ITER)
+ECO_SCRIPTS := $(SESSION) $(BACKEND_LIBS) $(SDC) $(SHIFT_SDC) $(BLOCK)/extract.tcl flow/lib/clock_build.tcl \
+  flow/lib/timed_gates.tcl $(BLOCK)/eco_state.tcl $(BLOCK)/eco.tcl $(BLOCK)/eco_shift.tcl $(BLOCK)/eco_fast.tcl \
+  $(BLOCK)/eco_route.tcl
 $(STAMPS)/eco: FORCE $(ROUTED)
-	@scripts/stamp.sh $@ $(ROUTED) $(SESSION) $(BACKEND_LIBS) $(SDC) $(SHIFT_SDC) $(BLOCK)/extract.tcl flow/lib/clock_build.tcl flow/lib/timed_gates.tcl $(BLOCK)/eco_state.tcl \
-	  $(BLOCK)/eco.tcl $(BLOCK)/eco_shift.tcl $(BLOCK)/eco_route.tcl -vpasses=$(ECO_END_ITER) -vwires=$(ECO_WIRES)
-# the final database comes from the timing ECO's; FINAL_FROM=route takes the routed one as it is
-FINAL_FROM ?= eco
+	@scripts/stamp.sh $@ $(ROUTED) $(ECO_SCRIPTS) -vpasses=$(ECO_END_ITER) -vwires=$(ECO_WIRES) -vfast=0 -vtrunk=0
+$(STAMPS)/eco2: FORCE $(ECO_DB)
+	@scripts/stamp.sh $@ $(ECO_DB) $(ECO_SCRIPTS) -vpasses=$(ECO2_END_ITER) -vwires=$(ECO2_WIRES) -vfast=1 -vtrunk=1
+# the final database comes from the timing ECO's second round; FINAL_FROM=eco takes the first round's, and
+# FINAL_FROM=route the routed database as it is
+FINAL_FROM ?= eco2
 $(STAMPS)/final: FORCE $(BUILD)/$(FINAL_FROM).odb
 	@scripts/stamp.sh $@ $(BUILD)/$(FINAL_FROM).odb $(SESSION) $(BACKEND_LIBS) $(SDC) $(BLOCK)/final.tcl flow/lib/port_nets.tcl
 
@@ -90,23 +97,36 @@ $(ROUTED): $(STAMPS)/route
 	  || (tail -20 $(LOGS)/route.log; false)
 	@cat $(REPORTS)/route_violations.txt $(REPORTS)/route_slack.txt
 
-# timing repair on the routed database, timed on its extracted parasitics, in three sessions: functional repair,
-# shift-mode hold repair, then routing of the changed nets, which stops after ECO_END_ITER + 1 passes
-# nine passes: run 22's first attempt had 59 markers left after its seventh, and its stubborn-tile passes then took
-# about 16 minutes each
-ECO_END_ITER ?= 8
-# every signal net is routed again (all), or only the changed ones around the kept wires (changed; see eco_route.tcl)
+# timing repair on a routed database, timed on its extracted parasitics, in a round of sessions: functional repair,
+# shift-mode hold repair, functional hold at the fast corner alone (second round), then routing, which stops after
+# ECO_END_ITER + 1 passes, with the trunk's legal rule in the second round (eco_route.tcl).
+# $(call eco_round,SOURCE,NAME,PASSES,WIRES,FAST,TRUNK)
+define eco_round
+	EXTRACT_STAGE=$(1) $(PIN) $(OPENROAD) $(BLOCK)/extract.tcl > $(LOGS)/extract_$(1).log 2>&1 \
+	  || (tail -20 $(LOGS)/extract_$(1).log; false)
+	ECO_SOURCE=$(1) ECO_NAME=$(2) ECO_WIRES=$(4) SDC=$(SDC) $(PIN) $(OPENROAD) $(BLOCK)/eco.tcl > $(LOGS)/$(2).log 2>&1 \
+	  || (tail -20 $(LOGS)/$(2).log; false)
+	ECO_SOURCE=$(1) ECO_NAME=$(2) ECO_WIRES=$(4) SDC=$(SDC) SHIFT_SDC=$(SHIFT_SDC) $(PIN) $(OPENROAD) $(BLOCK)/eco_shift.tcl \
+	  > $(LOGS)/$(2)_shift.log 2>&1 || (tail -20 $(LOGS)/$(2)_shift.log; false)
+	$(if $(filter 1,$(5)),ECO_SOURCE=$(1) ECO_NAME=$(2) ECO_WIRES=$(4) SDC=$(SDC) $(PIN) $(OPENROAD) $(BLOCK)/eco_fast.tcl \
+	  > $(LOGS)/$(2)_fast.log 2>&1 || (tail -20 $(LOGS)/$(2)_fast.log; false))
+	ECO_SOURCE=$(1) ECO_NAME=$(2) ECO_WIRES=$(4) ECO_FAST_HOLD=$(5) ECO_TRUNK_NDR=$(6) ECO_END_ITER=$(3) SDC=$(SDC) $(PIN) $(OPENROAD) \
+	  $(BLOCK)/eco_route.tcl > $(LOGS)/$(2)_route.log 2>&1 || (tail -20 $(LOGS)/$(2)_route.log; false)
+	@cat $(REPORTS)/$(2)_slack_before.txt $(REPORTS)/$(2)_repair_slack.txt $(REPORTS)/$(2)_shift_slack.txt \
+	  $(REPORTS)/$(2)_violations.txt $(REPORTS)/$(2)_slack.txt
+endef
+# first round, from the routed database: every net is routed again (all), since its repairs are many and routing
+# only the changed nets around the kept wires gave detours (run 22; see eco_route.tcl); seven passes (run 23)
+ECO_END_ITER ?= 6
 ECO_WIRES ?= all
 $(ECO_DB): $(STAMPS)/eco
-	EXTRACT_STAGE=route $(PIN) $(OPENROAD) $(BLOCK)/extract.tcl > $(LOGS)/extract_route.log 2>&1 \
-	  || (tail -20 $(LOGS)/extract_route.log; false)
-	SDC=$(SDC) $(PIN) $(OPENROAD) $(BLOCK)/eco.tcl > $(LOGS)/eco.log 2>&1 || (tail -20 $(LOGS)/eco.log; false)
-	SDC=$(SDC) SHIFT_SDC=$(SHIFT_SDC) $(PIN) $(OPENROAD) $(BLOCK)/eco_shift.tcl > $(LOGS)/eco_shift.log 2>&1 \
-	  || (tail -20 $(LOGS)/eco_shift.log; false)
-	SDC=$(SDC) ECO_END_ITER=$(ECO_END_ITER) ECO_WIRES=$(ECO_WIRES) $(PIN) $(OPENROAD) $(BLOCK)/eco_route.tcl > $(LOGS)/eco_route.log 2>&1 \
-	  || (tail -20 $(LOGS)/eco_route.log; false)
-	@cat $(REPORTS)/eco_slack_before.txt $(REPORTS)/eco_repair_slack.txt $(REPORTS)/eco_shift_slack.txt \
-	  $(REPORTS)/eco_violations.txt $(REPORTS)/eco_slack.txt
+	$(call eco_round,route,eco,$(ECO_END_ITER),$(ECO_WIRES),0,0)
+# second round, on the first round's own extracted parasitics: the changed nets get new guides from the
+# incremental global router and are routed again along them, every other wire stays; the trunk takes a legal rule
+ECO2_END_ITER ?= 8
+ECO2_WIRES ?= incremental
+$(ECO2_DB): $(STAMPS)/eco2
+	$(call eco_round,eco,eco2,$(ECO2_END_ITER),$(ECO2_WIRES),1,1)
 
 $(FINAL): $(STAMPS)/final
 	SDC=$(SDC) FINAL_FROM=$(FINAL_FROM) $(PIN) $(OPENROAD) $(BLOCK)/final.tcl > $(LOGS)/final.log 2>&1 || (tail -20 $(LOGS)/final.log; false)

@@ -7,24 +7,32 @@ source [file dirname [info script]]/../lib/clock_build.tcl
 source [file dirname [info script]]/eco_state.tcl
 set start [clock seconds]
 
-# Timing ECO on the routed database, first of three sessions: functional repair, timed on parasitics extracted from
+# Timing ECO on a routed database, first of its sessions: functional repair, timed on parasitics extracted from
 # the routed wires. Cells are resized or buffered and placed legally, with unchanged cells held in place. The shift
-# mode's hold repair follows in eco_shift.tcl, and eco_route.tcl routes every net that the two changed.
+# mode's hold repair follows in eco_shift.tcl, functional hold at the fast corner alone in eco_fast.tcl (when
+# ECO_FAST_HOLD is 1), and eco_route.tcl routes the nets that they changed. ECO_SOURCE names the routed stage that a
+# round starts from (route, or an earlier round's database), ECO_NAME the round, which names its files.
+set source $::env(ECO_SOURCE)
+set name $::env(ECO_NAME)
 set ::clock_tree_built 1
-open_stage route
+open_stage $source
 set_routing_layers -signal [join $routing_layers -] -clock [join $clock_routing_layers -]
 
 # parasitics extracted from the routed wires (extract.tcl) at both corners; the resizer estimates the nets that
 # it changes
-foreach corner $corners { read_spef -corner $corner $build_dir/route.spef }
-report_clock_slack $report_dir/eco_slack_before.txt
+foreach corner $corners { read_spef -corner $corner $build_dir/$source.spef }
+report_clock_slack $report_dir/${name}_slack_before.txt
+
+# with ECO_WIRES=incremental the global router follows the session's changes from the guides stored with the
+# database, and routes the nets that they touch again against the guides of every other net
+eco_incremental_start
 
 # the routed database's cells and nets, against which eco_route.tcl finds what changed
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 remove_fillers
-write_eco_state $build_dir/eco_before.state
-file delete -force $report_dir/eco_access_pins.txt
+write_eco_state $build_dir/${name}_before.state
+file delete -force $report_dir/${name}_access_pins.txt
 
 # clock nets whose register pins see more than 50 ps of slew at SS (the limit is 60 ps at TT, where these wires
 # give about the same): the far half of the pins gets a copy of the net's driver beside it (run 20: two BUFx12f
@@ -53,8 +61,17 @@ proc split_clock_net {net} {
   set high [lrange $sinks $half end]
   set here [lindex [$driver_inst getLocation] $axis]
   set far [expr {abs([lindex [centroid $low] $axis] - $here) > abs([lindex [centroid $high] $axis] - $here) ? $low : $high}]
+  # a name of its own: a net split in an earlier round may need it again (run 24, the second round, stopped on the
+  # first round's name)
   set name [$driver_inst getName]_split
-  set output [add_buffer $name [[$driver_inst getMaster] getName] [$input getNet] [$net getName]_split [centroid $far]]
+  set net_name [$net getName]_split
+  set count 1
+  while {[$block findInst $name] ne "NULL" || [$block findNet $net_name] ne "NULL"} {
+    incr count
+    set name [$driver_inst getName]_split$count
+    set net_name [$net getName]_split$count
+  }
+  set output [add_buffer $name [[$driver_inst getMaster] getName] [$input getNet] $net_name [centroid $far]]
   $output setSigType CLOCK
   foreach iterm $far {
     $iterm disconnect
@@ -95,7 +112,8 @@ if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 2} message]} 
 unset_path_exceptions -hold -to [get_clocks clk_cfg]
 buffer_bare_ports BUFx2_ASAP7_75t_R
 
-place_changed_cells $build_dir/eco_before.state
-save_stage eco_repair
-stage_time eco_repair $start
-report_clock_slack $report_dir/eco_repair_slack.txt
+place_changed_cells $build_dir/${name}_before.state
+eco_incremental_end ${name}_repair
+save_stage ${name}_repair
+stage_time ${name}_repair $start
+report_clock_slack $report_dir/${name}_repair_slack.txt

@@ -4,23 +4,27 @@ source [file dirname [info script]]/../lib/report.tcl
 source [file dirname [info script]]/eco_state.tcl
 set start [clock seconds]
 
-# Timing ECO, last session: routing after the repairs. With ECO_WIRES=changed, only the nets on every new, resized
-# or moved cell and every net whose pins changed lose their wires. The global router then routes those nets alone,
-# around the kept wires, which it counts as used tracks: in run 22 it routed 2,325 nets, and nets of about 120 um
-# came out at 510 um through the crowded scoreboard (setup -607.1 ps extracted, against -27.5 ps on the estimate).
-# With ECO_WIRES=all (the default) every signal net loses its wires and the whole block is routed again from a
-# fresh global route of every net, as in the route stage.
+# Timing ECO, last session of a round: routing after the repairs. With ECO_WIRES=changed, only the nets on every
+# new, resized or moved cell and every net whose pins changed lose their wires. The global router then routes those
+# nets alone, around the kept wires, which it counts as used tracks: in run 22 it routed 2,325 nets, and nets of
+# about 120 um came out at 510 um through the crowded scoreboard (setup -607.1 ps extracted, against -27.5 ps on
+# the estimate). With ECO_WIRES=all every signal net, the clock nets too, loses its wires and the whole block is
+# routed again from a fresh global route of every net, as in the route stage. With ECO_WIRES=incremental the repair
+# sessions have already given the changed nets new guides against every other net's (eco_state.tcl); the changed
+# nets lose their wires, and the detailed router routes them along those guides while every other wire stays.
+set source $::env(ECO_SOURCE)
+set name $::env(ECO_NAME)
 set ::clock_tree_built 1
-open_stage eco_shift
+open_stage [expr {$::env(ECO_FAST_HOLD) ? "${name}_fast" : "${name}_shift"}]
 set_routing_layers -signal [join $routing_layers -] -clock [join $clock_routing_layers -]
 set block [ord::get_db_block]
 
-set changed [changed_cells $build_dir/eco_before.state]
-set nets [changed_nets $build_dir/eco_before.state]
+set changed [changed_cells $build_dir/${name}_before.state]
+set nets [changed_nets $build_dir/${name}_before.state]
 
 # pins that the router found without an access point in an earlier attempt (DRT-1231): their cells' nets are
 # routed again too
-set access_file $report_dir/eco_access_pins.txt
+set access_file $report_dir/${name}_access_pins.txt
 set access_pins {}
 if {[file exists $access_file]} {
   set handle [open $access_file]
@@ -46,12 +50,30 @@ proc destroy_wires {nets} {
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   }
 }
+# ECO_TRUNK_NDR=1: the trunk's rules of double width (clock.tcl, scan_clock.tcl) break the deck's rule that M4 to M7
+# width may not be an even multiple of the minimum, and its M4 and M5 jogs its rule that those layers may not bend
+# (run 22's sign-off: 89 violations, most on the trunk around the scheduler's tap). The trunk nets get a rule of
+# triple width on M6 and M7, where they run, and of the minimum width on M4 and M5, with double spacing on all four,
+# and lose their wires; the router routes them again along their guides. Triple width has a third less resistance
+# on M6 and M7 than double, so the trunk's insertion delay falls a little; the repairs above did not see it.
+if {$::env(ECO_TRUNK_NDR)} {
+  create_ndr -name clock_trunk_odd -spacing {M4:M7 *2} -width {M4:M5 *1 M6:M7 *3}
+  set trunk_nets 0
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL" || [$rule getName] ni {clock_trunk scan_clock_trunk}} continue
+    assign_ndr -ndr clock_trunk_odd -net [$net getName]
+    dict set nets [$net getName] $net
+    incr trunk_nets
+  }
+  require {$trunk_nets > 0} "eco: no trunk net carries the rule clock_trunk or scan_clock_trunk"
+  puts "eco: $trunk_nets trunk nets take the rule clock_trunk_odd"
+}
+set incremental [eco_incremental]
 if {$::env(ECO_WIRES) eq "all"} {
   foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial]} { dict set nets [$net getName] $net }
   }
-} else {
-  require {$::env(ECO_WIRES) eq "changed"} "eco: ECO_WIRES is all or changed, not $::env(ECO_WIRES)"
 }
 destroy_wires $nets
 puts "eco: [llength $changed] cells changed, [dict size $nets] nets to route again"
@@ -66,12 +88,14 @@ proc route_overflow {text} {
   }
   return $overflow
 }
-set_global_routing_layer_adjustment [join $routing_layers -] 0.15
-utl::teeStringBegin
-global_route -congestion_iterations 100 -allow_congestion -verbose -congestion_report_file $report_dir/eco_congestion.rpt
-set overflow [route_overflow [utl::teeStringEnd]]
-puts "eco: global overflow $overflow"
-require {$overflow == 0} "eco: global routing left an overflow of $overflow"
+if {!$incremental} {
+  set_global_routing_layer_adjustment [join $routing_layers -] 0.15
+  utl::teeStringBegin
+  global_route -congestion_iterations 100 -allow_congestion -verbose -congestion_report_file $report_dir/${name}_congestion.rpt
+  set overflow [route_overflow [utl::teeStringEnd]]
+  puts "eco: global overflow $overflow"
+  require {$overflow == 0} "eco: global routing left an overflow of $overflow"
+}
 
 # the router's first pass goes over the whole block again (run 20a: 36,921 markers at 80% of it), so the ECO is
 # bounded like the first route. A pin without an access point (DRT-1231) stops the router on nets that were not
@@ -81,7 +105,7 @@ set attempt 0
 while 1 {
   utl::teeStringBegin
   set failed [catch {
-    detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $::env(ECO_END_ITER) -verbose 1
+    detailed_route -output_drc $report_dir/${name}_drc.rpt -droute_end_iter $::env(ECO_END_ITER) -verbose 1
   } message]
   set text [utl::teeStringEnd]
   if {!$failed} break
@@ -100,7 +124,7 @@ while 1 {
   set nets [dict merge $nets $more]
 }
 set violations [lindex [regexp -all -inline {Number of violations = (\d+)} $text] end]
-set handle [open $report_dir/eco_violations.txt w]
+set handle [open $report_dir/${name}_violations.txt w]
 puts $handle "changed_cells [llength $changed]"
 puts $handle "rerouted_nets [dict size $nets]"
 puts $handle "route_attempts [expr {$attempt + 1}]"
@@ -111,8 +135,8 @@ filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FI
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
-save_stage eco
-stage_time eco $start
+save_stage $name
+stage_time $name $start
 
 estimate_parasitics -placement
-report_clock_slack $report_dir/eco_slack.txt
+report_clock_slack $report_dir/${name}_slack.txt

@@ -10,22 +10,26 @@ set start [clock seconds]
 # does not see (run 20: -51.7 ps on 210 endpoints at FF). Shift setup has about 7 ns to spare. With test_mode at 1
 # the clock gates' test enables are held at 1, so the kit's views are read with the gates' condition lifted
 # (timed_gates.tcl): with the stock views the registers behind every gate were untimed in shift mode.
+set source $::env(ECO_SOURCE)
+set name $::env(ECO_NAME)
 set ::clock_tree_built 1
 read_kit_timed_gates
-read_db $build_dir/eco_repair.odb
+read_db $build_dir/${name}_repair.odb
 read_constraints $::env(SHIFT_SDC)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal [join $routing_layers -] -clock [join $clock_routing_layers -]
 
 # the routed database's extracted parasitics; nets that the first session changed keep the old wires' values
-foreach corner $corners { read_spef -corner $corner $build_dir/route.spef }
-report_clock_slack $report_dir/eco_shift_before.txt
+foreach corner $corners { read_spef -corner $corner $build_dir/$source.spef }
+report_clock_slack $report_dir/${name}_shift_before.txt
+eco_incremental_start
 
 if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 2} message]} {
   puts "eco shift: hold repair stopped: $message"
 }
-place_changed_cells $build_dir/eco_before.state
-save_stage eco_shift
-stage_time eco_shift $start
-report_clock_slack $report_dir/eco_shift_slack.txt
+place_changed_cells $build_dir/${name}_before.state
+eco_incremental_end ${name}_shift
+save_stage ${name}_shift
+stage_time ${name}_shift $start
+report_clock_slack $report_dir/${name}_shift_slack.txt

@@ -95,3 +95,30 @@ proc changed_nets {file} {
   }
   return $nets
 }
+
+# ECO_WIRES=incremental: the global router reads the guides stored with the database, follows the cells and nets
+# that the session changes, and at its end routes those nets again against every other net's guides, which it
+# stores in their place (run 22 routed the changed nets in a new session instead, where the router counted the kept
+# wires as used tracks and sent nets of about 120 um round 510 um detours). The other modes route in eco_route.tcl.
+proc eco_incremental {} {
+  set wires $::env(ECO_WIRES)
+  require {$wires in {all changed incremental}} "eco: ECO_WIRES is all, changed or incremental, not $wires"
+  return [expr {$wires eq "incremental"}]
+}
+
+proc eco_incremental_start {} {
+  global routing_layers
+  if {![eco_incremental]} return
+  set_global_routing_layer_adjustment [join $routing_layers -] 0.15
+  global_route -start_incremental
+}
+
+proc eco_incremental_end {session} {
+  global report_dir
+  if {![eco_incremental]} return
+  # the router writes the report only where congestion is left
+  set report $report_dir/${session}_congestion.rpt
+  file delete -force $report
+  global_route -end_incremental -congestion_report_file $report
+  require {![file exists $report] || [file size $report] == 0} "eco: the incremental global route of $session left congestion ($report)"
+}
