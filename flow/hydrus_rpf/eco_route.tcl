@@ -109,9 +109,9 @@ while 1 {
   } message]
   set text [utl::teeStringEnd]
   if {!$failed} break
-  set pins [lmap {- pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
-    string map {\\ {}} $pin
-  }]
+  # the router prints the database's names, whose brackets keep their backslashes (run 24 stopped on a name
+  # without them)
+  set pins [lmap {- pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {set pin}]
   incr attempt
   require {[llength $pins] > 0 && $attempt <= 3} "eco: detailed routing stopped: $message"
   set handle [open $access_file a]
