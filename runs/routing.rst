@@ -324,3 +324,49 @@ well, and the scheduler region spreads from 319.4 to 447.3 ps; ``clk_cfg``
 whole block was then routed anew, so their estimate (+6.2 ps setup, +5.1
 ps hold) does not carry over: the next step is a second repair round on
 run 23's own extracted parasitics.
+
+A second repair round on the first round's parasitics (run 24)
+---------------------------------------------------------------
+
+Run 24 is the ECO's second round (``make eco2``, flow of a2fe660) on run
+23's database, in a folder of its own, on 14 threads. Its sessions:
+
+- Extraction of run 23's routed database (``extract.tcl``), then
+  functional repair at both corners on those parasitics: before it, setup
+  -182.3 ps on 48 endpoints and ``clk_core`` hold -44.5 ps on 78. Two
+  clock nets were split (``clknet_3_2_0`` and ``clknet_3_3_0`` of the
+  free-running core clock), repair_design put 129 buffers on 139 nets and
+  resized 43 cells, and hold repair added 180 buffers; its estimate after
+  repair was setup +7.1 ps and ``clk_core`` hold +5.1 ps. A first attempt
+  stopped when the second split reused the first one's net name; split
+  nets now take unique names.
+- Shift-mode hold repair: -55.2 ps on 9 of 15,507 timed endpoints before,
+  134 buffers, +10.0 ps after.
+- Functional hold at the fast corner alone (``eco_fast.tcl``, new in this
+  round): with both corners loaded the fast corner's hold figures are not
+  the ones that a session of its own gives (``clk_cfg`` read -107.5 ps on
+  24 endpoints there, -11.1 ps on 5 alone), so this session loads FF only;
+  before it ``clk_core`` hold was -5.8 ps on 15 endpoints
+  (``m_axi_rdata`` into ``u_rpath.pt_data``), 58 buffers took it to +5.1
+  ps and ``clk_cfg`` to +6.0 ps.
+- Routing of the changed nets along new guides: the database carries the
+  global router's guides for all 53,205 nets, so the incremental global
+  router (``global_route -start_incremental`` / ``-end_incremental``) gives
+  the 1,064 nets of the 532 changed cells new guides and keeps every
+  other wire, instead of routing them around the kept wires without
+  guides as in run 22. The 78 trunk nets took a new rule,
+  ``clock_trunk_odd``: widths of one minimum on M4 and M5 and three on M6
+  and M7, spacing doubled, since the kit's deck forbids even multiples of
+  the minimum width on M4 to M7 (run 22's DRC: M4.W.3, M5.W.3 and the
+  AUX rules on the double-width trunk). A first attempt stopped on a pin
+  without an access point whose name the script wrote without escaping
+  its brackets.
+
+Nine detailed passes went from 12,715 markers to 3,544, 2,177, 1,544,
+1,149, 937, 779 and 702 in the last (run 23: 1,301 after seven passes of
+a full route). The flow's estimate on the routed database gave setup -0.1
+ps on one endpoint. The machine that held run 24's folder was replaced
+before its final stage had written the extracted report, the GDS and
+sign-off's record, so run 24 has no extracted or sign-off figure; its
+flow is the committed one, and run 25 rebuilds from a clean checkout with
+it.

@@ -46,6 +46,8 @@ run   RTL         size       stage        WNS (ps)    TNS (ps)      hold (ps)   
                                                                                                                (ECO on run 20)
 23    0e64094     4x2        ECO, final   -182.3      -1,444        -44.5       0         1,301  7,184 um2     routing (run 22's repairs,
                                                                                                                every net routed again)
+24    0e64094     4x2        ECO round 2  -0.1        \-            \-          0         702    \-            routing (second round on
+                             routed                                                                            run 23's parasitics)
 ====  ==========  =========  ===========  ==========  ============  ==========  ========  =====  ============  ===========================
 
 WNS and TNS are for ``clk_core``; ``clk_cfg`` and ``clk_pix`` met their
@@ -77,7 +79,10 @@ them, and its extracted setup is far worse than before the ECO (see
 routing.rst). Run 23 took run 22's repaired database and routed every
 signal net again from a fresh global route (flow of 531a4b7, seven
 passes on 14 threads, in its own folder); its figures are from the
-flow's extracted report. Hold in runs 1 to 9
+flow's extracted report. Run 24 is the ECO's second round on run 23's
+extracted parasitics (flow of a2fe660): its figures are the estimate on
+the routed database after nine passes, since the machine that held its
+folder was replaced before the final stage's extraction. Hold in runs 1 to 9
 is the placed, ideal-clock figure, which the tree's repair takes up. In
 runs 10 to 12 it is ``clk_core`` hold after that repair. Trial syntheses of the
 transpose block sizes are in transpose_size.rst. The clock trunk and
