@@ -370,3 +370,35 @@ before its final stage had written the extracted report, the GDS and
 sign-off's record, so run 24 has no extracted or sign-off figure; its
 flow is the committed one, and run 25 rebuilds from a clean checkout with
 it.
+
+The whole flow from a clean checkout (run 25)
+---------------------------------------------
+
+Run 25 is ``make final`` on a clean checkout of 285b0d7 (flow of
+a2fe660) on a new machine, 14 threads, in an empty build folder: four
+hours from synthesis to GDS. Every stage up to the ECO's first round gave
+the figures of the runs that it repeats, to the picosecond and the
+marker: placement +45.5 ps (run 17), global route -106.2 ps and 2,654
+markers after the route's five passes (run 20), the first round's repair
+from -206.9 to +6.2 ps and 1,301 markers after its seven passes (runs 22
+and 23), and the second round's repair sessions as in run 24 (setup
++7.1 ps, 180, 134 and 58 hold buffers). Its routing session met the same
+pin without an access point as run 24 (``u_scoreboard.beat_count[629]``'s
+scan enable) in its first pass; the script removed that cell's five nets'
+wires and started the router again in the same session, where run 24 had
+been started again as a new session. The same 532 changed cells and 1,064
+nets then went from 16,772 markers after the first pass to 8,409, 7,585,
+6,172, 5,699, 5,356, 5,205, 4,929 and 4,846 after the ninth (run 24:
+12,715 to 702), 699,428 um of wire. The final stage's extracted report
+(both corners in one session) gives ``clk_core`` setup -109.3 ps on 69
+endpoints, TNS -1,089 ps (run 23: -182.3 ps on 48), and hold -6.6 ps on
+16. The whole sign-off of run 25 is in signoff_run.rst: setup -109.3 ps
+at SS on 49 endpoints, hold down to -13.7 ps (shift, FF), and routing,
+drc and lvs misses at the router's markers.
+
+Run 26 takes run 25's database after the second round's fast-corner
+session and runs the routing session again as a new session, with the
+pin's cell listed from the start: its first pass gave 12,715 markers, as
+run 24's. The ECO's routing session now ends with code 3 on a pin without
+an access point, and the make recipe starts it again as a new session
+(at most three times).

@@ -48,6 +48,8 @@ run   RTL         size       stage        WNS (ps)    TNS (ps)      hold (ps)   
                                                                                                                every net routed again)
 24    0e64094     4x2        ECO round 2  -0.1        \-            \-          0         702    \-            routing (second round on
                              routed                                                                            run 23's parasitics)
+25    0e64094     4x2        final        -109.3      -1,089        -6.6        0         4,846  7,084 um2     routing, signoff_run (whole
+                                                                                                               flow, clean checkout)
 ====  ==========  =========  ===========  ==========  ============  ==========  ========  =====  ============  ===========================
 
 WNS and TNS are for ``clk_core``; ``clk_cfg`` and ``clk_pix`` met their
@@ -82,7 +84,10 @@ passes on 14 threads, in its own folder); its figures are from the
 flow's extracted report. Run 24 is the ECO's second round on run 23's
 extracted parasitics (flow of a2fe660): its figures are the estimate on
 the routed database after nine passes, since the machine that held its
-folder was replaced before the final stage's extraction. Hold in runs 1 to 9
+folder was replaced before the final stage's extraction. Run 25 is the
+whole flow, from synthesis to GDS, on a clean checkout of 285b0d7 (flow
+of a2fe660); its figures are from the final stage's extracted report,
+and its cell area from sign-off. Hold in runs 1 to 9
 is the placed, ideal-clock figure, which the tree's repair takes up. In
 runs 10 to 12 it is ``clk_core`` hold after that repair. Trial syntheses of the
 transpose block sizes are in transpose_size.rst. The clock trunk and
@@ -101,5 +106,5 @@ placement.rst       the first placed timing, the RTL paths that set it, and
 clock_tree.rst      the clock trunk, the regional trees and the macro clocks,
                     the gates, balancing and the scan clock
 routing.rst         the routing reserve, placement density and detailed routing
-signoff_run.rst     the sign-off of run 19's final database
+signoff_run.rst     the sign-offs of runs 19, 20, 22 and 25
 ==================  ==========================================================

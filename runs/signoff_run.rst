@@ -1,6 +1,86 @@
 Sign-off runs
 =============
 
+Sign-off of run 25
+------------------
+
+Run 25 rebuilt the block from a clean checkout (flow of a2fe660) through
+the ECO's two rounds to a final database and GDS (routing.rst). Its
+final database, GDS and the synthesized netlist were judged by one whole
+``signoff run signoff/hydrus_rpf.toml -j 10 --record`` (sign-off 1.6d,
+``build/signoff_r25``, 34 minutes on 15 cores, beside a routing session
+on 14 threads for most of it), which wrote runs/signoff.csv. Verdict:
+SIGNOFF FAIL, 20 passed; parasitics failed only because its pending row
+(run 22's open trunk net) had nothing left under it: every loaded net has
+parasitics, and the row is removed.
+
+=============  ==========  =====================================================
+check          result      figure or cause
+=============  ==========  =====================================================
+lock, design,  pass        bench 17 of 17; coverage 99.9% of lines, 99.4% of
+bench,                     branches; mutants 86.7% (26 of 30), 95.0% in
+coverage,                  control logic (the survivors' equivalence proof
+mutants                    had not finished after 15 minutes, and the search
+                           for differences that no output uses was killed,
+                           -9)
+size           pass        45,375 synthesized cells, 41,433 of them logic;
+                           52,908 placed cells in the final database
+structure,     pass
+equiv,
+crossings,
+gatesim,
+placement,
+macros, grid
+power          pass        103.6 mW, 90.3 mW of it in the macros
+ir             pass        2.47% (17.3 mV)
+corners, sdc,  pass
+constrained,
+exceptions,
+goals
+parasitics     fail        nothing fails under the pending row for run 22's
+                           open net; no net is open
+slack          open        setup func SS -109.3 ps on 49 of 15,290 endpoints
+                           (TNS -0.97 ns), ``u_readout.tile_slot[7]`` into
+                           ``u_scoreboard.tile_faults[30]``; TT +177.8 ps and
+                           FF +234.7 ps; hold func FF -4.4 ps on 1 (a scan
+                           path between fault flags), SS +9.3 ps, TT +0.8 ps;
+                           hold shift SS -4.3 ps on 2, TT -6.7 ps on 2, FF
+                           -13.7 ps on 19 (``scan_in`` into the first flop of
+                           a chain)
+clocks         open        ``clk_core`` port registers: the ``clk_cfg``
+                           divider's clock pin at 173.2 ps against a mean of
+                           317.1 ps at SS (143.9 ps against 55.6 ps), 2 of 234;
+                           clock pin slew passes (41.1 ps at most)
+electrical     open        slew over 320 ps on 88 pins at SS, 22 at TT, 14 at
+                           FF in both modes, worst 0.655 ns on
+                           ``u_scoreboard.beat_slot[4]``'s scan input; no
+                           capacitance miss
+routing        open        800 markers in the check's own tiles: 319 end-of-
+                           line keep-out, 272 shorts, 81 metal spacing, 75
+                           end-of-line spacing, 45 cut spacing, 8 cut shorts,
+                           713 of them between x 80 and 110 um, in the
+                           scoreboard; no open
+drc            open        56 violations in the 72 windows that the deck ran
+                           on, none on the trunk (run 22: 89, most on the
+                           trunk's double-width wires): M4.S.2 18, M4.AUX.3
+                           10, M4.S.1 10, V4 spacing 5, M5.S.2 4, M6.S.2 4,
+                           M3.W.1 2, V6 spacing 2, V3.S.2 1
+lvs            open        136 shorts, at the router's markers; no open
+rtl            open        the reader's yosys was killed (-9); read_verilog
+                           stops at the first concurrent assertion
+frozen,        not         nothing listed to judge; the kit has no antenna
+antenna,       applicable  rules
+rebuilt,
+levels, faults
+=============  ==========  =====================================================
+
+The router's 4,846 markers after the second round's nine passes
+(routing.rst) are the cause of the routing, drc and lvs misses. The
+trunk report on run 25's final database (``make trunk-report
+TRUNK_STAGE=final``) gives ``clk_core`` 447.7 ps of insertion and 160.7
+ps of skew at SS against 350 and 80 ps, set by the scheduler region (320.0
+to 447.7 ps); ``clk_cfg`` 390.0 ps and ``clk_pix`` 137.4 ps meet theirs.
+
 Sign-off checks on run 23
 -------------------------
 

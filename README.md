@@ -10,45 +10,41 @@ timing and the IR-drop limit is not shared out. The specification
 is in [doc/specification.rst](doc/specification.rst), the ports and
 registers in [doc/interface.rst](doc/interface.rst).
 
-![final hydrus_rpf, run 22](runs/hydrus_rpf_final.png)
+![final hydrus_rpf, run 25](runs/hydrus_rpf_final.png)
 
 The design is **not signed off**. CI takes the block through synthesis,
-floorplan and placement. Outside CI, run 20 took the RTL from run 17's
-placement through the clock tree, global routing and five passes of
-detailed routing to a final database and GDS (2,654 router markers,
-setup -206.9 ps at SS in sign-off). Run 22 is the timing ECO on run 20's
-routed database, in three sessions: functional repair on the extracted
-parasitics (clock-net splits, a buffer tree on `test_mode`, setup and
-hold), hold repair in shift mode on Liberty copies that time the clock
-gates under its case analysis, and routing of the changed nets. Its
-repairs met setup and hold on their own estimates, but its routing kept
-the other nets' wires and the changed nets took long detours around them,
-so extracted setup fell to -607.1 ps, and one trunk net was left open.
-Its whole `signoff run --record` ends SIGNOFF FAIL: 20 checks pass,
-parasitics fails on that open net, and rtl, routing, drc, lvs, slack,
-clocks and electrical are open with the figures in signoff/pending (see
-[runs/signoff_run.rst](runs/signoff_run.rst) and
-[runs/routing.rst](runs/routing.rst)). The ECO now routes every net again
-(`ECO_WIRES=all`): run 23 did so on run 22's repaired database, in a
-folder of its own, and the detours are gone (702,309 um of wire; 1,301
-router markers after seven passes), but the repairs, made on run 20's
-wires, do not carry over to the new ones: the flow's extracted report
-gives setup -182.3 ps on 48 endpoints (TNS -1,444 ps against run 20's
--10,121 ps) and hold -44.5 ps. Run 23 has had no whole sign-off; its
-slack, parasitics and electrical checks (runs/signoff_run.rst) give setup
--182.3 ps at SS on 40 endpoints, hold down to -44.5 ps in func and -91.5
-ps in shift mode at FF, no open net, and slew over the limit on 502 pins.
+floorplan and placement. Outside CI, run 25 took a clean checkout through
+the whole flow with `make final` in four hours on 14 threads: placement,
+the clock trunk and trees, global routing, five passes of detailed
+routing, and the timing ECO in two rounds, each on the extracted
+parasitics of the database before it. The first round repairs setup and
+hold at both corners and hold in shift mode, then routes every net again;
+the second makes the same repairs on the first round's own wires, adds
+functional hold at the fast corner in a session of its own, gives the
+changed nets new guides from the incremental global router while every
+other wire stays, and routes the clock trunk on a rule of odd widths,
+which the kit's deck allows. Its whole `signoff run --record` ends SIGNOFF
+FAIL with 20 checks passed: setup is -109.3 ps at SS on 49 endpoints
+(TT and FF meet it), hold misses by at most 13.7 ps on 22 endpoints, no
+net is open, and the trunk no longer breaks the deck's width rules, but
+the router's 4,846 markers in the scoreboard give 136 shorts in lvs and
+56 drc violations (see [runs/signoff_run.rst](runs/signoff_run.rst) and
+[runs/routing.rst](runs/routing.rst)). Those markers come from a routing
+session that was started again in the same session after a pin without
+an access point; run 24, started again as a new session on the same
+database, ended with 702. The ECO's routing now starts such a session
+again as a new one (run 26).
 
 ## Targets
 
 Figures come from the runs named in [runs/runs.rst](runs/runs.rst). Run
-20 took the frozen RTL (0e64094; the synthesized netlist of this commit's
-RTL is the same, runs/rtl_changes.rst) from run 17's placement to a final
-database and GDS; run 22 is the timing ECO on its routed database, with
-the flow of 4de1802 (the ECO's routing then kept the unchanged nets'
-wires; it now routes every net again). Final figures are on parasitics
-extracted with the kit's rules; the flow's own timing reports load both
-corners in one session, while sign-off times one corner a session. CI
+25 took the frozen RTL (0e64094; the synthesized netlist of this commit's
+RTL is the same, runs/rtl_changes.rst) from a clean checkout of 285b0d7
+to a final database and GDS with the flow of a2fe660, and its stages
+repeat runs 17, 20, 22, 23 and 24 figure for figure up to the ECO's
+second routing session. Final figures are on parasitics extracted with
+the kit's rules; the flow's own timing reports load both corners in one
+session, while sign-off times one corner a session. CI
 figures are from `.ci/run` on a clean checkout of commit 285b0d7 with an
 empty HOME (6 passed, 0 failed, 14 minutes beside the flow's clock-tree
 stages on 14 threads). The
@@ -57,22 +53,22 @@ is an estimate.
 
 | target | required | measured | source | state |
 |---|---|---|---|---|
-| clk_core | 900 MHz, setup at SS with 5% OCV and 33 ps | +45.5 ps placed (run 17); +23.0 ps after the tree and its repair; -106.2 ps at global route; -206.9 ps on 109 endpoints in sign-off's timing (run 20); the ECO's repair reached +6.2 ps on its estimate, then its routing's detours gave -607.1 ps on 387 endpoints in sign-off (run 22); every net routed again: -182.3 ps on 48 endpoints in the flow's extracted report (run 23) | runs 20, 22, 23 | open |
-| clk_cfg | 450 MHz, divided on the block, timed both ways | +515.1 ps extracted | run 22 | met in the flow's report |
-| clk_pix | 350 MHz, asynchronous | +847.3 ps extracted | run 22 | met in the flow's report |
-| scan_clk | 100 MHz, shift only | sign-off's shift mode: setup +7,170.3 ps at SS; hold in the next row | run 22 | setup met |
-| hold at SS and FF, 10 ps | no negative slack | sign-off: func +4.0 ps at SS, -7.7 ps at TT on 6 endpoints, -16.5 ps at FF on 16; shift -15.2 ps at SS on 2, -20.2 ps at TT on 14, -59.1 ps at FF on 94 (run 20: func FF -35.5 ps on 23, shift FF -51.7 ps on 210) | run 22 | open |
-| insertion delay | 350 ps clk_core and clk_pix, 420 ps clk_cfg | SS: 434.3, 136.8, 397.6 ps; FF: 316.0, 87.2, 265.6 ps (run 20: clk_core 421.4 at SS, 303.8 at FF) | run 22, `make trunk-report TRUNK_STAGE=final` | clk_core open at SS |
-| skew per domain, regions included | 80 ps | SS: 150.7, 6.2, 15.3 ps; FF: 121.3, 6.3, 14.2 ps (run 20: clk_core 134.8 and 107.9) | run 22, `make trunk-report TRUNK_STAGE=final` | clk_core open |
+| clk_core | 900 MHz, setup at SS with 5% OCV and 33 ps | +45.5 ps placed; +23.0 ps after the tree and its repair; -106.2 ps at global route; -206.9 ps extracted after the route; the ECO's first round +6.2 ps on its estimate, -182.3 ps extracted after every net was routed again; its second round +7.1 ps on its estimate; sign-off -109.3 ps at SS on 49 endpoints, +177.8 ps at TT, +234.7 ps at FF, on the readout-to-scoreboard lookup (run 22: -607.1 ps) | run 25 | open |
+| clk_cfg | 450 MHz, divided on the block, timed both ways | +505.4 ps extracted | run 25 | met in the flow's report |
+| clk_pix | 350 MHz, asynchronous | +858.2 ps extracted | run 25 | met in the flow's report |
+| scan_clk | 100 MHz, shift only | sign-off's shift mode: setup +7,222.5 ps at SS; hold in the next row | run 25 | setup met |
+| hold at SS and FF, 10 ps | no negative slack | sign-off: func +9.3 ps at SS, +0.8 ps at TT, -4.4 ps at FF on 1 endpoint; shift -4.3 ps at SS on 2, -6.7 ps at TT on 2, -13.7 ps at FF on 19, from `scan_in` into the first flop of a chain (run 22: func FF -16.5 ps on 16, shift FF -59.1 ps on 94) | run 25 | open |
+| insertion delay | 350 ps clk_core and clk_pix, 420 ps clk_cfg | SS: 447.7, 137.4, 390.0 ps; FF: 331.6, 87.6, 261.8 ps (run 22: clk_core 434.3 at SS) | run 25, `make trunk-report TRUNK_STAGE=final` | clk_core open at SS |
+| skew per domain, regions included | 80 ps | SS: 160.7, 6.7, 14.5 ps; FF: 133.2, 6.8, 13.3 ps, set by the scheduler region (320.0 to 447.7 ps at SS) | run 25, `make trunk-report TRUNK_STAGE=final` | clk_core open |
 | port budgets | AXI 555 ps, egress 1.14 ns, AXI4-Lite 1.0 ns | in the SDC by `at_mean_arrival` | CI | see runs/signoff_run.rst |
 | SLVT share | at most 35% of cells | 22.0% of the final cells | `scripts/clock_report.tcl`, run 22 | met |
 | gated clk_core flops | at least 90% | 95.0% (6,174 of 6,502) | `scripts/clock_report.tcl`, run 22 | met |
 | outline | about 1.6:1, long side south, 54% | 235.44 x 146.88 um, 1.603, 53.8% | CI floorplan check | met |
-| routing layers | M1 to M7 | signals on M2 to M7, grid to M7; global route overflow 0; 83 router markers after the ECO's nine passes (2,654 after run 20's five); sign-off: one open net, 18 shorts | run 22 | open |
-| static IR drop | at most 3% per rail | 2.63% (18.4 mV) at 103.7 mW, fed over the M7 pins | sign-off's ir, run 22 | met |
+| routing layers | M1 to M7 | signals on M2 to M7, grid to M7; global route overflow 0; 4,846 router markers after the ECO's second round (run 24: 702); sign-off: no open net, 136 shorts, 56 drc violations, none on the trunk | run 25 | open |
+| static IR drop | at most 3% per rail | 2.47% (17.3 mV) at 103.6 mW, fed over the M7 pins | sign-off's ir, run 25 | met |
 | egress rate | 2 pixels per pixel clock | 2.000 | bench `test=workload` | met |
 | issue rate | one burst per 4 core cycles | 4.000 cycles per burst | bench `test=issue` | met |
-| size | about 50,000 placed instances | 51,043 placed cells at 4x2, the size nearest the estimate; 56,068 after the tree and repairs (run 20), 57,129 after the ECO (run 22) | CI, runs 20 and 22 | 2.1% over the estimate at placement |
+| size | about 50,000 placed instances | 51,043 placed cells at 4x2, the size nearest the estimate; 52,908 in the final database by sign-off's count | CI, run 25 | 2.1% over the estimate at placement |
 | scan shift | every chain shifts | 16 chains pass on the placed database (CI) and on run 22's final database | `make scan-sim` | met |
 | reset | no control output unknown after reset | 600 core cycles checked | `make fourstate`, CI | met on the synthesized netlist |
 | hand-off | GDS, netlist, SDC, pin order, trunk report | GDS, netlist and SPEF of run 22 by `make final`; Liberty at SS and FF (one session a corner, from the SDC without the board's driving cell), abstract LEF, netlist, SPEF and the SDC of both modes, written by `views.tcl` from run 22's final database; the trunk report | run 22 | built |
