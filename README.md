@@ -25,7 +25,8 @@ changed nets new guides from the incremental global router while every
 other wire stays, and routes the clock trunk on a rule of odd widths,
 which the kit's deck allows. Its whole `signoff run --record` ends SIGNOFF
 FAIL with 20 checks passed: setup is -109.3 ps at SS on 49 endpoints
-(TT and FF meet it), hold misses by at most 13.7 ps on 22 endpoints, no
+(TT and FF meet it), hold misses by at most 13.7 ps (19 endpoints at FF in
+shift mode, one in func), no
 net is open, and the trunk no longer breaks the deck's width rules, but
 the router's 4,846 markers in the scoreboard give 136 shorts in lvs and
 56 drc violations (see [runs/signoff_run.rst](runs/signoff_run.rst) and
@@ -61,15 +62,15 @@ is an estimate.
 | insertion delay | 350 ps clk_core and clk_pix, 420 ps clk_cfg | SS: 447.7, 137.4, 390.0 ps; FF: 331.6, 87.6, 261.8 ps (run 22: clk_core 434.3 at SS) | run 25, `make trunk-report TRUNK_STAGE=final` | clk_core open at SS |
 | skew per domain, regions included | 80 ps | SS: 160.7, 6.7, 14.5 ps; FF: 133.2, 6.8, 13.3 ps, set by the scheduler region (320.0 to 447.7 ps at SS) | run 25, `make trunk-report TRUNK_STAGE=final` | clk_core open |
 | port budgets | AXI 555 ps, egress 1.14 ns, AXI4-Lite 1.0 ns | in the SDC by `at_mean_arrival` | CI | see runs/signoff_run.rst |
-| SLVT share | at most 35% of cells | 22.0% of the final cells | `scripts/clock_report.tcl`, run 22 | met |
-| gated clk_core flops | at least 90% | 95.0% (6,174 of 6,502) | `scripts/clock_report.tcl`, run 22 | met |
+| SLVT share | at most 35% of cells | 21.9% of the final cells (11,563 of 52,742) | `scripts/clock_report.tcl`, run 25 | met |
+| gated clk_core flops | at least 90% | 95.0% (6,174 of 6,502) | `scripts/clock_report.tcl`, run 25 | met |
 | outline | about 1.6:1, long side south, 54% | 235.44 x 146.88 um, 1.603, 53.8% | CI floorplan check | met |
 | routing layers | M1 to M7 | signals on M2 to M7, grid to M7; global route overflow 0; 4,846 router markers after the ECO's second round (run 24: 702); sign-off: no open net, 136 shorts, 56 drc violations, none on the trunk | run 25 | open |
 | static IR drop | at most 3% per rail | 2.47% (17.3 mV) at 103.6 mW, fed over the M7 pins | sign-off's ir, run 25 | met |
 | egress rate | 2 pixels per pixel clock | 2.000 | bench `test=workload` | met |
 | issue rate | one burst per 4 core cycles | 4.000 cycles per burst | bench `test=issue` | met |
 | size | about 50,000 placed instances | 51,043 placed cells at 4x2, the size nearest the estimate; 52,908 in the final database by sign-off's count | CI, run 25 | 2.1% over the estimate at placement |
-| scan shift | every chain shifts | 16 chains pass on the placed database (CI) and on run 22's final database | `make scan-sim` | met |
+| scan shift | every chain shifts | 16 chains pass on the placed database (CI) and on run 25's final database | `make scan-sim` | met |
 | reset | no control output unknown after reset | 600 core cycles checked | `make fourstate`, CI | met on the synthesized netlist |
 | hand-off | GDS, netlist, SDC, pin order, trunk report | GDS, netlist and SPEF of run 22 by `make final`; Liberty at SS and FF (one session a corner, from the SDC without the board's driving cell), abstract LEF, netlist, SPEF and the SDC of both modes, written by `views.tcl` from run 22's final database; the trunk report | run 22 | built |
 
@@ -88,21 +89,22 @@ change no output that a test can see:
 Sign-off's equivalence proofs of the survivors did not finish within its
 time limit, so none is set aside as proved.
 
-Run 22's whole sign-off (`signoff run signoff/hydrus_rpf.toml -j 10
---record`, on 14 cores, 23 minutes) passes lock, design, bench, coverage,
-mutants, size, structure, equiv, crossings, gatesim, placement, macros,
-grid, power (103.7 mW), ir (2.63% drop), corners, sdc, constrained,
-exceptions and goals; antenna (the kit has no antenna rules), frozen,
-rebuilt, levels and faults have nothing to judge. It fails parasitics:
-the ECO's routing left `clk_trunk_ss_1_net` open. Open: slack (setup
--607.1 ps at SS after the detours; hold in both modes), clocks (port
-registers up to 139.7 ps from the mean against 55.6 ps; clock pin slew
-60.7 ps at TT on 3 pins, against 60 ps, down from 29 pins at 103.4 ps in
-run 20), electrical (slew on 724 pins at SS, most on the detoured
-scoreboard nets; `test_mode`'s net, the worst in run 20, now has a buffer
-tree), routing (the open, 18 shorts and rule markers), drc (89
-violations, most on the trunk's double-width wires) and lvs (15 shorts
-and the open). The rtl check cannot read this RTL: its reader maps the
+Run 25's whole sign-off (`signoff run signoff/hydrus_rpf.toml -j 10
+--record`, 34 minutes on 15 cores beside a routing session) passes lock,
+design, bench, coverage, mutants, size, structure, equiv, crossings,
+gatesim, placement, macros, grid, power (103.6 mW), ir (2.47% drop),
+corners, sdc, constrained, exceptions and goals; antenna (the kit has no
+antenna rules), frozen, rebuilt, levels and faults have nothing to judge.
+It fails parasitics only because the pending row for run 22's open trunk
+net had nothing left under it; no net is open, and the row is gone.
+Open: slack (setup -109.3 ps at SS on 49 endpoints; hold down to -13.7 ps,
+on 19 endpoints at FF in shift mode and one in func), clocks (the `clk_cfg` divider's clock pin
+143.9 ps from the mean arrival of the port registers, against 55.6 ps;
+clock pin slew now passes), electrical (slew on 88 pins at SS, worst on
+scan inputs in the scoreboard; run 22: 724), routing (800 markers in the
+check's tiles, 272 of them shorts, in the scoreboard), drc (56
+violations at those markers, none on the trunk; run 22: 89) and lvs (136
+shorts, no open). The rtl check cannot read this RTL: its reader maps the
 register arrays as memories, and its yosys was killed again (-9); the
 flow reads the arrays as registers. Details are in
 [runs/signoff_run.rst](runs/signoff_run.rst).
