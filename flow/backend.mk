@@ -99,7 +99,8 @@ $(ROUTED): $(STAMPS)/route
 
 # timing repair on a routed database, timed on its extracted parasitics, in a round of sessions: functional repair,
 # shift-mode hold repair, functional hold at the fast corner alone (second round), then routing, which stops after
-# ECO_END_ITER + 1 passes, with the trunk's legal rule in the second round (eco_route.tcl).
+# ECO_END_ITER + 1 passes, with the trunk's legal rule in the second round (eco_route.tcl). A routing session that
+# meets a pin without an access point ends with code 3 and starts again, at most three times.
 # $(call eco_round,SOURCE,NAME,PASSES,WIRES,FAST,TRUNK)
 define eco_round
 	EXTRACT_STAGE=$(1) $(PIN) $(OPENROAD) $(BLOCK)/extract.tcl > $(LOGS)/extract_$(1).log 2>&1 \
@@ -110,8 +111,12 @@ define eco_round
 	  > $(LOGS)/$(2)_shift.log 2>&1 || (tail -20 $(LOGS)/$(2)_shift.log; false)
 	$(if $(filter 1,$(5)),ECO_SOURCE=$(1) ECO_NAME=$(2) ECO_WIRES=$(4) SDC=$(SDC) $(PIN) $(OPENROAD) $(BLOCK)/eco_fast.tcl \
 	  > $(LOGS)/$(2)_fast.log 2>&1 || (tail -20 $(LOGS)/$(2)_fast.log; false))
-	ECO_SOURCE=$(1) ECO_NAME=$(2) ECO_WIRES=$(4) ECO_FAST_HOLD=$(5) ECO_TRUNK_NDR=$(6) ECO_END_ITER=$(3) SDC=$(SDC) $(PIN) $(OPENROAD) \
-	  $(BLOCK)/eco_route.tcl > $(LOGS)/$(2)_route.log 2>&1 || (tail -20 $(LOGS)/$(2)_route.log; false)
+	rm -f $(REPORTS)/$(2)_access_pins.txt
+	for attempt in 1 2 3; do \
+	  ECO_SOURCE=$(1) ECO_NAME=$(2) ECO_WIRES=$(4) ECO_FAST_HOLD=$(5) ECO_TRUNK_NDR=$(6) ECO_END_ITER=$(3) ECO_ATTEMPT=$$attempt \
+	    SDC=$(SDC) $(PIN) $(OPENROAD) $(BLOCK)/eco_route.tcl > $(LOGS)/$(2)_route.log 2>&1; status=$$?; \
+	  [ $$status -eq 3 ] || break; cp $(LOGS)/$(2)_route.log $(LOGS)/$(2)_route_attempt$$attempt.log; \
+	done; [ $$status -eq 0 ] || (tail -20 $(LOGS)/$(2)_route.log; false)
 	@cat $(REPORTS)/$(2)_slack_before.txt $(REPORTS)/$(2)_repair_slack.txt $(REPORTS)/$(2)_shift_slack.txt \
 	  $(REPORTS)/$(2)_violations.txt $(REPORTS)/$(2)_slack.txt
 endef

@@ -99,30 +99,27 @@ if {!$incremental} {
 
 # the router's first pass goes over the whole block again (run 20a: 36,921 markers at 80% of it), so the ECO is
 # bounded like the first route. A pin without an access point (DRT-1231) stops the router on nets that were not
-# touched (run 21, in its third pass): the wires of that pin's cell's nets are removed as well and routing starts
-# again, at most three times
-set attempt 0
-while 1 {
-  utl::teeStringBegin
-  set failed [catch {
-    detailed_route -output_drc $report_dir/${name}_drc.rpt -droute_end_iter $::env(ECO_END_ITER) -verbose 1
-  } message]
-  set text [utl::teeStringEnd]
-  if {!$failed} break
+# touched (run 21, in its third pass): the pin goes into the access file, and the session ends with code 3, so that
+# the make recipe starts it again (at most three times), with the wires of that pin's cell's nets removed from the
+# start. Run 25 started the router again in the same session instead and ended with 4,846 markers after nine
+# passes, where run 24, started again as a new session on the same database, ended with 702
+utl::teeStringBegin
+set failed [catch {
+  detailed_route -output_drc $report_dir/${name}_drc.rpt -droute_end_iter $::env(ECO_END_ITER) -verbose 1
+} message]
+set text [utl::teeStringEnd]
+if {$failed} {
   # the router prints the database's names, whose brackets keep their backslashes (run 24 stopped on a name
   # without them)
   set pins [lmap {- pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {set pin}]
-  incr attempt
-  require {[llength $pins] > 0 && $attempt <= 3} "eco: detailed routing stopped: $message"
+  require {[llength $pins] > 0} "eco: detailed routing stopped: $message"
   set handle [open $access_file a]
   foreach pin $pins { puts $handle $pin }
   close $handle
-  set more [dict create]
-  foreach pin $pins { add_cell_nets more $pin }
-  destroy_wires $more
-  puts "eco: no access point on [join $pins {, }]: [dict size $more] more nets lose their wires, attempt [expr {$attempt + 1}]"
-  set nets [dict merge $nets $more]
+  puts "eco: no access point on [join $pins {, }]: the session stops, to start again with their cells' nets"
+  exit 3
 }
+set attempt [expr {[info exists ::env(ECO_ATTEMPT)] ? $::env(ECO_ATTEMPT) - 1 : 0}]
 set violations [lindex [regexp -all -inline {Number of violations = (\d+)} $text] end]
 set handle [open $report_dir/${name}_violations.txt w]
 puts $handle "changed_cells [llength $changed]"
