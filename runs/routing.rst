@@ -396,9 +396,14 @@ endpoints, TNS -1,089 ps (run 23: -182.3 ps on 48), and hold -6.6 ps on
 at SS on 49 endpoints, hold down to -13.7 ps (shift, FF), and routing,
 drc and lvs misses at the router's markers.
 
-Run 26 takes run 25's database after the second round's fast-corner
-session and runs the routing session again as a new session, with the
-pin's cell listed from the start: its first pass gave 12,715 markers, as
-run 24's. The ECO's routing session now ends with code 3 on a pin without
-an access point, and the make recipe starts it again as a new session
-(at most three times).
+Run 26 took run 25's database after the second round's fast-corner
+session and ran the routing session again as a new session, with the
+pin's cell listed from the start, on 14 threads: its nine passes repeated
+run 24's, 12,715, 4,356, 3,544, 2,177, 1,544, 1,149, 937, 779 and 702
+markers, in 55 minutes beside run 25's sign-off. The final stage's
+extracted report gives ``clk_core`` setup -113.0 ps on 73 endpoints, TNS
+-1,119 ps, and hold -6.1 ps on 15: the timing is run 25's, within 4 ps,
+and the markers fall from 4,846 to 702. The ECO's routing session now
+ends with code 3 on a pin without an access point, and the make recipe
+starts it again as a new session (at most three times), as in run 26.
+Run 26's sign-off checks are in signoff_run.rst.

@@ -50,6 +50,8 @@ run   RTL         size       stage        WNS (ps)    TNS (ps)      hold (ps)   
                              routed                                                                            run 23's parasitics)
 25    0e64094     4x2        final        -109.3      -1,089        -6.6        0         4,846  7,084 um2     routing, signoff_run (whole
                                                                                                                flow, clean checkout)
+26    0e64094     4x2        final        -113.0      -1,119        -6.1        0         702    \-            routing, signoff_run (run
+                                                                                                               25's second routing again)
 ====  ==========  =========  ===========  ==========  ============  ==========  ========  =====  ============  ===========================
 
 WNS and TNS are for ``clk_core``; ``clk_cfg`` and ``clk_pix`` met their
@@ -87,7 +89,9 @@ the routed database after nine passes, since the machine that held its
 folder was replaced before the final stage's extraction. Run 25 is the
 whole flow, from synthesis to GDS, on a clean checkout of 285b0d7 (flow
 of a2fe660); its figures are from the final stage's extracted report,
-and its cell area from sign-off. Hold in runs 1 to 9
+and its cell area from sign-off. Run 26 ran the second round's routing
+session of run 25 again as a new session, then the final stage; its
+figures are from the final stage's extracted report. Hold in runs 1 to 9
 is the placed, ideal-clock figure, which the tree's repair takes up. In
 runs 10 to 12 it is ``clk_core`` hold after that repair. Trial syntheses of the
 transpose block sizes are in transpose_size.rst. The clock trunk and

@@ -1,6 +1,42 @@
 Sign-off runs
 =============
 
+Sign-off checks on run 26
+-------------------------
+
+``signoff run signoff/hydrus_rpf.toml --only
+slack,parasitics,routing,drc,lvs,electrical,clocks -j 10`` on run 26's
+final database and GDS, from a copy of the checkout whose build folder
+held run 26 (``build/signoff_r26``, 16 minutes). The copy still had the
+pending rows of run 22, so parasitics failed on the stale row for the
+open net, as in run 25; no net is open. The other checks were not run
+on run 26.
+
+=============  ==========  =====================================================
+check          result      figure or cause
+=============  ==========  =====================================================
+slack          open        setup func SS -113.0 ps on 51 endpoints, the same
+                           readout-to-scoreboard lookup; hold func FF -3.9 ps
+                           on 1; hold shift SS -4.6 ps on 1, TT -6.4 ps on 2,
+                           FF -13.2 ps on 17
+electrical     open        slew over 320 ps on 80 pins at SS, 18 at TT, 10 at
+                           FF, worst 0.655 ns on the same scan input
+clocks         open        port registers 144.4 ps from the mean at SS (the
+                           ``clk_cfg`` divider), 2 of 234
+routing        open        705 markers in the check's tiles (run 25: 800):
+                           291 end-of-line keep-out, 227 shorts, 72 metal
+                           spacing, 69 end-of-line spacing, 36 cut spacing,
+                           10 cut shorts, 628 of them between x 80 and 110 um
+drc            open        36 violations (run 25: 56), none on the trunk:
+                           M4.S.2 16, M4.S.1 10, M4.AUX.3 8, V4 spacing 2
+lvs            open        102 shorts (run 25: 136); no open
+=============  ==========  =====================================================
+
+The router's own count fell from 4,846 to 702 markers, while the check's
+tiles and lvs find three quarters of run 25's shorts, in the same part
+of the scoreboard between x 80 and 110 um. Why the check counts more
+markers there than the router does was not looked into.
+
 Sign-off of run 25
 ------------------
 

@@ -34,7 +34,9 @@ the router's 4,846 markers in the scoreboard give 136 shorts in lvs and
 session that was started again in the same session after a pin without
 an access point; run 24, started again as a new session on the same
 database, ended with 702. The ECO's routing now starts such a session
-again as a new one (run 26).
+again as a new one: run 26 did so on run 25's database and repeated run
+24's 702 markers, with setup -113.0 ps at SS and, in the sign-off checks
+run on it, 102 shorts in lvs and 36 drc violations (run 25: 136 and 56).
 
 ## Targets
 
@@ -65,7 +67,7 @@ is an estimate.
 | SLVT share | at most 35% of cells | 21.9% of the final cells (11,563 of 52,742) | `scripts/clock_report.tcl`, run 25 | met |
 | gated clk_core flops | at least 90% | 95.0% (6,174 of 6,502) | `scripts/clock_report.tcl`, run 25 | met |
 | outline | about 1.6:1, long side south, 54% | 235.44 x 146.88 um, 1.603, 53.8% | CI floorplan check | met |
-| routing layers | M1 to M7 | signals on M2 to M7, grid to M7; global route overflow 0; 4,846 router markers after the ECO's second round (run 24: 702); sign-off: no open net, 136 shorts, 56 drc violations, none on the trunk | run 25 | open |
+| routing layers | M1 to M7 | signals on M2 to M7, grid to M7; global route overflow 0; 4,846 router markers after the ECO's second round, no open net, 136 shorts, 56 drc violations, none on the trunk (run 25); the same round's routing as a new session: 702 markers, 102 shorts, 36 drc violations (run 26) | runs 25, 26 | open |
 | static IR drop | at most 3% per rail | 2.47% (17.3 mV) at 103.6 mW, fed over the M7 pins | sign-off's ir, run 25 | met |
 | egress rate | 2 pixels per pixel clock | 2.000 | bench `test=workload` | met |
 | issue rate | one burst per 4 core cycles | 4.000 cycles per burst | bench `test=issue` | met |
