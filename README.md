@@ -30,10 +30,10 @@ shift mode, one in func), no
 net is open, and the trunk no longer breaks the deck's width rules, but
 the router's 4,846 markers in the scoreboard give 136 shorts in lvs and
 56 drc violations (see [runs/signoff_run.rst](runs/signoff_run.rst) and
-[runs/routing.rst](runs/routing.rst)). Those markers come from a routing
-session that was started again in the same session after a pin without
-an access point; run 24, started again as a new session on the same
-database, ended with 702. The ECO's routing now starts such a session
+[runs/routing.rst](runs/routing.rst)). Those markers come from a router that
+was started again within its session after a pin without an access
+point; run 24, whose routing was started again as a new session on the
+same database, ended with 702. The ECO's routing now starts such a session
 again as a new one: run 26 did so on run 25's database and repeated run
 24's 702 markers, with setup -113.0 ps at SS and, in the sign-off checks
 run on it, 102 shorts in lvs and 36 drc violations (run 25: 136 and 56).
