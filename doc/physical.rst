@@ -26,13 +26,15 @@ make target     result                                      contents
 ``groute``      ``groute.odb``                              global route and repair
 ``route``       ``route.odb``                               detailed route, filler
 ``eco``         ``route.spef``, ``eco.odb``                 repair on extracted parasitics, reroute
+``eco2``        ``eco.spef``, ``eco2.odb``                  second repair round, fast-corner hold,
+                                                            incremental reroute, trunk on odd widths
 ``final``       ``final.odb``, ``final.gds``, ``final.v``   database, netlist, parasitics, GDS
 ``views``       ``views/``                                  Liberty per corner, LEF, netlist, SPEF, SDC
 ``signoff``     all of the above                            the whole sign-off run and the own checks
 ==============  ==========================================  ===============================================
 
-Every OpenROAD stage uses 4 threads unless ``THREADS`` is given (8 at
-most). Reports go to ``build/hydrus_rpf/reports``.
+Every OpenROAD stage uses 4 threads unless ``THREADS`` is given (runs 23
+to 26 used 14). Reports go to ``build/hydrus_rpf/reports``.
 
 Synthesis
 ---------
