@@ -406,4 +406,8 @@ extracted report gives ``clk_core`` setup -113.0 ps on 73 endpoints, TNS
 and the markers fall from 4,846 to 702. The ECO's routing session now
 ends with code 3 on a pin without an access point, and the make recipe
 starts it again as a new session (at most three times), as in run 26.
+Its first session was run once on a copy of run 25's folder with the
+committed script (``ECO_ATTEMPT=1``): the router met the same pin in its
+first pass, the session wrote the pin to the access file and ended with
+code 3. The whole recipe, loop included, has not yet run under make.
 Run 26's sign-off checks are in signoff_run.rst.
