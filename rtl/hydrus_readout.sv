@@ -20,6 +20,8 @@ module hydrus_readout #(
     output logic          free_req,
     output logic [8:0]    tile_slot,
     output logic [8:0]    next_tile_slot,
+    output logic [31:0]   tile_select_n,
+    output logic [31:0]   next_tile_select_n,
     input  logic [4:0]    tile_group,
     input  logic [47:0]   tile_counts,
     input  logic [63:0]   tile_faults,
@@ -102,6 +104,14 @@ module hydrus_readout #(
     logic [8:0] tile_next;
     logic [8:0] slot;
     logic [8:0] slot_next;
+    // the groups of the slot and of the next slot, kept one-hot beside them, so that the scoreboard's group lookup
+    // selects from registers and not through a decode of the slot
+    logic [31:0] slot_select;
+    logic [31:0] slot_next_select;
+
+    function automatic logic [31:0] group_select(input logic [8:0] value);
+        group_select = 32'd1 << value[8:4];
+    endfunction
     logic [9:0] scan_count;
     logic [8:0] scan_slot;
     logic       found;
@@ -233,6 +243,10 @@ module hydrus_readout #(
 
     assign tile_slot = slot;
     assign next_tile_slot = slot_next;
+    // given active low: the lookup's and-or then takes the select and the array's flops in the polarity that the
+    // flops give, where an active-high select had ABC put an inverter on each of the array's 3,584 flops
+    assign tile_select_n = ~slot_select;
+    assign next_tile_select_n = ~slot_next_select;
     assign coord_done = coord_valid && coord_result_slot == scan_slot;
 
     always_ff @(posedge clk) begin
@@ -251,6 +265,8 @@ module hydrus_readout #(
             tile_next <= 9'd1;
             slot <= 9'd0;
             slot_next <= 9'd1;
+            slot_select <= group_select(9'd0);
+            slot_next_select <= group_select(9'd1);
             scan_count <= 10'd0;
             scan_slot <= 9'd0;
             found <= 1'b0;
@@ -283,6 +299,8 @@ module hydrus_readout #(
                     tile_next <= tile_next + step;
                     slot <= slot + step;
                     slot_next <= slot_next + step;
+                    slot_select <= group_select(slot + step);
+                    slot_next_select <= group_select(slot_next + step);
                 end
                 else if (!band_end) begin
                     half <= 1'b0;
@@ -291,6 +309,8 @@ module hydrus_readout #(
                     tile_next <= 9'd1;
                     slot <= band_start;
                     slot_next <= band_start + 9'd1;
+                    slot_select <= group_select(band_start);
+                    slot_next_select <= group_select(band_start + 9'd1);
                 end
                 else begin
                     half <= 1'b0;
@@ -300,6 +320,8 @@ module hydrus_readout #(
                     band_start <= slot + step;
                     slot <= slot + step;
                     slot_next <= slot + step + 9'd1;
+                    slot_select <= group_select(slot + step);
+                    slot_next_select <= group_select(slot + step + 9'd1);
                     scan_count <= 10'd0;
                     scan_slot <= slot + step;
                     found <= 1'b0;
@@ -388,8 +410,8 @@ module hydrus_readout #(
     assign release_end = release_point;
     assign free_req = sb_tail != release_point || (coord_req && !coord_done);
 
-    // transpose block
-    logic [127:0] block [TILES][ROWS];
+    // transpose block, packed like the scoreboard's arrays
+    logic [TILES-1:0][ROWS-1:0][127:0] block;
     logic         emit_two;
     logic [2:0]   emit_line;
     logic         emit_half;
@@ -701,5 +723,16 @@ module hydrus_readout #(
 
     assert property (@(posedge clk) disable iff (!armed || !rst_n || ring_clear || frame_start)
         !(hit_history[1] && !(read_valid && read_slot == slot_history[1] && read_need == need_history[1])));
+
+    // the one-hot groups follow the slots from the first frame start on
+    logic slots_set = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (rst_n && !ring_clear && frame_start)
+            slots_set <= 1'b1;
+    end
+
+    assert property (@(posedge clk) disable iff (!slots_set)
+        slot_select == group_select(slot) && slot_next_select == group_select(slot_next));
 
 endmodule

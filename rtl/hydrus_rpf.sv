@@ -394,6 +394,8 @@ module hydrus_rpf #(
     logic [8:0]    release_end;
     logic [8:0]    tile_slot;
     logic [8:0]    next_tile_slot;
+    logic [31:0]   tile_select_n;
+    logic [31:0]   next_tile_select_n;
     logic [4:0]    tile_group;
     logic [47:0]   tile_counts;
     logic [63:0]   tile_faults;
@@ -440,6 +442,8 @@ module hydrus_rpf #(
         .release_end       (release_end),
         .tile_slot         (tile_slot),
         .next_tile_slot    (next_tile_slot),
+        .tile_select_n     (tile_select_n),
+        .next_tile_select_n(next_tile_select_n),
         .tile_group        (tile_group),
         .tile_counts       (tile_counts),
         .tile_faults       (tile_faults),
@@ -510,6 +514,8 @@ module hydrus_rpf #(
         .free_req           (free_req),
         .tile_slot          (tile_slot),
         .next_tile_slot     (next_tile_slot),
+        .tile_select_n      (tile_select_n),
+        .next_tile_select_n (next_tile_select_n),
         .tile_group         (tile_group),
         .tile_counts        (tile_counts),
         .tile_faults        (tile_faults),

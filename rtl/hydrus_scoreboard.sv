@@ -24,6 +24,8 @@ module hydrus_scoreboard #(
     input  logic [8:0]  release_end,
     input  logic [8:0]  tile_slot,
     input  logic [8:0]  next_tile_slot,
+    input  logic [31:0] tile_select_n,
+    input  logic [31:0] next_tile_select_n,
     output logic [4:0]  tile_group,
     output logic [47:0] tile_counts,
     output logic [63:0] tile_faults,
@@ -45,8 +47,9 @@ module hydrus_scoreboard #(
     logic [9:0]  allocated_next;
     logic        release_take;
 
-    logic [2:0]  beat_count [512];
-    logic [3:0]  fault_flag [512];
+    // packed, so that a reader that maps unpacked arrays to memories keeps them as registers
+    logic [511:0][2:0] beat_count;
+    logic [511:0][3:0] fault_flag;
 
     logic [8:0]  frontier;
     logic [9:0]  landed_ahead;
@@ -160,6 +163,7 @@ module hydrus_scoreboard #(
     // group lookup for the readout, first level
     // the 16 slots of the readout's group are registered with the landing beat added, and the group is kept as a tag;
     // it runs on the ungated clock because the readout moves while ss is parked
+    // the readout keeps each slot's group one-hot in a register of its own, so the select needs no decode here
     // an allocation's write is not added, because the readout reaches a slot only after its coordinate read
     logic [8:0]  look_slot [2];
     logic [31:0] look_select [2];
@@ -168,11 +172,11 @@ module hydrus_scoreboard #(
     logic [63:0] look_faults [2];
 
     assign look_slot[0] = tile_slot;
+    assign look_select[0] = ~tile_select_n;
 
     for (genvar side = 0; side < SIDES; side++) begin : g_look
         logic group_landing;
 
-        assign look_select[side] = 32'd1 << look_slot[side][8:4];
 
         always_ff @(posedge clk_core_g) begin
             look_tag[side] <= look_slot[side][8:4];
@@ -209,6 +213,7 @@ module hydrus_scoreboard #(
     // the next tile's group is looked up only where an access can take two tiles
     if (SIDES == 2) begin : g_next
         assign look_slot[1] = next_tile_slot;
+        assign look_select[1] = ~next_tile_select_n;
         assign next_group = look_tag[1];
         assign next_counts = look_counts[1];
         assign next_faults = look_faults[1];

@@ -22,12 +22,37 @@ synthesized netlist.
    other reader, read_slang, still runs out of memory on the scoreboard's
    512-entry arrays (signoff/pending, rtl).
 
-Considered and not made
------------------------
+2. ``hydrus_readout`` and ``hydrus_scoreboard``: the readout keeps the group
+   of its slot and of its next slot one-hot in registers of their own,
+   beside the slots, and gives them to the scoreboard active low
+   (``tile_select_n``, ``next_tile_select_n``); the scoreboard's group lookup
+   selects with them instead of decoding ``tile_slot[8:4]``. The registers
+   are written in the same branches as the slots, so every cycle's lookup is
+   the one before; an assertion in the readout holds them to the slots from
+   the first frame start on.
 
-Packed arrays for the scoreboard's ``beat_count`` and ``fault_flag`` (and the
-readout's transpose ``block``) would keep the rtl check's first reader from
-mapping them as memories with over a thousand read ports. Synthesized, the
-scoreboard change alone gave 45,563 cells against 45,375 (188 more, mostly
-buffers), and with the readout's block as well 45,683: a new netlist, and so
-a new placement, tree and route. It waits for the next full rebuild.
+   Reason: run 25's sign-off (slack, func at SS): -109.3 ps from
+   ``u_readout.tile_slot[7]`` to ``u_scoreboard.tile_faults[30]`` on 64
+   endpoints and -29.5 ps into ``tile_counts`` on 29, the only misses below
+   -7 ps. The path spends 0.29 ns from the slot's clock pin to the decoded
+   group (a hold buffer, an inverter, an AND2 and a NAND2) before the
+   select's fan-out buffers, the 32-way and-or and the capture.
+
+   Effect: synthesized, the active-high version gave 48,577 cells, with an
+   inverter on each of the array's flops (3,842 inverters in the
+   scoreboard, against 1,104): ABC took the select's polarity from the
+   register and inverted the array's side. Active low it gave 45,156 cells
+   against the frozen RTL's 45,375.
+
+3. ``hydrus_scoreboard`` and ``hydrus_readout``: ``beat_count``,
+   ``fault_flag`` and the transpose ``block`` are packed arrays.
+
+   Reason: sign-off's rtl check maps unpacked register arrays as memories
+   (signoff/pending, rtl): its yosys was killed (-9) in the sign-off of runs
+   22 and 25. With packed arrays, ``signoff run --only rtl`` on a copy of
+   the checkout (against run 25's layout) read the RTL with both readers
+   within four minutes.
+
+   Effect: with change 2, 45,731 cells (575 more, mostly buffers and
+   inverters). Changes 2 and 3 make a new netlist, and so a new placement,
+   tree and route (run 28).
