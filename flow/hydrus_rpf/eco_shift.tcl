@@ -25,6 +25,10 @@ foreach corner $corners { read_spef -corner $corner $build_dir/$source.spef }
 report_clock_slack $report_dir/${name}_shift_before.txt
 eco_incremental_start
 
+# scan_in to the first flop of each chain: repaired here to +10.0 ps, it came to -13.7 ps at FF in run 25's sign-off
+# once routed and extracted, with the port budget's reference register 51 ps ahead of the capturing one; this
+# session asks those 16 ports for 30 ps more than the SDC, which only adds delay on paths that shift alone uses
+set_input_delay {*}$scan_reference -min -30 [get_ports scan_in*]
 if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 2} message]} {
   puts "eco shift: hold repair stopped: $message"
 }

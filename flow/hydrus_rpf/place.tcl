@@ -12,7 +12,11 @@ set_routing_layers -signal [join $routing_layers -] -clock [join $clock_routing_
 # a target density of 0.62 packed the scheduler and walker logic below and beside the banks into bins of 59 to 64%
 # cell area, and their east-west wires overflowed M2, M4 and M6 there at global routing (run 16), while a third of
 # the strip below the banks stayed empty; the cells take 33% of the area that the macros leave
-set place_density 0.50
+# at 0.50 the strip below the banks filled to 50% in 10 um bins from x 10 to 150 um while x 160 to 230 um kept
+# under 25%, and the router's markers of run 25 sat in that strip above the R channel's pins (143 pins at x 43 to
+# 115 um on the south edge): 2,566 of 2,654 after routing in x 60 to 110 um, y 0 to 60 um; at 0.42 the strip takes
+# 37% and reaches x 200 um (global placement alone on run 25's floorplan)
+set place_density 0.42
 global_placement -density $place_density
 save_stage global
 stage_time global_placement $start
