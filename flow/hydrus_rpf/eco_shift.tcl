@@ -25,10 +25,12 @@ foreach corner $corners { read_spef -corner $corner $build_dir/$source.spef }
 report_clock_slack $report_dir/${name}_shift_before.txt
 eco_incremental_start
 
-# scan_in to the first flop of each chain: repaired here to +10.0 ps, it came to -13.7 ps at FF in run 25's sign-off
-# once routed and extracted, with the port budget's reference register 51 ps ahead of the capturing one; this
-# session asks those 16 ports for 30 ps more than the SDC, which only adds delay on paths that shift alone uses
-set_input_delay {*}$scan_reference -min -30 [get_ports scan_in*]
+# scan_in to the first flop of each chain: repaired here to +10.0 ps, it came to -13.7 ps at FF in run 25's sign-off.
+# With both corners loaded, the port budget's reference is another register (u_scoreboard.beat_error, 352.4 ps at
+# FF on run 25's final database) than in sign-off's one-corner timing (u_readout.pair_pixels[2], 309.4 ps), so
+# this session saw those paths 43 ps better than sign-off. It asks the 16 ports for 60 ps more than the SDC, which
+# adds delay only on paths that shift alone uses.
+set_input_delay {*}$scan_reference -min -60 [get_ports scan_in*]
 if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 2} message]} {
   puts "eco shift: hold repair stopped: $message"
 }
