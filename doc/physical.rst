@@ -132,10 +132,13 @@ Placement
 ---------
 
 Global placement is plain wire-length placement at a target density of
-0.50, with the macros fixed and their halos kept out. The cells take a
+0.42, with the macros fixed and their halos kept out. The cells take a
 third of the area that the macros leave; at 0.62 the scheduler's and
 walker's cells were packed into bins of 59 to 64% below and beside the
-banks, and global routing after the tree failed there (run 18). The clock regions
+banks, and global routing after the tree failed there (run 18). At 0.50
+the strip below the banks filled to 50% from x 10 to 150 um while its
+east end kept under 25%, and the router's markers of run 25 sat in that
+strip above the R channel's pins; at 0.42 it takes 37% (run 28). The clock regions
 are not held to placement guides. The placer keeps each region's cells
 near its own macros and ports by connectivity alone, and the clock trunk
 finds each region's gate at the centroid of its registers after
