@@ -45,8 +45,8 @@ repair_timing -setup -setup_margin 10 -max_passes 40 -skip_last_gasp
 # left out of this repair, which would otherwise string 30 buffers on core-to-cfg paths and break their setup
 set_false_path -hold -to [get_clocks clk_cfg]
 # hold repair may not cost setup here: allowed to, it strung seven buffers after u_regs.act_rotation[0], which
-# also starts the readout's read_access paths, and took setup from -187.3 to -308.3 ps (run 28); hold misses that
-# it leaves are taken by the ECO's hold repairs on the routed parasitics
+# also starts the readout's read_access paths, and this repair took setup from -187.3 to -308.3 ps (run 28),
+# whose worst path carried those buffers; hold misses that it leaves are taken by the ECO's hold repairs
 if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 5} message]} {
   puts "route: hold repair stopped: $message"
 }
