@@ -411,3 +411,46 @@ committed script (``ECO_ATTEMPT=1``): the router met the same pin in its
 first pass, the session wrote the pin to the access file and ended with
 code 3. The whole recipe, loop included, has not yet run under make.
 Run 26's sign-off checks are in signoff_run.rst.
+
+Registered select and density 0.42 (runs 28 and 29)
+---------------------------------------------------
+
+Run 28 is ``make final`` on a clone of f4d5c65 (the RTL's changes 2 and
+3 in rtl_changes.rst: the scoreboard's lookup selects from one-hot
+registers, and the register arrays are packed), 14 threads, in an empty
+build folder, with placement at a density of 0.42 instead of 0.50. The
+density follows run 25's markers: 2,566 of the route's 2,654 sat in x 60
+to 110 um, y 0 to 60 um, the strip below the banks above the R channel's
+143 pins, which the placer had filled to 50% in 10 um bins from x 10 to
+150 um while its east end (x 160 to 230 um) kept under 25%. Global
+placement alone on run 25's floorplan spread that strip to 37% at 0.42
+(37% too with a padding of one site on every cell at 0.50; padding set
+with ``set_placement_padding -instances`` on the scoreboard's cells left
+global placement unchanged, and a partial blockage at 35% over the strip
+emptied it to 15%).
+
+=====================  ===============  ===============
+stage                  run 25 (0.50)    run 28 (0.42)
+=====================  ===============  ===============
+synthesized cells      45,375           45,731
+placed, ideal clocks   +45.5 ps         -106.1 ps
+after resize           \-               +19.8 ps
+after the tree repair  +23.0 ps         +43.2 ps
+global route, before   -122.2 ps, 18    -187.3 ps, 143
+repair                 endpoints        endpoints
+global route, after    -106.2 ps        -308.3 ps
+repair
+wire at global route   1,201,568        1,306,034
+(demand)
+=====================  ===============  ===============
+
+Placed, the worst paths were the readout's (``sideways`` to
+``read_address_even``); the resize stage repaired them. At global route
+the repair made setup worse, and the guard skipped detailed routing. A
+session on run 28's global-route database with the placement estimate
+put every miss in the readout (-116.9 ps on 120 endpoints), the worst
+from ``u_regs.act_rotation[0]`` to ``u_readout.read_access[4]`` through
+seven hold buffers (about 230 ps) that the hold repair, allowed to cost
+setup, had strung after the register. The hold repair at global route no
+longer may cost setup. Run 29 is run 28's folder with that change: make
+started again from the global route stage on run 28's tree.
