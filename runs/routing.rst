@@ -454,3 +454,11 @@ seven hold buffers (about 230 ps) that the hold repair, allowed to cost
 setup, had strung after the register. The hold repair at global route no
 longer may cost setup. Run 29 is run 28's folder with that change: make
 started again from the global route stage on run 28's tree.
+
+Run 29's global route gave the same figures before repair (-187.3 ps on
+143 endpoints, hold -67.3 ps on 152), and after it setup -194.9 ps on 243
+endpoints (TNS -26,060 ps) with hold at -20.9 ps on 3: without the hold
+buffers the repair still ended worse than it began. Detailed routing now
+starts within 250 ps of setup (it was 150), since run 25's first ECO
+round had taken its routed database from -206.9 to +6.2 ps; make then
+went on from run 28's folder to detailed routing and the ECO.
