@@ -77,16 +77,22 @@ is an estimate.
 | hand-off | GDS, netlist, SDC, pin order, trunk report | GDS, netlist and SPEF of run 25 by `make final`; Liberty at SS and FF (one session a corner, from the SDC without the board's driving cell), abstract LEF, netlist, SPEF and the SDC of both modes, written by `make views` from run 25's final database; the trunk report | run 25 | built |
 
 The testbench passes all twelve runs. Sign-off's coverage check gives
-99.9% of lines and 99.4% of branches, and the mutation check catches 26
-of 30 mutants (bar 26) and 19 of 20 in control logic. The survivors
-change no output that a test can see:
+99.9% of lines and 99.4% of branches, and the mutation check catches 27
+of 30 mutants (one set aside by its rule) and 19 of 20 in control logic
+(one more proved equivalent), on the RTL of a0b36e9 (`signoff run
+--only lock,design,bench,mutants,coverage`). The survivors change no
+output that a test can see:
 
 | mutant | change | why no run sees it |
 |---|---|---|
 | 8 | `free_seen` stuck at 1 in the clock control | ss and ro then close only when the plane stops, which costs power and changes no output |
-| 10 | one address bit of a translation way inverted at the macro | reads and writes pass the same pin, so only the sets are renumbered |
 | 11, 14 | a bank's or a coordinate macro's clock inverted | every macro input comes from a register, so the falling edge samples what the next rising edge would; reads of one macro on consecutive cycles do not occur at the 4x2 size |
-| 90 | the egress skid entry also loaded while empty | the entry is read only while it is valid, and every load that sets valid is unchanged |
+| 110 | the translator's `tile_x` never loaded (control draw) | the scoreboard writes the whole coordinate record to its coordinate macros but reads back only the band and frame end bits, so no output depends on a tile's x or y; the bench does not look into the macros. This is a listed miss: no test covers it yet |
+
+Mutant 10 (an address bit of a translation way inverted at the macro) is
+set aside by the check's rule, and mutant 90 (the egress skid entry
+loaded while empty) is now proved equivalent; both survived before the
+RTL changes of runs/rtl_changes.rst.
 
 Sign-off's equivalence proofs of the survivors did not finish within its
 time limit, so none is set aside as proved.
@@ -116,7 +122,12 @@ flow reads the arrays as registers. Details are in
 The RTL is frozen at commit 0e64094. Coverage runs in CI from this
 commit on. At 54% starting utilization the outline is 235.44 x 146.88 um
 (34,581 um2). A later RTL change needs a reason from a report, a review
-or a failing test, recorded in runs/.
+or a failing test, recorded in runs/. Three have been made since, each
+with its report in [runs/rtl_changes.rst](runs/rtl_changes.rst): a
+function's result in the register file (no change to the netlist), the
+scoreboard's group lookup selecting from one-hot registers kept in the
+readout (run 25's setup miss), and packed register arrays (sign-off's
+rtl reader).
 
 ## Running
 
