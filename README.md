@@ -87,7 +87,7 @@ output that a test can see:
 |---|---|---|
 | 8 | `free_seen` stuck at 1 in the clock control | ss and ro then close only when the plane stops, which costs power and changes no output |
 | 11, 14 | a bank's or a coordinate macro's clock inverted | every macro input comes from a register, so the falling edge samples what the next rising edge would; reads of one macro on consecutive cycles do not occur at the 4x2 size |
-| 110 | the translator's `tile_x` never loaded (control draw) | the scoreboard writes the whole coordinate record to its coordinate macros but reads back only the band and frame end bits, so no output depends on a tile's x or y; the bench does not look into the macros. This is a listed miss: no test covers it yet |
+| 110 | the translator's `tile_x` never loaded (control draw) | the scoreboard writes the whole coordinate record to its coordinate macros but reads back only the band and frame end bits, so no output depends on a tile's x or y. A bench check on the records written into the macros failed on this mutant in all twelve runs, but sign-off's design check forbids a bench to reach inside the design, and the mutants check simulates a flat netlist where that check does not build; it was not kept. This is a listed miss |
 
 Mutant 10 (an address bit of a translation way inverted at the macro) is
 set aside by the check's rule, and mutant 90 (the egress skid entry
