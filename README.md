@@ -66,12 +66,12 @@ is an estimate.
 | port budgets | AXI 555 ps, egress 1.14 ns, AXI4-Lite 1.0 ns | in the SDC by `at_mean_arrival` | CI | see runs/signoff_run.rst |
 | SLVT share | at most 35% of cells | 21.9% of the final cells (11,563 of 52,742) | `scripts/clock_report.tcl`, run 25 | met |
 | gated clk_core flops | at least 90% | 95.0% (6,174 of 6,502) | `scripts/clock_report.tcl`, run 25 | met |
-| outline | about 1.6:1, long side south, 54% | 235.44 x 146.88 um, 1.603, 53.8% | CI floorplan check | met |
+| outline | about 1.6:1, long side south, 54% | 234.36 x 147.96 um, 1.584, 53.8% (235.44 x 146.88 um at the freeze, before the RTL changes) | CI floorplan check | met |
 | routing layers | M1 to M7 | signals on M2 to M7, grid to M7; global route overflow 0; 4,846 router markers after the ECO's second round, no open net, 136 shorts, 56 drc violations, none on the trunk (run 25); the same round's routing as a new session: 702 markers, 102 shorts, 36 drc violations (run 26) | runs 25, 26 | open |
 | static IR drop | at most 3% per rail | 2.47% (17.3 mV) at 103.6 mW, fed over the M7 pins | sign-off's ir, run 25 | met |
 | egress rate | 2 pixels per pixel clock | 2.000 | bench `test=workload` | met |
 | issue rate | one burst per 4 core cycles | 4.000 cycles per burst | bench `test=issue` | met |
-| size | about 50,000 placed instances | 51,043 placed cells at 4x2, the size nearest the estimate; 52,908 in the final database by sign-off's count | CI, run 25 | 2.1% over the estimate at placement |
+| size | about 50,000 placed instances | 51,656 placed cells at 4x2, the size nearest the estimate (51,043 before the RTL changes); 52,908 in run 25's final database by sign-off's count | CI, run 25 | 3.3% over the estimate at placement |
 | scan shift | every chain shifts | 16 chains pass on the placed database (CI) and on run 25's final database | `make scan-sim` | met |
 | reset | no control output unknown after reset | 600 core cycles checked | `make fourstate`, CI | met on the synthesized netlist |
 | hand-off | GDS, netlist, SDC, pin order, trunk report | GDS, netlist and SPEF of run 25 by `make final`; Liberty at SS and FF (one session a corner, from the SDC without the board's driving cell), abstract LEF, netlist, SPEF and the SDC of both modes, written by `make views` from run 25's final database; the trunk report | run 25 | built |
