@@ -462,3 +462,21 @@ buffers the repair still ended worse than it began. Detailed routing now
 starts within 250 ps of setup (it was 150), since run 25's first ECO
 round had taken its routed database from -206.9 to +6.2 ps; make then
 went on from run 28's folder to detailed routing and the ECO.
+
+Detailed routing of run 29 took five passes to 1,980 markers (run 25:
+2,654), 1,443 of them still in x 60 to 120 um, y 0 to 60 um, and 281 of
+the rest at x 100 to 120 um, y 60 to 120 um, at the channel between banks
+2 and 3 where the readout's control sits.
+On the route's extracted parasitics setup was -199.2 ps on 281 endpoints
+(run 25: -206.9 ps on 138), and the ECO's first round repaired it to
++6.8 ps on its estimate with shift hold at +10.0 ps (from -77.8 ps on
+113). It changed 1,263 cells and routed all 54,462 nets again in seven
+passes: 34,969, 14,565, 13,924, 3,326, 1,495, 843 and 489 markers (run
+25: 1,301). The estimate on that routed database read -45.9 ps, and the
+final stage's extracted report -233.5 ps on 233 endpoints (TNS -12,114
+ps). The second round, which repairs on the first round's extracted
+parasitics and times ``clk_cfg`` hold at the fast corner in a session of
+its own, was not run: make was stopped after the first round and the
+final database taken from it (``make final FINAL_FROM=eco``). The trunk
+therefore keeps its double-width rule. Run 29's sign-off is in
+signoff_run.rst.

@@ -52,6 +52,10 @@ run   RTL         size       stage        WNS (ps)    TNS (ps)      hold (ps)   
                                                                                                                flow, clean checkout)
 26    0e64094     4x2        final        -113.0      -1,119        -6.1        0         702    \-            routing, signoff_run (run
                                                                                                                25's second routing again)
+28    a0b36e9     4x2        global       -308.3      -47,808       -17.0       0         \-     \-            routing (density 0.42)
+                             route
+29    a0b36e9     4x2        final from   -233.5      -12,114       -21.7       0         489    7,384 um2     routing, signoff_run (run
+                             ECO round 1                                                                       28's tree, first round)
 ====  ==========  =========  ===========  ==========  ============  ==========  ========  =====  ============  ===========================
 
 WNS and TNS are for ``clk_core``; ``clk_cfg`` and ``clk_pix`` met their
@@ -91,7 +95,15 @@ whole flow, from synthesis to GDS, on a clean checkout of 285b0d7 (flow
 of a2fe660); its figures are from the final stage's extracted report,
 and its cell area from sign-off. Run 26 ran the second round's routing
 session of run 25 again as a new session, then the final stage; its
-figures are from the final stage's extracted report. Hold in runs 1 to 9
+figures are from the final stage's extracted report. Runs 28 and 29 are
+on the changed RTL of a0b36e9 (rtl_changes.rst), placed at a density of
+0.42: run 28 stopped at the guard before detailed routing, and run 29
+went on from its tree with the global route's hold repair held to
+setup, through detailed routing and the ECO's first round, to a final
+database taken from that round (``FINAL_FROM=eco``), since the second
+round was not run before this record; its figures are from the
+final stage's extracted report and its cell area from the same report.
+Hold in runs 1 to 9
 is the placed, ideal-clock figure, which the tree's repair takes up. In
 runs 10 to 12 it is ``clk_core`` hold after that repair. Trial syntheses of the
 transpose block sizes are in transpose_size.rst. The clock trunk and
@@ -110,5 +122,5 @@ placement.rst       the first placed timing, the RTL paths that set it, and
 clock_tree.rst      the clock trunk, the regional trees and the macro clocks,
                     the gates, balancing and the scan clock
 routing.rst         the routing reserve, placement density and detailed routing
-signoff_run.rst     the sign-offs of runs 19, 20, 22 and 25
+signoff_run.rst     the sign-offs of runs 19, 20, 22, 25 and 29
 ==================  ==========================================================
