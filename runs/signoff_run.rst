@@ -37,6 +37,83 @@ tiles and lvs find three quarters of run 25's shorts, in the same part
 of the scoreboard between x 80 and 110 um. Why the check counts more
 markers there than the router does was not looked into.
 
+Sign-off of run 29
+------------------
+
+Run 29 is the changed RTL of a0b36e9 (rtl_changes.rst) placed at a
+density of 0.42, routed, repaired in the ECO's first round and taken to
+a final database and GDS from that round (routing.rst); the second round
+was not run. One whole ``signoff run signoff/hydrus_rpf.toml -j 10
+--record`` (sign-off 1.6d, ``build/signoff_r29``, 27 minutes on 15
+cores) judged it and wrote runs/signoff.csv. Verdict: SIGNOFF FAIL, 21
+passed. rtl failed only because its pending row had nothing left under
+it: with the packed arrays the check read the RTL and matched it to the
+final netlist, and the row is removed.
+
+=============  ==========  =====================================================
+check          result      figure or cause
+=============  ==========  =====================================================
+lock, design,  pass        bench 17 of 17; coverage 99.9% of lines, 99.4% of
+bench,                     branches; mutants 90% (27 of 30), 95% in control
+coverage,                  logic; survivors 8, 11, 14 and 110 (README)
+mutants
+size           pass        45,731 synthesized cells, 41,727 of them logic;
+                           53,585 placed cells in the final database
+structure,     pass
+equiv,
+crossings,
+gatesim,
+placement,
+macros, grid,
+parasitics
+power          pass        104.2 mW, 90.3 mW of it in the macros
+ir             pass        2.63% (18.4 mV)
+corners, sdc,  pass
+constrained,
+exceptions
+rtl            fail        only the stale pending row; 7 of 8 items pass, 3 of
+                           25,477 compare points rest on 20,000 random cycles
+slack          open        setup func SS -233.5 ps on 154 of 15,354 endpoints,
+                           ``u_scoreboard.frontier`` into ``sb_landed_ahead``
+                           and ``u_regs.act_rotation`` into the readout's
+                           ``read_address`` and ``read_access``; the
+                           readout-to-scoreboard lookup no longer misses.
+                           Hold func SS -202.9 ps on 27, TT -141.7 ps on 30,
+                           FF -111.0 ps on 74, ``clk_core`` registers into
+                           ``clk_cfg`` registers in ``u_regs``; hold shift SS
+                           -11.4 ps on 8, TT -14.2 ps on 6, FF -21.7 ps on 51
+                           between scan neighbours, ``scan_in`` at +43.2 ps
+clocks         open        the ``clk_cfg`` divider's clock pin 162.9 ps from
+                           the mean of 233 port registers at SS; clock pin
+                           slew over 60 ps on 9 pins at TT (109.5 ps)
+electrical     open        slew over 320 ps on 1,085 pins at SS, 278 at TT,
+                           115 at FF, worst 0.713 ns in the scoreboard's
+                           lookup gates; one capacitance miss (48.1 fF)
+routing        open        490 markers in the check's tiles: 172 end-of-line
+                           keep-out, 140 shorts, 63 rect-only, 55 metal
+                           spacing, 46 end-of-line spacing, 13 cut spacing,
+                           1 cut short; no open
+drc            open        33 violations: M4.W.3 11, M4.AUX.3 7, M5.AUX.3 6,
+                           M4.S.1 4, M5.W.3 3, M4.S.2 2
+lvs            open        92 shorts, at the router's markers; no open
+frozen,        not         nothing listed to judge; the kit has no antenna
+antenna,       applicable  rules
+rebuilt,
+levels, faults
+=============  ==========  =====================================================
+
+Against run 25, routing, drc and lvs fell (800, 56 and 136) and the rtl
+check passes, while setup, hold and slew are worse. The hold misses into
+``clk_cfg`` are those that the first round leaves to the second round's
+fast-corner session, and they are larger here because ``clk_cfg`` took
+650.8 ps of insertion at SS (run 25: 390.0 ps; ``make trunk-report
+TRUNK_STAGE=final``), already visible after the tree in the flow's
+two-corner hold figure (-425.7 ps against -138.4 ps). The trunk report
+gives ``clk_core`` 409.9 ps of insertion and 125.8 ps of skew at SS (run
+25: 447.7 and 160.7 ps). The double-width trunk wires (rect-only markers,
+M4.W.3 and M5.W.3) are those that the second round would put on the odd
+rule. Why the ``clk_cfg`` tree grew was not looked into.
+
 Sign-off of run 25
 ------------------
 
