@@ -10,42 +10,52 @@ timing and the IR-drop limit is not shared out. The specification
 is in [doc/specification.rst](doc/specification.rst), the ports and
 registers in [doc/interface.rst](doc/interface.rst).
 
-![final hydrus_rpf, run 25](runs/hydrus_rpf_final.png)
+![final hydrus_rpf, run 29](runs/hydrus_rpf_final.png)
 
 The design is **not signed off**. CI takes the block through synthesis,
-floorplan and placement. Outside CI, run 25 took a clean checkout through
-the whole flow with `make final` in four hours on 14 threads: placement,
-the clock trunk and trees, global routing, five passes of detailed
-routing, and the timing ECO in two rounds, each on the extracted
-parasitics of the database before it. The first round repairs setup and
-hold at both corners and hold in shift mode, then routes every net again;
-the second makes the same repairs on the first round's own wires, adds
-functional hold at the fast corner in a session of its own, gives the
-changed nets new guides from the incremental global router while every
-other wire stays, and routes the clock trunk on a rule of odd widths,
-which the kit's deck allows. Its whole `signoff run --record` ends SIGNOFF
-FAIL with 20 checks passed: setup is -109.3 ps at SS on 49 endpoints
-(TT and FF meet it), hold misses by at most 13.7 ps (19 endpoints at FF in
-shift mode, one in func), no
-net is open, and the trunk no longer breaks the deck's width rules, but
-the router's 4,846 markers in the scoreboard give 136 shorts in lvs and
-56 drc violations (see [runs/signoff_run.rst](runs/signoff_run.rst) and
-[runs/routing.rst](runs/routing.rst)). Those markers come from a router that
-was started again within its session after a pin without an access
-point; run 24, whose routing was started again as a new session on the
-same database, ended with 702. The ECO's routing now starts such a session
-again as a new one: run 26 did so on run 25's database and repeated run
-24's 702 markers, with setup -113.0 ps at SS and, in the sign-off checks
-run on it, 102 shorts in lvs and 36 drc violations (run 25: 136 and 56).
+floorplan and placement. Outside CI, `make final` takes a clean checkout
+through placement, the clock trunk and trees, global routing, five passes
+of detailed routing, and the timing ECO in two rounds, each on the
+extracted parasitics of the database before it. The first round repairs
+setup and hold at both corners and hold in shift mode, then routes every
+net again; the second makes the same repairs on the first round's own
+wires, adds functional hold at the fast corner in a session of its own,
+gives the changed nets new guides from the incremental global router
+while every other wire stays, and routes the clock trunk on a rule of odd
+widths, which the kit's deck allows.
+
+Two runs reached a final layout and a whole `signoff run --record`, both
+SIGNOFF FAIL:
+
+| | run 25 | run 29 |
+|---|---|---|
+| RTL | frozen (0e64094) | changed (a0b36e9): registered lookup select, packed arrays |
+| placement density | 0.50 | 0.42 |
+| ECO rounds | two | first only (`FINAL_FROM=eco`); the second was not run |
+| checks passed | 20 | 21 (rtl fails only on its stale pending row) |
+| setup at SS | -109.3 ps on 49 endpoints | -233.5 ps on 154 endpoints |
+| hold, worst | -13.7 ps (shift, FF) | -202.9 ps (func, SS, into `clk_cfg`, which the second round repairs) |
+| electrical slew | 88 pins | 1,085 pins |
+| routing markers, lvs shorts, drc | 800, 136, 56 | 490, 92, 33 |
+
+Run 29's changes removed the readout-to-scoreboard lookup miss, brought
+the rtl check to a pass and cut the routing, lvs and drc misses, but
+without the second round its hold into `clk_cfg` (whose tree took 650.8
+ps of insertion), its slew and its setup on the readout's control and
+the scoreboard's frontier lookup are worse than run 25's (see
+[runs/signoff_run.rst](runs/signoff_run.rst) and
+[runs/routing.rst](runs/routing.rst)). The whole flow with both rounds on
+the current RTL has not been run.
 
 ## Targets
 
 Figures come from the runs named in [runs/runs.rst](runs/runs.rst). Run
-25 took the frozen RTL (0e64094; the synthesized netlist of this commit's
-RTL is the same, runs/rtl_changes.rst) from a clean checkout of 285b0d7
-to a final database and GDS with the flow of a2fe660, and its stages
-repeat runs 17, 20, 22, 23 and 24 figure for figure up to the ECO's
-second routing session. Final figures are on parasitics extracted with
+25 took the frozen RTL (0e64094) from a clean checkout of 285b0d7 to a
+final database and GDS with the flow of a2fe660, and its stages repeat
+runs 17, 20, 22, 23 and 24 figure for figure up to the ECO's second
+routing session. Run 29 took the changed RTL of a0b36e9 on a clone of
+da5b11c (runs 28 and 29 share its folder) to a final database and GDS
+from the ECO's first round. Final figures are on parasitics extracted with
 the kit's rules; the flow's own timing reports load both corners in one
 session, while sign-off times one corner a session. CI
 figures are from `.ci/run` on a clean checkout of commit b7564b0 with an
@@ -56,22 +66,22 @@ is an estimate.
 
 | target | required | measured | source | state |
 |---|---|---|---|---|
-| clk_core | 900 MHz, setup at SS with 5% OCV and 33 ps | +45.5 ps placed; +23.0 ps after the tree and its repair; -106.2 ps at global route; -206.9 ps extracted after the route; the ECO's first round +6.2 ps on its estimate, -182.3 ps extracted after every net was routed again; its second round +7.1 ps on its estimate; sign-off -109.3 ps at SS on 49 endpoints, +177.8 ps at TT, +234.7 ps at FF, on the readout-to-scoreboard lookup (run 22: -607.1 ps) | run 25 | open |
-| clk_cfg | 450 MHz, divided on the block, timed both ways | +505.4 ps extracted | run 25 | met in the flow's report |
-| clk_pix | 350 MHz, asynchronous | +858.2 ps extracted | run 25 | met in the flow's report |
+| clk_core | 900 MHz, setup at SS with 5% OCV and 33 ps | run 25: +45.5 ps placed; -106.2 ps at global route; -206.9 ps extracted after the route; sign-off -109.3 ps at SS on 49 endpoints (+177.8 ps at TT, +234.7 ps at FF), on the readout-to-scoreboard lookup. Run 29: -106.1 ps placed, +43.2 ps after the tree's repair, -194.9 ps at global route, -199.2 ps extracted after the route, +6.8 ps on the first round's estimate; sign-off -233.5 ps at SS on 154 endpoints, on the scoreboard's frontier lookup and the readout's control | runs 25, 29 | open |
+| clk_cfg | 450 MHz, divided on the block, timed both ways | setup +505.4 ps (run 25), +555.3 ps (run 29) extracted | runs 25, 29 | setup met in the flow's report |
+| clk_pix | 350 MHz, asynchronous | +858.2 ps (run 25), +818.1 ps (run 29) extracted | runs 25, 29 | met in the flow's report |
 | scan_clk | 100 MHz, shift only | sign-off's shift mode: setup +7,222.5 ps at SS; hold in the next row | run 25 | setup met |
-| hold at SS and FF, 10 ps | no negative slack | sign-off: func +9.3 ps at SS, +0.8 ps at TT, -4.4 ps at FF on 1 endpoint; shift -4.3 ps at SS on 2, -6.7 ps at TT on 2, -13.7 ps at FF on 19, from `scan_in` into the first flop of a chain (run 22: func FF -16.5 ps on 16, shift FF -59.1 ps on 94) | run 25 | open |
-| insertion delay | 350 ps clk_core and clk_pix, 420 ps clk_cfg | SS: 447.7, 137.4, 390.0 ps; FF: 331.6, 87.6, 261.8 ps (run 22: clk_core 434.3 at SS) | run 25, `make trunk-report TRUNK_STAGE=final` | clk_core open at SS |
-| skew per domain, regions included | 80 ps | SS: 160.7, 6.7, 14.5 ps; FF: 133.2, 6.8, 13.3 ps, set by the scheduler region (320.0 to 447.7 ps at SS) | run 25, `make trunk-report TRUNK_STAGE=final` | clk_core open |
+| hold at SS and FF, 10 ps | no negative slack | run 25 sign-off: func -4.4 ps at FF on 1 endpoint; shift -13.7 ps at FF on 19, from `scan_in`. Run 29 sign-off: func -202.9 ps at SS, -111.0 ps at FF, `clk_core` into `clk_cfg` registers (the second round's fast-corner repair was not run); shift -21.7 ps at FF on 51 between scan neighbours, `scan_in` +43.2 ps | runs 25, 29 | open |
+| insertion delay | 350 ps clk_core and clk_pix, 420 ps clk_cfg | run 25 at SS: 447.7, 137.4, 390.0 ps. Run 29 at SS: 409.9, 135.2, 650.8 ps; at FF: 302.8, 85.6, 407.9 ps | runs 25, 29, `make trunk-report TRUNK_STAGE=final` | clk_core and clk_cfg open at SS |
+| skew per domain, regions included | 80 ps | run 25 at SS: 160.7, 6.7, 14.5 ps. Run 29 at SS: 125.8, 5.0, 14.9 ps, set by the readout region (284.0 to 409.9 ps); at FF: 106.4, 4.4, 11.4 ps | runs 25, 29, `make trunk-report TRUNK_STAGE=final` | clk_core open |
 | port budgets | AXI 555 ps, egress 1.14 ns, AXI4-Lite 1.0 ns | in the SDC by `at_mean_arrival` | CI | see runs/signoff_run.rst |
 | SLVT share | at most 35% of cells | 21.9% of the final cells (11,563 of 52,742) | `scripts/clock_report.tcl`, run 25 | met |
 | gated clk_core flops | at least 90% | 95.0% (6,174 of 6,502) | `scripts/clock_report.tcl`, run 25 | met |
 | outline | about 1.6:1, long side south, 54% | 234.36 x 147.96 um, 1.584, 53.8% (235.44 x 146.88 um at the freeze, before the RTL changes) | CI floorplan check | met |
-| routing layers | M1 to M7 | signals on M2 to M7, grid to M7; global route overflow 0; 4,846 router markers after the ECO's second round, no open net, 136 shorts, 56 drc violations, none on the trunk (run 25); the same round's routing as a new session: 702 markers, 102 shorts, 36 drc violations (run 26) | runs 25, 26 | open |
-| static IR drop | at most 3% per rail | 2.47% (17.3 mV) at 103.6 mW, fed over the M7 pins | sign-off's ir, run 25 | met |
+| routing layers | M1 to M7 | signals on M2 to M7, grid to M7; global route overflow 0; run 25: 4,846 router markers, 800 in sign-off's tiles, 136 lvs shorts, 56 drc violations. Run 29: 489 router markers, 490 in sign-off's tiles, 92 lvs shorts, 33 drc violations (14 on the trunk's double-width wires, which the second round puts on the odd rule); no open net in either | runs 25, 29 | open |
+| static IR drop | at most 3% per rail | 2.47% at 103.6 mW (run 25), 2.63% (18.4 mV) at 104.2 mW (run 29), fed over the M7 pins | sign-off's ir | met |
 | egress rate | 2 pixels per pixel clock | 2.000 | bench `test=workload` | met |
 | issue rate | one burst per 4 core cycles | 4.000 cycles per burst | bench `test=issue` | met |
-| size | about 50,000 placed instances | 51,656 placed cells at 4x2, the size nearest the estimate (51,043 before the RTL changes); 52,908 in run 25's final database by sign-off's count | CI, run 25 | 3.3% over the estimate at placement |
+| size | about 50,000 placed instances | 51,656 placed cells at 4x2, the size nearest the estimate (51,043 before the RTL changes); 52,908 in run 25's and 53,585 in run 29's final database by sign-off's count | CI, runs 25, 29 | 3.3% over the estimate at placement |
 | scan shift | every chain shifts | 16 chains pass on the placed database (CI) and on run 25's final database | `make scan-sim` | met |
 | reset | no control output unknown after reset | 600 core cycles checked | `make fourstate`, CI | met on the synthesized netlist |
 | hand-off | GDS, netlist, SDC, pin order, trunk report | GDS, netlist and SPEF of run 25 by `make final`; Liberty at SS and FF (one session a corner, from the SDC without the board's driving cell), abstract LEF, netlist, SPEF and the SDC of both modes, written by `make views` from run 25's final database; the trunk report | run 25 | built |
