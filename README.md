@@ -122,9 +122,10 @@ clock pin slew now passes), electrical (slew on 88 pins at SS, worst on
 scan inputs in the scoreboard; run 22: 724), routing (800 markers in the
 check's tiles, 272 of them shorts, in the scoreboard), drc (56
 violations at those markers, none on the trunk; run 22: 89) and lvs (136
-shorts, no open). The rtl check cannot read this RTL: its reader maps the
-register arrays as memories, and its yosys was killed again (-9); the
-flow reads the arrays as registers. Details are in
+shorts, no open). The rtl check could not read that RTL: its reader
+mapped the register arrays as memories, and its yosys was killed (-9).
+With the packed arrays of the changed RTL it passes on run 29. Details
+are in
 [runs/signoff_run.rst](runs/signoff_run.rst).
 
 ## RTL freeze
