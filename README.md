@@ -74,15 +74,15 @@ is an estimate.
 | insertion delay | 350 ps clk_core and clk_pix, 420 ps clk_cfg | run 25 at SS: 447.7, 137.4, 390.0 ps. Run 29 at SS: 409.9, 135.2, 650.8 ps; at FF: 302.8, 85.6, 407.9 ps | runs 25, 29, `make trunk-report TRUNK_STAGE=final` | clk_core and clk_cfg open at SS |
 | skew per domain, regions included | 80 ps | run 25 at SS: 160.7, 6.7, 14.5 ps. Run 29 at SS: 125.8, 5.0, 14.9 ps, set by the readout region (284.0 to 409.9 ps); at FF: 106.4, 4.4, 11.4 ps | runs 25, 29, `make trunk-report TRUNK_STAGE=final` | clk_core open |
 | port budgets | AXI 555 ps, egress 1.14 ns, AXI4-Lite 1.0 ns | in the SDC by `at_mean_arrival` | CI | see runs/signoff_run.rst |
-| SLVT share | at most 35% of cells | 21.9% of the final cells (11,563 of 52,742) | `scripts/clock_report.tcl`, run 25 | met |
-| gated clk_core flops | at least 90% | 95.0% (6,174 of 6,502) | `scripts/clock_report.tcl`, run 25 | met |
+| SLVT share | at most 35% of cells | 22.5% of run 29's final cells (12,019 of 53,419); run 25: 21.9% | `scripts/clock_report.tcl`, runs 25, 29 | met |
+| gated clk_core flops | at least 90% | 95.0% (6,206 of 6,534, run 29; run 25: 6,174 of 6,502) | `scripts/clock_report.tcl`, runs 25, 29 | met |
 | outline | about 1.6:1, long side south, 54% | 234.36 x 147.96 um, 1.584, 53.8% (235.44 x 146.88 um at the freeze, before the RTL changes) | CI floorplan check | met |
 | routing layers | M1 to M7 | signals on M2 to M7, grid to M7; global route overflow 0; run 25: 4,846 router markers, 800 in sign-off's tiles, 136 lvs shorts, 56 drc violations. Run 29: 489 router markers, 490 in sign-off's tiles, 92 lvs shorts, 33 drc violations (14 on the trunk's double-width wires, which the second round puts on the odd rule); no open net in either | runs 25, 29 | open |
 | static IR drop | at most 3% per rail | 2.47% at 103.6 mW (run 25), 2.63% (18.4 mV) at 104.2 mW (run 29), fed over the M7 pins | sign-off's ir | met |
 | egress rate | 2 pixels per pixel clock | 2.000 | bench `test=workload` | met |
 | issue rate | one burst per 4 core cycles | 4.000 cycles per burst | bench `test=issue` | met |
 | size | about 50,000 placed instances | 51,656 placed cells at 4x2, the size nearest the estimate (51,043 before the RTL changes); 52,908 in run 25's and 53,585 in run 29's final database by sign-off's count | CI, runs 25, 29 | 3.3% over the estimate at placement |
-| scan shift | every chain shifts | 16 chains pass on the placed database (CI) and on run 25's final database | `make scan-sim` | met |
+| scan shift | every chain shifts | 16 chains pass on the placed database (CI) and on the final databases of runs 25 and 29 | `make scan-sim` | met |
 | reset | no control output unknown after reset | 600 core cycles checked | `make fourstate`, CI | met on the synthesized netlist |
 | hand-off | GDS, netlist, SDC, pin order, trunk report | GDS, netlist and SPEF of run 25 by `make final`; Liberty at SS and FF (one session a corner, from the SDC without the board's driving cell), abstract LEF, netlist, SPEF and the SDC of both modes, written by `make views` from run 25's final database; the trunk report | run 25 | built |
 
