@@ -261,14 +261,15 @@ Routing and the final database
 ``groute.tcl`` routes globally on M2 to M7 (clock nets on M4 to M7) with
 15% of every layer's tracks kept for the detailed router and up to 20
 congestion iterations, and stops on any overflow. It then repairs
-setup and hold on the global route's parasitics and routes the changed
+setup, then hold without giving up setup, on the global route's
+parasitics, and routes the changed
 nets again, and saves ``groute.odb``. Repair removes some of the port
 buffers that placement put in (47 ports met logic directly in run 19), so
 a ``BUFx2`` goes at every port whose input loads or output driver are not
 all buffers or hold cells (``flow/lib/ports.tcl``; an inverter counts as
 logic there, though the sign-off counts it as a buffer). ``route.tcl``
 starts detailed routing from that database only when the worst setup
-slack is within ``ROUTE_WNS_LIMIT`` (150 ps unless given), stops it after
+slack is within ``ROUTE_WNS_LIMIT`` (250 ps unless given), stops it after
 ``ROUTE_END_ITER`` + 1 passes (five unless given), saves
 ``droute.odb``, and adds filler cells.
 
@@ -296,7 +297,10 @@ both corners:
   where sign-off found 210. This session reads a run-time copy of the
   sequential Liberty, written under the build folder, without that
   condition on the gates' clock arcs (``flow/lib/timed_gates.tcl``), and
-  so times 15,507 endpoints (``eco_shift.odb``).
+  so times 15,507 endpoints (``eco_shift.odb``). With both corners
+  loaded, the port budgets' reference register differs from sign-off's
+  one-corner choice and sits 43 ps later at FF (run 25), so the session
+  asks ``scan_in`` for 60 ps more hold than the SDC.
 - ``eco_route.tcl`` removes the wires of every signal net
   (``ECO_WIRES=all``, the default), routes globally with the first
   route's reserve until no overflow is left (at most 100 rounds; any
