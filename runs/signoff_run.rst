@@ -112,7 +112,14 @@ two-corner hold figure (-425.7 ps against -138.4 ps). The trunk report
 gives ``clk_core`` 409.9 ps of insertion and 125.8 ps of skew at SS (run
 25: 447.7 and 160.7 ps). The double-width trunk wires (rect-only markers,
 M4.W.3 and M5.W.3) are those that the second round would put on the odd
-rule. Why the ``clk_cfg`` tree grew was not looked into.
+rule. In sign-off's worst hold path at SS, the ``clk_cfg`` clock leaves
+the divider's ``QN`` at 214 ps and reaches the inverter ahead of
+``u_cfg_buf`` at 499 ps, through ``clk_divider_side_0`` and three
+buffers that repair_design put on that net (``wire1348``,
+``load_slew1347``, ``load_slew1168``, 19 to 26 fF each): the divider
+stands at its own tap beside the trunk, and at the lower density the
+clock's root cells were placed farther from it. Which stage added those
+buffers was not looked into.
 
 Sign-off of run 25
 ------------------
