@@ -118,8 +118,11 @@ the divider's ``QN`` at 214 ps and reaches the inverter ahead of
 buffers that repair_design put on that net (``wire1348``,
 ``load_slew1347``, ``load_slew1168``, 19 to 26 fF each): the divider
 stands at its own tap beside the trunk, and at the lower density the
-clock's root cells were placed farther from it. Which stage added those
-buffers was not looked into.
+clock's root cells were placed farther from it. ``load_slew1168`` is in
+the placed database (the placement stage's repair_design), and
+``wire1348`` and ``load_slew1347`` first appear after the resize stage's
+repair_design, ahead of the tree, which keeps only the divider's clock
+nets from repair.
 
 Sign-off of run 25
 ------------------
