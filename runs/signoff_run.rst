@@ -122,7 +122,13 @@ clock's root cells were placed farther from it. ``load_slew1168`` is in
 the placed database (the placement stage's repair_design), and
 ``wire1348`` and ``load_slew1347`` first appear after the resize stage's
 repair_design, ahead of the tree, which keeps only the divider's clock
-nets from repair.
+nets from repair. The placement stage now keeps the divider's output and
+the clock buffer's input from repair as well. Placed, resized and given
+its tree again from run 28's floorplan (8 threads, in a scratch folder),
+the divider's output drives only the inverter, and on the placement
+estimate at SS ``clk_cfg`` reaches ``u_regs.irq_status[1]`` at 463.2 ps
+against 712.1 ps on run 28's tree (the clock buffer's output at 347.9
+against 596.8 ps). That flow has not been routed.
 
 Sign-off of run 25
 ------------------

@@ -129,6 +129,8 @@ set clock_path [list [$divider_inverter getInst] [find_inst u_clk_ctrl.u_cfg_buf
 set side_index 0
 foreach iterm [list [$divider_inst findITerm QN] [[find_inst u_clk_ctrl.u_cfg_buf] findITerm A]] {
   set net [$iterm getNet]
+  # placement kept these nets from repair, and odb refuses to disconnect a pin of such a net
+  $net setDoNotTouch 0
   set side_loads [lmap load [$net getITerms] {
     expr {[$load isInputSignal] && [$load getInst] ni $clock_path ? $load : [continue]}
   }]

@@ -46,6 +46,12 @@ save_stage scan
 stage_time scan $start
 
 # electrical repair and legal placement
+# the divider's output and its inverter carry clk_cfg to the clock buffer, which the tree stage places beside them;
+# repaired here and in the resize stage, they took three buffers that stayed on the clock path (run 29: 285 ps from
+# the divider's QN to the clk_cfg buffer, 650.8 ps of clk_cfg insertion at SS)
+set divider_output [[[[ord::get_db_block] findInst {u_clk_ctrl.divide$_SDFF_PN0_}] findITerm QN] getNet]
+set cfg_input [[[[ord::get_db_block] findInst u_clk_ctrl.u_cfg_buf] findITerm A] getNet]
+foreach net [list $divider_output $cfg_input] { $net setDoNotTouch 1 }
 set start [clock seconds]
 estimate_parasitics -placement
 repair_design
