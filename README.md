@@ -44,8 +44,11 @@ without the second round its hold into `clk_cfg` (whose tree took 650.8
 ps of insertion), its slew and its setup on the readout's control and
 the scoreboard's frontier lookup are worse than run 25's (see
 [runs/signoff_run.rst](runs/signoff_run.rst) and
-[runs/routing.rst](runs/routing.rst)). The whole flow with both rounds on
-the current RTL has not been run.
+[runs/routing.rst](runs/routing.rst)). Most of that `clk_cfg` insertion
+came from three repair buffers on the divider's output; placement now
+keeps that net from repair, which on the tree stage's estimate brings
+`clk_cfg` at a `u_regs` register from 712.1 to 463.2 ps. The whole flow
+with both rounds and that change on the current RTL has not been run.
 
 ## Targets
 
