@@ -223,8 +223,10 @@ tree and one pin for each group (run 19's banks' gate drove 17 loads and
 lost 94 ps in the extracted wire). The macros are clocked ahead of the registers
 and their registered inputs meet the macros' 50 ps hold without hold
 buffers. The nets from the divider to the ``clk_cfg`` buffer are kept
-from repair, and the divider's data loads (its own input and a scan
-chain) hang on a buffer of their own.
+from repair from placement on (in run 29, repaired at placement and
+resize, they kept three buffers on the clock path), and the divider's
+data loads (its own input and a scan chain) hang on a buffer of their
+own.
 
 In shift mode ``scan_clk`` reaches every register through the test input
 of its domain's clock mux. The core mux drives the trunk and the regional
