@@ -24,8 +24,8 @@ gives the changed nets new guides from the incremental global router
 while every other wire stays, and routes the clock trunk on a rule of odd
 widths, which the kit's deck allows.
 
-Two runs reached a final layout and a whole `signoff run --record`, both
-SIGNOFF FAIL:
+The two latest runs that reached a final layout and a whole `signoff run
+--record` both end SIGNOFF FAIL:
 
 | | run 25 | run 29 |
 |---|---|---|
@@ -34,7 +34,7 @@ SIGNOFF FAIL:
 | ECO rounds | two | first only (`FINAL_FROM=eco`); the second was not run |
 | checks passed | 20 | 21 (rtl fails only on its stale pending row) |
 | setup at SS | -109.3 ps on 49 endpoints | -233.5 ps on 154 endpoints |
-| hold, worst | -13.7 ps (shift, FF) | -202.9 ps (func, SS, into `clk_cfg`, which the second round repairs) |
+| hold, worst | -13.7 ps (shift, FF) | -202.9 ps (func, SS, into `clk_cfg`; the second round's fast-corner session is the one that repairs those paths) |
 | electrical slew | 88 pins | 1,085 pins |
 | routing markers, lvs shorts, drc | 800, 136, 56 | 490, 92, 33 |
 
