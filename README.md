@@ -61,9 +61,8 @@ da5b11c (runs 28 and 29 share its folder) to a final database and GDS
 from the ECO's first round. Final figures are on parasitics extracted with
 the kit's rules; the flow's own timing reports load both corners in one
 session, while sign-off times one corner a session. CI
-figures are from `.ci/run` on a clean checkout of commit b7564b0 with an
-empty HOME (6 passed, 0 failed, 15 minutes, beside a routing session on
-14 threads). The
+figures are from `.ci/run` on a clean checkout of commit c998e35 with an
+empty HOME (6 passed, 0 failed, 13 minutes). The
 SRAM views are typical only, so every figure that passes through a macro
 is an estimate.
 
@@ -84,7 +83,7 @@ is an estimate.
 | static IR drop | at most 3% per rail | 2.47% at 103.6 mW (run 25), 2.63% (18.4 mV) at 104.2 mW (run 29), fed over the M7 pins | sign-off's ir | met |
 | egress rate | 2 pixels per pixel clock | 2.000 | bench `test=workload` | met |
 | issue rate | one burst per 4 core cycles | 4.000 cycles per burst | bench `test=issue` | met |
-| size | about 50,000 placed instances | 51,656 placed cells at 4x2, the size nearest the estimate (51,043 before the RTL changes); 52,908 in run 25's and 53,585 in run 29's final database by sign-off's count | CI, runs 25, 29 | 3.3% over the estimate at placement |
+| size | about 50,000 placed instances | 51,655 placed cells at 4x2, the size nearest the estimate (51,043 before the RTL changes); 52,908 in run 25's and 53,585 in run 29's final database by sign-off's count | CI, runs 25, 29 | 3.3% over the estimate at placement |
 | scan shift | every chain shifts | 16 chains pass on the placed database (CI) and on the final databases of runs 25 and 29 | `make scan-sim` | met |
 | reset | no control output unknown after reset | 600 core cycles checked | `make fourstate`, CI | met on the synthesized netlist |
 | hand-off | GDS, netlist, SDC, pin order, trunk report | GDS, netlist and SPEF by `make final`; Liberty at SS and FF (one session a corner, from the SDC without the board's driving cell), abstract LEF, netlist, SPEF and the SDC of both modes, written by `make views` from the final database; the trunk report | runs 25 and 29 | built |
@@ -153,7 +152,7 @@ repository. The ASAP7 platform is taken from `$FLOW_HOME/platforms/asap7`.
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the CI test: `make ci` |
-| `make ci` | sign-off's lock, design, bench, coverage and mutants checks, beside synthesis, floorplan and placement with sign-off's early checks, the floorplan and scan target check, the gated-flop and SLVT check, the four-state and scan shift simulations and the reference model's self-test; it ends with a line of passed and failed steps (15 minutes on a clean checkout of b7564b0 with an empty HOME, beside a routing session; 6 passed, 0 failed) |
+| `make ci` | sign-off's lock, design, bench, coverage and mutants checks, beside synthesis, floorplan and placement with sign-off's early checks, the floorplan and scan target check, the gated-flop and SLVT check, the four-state and scan shift simulations and the reference model's self-test; it ends with a line of passed and failed steps (13 minutes on a clean checkout of c998e35 with an empty HOME; 6 passed, 0 failed) |
 | `make resize tree scan-clock cts groute route final gds views trunk-report` | the back end after placement, from flow/backend.mk; `ROUTE_WNS_LIMIT` and `ROUTE_END_ITER` bound detailed routing |
 | `make eco`, `make eco2`, `make final` | the timing ECO in two rounds, each on the extracted parasitics of the database before it: the first on the routed database (functional repair, shift-mode hold, then every net routed again, in `ECO_END_ITER` + 1 passes; `ECO_WIRES=changed` routes only the changed nets), the second on the first's (the same repairs, then functional hold at the fast corner alone, the changed nets routed along new incremental guides with every other wire kept, and the trunk on its legal rule, in `ECO2_END_ITER` + 1 passes); then the final database from the second round (`FINAL_FROM=eco` takes the first round's, `FINAL_FROM=route` the routed database as it is) |
 | `make image`, `make image-final` | the pictures of the placed and the final block in runs/ |
