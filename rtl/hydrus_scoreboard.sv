@@ -226,17 +226,41 @@ module hydrus_scoreboard #(
 
     // landed frontier
     // a release that overtakes the frontier drags it along with the tail
-    assign frontier_step = landed_ahead != allocated && beat_count[frontier] == 3'd4
-                         && !(array_alloc && array_slot == frontier);
+    // the frontier's group and entry are kept one-hot beside it, so that its count lookup selects from registers
+    // and not through a decode of the frontier
+    logic [31:0]  frontier_group;
+    logic [15:0]  frontier_entry;
+    logic [511:0] slot_landed;
+    logic [15:0]  entry_landed;
+    logic         frontier_landed;
+
+    for (genvar slot = 0; slot < 512; slot++) begin : g_landed
+        assign slot_landed[slot] = beat_count[slot] == 3'd4;
+    end
+
+    always_comb begin
+        entry_landed = 16'd0;
+        for (int group = 0; group < 32; group++)
+            entry_landed = entry_landed | (slot_landed[16 * group +: 16] & {16{frontier_group[group]}});
+    end
+
+    assign frontier_landed = |(entry_landed & frontier_entry);
+    assign frontier_step = landed_ahead != allocated && frontier_landed && !(array_alloc && array_slot == frontier);
 
     always_ff @(posedge clk) begin
         if (!rst_n || ring_clear) begin
             frontier <= 9'd0;
+            frontier_group <= 32'd1;
+            frontier_entry <= 16'd1;
             landed_ahead <= 10'd0;
         end
         else begin
-            if (frontier_step || (release_take && landed_ahead == 10'd0))
+            if (frontier_step || (release_take && landed_ahead == 10'd0)) begin
                 frontier <= frontier + 9'd1;
+                frontier_entry <= {frontier_entry[14:0], frontier_entry[15]};
+                if (frontier_entry[15])
+                    frontier_group <= {frontier_group[30:0], frontier_group[31]};
+            end
             if (frontier_step && !release_take)
                 landed_ahead <= landed_ahead + 10'd1;
             else if (!frontier_step && release_take && landed_ahead != 10'd0)
@@ -245,6 +269,17 @@ module hydrus_scoreboard #(
     end
 
     assign sb_landed_ahead = landed_ahead;
+
+    // the one-hot frontier follows the binary one from the first reset on
+    logic frontier_set = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n)
+            frontier_set <= 1'b1;
+    end
+
+    assert property (@(posedge clk) disable iff (!frontier_set)
+        frontier_group == 32'd1 << frontier[8:4] && frontier_entry == 16'd1 << frontier[3:0]);
 
     // coordinate write, one cycle after the allocation
     // slot and entry are taken every cycle, so that the issue decision drives only the valid
