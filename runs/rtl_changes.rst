@@ -56,3 +56,56 @@ synthesized netlist.
    Effect: with change 2, 45,731 cells (575 more, mostly buffers and
    inverters). Changes 2 and 3 make a new netlist, and so a new placement,
    tree and route (run 28).
+
+4. ``hydrus_scoreboard``: the landed frontier keeps its group and entry
+   one-hot in registers of their own (``frontier_group``, 32 bits, and
+   ``frontier_entry``, 16 bits) beside the binary ``frontier``. The entry
+   rotates by one on each step of the frontier and the group rotates when
+   the entry wraps. Both are reset and cleared with the frontier. The
+   frontier's count is now tested by an and-or of a count-of-4 term per slot
+   with the two selects, where it was read through a 512-way multiplexer on
+   ``frontier``. The binary frontier is kept for the compare with the
+   array's write slot, and an assertion holds the one-hot registers to it
+   from the first reset on.
+
+   Reason: run 29's sign-off (slack, func at SS): -233.5 ps on 154
+   endpoints, from ``u_scoreboard.frontier[2]`` to
+   ``u_scoreboard.sb_landed_ahead[8]`` and the other bits of
+   ``sb_landed_ahead``. Each frontier bit drove a buffer tree to about 1,500
+   multiplexer inputs spread over the scoreboard's region, and one select
+   wire alone took 0.33 ns.
+
+   Effect: synthesized, 44,788 cells against 45,731, with 48 more registers.
+   The scoreboard has 23,838 cells against 24,881 and 1,018 inverters
+   against 1,144, so ABC put no inverter on the array's flops. The outline
+   loses one row (234.36 x 146.88 um, aspect 1.596, 54.0%) and the
+   floorplan check passes. The figures below were measured in a placement
+   of the changed RTL at commit dc3ee3c, against a placement of a0b36e9 by
+   the same flow, whose -106.1 ps repeats run 29's placed figure (placer's
+   parasitics, ideal clocks, SS):
+
+   ==================================  =================  =================
+   figure                              a0b36e9            dc3ee3c
+   ==================================  =================  =================
+   placed cells                        51,655             50,930
+   setup, ``clk_core``                 -106.1 ps on 43    +63.2 ps, none
+   worst into ``sb_landed_ahead``      +20.1 ps           +147.1 ps
+   worst into the frontier registers   +31.5 ps           +79.2 ps
+   hold, ``clk_core``                  -13.3 ps on 121    -14.4 ps on 180
+   ==================================  =================  =================
+
+   On a0b36e9 the worst path into ``sb_landed_ahead`` starts at
+   ``frontier[5]`` and arrives at 1,035.3 ps. On dc3ee3c it starts at
+   ``frontier_group[9]`` and arrives at 908.0 ps. The scoreboard's worst
+   path now runs from the same lookup into ``frontier_group[6]``. The
+   readout's worst path (from ``sideways``) went from -106.1 to +63.2 ps
+   with no change to its logic. That gain came from the placement, not from
+   this change, and may not repeat.
+
+   Sign-off's lock, design, bench (17 of 17), coverage and mutants checks
+   pass. The new registers enter the control draw as mutant 106
+   (``frontier_entry[4]`` stuck at 0, caught), which moves the next four
+   mutants up by one and leaves the translator's ``tile_x`` mutant, survivor
+   110 before, out of the draw. No test was changed. The survivors are 8,
+   11 and 14, and 20 of 20 control mutants are caught. The resize stage, the
+   route and the timing after extraction have not been run on this RTL.
