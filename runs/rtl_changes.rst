@@ -80,12 +80,12 @@ synthesized netlist.
    against 1,144, so ABC put no inverter on the array's flops. The outline
    loses one row (234.36 x 146.88 um, aspect 1.596, 54.0%) and the
    floorplan check passes. The figures below were measured in a placement
-   of the changed RTL at commit dc3ee3c, against a placement of a0b36e9 by
+   of the changed RTL at commit 9d526ff, against a placement of a0b36e9 by
    the same flow, whose -106.1 ps repeats run 29's placed figure (placer's
    parasitics, ideal clocks, SS):
 
    ==================================  =================  =================
-   figure                              a0b36e9            dc3ee3c
+   figure                              a0b36e9            9d526ff
    ==================================  =================  =================
    placed cells                        51,655             50,930
    setup, ``clk_core``                 -106.1 ps on 43    +63.2 ps, none
@@ -95,7 +95,7 @@ synthesized netlist.
    ==================================  =================  =================
 
    On a0b36e9 the worst path into ``sb_landed_ahead`` starts at
-   ``frontier[5]`` and arrives at 1,035.3 ps. On dc3ee3c it starts at
+   ``frontier[5]`` and arrives at 1,035.3 ps. On 9d526ff it starts at
    ``frontier_group[9]`` and arrives at 908.0 ps. The scoreboard's worst
    path now runs from the same lookup into ``frontier_group[6]``. The
    readout's worst path (from ``sideways``) went from -106.1 to +63.2 ps
