@@ -338,10 +338,10 @@ Floorplan
 
 The die is a rectangle of 1.6:1 with the long side south. Its area is the
 synthesized cell area plus the macro area, divided by the starting
-utilization of 0.54. At the 4x2 transpose size the cells take 5,798 um2 and
-the 22 macros 12,865 um2, which gives 234.36 x 147.96 um (34,676 um2) on the
-site and row grid (235.44 x 146.88 um before the RTL changes after the
-freeze). Every wide interface is on the south edge: the AXI4 read
+utilization of 0.54. At the 4x2 transpose size the cells take 5,707 um2 and
+the 22 macros 12,865 um2, which gives 234.36 x 146.88 um (34,423 um2) on the
+site and row grid (234.36 x 147.96 um before the frontier change of the
+scoreboard, 235.44 x 146.88 um at the freeze). Every wide interface is on the south edge: the AXI4 read
 master on the west half in the NoC port's order, ``clk_core`` and
 ``rst_core_n`` in the middle, and the egress port, ``clk_pix`` and
 ``rst_pix_n`` on the east half in the blender's order. AXI4-Lite, ``irq``,

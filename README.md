@@ -78,28 +78,38 @@ is an estimate.
 | port budgets | AXI 555 ps, egress 1.14 ns, AXI4-Lite 1.0 ns | in the SDC by `at_mean_arrival` | CI | see runs/signoff_run.rst |
 | SLVT share | at most 35% of cells | 22.5% of run 29's final cells (12,019 of 53,419); run 25: 21.9% | `scripts/clock_report.tcl`, runs 25, 29 | met |
 | gated clk_core flops | at least 90% | 95.0% (6,206 of 6,534, run 29; run 25: 6,174 of 6,502) | `scripts/clock_report.tcl`, runs 25, 29 | met |
-| outline | about 1.6:1, long side south, 54% | 234.36 x 147.96 um, 1.584, 53.8% (235.44 x 146.88 um at the freeze, before the RTL changes) | CI floorplan check | met |
+| outline | about 1.6:1, long side south, 54% | 234.36 x 146.88 um, 1.596, 54.0% on the RTL of 9d526ff (234.36 x 147.96 um on a0b36e9, 235.44 x 146.88 um at the freeze) | CI floorplan check | met |
 | routing layers | M1 to M7 | signals on M2 to M7, grid to M7; global route overflow 0; run 25: 4,846 router markers, 800 in sign-off's tiles, 136 lvs shorts, 56 drc violations. Run 29: 489 router markers, 490 in sign-off's tiles, 92 lvs shorts, 33 drc violations (14 on the trunk's double-width wires, which the second round puts on the odd rule); no open net in either | runs 25, 29 | open |
 | static IR drop | at most 3% per rail | 2.47% at 103.6 mW (run 25), 2.63% (18.4 mV) at 104.2 mW (run 29), fed over the M7 pins | sign-off's ir | met |
 | egress rate | 2 pixels per pixel clock | 2.000 | bench `test=workload` | met |
 | issue rate | one burst per 4 core cycles | 4.000 cycles per burst | bench `test=issue` | met |
-| size | about 50,000 placed instances | 51,655 placed cells at 4x2, the size nearest the estimate (51,043 before the RTL changes); 52,908 in run 25's and 53,585 in run 29's final database by sign-off's count | CI, runs 25, 29 | 3.3% over the estimate at placement |
+| size | about 50,000 placed instances | 50,930 placed cells at 4x2, the size nearest the estimate, on the RTL of 9d526ff (51,655 on a0b36e9, 51,043 at the freeze); 52,908 in run 25's and 53,585 in run 29's final database by sign-off's count | CI, runs 25, 29 | 1.9% over the estimate at placement |
 | scan shift | every chain shifts | 16 chains pass on the placed database (CI) and on the final databases of runs 25 and 29 | `make scan-sim` | met |
 | reset | no control output unknown after reset | 600 core cycles checked | `make fourstate`, CI | met on the synthesized netlist |
 | hand-off | GDS, netlist, SDC, pin order, trunk report | GDS, netlist and SPEF by `make final`; Liberty at SS and FF (one session a corner, from the SDC without the board's driving cell), abstract LEF, netlist, SPEF and the SDC of both modes, written by `make views` from the final database; the trunk report | runs 25 and 29 | built |
 
 The testbench passes all twelve runs. Sign-off's coverage check gives
 99.9% of lines and 99.4% of branches, and the mutation check catches 27
-of 30 mutants (one set aside by its rule) and 19 of 20 in control logic
-(one more proved equivalent), on the RTL of a0b36e9 (`signoff run
---only lock,design,bench,mutants,coverage`). The survivors change no
+of 30 mutants (one set aside by its rule) and 20 of 20 in control logic
+(one more proved equivalent), on the RTL of 9d526ff (`signoff run
+--only lock,design,bench,coverage,mutants`). The survivors change no
 output that a test can see:
 
 | mutant | change | why no run sees it |
 |---|---|---|
 | 8 | `free_seen` stuck at 1 in the clock control | ss and ro then close only when the plane stops, which costs power and changes no output |
 | 11, 14 | a bank's or a coordinate macro's clock inverted | every macro input comes from a register, so the falling edge samples what the next rising edge would; reads of one macro on consecutive cycles do not occur at the 4x2 size |
-| 110 | the translator's `tile_x` never loaded (control draw) | the scoreboard writes the whole coordinate record to its coordinate macros but reads back only the band and frame end bits, so no output depends on a tile's x or y. A bench check on the records written into the macros failed on this mutant in all twelve runs, but sign-off's design check forbids a bench to reach inside the design, and the mutants check simulates a flat netlist where that check does not build; it was not kept. This is a listed miss |
+
+The frontier registers of 9d526ff entered the control draw as mutant
+106 and moved the later ones up by one, so the translator's `tile_x`
+never loaded, which survived as mutant 110 on a0b36e9, is no longer
+drawn. The weakness stands and is a listed miss. The scoreboard writes
+the whole coordinate record to its coordinate macros but reads back only
+the band and frame end bits, so no output depends on a tile's x or y. A
+bench check on the records written into the macros failed on that mutant
+in all twelve runs, but sign-off's design check forbids a bench to reach
+inside the design, and the mutants check simulates a flat netlist where
+that check does not build, so it was not kept.
 
 Mutant 10 (an address bit of a translation way inverted at the macro) is
 set aside by the check's rule, and mutant 90 (the egress skid entry
@@ -135,12 +145,15 @@ are in
 The RTL is frozen at commit 0e64094. Coverage runs in CI from this
 commit on. At 54% starting utilization the outline is 235.44 x 146.88 um
 (34,581 um2). A later RTL change needs a reason from a report, a review
-or a failing test, recorded in runs/. Three have been made since, each
+or a failing test, recorded in runs/. Four have been made since, each
 with its report in [runs/rtl_changes.rst](runs/rtl_changes.rst): a
 function's result in the register file (no change to the netlist), the
 scoreboard's group lookup selecting from one-hot registers kept in the
-readout (run 25's setup miss), and packed register arrays (sign-off's
-rtl reader).
+readout (run 25's setup miss), packed register arrays (sign-off's rtl
+reader), and the scoreboard's frontier lookup selecting from one-hot
+registers of its own (run 29's setup miss, commit 9d526ff). Runs 28 to
+30 are on the RTL of a0b36e9; the frontier change has been taken through
+placement only.
 
 ## Running
 
