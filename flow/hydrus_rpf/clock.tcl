@@ -134,11 +134,15 @@ foreach iterm [list [$divider_inst findITerm QN] [[find_inst u_clk_ctrl.u_cfg_bu
   set side_loads [lmap load [$net getITerms] {
     expr {[$load isInputSignal] && [$load getInst] ni $clock_path ? $load : [continue]}
   }]
-  if {[llength $side_loads]} {
+  # the divider can end a scan chain, and the later port buffering cannot touch a port on a kept net
+  set side_ports [$net getBTerms]
+  if {[llength $side_loads] || [llength $side_ports]} {
     foreach load $side_loads { $load disconnect }
+    foreach port $side_ports { $port disconnect }
     set side_net [add_buffer clk_divider_side_$side_index BUFx2_ASAP7_75t_R $net clk_divider_side_${side_index}_net \
       [offset $cfg_xy 1.5 [expr {1.5 + $side_index}]]]
     foreach load $side_loads { $load connect $side_net }
+    foreach port $side_ports { $port connect $side_net }
     incr side_index
   }
   $net setDoNotTouch 1
