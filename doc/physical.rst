@@ -225,8 +225,10 @@ and their registered inputs meet the macros' 50 ps hold without hold
 buffers. The nets from the divider to the ``clk_cfg`` buffer are kept
 from repair from placement on (in run 29, repaired at placement and
 resize, they kept three buffers on the clock path), and the divider's
-data loads (its own input and a scan chain) hang on a buffer of their
-own.
+data loads (its own input, and ``scan_out[10]``, since the divider ends
+scan chain 10) hang on a buffer of their own. The port must move too,
+because the port buffering of global route cannot disconnect it from a
+kept net (ODB-1106, run 30).
 
 In shift mode ``scan_clk`` reaches every register through the test input
 of its domain's clock mux. The core mux drives the trunk and the regional
