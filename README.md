@@ -62,7 +62,7 @@ from the ECO's first round. Final figures are on parasitics extracted with
 the kit's rules; the flow's own timing reports load both corners in one
 session, while sign-off times one corner a session. CI
 figures are from `.ci/run` on a clean checkout of commit f2533b3 with an
-empty HOME (6 passed, 0 failed, 13 minutes). The
+empty HOME (6 passed, 0 failed, 12 minutes). The
 SRAM views are typical only, so every figure that passes through a macro
 is an estimate.
 
