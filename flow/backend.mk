@@ -17,6 +17,7 @@ GROUTED := $(BUILD)/groute.odb
 ROUTED := $(BUILD)/route.odb
 ECO_DB := $(BUILD)/eco.odb
 ECO2_DB := $(BUILD)/eco2.odb
+ECO3_DB := $(BUILD)/eco3.odb
 FINAL := $(BUILD)/final.odb
 FINAL_GDS := $(BUILD)/final.gds
 VIEWS := $(BUILD)/views
@@ -25,7 +26,7 @@ TRUNK_STAGE ?= cts
 SIGNOFF_STAGE ?= final
 SIGNOFF_OUT ?= build/signoff_full
 
-.PHONY: resize tree scan-clock cts groute route eco eco2 final gds views trunk-report signoff-full
+.PHONY: resize tree scan-clock cts groute route eco eco2 eco3 final gds views trunk-report signoff-full
 resize: $(RESIZED)
 tree: $(TREE_DB)
 scan-clock: $(SCAN_CLOCK_DB)
@@ -34,6 +35,7 @@ groute: $(GROUTED)
 route: $(ROUTED)
 eco: $(ECO_DB)
 eco2: $(ECO2_DB)
+eco3: $(ECO3_DB)
 final: $(FINAL) $(FINAL_GDS)
 gds: $(FINAL_GDS)
 views: $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_ff.lib $(VIEWS)/$(DESIGN)_shift_ss.sdc
@@ -57,9 +59,11 @@ $(STAMPS)/eco: FORCE $(ROUTED)
 	@scripts/stamp.sh $@ $(ROUTED) $(ECO_SCRIPTS) -vpasses=$(ECO_END_ITER) -vwires=$(ECO_WIRES) -vfast=0 -vtrunk=0
 $(STAMPS)/eco2: FORCE $(ECO_DB)
 	@scripts/stamp.sh $@ $(ECO_DB) $(ECO_SCRIPTS) -vpasses=$(ECO2_END_ITER) -vwires=$(ECO2_WIRES) -vfast=1 -vtrunk=1
-# the final database comes from the timing ECO's second round; FINAL_FROM=eco takes the first round's, and
+$(STAMPS)/eco3: FORCE $(ECO2_DB)
+	@scripts/stamp.sh $@ $(ECO2_DB) $(ECO_SCRIPTS) -vpasses=$(ECO3_END_ITER) -vwires=$(ECO3_WIRES) -vfast=1 -vtrunk=1
+# the final database comes from the timing ECO's third round; FINAL_FROM=eco2 or eco takes an earlier round's, and
 # FINAL_FROM=route the routed database as it is
-FINAL_FROM ?= eco2
+FINAL_FROM ?= eco3
 $(STAMPS)/final: FORCE $(BUILD)/$(FINAL_FROM).odb
 	@scripts/stamp.sh $@ $(BUILD)/$(FINAL_FROM).odb $(SESSION) $(BACKEND_LIBS) $(SDC) $(BLOCK)/final.tcl flow/lib/port_nets.tcl
 
@@ -134,6 +138,14 @@ ECO2_END_ITER ?= 8
 ECO2_WIRES ?= incremental
 $(ECO2_DB): $(STAMPS)/eco2
 	$(call eco_round,eco,eco2,$(ECO2_END_ITER),$(ECO2_WIRES),1,1)
+# third round, as the second, on the second round's parasitics: the port buffers that the rounds before put in
+# after their design repair drive their wires into it (run 31: 38 scan inputs over the slew limit at SS, each a
+# BUFx2 at a scan_in pin on the north edge driving the chain's first flop near the south edge), and the last setup
+# misses of the second round's routing (-7.4 ps on 8 endpoints) are repaired on extracted wires
+ECO3_END_ITER ?= 8
+ECO3_WIRES ?= incremental
+$(ECO3_DB): $(STAMPS)/eco3
+	$(call eco_round,eco2,eco3,$(ECO3_END_ITER),$(ECO3_WIRES),1,1)
 
 $(FINAL): $(STAMPS)/final
 	SDC=$(SDC) FINAL_FROM=$(FINAL_FROM) $(PIN) $(OPENROAD) $(BLOCK)/final.tcl > $(LOGS)/final.log 2>&1 || (tail -20 $(LOGS)/final.log; false)
