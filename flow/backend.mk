@@ -138,10 +138,8 @@ ECO2_END_ITER ?= 8
 ECO2_WIRES ?= incremental
 $(ECO2_DB): $(STAMPS)/eco2
 	$(call eco_round,eco,eco2,$(ECO2_END_ITER),$(ECO2_WIRES),1,1)
-# third round, as the second, on the second round's parasitics: the port buffers that the rounds before put in
-# after their design repair drive their wires into it (run 31: 38 scan inputs over the slew limit at SS, each a
-# BUFx2 at a scan_in pin on the north edge driving the chain's first flop near the south edge), and the last setup
-# misses of the second round's routing (-7.4 ps on 8 endpoints) are repaired on extracted wires
+# third round, as the second, on the second round's parasitics: the setup misses that the second round's routing
+# leaves (run 31: -7.4 ps on 8 endpoints) are repaired on extracted wires
 ECO3_END_ITER ?= 8
 ECO3_WIRES ?= incremental
 $(ECO3_DB): $(STAMPS)/eco3
