@@ -480,3 +480,72 @@ its own, was not run: make was stopped after the first round and the
 final database taken from it (``make final FINAL_FROM=eco``). The trunk
 therefore keeps its double-width rule. Run 29's sign-off is in
 signoff_run.rst.
+
+The frontier lookup and the divider's port (runs 30 and 31)
+-----------------------------------------------------------
+
+Run 30 is ``make final`` on a clone of 3dfc6d4 (the RTL of a0b36e9 with
+the divider's nets kept from repair), 14 threads, starting from run 28's
+synthesis and floorplan. Its placement repeated run 28's figures
+(-106.1 ps placed, +43.2 ps after the tree's repair), and the tree
+stage gave ``clk_cfg`` a mean of 462.3 ps in the flow's two-corner
+session. Global route read -315.5 ps on 184 endpoints before repair,
+and the stage stopped after the hold repair, in the port buffering:
+``[ERROR ODB-1106] Attempt to disconnect bterm of dont_touch net
+_00004_``. The divider ended scan chain 10 there, so ``scan_out[10]``
+hung on its output, which placement now keeps from repair, and the port
+had lost the buffer that the placement stage's repair used to give it.
+The tree stage now moves a port on those nets behind the divider's side
+buffer with the data loads (f2533b3); on run 30's resized database the
+stage put ``scan_out[10]`` on ``clk_divider_side_0_net``, and the port
+buffering then ran.
+
+Run 31 is ``make final`` on a clone of f2533b3, which also carries the
+frontier change of the scoreboard (rtl_changes.rst, item 4), 14 threads,
+in an empty build folder into which only the synthesis of that RTL was
+copied from a placement trial of the same scripts. The trial had placed
+the RTL at two threads and taken it to global route at one, with the
+flow of 3dfc6d4, beside run 30; run 31 repeated its figures to the tenth
+of a picosecond up to that stage.
+
+=====================  ===============  ===============
+stage                  run 29           run 31
+=====================  ===============  ===============
+synthesized cells      45,731           44,788
+placed, ideal clocks   -106.1 ps        +63.2 ps
+after resize           +19.8 ps         +63.9 ps
+after the tree repair  +43.2 ps         +42.1 ps
+global route, before   -187.3 ps, 143   -11.9 ps, 19
+repair                 endpoints        endpoints
+global route, after    -194.9 ps        +26.2 ps
+repair
+global route wire      877,887 um       777,603 um
+route markers          1,980            111
+route, extracted       -199.2 ps, 281   -52.1 ps, 118
+first round, estimate  +6.8 ps          +9.7 ps
+first round markers    489              68
+first round,           -233.5 ps        -141.1 ps, 51
+extracted                               endpoints
+second round,          \-               -141.1 ps before,
+extracted                               +6.0 ps repaired
+second round markers   \-               0
+final, extracted       -233.5 ps, 233   -7.4 ps, 8
+                       (first round)    endpoints
+=====================  ===============  ===============
+
+With the frontier selected from registers, the readout's ``sideways``
+paths also left the placed report (their -106.1 ps came from that
+placement), and global route began 300 ps better than run 30 on 11% less
+wire. Detailed routing took five passes to 111 markers, and the first
+round routed every net again in seven passes to 68. The first round's
+estimate and its extracted timing still differ by 150 ps (+9.7 against
+-141.1 ps), as in run 29. The second round repaired on the first round's
+extracted parasitics (2 resized cells and a buffer for setup, 80 buffers
+for slew), took shift hold from +1.3 to +10.0 ps and ``clk_cfg`` hold at
+the fast corner alone from -12.1 to +5.0 ps, and routed its 398 changed
+nets and the trunk's odd rule to no marker. The final stage's extracted
+report reads -7.4 ps on 8 endpoints (TNS -41.2 ps), all into
+``frontier_group`` from ``frontier_group[21]``; its two-corner hold
+figure for ``clk_cfg`` (-82.8 ps) is the divided-clock reading that
+sign-off's one-corner sessions do not share. Run 31's sign-off is in
+signoff_run.rst.

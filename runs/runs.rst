@@ -56,6 +56,11 @@ run   RTL         size       stage        WNS (ps)    TNS (ps)      hold (ps)   
                              route
 29    a0b36e9     4x2        final from   -233.5      -12,114       -21.7       0         489    7,384 um2     routing, signoff_run (run
                              ECO round 1                                                                       28's tree, first round)
+30    a0b36e9     4x2        global       -315.5      -23,085       -54.3       0         \-     \-            routing (port buffering
+                             route,                                                                            stopped on a kept net)
+                             stopped
+31    9d526ff     4x2        final        -7.4        -41           +6.8        0         0      7,219 um2     routing, signoff_run
+                                                                                                               (frontier change)
 ====  ==========  =========  ===========  ==========  ============  ==========  ========  =====  ============  ===========================
 
 WNS and TNS are for ``clk_core``; ``clk_cfg`` and ``clk_pix`` met their
@@ -103,6 +108,12 @@ setup, through detailed routing and the ECO's first round, to a final
 database taken from that round (``FINAL_FROM=eco``), since the second
 round was not run before this record; its figures are from the
 final stage's extracted report and its cell area from the same report.
+Run 30 (a0b36e9, the divider's nets kept from repair) stopped in global
+route; its figures are global route's before repair. Run 31 is the
+frontier change of 9d526ff with the flow of f2533b3 through both ECO
+rounds; its WNS and TNS are the final stage's extracted report, its hold
+the worst of sign-off's, and its DRC the router's markers after the
+second round.
 Hold in runs 1 to 9
 is the placed, ideal-clock figure, which the tree's repair takes up. In
 runs 10 to 12 it is ``clk_core`` hold after that repair. Trial syntheses of the
@@ -122,5 +133,5 @@ placement.rst       the first placed timing, the RTL paths that set it, and
 clock_tree.rst      the clock trunk, the regional trees and the macro clocks,
                     the gates, balancing and the scan clock
 routing.rst         the routing reserve, placement density and detailed routing
-signoff_run.rst     the sign-offs of runs 19, 20, 22, 25 and 29
+signoff_run.rst     the sign-offs of runs 19, 20, 22, 25, 29 and 31
 ==================  ==========================================================

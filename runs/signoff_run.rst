@@ -37,6 +37,73 @@ tiles and lvs find three quarters of run 25's shorts, in the same part
 of the scoreboard between x 80 and 110 um. Why the check counts more
 markers there than the router does was not looked into.
 
+Sign-off of run 31
+------------------
+
+Run 31 is the frontier change of 9d526ff taken by the flow of f2533b3
+through both ECO rounds to a final database and GDS (routing.rst). One
+whole ``signoff run signoff/hydrus_rpf.toml -j 10 --record`` (sign-off
+1.6d, ``build/signoff_r31``, 25 minutes on 15 cores) judged it and wrote
+runs/signoff.csv. Verdict: SIGNOFF FAIL, 22 passed. routing, drc and lvs
+failed only because their pending rows had nothing left under them (no
+marker in the check's tiles, no violation, no short or open), so the rows
+are removed.
+
+=============  ==========  =====================================================
+check          result      figure or cause
+=============  ==========  =====================================================
+lock, design,  pass        bench 17 of 17; coverage 99.9% of lines, 99.4% of
+bench,                     branches; mutants 90% (27 of 30), 100% in control
+coverage,                  logic; survivors 8, 11 and 14 (README)
+mutants, rtl
+size           pass        44,788 synthesized cells, 40,666 of them logic;
+                           51,682 placed cells in the final database
+structure,     pass
+equiv,
+crossings,
+gatesim,
+placement,
+macros, grid,
+parasitics
+power          pass        103.7 mW, 90.3 mW of it in the macros
+ir             pass        1.94% (13.6 mV)
+corners, sdc,  pass
+constrained,
+exceptions
+routing, drc,  fail        only the stale pending rows; 0 markers, 0
+lvs                        violations (72 of 360 windows), no short or open
+slack          open        setup func SS -7.4 ps on 8 of 15,450 endpoints,
+                           ``u_scoreboard.frontier_group[21]`` into the
+                           enables of ``frontier_group[5]`` to ``[9]``; TT
+                           +175.8 ps, FF +228.4 ps. Hold passes in both
+                           modes at every corner, worst +6.8 ps (shift, FF)
+clocks         open        the ``clk_cfg`` divider's clock pin 141.1 ps from
+                           the mean of 234 port registers at SS (108.2 ps at
+                           TT, 90.6 ps at FF); clock pin slew passes
+electrical     open        slew over 320 ps on 38 pins at SS, 7 at TT, 6 at
+                           FF, worst 0.527 ns on a scan chain's first flop
+                           (eight on scan inputs, 30 scoreboard gate inputs
+                           up to 69.5 ps over)
+frozen,        not         nothing listed to judge; the kit has no antenna
+antenna,       applicable  rules
+rebuilt,
+levels, faults
+=============  ==========  =====================================================
+
+Against run 29, setup went from -233.5 ps on 154 endpoints to -7.4 ps on
+8, every hold miss is gone, slew misses fell from 1,085 pins to 38, and
+routing, drc and lvs are clean. The second round's fast-corner session
+repaired the ``clk_cfg`` hold, and with the divider's nets kept from
+repair ``clk_cfg`` took 387.0 ps of insertion at SS (run 29: 650.8 ps).
+``make trunk-report TRUNK_STAGE=final`` gives ``clk_core`` 349.7 ps of
+insertion and 84.9 ps of skew at SS (the readout region from 264.8 to
+325.2 ps), and 244.8 and 63.0 ps at FF. Three of the scan inputs over
+the slew limit are the BUFx2 port buffers at ``scan_in[1]``, ``[3]`` and
+``[4]`` on the north edge, each driving a chain's first flop near the
+south edge. The divider's port skew is the price of clocking it early
+from a tap of its own so that ``clk_cfg`` meets its insertion limit; it
+stays open in signoff/pending.
+
 Sign-off of run 29
 ------------------
 
