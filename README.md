@@ -10,81 +10,75 @@ timing and the IR-drop limit is not shared out. The specification
 is in [doc/specification.rst](doc/specification.rst), the ports and
 registers in [doc/interface.rst](doc/interface.rst).
 
-![final hydrus_rpf, run 29](runs/hydrus_rpf_final.png)
+![final hydrus_rpf, run 31](runs/hydrus_rpf_final.png)
 
 The design is **not signed off**. CI takes the block through synthesis,
 floorplan and placement. Outside CI, `make final` takes a clean checkout
 through placement, the clock trunk and trees, global routing, five passes
-of detailed routing, and the timing ECO in two rounds, each on the
+of detailed routing, and the timing ECO in three rounds, each on the
 extracted parasitics of the database before it. The first round repairs
 setup and hold at both corners and hold in shift mode, then routes every
-net again; the second makes the same repairs on the first round's own
-wires, adds functional hold at the fast corner in a session of its own,
-gives the changed nets new guides from the incremental global router
-while every other wire stays, and routes the clock trunk on a rule of odd
-widths, which the kit's deck allows.
+net again. The second and third make the same repairs on the round
+before's own wires, add functional hold at the fast corner in a session
+of their own, give the changed nets new guides from the incremental
+global router while every other wire stays, and route the clock trunk on
+a rule of odd widths, which the kit's deck allows. The third round was
+added after run 31, whose final database came from the second.
 
 The two latest runs that reached a final layout and a whole `signoff run
 --record` both end SIGNOFF FAIL:
 
-| | run 25 | run 29 |
+| | run 29 | run 31 |
 |---|---|---|
-| RTL | frozen (0e64094) | changed (a0b36e9): registered lookup select, packed arrays |
-| placement density | 0.50 | 0.42 |
-| ECO rounds | two | first only (`FINAL_FROM=eco`); the second was not run |
-| checks passed | 20 | 21 (rtl fails only on its stale pending row) |
-| setup at SS | -109.3 ps on 49 endpoints | -233.5 ps on 154 endpoints |
-| hold, worst | -13.7 ps (shift, FF) | -202.9 ps (func, SS, into `clk_cfg`; the second round's fast-corner session is the one that repairs those paths) |
-| electrical slew | 88 pins | 1,085 pins |
-| routing markers, lvs shorts, drc | 800, 136, 56 | 490, 92, 33 |
+| RTL | a0b36e9: registered lookup select, packed arrays | 9d526ff: the frontier lookup from one-hot registers as well |
+| ECO rounds | first only (`FINAL_FROM=eco`) | two |
+| checks passed | 21 | 22 (routing, drc and lvs fail only on their stale pending rows) |
+| setup at SS | -233.5 ps on 154 endpoints | -7.4 ps on 8 endpoints |
+| hold, worst | -202.9 ps (func, SS, into `clk_cfg`) | +6.8 ps (shift, FF), met everywhere |
+| electrical slew | 1,085 pins | 38 pins |
+| routing markers, lvs shorts, drc | 490, 92, 33 | 0, 0, 0 |
+| insertion at SS (`clk_core`, `clk_cfg`), `clk_core` skew | 409.9, 650.8, 125.8 ps | 349.7, 387.0, 84.9 ps |
 
-Run 29's changes removed the readout-to-scoreboard lookup miss, brought
-the rtl check to a pass and cut the routing, lvs and drc misses, but
-without the second round its hold into `clk_cfg` (whose tree took 650.8
-ps of insertion), its slew and its setup on the readout's control and
-the scoreboard's frontier lookup are worse than run 25's (see
-[runs/signoff_run.rst](runs/signoff_run.rst) and
-[runs/routing.rst](runs/routing.rst)). Most of that `clk_cfg` insertion
-came from three repair buffers on the divider's output; placement now
-keeps that net from repair, which on the tree stage's estimate brings
-`clk_cfg` at a `u_regs` register from 712.1 to 463.2 ps. The whole flow
-with both rounds and that change on the current RTL has not been run.
+Run 31 misses setup on the enables of the frontier's one-hot group
+register, the slew limit on scan inputs and some scoreboard gates, the
+port skew of the `clk_cfg` divider (clocked early from a tap of its own
+so that `clk_cfg` meets its insertion limit) and the `clk_core` skew
+limit by 4.9 ps (see [runs/signoff_run.rst](runs/signoff_run.rst),
+[runs/routing.rst](runs/routing.rst) and signoff/pending).
 
 ## Targets
 
 Figures come from the runs named in [runs/runs.rst](runs/runs.rst). Run
 25 took the frozen RTL (0e64094) from a clean checkout of 285b0d7 to a
-final database and GDS with the flow of a2fe660, and its stages repeat
-runs 17, 20, 22, 23 and 24 figure for figure up to the ECO's second
-routing session. Run 29 took the changed RTL of a0b36e9 on a clone of
-da5b11c (runs 28 and 29 share its folder) to a final database and GDS
-from the ECO's first round. Final figures are on parasitics extracted with
-the kit's rules; the flow's own timing reports load both corners in one
-session, while sign-off times one corner a session. CI
-figures are from `.ci/run` on a clean checkout of commit f2533b3 with an
-empty HOME (6 passed, 0 failed, 12 minutes). The
-SRAM views are typical only, so every figure that passes through a macro
-is an estimate.
+final database and GDS with the flow of a2fe660. Run 31 took the RTL of
+9d526ff on a clone of f2533b3, in an empty build folder given only that
+RTL's synthesis, to a final database and GDS from the ECO's second round.
+Final figures are on parasitics extracted with the kit's rules; the
+flow's own timing reports load both corners in one session, while
+sign-off times one corner a session. CI figures are from `.ci/run` on a
+clean checkout of commit f2533b3 with an empty HOME (6 passed, 0 failed,
+12 minutes). The SRAM views are typical only, so every figure that
+passes through a macro is an estimate.
 
 | target | required | measured | source | state |
 |---|---|---|---|---|
-| clk_core | 900 MHz, setup at SS with 5% OCV and 33 ps | run 25: +45.5 ps placed; -106.2 ps at global route; -206.9 ps extracted after the route; sign-off -109.3 ps at SS on 49 endpoints (+177.8 ps at TT, +234.7 ps at FF), on the readout-to-scoreboard lookup. Run 29: -106.1 ps placed, +43.2 ps after the tree's repair, -194.9 ps at global route, -199.2 ps extracted after the route, +6.8 ps on the first round's estimate; sign-off -233.5 ps at SS on 154 endpoints, on the scoreboard's frontier lookup and the readout's control | runs 25, 29 | open |
-| clk_cfg | 450 MHz, divided on the block, timed both ways | setup +505.4 ps (run 25), +555.3 ps (run 29) extracted | runs 25, 29 | setup met in the flow's report |
-| clk_pix | 350 MHz, asynchronous | +858.2 ps (run 25), +818.1 ps (run 29) extracted | runs 25, 29 | met in the flow's report |
-| scan_clk | 100 MHz, shift only | sign-off's shift mode: setup +7,222.5 ps at SS; hold in the next row | run 25 | setup met |
-| hold at SS and FF, 10 ps | no negative slack | run 25 sign-off: func -4.4 ps at FF on 1 endpoint; shift -13.7 ps at FF on 19, from `scan_in`. Run 29 sign-off: func -202.9 ps at SS, -111.0 ps at FF, `clk_core` into `clk_cfg` registers (the second round's fast-corner repair was not run); shift -21.7 ps at FF on 51 between scan neighbours, `scan_in` +43.2 ps | runs 25, 29 | open |
-| insertion delay | 350 ps clk_core and clk_pix, 420 ps clk_cfg | run 25 at SS: 447.7, 137.4, 390.0 ps. Run 29 at SS: 409.9, 135.2, 650.8 ps; at FF: 302.8, 85.6, 407.9 ps | runs 25, 29, `make trunk-report TRUNK_STAGE=final` | clk_core and clk_cfg open at SS |
-| skew per domain, regions included | 80 ps | run 25 at SS: 160.7, 6.7, 14.5 ps. Run 29 at SS: 125.8, 5.0, 14.9 ps, set by the readout region (284.0 to 409.9 ps); at FF: 106.4, 4.4, 11.4 ps | runs 25, 29, `make trunk-report TRUNK_STAGE=final` | clk_core open |
+| clk_core | 900 MHz, setup at SS with 5% OCV and 33 ps | run 25: sign-off -109.3 ps at SS on 49 endpoints, on the readout-to-scoreboard lookup. Run 31: +63.2 ps placed, +42.1 ps after the tree's repair, -11.9 ps at global route before repair and +26.2 ps after, -52.1 ps extracted after the route, -141.1 ps after the first round and -7.4 ps on 8 endpoints after the second; sign-off -7.4 ps at SS on 8 endpoints (+175.8 ps at TT, +228.4 ps at FF), into the frontier's one-hot group register | runs 25, 31 | open by 7.4 ps |
+| clk_cfg | 450 MHz, divided on the block, timed both ways | setup +505.4 ps (run 25), +311.5 ps (run 31) extracted | runs 25, 31 | setup met in the flow's report and in sign-off |
+| clk_pix | 350 MHz, asynchronous | +858.2 ps (run 25), +874.5 ps (run 31) extracted | runs 25, 31 | met |
+| scan_clk | 100 MHz, shift only | sign-off's shift mode: setup +7,012.6 ps at SS (run 31); hold in the next row | run 31 | met |
+| hold at SS and FF, 10 ps | no negative slack | run 25 sign-off: shift -13.7 ps at FF on 19, from `scan_in`. Run 31 sign-off: no miss in either mode at any corner; worst func +32.1, +17.8 and +8.3 ps at SS, TT and FF, shift +22.2, +17.8 and +6.8 ps | runs 25, 31 | met |
+| insertion delay | 350 ps clk_core and clk_pix, 420 ps clk_cfg | run 25 at SS: 447.7, 137.4, 390.0 ps. Run 31 at SS: 349.7, 135.2, 387.0 ps; at FF: 244.8, 86.4, 258.0 ps | runs 25, 31, `make trunk-report TRUNK_STAGE=final` | met |
+| skew per domain, regions included | 80 ps | run 25 at SS: 160.7, 6.7, 14.5 ps. Run 31 at SS: 84.9, 5.2, 16.5 ps (clk_core, clk_pix, clk_cfg), set by the readout region (264.8 to 325.2 ps); at FF: 63.0, 5.3, 15.6 ps | runs 25, 31, `make trunk-report TRUNK_STAGE=final` | clk_core open at SS by 4.9 ps |
 | port budgets | AXI 555 ps, egress 1.14 ns, AXI4-Lite 1.0 ns | in the SDC by `at_mean_arrival` | CI | see runs/signoff_run.rst |
-| SLVT share | at most 35% of cells | 22.5% of run 29's final cells (12,019 of 53,419); run 25: 21.9% | `scripts/clock_report.tcl`, runs 25, 29 | met |
-| gated clk_core flops | at least 90% | 95.0% (6,206 of 6,534, run 29; run 25: 6,174 of 6,502) | `scripts/clock_report.tcl`, runs 25, 29 | met |
+| SLVT share | at most 35% of cells | 22.5% of run 31's final cells (11,607 of 51,516); run 25: 21.9% | `scripts/clock_report.tcl`, runs 25, 31 | met |
+| gated clk_core flops | at least 90% | 95.0% (6,254 of 6,582, run 31; run 25: 6,174 of 6,502) | `scripts/clock_report.tcl`, runs 25, 31 | met |
 | outline | about 1.6:1, long side south, 54% | 234.36 x 146.88 um, 1.596, 54.0% on the RTL of 9d526ff (234.36 x 147.96 um on a0b36e9, 235.44 x 146.88 um at the freeze) | CI floorplan check | met |
-| routing layers | M1 to M7 | signals on M2 to M7, grid to M7; global route overflow 0; run 25: 4,846 router markers, 800 in sign-off's tiles, 136 lvs shorts, 56 drc violations. Run 29: 489 router markers, 490 in sign-off's tiles, 92 lvs shorts, 33 drc violations (14 on the trunk's double-width wires, which the second round puts on the odd rule); no open net in either | runs 25, 29 | open |
-| static IR drop | at most 3% per rail | 2.47% at 103.6 mW (run 25), 2.63% (18.4 mV) at 104.2 mW (run 29), fed over the M7 pins | sign-off's ir | met |
+| routing layers | M1 to M7 | signals on M2 to M7, grid to M7; global route overflow 0. Run 25: 4,846 router markers, 800 in sign-off's tiles, 136 lvs shorts, 56 drc violations. Run 31: 0 router markers after the second round, none in sign-off's tiles, no lvs short or open, 0 drc violations on the 72 windows that sign-off draws | runs 25, 31 | met in run 31 |
+| static IR drop | at most 3% per rail | 2.47% at 103.6 mW (run 25), 1.94% (13.6 mV) at 103.7 mW (run 31), fed over the M7 pins | sign-off's ir | met |
 | egress rate | 2 pixels per pixel clock | 2.000 | bench `test=workload` | met |
 | issue rate | one burst per 4 core cycles | 4.000 cycles per burst | bench `test=issue` | met |
-| size | about 50,000 placed instances | 50,930 placed cells at 4x2, the size nearest the estimate, on the RTL of 9d526ff (51,655 on a0b36e9, 51,043 at the freeze); 52,908 in run 25's and 53,585 in run 29's final database by sign-off's count | CI, runs 25, 29 | 1.9% over the estimate at placement |
-| scan shift | every chain shifts | 16 chains pass on the placed database (CI) and on the final databases of runs 25 and 29 | `make scan-sim` | met |
+| size | about 50,000 placed instances | 50,930 placed cells at 4x2, the size nearest the estimate, on the RTL of 9d526ff (51,655 on a0b36e9, 51,043 at the freeze); 52,908 in run 25's and 51,682 in run 31's final database by sign-off's count | CI, runs 25, 31 | 1.9% over the estimate at placement |
+| scan shift | every chain shifts | 16 chains pass on the placed database (CI) and on the final databases of runs 25, 29 and 31 | `make scan-sim` | met |
 | reset | no control output unknown after reset | 600 core cycles checked | `make fourstate`, CI | met on the synthesized netlist |
 | hand-off | GDS, netlist, SDC, pin order, trunk report | GDS, netlist and SPEF by `make final`; Liberty at SS and FF (one session a corner, from the SDC without the board's driving cell), abstract LEF, netlist, SPEF and the SDC of both modes, written by `make views` from the final database; the trunk report | runs 25 and 29 | built |
 
@@ -119,25 +113,18 @@ RTL changes of runs/rtl_changes.rst.
 Sign-off's equivalence proofs of the survivors did not finish within its
 time limit, so none is set aside as proved.
 
-Run 25's whole sign-off (`signoff run signoff/hydrus_rpf.toml -j 10
---record`, 34 minutes on 15 cores beside a routing session) passes lock,
-design, bench, coverage, mutants, size, structure, equiv, crossings,
-gatesim, placement, macros, grid, power (103.6 mW), ir (2.47% drop),
-corners, sdc, constrained, exceptions and goals; antenna (the kit has no
-antenna rules), frozen, rebuilt, levels and faults have nothing to judge.
-It fails parasitics only because the pending row for run 22's open trunk
-net had nothing left under it; no net is open, and the row is gone.
-Open: slack (setup -109.3 ps at SS on 49 endpoints; hold down to -13.7 ps,
-on 19 endpoints at FF in shift mode and one in func), clocks (the `clk_cfg` divider's clock pin
-143.9 ps from the mean arrival of the port registers, against 55.6 ps;
-clock pin slew now passes), electrical (slew on 88 pins at SS, worst on
-scan inputs in the scoreboard; run 22: 724), routing (800 markers in the
-check's tiles, 272 of them shorts, in the scoreboard), drc (56
-violations at those markers, none on the trunk; run 22: 89) and lvs (136
-shorts, no open). The rtl check could not read that RTL: its reader
-mapped the register arrays as memories, and its yosys was killed (-9).
-With the packed arrays of the changed RTL it passes on run 29. Details
-are in
+Run 31's whole sign-off (`signoff run signoff/hydrus_rpf.toml -j 10
+--record`, 25 minutes on 15 cores) passes lock, design, bench, coverage,
+mutants, rtl, size, structure, equiv, crossings, gatesim, placement,
+macros, grid, parasitics, power (103.7 mW), ir (1.94% drop), corners,
+sdc, constrained and exceptions; antenna (the kit has no antenna rules),
+frozen, rebuilt, levels and faults have nothing to judge. It fails
+routing, drc and lvs only because their pending rows had nothing left
+under them (no marker, violation, short or open), and the rows are gone.
+Open: slack (setup -7.4 ps at SS on 8 endpoints; no hold miss), clocks
+(the `clk_cfg` divider's clock pin 141.1 ps from the mean arrival of the
+port registers, against 55.6 ps) and electrical (slew on 38 pins at SS,
+eight of them on scan inputs). Details are in
 [runs/signoff_run.rst](runs/signoff_run.rst).
 
 ## RTL freeze
