@@ -28,6 +28,7 @@ make target     result                                      contents
 ``eco``         ``route.spef``, ``eco.odb``                 repair on extracted parasitics, reroute
 ``eco2``        ``eco.spef``, ``eco2.odb``                  second repair round, fast-corner hold,
                                                             incremental reroute, trunk on odd widths
+``eco3``        ``eco2.spef``, ``eco3.odb``                 third round, as the second, on its wires
 ``final``       ``final.odb``, ``final.gds``, ``final.v``   database, netlist, parasitics, GDS
 ``views``       ``views/``                                  Liberty per corner, LEF, netlist, SPEF, SDC
 ``signoff``     all of the above                            the whole sign-off run and the own checks
@@ -323,8 +324,14 @@ both corners:
   most three times; the pins are kept in ``reports/eco_access_pins.txt``,
   so that a session run again by hand starts with them.
 
-``final.tcl`` starts from ``eco.odb``, or from ``route.odb`` with
-``FINAL_FROM=route``, gives each port's net the port's name
+``make eco2`` and ``make eco3`` are two more rounds of the same sessions,
+each on the extracted parasitics of the round before, with the
+fast-corner hold session and the trunk's odd rule, and with only the
+changed nets routed again. The third round was added after run 31, whose
+second round left -7.4 ps on 8 endpoints.
+
+``final.tcl`` starts from ``eco3.odb``, or from ``eco2.odb``, ``eco.odb``
+or ``route.odb`` with ``FINAL_FROM``, gives each port's net the port's name
 (``flow/lib/port_nets.tcl``: a port buffer leaves the port on a new net
 and the old net, named after the port, inside, and a netlist written so
 shorts the buffer; sign-off's equivalence check found 171 such loops in
