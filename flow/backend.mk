@@ -60,7 +60,7 @@ $(STAMPS)/eco: FORCE $(ROUTED)
 $(STAMPS)/eco2: FORCE $(ECO_DB)
 	@scripts/stamp.sh $@ $(ECO_DB) $(ECO_SCRIPTS) -vpasses=$(ECO2_END_ITER) -vwires=$(ECO2_WIRES) -vfast=1 -vtrunk=1
 $(STAMPS)/eco3: FORCE $(ECO2_DB)
-	@scripts/stamp.sh $@ $(ECO2_DB) $(ECO_SCRIPTS) -vpasses=$(ECO3_END_ITER) -vwires=$(ECO3_WIRES) -vfast=1 -vtrunk=1
+	@scripts/stamp.sh $@ $(ECO2_DB) $(ECO_SCRIPTS) -vpasses=$(ECO3_END_ITER) -vwires=$(ECO3_WIRES) -vfast=1 -vtrunk=0
 # the final database comes from the timing ECO's third round; FINAL_FROM=eco2 or eco takes an earlier round's, and
 # FINAL_FROM=route the routed database as it is
 FINAL_FROM ?= eco3
@@ -139,11 +139,12 @@ ECO2_WIRES ?= incremental
 $(ECO2_DB): $(STAMPS)/eco2
 	$(call eco_round,eco,eco2,$(ECO2_END_ITER),$(ECO2_WIRES),1,1)
 # third round, as the second, on the second round's parasitics: the setup misses that the second round's routing
-# leaves (run 31: -7.4 ps on 8 endpoints) are repaired on extracted wires
+# leaves (run 31: -7.4 ps on 8 endpoints) are repaired on extracted wires; the trunk keeps the odd rule that the
+# second round gave it, since creating the rule again stops the routing session (ODB-1005)
 ECO3_END_ITER ?= 8
 ECO3_WIRES ?= incremental
 $(ECO3_DB): $(STAMPS)/eco3
-	$(call eco_round,eco2,eco3,$(ECO3_END_ITER),$(ECO3_WIRES),1,1)
+	$(call eco_round,eco2,eco3,$(ECO3_END_ITER),$(ECO3_WIRES),1,0)
 
 $(FINAL): $(STAMPS)/final
 	SDC=$(SDC) FINAL_FROM=$(FINAL_FROM) $(PIN) $(OPENROAD) $(BLOCK)/final.tcl > $(LOGS)/final.log 2>&1 || (tail -20 $(LOGS)/final.log; false)
