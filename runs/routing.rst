@@ -549,3 +549,17 @@ report reads -7.4 ps on 8 endpoints (TNS -41.2 ps), all into
 figure for ``clk_cfg`` (-82.8 ps) is the divided-clock reading that
 sign-off's one-corner sessions do not share. Run 31's sign-off is in
 signoff_run.rst.
+
+Run 32 is a third ECO round on run 31's folder, with the flow of
+8c541a9 (make went on from run 31's second round). The round repaired
+on the second round's extracted parasitics: 10 buffers for slew and two
+resized cells took setup from -7.4 to +22.0 ps on the session's
+estimate, hold in shift mode and ``clk_cfg`` hold at the fast corner
+were repaired to +10.0 and +8.3 ps, and the 55 nets of the 28 changed
+cells were routed again to no marker. Once extracted, the final stage
+read -10.3 ps on 19 endpoints (TNS -83.5 ps), all into
+``frontier_group`` again, now from ``frontier_group[28]``, so the round
+did not gain. The repair's estimate of the rerouted nets was 30 ps
+better than their extracted wires. The round's first attempt stopped in
+the routing session on creating the trunk's odd rule again (ODB-1005),
+and the round now keeps the rule that the second round gave.

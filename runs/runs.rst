@@ -61,6 +61,8 @@ run   RTL         size       stage        WNS (ps)    TNS (ps)      hold (ps)   
                              stopped
 31    9d526ff     4x2        final        -7.4        -41           +6.8        0         0      7,219 um2     routing, signoff_run
                                                                                                                (frontier change)
+32    9d526ff     4x2        final from   -10.3       -84           +8.1        0         0      7,221 um2     routing, signoff_run (third
+                             ECO round 3                                                                       round on run 31)
 ====  ==========  =========  ===========  ==========  ============  ==========  ========  =====  ============  ===========================
 
 WNS and TNS are for ``clk_core``; ``clk_cfg`` and ``clk_pix`` met their
@@ -113,7 +115,8 @@ route; its figures are global route's before repair. Run 31 is the
 frontier change of 9d526ff with the flow of f2533b3 through both ECO
 rounds; its WNS and TNS are the final stage's extracted report, its hold
 the worst of sign-off's, and its DRC the router's markers after the
-second round.
+second round. Run 32 is a third ECO round on run 31's folder, with the
+same kinds of figures.
 Hold in runs 1 to 9
 is the placed, ideal-clock figure, which the tree's repair takes up. In
 runs 10 to 12 it is ``clk_core`` hold after that repair. Trial syntheses of the
@@ -133,5 +136,5 @@ placement.rst       the first placed timing, the RTL paths that set it, and
 clock_tree.rst      the clock trunk, the regional trees and the macro clocks,
                     the gates, balancing and the scan clock
 routing.rst         the routing reserve, placement density and detailed routing
-signoff_run.rst     the sign-offs of runs 19, 20, 22, 25, 29 and 31
+signoff_run.rst     the sign-offs of runs 19, 20, 22, 25, 29, 31 and 32
 ==================  ==========================================================

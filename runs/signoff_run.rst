@@ -37,6 +37,44 @@ tiles and lvs find three quarters of run 25's shorts, in the same part
 of the scoreboard between x 80 and 110 um. Why the check counts more
 markers there than the router does was not looked into.
 
+Sign-off of run 32
+------------------
+
+Run 32 is run 31's folder taken on through a third ECO round to a new
+final database and GDS (routing.rst). One whole ``signoff run
+signoff/hydrus_rpf.toml -j 10 --record`` (sign-off 1.6d,
+``build/signoff_r32``, 25 minutes on 15 cores) judged it against the
+pending rows of run 31 and wrote runs/signoff.csv. Verdict: SIGNOFF
+OPEN, 25 passed, none failed; slack, clocks and electrical are open in
+signoff/pending, and the rows now give run 32's figures.
+
+=============  ==========  =====================================================
+check          result      figure or cause
+=============  ==========  =====================================================
+every other    pass        as in run 31; routing, drc and lvs clean (0
+check                      markers, 0 violations, no short or open); power
+                           103.7 mW, ir 1.94%; 51,708 placed cells
+slack          open        setup func SS -10.3 ps on 19 of 15,450 endpoints,
+                           ``u_scoreboard.frontier_group[28]`` into the
+                           enables of ``frontier_group``; TT +176.6 ps, FF
+                           +228.1 ps. Hold passes in both modes at every
+                           corner, worst +8.1 ps (shift, FF)
+clocks         open        the ``clk_cfg`` divider's clock pin 141.2 ps from
+                           the mean of 234 port registers at SS
+electrical     open        slew over 320 ps on 12 pins at SS, 4 at TT, 3 at
+                           FF (run 31: 38, 7, 6): the same eight on scan
+                           inputs and 4 scoreboard gate inputs up to 14.2 ps
+                           over
+=============  ==========  =====================================================
+
+The third round's 10 slew buffers cleared 26 of the scoreboard's slew
+misses, and its setup repair, 30 ps optimistic on the 55 rerouted nets,
+left 2.9 ps more of the frontier miss than the second round had.
+``make trunk-report TRUNK_STAGE=final`` gives ``clk_core`` 350.1 ps of
+insertion and 85.1 ps of skew at SS (run 31: 349.7 and 84.9 ps), so the
+insertion limit is missed by 0.1 ps; ``clk_cfg`` 387.0 ps and
+``clk_pix`` 135.2 ps pass, and every figure passes at FF.
+
 Sign-off of run 31
 ------------------
 
