@@ -10,7 +10,7 @@ timing and the IR-drop limit is not shared out. The specification
 is in [doc/specification.rst](doc/specification.rst), the ports and
 registers in [doc/interface.rst](doc/interface.rst).
 
-![final hydrus_rpf, run 31](runs/hydrus_rpf_final.png)
+![final hydrus_rpf, run 32](runs/hydrus_rpf_final.png)
 
 The design is **not signed off**. CI takes the block through synthesis,
 floorplan and placement. Outside CI, `make final` takes a clean checkout
@@ -21,29 +21,29 @@ setup and hold at both corners and hold in shift mode, then routes every
 net again. The second and third make the same repairs on the round
 before's own wires, add functional hold at the fast corner in a session
 of their own, give the changed nets new guides from the incremental
-global router while every other wire stays, and route the clock trunk on
-a rule of odd widths, which the kit's deck allows. The third round was
-added after run 31, whose final database came from the second.
+global router while every other wire stays, and the second puts the
+clock trunk on a rule of odd widths, which the kit's deck allows.
 
-The two latest runs that reached a final layout and a whole `signoff run
---record` both end SIGNOFF FAIL:
+The latest runs that reached a final layout and a whole `signoff run
+--record`:
 
-| | run 29 | run 31 |
-|---|---|---|
-| RTL | a0b36e9: registered lookup select, packed arrays | 9d526ff: the frontier lookup from one-hot registers as well |
-| ECO rounds | first only (`FINAL_FROM=eco`) | two |
-| checks passed | 21 | 22 (routing, drc and lvs fail only on their stale pending rows) |
-| setup at SS | -233.5 ps on 154 endpoints | -7.4 ps on 8 endpoints |
-| hold, worst | -202.9 ps (func, SS, into `clk_cfg`) | +6.8 ps (shift, FF), met everywhere |
-| electrical slew | 1,085 pins | 38 pins |
-| routing markers, lvs shorts, drc | 490, 92, 33 | 0, 0, 0 |
-| insertion at SS (`clk_core`, `clk_cfg`), `clk_core` skew | 409.9, 650.8, 125.8 ps | 349.7, 387.0, 84.9 ps |
+| | run 29 | run 31 | run 32 |
+|---|---|---|---|
+| RTL | a0b36e9: registered lookup select, packed arrays | 9d526ff: the frontier lookup from one-hot registers as well | 9d526ff |
+| ECO rounds | first only (`FINAL_FROM=eco`) | two | three (run 31's folder, one more round) |
+| verdict | FAIL, 21 passed | FAIL, 22 passed (routing, drc and lvs only on their stale pending rows) | OPEN, 25 passed, none failed |
+| setup at SS | -233.5 ps on 154 endpoints | -7.4 ps on 8 endpoints | -10.3 ps on 19 endpoints |
+| hold, worst | -202.9 ps (func, SS, into `clk_cfg`) | +6.8 ps (shift, FF) | +8.1 ps (shift, FF) |
+| electrical slew | 1,085 pins | 38 pins | 12 pins |
+| routing markers, lvs shorts, drc | 490, 92, 33 | 0, 0, 0 | 0, 0, 0 |
+| insertion at SS (`clk_core`, `clk_cfg`), `clk_core` skew | 409.9, 650.8, 125.8 ps | 349.7, 387.0, 84.9 ps | 350.1, 387.0, 85.1 ps |
 
-Run 31 misses setup on the enables of the frontier's one-hot group
-register, the slew limit on scan inputs and some scoreboard gates, the
+Run 32 misses setup on the enables of the frontier's one-hot group
+register, the slew limit on scan inputs and four scoreboard gates, the
 port skew of the `clk_cfg` divider (clocked early from a tap of its own
-so that `clk_cfg` meets its insertion limit) and the `clk_core` skew
-limit by 4.9 ps (see [runs/signoff_run.rst](runs/signoff_run.rst),
+so that `clk_cfg` meets its insertion limit), the `clk_core` skew limit
+by 5.1 ps and its insertion limit by 0.1 ps (see
+[runs/signoff_run.rst](runs/signoff_run.rst),
 [runs/routing.rst](runs/routing.rst) and signoff/pending).
 
 ## Targets
@@ -52,7 +52,9 @@ Figures come from the runs named in [runs/runs.rst](runs/runs.rst). Run
 25 took the frozen RTL (0e64094) from a clean checkout of 285b0d7 to a
 final database and GDS with the flow of a2fe660. Run 31 took the RTL of
 9d526ff on a clone of f2533b3, in an empty build folder given only that
-RTL's synthesis, to a final database and GDS from the ECO's second round.
+RTL's synthesis, to a final database and GDS from the ECO's second round,
+and run 32 took run 31's folder through a third round with the flow of
+8c541a9.
 Final figures are on parasitics extracted with the kit's rules; the
 flow's own timing reports load both corners in one session, while
 sign-off times one corner a session. CI figures are from `.ci/run` on a
@@ -62,23 +64,23 @@ passes through a macro is an estimate.
 
 | target | required | measured | source | state |
 |---|---|---|---|---|
-| clk_core | 900 MHz, setup at SS with 5% OCV and 33 ps | run 25: sign-off -109.3 ps at SS on 49 endpoints, on the readout-to-scoreboard lookup. Run 31: +63.2 ps placed, +42.1 ps after the tree's repair, -11.9 ps at global route before repair and +26.2 ps after, -52.1 ps extracted after the route, -141.1 ps after the first round and -7.4 ps on 8 endpoints after the second; sign-off -7.4 ps at SS on 8 endpoints (+175.8 ps at TT, +228.4 ps at FF), into the frontier's one-hot group register | runs 25, 31 | open by 7.4 ps |
+| clk_core | 900 MHz, setup at SS with 5% OCV and 33 ps | run 25: sign-off -109.3 ps at SS on 49 endpoints, on the readout-to-scoreboard lookup. Run 31: +63.2 ps placed, +42.1 ps after the tree's repair, -11.9 ps at global route before repair and +26.2 ps after, -52.1 ps extracted after the route, -141.1 ps after the first round and -7.4 ps on 8 endpoints after the second (sign-off the same, +175.8 ps at TT, +228.4 ps at FF). Run 32 (a third round): sign-off -10.3 ps at SS on 19 endpoints, into the frontier's one-hot group register | runs 25, 31, 32 | open by 10.3 ps |
 | clk_cfg | 450 MHz, divided on the block, timed both ways | setup +505.4 ps (run 25), +311.5 ps (run 31) extracted | runs 25, 31 | setup met in the flow's report and in sign-off |
 | clk_pix | 350 MHz, asynchronous | +858.2 ps (run 25), +874.5 ps (run 31) extracted | runs 25, 31 | met |
 | scan_clk | 100 MHz, shift only | sign-off's shift mode: setup +7,012.6 ps at SS (run 31); hold in the next row | run 31 | met |
-| hold at SS and FF, 10 ps | no negative slack | run 25 sign-off: shift -13.7 ps at FF on 19, from `scan_in`. Run 31 sign-off: no miss in either mode at any corner; worst func +32.1, +17.8 and +8.3 ps at SS, TT and FF, shift +22.2, +17.8 and +6.8 ps | runs 25, 31 | met |
-| insertion delay | 350 ps clk_core and clk_pix, 420 ps clk_cfg | run 25 at SS: 447.7, 137.4, 390.0 ps. Run 31 at SS: 349.7, 135.2, 387.0 ps; at FF: 244.8, 86.4, 258.0 ps | runs 25, 31, `make trunk-report TRUNK_STAGE=final` | met |
-| skew per domain, regions included | 80 ps | run 25 at SS: 160.7, 6.7, 14.5 ps. Run 31 at SS: 84.9, 5.2, 16.5 ps (clk_core, clk_pix, clk_cfg), set by the readout region (264.8 to 325.2 ps); at FF: 63.0, 5.3, 15.6 ps | runs 25, 31, `make trunk-report TRUNK_STAGE=final` | clk_core open at SS by 4.9 ps |
+| hold at SS and FF, 10 ps | no negative slack | run 25 sign-off: shift -13.7 ps at FF on 19, from `scan_in`. Runs 31 and 32 sign-off: no miss in either mode at any corner; run 32's worst func +32.1, +17.8 and +8.3 ps at SS, TT and FF, shift +22.2, +17.8 and +8.1 ps | runs 25, 31, 32 | met |
+| insertion delay | 350 ps clk_core and clk_pix, 420 ps clk_cfg | run 25 at SS: 447.7, 137.4, 390.0 ps. Run 31 at SS: 349.7, 135.2, 387.0 ps; run 32 at SS: 350.1, 135.2, 387.0 ps; at FF: 244.8, 86.4, 258.0 ps in both | runs 25, 31, 32, `make trunk-report TRUNK_STAGE=final` | clk_core open by 0.1 ps at SS in run 32 (met in run 31) |
+| skew per domain, regions included | 80 ps | run 25 at SS: 160.7, 6.7, 14.5 ps. Run 32 at SS: 85.1, 5.2, 16.4 ps (clk_core, clk_pix, clk_cfg), set by the readout region; at FF: 62.8, 5.3, 15.5 ps (run 31: 84.9 ps at SS) | runs 25, 31, 32, `make trunk-report TRUNK_STAGE=final` | clk_core open at SS by 5.1 ps |
 | port budgets | AXI 555 ps, egress 1.14 ns, AXI4-Lite 1.0 ns | in the SDC by `at_mean_arrival` | CI | see runs/signoff_run.rst |
-| SLVT share | at most 35% of cells | 22.5% of run 31's final cells (11,607 of 51,516); run 25: 21.9% | `scripts/clock_report.tcl`, runs 25, 31 | met |
-| gated clk_core flops | at least 90% | 95.0% (6,254 of 6,582, run 31; run 25: 6,174 of 6,502) | `scripts/clock_report.tcl`, runs 25, 31 | met |
+| SLVT share | at most 35% of cells | 22.5% of run 32's final cells (11,609 of 51,542); run 25: 21.9% | `scripts/clock_report.tcl`, runs 25, 32 | met |
+| gated clk_core flops | at least 90% | 95.0% (6,254 of 6,582, runs 31 and 32; run 25: 6,174 of 6,502) | `scripts/clock_report.tcl`, runs 25, 31, 32 | met |
 | outline | about 1.6:1, long side south, 54% | 234.36 x 146.88 um, 1.596, 54.0% on the RTL of 9d526ff (234.36 x 147.96 um on a0b36e9, 235.44 x 146.88 um at the freeze) | CI floorplan check | met |
-| routing layers | M1 to M7 | signals on M2 to M7, grid to M7; global route overflow 0. Run 25: 4,846 router markers, 800 in sign-off's tiles, 136 lvs shorts, 56 drc violations. Run 31: 0 router markers after the second round, none in sign-off's tiles, no lvs short or open, 0 drc violations on the 72 windows that sign-off draws | runs 25, 31 | met in run 31 |
-| static IR drop | at most 3% per rail | 2.47% at 103.6 mW (run 25), 1.94% (13.6 mV) at 103.7 mW (run 31), fed over the M7 pins | sign-off's ir | met |
+| routing layers | M1 to M7 | signals on M2 to M7, grid to M7; global route overflow 0. Run 25: 4,846 router markers, 800 in sign-off's tiles, 136 lvs shorts, 56 drc violations. Runs 31 and 32: 0 router markers, none in sign-off's tiles, no lvs short or open, 0 drc violations on the 72 windows that sign-off draws | runs 25, 31, 32 | met |
+| static IR drop | at most 3% per rail | 2.47% at 103.6 mW (run 25), 1.94% (13.6 mV) at 103.7 mW (runs 31 and 32), fed over the M7 pins | sign-off's ir | met |
 | egress rate | 2 pixels per pixel clock | 2.000 | bench `test=workload` | met |
 | issue rate | one burst per 4 core cycles | 4.000 cycles per burst | bench `test=issue` | met |
-| size | about 50,000 placed instances | 50,930 placed cells at 4x2, the size nearest the estimate, on the RTL of 9d526ff (51,655 on a0b36e9, 51,043 at the freeze); 52,908 in run 25's and 51,682 in run 31's final database by sign-off's count | CI, runs 25, 31 | 1.9% over the estimate at placement |
-| scan shift | every chain shifts | 16 chains pass on the placed database (CI) and on the final databases of runs 25, 29 and 31 | `make scan-sim` | met |
+| size | about 50,000 placed instances | 50,930 placed cells at 4x2, the size nearest the estimate, on the RTL of 9d526ff (51,655 on a0b36e9, 51,043 at the freeze); 52,908 in run 25's and 51,708 in run 32's final database by sign-off's count | CI, runs 25, 32 | 1.9% over the estimate at placement |
+| scan shift | every chain shifts | 16 chains pass on the placed database (CI) and on the final databases of runs 25, 29, 31 and 32 | `make scan-sim` | met |
 | reset | no control output unknown after reset | 600 core cycles checked | `make fourstate`, CI | met on the synthesized netlist |
 | hand-off | GDS, netlist, SDC, pin order, trunk report | GDS, netlist and SPEF by `make final`; Liberty at SS and FF (one session a corner, from the SDC without the board's driving cell), abstract LEF, netlist, SPEF and the SDC of both modes, written by `make views` from the final database; the trunk report | runs 25 and 29 | built |
 
@@ -113,18 +115,18 @@ RTL changes of runs/rtl_changes.rst.
 Sign-off's equivalence proofs of the survivors did not finish within its
 time limit, so none is set aside as proved.
 
-Run 31's whole sign-off (`signoff run signoff/hydrus_rpf.toml -j 10
+Run 32's whole sign-off (`signoff run signoff/hydrus_rpf.toml -j 10
 --record`, 25 minutes on 15 cores) passes lock, design, bench, coverage,
 mutants, rtl, size, structure, equiv, crossings, gatesim, placement,
-macros, grid, parasitics, power (103.7 mW), ir (1.94% drop), corners,
-sdc, constrained and exceptions; antenna (the kit has no antenna rules),
-frozen, rebuilt, levels and faults have nothing to judge. It fails
-routing, drc and lvs only because their pending rows had nothing left
-under them (no marker, violation, short or open), and the rows are gone.
-Open: slack (setup -7.4 ps at SS on 8 endpoints; no hold miss), clocks
-(the `clk_cfg` divider's clock pin 141.1 ps from the mean arrival of the
-port registers, against 55.6 ps) and electrical (slew on 38 pins at SS,
-eight of them on scan inputs). Details are in
+macros, grid, parasitics, routing, drc, lvs, power (103.7 mW), ir (1.94%
+drop), corners, sdc, constrained and exceptions; antenna (the kit has no
+antenna rules), frozen, rebuilt, levels and faults have nothing to judge.
+Open: slack (setup -10.3 ps at SS on 19 endpoints; no hold miss), clocks
+(the `clk_cfg` divider's clock pin 141.2 ps from the mean arrival of the
+port registers, against 55.6 ps) and electrical (slew on 12 pins at SS,
+eight of them on scan inputs). Run 31's, from the second round, failed
+routing, drc and lvs only on their stale pending rows and had setup at
+-7.4 ps on 8 endpoints and slew on 38 pins. Details are in
 [runs/signoff_run.rst](runs/signoff_run.rst).
 
 ## RTL freeze
@@ -139,8 +141,7 @@ scoreboard's group lookup selecting from one-hot registers kept in the
 readout (run 25's setup miss), packed register arrays (sign-off's rtl
 reader), and the scoreboard's frontier lookup selecting from one-hot
 registers of its own (run 29's setup miss, commit 9d526ff). Runs 28 to
-30 are on the RTL of a0b36e9; the frontier change has been taken through
-placement only.
+30 are on the RTL of a0b36e9, runs 31 and 32 on that of 9d526ff.
 
 ## Running
 
