@@ -107,5 +107,10 @@ synthesized netlist.
    (``frontier_entry[4]`` stuck at 0, caught), which moves the next four
    mutants up by one and leaves the translator's ``tile_x`` mutant, survivor
    110 before, out of the draw. No test was changed. The survivors are 8,
-   11 and 14, and 20 of 20 control mutants are caught. The resize stage, the
-   route and the timing after extraction have not been run on this RTL.
+   11 and 14, and 20 of 20 control mutants are caught.
+
+   Runs 31 and 32 then took this RTL to a final layout (runs.rst). The
+   placed figures above repeated at 14 threads, global route began at
+   -11.9 ps (run 29: -187.3 ps), and sign-off read -7.4 ps at SS after
+   the ECO's second round and -10.3 ps after a third, now into the
+   enables of ``frontier_group`` from the lookup itself.
