@@ -155,7 +155,7 @@ repository. The ASAP7 platform is taken from `$FLOW_HOME/platforms/asap7`.
 | `bash .ci/run` | the CI test: `make ci` |
 | `make ci` | sign-off's lock, design, bench, coverage and mutants checks, beside synthesis, floorplan and placement with sign-off's early checks, the floorplan and scan target check, the gated-flop and SLVT check, the four-state and scan shift simulations and the reference model's self-test; it ends with a line of passed and failed steps (11 minutes on a clean checkout of 8c541a9 with an empty HOME; 6 passed, 0 failed) |
 | `make resize tree scan-clock cts groute route final gds views trunk-report` | the back end after placement, from flow/backend.mk; `ROUTE_WNS_LIMIT` and `ROUTE_END_ITER` bound detailed routing |
-| `make eco`, `make eco2`, `make final` | the timing ECO in two rounds, each on the extracted parasitics of the database before it: the first on the routed database (functional repair, shift-mode hold, then every net routed again, in `ECO_END_ITER` + 1 passes; `ECO_WIRES=changed` routes only the changed nets), the second on the first's (the same repairs, then functional hold at the fast corner alone, the changed nets routed along new incremental guides with every other wire kept, and the trunk on its legal rule, in `ECO2_END_ITER` + 1 passes); then the final database from the second round (`FINAL_FROM=eco` takes the first round's, `FINAL_FROM=route` the routed database as it is) |
+| `make eco`, `make eco2`, `make eco3`, `make final` | the timing ECO in three rounds, each on the extracted parasitics of the database before it: the first on the routed database (functional repair, shift-mode hold, then every net routed again, in `ECO_END_ITER` + 1 passes; `ECO_WIRES=changed` routes only the changed nets), the second on the first's (the same repairs, then functional hold at the fast corner alone, the changed nets routed along new incremental guides with every other wire kept, and the trunk on its legal rule, in `ECO2_END_ITER` + 1 passes), the third as the second on the second's, with the trunk's rule kept; then the final database from the third round (`FINAL_FROM=eco2` or `eco` takes an earlier round's, `FINAL_FROM=route` the routed database as it is) |
 | `make image`, `make image-final` | the pictures of the placed and the final block in runs/ |
 | `make signoff` | the whole flow to GDS and the views, `signoff run`, the trunk report, the floorplan check, both simulations on the final netlist and database, and the gated-flop and SLVT check |
 | `make fourstate`, `make scan-sim` | the four-state reset simulation and the scan shift simulation; `make fourstate-fails` and `make scan-sim-fails` show each failing on a bad input |
