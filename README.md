@@ -82,7 +82,7 @@ passes through a macro is an estimate.
 | size | about 50,000 placed instances | 50,930 placed cells at 4x2, the size nearest the estimate, on the RTL of 9d526ff (51,655 on a0b36e9, 51,043 at the freeze); 52,908 in run 25's and 51,708 in run 32's final database by sign-off's count | CI, runs 25, 32 | 1.9% over the estimate at placement |
 | scan shift | every chain shifts | 16 chains pass on the placed database (CI) and on the final databases of runs 25, 29, 31 and 32 | `make scan-sim` | met |
 | reset | no control output unknown after reset | 600 core cycles checked | `make fourstate`, CI | met on the synthesized netlist |
-| hand-off | GDS, netlist, SDC, pin order, trunk report | GDS, netlist and SPEF by `make final`; Liberty at SS and FF (one session a corner, from the SDC without the board's driving cell), abstract LEF, netlist, SPEF and the SDC of both modes, written by `make views` from the final database; the trunk report | runs 25 and 29 | built |
+| hand-off | GDS, netlist, SDC, pin order, trunk report | GDS, netlist and SPEF by `make final`; Liberty at SS and FF (one session a corner, from the SDC without the board's driving cell), abstract LEF, netlist, SPEF and the SDC of both modes, written by `make views` from the final database; the trunk report | runs 25, 29 and 32 | built |
 
 The testbench passes all twelve runs. Sign-off's coverage check gives
 99.9% of lines and 99.4% of branches, and the mutation check catches 27
