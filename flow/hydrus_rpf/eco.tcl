@@ -93,10 +93,12 @@ foreach net [dict values $slow_nets] { split_clock_net $net }
 # were already split)
 if {[tie_fanout_max] > 1} { split_ties {TIEHIx1_ASAP7_75t_L H TIELOx1_ASAP7_75t_L L} }
 
-# test_mode and scan_en are held by case analysis, so repair_design sees no slew on their nets (run 20: 0.879 ns
-# on test_mode's net at SS, from one port buffer to every clock gate's test enable and clock mux select); the case
+# test_mode, scan_en and the scan inputs are held by case analysis, so repair_design sees no slew on their nets
+# (run 20: 0.879 ns on test_mode's net at SS, from one port buffer to every clock gate's test enable and clock mux
+# select; run 32: up to 0.527 ns on the chain heads' SI pins, driven across the die from the scan_in port buffers,
+# where repair_design in shift mode on run 32's final database found these nets and buffered them); the case
 # analysis is lifted for this repair, then the SDC is read again
-unset_case_analysis [get_ports {test_mode scan_en}]
+unset_case_analysis [get_ports {test_mode scan_en scan_in*}]
 repair_design
 read_constraints $::env(SDC)
 set_dont_use $dont_use_cells
