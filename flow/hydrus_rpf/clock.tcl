@@ -199,6 +199,48 @@ clock_tree_synthesis -clk_nets $tree_nets -root_buf $tap_cell -buf_list $tree_ce
   -apply_ndr none
 set_propagated_clock [all_clocks]
 
+# the tree builder can leave a sink on a branch net beside the buffers below it, which clocks it a level early (run
+# 32: u_readout.scan_count[0] on a third-level buffer at 265.0 ps at SS, against 288.4 to 325.4 ps for the rest of
+# the readout's tree, which set clk_core's skew); each such sink moves to the nearest leaf net of its tree
+set moved 0
+foreach tree_net $tree_nets {
+  set leaves {}
+  set strays {}
+  foreach net [tree_leaf_nets $tree_net] {
+    set sinks {}
+    set branch 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock] || ![is_clock_buffer $master]} {
+        lappend sinks $iterm
+        continue
+      }
+      # the tree builder's dummy loads drive nothing
+      set output [[$iterm getInst] findITerm Y]
+      if {$output ne "NULL" && [$output getNet] ne "NULL" && [llength [[$output getNet] getITerms]] > 1} { set branch 1 }
+    }
+    if {$branch} { lappend strays {*}$sinks } else { lappend leaves $net }
+  }
+  if {![llength $leaves]} continue
+  foreach iterm $strays {
+    lassign [[$iterm getInst] getLocation] x y
+    set nearest ""
+    foreach net $leaves {
+      lassign [[[$net getFirstOutput] getInst] getLocation] leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$nearest eq "" || $distance < $nearest_distance} {
+        set nearest $net
+        set nearest_distance $distance
+      }
+    }
+    $iterm disconnect
+    $iterm connect $nearest
+    incr moved
+  }
+}
+puts "clock: $moved sinks moved from branch nets to leaf nets"
+
 # macro clock pins are fed from their tree's root, through repeaters to a buffer of their own at the pin, so that
 # they are clocked ahead of the registers; their inputs are registered beside them and need about 50 ps of hold,
 # which an early clock gives without hold buffers on nets that also carry setup paths
