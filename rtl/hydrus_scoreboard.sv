@@ -89,7 +89,6 @@ module hydrus_scoreboard #(
     logic [8:0]  beat_slot;
     logic        beat_error;
     logic        bypass;
-    logic [2:0]  beat_before;
     logic [1:0]  beat_number;
     logic        land_three;
     logic        array_alloc;
@@ -112,8 +111,7 @@ module hydrus_scoreboard #(
     end
 
     assign bypass = hit_group[beat_slot[8:4]] && hit_entry[beat_slot[3:0]];
-    assign beat_before = beat_count[beat_slot] + {2'b0, bypass};
-    assign beat_number = beat_before[1:0];
+    assign beat_number = beat_count[beat_slot][1:0] + {1'b0, bypass};
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -126,10 +124,16 @@ module hydrus_scoreboard #(
         end
         hit_entry <= 16'd1 << beat_slot[3:0];
         land_beat <= beat_number;
-        // the beat lands a slot when the slot counts three at the cycle of its increment: the earlier beat is added,
-        // and a clear or an allocation of the slot in between leaves no count of three
-        land_three <= beat_before == 3'd3 && !array_clear && !(array_alloc && array_slot == beat_slot);
+        // the beat lands its slot when the slot counts three at the cycle of the increment; the earlier beat is
+        // added, and a clear or an allocation of the slot in between leaves no count of three. No beat arrives at
+        // a slot that has counted four (a faulted tile has no read, and a burst has four beats), so the count's
+        // low bits suffice
+        land_three <= beat_number == 2'd3 && !array_clear && !(array_alloc && array_slot == beat_slot);
     end
+
+    assert property (@(posedge clk) disable iff (!rst_n)
+        beat_pixel && !array_clear && !(array_alloc && array_slot == beat_slot)
+        |-> {1'b0, beat_count[beat_slot]} + {3'd0, bypass} < 4'd4);
 
     // beat counts and fault flags
     // allocation and clear reach the 512 slots one cycle late, from registers, because the issue decision cannot
