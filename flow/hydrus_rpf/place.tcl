@@ -29,8 +29,10 @@ set lockup_cell DLLx1_ASAP7_75t_L
 set chain_band_um 5.4
 set flops [scan_replace $scan_twins scan_en]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+# the clk_cfg divider is clocked ahead of the regional trees; at a chain's end it would be the register of a
+# scan_out port, which the functional SDC times against clk_core (run 33's first placement ended chain 10 on it)
 set chains [scan_stitch $flops $scan_chains [module_prefixes hydrus_sync] "scan_in\[%d\]" "scan_out\[%d\]" \
-  $lockup_cell [expr {round($chain_band_um * $dbu)}]]
+  $lockup_cell [expr {round($chain_band_um * $dbu)}] [list {u_clk_ctrl.divide$_SDFF_PN0_}]]
 puts "scan: [llength $flops] flops in [dict size $chains] chains, [remove_dangling] dangling cells removed"
 global_connect
 

@@ -223,7 +223,7 @@ proc remove_dangling {} {
 }
 
 # stitches the scan flops into chains by location; returns {chain {flop ...}}
-proc scan_stitch {flops chain_count sync_prefixes in_pattern out_pattern lockup_master band} {
+proc scan_stitch {flops chain_count sync_prefixes in_pattern out_pattern lockup_master band {inner_flops {}}} {
   set block [ord::get_db_block]
   set domains {}
   foreach flop $flops { dict lappend domains [clock_net_of $flop] $flop }
@@ -256,6 +256,16 @@ proc scan_stitch {flops chain_count sync_prefixes in_pattern out_pattern lockup_
   set chains [lmap entry [lsort -integer -index 0 [lmap chain $chains {
     list [lindex [inst_xy [lindex $chain 0 0]] 0] $chain
   }]] {lindex $entry 1}]
+
+  # a flop that must not drive a scan output changes places with the item before it
+  set chains [lmap chain $chains {
+    set last [lindex $chain end]
+    if {[llength $chain] >= 2 && ![string match lockup:* [lindex $chain end-1]] && [llength $last] == 1 \
+        && [[lindex $last 0] getName] in $inner_flops} {
+      set chain [list {*}[lrange $chain 0 end-2] $last [lindex $chain end-1]]
+    }
+    set chain
+  }]
 
   set result {}
   set index 0
