@@ -284,22 +284,24 @@ dict for {net_name iterms} $macro_groups {
 # driver's clock input alone, where a buffer drives one pin and adds a known step; a buffer after the driver would
 # drive the whole root net, macro feeds included, and one added 50 ps to the banks' tree in a single step
 estimate_parasitics -placement
-# the target is the latest tree's mean before balancing, held fixed: a target that followed the latest mean
-# ratcheted up by each overshoot, since one step (about 16 ps at SS) is more than the tolerance (12/20 trial)
+# the target is the latest register of any tree before balancing, held fixed, and a tree takes only the whole steps
+# (about 16 ps at SS) that keep its own latest register at or before it. Balanced by their means instead, trees with
+# a wide spread ended up to 16 ps past the latest unbalanced tree (run 33's first tree: 356.2 ps against the
+# walk's 343.5 ps), which set clk_core's insertion (run 32: 350.1 ps at SS)
 set step_delay 16.0
 set core_trees [lsearch -all -inline -not -regexp $tree_nets {^clk_(cfg|pix_g)$}]
 set target ""
 for {set round 0} {$round < 12} {incr round} {
-  set means {}
+  set latest {}
   foreach net $core_trees {
     lassign [group_latency $net] count low mean high
-    dict set means $net $mean
+    dict set latest $net $high
     puts [format "balance %d: %-16s %5d sinks %6.1f %6.1f %6.1f ps" $round $net $count $low $mean $high]
   }
-  if {$target eq ""} { set target [tcl::mathfunc::max {*}[dict values $means]] }
+  if {$target eq ""} { set target [tcl::mathfunc::max {*}[dict values $latest]] }
   set changed 0
   foreach net $core_trees {
-    set steps [expr {min(4, int(($target - [dict get $means $net]) / $step_delay + 0.5))}]
+    set steps [expr {min(4, int(floor(($target - [dict get $latest $net]) / $step_delay)))}]
     if {$steps <= 0} continue
     set driver [[[$block findNet $net] getFirstOutput] getInst]
     set clock_input [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]]
