@@ -225,6 +225,11 @@ module hydrus_rpf_tb;
   int          qos_high [QOS_HISTORY], qos_low [QOS_HISTORY];
   int          qos_fill;
   int          qos_urgent_checked, qos_normal_checked;
+  bit          qos_exact;
+  int          ready_pairs;
+  int          qos_exact_high [QOS_HISTORY];
+  bit          qos_blank [QOS_HISTORY];
+  int          qos_exact_checked, qos_blank_checked;
 
   // egress checking
   int          pix_frame;
@@ -785,6 +790,10 @@ module hydrus_rpf_tb;
     qos_fill = 0;
     qos_urgent_checked = 0;
     qos_normal_checked = 0;
+    qos_exact = 0;
+    ready_pairs = 0;
+    qos_exact_checked = 0;
+    qos_blank_checked = 0;
 
     pix_frame = -1;
     rise_pending = 0;
@@ -987,6 +996,7 @@ module hydrus_rpf_tb;
     frontier = 0;
     lag_frontier = 0;
     for (int i = 0; i < 8; i++) frontier_history[i] = 0;
+    ready_pairs = 0;
     qos_fill = 0;
     issue_count = 0;
     entry_reads.delete();
@@ -1196,10 +1206,26 @@ module hydrus_rpf_tb;
            && entry_delivered[longint'(entry_address)] + 8 < core_cycle;
   endfunction
 
+  // both pixels of the pair have their beats at the port, or the tile is a translation fault
+  function automatic bit pair_landed(int f, int index);
+    int p = 2 * index;
+    int y = p / frame_out_width[f];
+    int x = p % frame_out_width[f];
+    int t = (y / frame_band_lines[f]) * frame_band_tiles[f] + x / frame_tile_span[f];
+    int entry = t % RING;
+    int sx, sy;
+    if (walk_fault(f, t)) return 1;
+    if (beat_frame[entry] != f || beat_tile[entry] != t) return 0;
+    for (int u = 0; u < 2; u++) begin
+      surface_xy(f, x + u, y, sx, sy);
+      if (beat_time[entry][sy % 4] < 0) return 0;
+    end
+    return 1;
+  endfunction
 
   function automatic void qos_track();
     int f = ar_frame;
-    int credit, high, low;
+    int credit, high, low, exact;
     if (f < 0 || ar_next >= 0 || pix_frame != f || !frame_running[f]) begin
       qos_fill = 0;
       return;
@@ -1212,26 +1238,54 @@ module hydrus_rpf_tb;
     frontier_history[0] = frontier;
     if (lag_frontier > frontier_history[6]) lag_frontier = frontier_history[6];
     else if (lag_frontier < frontier_history[6] && fault_settled(f, lag_frontier)) lag_frontier++;
+    while (ready_pairs < frame_pairs[f] && pair_landed(f, ready_pairs)) ready_pairs++;
     credit = pix_vblank ? int'(frame_set[f].vblank_credit) : 0;
     high = buffered_pixels(f, frame_sent[f], frontier) + credit;
     low = buffered_pixels(f, frame_sent[f], lag_frontier) + credit;
+
+    // with no tile landed whole the frontier adds nothing, so the sum is at most the pairs that could have been
+    // written and have not left the port, and the credit
+    exact = qos_exact && frontier == 0 && ready_pairs >= frame_sent[f] ? 2 * (ready_pairs - frame_sent[f]) + credit : -1;
     for (int i = QOS_HISTORY - 1; i > 0; i--) begin
       qos_high[i] = qos_high[i - 1];
       qos_low[i] = qos_low[i - 1];
+      qos_exact_high[i] = qos_exact_high[i - 1];
+      qos_blank[i] = qos_blank[i - 1];
     end
     qos_high[0] = high;
     qos_low[0] = low;
+    qos_exact_high[0] = exact;
+    qos_blank[0] = pix_vblank;
     if (qos_fill < QOS_HISTORY) qos_fill++;
   endfunction
 
   function automatic void qos_check(int f);
-    int high = 0, low = 32'h7fff_ffff;
+    int high = 0, low = 32'h7fff_ffff, exact = 0;
+    bit blank = 1;
     int deadline = int'(frame_set[f].deadline);
     if (f != ar_frame || qos_fill < QOS_HISTORY || core_cycle < frame_rise[f] + 64) return;
     for (int i = 0; i < QOS_HISTORY; i++) begin
       if (qos_high[i] > high) high = qos_high[i];
       if (qos_low[i] < low) low = qos_low[i];
+      if (qos_exact_high[i] < 0 || exact < 0) exact = -1;
+      else if (qos_exact_high[i] > exact) exact = qos_exact_high[i];
+      blank = blank && qos_blank[i];
     end
+
+    // exact bounds, with no margin
+    if (exact >= 0 && exact < deadline) begin
+      qos_exact_checked++;
+      if (m_axi_arqos !== frame_set[f].qos_urgent)
+        fail($sformatf("ARQOS %h, expected urgent %h with at most %0d pixels buffered (deadline %0d, no tile landed)",
+                       m_axi_arqos, frame_set[f].qos_urgent, exact, deadline));
+    end
+    if (blank && int'(frame_set[f].vblank_credit) >= deadline) begin
+      qos_blank_checked++;
+      if (m_axi_arqos !== frame_set[f].qos_normal)
+        fail($sformatf("ARQOS %h in blanking, expected normal %h with a credit of %0d (deadline %0d)",
+                       m_axi_arqos, frame_set[f].qos_normal, frame_set[f].vblank_credit, deadline));
+    end
+
     if (high + QOS_MARGIN < deadline) begin
       qos_urgent_checked++;
       if (m_axi_arqos !== frame_set[f].qos_urgent)
@@ -2760,6 +2814,37 @@ module hydrus_rpf_tb;
       fail($sformatf("ARQOS judged urgent %0d and normal %0d times, too few",
                      qos_urgent_checked, qos_normal_checked));
     $display("ARQOS judged urgent %0d and normal %0d times", qos_urgent_checked, qos_normal_checked);
+    wait_idle();
+
+    // the deadline one pair above the credit, and then at the credit, with only the frame's first pair landed.
+    // At 90 degrees with the mirror that pair needs beats 0 and 1 of tile 0 and the next one beats 2 and 3, so the
+    // egress FIFO is left empty after an odd number of pairs and the credit is all that is buffered in blanking
+    memory_speed(20, 20, 0, 0, 1000, 0);
+    for (int pass = 0; pass < 2; pass++) begin
+      int checked = qos_exact_checked;
+      int blank_checked = qos_blank_checked;
+      s = make_set(0, 1, 1, 8, 60);
+      s.qos_normal = 4'h5;
+      s.qos_urgent = 4'ha;
+      s.vblank_credit = 16'd1000;
+      s.deadline = pass == 0 ? 16'd1002 : 16'd1000;
+      program_set(s);
+      reg_write(A_CTRL, 32'h3);
+      beat_limit = 1;
+      qos_exact = 1;
+      start_frame(2000.0, f);
+      if (frame_sent[f] != 1) fail($sformatf("%0d pairs sent with only beats 0 and 1 landed, expected 1", frame_sent[f]));
+      qos_exact = 0;
+      beat_limit = 3;
+      wait_frame(f, 60000.0);
+      checked = qos_exact_checked - checked;
+      blank_checked = qos_blank_checked - blank_checked;
+      $display("deadline %0d: ARQOS judged on the exact bound %0d times, in blanking %0d times",
+               s.deadline, checked, blank_checked);
+      if (pass == 0 ? checked < 100 : blank_checked < 100)
+        fail($sformatf("ARQOS judged %0d times at a deadline of %0d, too few", pass == 0 ? checked : blank_checked,
+                       s.deadline));
+    end
     wait_idle();
     check_irq_status();
   endtask
