@@ -114,3 +114,51 @@ synthesized netlist.
    -11.9 ps (run 29: -187.3 ps), and sign-off read -7.4 ps at SS after
    the ECO's second round and -10.3 ps after a third, now into the
    enables of ``frontier_group`` from the lookup itself.
+
+5. ``hydrus_scoreboard``: the landed flags of the frontier's group are kept
+   in a register of 16 bits (``front_landed``), so that the frontier's step
+   selects from 16 registers with ``frontier_entry``. The 512-slot lookup
+   moves to that register's input, where it reads the group after the
+   frontier's, for the step that changes group. The cycle's allocation and
+   landing beat are added to the row as the array adds them. Whether the
+   beat lands its slot (a count of three before the increment) is
+   registered beside ``land_beat`` as ``land_three``, from the low bits of
+   the count. The row is cleared with the array, in a cycle in which no
+   step can be taken. Assertions hold the row to the direct lookup in every
+   other cycle, hold ``landed_ahead`` to ``allocated`` in the clear's
+   cycle, and check that no beat arrives at a slot that has counted four.
+
+   Reason: run 32's sign-off (slack, func at SS): -10.3 ps on 19 endpoints
+   (run 31: -7.4 ps on 8), from ``u_scoreboard.frontier_group[28]`` into
+   the enables of the ``frontier_group`` registers. The path is the
+   frontier's own loop: the group register, its fan-out to 16 slots (0.24
+   ns of buffers), the 512-slot and-or, ``frontier_step`` and the buffers
+   to the enables of 67 registers.
+
+   Effect: with the count's full three bits the beat term cost 1,046
+   synthesized cells and widened the outline by a row (45,958 cells, 234.36
+   x 147.96 um), so the low bits are used. Synthesized, 45,094 cells
+   against 44,788. The outline is 235.44 x 146.88 um (the freeze's), 1.08
+   um wider than on 9d526ff. Sign-off's lock, design, bench (17 of 17),
+   coverage (99.9% of lines, 99.4% of branches) and mutants checks pass.
+   Each new assertion was seen to fail in the bench on a changed copy of
+   the RTL: the row's with a count of two for the beat term, the clear's
+   with ``landed_ahead`` cleared to one, and the beat check with a limit of
+   three. The mutants check's draw changed with the design and
+   drew a new survivor, mutant 7 (the egress FIFO's core-side pair count
+   with its read pointer's low bit stuck at 0), beside 8, 11 and 14: 26 of
+   30 caught, every control mutant among them. The bench's qos test then
+   gained exact ARQOS checks at the deadline (README, Targets), which
+   catch mutant 7: 27 of 30.
+
+6. ``hydrus_clk_ctrl``: ``cfg_phase`` is a register on the core tree,
+   loaded with the divider's next state, where it was a gate on the
+   divider's output. Its waveform is unchanged.
+
+   Reason: run 32's sign-off (clocks, func at SS): the port registers'
+   clock pins reach 141.2 ps from their mean arrival, against 55.6 ps, at
+   the divider. The divider is clocked ahead of the regional trees, so
+   that ``clk_cfg`` meets its insertion limit, and through the gate it
+   counted as the register of the ``cfg_phase`` port.
+
+   Effect: one register more, on a regional tree.

@@ -87,14 +87,38 @@ passes through a macro is an estimate.
 The testbench passes all twelve runs. Sign-off's coverage check gives
 99.9% of lines and 99.4% of branches, and the mutation check catches 27
 of 30 mutants (one set aside by its rule) and 20 of 20 in control logic
-(one more proved equivalent), on the RTL of 9d526ff (`signoff run
---only lock,design,bench,coverage,mutants`). The survivors change no
-output that a test can see:
+(one more proved equivalent), on the RTL of 4e1b860 with the bench of 6c1381b (`signoff run --only
+lock,design,bench,coverage,mutants`). The survivors change no output
+that a test can see:
 
 | mutant | change | why no run sees it |
 |---|---|---|
 | 8 | `free_seen` stuck at 1 in the clock control | ss and ro then close only when the plane stops, which costs power and changes no output |
 | 11, 14 | a bank's or a coordinate macro's clock inverted | every macro input comes from a register, so the falling edge samples what the next rising edge would; reads of one macro on consecutive cycles do not occur at the 4x2 size |
+
+The RTL change of 4e1b860 renumbered the draw, which then drew mutant 7,
+the egress FIFO's core-side pair count one pair high whenever the read
+pointer is odd. It survived the qos test, whose ARQOS checks allow a
+margin of 64 pixels. The qos test now adds two frames at 90 degrees with
+the mirror in which only beats 0 and 1 of each tile return, so that the
+FIFO empties after one pair and the blanking credit is all that is
+buffered. With the deadline one pair above the credit every request must
+be urgent, judged against the pairs whose beats have reached the port
+with no margin, and with the deadline at the credit every request in
+blanking must be normal. The changed copy of the RTL fails that test
+with 200 errors at core periods of 0.9, 1.0, 1.25 and 1.5 ns. The exact
+check depends on the 4x2 size, at which the readout writes a 90-degree
+segment's first pair once its first two rows have landed.
+
+Two weaknesses found while writing that test are listed here, neither
+simulated. At 90 and 270 degrees the frontier counts a whole tile while
+the first half of it may already be in the egress FIFO when the readout
+waits on the second half for room, which would overstate the buffered
+pixels by two against the specification's "never overstates them"; the
+exact check is therefore limited to states with no tile landed whole.
+The egress side holds 34 pairs under a stall (32 FIFO entries, the
+output register and a skid register that no document names), one more
+than the documents give.
 
 The frontier registers of 9d526ff entered the control draw as mutant
 106 and moved the later ones up by one, so the translator's `tile_x`
