@@ -90,11 +90,6 @@ module hydrus_scoreboard #(
     logic        beat_error;
     logic        bypass;
     logic [1:0]  beat_number;
-    logic        land_three;
-    logic        array_alloc;
-    logic        array_fault;
-    logic [8:0]  array_slot;
-    logic        array_clear;
     logic [31:0] hit_group;
     logic [15:0] hit_entry;
     logic [3:0]  hit_fault;
@@ -124,21 +119,17 @@ module hydrus_scoreboard #(
         end
         hit_entry <= 16'd1 << beat_slot[3:0];
         land_beat <= beat_number;
-        // the beat lands its slot when the slot counts three at the cycle of the increment; the earlier beat is
-        // added, and a clear or an allocation of the slot in between leaves no count of three. No beat arrives at
-        // a slot that has counted four (a faulted tile has no read, and a burst has four beats), so the count's
-        // low bits suffice
-        land_three <= beat_number == 2'd3 && !array_clear && !(array_alloc && array_slot == beat_slot);
     end
-
-    assert property (@(posedge clk) disable iff (!rst_n)
-        beat_pixel && !array_clear && !(array_alloc && array_slot == beat_slot)
-        |-> {1'b0, beat_count[beat_slot]} + {3'd0, bypass} < 4'd4);
 
     // beat counts and fault flags
     // allocation and clear reach the 512 slots one cycle late, from registers, because the issue decision cannot
     // also drive their decode; no beat can land in that cycle, and the frontier skips a slot still being written
     // the clear is set by the core reset, so the array needs no reset of its own
+    logic       array_alloc;
+    logic       array_fault;
+    logic [8:0] array_slot;
+    logic       array_clear;
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             array_alloc <= 1'b0;
@@ -235,55 +226,26 @@ module hydrus_scoreboard #(
 
     // landed frontier
     // a release that overtakes the frontier drags it along with the tail
-    // the frontier's group and entry are kept one-hot beside it; the landed flags of the frontier's group are kept
-    // in a register too, so that the frontier's step selects from 16 registers, and the 512-slot lookup moves to
-    // that register's input, where it reads the group after the frontier's for the step that changes group. The
-    // allocation and the beat that the array takes in this cycle are added to either row as the array adds them.
-    // The register is cleared with the array; in the cycle of the clear no step is possible, because landed_ahead
-    // and allocated are both zero
+    // the frontier's group and entry are kept one-hot beside it, so that its count lookup selects from registers
+    // and not through a decode of the frontier
     logic [31:0]  frontier_group;
     logic [15:0]  frontier_entry;
     logic [511:0] slot_landed;
-    logic [15:0]  front_landed;
-    logic [15:0]  row_after;
-    logic [15:0]  array_entry;
-    logic [15:0]  stay_row;
-    logic [15:0]  move_row;
-    logic         alloc_stay;
-    logic         alloc_move;
-    logic         hit_stay;
-    logic         hit_move;
+    logic [15:0]  entry_landed;
     logic         frontier_landed;
-    logic         frontier_advance;
-    logic         group_move;
 
     for (genvar slot = 0; slot < 512; slot++) begin : g_landed
         assign slot_landed[slot] = beat_count[slot] == 3'd4;
     end
 
     always_comb begin
-        row_after = 16'd0;
+        entry_landed = 16'd0;
         for (int group = 0; group < 32; group++)
-            row_after = row_after | (slot_landed[16 * group +: 16] & {16{frontier_group[(group + 31) % 32]}});
+            entry_landed = entry_landed | (slot_landed[16 * group +: 16] & {16{frontier_group[group]}});
     end
 
-    assign array_entry = 16'd1 << array_slot[3:0];
-    assign alloc_stay = array_alloc && array_slot[8:4] == frontier[8:4];
-    assign alloc_move = array_alloc && array_slot[8:4] == frontier[8:4] + 5'd1;
-    assign hit_stay = |(hit_group & frontier_group);
-    assign hit_move = |(hit_group & {frontier_group[30:0], frontier_group[31]});
-
-    for (genvar entry = 0; entry < 16; entry++) begin : g_front
-        assign stay_row[entry] = alloc_stay && array_entry[entry] ? array_fault
-                               : hit_stay && hit_entry[entry] ? land_three : front_landed[entry];
-        assign move_row[entry] = alloc_move && array_entry[entry] ? array_fault
-                               : hit_move && hit_entry[entry] ? land_three : row_after[entry];
-    end
-
-    assign frontier_landed = |(front_landed & frontier_entry);
+    assign frontier_landed = |(entry_landed & frontier_entry);
     assign frontier_step = landed_ahead != allocated && frontier_landed && !(array_alloc && array_slot == frontier);
-    assign frontier_advance = frontier_step || (release_take && landed_ahead == 10'd0);
-    assign group_move = frontier_advance && frontier_entry[15];
 
     always_ff @(posedge clk) begin
         if (!rst_n || ring_clear) begin
@@ -293,7 +255,7 @@ module hydrus_scoreboard #(
             landed_ahead <= 10'd0;
         end
         else begin
-            if (frontier_advance) begin
+            if (frontier_step || (release_take && landed_ahead == 10'd0)) begin
                 frontier <= frontier + 9'd1;
                 frontier_entry <= {frontier_entry[14:0], frontier_entry[15]};
                 if (frontier_entry[15])
@@ -304,13 +266,6 @@ module hydrus_scoreboard #(
             else if (!frontier_step && release_take && landed_ahead != 10'd0)
                 landed_ahead <= landed_ahead - 10'd1;
         end
-    end
-
-    always_ff @(posedge clk) begin
-        if (!rst_n || ring_clear || array_clear)
-            front_landed <= 16'd0;
-        else
-            front_landed <= group_move ? move_row : stay_row;
     end
 
     assign sb_landed_ahead = landed_ahead;
@@ -325,14 +280,6 @@ module hydrus_scoreboard #(
 
     assert property (@(posedge clk) disable iff (!frontier_set)
         frontier_group == 32'd1 << frontier[8:4] && frontier_entry == 16'd1 << frontier[3:0]);
-
-    // the landed row is the frontier group's landed flags in every cycle but the clear's, in which no step can be
-    // taken
-    assert property (@(posedge clk) disable iff (!frontier_set)
-        array_clear || front_landed == slot_landed[16 * frontier[8:4] +: 16]);
-
-    assert property (@(posedge clk) disable iff (!frontier_set)
-        !array_clear || landed_ahead == allocated);
 
     // coordinate write, one cycle after the allocation
     // slot and entry are taken every cycle, so that the issue decision drives only the valid
