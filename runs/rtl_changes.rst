@@ -151,6 +151,15 @@ synthesized netlist.
    gained exact ARQOS checks at the deadline (README, Targets), which
    catch mutant 7: 27 of 30.
 
+   Withdrawn at 217f3e3, which restores 9d526ff's scoreboard. Run 33
+   placed this change at 594.5k um of wire (HPWL) against run 31's 576.3k
+   and failed global route with an overflow of 85 in the scoreboard's
+   array after 57 minutes; routability-driven placement (run 33a) and a
+   density of 0.38 (run 33b) did not remove it, and the same change in
+   9d526ff's die width (run 33d) placed at 594.5k um again. Run 34, the
+   RTL of 217f3e3 with the same flow, placed at +31.1 ps, routed with no
+   overflow and read no setup miss in sign-off (runs.rst).
+
 6. ``hydrus_clk_ctrl``: ``cfg_phase`` is a register on the core tree,
    loaded with the divider's next state, where it was a gate on the
    divider's output. Its waveform is unchanged.
@@ -162,3 +171,12 @@ synthesized netlist.
    counted as the register of the ``cfg_phase`` port.
 
    Effect: one register more, on a regional tree.
+
+   Listed miss: ``cfg_phase``'s register has no reset. Run 34's sign-off
+   failed gatesim on it: from all ones (and from one random start on the
+   final netlist) every test reports an AXI4-Lite response valid during
+   a configuration reset at 13,900 ns. The RTL bench fails the same way
+   when started from all ones (``+verilator+rand+reset+1``, test
+   workload), and passes from all ones with the gate of 9d526ff put
+   back, so the change is the cause. The fix (a reset, or the gate back
+   with the divider's skew taken up in the tree) has not been made.

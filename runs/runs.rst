@@ -63,6 +63,21 @@ run   RTL         size       stage        WNS (ps)    TNS (ps)      hold (ps)   
                                                                                                                (frontier change)
 32    9d526ff     4x2        final from   -10.3       -84           +8.1        0         0      7,221 um2     routing, signoff_run (third
                              ECO round 3                                                                       round on run 31)
+34    217f3e3     4x2        final from   +5.6        0             -1.1        0         0      \-            rtl_changes (change 5
+                             ECO round 2                                                                       withdrawn), signoff_run
+33    4e1b860     4x2        global       \-          \-            \-          85,       \-     \-            rtl_changes (change 5,
+                             route,                                             failed                         withdrawn)
+                             failed
+33a   4e1b860     4x2        global       -122.0      \-            \-          1,939     \-     \-            rtl_changes (change 5,
+                             route,                                                                            withdrawn)
+                             stopped
+33b   4e1b860     4x2        global       -3.8        \-            \-          2,208     \-     \-            rtl_changes (change 5,
+                             route,                                                                            withdrawn)
+                             stopped
+33c   217f3e3     4x2        placement    +31.1       \-            \-          \-        \-     \-            rtl_changes (change 5,
+                                                                                                               withdrawn)
+33d   4e1b860     4x2        placement    \-          \-            \-          \-        \-     \-            rtl_changes (change 5,
+                                                                                                               withdrawn)
 ====  ==========  =========  ===========  ==========  ============  ==========  ========  =====  ============  ===========================
 
 WNS and TNS are for ``clk_core``; ``clk_cfg`` and ``clk_pix`` met their
@@ -116,7 +131,30 @@ frontier change of 9d526ff with the flow of f2533b3 through both ECO
 rounds; its WNS and TNS are the final stage's extracted report, its hold
 the worst of sign-off's, and its DRC the router's markers after the
 second round. Run 32 is a third ECO round on run 31's folder, with the
-same kinds of figures.
+same kinds of figures. Runs 33 to 33d are change 5 (rtl_changes.rst),
+with the flow of ab41a6c and 14 threads (33c: 12). Run 33 went through the tree
+stage (+34.6 ps after its repair) and failed global route with an
+overflow of 85 after 57 minutes. Runs 33a (routability-driven
+placement) and 33b (placement density 0.38) were stopped in global
+route; their WNS is placement's and their overflow that of the router's
+second iteration. Run 33c placed 9d526ff's scoreboard with change 6 and
+the same flow, the RTL that 217f3e3 commits, and run 33d change 5 in
+9d526ff's die width; both were stopped after placement, run 33c when
+the machine that held its folder was replaced. Placed wire length
+(HPWL): run 33 594.5k um, 33a 590.5k, 33b 629.4k, 33c 576.7k, 33d
+594.5k; run 31 576.3k. Run 34 is the whole flow on a clean checkout of
+217f3e3 at 12 threads, to a final database from the second ECO round
+(``FINAL_FROM=eco2``); its WNS and TNS are the final stage's extracted
+report, its hold the worst of sign-off's (FF, func and shift) and its
+DRC the router's markers after the second round. Its sign-off (-j 10):
+24 passed; setup met at every corner (no setup row in slack); open:
+slack (hold -1.1 ps at FF on 1 endpoint in func, 2 in shift, on
+``u_readout.tiles_ahead``'s scan input), electrical (slew on 34 pins at
+SS, worst 0.459 ns on scoreboard gate inputs); failed: clocks (only its
+stale pending row; every clock item passed, the divider skew included)
+and gatesim (cfg_phase without reset, rtl_changes.rst item 6). Trunk
+report, floorplan check and scan shift simulation (16 chains) pass on
+its final database; SLVT 22.3%, gated clk_core flops 95.0%.
 Hold in runs 1 to 9
 is the placed, ideal-clock figure, which the tree's repair takes up. In
 runs 10 to 12 it is ``clk_core`` hold after that repair. Trial syntheses of the
