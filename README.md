@@ -64,7 +64,7 @@ passes through a macro is an estimate.
 
 | target | required | measured | source | state |
 |---|---|---|---|---|
-| clk_core | 900 MHz, setup at SS with 5% OCV and 33 ps | run 25: sign-off -109.3 ps at SS on 49 endpoints, on the readout-to-scoreboard lookup. Run 31: +63.2 ps placed, +42.1 ps after the tree's repair, -11.9 ps at global route before repair and +26.2 ps after, -52.1 ps extracted after the route, -141.1 ps after the first round and -7.4 ps on 8 endpoints after the second (sign-off the same, +175.8 ps at TT, +228.4 ps at FF). Run 32 (a third round): sign-off -10.3 ps at SS on 19 endpoints, into the frontier's one-hot group register | runs 25, 31, 32 | open by 10.3 ps |
+| clk_core | 900 MHz, setup at SS with 5% OCV and 33 ps | run 25: sign-off -109.3 ps at SS on 49 endpoints, on the readout-to-scoreboard lookup. Run 31: +63.2 ps placed, +42.1 ps after the tree's repair, -11.9 ps at global route before repair and +26.2 ps after, -52.1 ps extracted after the route, -141.1 ps after the first round and -7.4 ps on 8 endpoints after the second (sign-off the same, +175.8 ps at TT, +228.4 ps at FF). Run 32 (a third round): sign-off -10.3 ps at SS on 19 endpoints, into the frontier's one-hot group register Run 34 (RTL of 217f3e3, final from the second round): +5.6 ps in the final stage's extracted report, and no setup miss at any corner in sign-off | runs 25, 31, 32, 34 | met in run 34 |
 | clk_cfg | 450 MHz, divided on the block, timed both ways | setup +505.4 ps (run 25), +311.5 ps (run 31) extracted | runs 25, 31 | setup met in the flow's report and in sign-off |
 | clk_pix | 350 MHz, asynchronous | +858.2 ps (run 25), +874.5 ps (run 31) extracted | runs 25, 31 | met |
 | scan_clk | 100 MHz, shift only | sign-off's shift mode: setup +7,012.6 ps at SS (run 31); hold in the next row | run 31 | met |
@@ -87,8 +87,8 @@ passes through a macro is an estimate.
 The testbench passes all twelve runs. Sign-off's coverage check gives
 99.9% of lines and 99.4% of branches, and the mutation check catches 27
 of 30 mutants (one set aside by its rule) and 20 of 20 in control logic
-(one more proved equivalent), on the RTL of 4e1b860 with the bench of 6c1381b (`signoff run --only
-lock,design,bench,coverage,mutants`). The survivors change no output
+(one more proved equivalent), on the RTL of 217f3e3 with the bench of 6c1381b (`signoff run --only
+lock,design,bench,coverage,mutants`, and run 34's whole sign-off). The survivors change no output
 that a test can see:
 
 | mutant | change | why no run sees it |
@@ -138,6 +138,16 @@ RTL changes of runs/rtl_changes.rst.
 
 Sign-off's equivalence proofs of the survivors did not finish within its
 time limit, so none is set aside as proved.
+
+Run 34's whole sign-off (RTL of 217f3e3, `make signoff-full`, -j 10,
+12 minutes) gives SIGNOFF FAIL: 24 passed; gatesim failed, since
+`cfg_phase`'s register (RTL change 6) has no reset and the bench fails
+from all ones (runs/rtl_changes.rst, a listed miss with its fix not yet
+made); clocks failed only on its stale pending row, every clock item
+passing; open: slack (hold -1.1 ps at FF on one scan input, no setup
+miss) and electrical (slew on 34 pins at SS, worst 0.459 ns on
+scoreboard gate inputs). The signoff/pending rows still give run 32's
+figures. Details in [runs/runs.rst](runs/runs.rst).
 
 Run 32's whole sign-off (`signoff run signoff/hydrus_rpf.toml -j 10
 --record`, 25 minutes on 15 cores) passes lock, design, bench, coverage,
