@@ -128,12 +128,9 @@ module hydrus_clk_ctrl (
         .clk_out   (clk_cfg)
     );
 
-    // cfg_phase is high in the core cycle before each clk_cfg edge: divider_hold_n[1] & !divide, registered here
-    // from the divider's next state, so that the port is driven from a register on the core tree and not through a
-    // gate from the divider, whose clock is taken ahead of the regional trees
-    always_ff @(posedge clk_core_g) begin
-        cfg_phase <= divider_hold_n[0] & (!divider_hold_n[1] | divide);
-    end
+    // cfg_phase is high in the core cycle before each clk_cfg edge. It is a gate on the divider's own register, so
+    // that the two agree from any power-up state; a register of its own would start apart from the divider
+    assign cfg_phase = divider_hold_n[1] & !divide;
 
     // vertical blanking
     logic vblank_last;
