@@ -178,5 +178,25 @@ synthesized netlist.
    a configuration reset at 13,900 ns. The RTL bench fails the same way
    when started from all ones (``+verilator+rand+reset+1``, test
    workload), and passes from all ones with the gate of 9d526ff put
-   back, so the change is the cause. The fix (a reset, or the gate back
-   with the divider's skew taken up in the tree) has not been made.
+   back, so the change is the cause. (The time is 13,900 ps, 13.9 ns:
+   the bench prints simulation time in picoseconds.)
+
+   Withdrawn at 7fba973, which puts the gate back. A register beside the
+   divider starts from its own power-up value, so in the first cycle it
+   can be high where no ``clk_cfg`` edge follows (from all ones: high,
+   with the divider high). The bench then counts one configuration edge
+   more than the configuration registers have seen, and finds a response
+   valid at what it takes for the fourth. A reset does not help, since
+   the core reset reaches the register only through its synchronizer.
+   With the gate, ``cfg_phase`` and ``clk_cfg`` come from the same
+   register and agree from any state: the RTL bench's workload test
+   passes from zeros, from all ones and from random state
+   (``+verilator+rand+reset+0``, ``1`` and ``2``, seeds 1 to 3). The
+   divider stays on its tap ahead of the regional trees, and sign-off's
+   configuration lists it under ``[[timing.offset]]`` with that reason,
+   so that the port registers' spread is judged without it; the
+   ``cfg_phase`` output is still timed from the divider's own clock
+   arrival. On 7fba973, sign-off's lock, design, bench (17 of 17), coverage
+   (99.9% of lines, 99.4% of branches), mutants (27 of 30, control 20 of
+   20, survivors 8, 11 and 14 as before) and gatesim on the synthesized
+   netlist (all twelve tests from seeds 1 to 3 and from all ones) pass.

@@ -51,6 +51,12 @@ names = ["m_axi_rresp[0]", "s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_aradd
   "s_axil_awprot", "s_axil_arprot"]
 reason = "registers are word aligned, the protection fields are ignored, and OKAY and EXOKAY differ only in RRESP[0]"
 
+[[timing.offset]]
+name = ["u_clk_ctrl.divide$_SDFF_PN0_"]
+reason = """the clk_cfg divider is clocked from a tap of its own ahead of the regional trees, so that clk_cfg meets its \
+insertion limit of 420 ps; cfg_phase is a gate on this register and divider_hold_n[1], so that it agrees with clk_cfg from \
+any power-up state, and its output budget is timed from the divider's own clock arrival"""
+
 [power]
 mode = "func"
 
