@@ -321,7 +321,8 @@ both corners:
   open. A pin without an access point (DRT-1231, which stopped run 21 in
   its third pass on a net that the ECO had not touched) makes the session
   remove the wires of that pin's cell's nets as well and route again, at
-  most three times; the pins are kept in ``reports/eco_access_pins.txt``,
+  most eight times (three until run 35, whose second round met three
+  such pins, each a scan flop's SE pin, in three attempts); the pins are kept in ``reports/eco_access_pins.txt``,
   so that a session run again by hand starts with them.
 
 ``make eco2`` and ``make eco3`` are two more rounds of the same sessions,

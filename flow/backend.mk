@@ -18,6 +18,7 @@ ROUTED := $(BUILD)/route.odb
 ECO_DB := $(BUILD)/eco.odb
 ECO2_DB := $(BUILD)/eco2.odb
 ECO3_DB := $(BUILD)/eco3.odb
+ECO4_DB := $(BUILD)/eco4.odb
 FINAL := $(BUILD)/final.odb
 FINAL_GDS := $(BUILD)/final.gds
 VIEWS := $(BUILD)/views
@@ -26,7 +27,7 @@ TRUNK_STAGE ?= cts
 SIGNOFF_STAGE ?= final
 SIGNOFF_OUT ?= build/signoff_full
 
-.PHONY: resize tree scan-clock cts groute route eco eco2 eco3 final gds views trunk-report signoff-full
+.PHONY: resize tree scan-clock cts groute route eco eco2 eco3 eco4 final gds views trunk-report signoff-full
 resize: $(RESIZED)
 tree: $(TREE_DB)
 scan-clock: $(SCAN_CLOCK_DB)
@@ -36,6 +37,7 @@ route: $(ROUTED)
 eco: $(ECO_DB)
 eco2: $(ECO2_DB)
 eco3: $(ECO3_DB)
+eco4: $(ECO4_DB)
 final: $(FINAL) $(FINAL_GDS)
 gds: $(FINAL_GDS)
 views: $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_ff.lib $(VIEWS)/$(DESIGN)_shift_ss.sdc
@@ -61,6 +63,9 @@ $(STAMPS)/eco2: FORCE $(ECO_DB)
 	@scripts/stamp.sh $@ $(ECO_DB) $(ECO_SCRIPTS) -vpasses=$(ECO2_END_ITER) -vwires=$(ECO2_WIRES) -vfast=1 -vtrunk=1
 $(STAMPS)/eco3: FORCE $(ECO2_DB)
 	@scripts/stamp.sh $@ $(ECO2_DB) $(ECO_SCRIPTS) -vpasses=$(ECO3_END_ITER) -vwires=$(ECO3_WIRES) -vfast=1 -vtrunk=0
+$(STAMPS)/eco4: FORCE $(ECO3_DB)
+	@scripts/stamp.sh $@ $(ECO3_DB) $(ECO_SCRIPTS) $(BLOCK)/eco_slew.tcl -vpasses=$(ECO4_END_ITER) \
+	  -vwires=$(ECO4_WIRES) -vmargin=$(ECO4_SLEW_MARGIN)
 # the final database comes from the timing ECO's third round; FINAL_FROM=eco2 or eco takes an earlier round's, and
 # FINAL_FROM=route the routed database as it is
 FINAL_FROM ?= eco3
@@ -106,8 +111,10 @@ $(ROUTED): $(STAMPS)/route
 # timing repair on a routed database, timed on its extracted parasitics, in a round of sessions: functional repair,
 # shift-mode hold repair, functional hold at the fast corner alone (second round), then routing, which stops after
 # ECO_END_ITER + 1 passes, with the trunk's legal rule in the second round (eco_route.tcl). A routing session that
-# meets a pin without an access point ends with code 3 and starts again, at most three times.
-# $(call eco_round,SOURCE,NAME,PASSES,WIRES,FAST,TRUNK)
+# meets a pin without an access point ends with code 3 and starts again, at most eight times (run 35's second round
+# met three such pins in three attempts, each on a scan flop's SE pin of a cell that the round had not changed).
+# $(call eco_round,SOURCE,NAME,PASSES,WIRES,FAST,TRUNK[,SLEW_MARGIN]), the slew session (eco_slew.tcl) only where a
+# margin is given
 define eco_round
 	EXTRACT_STAGE=$(1) $(PIN) $(OPENROAD) $(BLOCK)/extract.tcl > $(LOGS)/extract_$(1).log 2>&1 \
 	  || (tail -20 $(LOGS)/extract_$(1).log; false)
@@ -117,8 +124,10 @@ define eco_round
 	  > $(LOGS)/$(2)_shift.log 2>&1 || (tail -20 $(LOGS)/$(2)_shift.log; false)
 	$(if $(filter 1,$(5)),ECO_SOURCE=$(1) ECO_NAME=$(2) ECO_WIRES=$(4) SDC=$(SDC) $(PIN) $(OPENROAD) $(BLOCK)/eco_fast.tcl \
 	  > $(LOGS)/$(2)_fast.log 2>&1 || (tail -20 $(LOGS)/$(2)_fast.log; false))
+	$(if $(7),ECO_SOURCE=$(1) ECO_NAME=$(2) ECO_WIRES=$(4) ECO_SLEW_MARGIN=$(7) SDC=$(SDC) $(PIN) $(OPENROAD) \
+	  $(BLOCK)/eco_slew.tcl > $(LOGS)/$(2)_slew.log 2>&1 || (tail -20 $(LOGS)/$(2)_slew.log; false))
 	rm -f $(REPORTS)/$(2)_access_pins.txt
-	for attempt in 1 2 3; do \
+	for attempt in 1 2 3 4 5 6 7 8; do \
 	  ECO_SOURCE=$(1) ECO_NAME=$(2) ECO_WIRES=$(4) ECO_FAST_HOLD=$(5) ECO_TRUNK_NDR=$(6) ECO_END_ITER=$(3) ECO_ATTEMPT=$$attempt \
 	    SDC=$(SDC) $(PIN) $(OPENROAD) $(BLOCK)/eco_route.tcl > $(LOGS)/$(2)_route.log 2>&1; status=$$?; \
 	  [ $$status -eq 3 ] || break; cp $(LOGS)/$(2)_route.log $(LOGS)/$(2)_route_attempt$$attempt.log; \
@@ -145,6 +154,13 @@ ECO3_END_ITER ?= 8
 ECO3_WIRES ?= incremental
 $(ECO3_DB): $(STAMPS)/eco3
 	$(call eco_round,eco2,eco3,$(ECO3_END_ITER),$(ECO3_WIRES),1,0)
+# fourth round, as the third on the third's parasitics, with a last slew repair at a margin (eco_slew.tcl): the
+# slew misses that the third round's routing leaves on the nets that it changed
+ECO4_END_ITER ?= 8
+ECO4_WIRES ?= incremental
+ECO4_SLEW_MARGIN ?= 20
+$(ECO4_DB): $(STAMPS)/eco4
+	$(call eco_round,eco3,eco4,$(ECO4_END_ITER),$(ECO4_WIRES),1,0,$(ECO4_SLEW_MARGIN))
 
 $(FINAL): $(STAMPS)/final
 	SDC=$(SDC) FINAL_FROM=$(FINAL_FROM) $(PIN) $(OPENROAD) $(BLOCK)/final.tcl > $(LOGS)/final.log 2>&1 || (tail -20 $(LOGS)/final.log; false)

@@ -100,7 +100,7 @@ if {!$incremental} {
 # the router's first pass goes over the whole block again (run 20a: 36,921 markers at 80% of it), so the ECO is
 # bounded like the first route. A pin without an access point (DRT-1231) stops the router on nets that were not
 # touched (run 21, in its third pass): the pin goes into the access file, and the session ends with code 3, so that
-# the make recipe starts it again (at most three times), with the wires of that pin's cell's nets removed from the
+# the make recipe starts it again (at most eight times), with the wires of that pin's cell's nets removed from the
 # start. Run 25 started the router again in the same session instead and ended with 4,846 markers after nine
 # passes, where run 24, started again as a new session on the same database, ended with 702
 utl::teeStringBegin

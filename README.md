@@ -174,8 +174,15 @@ function's result in the register file (no change to the netlist), the
 scoreboard's group lookup selecting from one-hot registers kept in the
 readout (run 25's setup miss), packed register arrays (sign-off's rtl
 reader), and the scoreboard's frontier lookup selecting from one-hot
-registers of its own (run 29's setup miss, commit 9d526ff). Runs 28 to
-30 are on the RTL of a0b36e9, runs 31 and 32 on that of 9d526ff.
+registers of its own (run 29's setup miss, commit 9d526ff). Two more
+were made and withdrawn: a registered landed row for the frontier
+(change 5, withdrawn at 217f3e3 after runs 33 to 33d failed global
+route), and `cfg_phase` from a register of the core tree (change 6,
+withdrawn at 7fba973, since the register can start apart from the
+divider and gatesim failed on it from all ones). Runs 28 to 30 are on
+the RTL of a0b36e9, runs 31 and 32 on that of 9d526ff, run 34 on
+217f3e3 and run 35 on 7fba973, whose RTL differs from 9d526ff's only
+in a comment.
 
 ## Running
 
