@@ -321,8 +321,11 @@ both corners:
   open. A pin without an access point (DRT-1231, which stopped run 21 in
   its third pass on a net that the ECO had not touched) makes the session
   remove the wires of that pin's cell's nets as well and route again, at
-  most eight times (three until run 35, whose second round met three
-  such pins, each a scan flop's SE pin, in three attempts); the pins are kept in ``reports/eco_access_pins.txt``,
+  most three times. Run 35's second round met another such pin in each
+  of four attempts, each a scan flop's SE pin on a cell that the round
+  had not changed, so from the second attempt on a round that keeps the
+  other wires removes every signal net's wires and routes the block
+  along the guides stored with the database; the pins are kept in ``reports/eco_access_pins.txt``,
   so that a session run again by hand starts with them.
 
 ``make eco2`` and ``make eco3`` are two more rounds of the same sessions,

@@ -111,8 +111,8 @@ $(ROUTED): $(STAMPS)/route
 # timing repair on a routed database, timed on its extracted parasitics, in a round of sessions: functional repair,
 # shift-mode hold repair, functional hold at the fast corner alone (second round), then routing, which stops after
 # ECO_END_ITER + 1 passes, with the trunk's legal rule in the second round (eco_route.tcl). A routing session that
-# meets a pin without an access point ends with code 3 and starts again, at most eight times (run 35's second round
-# met three such pins in three attempts, each on a scan flop's SE pin of a cell that the round had not changed).
+# meets a pin without an access point ends with code 3 and starts again, at most three times; from the second
+# attempt on, a round that keeps the other wires routes every net along its stored guide (eco_route.tcl).
 # $(call eco_round,SOURCE,NAME,PASSES,WIRES,FAST,TRUNK[,SLEW_MARGIN]), the slew session (eco_slew.tcl) only where a
 # margin is given
 define eco_round
@@ -127,7 +127,7 @@ define eco_round
 	$(if $(7),ECO_SOURCE=$(1) ECO_NAME=$(2) ECO_WIRES=$(4) ECO_SLEW_MARGIN=$(7) SDC=$(SDC) $(PIN) $(OPENROAD) \
 	  $(BLOCK)/eco_slew.tcl > $(LOGS)/$(2)_slew.log 2>&1 || (tail -20 $(LOGS)/$(2)_slew.log; false))
 	rm -f $(REPORTS)/$(2)_access_pins.txt
-	for attempt in 1 2 3 4 5 6 7 8; do \
+	for attempt in 1 2 3; do \
 	  ECO_SOURCE=$(1) ECO_NAME=$(2) ECO_WIRES=$(4) ECO_FAST_HOLD=$(5) ECO_TRUNK_NDR=$(6) ECO_END_ITER=$(3) ECO_ATTEMPT=$$attempt \
 	    SDC=$(SDC) $(PIN) $(OPENROAD) $(BLOCK)/eco_route.tcl > $(LOGS)/$(2)_route.log 2>&1; status=$$?; \
 	  [ $$status -eq 3 ] || break; cp $(LOGS)/$(2)_route.log $(LOGS)/$(2)_route_attempt$$attempt.log; \

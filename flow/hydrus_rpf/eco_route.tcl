@@ -75,6 +75,17 @@ if {$::env(ECO_WIRES) eq "all"} {
     if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial]} { dict set nets [$net getName] $net }
   }
 }
+# a round that keeps the other wires (incremental) can meet a pin without an access point on a cell that it did not
+# change, and then another in each attempt (run 35's second round: a scan flop's SE pin in each of four attempts).
+# From the second attempt on, every signal net loses its wires and the router routes the whole block along the
+# guides stored with the database, which the repair sessions' incremental global routes kept up to date
+set attempt_number [expr {[info exists ::env(ECO_ATTEMPT)] ? $::env(ECO_ATTEMPT) : 1}]
+if {$incremental && $attempt_number >= 2} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial]} { dict set nets [$net getName] $net }
+  }
+  puts "eco: attempt $attempt_number, every signal net is routed again along its stored guide"
+}
 destroy_wires $nets
 puts "eco: [llength $changed] cells changed, [dict size $nets] nets to route again"
 
@@ -100,7 +111,7 @@ if {!$incremental} {
 # the router's first pass goes over the whole block again (run 20a: 36,921 markers at 80% of it), so the ECO is
 # bounded like the first route. A pin without an access point (DRT-1231) stops the router on nets that were not
 # touched (run 21, in its third pass): the pin goes into the access file, and the session ends with code 3, so that
-# the make recipe starts it again (at most eight times), with the wires of that pin's cell's nets removed from the
+# the make recipe starts it again (at most three times), with the wires of that pin's cell's nets removed from the
 # start. Run 25 started the router again in the same session instead and ended with 4,846 markers after nine
 # passes, where run 24, started again as a new session on the same database, ended with 702
 utl::teeStringBegin
