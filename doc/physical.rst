@@ -334,6 +334,18 @@ fast-corner hold session and the trunk's odd rule, and with only the
 changed nets routed again. The third round was added after run 31, whose
 second round left -7.4 ps on 8 endpoints.
 
+``make eco4`` is a fourth round, as the third on the third's parasitics,
+with one more session after the fast corner's hold repair
+(``eco_slew.tcl``): ``repair_design`` again on the extracted parasitics,
+with the case analysis on the test ports lifted, at a margin of
+``ECO4_SLEW_MARGIN`` percent (20) under the slew and capacitance limits.
+The rounds' own repairs time the nets that they change on the placer's
+estimate, and their routed wires come out longer: after run 35's first
+round the pins over 320 ps at SS were mostly inputs on buffers of the
+scoreboard that drive ten pins across 140 um, with 43 fF of extracted
+wire, where the estimate's 0.173 fF/um over that span gives 24 fF; each
+later round's routing of the nets that it changes can leave a few more.
+
 ``final.tcl`` starts from ``eco3.odb``, or from ``eco2.odb``, ``eco.odb``
 or ``route.odb`` with ``FINAL_FROM``, gives each port's net the port's name
 (``flow/lib/port_nets.tcl``: a port buffer leaves the port on a new net
