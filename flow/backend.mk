@@ -19,6 +19,7 @@ ECO_DB := $(BUILD)/eco.odb
 ECO2_DB := $(BUILD)/eco2.odb
 ECO3_DB := $(BUILD)/eco3.odb
 ECO4_DB := $(BUILD)/eco4.odb
+ECO5_DB := $(BUILD)/eco5.odb
 FINAL := $(BUILD)/final.odb
 FINAL_GDS := $(BUILD)/final.gds
 VIEWS := $(BUILD)/views
@@ -27,7 +28,7 @@ TRUNK_STAGE ?= cts
 SIGNOFF_STAGE ?= final
 SIGNOFF_OUT ?= build/signoff_full
 
-.PHONY: resize tree scan-clock cts groute route eco eco2 eco3 eco4 final gds views trunk-report signoff-full
+.PHONY: resize tree scan-clock cts groute route eco eco2 eco3 eco4 eco5 final gds views trunk-report signoff-full
 resize: $(RESIZED)
 tree: $(TREE_DB)
 scan-clock: $(SCAN_CLOCK_DB)
@@ -38,6 +39,7 @@ eco: $(ECO_DB)
 eco2: $(ECO2_DB)
 eco3: $(ECO3_DB)
 eco4: $(ECO4_DB)
+eco5: $(ECO5_DB)
 final: $(FINAL) $(FINAL_GDS)
 gds: $(FINAL_GDS)
 views: $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_ff.lib $(VIEWS)/$(DESIGN)_shift_ss.sdc
@@ -66,6 +68,9 @@ $(STAMPS)/eco3: FORCE $(ECO2_DB)
 $(STAMPS)/eco4: FORCE $(ECO3_DB)
 	@scripts/stamp.sh $@ $(ECO3_DB) $(ECO_SCRIPTS) $(BLOCK)/eco_slew.tcl -vpasses=$(ECO4_END_ITER) \
 	  -vwires=$(ECO4_WIRES) -vmargin=$(ECO4_SLEW_MARGIN)
+$(STAMPS)/eco5: FORCE $(ECO4_DB)
+	@scripts/stamp.sh $@ $(ECO4_DB) $(SESSION) $(BACKEND_LIBS) $(SDC) $(BLOCK)/extract.tcl $(BLOCK)/eco_state.tcl \
+	  $(BLOCK)/eco_hold.tcl $(BLOCK)/eco_route.tcl -vpasses=$(ECO5_END_ITER)
 # the final database comes from the timing ECO's third round; FINAL_FROM=eco2 or eco takes an earlier round's, and
 # FINAL_FROM=route the routed database as it is
 FINAL_FROM ?= eco3
@@ -161,6 +166,20 @@ ECO4_WIRES ?= incremental
 ECO4_SLEW_MARGIN ?= 20
 $(ECO4_DB): $(STAMPS)/eco4
 	$(call eco_round,eco3,eco4,$(ECO4_END_ITER),$(ECO4_WIRES),1,0,$(ECO4_SLEW_MARGIN))
+# hold patch on the fourth round (eco_hold.tcl): functional hold at the fast corner alone, nothing else, and the
+# changed nets routed along new incremental guides
+ECO5_END_ITER ?= 8
+$(ECO5_DB): $(STAMPS)/eco5
+	EXTRACT_STAGE=eco4 $(PIN) $(OPENROAD) $(BLOCK)/extract.tcl > $(LOGS)/extract_eco4.log 2>&1 \
+	  || (tail -20 $(LOGS)/extract_eco4.log; false)
+	ECO_SOURCE=eco4 ECO_NAME=eco5 ECO_WIRES=incremental SDC=$(SDC) $(PIN) $(OPENROAD) $(BLOCK)/eco_hold.tcl \
+	  > $(LOGS)/eco5_hold.log 2>&1 || (tail -20 $(LOGS)/eco5_hold.log; false)
+	for attempt in 1 2 3; do \
+	  ECO_SOURCE=eco4 ECO_NAME=eco5 ECO_WIRES=incremental ECO_FAST_HOLD=1 ECO_TRUNK_NDR=0 ECO_END_ITER=$(ECO5_END_ITER) \
+	    ECO_ATTEMPT=$$attempt SDC=$(SDC) $(PIN) $(OPENROAD) $(BLOCK)/eco_route.tcl > $(LOGS)/eco5_route.log 2>&1; \
+	  status=$$?; [ $$status -eq 3 ] || break; cp $(LOGS)/eco5_route.log $(LOGS)/eco5_route_attempt$$attempt.log; \
+	done; [ $$status -eq 0 ] || (tail -20 $(LOGS)/eco5_route.log; false)
+	@cat $(REPORTS)/eco5_slack_before.txt $(REPORTS)/eco5_repair_slack.txt $(REPORTS)/eco5_violations.txt
 
 $(FINAL): $(STAMPS)/final
 	SDC=$(SDC) FINAL_FROM=$(FINAL_FROM) $(PIN) $(OPENROAD) $(BLOCK)/final.tcl > $(LOGS)/final.log 2>&1 || (tail -20 $(LOGS)/final.log; false)
