@@ -29,6 +29,8 @@ make target     result                                      contents
 ``eco2``        ``eco.spef``, ``eco2.odb``                  second repair round, fast-corner hold,
                                                             incremental reroute, trunk on odd widths
 ``eco3``        ``eco2.spef``, ``eco3.odb``                 third round, as the second, on its wires
+``eco4``        ``eco3.spef``, ``eco4.odb``                 fourth round, with a slew repair at a margin
+``eco5``        ``eco4.spef``, ``eco5.odb``                 hold patch at the fast corner alone
 ``final``       ``final.odb``, ``final.gds``, ``final.v``   database, netlist, parasitics, GDS
 ``views``       ``views/``                                  Liberty per corner, LEF, netlist, SPEF, SDC
 ``signoff``     all of the above                            the whole sign-off run and the own checks
@@ -346,8 +348,16 @@ scoreboard that drive ten pins across 140 um, with 43 fF of extracted
 wire, where the estimate's 0.173 fF/um over that span gives 24 fF; each
 later round's routing of the nets that it changes can leave a few more.
 
-``final.tcl`` starts from ``eco3.odb``, or from ``eco2.odb``, ``eco.odb``
-or ``route.odb`` with ``FINAL_FROM``, gives each port's net the port's name
+``make eco5`` is a hold patch on the fourth round (``eco_hold.tcl``):
+functional hold repair at the fast corner alone, as sign-off times it,
+and nothing else, then the routing session on the changed nets. Run
+35's fourth round left one endpoint at -14.2 ps at FF in sign-off (a
+register of the reorder banks into an SRAM's write data pin), after its
+slew session had buffered 561 nets; the patch inserted 6 hold buffers
+and routed 12 nets again in one attempt.
+
+``final.tcl`` starts from ``eco5.odb``, or from ``eco4.odb``, ``eco3.odb``,
+``eco2.odb``, ``eco.odb`` or ``route.odb`` with ``FINAL_FROM``, gives each port's net the port's name
 (``flow/lib/port_nets.tcl``: a port buffer leaves the port on a new net
 and the old net, named after the port, inside, and a netlist written so
 shorts the buffer; sign-off's equivalence check found 171 such loops in

@@ -71,9 +71,9 @@ $(STAMPS)/eco4: FORCE $(ECO3_DB)
 $(STAMPS)/eco5: FORCE $(ECO4_DB)
 	@scripts/stamp.sh $@ $(ECO4_DB) $(SESSION) $(BACKEND_LIBS) $(SDC) $(BLOCK)/extract.tcl $(BLOCK)/eco_state.tcl \
 	  $(BLOCK)/eco_hold.tcl $(BLOCK)/eco_route.tcl -vpasses=$(ECO5_END_ITER)
-# the final database comes from the timing ECO's third round; FINAL_FROM=eco2 or eco takes an earlier round's, and
-# FINAL_FROM=route the routed database as it is
-FINAL_FROM ?= eco3
+# the final database comes from the hold patch on the timing ECO's fourth round (eco5, run 35); FINAL_FROM=eco4,
+# eco3, eco2 or eco takes an earlier round's, and FINAL_FROM=route the routed database as it is
+FINAL_FROM ?= eco5
 $(STAMPS)/final: FORCE $(BUILD)/$(FINAL_FROM).odb
 	@scripts/stamp.sh $@ $(BUILD)/$(FINAL_FROM).odb $(SESSION) $(BACKEND_LIBS) $(SDC) $(BLOCK)/final.tcl flow/lib/port_nets.tcl
 
