@@ -65,6 +65,9 @@ run   RTL         size       stage        WNS (ps)    TNS (ps)      hold (ps)   
                              ECO round 3                                                                       round on run 31)
 34    217f3e3     4x2        final from   +5.6        0             -1.1        0         0      \-            rtl_changes (change 5
                              ECO round 2                                                                       withdrawn), signoff_run
+35    7fba973     4x2        final from   +6.1        0             +3.7        0         0      7,208 um2     rtl_changes (change 6
+                             hold patch                                                                        withdrawn), signoff_run,
+                             on round 4                                                                        signoff_r35.txt
 33    4e1b860     4x2        global       \-          \-            \-          85,       \-     \-            rtl_changes (change 5,
                              route,                                             failed                         withdrawn)
                              failed
@@ -155,6 +158,50 @@ stale pending row; every clock item passed, the divider skew included)
 and gatesim (cfg_phase without reset, rtl_changes.rst item 6). Trunk
 report, floorplan check and scan shift simulation (16 chains) pass on
 its final database; SLVT 22.3%, gated clk_core flops 95.0%.
+Run 35 is the RTL of 7fba973 (change 6 withdrawn; its RTL differs from
+9d526ff's only in a comment), from a clean clone at 12 threads with the
+flow of 7fba973 to the second ECO round, then of 6d22e63 and a95f851
+(each later change to the flow acts only on what followed it). Stage
+times: synthesis 1 minute, floorplan under 1, placement 1, resize 1,
+tree 1, scan clock under 1, tree repair 1, global route 3, detailed
+route 19 (149 markers), first round 25, third 33, fourth 39, hold patch
+9, final, GDS and views 2. Placed +63.2 ps; +29.1 ps on the routed
+database's estimate, -71.2 ps extracted before the first round. The
+second round's routing met a pin without an access point in each of
+four attempts (each a scan flop's SE pin on a cell that the round had
+not changed; attempts 1 to 3 by the recipe, the fourth by hand with the
+same script); its fifth, by hand with the flow of 6d22e63, removed every signal
+net's wires and routed the block along the stored guides, with 0
+markers, and so did the third and fourth rounds' second attempts.
+Extracted setup before the third round +9.6 ps; the final stage's
+extracted report +16.0 ps from the third round, +6.1 ps from the
+fourth and from the hold patch. Sign-off of the third round's final
+database (-j 3, 28 minutes): 24 passed, setup +16.0 ps at SS, hold
++7.8 ps (shift, FF), gatesim 24 of 24 and clocks passing (the divider
+listed under ``[[timing.offset]]``); slack and clocks failed only on
+their stale pending rows and record on the changed setup figure;
+electrical open with slew on 37 pins at SS, worst 0.342 ns on
+scoreboard gate inputs. The fourth round's slew session found 7 pins
+over the limit on its own timing and, at its 20% margin, 584 slew and 14
+capacitance violations, which it repaired with 861 buffers in 561 nets
+and 55 resized cells; sign-off's slack, electrical and clocks on its final
+database: electrical passes, setup +1.6 ps at SS, and one hold miss,
+-14.2 ps at FF in both modes, from
+``u_rob_banks.g_bank[10].u_bank.write_data[18]`` into the write data
+pin of bank 8's SRAM. The hold patch (``make eco5``) inserted 6 hold
+buffers and routed 12 nets again in one attempt. Sign-off of its final
+database: SIGNOFF PASS, 27 passed in the clone with ``--record``, and
+29 passed on the main checkout (signoff_r35.txt, signoff_run.rst).
+The trunk report, the scan shift simulation (16 chains, 1,220 shift
+cycles) and the gated-flop and SLVT check pass on its final database, and
+the floorplan check on its placed one. (While sign-off ran, a make
+target in the clone, whose checkout still named the third round in
+``FINAL_FROM``, wrote the final database again from the third round; it
+was written again from the hold patch before the scan simulation, the
+SLVT check and the picture were run once more, and sign-off on the main
+checkout read it.) Figures: clk_core insertion 338.9 ps and skew 71.5 ps at SS (232.1 ps
+and 49.5 ps at FF), clk_cfg 385.4 ps, clk_pix 134.6 ps; SLVT 22.3% of
+52,607 cells, gated clk_core flops 95.0% (6,254 of 6,582).
 Hold in runs 1 to 9
 is the placed, ideal-clock figure, which the tree's repair takes up. In
 runs 10 to 12 it is ``clk_core`` hold after that repair. Trial syntheses of the
@@ -174,5 +221,5 @@ placement.rst       the first placed timing, the RTL paths that set it, and
 clock_tree.rst      the clock trunk, the regional trees and the macro clocks,
                     the gates, balancing and the scan clock
 routing.rst         the routing reserve, placement density and detailed routing
-signoff_run.rst     the sign-offs of runs 19, 20, 22, 25, 29, 31 and 32
+signoff_run.rst     the sign-offs of runs 19, 20, 22, 25, 29, 31, 32 and 35
 ==================  ==========================================================

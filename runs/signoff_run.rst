@@ -37,6 +37,51 @@ tiles and lvs find three quarters of run 25's shorts, in the same part
 of the scoreboard between x 80 and 110 um. Why the check counts more
 markers there than the router does was not looked into.
 
+Sign-off of run 35
+------------------
+
+Run 35 is the RTL of 7fba973 taken from a clean clone through four ECO
+rounds and the hold patch to a final database and GDS (runs.rst). One
+whole ``signoff run signoff/hydrus_rpf.toml --record -j 10`` (sign-off
+1.6d, 12 minutes on 15 cores, in the clone, whose checkout was e7c3ac3)
+judged it with no pending row but the trunk's own and wrote
+runs/signoff.csv: SIGNOFF PASS, 27 passed; lock and record were not
+applicable there, since the clone had no locked limits beside it and
+the run recorded. A second whole run on the main checkout (2ef8392,
+with that record, -j 10, 12 minutes) gives SIGNOFF PASS, 29 passed,
+lock and record among them; frozen, antenna, rebuilt, levels and faults
+have nothing to judge. Its check lines are in signoff_r35.txt; the
+figures below are the same in both.
+
+=============  ==========  =====================================================
+check          result      figures
+=============  ==========  =====================================================
+slack          pass        setup +1.6, +154.1 and +227.8 ps at SS, TT and FF
+                           (func), +7,036.6 ps at SS (shift); hold +32.9,
+                           +17.7 and +3.7 ps (func), +14.6, +17.7 and +3.7 ps
+                           (shift)
+clocks         pass        16 of 16; port skew 41.9 ps, clock pin slew 32.0 ps;
+                           the ``clk_cfg`` divider is listed under
+                           ``[[timing.offset]]`` and not held to the mean
+electrical     pass        13 of 13: no slew, capacitance or port miss
+gatesim        pass        24 of 24: every test on the synthesized and the final
+                           netlist from seeds 1 to 3 and all ones
+routing, drc,  pass        0 router markers, 0 drc violations, no short or open
+lvs
+power, ir      pass        103.7 mW; 2.06% (14.4 mV) static drop
+mutants        pass        27 of 30 (90%), control 20 of 20; survivors 8, 11, 14
+coverage       pass        99.9% of lines, 99.4% of branches
+size           pass        52,773 placed cells, 7,208.5 um2 of cells
+=============  ==========  =====================================================
+
+Against run 34 (RTL of 217f3e3, final from the second round: 24 passed,
+hold -1.1 ps at FF, slew on 34 pins, gatesim failed on RTL change 6),
+the gate of ``cfg_phase`` is back, the divider is listed as clocked
+apart, and the fourth round's slew repair at a margin and the hold patch
+took the last misses. Setup at SS is +1.6 ps, the thinnest margin of
+the run; the third round's final database had +16.0 ps before the
+fourth round's 861 slew buffers.
+
 Sign-off of run 32
 ------------------
 

@@ -10,41 +10,43 @@ timing and the IR-drop limit is not shared out. The specification
 is in [doc/specification.rst](doc/specification.rst), the ports and
 registers in [doc/interface.rst](doc/interface.rst).
 
-![final hydrus_rpf, run 32](runs/hydrus_rpf_final.png)
+![final hydrus_rpf, run 35](runs/hydrus_rpf_final.png)
 
-The design is **not signed off**. CI takes the block through synthesis,
-floorplan and placement. Outside CI, `make final` takes a clean checkout
-through placement, the clock trunk and trees, global routing, five passes
-of detailed routing, and the timing ECO in three rounds, each on the
-extracted parasitics of the database before it. The first round repairs
-setup and hold at both corners and hold in shift mode, then routes every
-net again. The second and third make the same repairs on the round
-before's own wires, add functional hold at the fast corner in a session
-of their own, give the changed nets new guides from the incremental
-global router while every other wire stays, and the second puts the
-clock trunk on a rule of odd widths, which the kit's deck allows.
+Run 35's final layout is signed off: a whole `signoff run
+signoff/hydrus_rpf.toml` on it gives SIGNOFF PASS, 29 passed
+(runs/signoff_r35.txt), with no pending row. CI takes the block through
+synthesis, floorplan and placement. Outside CI, `make final` takes a
+clean checkout through placement, the clock trunk and trees, global
+routing, five passes of detailed routing, the timing ECO in four rounds,
+each on the extracted parasitics of the database before it, and a hold
+patch. The first round repairs setup and hold at both corners and hold
+in shift mode, then routes every net again. The later rounds make the
+same repairs on the round before's own wires, add functional hold at
+the fast corner in a session of their own, and route the changed nets
+along new guides from the incremental global router while every other
+wire stays (every net along its stored guide where a pin has no access
+point); the second puts the clock trunk on a rule of odd widths, which
+the kit's deck allows, and the fourth repairs slew again at a margin of
+20% under the limit. The hold patch repairs functional hold at the fast
+corner alone.
 
-The latest runs that reached a final layout and a whole `signoff run
---record`:
+The latest runs that reached a final layout and a whole `signoff run`:
 
-| | run 29 | run 31 | run 32 |
+| | run 32 | run 34 | run 35 |
 |---|---|---|---|
-| RTL | a0b36e9: registered lookup select, packed arrays | 9d526ff: the frontier lookup from one-hot registers as well | 9d526ff |
-| ECO rounds | first only (`FINAL_FROM=eco`) | two | three (run 31's folder, one more round) |
-| verdict | FAIL, 21 passed | FAIL, 22 passed (routing, drc and lvs only on their stale pending rows) | OPEN, 25 passed, none failed |
-| setup at SS | -233.5 ps on 154 endpoints | -7.4 ps on 8 endpoints | -10.3 ps on 19 endpoints |
-| hold, worst | -202.9 ps (func, SS, into `clk_cfg`) | +6.8 ps (shift, FF) | +8.1 ps (shift, FF) |
-| electrical slew | 1,085 pins | 38 pins | 12 pins |
-| routing markers, lvs shorts, drc | 490, 92, 33 | 0, 0, 0 | 0, 0, 0 |
-| insertion at SS (`clk_core`, `clk_cfg`), `clk_core` skew | 409.9, 650.8, 125.8 ps | 349.7, 387.0, 84.9 ps | 350.1, 387.0, 85.1 ps |
+| RTL | 9d526ff: the frontier lookup from one-hot registers | 217f3e3: 9d526ff's with `cfg_phase` from a register (change 6) | 7fba973: 9d526ff's (change 6 withdrawn) |
+| ECO rounds | three | two | four and the hold patch |
+| verdict | OPEN, 25 passed, none failed | FAIL, 24 passed (gatesim, and clocks on a stale row) | PASS, 29 passed |
+| setup at SS | -10.3 ps on 19 endpoints | met | +1.6 ps |
+| hold, worst | +8.1 ps (shift, FF) | -1.1 ps (FF, one scan input) | +3.7 ps (FF, both modes) |
+| electrical slew | 12 pins | 34 pins | none |
+| routing markers, lvs shorts, drc | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 |
+| insertion at SS (`clk_core`, `clk_cfg`), `clk_core` skew | 350.1, 387.0, 85.1 ps | trunk report passes (figures not kept) | 338.9, 385.4, 71.5 ps |
 
-Run 32 misses setup on the enables of the frontier's one-hot group
-register, the slew limit on scan inputs and four scoreboard gates, the
-port skew of the `clk_cfg` divider (clocked early from a tap of its own
-so that `clk_cfg` meets its insertion limit), the `clk_core` skew limit
-by 5.1 ps and its insertion limit by 0.1 ps (see
-[runs/signoff_run.rst](runs/signoff_run.rst),
-[runs/routing.rst](runs/routing.rst) and signoff/pending).
+Run 35's setup margin at SS is thin: the third round's final database
+had +16.0 ps before the fourth round's 861 slew buffers (see
+[runs/signoff_run.rst](runs/signoff_run.rst) and
+[runs/runs.rst](runs/runs.rst)).
 
 ## Targets
 
@@ -54,41 +56,43 @@ final database and GDS with the flow of a2fe660. Run 31 took the RTL of
 9d526ff on a clone of f2533b3, in an empty build folder given only that
 RTL's synthesis, to a final database and GDS from the ECO's second round,
 and run 32 took run 31's folder through a third round with the flow of
-8c541a9.
+8c541a9. Run 35 took the RTL of 7fba973 from a clean clone to a final
+database and GDS from the hold patch on the fourth round, with the flow
+of a95f851 from the second round's last routing attempt on.
 Final figures are on parasitics extracted with the kit's rules; the
 flow's own timing reports load both corners in one session, while
 sign-off times one corner a session. CI figures are from `.ci/run` on a
-clean checkout of commit 8c541a9 with an empty HOME (6 passed, 0 failed,
-11 minutes). The SRAM views are typical only, so every figure that
+clean checkout of commit a95f851 with an empty HOME (6 passed, 0 failed,
+6 minutes). The SRAM views are typical only, so every figure that
 passes through a macro is an estimate.
 
 | target | required | measured | source | state |
 |---|---|---|---|---|
-| clk_core | 900 MHz, setup at SS with 5% OCV and 33 ps | run 25: sign-off -109.3 ps at SS on 49 endpoints, on the readout-to-scoreboard lookup. Run 31: +63.2 ps placed, +42.1 ps after the tree's repair, -11.9 ps at global route before repair and +26.2 ps after, -52.1 ps extracted after the route, -141.1 ps after the first round and -7.4 ps on 8 endpoints after the second (sign-off the same, +175.8 ps at TT, +228.4 ps at FF). Run 32 (a third round): sign-off -10.3 ps at SS on 19 endpoints, into the frontier's one-hot group register Run 34 (RTL of 217f3e3, final from the second round): +5.6 ps in the final stage's extracted report, and no setup miss at any corner in sign-off | runs 25, 31, 32, 34 | met in run 34 |
-| clk_cfg | 450 MHz, divided on the block, timed both ways | setup +505.4 ps (run 25), +311.5 ps (run 31) extracted | runs 25, 31 | setup met in the flow's report and in sign-off |
-| clk_pix | 350 MHz, asynchronous | +858.2 ps (run 25), +874.5 ps (run 31) extracted | runs 25, 31 | met |
-| scan_clk | 100 MHz, shift only | sign-off's shift mode: setup +7,012.6 ps at SS (run 31); hold in the next row | run 31 | met |
-| hold at SS and FF, 10 ps | no negative slack | run 25 sign-off: shift -13.7 ps at FF on 19, from `scan_in`. Runs 31 and 32 sign-off: no miss in either mode at any corner; run 32's worst func +32.1, +17.8 and +8.3 ps at SS, TT and FF, shift +22.2, +17.8 and +8.1 ps | runs 25, 31, 32 | met |
-| insertion delay | 350 ps clk_core and clk_pix, 420 ps clk_cfg | run 25 at SS: 447.7, 137.4, 390.0 ps. Run 31 at SS: 349.7, 135.2, 387.0 ps; run 32 at SS: 350.1, 135.2, 387.0 ps; at FF: 244.8, 86.4, 258.0 ps in both | runs 25, 31, 32, `make trunk-report TRUNK_STAGE=final` | clk_core open by 0.1 ps at SS in run 32 (met in run 31) |
-| skew per domain, regions included | 80 ps | run 25 at SS: 160.7, 6.7, 14.5 ps. Run 32 at SS: 85.1, 5.2, 16.4 ps (clk_core, clk_pix, clk_cfg), set by the readout region; at FF: 62.8, 5.3, 15.5 ps (run 31: 84.9 ps at SS) | runs 25, 31, 32, `make trunk-report TRUNK_STAGE=final` | clk_core open at SS by 5.1 ps |
+| clk_core | 900 MHz, setup at SS with 5% OCV and 33 ps | run 25: sign-off -109.3 ps at SS on 49 endpoints. Run 32: sign-off -10.3 ps at SS on 19 endpoints, into the frontier's one-hot group register. Run 34: no setup miss in sign-off. Run 35: +63.2 ps placed, +29.1 ps on the routed estimate, -71.2 ps extracted before the ECO, +9.6 ps after the second round, +16.0 ps in the final stage's report after the third and +6.1 ps after the fourth and the hold patch; sign-off +1.6, +154.1 and +227.8 ps at SS, TT and FF | runs 25, 32, 34, 35 | met in run 35 |
+| clk_cfg | 450 MHz, divided on the block, timed both ways | setup +505.4 ps (run 25), +311.5 ps (run 31), +333.5 ps (run 35) extracted | runs 25, 31, 35 | setup met in the flow's report and in sign-off |
+| clk_pix | 350 MHz, asynchronous | +858.2 ps (run 25), +874.5 ps (run 31), +829.7 ps (run 35) extracted | runs 25, 31, 35 | met |
+| scan_clk | 100 MHz, shift only | sign-off's shift mode: setup +7,012.6 ps at SS (run 31), +7,036.6 ps (run 35); hold in the next row | runs 31, 35 | met |
+| hold at SS and FF, 10 ps | no negative slack | run 25 sign-off: shift -13.7 ps at FF on 19, from `scan_in`. Run 32: no miss. Run 34: -1.1 ps at FF on one scan input. Run 35 sign-off: no miss; func +32.9, +17.7 and +3.7 ps at SS, TT and FF, shift +14.6, +17.7 and +3.7 ps | runs 25, 32, 34, 35 | met in run 35 |
+| insertion delay | 350 ps clk_core and clk_pix, 420 ps clk_cfg | run 25 at SS: 447.7, 137.4, 390.0 ps. Run 32 at SS: 350.1, 135.2, 387.0 ps. Run 35 at SS: 338.9, 134.6, 385.4 ps; at FF 232.1, 85.4, 259.7 ps | runs 25, 32, 35, `make trunk-report TRUNK_STAGE=final` | met in run 35 |
+| skew per domain, regions included | 80 ps | run 25 at SS: 160.7, 6.7, 14.5 ps. Run 32 at SS: 85.1, 5.2, 16.4 ps (clk_core, clk_pix, clk_cfg). Run 35 at SS: 71.5, 3.9, 19.6 ps, at FF 49.5, 3.7, 18.3 ps | runs 25, 32, 35, `make trunk-report TRUNK_STAGE=final` | met in run 35 |
 | port budgets | AXI 555 ps, egress 1.14 ns, AXI4-Lite 1.0 ns | in the SDC by `at_mean_arrival` | CI | see runs/signoff_run.rst |
-| SLVT share | at most 35% of cells | 22.5% of run 32's final cells (11,609 of 51,542); run 25: 21.9% | `scripts/clock_report.tcl`, runs 25, 32 | met |
-| gated clk_core flops | at least 90% | 95.0% (6,254 of 6,582, runs 31 and 32; run 25: 6,174 of 6,502) | `scripts/clock_report.tcl`, runs 25, 31, 32 | met |
+| SLVT share | at most 35% of cells | 22.3% of run 35's final cells (11,750 of 52,607); run 32: 22.5%; run 25: 21.9% | `scripts/clock_report.tcl`, runs 25, 32, 35 | met |
+| gated clk_core flops | at least 90% | 95.0% (6,254 of 6,582, runs 31, 32 and 35; run 25: 6,174 of 6,502) | `scripts/clock_report.tcl`, runs 25, 31, 32, 35 | met |
 | outline | about 1.6:1, long side south, 54% | 234.36 x 146.88 um, 1.596, 54.0% on the RTL of 9d526ff (234.36 x 147.96 um on a0b36e9, 235.44 x 146.88 um at the freeze) | CI floorplan check | met |
-| routing layers | M1 to M7 | signals on M2 to M7, grid to M7; global route overflow 0. Run 25: 4,846 router markers, 800 in sign-off's tiles, 136 lvs shorts, 56 drc violations. Runs 31 and 32: 0 router markers, none in sign-off's tiles, no lvs short or open, 0 drc violations on the 72 windows that sign-off draws | runs 25, 31, 32 | met |
-| static IR drop | at most 3% per rail | 2.47% at 103.6 mW (run 25), 1.94% (13.6 mV) at 103.7 mW (runs 31 and 32), fed over the M7 pins | sign-off's ir | met |
+| routing layers | M1 to M7 | signals on M2 to M7, grid to M7; global route overflow 0. Run 25: 4,846 router markers, 800 in sign-off's tiles, 136 lvs shorts, 56 drc violations. Runs 31, 32 and 35: 0 router markers, none in sign-off's tiles, no lvs short or open, 0 drc violations on the windows that sign-off draws | runs 25, 31, 32, 35 | met |
+| static IR drop | at most 3% per rail | 2.47% at 103.6 mW (run 25), 1.94% (13.6 mV) at 103.7 mW (runs 31 and 32), 2.06% (14.4 mV) at 103.7 mW (run 35), fed over the M7 pins | sign-off's ir | met |
 | egress rate | 2 pixels per pixel clock | 2.000 | bench `test=workload` | met |
 | issue rate | one burst per 4 core cycles | 4.000 cycles per burst | bench `test=issue` | met |
-| size | about 50,000 placed instances | 50,930 placed cells at 4x2, the size nearest the estimate, on the RTL of 9d526ff (51,655 on a0b36e9, 51,043 at the freeze); 52,908 in run 25's and 51,708 in run 32's final database by sign-off's count | CI, runs 25, 32 | 1.9% over the estimate at placement |
-| scan shift | every chain shifts | 16 chains pass on the placed database (CI) and on the final databases of runs 25, 29, 31 and 32 | `make scan-sim` | met |
+| size | about 50,000 placed instances | 50,930 placed cells at 4x2, the size nearest the estimate, on the RTL of 9d526ff (51,655 on a0b36e9, 51,043 at the freeze); 52,908 in run 25's, 51,708 in run 32's and 52,773 in run 35's final database by sign-off's count | CI, runs 25, 32, 35 | 1.9% over the estimate at placement |
+| scan shift | every chain shifts | 16 chains pass on the placed database (CI) and on the final databases of runs 25, 29, 31, 32 and 35 (1,220 shift cycles) | `make scan-sim` | met |
 | reset | no control output unknown after reset | 600 core cycles checked | `make fourstate`, CI | met on the synthesized netlist |
-| hand-off | GDS, netlist, SDC, pin order, trunk report | GDS, netlist and SPEF by `make final`; Liberty at SS and FF (one session a corner, from the SDC without the board's driving cell), abstract LEF, netlist, SPEF and the SDC of both modes, written by `make views` from the final database; the trunk report | runs 25, 29 and 32 | built |
+| hand-off | GDS, netlist, SDC, pin order, trunk report | GDS, netlist and SPEF by `make final`; Liberty at SS and FF (one session a corner, from the SDC without the board's driving cell), abstract LEF, netlist, SPEF and the SDC of both modes, written by `make views` from the final database; the trunk report | runs 25, 29, 32 and 35 | built |
 
 The testbench passes all twelve runs. Sign-off's coverage check gives
 99.9% of lines and 99.4% of branches, and the mutation check catches 27
 of 30 mutants (one set aside by its rule) and 20 of 20 in control logic
-(one more proved equivalent), on the RTL of 217f3e3 with the bench of 6c1381b (`signoff run --only
-lock,design,bench,coverage,mutants`, and run 34's whole sign-off). The survivors change no output
+(one more proved equivalent), on the RTL of 7fba973 with the bench of 6c1381b (`signoff run --only
+lock,design,bench,coverage,mutants,gatesim`, and run 35's whole sign-off; the same on 217f3e3 in run 34's). The survivors change no output
 that a test can see:
 
 | mutant | change | why no run sees it |
@@ -139,15 +143,27 @@ RTL changes of runs/rtl_changes.rst.
 Sign-off's equivalence proofs of the survivors did not finish within its
 time limit, so none is set aside as proved.
 
+Run 35's whole sign-off (RTL of 7fba973, final database from the hold
+patch, `signoff run -j 10` on the main checkout, 12 minutes) gives
+SIGNOFF PASS: 29 passed, no pending row; frozen, antenna, rebuilt,
+levels and faults have nothing to judge. An earlier `--record` run in
+the run's clone, which wrote runs/signoff.csv, passed the same 27 checks
+with lock and record not applicable there.
+Setup +1.6 ps at SS, hold +3.7 ps at FF, no slew or capacitance miss,
+gatesim 24 of 24, 103.7 mW, 2.06% drop. The `clk_cfg` divider is listed
+under `[[timing.offset]]` in the sign-off configuration: it is clocked
+from a tap ahead of the regional trees so that `clk_cfg` meets its
+insertion limit, and `cfg_phase` is a gate on it, so it is not held to
+the port registers' mean arrival. Details in
+[runs/signoff_run.rst](runs/signoff_run.rst) and
+[runs/signoff_r35.txt](runs/signoff_r35.txt).
+
 Run 34's whole sign-off (RTL of 217f3e3, `make signoff-full`, -j 10,
-12 minutes) gives SIGNOFF FAIL: 24 passed; gatesim failed, since
-`cfg_phase`'s register (RTL change 6) has no reset and the bench fails
-from all ones (runs/rtl_changes.rst, a listed miss with its fix not yet
-made); clocks failed only on its stale pending row, every clock item
-passing; open: slack (hold -1.1 ps at FF on one scan input, no setup
-miss) and electrical (slew on 34 pins at SS, worst 0.459 ns on
-scoreboard gate inputs). The signoff/pending rows still give run 32's
-figures. Details in [runs/runs.rst](runs/runs.rst).
+12 minutes) gave SIGNOFF FAIL: 24 passed; gatesim failed, since
+`cfg_phase`'s register (RTL change 6, since withdrawn) started apart
+from the divider from all ones; clocks failed only on its stale pending
+row; open: slack (hold -1.1 ps at FF on one scan input) and electrical
+(slew on 34 pins at SS, worst 0.459 ns on scoreboard gate inputs).
 
 Run 32's whole sign-off (`signoff run signoff/hydrus_rpf.toml -j 10
 --record`, 25 minutes on 15 cores) passes lock, design, bench, coverage,
@@ -194,9 +210,9 @@ repository. The ASAP7 platform is taken from `$FLOW_HOME/platforms/asap7`.
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the CI test: `make ci` |
-| `make ci` | sign-off's lock, design, bench, coverage and mutants checks, beside synthesis, floorplan and placement with sign-off's early checks, the floorplan and scan target check, the gated-flop and SLVT check, the four-state and scan shift simulations and the reference model's self-test; it ends with a line of passed and failed steps (11 minutes on a clean checkout of 8c541a9 with an empty HOME; 6 passed, 0 failed) |
+| `make ci` | sign-off's lock, design, bench, coverage and mutants checks, beside synthesis, floorplan and placement with sign-off's early checks, the floorplan and scan target check, the gated-flop and SLVT check, the four-state and scan shift simulations and the reference model's self-test; it ends with a line of passed and failed steps (6 minutes on a clean checkout of a95f851 with an empty HOME; 6 passed, 0 failed) |
 | `make resize tree scan-clock cts groute route final gds views trunk-report` | the back end after placement, from flow/backend.mk; `ROUTE_WNS_LIMIT` and `ROUTE_END_ITER` bound detailed routing |
-| `make eco`, `make eco2`, `make eco3`, `make final` | the timing ECO in three rounds, each on the extracted parasitics of the database before it: the first on the routed database (functional repair, shift-mode hold, then every net routed again, in `ECO_END_ITER` + 1 passes; `ECO_WIRES=changed` routes only the changed nets), the second on the first's (the same repairs, then functional hold at the fast corner alone, the changed nets routed along new incremental guides with every other wire kept, and the trunk on its legal rule, in `ECO2_END_ITER` + 1 passes), the third as the second on the second's, with the trunk's rule kept; then the final database from the third round (`FINAL_FROM=eco2` or `eco` takes an earlier round's, `FINAL_FROM=route` the routed database as it is) |
+| `make eco`, `make eco2`, `make eco3`, `make eco4`, `make eco5`, `make final` | the timing ECO in four rounds, each on the extracted parasitics of the database before it, and a hold patch: the first on the routed database (functional repair, shift-mode hold, then every net routed again, in `ECO_END_ITER` + 1 passes; `ECO_WIRES=changed` routes only the changed nets), the second on the first's (the same repairs, then functional hold at the fast corner alone, the changed nets routed along new incremental guides with every other wire kept, every net along its stored guide from a second attempt on, and the trunk on its legal rule, in `ECO2_END_ITER` + 1 passes), the third as the second on the second's, with the trunk's rule kept, the fourth as the third with a last slew repair at `ECO4_SLEW_MARGIN` percent (20) under the limits; the hold patch repairs functional hold at the fast corner alone; then the final database from the hold patch (`FINAL_FROM=eco4`, `eco3`, `eco2` or `eco` takes an earlier round's, `FINAL_FROM=route` the routed database as it is) |
 | `make image`, `make image-final` | the pictures of the placed and the final block in runs/ |
 | `make signoff` | the whole flow to GDS and the views, `signoff run`, the trunk report, the floorplan check, both simulations on the final netlist and database, and the gated-flop and SLVT check |
 | `make fourstate`, `make scan-sim` | the four-state reset simulation and the scan shift simulation; `make fourstate-fails` and `make scan-sim-fails` show each failing on a bad input |
