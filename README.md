@@ -62,8 +62,8 @@ of a95f851 from the second round's last routing attempt on.
 Final figures are on parasitics extracted with the kit's rules; the
 flow's own timing reports load both corners in one session, while
 sign-off times one corner a session. CI figures are from `.ci/run` on a
-clean checkout of commit a95f851 with an empty HOME (6 passed, 0 failed,
-6 minutes). The SRAM views are typical only, so every figure that
+clean checkout of commit dcbc595 with an empty HOME (6 passed, 0 failed,
+7 minutes). The SRAM views are typical only, so every figure that
 passes through a macro is an estimate.
 
 | target | required | measured | source | state |
@@ -210,7 +210,7 @@ repository. The ASAP7 platform is taken from `$FLOW_HOME/platforms/asap7`.
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the CI test: `make ci` |
-| `make ci` | sign-off's lock, design, bench, coverage and mutants checks, beside synthesis, floorplan and placement with sign-off's early checks, the floorplan and scan target check, the gated-flop and SLVT check, the four-state and scan shift simulations and the reference model's self-test; it ends with a line of passed and failed steps (6 minutes on a clean checkout of a95f851 with an empty HOME; 6 passed, 0 failed) |
+| `make ci` | sign-off's lock, design, bench, coverage and mutants checks, beside synthesis, floorplan and placement with sign-off's early checks, the floorplan and scan target check, the gated-flop and SLVT check, the four-state and scan shift simulations and the reference model's self-test; it ends with a line of passed and failed steps (7 minutes on a clean checkout of dcbc595 with an empty HOME; 6 passed, 0 failed) |
 | `make resize tree scan-clock cts groute route final gds views trunk-report` | the back end after placement, from flow/backend.mk; `ROUTE_WNS_LIMIT` and `ROUTE_END_ITER` bound detailed routing |
 | `make eco`, `make eco2`, `make eco3`, `make eco4`, `make eco5`, `make final` | the timing ECO in four rounds, each on the extracted parasitics of the database before it, and a hold patch: the first on the routed database (functional repair, shift-mode hold, then every net routed again, in `ECO_END_ITER` + 1 passes; `ECO_WIRES=changed` routes only the changed nets), the second on the first's (the same repairs, then functional hold at the fast corner alone, the changed nets routed along new incremental guides with every other wire kept, every net along its stored guide from a second attempt on, and the trunk on its legal rule, in `ECO2_END_ITER` + 1 passes), the third as the second on the second's, with the trunk's rule kept, the fourth as the third with a last slew repair at `ECO4_SLEW_MARGIN` percent (20) under the limits; the hold patch repairs functional hold at the fast corner alone; then the final database from the hold patch (`FINAL_FROM=eco4`, `eco3`, `eco2` or `eco` takes an earlier round's, `FINAL_FROM=route` the routed database as it is) |
 | `make image`, `make image-final` | the pictures of the placed and the final block in runs/ |
