@@ -67,3 +67,14 @@ min = 2.0
 [[goal]]
 figure = "bench_issue_cycles_per_burst"
 max = 4.0
+
+# outline at RTL freeze (0e64094): 235.44 x 146.88 um at 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 34600.0
+
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 1.55
+max = 1.65
