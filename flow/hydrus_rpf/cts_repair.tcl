@@ -10,7 +10,7 @@ set_routing_layers -signal [join $routing_layers -] -clock [join $clock_routing_
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 report_clock_slack $report_dir/tree_slack.txt
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 
 repair_timing -setup -setup_margin 10 -max_passes 40 -skip_last_gasp
 

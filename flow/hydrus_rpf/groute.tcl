@@ -38,7 +38,7 @@ require {$overflow == 0} "global routing left an overflow of $overflow"
 estimate_parasitics -global_routing
 report_clock_slack $report_dir/groute_slack_before.txt
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 repair_timing -setup -setup_margin 10 -max_passes 40 -skip_last_gasp
 # with both corners in one session, clk_cfg takes the slow corner's latency up to its divider at the fast corner
 # too, so hold into clk_cfg registers reads about 200 ps worse than with the fast corner alone; those endpoints are

@@ -56,7 +56,7 @@ set cfg_input [[[[ord::get_db_block] findInst u_clk_ctrl.u_cfg_buf] findITerm A]
 foreach net [list $divider_output $cfg_input] { $net setDoNotTouch 1 }
 set start [clock seconds]
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 stage_time repair_design $start
 
 set start [clock seconds]

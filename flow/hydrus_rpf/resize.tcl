@@ -13,7 +13,7 @@ estimate_parasitics -placement
 # analysis is lifted for one repair with a fanout limit, then the SDC is read again
 unset_case_analysis [get_ports scan_en]
 set_max_fanout 32 [current_design]
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 read_constraints $::env(SDC)
 set_dont_use $dont_use_cells
 stage_time resize_design $start

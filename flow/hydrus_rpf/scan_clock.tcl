@@ -15,7 +15,7 @@ read_kit
 read_db $build_dir/tree.odb
 set ::clock_tree_built 1
 read_constraints $::env(SHIFT_SDC)
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+set_calibrated_rc
 set_routing_layers -signal [join $routing_layers -] -clock [join $clock_routing_layers -]
 set_wire_rc -clock -layer M5
 
@@ -52,7 +52,7 @@ foreach {domain mux_name} $muxes {
   [dict get $mux_pins $mux_name] connect $feed
   dict set feeds $domain $feed
 }
-create_ndr -name scan_clock_trunk -spacing {M4:M7 *2} -width {M4:M7 *2}
+create_ndr -name scan_clock_trunk -spacing {M4:M7 *2} -width {M4:M5 *1 M6:M7 *3}
 foreach net [$block getNets] {
   if {[regexp {^scan_clk_(root|.*_repeater_\d+|core|cfg|pix)_net$} [$net getName]]} {
     assign_ndr -ndr scan_clock_trunk -net [$net getName]

@@ -20,3 +20,7 @@ set clock_regions {
   rb {net clk_core_rb modules {hydrus_rob_banks}}
   ro {net clk_core_ro modules {hydrus_readout hydrus_egress_fifo}}
 }
+
+# slew and capacitance are repaired to this many percent under their limits at every stage before routing, on the
+# calibrated wire RC, so that the routed rounds have little left (run 35's last round added 861 slew buffers)
+set slew_margin 20

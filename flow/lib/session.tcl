@@ -1,4 +1,5 @@
 source [file dirname [info script]]/libs.tcl
+source [file dirname [info script]]/wire_rc.tcl
 source [file dirname [info script]]/hierarchy.tcl
 
 set build_dir $::env(BUILD)
@@ -34,7 +35,7 @@ proc open_stage {stage} {
   read_kit
   read_db $build_dir/$stage.odb
   read_constraints $::env(SDC)
-  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  set_calibrated_rc
   set_dont_use $dont_use_cells
 }
 
