@@ -20,7 +20,7 @@ SHIFT_SDC := constraints/$(DESIGN)_shift.sdc
 
 export BUILD THREADS
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
-SESSION := flow/lib/session.tcl flow/lib/libs.tcl flow/lib/hierarchy.tcl $(BLOCK)/setup.tcl
+SESSION := flow/lib/session.tcl flow/lib/libs.tcl flow/lib/wire_rc.tcl flow/lib/hierarchy.tcl $(BLOCK)/setup.tcl
 
 NETLIST := $(BUILD)/synth/$(DESIGN).v
 FLOORPLAN := $(BUILD)/floorplan.odb
@@ -90,14 +90,21 @@ ci-flow: early check-floorplan
 ci:
 	scripts/ci.sh
 
-# the whole sign-off of the final layout
+# the whole sign-off of the final layout: every step runs, each prints its verdict, and the target fails at the end
+# if any failed
+SIGNOFF_JOBS ?= 8
 signoff:
 	$(MAKE) final views
-	signoff run signoff/$(DESIGN).toml
-	$(MAKE) trunk-report TRUNK_STAGE=final
-	$(MAKE) check-floorplan fourstate
-	$(MAKE) scan-sim SCAN_ODB=$(BUILD)/final.odb
-	CHECK_ODB=$(BUILD)/final.odb $(OPENROAD) scripts/clock_report.tcl
+	@failed=""; \
+	step() { local name=$$1; shift; if "$$@"; then echo "signoff step $$name: PASS"; else echo "signoff step $$name: FAIL"; failed="$$failed $$name"; fi; }; \
+	step signoff signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS); \
+	step trunk-report $(MAKE) trunk-report TRUNK_STAGE=final; \
+	step check-floorplan $(MAKE) check-floorplan; \
+	step fourstate $(MAKE) fourstate; \
+	step scan-sim $(MAKE) scan-sim SCAN_ODB=$(BUILD)/final.odb; \
+	step clock-report env CHECK_ODB=$(BUILD)/final.odb $(OPENROAD) scripts/clock_report.tcl; \
+	if [ -n "$$failed" ]; then echo "signoff steps failed:$$failed"; exit 1; fi; \
+	echo "signoff steps: all passed"
 
 # reference model and Murphi models
 model:

@@ -1,17 +1,12 @@
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/../lib/session.tcl
 source [file dirname [info script]]/../lib/report.tcl
-source [file dirname [info script]]/eco_state.tcl
+source [file dirname [info script]]/close_state.tcl
 set start [clock seconds]
 
-# Timing ECO, third session of a round with ECO_FAST_HOLD=1: functional hold at the fast corner alone, as sign-off
-# times it, one corner a session. With both corners in one session the fast corner is given the slow corner's
-# latency up to clk_cfg's divider, so hold into clk_cfg's registers reads about 100 ps worse than sign-off's (run 24,
-# second round: -107.5 ps on 24 endpoints with both corners, -11.1 ps on 5 with the fast corner alone), and the
-# functional session leaves clk_cfg's endpoints out. Other endpoints read differently too: the functional session
-# ended at +5.1 ps on clk_core with both corners, and the fast corner alone then showed -5.8 ps on 15 of them, from
-# m_axi_rdata into u_rpath's registers. Setup is not seen at the slow corner in this session; the round's last
-# report times it with both corners loaded.
+# functional hold at the fast corner alone, as sign-off times it. With both corners in one session the fast corner
+# takes the slow corner's latency up to clk_cfg's divider, and hold into clk_cfg's registers read about 100 ps worse
+# than sign-off's (run 24: -107.5 ps on 24 endpoints against -11.1 ps on 5 with the fast corner alone)
 set source $::env(ECO_SOURCE)
 set name $::env(ECO_NAME)
 set corners {ff}

@@ -4,14 +4,10 @@ source [file dirname [info script]]/../lib/report.tcl
 source [file dirname [info script]]/../lib/ports.tcl
 source [file dirname [info script]]/../lib/clock_tree.tcl
 source [file dirname [info script]]/../lib/clock_build.tcl
-source [file dirname [info script]]/eco_state.tcl
+source [file dirname [info script]]/close_state.tcl
 set start [clock seconds]
 
-# Timing ECO on a routed database, first of its sessions: functional repair, timed on parasitics extracted from
-# the routed wires. Cells are resized or buffered and placed legally, with unchanged cells held in place. The shift
-# mode's hold repair follows in eco_shift.tcl, functional hold at the fast corner alone in eco_fast.tcl (when
-# ECO_FAST_HOLD is 1), and eco_route.tcl routes the nets that they changed. ECO_SOURCE names the routed stage that a
-# round starts from (route, or an earlier round's database), ECO_NAME the round, which names its files.
+# functional repair of a closure round, timed on the extracted parasitics of the round's source
 set source $::env(ECO_SOURCE)
 set name $::env(ECO_NAME)
 set ::clock_tree_built 1
@@ -27,7 +23,7 @@ report_clock_slack $report_dir/${name}_slack_before.txt
 # database, and routes the nets that they touch again against the guides of every other net
 eco_incremental_start
 
-# the routed database's cells and nets, against which eco_route.tcl finds what changed
+# cells and nets before the round, against which close_route.tcl finds what changed
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 remove_fillers

@@ -1,17 +1,14 @@
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/../lib/session.tcl
 source [file dirname [info script]]/../lib/report.tcl
-source [file dirname [info script]]/eco_state.tcl
+source [file dirname [info script]]/close_state.tcl
 set start [clock seconds]
 
-# Timing ECO, last session of a round: routing after the repairs. With ECO_WIRES=changed, only the nets on every
-# new, resized or moved cell and every net whose pins changed lose their wires. The global router then routes those
-# nets alone, around the kept wires, which it counts as used tracks: in run 22 it routed 2,325 nets, and nets of
-# about 120 um came out at 510 um through the crowded scoreboard (setup -607.1 ps extracted, against -27.5 ps on
-# the estimate). With ECO_WIRES=all every signal net, the clock nets too, loses its wires and the whole block is
-# routed again from a fresh global route of every net, as in the route stage. With ECO_WIRES=incremental the repair
-# sessions have already given the changed nets new guides against every other net's (eco_state.tcl); the changed
-# nets lose their wires, and the detailed router routes them along those guides while every other wire stays.
+# routing after a round's repairs. With ECO_WIRES=all every signal net loses its wires and the block is routed again
+# from a fresh global route. With ECO_WIRES=incremental the repair sessions have already given the changed nets new
+# guides against every other net's (close_state.tcl), and only the changed nets lose their wires. Routing only the
+# changed nets around kept wires, with guides from a new global route in this session, sent nets of about 120 um
+# round 510 um detours (run 22: -607.1 ps extracted against -27.5 ps on the estimate), so that mode is gone.
 set source $::env(ECO_SOURCE)
 set name $::env(ECO_NAME)
 set ::clock_tree_built 1
@@ -49,25 +46,6 @@ proc destroy_wires {nets} {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   }
-}
-# ECO_TRUNK_NDR=1: the trunk's rules of double width (clock.tcl, scan_clock.tcl) break the deck's rule that M4 to M7
-# width may not be an even multiple of the minimum, and its M4 and M5 jogs its rule that those layers may not bend
-# (run 22's sign-off: 89 violations, most on the trunk around the scheduler's tap). The trunk nets get a rule of
-# triple width on M6 and M7, where they run, and of the minimum width on M4 and M5, with double spacing on all four,
-# and lose their wires; the router routes them again along their guides. Triple width has a third less resistance
-# on M6 and M7 than double, so the trunk's insertion delay falls a little; the repairs above did not see it.
-if {$::env(ECO_TRUNK_NDR)} {
-  create_ndr -name clock_trunk_odd -spacing {M4:M7 *2} -width {M4:M5 *1 M6:M7 *3}
-  set trunk_nets 0
-  foreach net [$block getNets] {
-    set rule [$net getNonDefaultRule]
-    if {$rule eq "NULL" || [$rule getName] ni {clock_trunk scan_clock_trunk}} continue
-    assign_ndr -ndr clock_trunk_odd -net [$net getName]
-    dict set nets [$net getName] $net
-    incr trunk_nets
-  }
-  require {$trunk_nets > 0} "eco: no trunk net carries the rule clock_trunk or scan_clock_trunk"
-  puts "eco: $trunk_nets trunk nets take the rule clock_trunk_odd"
 }
 set incremental [eco_incremental]
 if {$::env(ECO_WIRES) eq "all"} {

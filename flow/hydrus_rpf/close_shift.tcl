@@ -2,21 +2,19 @@ source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/../lib/session.tcl
 source [file dirname [info script]]/../lib/report.tcl
 source [file dirname [info script]]/../lib/timed_gates.tcl
-source [file dirname [info script]]/eco_state.tcl
+source [file dirname [info script]]/close_state.tcl
 set start [clock seconds]
 
-# Timing ECO, second session: hold in shift mode. There every register is clocked by scan_clk, so paths between
-# the functional domains and the scan paths between neighbours are timed for hold, which the functional repair
-# does not see (run 20: -51.7 ps on 210 endpoints at FF). Shift setup has about 7 ns to spare. With test_mode at 1
-# the clock gates' test enables are held at 1, so the kit's views are read with the gates' condition lifted
-# (timed_gates.tcl): with the stock views the registers behind every gate were untimed in shift mode.
+# hold in shift mode, where every register is clocked by scan_clk and paths between the functional domains are timed
+# (run 20: -51.7 ps on 210 endpoints at FF); the clock gates' views are read with their test-enable condition
+# lifted (timed_gates.tcl), since with the stock views every register behind a gate was untimed in shift mode
 set source $::env(ECO_SOURCE)
 set name $::env(ECO_NAME)
 set ::clock_tree_built 1
 read_kit_timed_gates
 read_db $build_dir/${name}_repair.odb
 read_constraints $::env(SHIFT_SDC)
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+set_calibrated_rc
 set_dont_use $dont_use_cells
 set_routing_layers -signal [join $routing_layers -] -clock [join $clock_routing_layers -]
 

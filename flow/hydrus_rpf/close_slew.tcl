@@ -1,16 +1,12 @@
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/../lib/session.tcl
 source [file dirname [info script]]/../lib/report.tcl
-source [file dirname [info script]]/eco_state.tcl
+source [file dirname [info script]]/close_state.tcl
 set start [clock seconds]
 
-# Timing ECO, fourth round only: a session after the fast corner's hold repair that repairs slew again with a
-# margin, on the round's extracted parasitics. The rounds' own repair_design times the nets that it changes on the
-# placer's estimate (0.173 fF/um along a Steiner tree), and their routed wires then come out longer: on run 35's
-# first round, the nets left over 320 ps at SS were buffers of the scoreboard driving ten pins across 140 um, with
-# 43 fF of extracted wire. The margin asks the estimate for ECO_SLEW_MARGIN percent less than the limit, so that the
-# routed nets of this last round keep under it. It writes its database over the fast session's, which the routing
-# session then reads.
+# slew and capacitance repaired with a margin on the round's extracted parasitics, after the hold sessions. The
+# repairs time the nets that they change on the placer's estimate, and routed wires come out longer, so the margin
+# keeps the rerouted nets under the limit (run 35's fourth round: 584 pins over at a 20% margin)
 set source $::env(ECO_SOURCE)
 set name $::env(ECO_NAME)
 set margin $::env(ECO_SLEW_MARGIN)

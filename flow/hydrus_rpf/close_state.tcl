@@ -99,10 +99,10 @@ proc changed_nets {file} {
 # ECO_WIRES=incremental: the global router reads the guides stored with the database, follows the cells and nets
 # that the session changes, and at its end routes those nets again against every other net's guides, which it
 # stores in their place (run 22 routed the changed nets in a new session instead, where the router counted the kept
-# wires as used tracks and sent nets of about 120 um round 510 um detours). The other modes route in eco_route.tcl.
+# wires as used tracks and sent nets of about 120 um round 510 um detours). The other mode routes in close_route.tcl.
 proc eco_incremental {} {
   set wires $::env(ECO_WIRES)
-  require {$wires in {all changed incremental}} "eco: ECO_WIRES is all, changed or incremental, not $wires"
+  require {$wires in {all incremental}} "eco: ECO_WIRES is all or incremental, not $wires"
   return [expr {$wires eq "incremental"}]
 }
 

@@ -1,0 +1,109 @@
+#!/usr/bin/env bash
+set -u -o pipefail
+cd "$(dirname "$0")/../.."
+
+block=flow/hydrus_rpf
+logs=$BUILD/logs
+reports=$BUILD/reports
+table=$reports/close_rounds.txt
+
+session() {
+    local log=$1
+    shift
+    local script=${@: -1}
+    local vars=("${@:1:$#-1}")
+    if ! env "${vars[@]}" $PIN openroad -no_init -no_splash -threads "$THREADS" -exit "$script" > "$logs/$log.log" 2>&1; then
+        tail -20 "$logs/$log.log"
+        echo "close: session $log failed"
+        exit 1
+    fi
+}
+
+figure() {
+    awk -v key="$2" '$1 == key { print $2 }' "$1"
+}
+
+# the three judging sessions run side by side; each reads its own corner alone
+judge() {
+    local stage=$1 pids=() spec
+    for spec in "func ss" "func ff" "shift ff"; do
+        set -- $spec
+        session "judge_${stage}_$1_$2" JUDGE_STAGE="$stage" JUDGE_MODE="$1" JUDGE_CORNER="$2" SDC="$SDC" SHIFT_SDC="$SHIFT_SDC" \
+            $block/close_judge.tcl &
+        pids+=($!)
+    done
+    for pid in "${pids[@]}"; do
+        wait "$pid" || { echo "close: judging $stage failed"; exit 1; }
+    done
+    setup=$(figure "$reports/${stage}_judge_func_ss.txt" func_setup_ps)
+    hold=$(figure "$reports/${stage}_judge_func_ff.txt" func_hold_ps)
+    shift_hold=$(figure "$reports/${stage}_judge_shift_ff.txt" shift_hold_ps)
+    slew=$(figure "$reports/${stage}_judge_func_ss.txt" max_slew_pins)
+    cap=$(figure "$reports/${stage}_judge_func_ss.txt" max_capacitance_pins)
+    for value in "$setup" "$hold" "$shift_hold" "$slew" "$cap"; do
+        [[ $value =~ ^-?[0-9]+(\.[0-9]+)?$ ]] || { echo "close: judging $stage gave no figure"; exit 1; }
+    done
+    printf '%-8s %10s %10s %10s %6s %6s\n' "$stage" "$setup" "$hold" "$shift_hold" "$slew" "$cap" | tee -a "$table"
+}
+
+# the worst of setup and both holds, and the pins over a limit
+deficit() {
+    awk -v a="$setup" -v b="$hold" -v c="$shift_hold" 'BEGIN { m = a; if (b < m) m = b; if (c < m) m = c; printf "%.1f", m < 0 ? -m : 0 }'
+}
+
+extract() {
+    session "extract_$1" EXTRACT_STAGE="$1" $block/extract.tcl
+}
+
+round_ok() {
+    [ "$(deficit)" = "0.0" ] && [ "$slew" -eq 0 ] && [ "$cap" -eq 0 ]
+}
+
+rm -f "$table" "$BUILD/closed.odb"
+printf '%-8s %10s %10s %10s %6s %6s\n' stage setup_ss hold_ff shift_ff slew cap > "$table"
+extract route
+judge route
+previous_deficit=$(deficit)
+previous_pins=$((slew + cap))
+
+source=route
+for round in $(seq 1 "$CLOSE_ROUNDS"); do
+    name=close$round
+    if [ "$round" -eq 1 ]; then wires=all; passes=$CLOSE_FIRST_END_ITER; else wires=incremental; passes=$CLOSE_END_ITER; fi
+    common=(ECO_SOURCE="$source" ECO_NAME="$name" ECO_WIRES="$wires" SDC="$SDC")
+    session "$name" "${common[@]}" $block/close_repair.tcl
+    session "${name}_shift" "${common[@]}" SHIFT_SDC="$SHIFT_SDC" $block/close_shift.tcl
+    session "${name}_fast" "${common[@]}" $block/close_fast.tcl
+    session "${name}_slew" "${common[@]}" ECO_SLEW_MARGIN="$CLOSE_SLEW_MARGIN" $block/close_slew.tcl
+
+    # a pin without an access point ends the routing session with code 3, and it starts again
+    rm -f "$reports/${name}_access_pins.txt"
+    for attempt in 1 2 3; do
+        env "${common[@]}" ECO_FAST_HOLD=1 ECO_END_ITER="$passes" ECO_ATTEMPT=$attempt $PIN \
+            openroad -no_init -no_splash -threads "$THREADS" -exit $block/close_route.tcl > "$logs/${name}_route.log" 2>&1
+        status=$?
+        [ $status -eq 3 ] || break
+        cp "$logs/${name}_route.log" "$logs/${name}_route_attempt$attempt.log"
+    done
+    [ $status -eq 0 ] || { tail -20 "$logs/${name}_route.log"; echo "close: routing of $name failed"; exit 1; }
+    cat "$reports/${name}_violations.txt"
+
+    extract "$name"
+    judge "$name"
+    if round_ok; then
+        cp "$BUILD/$name.odb" "$BUILD/closed.odb"
+        echo "close: met after round $round ($name)"
+        exit 0
+    fi
+    current_deficit=$(deficit)
+    current_pins=$((slew + cap))
+    if awk -v a="$current_deficit" -v b="$previous_deficit" 'BEGIN { exit !(a >= b) }' && [ "$current_pins" -ge "$previous_pins" ]; then
+        echo "close: round $round gained nothing (worst miss $current_deficit ps, $current_pins pins over a limit)"
+        exit 1
+    fi
+    previous_deficit=$current_deficit
+    previous_pins=$current_pins
+    source=$name
+done
+echo "close: not met after $CLOSE_ROUNDS rounds"
+exit 1
