@@ -76,7 +76,8 @@
       "+test=commit",
       "+test=qos",
       "+test=latency",
-      "+test=powerup"
+      "+test=powerup",
+      "+test=frontier"
     ]
   },
   "spec": "doc/specification.rst",

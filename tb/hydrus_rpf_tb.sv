@@ -19,6 +19,9 @@ module hydrus_rpf_tb;
   localparam int QOS_MARGIN = 64;
   localparam int QOS_HISTORY = 24;
 
+  // overstatement of the buffered pixels that the frontier test accepts, in pixels
+  localparam int FRONTIER_OVERSTATEMENT_ALLOWED = 0;
+
   localparam logic [11:0] A_CTRL = 12'h000;
   localparam logic [11:0] A_STATUS = 12'h004;
   localparam logic [11:0] A_IRQ_STATUS = 12'h008;
@@ -188,6 +191,7 @@ module hydrus_rpf_tb;
   int          latency_min, latency_max, r_gap_pm, ar_ready_pm, ar_long_stall_pm, ar_stall_left;
   bit          r_interleave, ar_hold;
   int          beat_limit;
+  int          ar_grants;
   bit          request_busy [1024];
   logic [39:0] request_addr [1024];
   int          request_length [1024], request_beat [1024], request_tile [1024], request_frame [1024];
@@ -230,6 +234,12 @@ module hydrus_rpf_tb;
   int          qos_exact_high [QOS_HISTORY];
   bit          qos_blank [QOS_HISTORY];
   int          qos_exact_checked, qos_blank_checked;
+
+  // ARQOS against the buffered pixels seen at the ports
+  bit          frontier_judge;
+  int          frontier_upper [QOS_HISTORY], frontier_lower [QOS_HISTORY];
+  int          frontier_requests, frontier_urgent_checked, frontier_bound_checked, frontier_normal_checked;
+  int          frontier_errors, frontier_worst, frontier_worst_rotation;
 
   // egress checking
   int          pix_frame;
@@ -747,6 +757,7 @@ module hydrus_rpf_tb;
     r_interleave = 0;
     ar_hold = 0;
     beat_limit = 3;
+    ar_grants = -1;
     for (int i = 0; i < 1024; i++) request_busy[i] = 0;
     request_order.delete();
     pixel_outstanding = 0;
@@ -794,6 +805,14 @@ module hydrus_rpf_tb;
     ready_pairs = 0;
     qos_exact_checked = 0;
     qos_blank_checked = 0;
+    frontier_judge = 0;
+    frontier_requests = 0;
+    frontier_urgent_checked = 0;
+    frontier_bound_checked = 0;
+    frontier_normal_checked = 0;
+    frontier_errors = 0;
+    frontier_worst = 0;
+    frontier_worst_rotation = -1;
 
     pix_frame = -1;
     rise_pending = 0;
@@ -1073,6 +1092,7 @@ module hydrus_rpf_tb;
     if (core_cycle > frame_stop_at[f])
       fail($sformatf("request of frame %0d after the plane was stopped: id %h addr %h", f, m_axi_arid, m_axi_araddr));
     qos_check(f);
+    if (frontier_judge) frontier_check(f);
 
     if (!pixel) begin
       if (!entry_in_frame(f, m_axi_araddr))
@@ -1126,6 +1146,7 @@ module hydrus_rpf_tb;
   function automatic void accept_request();
     int id = int'(m_axi_arid);
     ar_handshakes++;
+    if (ar_grants > 0) ar_grants--;
     if (request_busy[id]) return;
     request_busy[id] = 1;
     request_addr[id] = m_axi_araddr;
@@ -1225,7 +1246,7 @@ module hydrus_rpf_tb;
 
   function automatic void qos_track();
     int f = ar_frame;
-    int credit, high, low, exact;
+    int credit, high, low, exact, held;
     if (f < 0 || ar_next >= 0 || pix_frame != f || !frame_running[f]) begin
       qos_fill = 0;
       return;
@@ -1256,6 +1277,16 @@ module hydrus_rpf_tb;
     qos_low[0] = low;
     qos_exact_high[0] = exact;
     qos_blank[0] = pix_vblank;
+
+    // the pair at the port sits in the output register, which the FIFO count leaves out. The lower bound lets the
+    // sum understate by one tile's span, for pairs between the readout position and the FIFO.
+    held = pix_valid === 1'b1 ? 2 : 0;
+    for (int i = QOS_HISTORY - 1; i > 0; i--) begin
+      frontier_upper[i] = frontier_upper[i - 1];
+      frontier_lower[i] = frontier_lower[i - 1];
+    end
+    frontier_upper[0] = high - held;
+    frontier_lower[0] = low - held - frame_tile_span[f];
     if (qos_fill < QOS_HISTORY) qos_fill++;
   endfunction
 
@@ -1299,6 +1330,41 @@ module hydrus_rpf_tb;
     end
   endfunction
 
+  // every request against the bound with no margin, and the allowed overstatement
+  function automatic void frontier_check(int f);
+    int upper = 0, lower = 32'h7fff_ffff;
+    int deadline = int'(frame_set[f].deadline);
+    frontier_requests++;
+    if (f != ar_frame || qos_fill < QOS_HISTORY || core_cycle < frame_rise[f] + 64) return;
+    for (int i = 0; i < QOS_HISTORY; i++) begin
+      if (frontier_upper[i] > upper) upper = frontier_upper[i];
+      if (frontier_lower[i] < lower) lower = frontier_lower[i];
+    end
+
+    if (upper + FRONTIER_OVERSTATEMENT_ALLOWED < deadline) begin
+      frontier_urgent_checked++;
+      if (upper + FRONTIER_OVERSTATEMENT_ALLOWED + 2 == deadline) frontier_bound_checked++;
+      if (m_axi_arqos !== frame_set[f].qos_urgent) begin
+        frontier_errors++;
+        if (deadline - upper > frontier_worst) begin
+          frontier_worst = deadline - upper;
+          frontier_worst_rotation = 90 * int'(frame_set[f].rotation);
+        end
+        fail({$sformatf("ARQOS %h, expected urgent %h with at most %0d pixels buffered (deadline %0d), ",
+                        m_axi_arqos, frame_set[f].qos_urgent, upper, deadline),
+              $sformatf("%0d degrees, frontier %0d tiles, %0d pairs sent: overstated by at least %0d pixels",
+                        90 * int'(frame_set[f].rotation), frontier, frame_sent[f], deadline - upper)});
+      end
+    end else if (lower >= deadline) begin
+      frontier_normal_checked++;
+      if (m_axi_arqos !== frame_set[f].qos_normal) begin
+        frontier_errors++;
+        fail($sformatf("ARQOS %h, expected normal %h with at least %0d pixels buffered (deadline %0d), %0d degrees",
+                       m_axi_arqos, frame_set[f].qos_normal, lower, deadline, 90 * int'(frame_set[f].rotation)));
+      end
+    end
+  endfunction
+
   // memory: AR acceptance pattern and R beats, one per cycle at most
 
   function automatic void memory_step();
@@ -1310,7 +1376,7 @@ module hydrus_rpf_tb;
       return;
     end
 
-    if (ar_hold) arready_next = 0;
+    if (ar_hold || ar_grants == 0) arready_next = 0;
     else if (ar_stall_left > 0) begin
       ar_stall_left--;
       arready_next = 0;
@@ -1989,6 +2055,19 @@ module hydrus_rpf_tb;
     if (quiet < 64) fail("time-out: reads still outstanding");
   endtask
 
+  // one AR handshake, after which arready stays low
+  task automatic grant_request();
+    int previous = ar_handshakes;
+    ar_grants = 1;
+    for (int i = 0; i < 2000 && ar_handshakes == previous; i++) @(posedge clk_core);
+    if (ar_handshakes == previous) fail("time-out: no AR request presented for a grant");
+  endtask
+
+  task automatic wait_landed();
+    for (int i = 0; i < 4000 && pixel_outstanding + entry_outstanding != 0; i++) @(posedge clk_core);
+    if (pixel_outstanding + entry_outstanding != 0) fail("time-out: reads still outstanding");
+  endtask
+
   function automatic void memory_speed(int low, int high, int gap, bit interleave, int ready_pm, int stall_pm);
     latency_min = low;
     latency_max = high;
@@ -2130,6 +2209,7 @@ module hydrus_rpf_tb;
       "qos": test_qos();
       "latency": test_latency();
       "powerup": test_powerup();
+      "frontier": test_frontier();
       default: fail($sformatf("bench error: unknown test %s", test_name));
     endcase
   endtask
@@ -2967,6 +3047,90 @@ module hydrus_rpf_tb;
     wait_idle();
     check_irq_status();
     check_irq_pin();
+  endtask
+
+  task automatic test_frontier();
+    int rotations [2] = '{1, 3};
+    plane_set_t s;
+    int f, edge_tiles, bound;
+    reset_all();
+    reg_write(A_IRQ_ENABLE, 32'h1);
+    frontier_judge = 1;
+    foreach (rotations[r])
+      for (int taken = 2; taken < 4; taken++) begin
+        int requests = frontier_requests;
+        int urgent = frontier_urgent_checked;
+        int at_bound = frontier_bound_checked;
+        int normal = frontier_normal_checked;
+        s = make_set(0, rotations[r], 0, 2, 32);
+        s.qos_normal = 4'h6;
+        s.qos_urgent = 4'hb;
+        s.vblank_credit = 16'd0;
+
+        // bound with the frontier three tiles into the second band and the egress stalled after the taken pairs.
+        // The sum moves in pairs, so a deadline one pair above the bound turns ARQOS normal on an overstatement
+        // of one pair.
+        frame_set[frames] = s;
+        frame_derive(frames);
+        edge_tiles = frame_band_tiles[frames] + 3;
+        bound = buffered_pixels(frames, taken, edge_tiles) - 2;
+        s.deadline = 16'(bound + FRONTIER_OVERSTATEMENT_ALLOWED + 2);
+        program_set(s);
+        reg_write(A_CTRL, 32'h3);
+        memory_speed(20, 20, 0, 0, 1000, 0);
+        ar_grants = 0;
+        ready_mode = READY_FORCED;
+        ready_force = 0;
+        start_frame(200.0, f);
+        for (int i = 0; i < 2000 && ar_frame != f; i++) @(posedge clk_core);
+
+        // fill the egress FIFO two tiles short of the bound
+        for (int i = 0; i < 64 && issue_count < edge_tiles - 2; i++) grant_request();
+        if (issue_count != edge_tiles - 2)
+          fail($sformatf("%0d pixel bursts issued, expected %0d", issue_count, edge_tiles - 2));
+        wait_landed();
+        wait_cycles(200);
+        for (int i = 0; i < taken; i++) begin
+          int previous = frame_sent[f];
+          repeat (4) @(posedge clk_pix);
+          ready_force = 1;
+          @(posedge clk_pix);
+          ready_force = 0;
+          @(posedge clk_pix);
+          if (frame_sent[f] != previous + 1) fail($sformatf("take %0d with the egress stalled found no pair", i));
+        end
+        wait_cycles(200);
+
+        // one request at a time, each presented with the tiles before it landed and settled
+        memory_speed(300, 300, 0, 0, 1000, 0);
+        for (int i = 0; i < 16 && frontier <= edge_tiles + 2; i++) begin
+          grant_request();
+          wait_landed();
+          wait_cycles(100);
+        end
+        if (frontier <= edge_tiles + 2)
+          fail($sformatf("frontier at %0d tiles, expected %0d", frontier, edge_tiles + 3));
+
+        ar_grants = -1;
+        memory_speed(20, 20, 0, 0, 1000, 0);
+        ready_mode = READY_HIGH;
+        wait_frame(f, 40000.0);
+        wait_idle();
+        $display("frontier: %0d degrees, %0d pairs taken, deadline %0d: %s", 90 * rotations[r], taken, s.deadline,
+                 $sformatf("%0d requests, urgent %0d (%0d at the bound), normal %0d", frontier_requests - requests,
+                           frontier_urgent_checked - urgent, frontier_bound_checked - at_bound,
+                           frontier_normal_checked - normal));
+        if (frontier_bound_checked == at_bound) fail("no request judged at the bound");
+        if (frontier_normal_checked == normal) fail("no request judged normal");
+      end
+    frontier_judge = 0;
+    if (frontier_worst > 0)
+      $display("frontier: largest overstatement seen %0d pixels at %0d degrees, %0d allowed, %0d errors",
+               frontier_worst, frontier_worst_rotation, FRONTIER_OVERSTATEMENT_ALLOWED, frontier_errors);
+    else
+      $display("frontier: no overstatement seen, %0d allowed, %0d errors", FRONTIER_OVERSTATEMENT_ALLOWED,
+               frontier_errors);
+    check_irq_status();
   endtask
 
 endmodule
