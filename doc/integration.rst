@@ -1,34 +1,294 @@
-Integration notes
-=================
+Hydrus-RPF integration
+======================
 
-Hydrus-RPF is delivered as one hard block, ``hydrus_rpf``, with its GDS,
-LEF, Liberty for the slow and fast corners, netlist, SPEF, the SDC of both
-modes and the pin order. The display controller places six copies, one
-per hardware plane.
+``hydrus_rpf`` is a hard block of the display controller, and six copies
+are placed, one per hardware plane. Each copy reads a tiled ARGB surface
+through its own AXI4 read master and sends two 40-bit pixels per pixel
+clock to the blender. Software programs it through an AXI4-Lite slave.
+The block is flat, uses M1 to M7 of ASAP7, and contains 22 SRAM macros.
+Its ports, registers and outcomes are given in the Hydrus-RPF interface
+document and its design in the Hydrus-RPF specification. Every figure
+below is from run 35 (RTL of 7fba973), whose final database passed
+sign-off with 29 checks, unless another run is named.
+
+Hand-off views
+--------------
+
+The views are written from the final database. Paths are relative to
+``build/hydrus_rpf``.
+
+=====================  ===================================  ==========================================  ================================
+view                   file                                 built by                                    run 35
+=====================  ===================================  ==========================================  ================================
+GDS                    ``final.gds``                        ``make final`` (``make gds`` alone)         built
+abstract LEF           ``views/hydrus_rpf.lef``             ``make views``                              built
+Liberty, SS, func      ``views/hydrus_rpf_ss.lib``          ``make views``                              built
+Liberty, FF, func      ``views/hydrus_rpf_ff.lib``          ``make views``                              built
+netlist                ``views/hydrus_rpf.v``               ``make views``                              built
+SPEF, SS and FF        ``views/hydrus_rpf_ss.spef``,        ``make views``, from the final stage's      built
+                       ``views/hydrus_rpf_ff.spef``         extraction
+SDC, func mode         ``views/hydrus_rpf_func_ss.sdc``,    ``make views``                              built
+                       ``views/hydrus_rpf_func_ff.sdc``
+SDC, shift mode        ``views/hydrus_rpf_shift_ss.sdc``    ``make views``                              built
+pin order              none                                 no target at this revision                  not written
+clock trunk report     ``reports/trunk_final_ss.txt``,      ``make trunk-report TRUNK_STAGE=final``     built, passes at SS and FF
+                       ``reports/trunk_final_ff.txt``
+=====================  ===================================  ==========================================  ================================
+
+Each view is written in its own OpenROAD session at one corner. A session
+that loads several corners gives a fast view the slow corner's
+clock-to-output times. The Liberty views model the functional mode only
+and come from the functional SDC without its board driving cell, because
+that cell would be counted into every arc. There is no TT view. The
+netlist leaves out filler and tap cells. In the written SDCs every port
+delay refers to the clock pin of one port register of its domain, which
+the sign-off procedure ``at_mean_arrival`` picks near the mean arrival
+(``u_sched.m_axi_arid[0]`` for ``clk_core`` and ``u_regs.frame_count[0]``
+for ``clk_cfg`` in run 35).
+
+Until a pin order file is written, the pin order is the port tables of
+the Hydrus-RPF interface document, and the pin positions are in the LEF.
+The text views (LEF, both Liberty files, both SDCs, the pin order and the
+trunk report) are to be committed in a folder ``views/`` of the
+repository, each marked as generated. That folder does not exist yet.
+GDS, netlist and SPEF are built and never committed.
+
+Placement in the display controller
+-----------------------------------
+
+=====================  =======================================================
+item                   value
+=====================  =======================================================
+outline                234.36 x 146.88 um (34,423 um2), origin at the
+                       south-west corner, long side south
+LEF class              ``BLOCK``, no symmetry statement
+orientation            built, extracted and signed off in R0 only
+routing layers         M1 to M7 inside the block
+obstruction            M1 to M7 from x 1.08 to 233.28 um over the whole
+                       height, so the parent routes over the block on M8
+                       and above
+signal pins            459, on M5, 0.024 um wide and 0.084 um deep, on the
+                       south and north edges
+rows                   start 1.08 um inside the outline (the core inset)
+=====================  =======================================================
+
+The west and east edges carry no pin. The pins on each edge are spread
+evenly over their span and placed on the M5 tracks, bit 0 of a bus first,
+west to east.
+
+======  ========================  ======================================================  =====  ==========
+edge    span (x, um)              pins, west to east                                      count  pitch (um)
+======  ========================  ======================================================  =====  ==========
+south   3.24 to 115.18            AXI4 read master in the NoC port's order                220    0.51
+south   115.18 to 119.18          ``clk_core`` (x 116.16), ``rst_core_n`` (x 118.18)      2      2.0
+south   119.18 to 231.12          pixel egress in the blender's order, then ``clk_pix``   87     1.29
+                                  (x 229.20) and ``rst_pix_n`` (x 230.45)
+north   3.24 to 231.12            AXI4-Lite slave and ``irq``, ``cfg_phase``,             150    1.52
+                                  ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``,
+                                  ``rst_cfg_n``, ``scan_clk`` (x 230.35)
+======  ========================  ======================================================  =====  ==========
+
+The block is designed with the NoC and the blender to the south and the
+configuration interconnect to the north. This project has set no halo
+for the parent. The parent must keep room to reach the pins on M5 outside
+the south and north edges, and the south edge is the denser one.
+
+Power
+~~~~~
+
+The supply pins are the block's M7 straps. The parent's grid must connect
+every strap, for example with M8 straps across them.
+
+=====  =====  ======  ==========  ==========  ===================  ==============
+pin    layer  straps  width (um)  pitch (um)  first strap, x (um)  extent, y (um)
+=====  =====  ======  ==========  ==========  ===================  ==============
+VSS    M7     23      0.544       10.8        3.808                1.071 to 145.809
+VDD    M7     23      0.544       10.8        4.544                1.071 to 145.809
+=====  =====  ======  ==========  ==========  ===================  ==============
+
+Inside the block the grid has rails on M1 and M2 along the rows and
+straps on M5 (5.4 um pitch), M6 and M7 (10.8 um pitch). The macros' M4
+supply bars reach a grid of M5 straps of their own.
+
+Sign-off's power check gives 103.7 mW in functional mode with the activity
+of the testbench's workload run, so the six copies take about 622 mW at
+that load. Its IR check gives a static drop of 2.06% (14.4 mV) with the
+supply held at the M7 pins, against a limit of 3% per rail. The drop that
+the parent's grid adds up to those pins comes on top of this figure.
 
 Clocks
 ------
 
-``clk_core`` must come from the SoC clock controller at 900 MHz at most and
-``clk_pix`` from the display PLL at 350 MHz at most. The two are
-asynchronous. ``clk_cfg`` is made inside the block by dividing ``clk_core``
-by two, so the AXI4-Lite interconnect that drives the block must run on a
-clock in phase with it. ``cfg_phase`` is high in the ``clk_core`` cycle
-that ends with a ``clk_cfg`` rising edge, and can be used to align the
-interconnect's own divider. ``scan_clk`` is used only in shift mode, with
-``test_mode`` high.
+========  ==================  ==========  ============================  ==============  ==============
+clock     entry               period      source                        SS (ps)         FF (ps)
+========  ==================  ==========  ============================  ==============  ==============
+clk_core  south, x 116.16 um  1.1111 ns   SoC clock controller,         267.4 to 338.9  182.6 to 232.1
+                                          900 MHz at most
+clk_cfg   none                2.2222 ns   ``clk_core`` divided by two   365.8 to 385.4  241.3 to 259.7
+                                          inside the block
+clk_pix   south, x 229.20 um  2.857 ns    display PLL, 350 MHz at most  130.7 to 134.6  81.7 to 85.4
+scan_clk  north, x 230.35 um  10 ns       tester, shift mode only       not reported    not reported
+========  ==================  ==========  ============================  ==============  ==============
+
+The SS and FF columns give the earliest and the latest arrival at the
+registers' clock pins, from the clock port, on the extracted parasitics
+of the final database. ``clk_cfg`` is measured from the ``clk_core`` pin.
+The latest arrival is the insertion delay that the parent balances
+against. The skew within a domain is 71.5 ps (``clk_core``), 19.6 ps
+(``clk_cfg``) and 3.9 ps (``clk_pix``) at SS, and 49.5, 18.3 and 3.7 ps
+at FF. The trunk report judges them against 350 ps of insertion for
+``clk_core`` and ``clk_pix``, 420 ps for ``clk_cfg`` and 80 ps of skew,
+and passes at both corners. Its mean arrival per clock region is in the
+report.
+
+``clk_core`` and ``clk_pix`` are asynchronous. Every path between
+``clk_pix`` and the core clocks goes through a synchronizer or a Gray
+pointer, and the SDC bounds it to one core period without clock latency.
+``clk_cfg`` is synchronous to ``clk_core`` and timed both ways.
+
+The AXI4-Lite port and ``irq`` are timed on ``clk_cfg``, so the parent's
+AXI4-Lite interconnect must run on half the ``clk_core`` frequency, with
+its rising edges on the ``clk_core`` rising edges that end the cycles in
+which ``cfg_phase`` is high. ``cfg_phase`` is a gate on the divider's
+register, so it agrees with ``clk_cfg`` from any power-up state. It is
+low while a core reset holds the divider. The divider restarts from its
+reset state when the core reset is released, so the parent's divider
+must align to ``cfg_phase`` again after every core reset. The output
+budget of ``cfg_phase`` is 20% of the ``clk_core`` period (222.2 ps),
+timed from the divider's own clock arrival, which is ahead of the
+regional trees so that ``clk_cfg`` meets its insertion limit.
+
+In shift mode ``test_mode`` selects ``scan_clk`` at the root of every
+domain, ``clk_cfg`` included. With ``clk_core`` stopped and ``test_mode``
+high, the AXI4-Lite port runs on ``scan_clk`` (``test=commit``).
 
 Resets
 ------
 
-Each reset can be asserted at any time and is synchronized inside the
-block in its own domain. The clock of a domain must run while its reset is
-asserted. The configuration reset must cover at least two ``clk_cfg``
-edges, which only come while ``clk_core`` runs and the core reset is
-released. A core reset alone keeps the registers, and a configuration
-reset alone keeps the fetch state, but stops the plane. The NoC port must
-share ``rst_core_n`` with the AXI4 read master, because reads outstanding
-at a core reset are dropped on both sides.
+=============  ==========  ==================  =========================================
+reset          domain      pin                 shortest assertion
+=============  ==========  ==================  =========================================
+rst_core_n     clk_core    south, x 118.18 um  4 ``clk_core`` edges
+rst_cfg_n      clk_cfg     north, x 228.82 um  2 ``clk_cfg`` edges, with ``clk_core``
+                                               running and the core reset released
+rst_pix_n      clk_pix     south, x 230.45 um  4 ``clk_pix`` edges
+=============  ==========  ==================  =========================================
+
+Every reset is active low. It can be asserted at any time and is passed
+through a two-stage synchronizer in its own domain on assertion and on
+release, so the parent needs no timing on either edge. The SDC bounds
+the wire from each reset pin to its synchronizer by one period of the
+domain and checks no hold on it. The clock of a domain must run while its
+reset is asserted.
+
+A core reset alone keeps the registers and drops the outstanding reads,
+and the NoC port must share ``rst_core_n`` with the AXI4 read master,
+because reads outstanding at a core reset are dropped on both sides. A
+configuration reset alone keeps the fetch state but clears ``enable``,
+which stops the plane. A pixel reset alone stops the plane as a disable
+does. A reset of either side of the egress FIFO flushes both sides, and
+the block presents no pixel pair until the first rising edge of
+``pix_vblank`` after both sides are out of reset. The outcome of each
+reset is tabled in the Hydrus-RPF interface document, section Resets.
+
+Scan
+----
+
+The flow replaces every flop by its scan twin after global placement and
+stitches 16 chains. ``scan_in[i]`` drives the first scan input of chain
+``i`` and the last ``QN`` drives ``scan_out[i]``. ASAP7 scan flops have
+``QN`` only, so the data is inverted at every stage, and a chain of odd
+length inverts the stream.
+
+============  ======================================================
+port          use
+============  ======================================================
+test_mode     high in shift mode, selects ``scan_clk`` at every clock
+              root and opens every clock gate
+scan_en       high in shift mode, drives the ``SE`` pin of every scan
+              flop through a buffer tree
+scan_clk      shift clock, 100 MHz
+scan_in       16 chain inputs
+scan_out      16 chain outputs
+============  ======================================================
+
+In functional mode ``test_mode``, ``scan_en``, ``scan_clk`` and
+``scan_in`` must be held low. Each chain keeps to one clock domain, and
+the chains are numbered by the position of their heads from west to east.
+The stages of each synchronizer stay together and in order. A ``DLLx1``
+lockup latch is inserted only where there are more clock domains than
+chains. Run 35 has eight domains and no lockup latch.
+
+=====  ================  ======  =====  ================  ======
+chain  domain            length  chain  domain            length
+=====  ================  ======  =====  ================  ======
+0      clk_core_wt       532     8      clk_core_ro       292
+1      clk_core_ss       577     9      clk_core_rp       283
+2      clk_core_wt       533     10     clk_core_ss       578
+3      clk_core_ss       577     11     ungated clk_core  328
+4      clk_core_ss       578     12     clk_core_ss       577
+5      clk_core_rb       280     13     clk_core_ss       578
+6      clk_cfg           197     14     clk_pix           203
+7      clk_core_ss       577     15     clk_core_ro       292
+=====  ================  ======  =====  ================  ======
+
+The chains hold 6,982 flops. The chain order file is
+``build/hydrus_rpf/reports/scan_chains.tsv``, written at placement, with
+one line per flop (chain, position, instance, clock net). ``make
+scan-sim`` traced the 16 chains of run 35's final database against that
+file and shifted a pseudo-random stream through all of them in 1,220
+cycles. In shift mode the tester's inputs and outputs have 2.0 ns (20% of
+the ``scan_clk`` period) of budget from the mean arrival of ``scan_clk``.
+
+Port budgets
+------------
+
+Port delays count from the clock arrival at the port registers of each
+domain. In sign-off every input is driven by a ``BUFx4_ASAP7_75t_L`` and
+every output drives 10 fF.
+
+======  ===================  ==========  ===========================  =========================  ===============
+mode    interface            clock       ports                        input and output delay     share of period
+======  ===================  ==========  ===========================  =========================  ===============
+func    AXI4 read master     clk_core    ``m_axi_*``                  555 ps                     50%
+func    AXI4-Lite and irq    clk_cfg     ``s_axil_*``, ``irq``        1,000 ps                   45%
+func    pixel egress         clk_pix     ``pix_*``                    1,140 ps                   40%
+func    phase and scan out   clk_core    ``cfg_phase``, ``scan_out``  222.2 ps                   20%
+func    resets               own domain  ``rst_*_n``                  bounded by one period      \-
+func    pix_vblank to core   clk_core    ``pix_vblank``               bounded by 1,140 ps plus   \-
+                                                                      one core period
+shift   tester               scan_clk    every port but the clocks,   2,000 ps                   20%
+                                         ``test_mode`` and
+                                         ``scan_en``
+======  ===================  ==========  ===========================  =========================  ===============
+
+The minimum input and output delay is 0 everywhere, and the remainder of
+each period belongs to the block. Run 35's sign-off results on these
+budgets are below.
+
+==============  ========  ==========  ==========
+check           SS (ps)   TT (ps)     FF (ps)
+==============  ========  ==========  ==========
+setup, func     +1.6      +154.1      +227.8
+setup, shift    +7,036.6  \-          \-
+hold, func      +32.9     +17.7       +3.7
+hold, shift     +14.6     +17.7       +3.7
+==============  ========  ==========  ==========
+
+Sign-off's clocks check gives a port skew of 41.9 ps, with the divider
+listed apart.
+
+Data rates and buffering
+------------------------
+
+The block sends 2 pixels per pixel clock while its data keeps up
+(``test=workload``) and issues a 64-byte burst at most every 4 core
+cycles (``test=issue``). At most 512 pixel bursts and 4 page-table reads
+are outstanding, and their IDs are 10 bits wide. Under a stall of the
+blender the egress side holds 34 pixel pairs: 32 entries in the FIFO's
+two ``fakeregfile_32x46`` macros, the skid register, which takes the pair
+read from the macros while the output register is held, and the output
+register that drives the ``pix_`` outputs.
 
 Software sequence
 -----------------
@@ -38,24 +298,59 @@ Software sequence
 2. Write ``CTRL`` with ``enable`` and ``commit`` set.
 3. The first frame starts at the next rising edge of ``pix_vblank``.
 4. For a new surface, write the shadow registers, then ``commit``. The
-   whole set takes effect at the next frame start after ``commit`` is
-   set. ``STATUS.commit`` shows that a copy is still pending.
+   whole set takes effect at the first frame start after ``commit`` is
+   set, and ``STATUS.commit`` is high while a copy is pending.
 5. Keep the page table and the surface unchanged while a frame that uses
-   them is being fetched.
+   them is fetched.
 
-Port timing
------------
+SRAM figures
+------------
 
-========================  ==========  ======================  ===================
-interface                 clock       input and output delay  pins
-========================  ==========  ======================  ===================
-AXI4 read master          clk_core    555 ps                  south, west half
-pixel egress              clk_pix     1.14 ns                 south, east half
-AXI4-Lite, irq            clk_cfg     1.0 ns                  north
-cfg_phase                 clk_core    20% of the period       north
-scan                      scan_clk    20% of the period       north
-========================  ==========  ======================  ===================
+The four macros (``fakeram_256x64``, ``fakeram7_128x64``,
+``fakeram7_256x32`` and ``fakeregfile_32x46``) are the kit's example
+macros. They have a typical Liberty view only, which both corners read,
+and the SDC derates their cell delays by 10% early and late. Every timing
+figure through a macro and the macros' share of the power are therefore
+estimates. The macros have no layout, so they are empty cells in the GDS
+and must be replaced by real memories before the GDS is merged.
 
-Budgets count from the mean clock arrival at the port registers. Every
-input is assumed to be driven by a ``BUFx4_ASAP7_75t_L`` and every output
-to drive 10 fF.
+Open items and weak points
+--------------------------
+
+The setup margin at SS is thin. Run 35 has +1.6 ps, and the third ECO
+round's final database had +16.0 ps before the fourth round's 861 slew
+buffers. Hold at FF has +3.7 ps in both modes.
+
+Sign-off's mutation check catches 27 of 30 mutants and all 20 in control
+logic. The three survivors change no output that a test can see, and
+their equivalence proofs did not finish within the check's time limit.
+
+======  ==================================  =========================================================
+mutant  change                              why no run sees it
+======  ==================================  =========================================================
+8       ``free_seen`` stuck at 1 in the     ss and ro then close only when the plane stops, which
+        clock control                       costs power and changes no output
+11, 14  a reorder bank's or a coordinate    every macro input comes from a register, so the falling
+        macro's clock inverted              edge samples what the next rising edge would, and one
+                                            macro is never read on consecutive cycles at the 4x2
+                                            transpose size
+======  ==================================  =========================================================
+
+The following points are open as well.
+
+* At 90 and 270 degrees the landed frontier counts a whole tile while the
+  first half of it may already be in the egress FIFO, which would
+  overstate the buffered pixels for ARQOS by two. This case has not been
+  simulated, and the testbench's exact ARQOS check is limited to states
+  with no tile landed whole.
+* The scoreboard writes each tile's x and y into its coordinate macros,
+  but no output depends on them, so a fault in those fields is not seen
+  by any test.
+* Only the shift mode of scan is constrained. There is no capture-mode
+  SDC and no test pattern or fault coverage figure.
+* The block has been placed, extracted and signed off alone, in R0. Six
+  copies together, other orientations and a halo for the parent have not
+  been analysed.
+* No target writes a pin order file, and the text views are not yet
+  committed in ``views/``.
+* The SRAM figures are estimates, and the GDS holds no memory layout.

@@ -1,10 +1,11 @@
 Hydrus-RPF interface
 ====================
 
-This page gives every port and register of ``hydrus_rpf`` and the outcome
-wherever two requests can meet on one address or resource. It is complete
-enough to verify the block from its pins. The design behind it is in the
-Hydrus-RPF specification.
+``hydrus_rpf`` fetches one display plane through an AXI4 read master and
+sends it to the blender through a pixel egress port. Software programs it
+through an AXI4-Lite slave and is told of events by ``irq``. The block can
+be verified from its pins with the ports, registers and outcomes given
+here, and its design is described in the Hydrus-RPF specification.
 
 Ports
 -----
@@ -27,6 +28,9 @@ cfg_phase      out    1      high in the clk_core cycle that ends with a clk_cfg
 edges coincide with the ``clk_core`` rising edges that end the cycles in
 which ``cfg_phase`` is high. The AXI4-Lite port and ``irq`` are timed to
 ``clk_cfg``, so the SoC samples and drives them on those edges.
+``cfg_phase`` is low while the core reset holds the divider, and the
+divider starts again from its reset state when the core reset is
+released.
 
 AXI4 read master (clk_core)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -37,8 +41,9 @@ the south edge from west to east.
 ==================  =====  =====  ================================================
 port                dir    width  description
 ==================  =====  =====  ================================================
-m_axi_arid          out    10     bit 9 clear: pixel burst, bits 8:0 its slot;
-                                  bit 9 set: page-table read, bits 1:0 its tag
+m_axi_arid          out    10     bit 9 clear for a pixel burst, with its slot
+                                  in bits 8:0, and set for a page-table read,
+                                  with its tag in bits 1:0
 m_axi_araddr        out    40     byte address
 m_axi_arlen         out    8      3 for a pixel burst, 0 for a page-table read
 m_axi_arsize        out    3      4 (16 bytes) for a pixel burst, 3 for a
@@ -77,7 +82,7 @@ to east.
 =============  =====  =====  =====================================================
 port           dir    width  description
 =============  =====  =====  =====================================================
-pix_vblank     in     1      vertical blanking; its rising edge starts a frame
+pix_vblank     in     1      vertical blanking, whose rising edge starts a frame
 pix_ready      in     1      blender takes the pixel pair in this cycle
 pix_valid      out    1      a pixel pair is presented
 pix_sof        out    1      with the first pair of the frame
@@ -89,6 +94,13 @@ A pair moves when ``pix_valid`` and ``pix_ready`` are both high at a
 ``clk_pix`` rising edge. ``pix_data``, ``pix_sof`` and ``pix_eol`` hold while
 ``pix_valid`` is high and ``pix_ready`` low. Each pixel is {A, R, G, B} at
 10 bits each, A in bits 39:30 of the pixel.
+
+While ``pix_ready`` is held low the block buffers 34 pairs on the egress
+side. The egress FIFO holds 32, the pair register that drives the
+``pix_`` outputs holds one, and a skid register holds one more. The skid
+register is loaded when a pair read from the FIFO arrives while the
+output pair is presented and not taken, and it passes that pair to the
+outputs when the blender takes the one in front of it.
 
 AXI4-Lite slave (clk_cfg) and interrupt
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -154,8 +166,8 @@ the shadow set.
 ======  ==============  ======  =========================================================
 offset  name            access  fields
 ======  ==============  ======  =========================================================
-0x000   CTRL            RW      [0] enable, [1] commit (write 1 to request a copy;
-                                writing 0 has no effect; clears when the copy is made)
+0x000   CTRL            RW      [0] enable, [1] commit (a 1 requests a copy and a 0
+                                has no effect, and the bit clears when the copy is made)
 0x004   STATUS          RO      [0] enable seen by the core, [1] fetching a frame,
                                 [2] stopped (drained and idle), [3] commit pending
 0x008   IRQ_STATUS      W1C     [0] frame_done, [1] underrun, [2] translation_fault,
@@ -176,7 +188,8 @@ offset  name            access  fields
 0x038   ID              RO      0x5250_0100
 ======  ==============  ======  =========================================================
 
-``S`` marks the shadow set. Every register resets to zero but ID. A read of
+``S`` marks the shadow set. Every register resets to zero but ID. Address
+bits 1:0 are ignored, and ``WSTRB`` selects the bytes written. A read of
 an unmapped offset returns zero with SLVERR, and a write there is dropped
 with SLVERR. Writes to read-only registers are dropped with OKAY.
 
@@ -275,28 +288,30 @@ Outcomes where requests meet
 ==========================================  ====================================================
 case                                        outcome
 ==========================================  ====================================================
-AXI4-Lite write and read in one cycle,      both complete; the read returns the value from
-same register                               before the write
-write to a shadow register while commit     lands in the shadow set; whether this frame's copy
-is pending                                  takes it is free unless it lands at least one
-                                            clk_cfg cycle before ``pix_vblank`` rises
-write in the clk_cfg cycle of the copy      the copy takes the value from before the write; the
-                                            write stays in the shadow set
-commit written in the clk_cfg cycle of      the copy is made and ``commit`` stays set for the
-the copy                                    next frame
-IRQ_STATUS bit set by hardware and cleared  the bit stays set
+AXI4-Lite write and read in one cycle,      Both complete, and the read returns the value from
+same register                               before the write.
+write to a shadow register while commit     The write lands in the shadow set. This frame's copy
+is pending                                  takes it when it lands at least one clk_cfg cycle
+                                            before ``pix_vblank`` rises, and may or may not take
+                                            it when it lands later.
+write in the clk_cfg cycle of the copy      The copy takes the value from before the write, and
+                                            the write stays in the shadow set.
+commit written in the clk_cfg cycle of      The copy is made and ``commit`` stays set for the
+the copy                                    next frame.
+IRQ_STATUS bit set by hardware and cleared  The bit stays set.
 by a write in one cycle
-reorder bank written by a beat and read by  the write goes first; the read waits one core
-the readout in one cycle                    cycle
-slot freed by the readout and reissued      a slot is reissued no earlier than the cycle after
-                                            its release; its new beats never mix with old ones
-page-table fill and lookup of that page     the lookup sees the entry from the cycle after the
-in one cycle                                fill
-page-table read outstanding at frame start  it lands and is dropped before the cache is
-                                            invalidated
-pixel beat of a slot and its release        cannot meet: a slot is released only after its
-                                            four beats have landed
-pix_vblank rising while a frame is sent     that frame is ended as an underrun; see Frames
+reorder bank written by a beat and read by  The write goes first, and the read waits one core
+the readout in one cycle                    cycle.
+slot freed by the readout and reissued      A slot is reissued no earlier than the cycle after
+                                            its release, and its new beats never mix with old
+                                            ones.
+page-table fill and lookup of that page     The lookup sees the entry from the cycle after the
+in one cycle                                fill.
+page-table read outstanding at frame start  It lands and is dropped before the cache is
+                                            invalidated.
+pixel beat of a slot and its release        They cannot meet, because a slot is released only
+                                            after its four beats have landed.
+pix_vblank rising while a frame is sent     That frame is ended as an underrun (see Frames).
 ==========================================  ====================================================
 
 Resets
@@ -309,16 +324,17 @@ so every register that it clears is cleared at a clock edge.
 =============================  ==========================================================
 reset alone                    outcome
 =============================  ==========================================================
-rst_core_n                     all core logic resets; outstanding reads are dropped (the
-                               NoC port shares this reset); ``clk_cfg`` stops low after a
-                               full high phase and restarts on release; registers keep
-                               their values; the egress FIFO is flushed on both sides;
-                               the plane restarts at the first frame start after release
-rst_cfg_n                      registers reset, so ``enable`` clears and the plane stops
-                               as on a disable; ``irq`` is low
-rst_pix_n                      the pixel side resets, the egress FIFO is flushed on both
-                               sides, and the plane stops as on a disable and restarts
-                               at the next frame start
+rst_core_n                     All core logic resets and outstanding reads are dropped
+                               (the NoC port shares this reset). ``clk_cfg`` stops low
+                               after a full high phase and restarts on release. The
+                               registers keep their values. The egress FIFO is flushed on
+                               both sides, and the plane restarts at the first frame
+                               start after release.
+rst_cfg_n                      The registers reset, so ``enable`` clears and the plane
+                               stops as on a disable. ``irq`` is low.
+rst_pix_n                      The pixel side resets and the egress FIFO is flushed on
+                               both sides. The plane stops as on a disable and restarts
+                               at the next frame start.
 =============================  ==========================================================
 
 No port accepts a transfer while the logic behind it is in reset.
@@ -328,7 +344,9 @@ The core reset reaches them through a ``clk_cfg`` register, and the
 divider runs for two more ``clk_core`` cycles after the core reset asserts,
 so they are low before ``clk_cfg`` stops. A transfer accepted on the last
 ``clk_cfg`` edge before it stops gets its response after the reset.
-``pix_valid`` is low until both sides of the egress FIFO are out of reset.
+``pix_valid`` is low until both sides of the egress FIFO are out of reset
+and ``pix_vblank`` has risen after that, so pairs written before a flush
+never leave.
 ``m_axi_arvalid`` is low during a core reset. An AXI4-Lite transfer
 presented in the first ``clk_cfg`` cycle after a reset ends is accepted in
 the next cycle, as at any other time, and the first ``clk_pix`` edge after

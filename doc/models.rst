@@ -1,11 +1,11 @@
 Hydrus-RPF models
 =================
 
-Three models stand beside the RTL. The reference model computes the egress
-stream of a frame from the surface in memory, and the testbench's own
-reference follows the same rules on the same synthetic surface. The
-message model and the pipeline model are Murphi models of the reorder
-buffer, checked exhaustively with Rumur. The message model covers requests, beats, slots and the stop and
+The reference model computes the egress stream of a frame from the
+surface in memory, and the testbench's own reference follows the same
+rules on the same synthetic surface. The message model and the pipeline
+model are Murphi models of the reorder buffer, checked exhaustively with
+Rumur. The message model covers requests, beats, slots and the stop and
 drain as messages between units. The pipeline model follows the path from
 the R port to the readout one ``clk_core`` edge at a time. All three run
 with ``make -C model``, which is not part of CI. Rumur comes from the
@@ -139,7 +139,7 @@ BANDS          2      bands per frame, four tiles in all
 LINES          2      lines per band
 BEATS          2      beats of two slots can interleave, and each beat has its own row
 TAGS           2      two page-table reads can be outstanding beside pixel reads
-FIFO_DEPTH     1      egress entries, enough to close ro in blanking
+FIFO_DEPTH     1      egress pairs, enough to close ro in blanking
 =============  =====  ================================================================
 
 This is the smallest size at which every collision in the specification
@@ -466,8 +466,10 @@ Left out
 --------
 
 The message model leaves out pixel values, the transpose block and
-unpacking, the FIFO's frame parity and pointers (the FIFO is an occupancy),
-ARQOS and the deadline, the four-cycle issue spacing, the cache's sets and
+unpacking, the FIFO's frame parity and pointers, and its size. In the RTL
+the 32 FIFO entries, the skid register and the output register hold 34
+pairs under a stall, while the model's FIFO is an occupancy of
+``FIFO_DEPTH`` pairs. It also leaves out ARQOS and the deadline, the four-cycle issue spacing, the cache's sets and
 ways, the coordinate macros, the 180 degree row order, the configuration
 and core resets (a configuration reset acts as a disable), and the enable
 register's delay. Without that delay, the message model cannot show
@@ -515,7 +517,7 @@ the liveness proof. The reference self-test passed 195 comparisons.
 ``make -C model negative`` holds 24 seeded faults of the pipeline model,
 written for the current pipeline as sed edits. Each was run on one thread
 with the same edits outside ``negative.sh`` and failed with its expected
-message; ``negative.sh`` itself has not been run with them. Between them
+message, but ``negative.sh`` itself has not been run with them. Between them
 every check in the pipeline table fails, except "release point laps the
 tail", which no seeded fault reaches before another check. The slowest,
 which keeps every request from opening ss and fails the liveness

@@ -78,6 +78,11 @@ macro                      count  size (um)       place
 ``fakeregfile_32x46``      2      6.08 x 16.8     south-east corner, stacked
 =========================  =====  ==============  ========================================
 
+The two ``fakeregfile_32x46`` macros hold the egress FIFO's 32 entries of
+92 bits, 46 bits in each. The FIFO's output and skid registers on the
+pixel side are standard cells, so the egress side holds 34 pixel pairs
+under a stall.
+
 The macros are found through the modules that instantiate them
 (``hydrus_rob_banks``, ``hydrus_xlat``, ``hydrus_scoreboard`` and
 ``hydrus_egress_fifo``), so instance names in the RTL can change freely.
@@ -136,13 +141,13 @@ Placement
 
 Global placement is plain wire-length placement at a target density of
 0.42, with the macros fixed and their halos kept out. The cells take a
-third of the area that the macros leave; at 0.62 the scheduler's and
+third of the area that the macros leave. At 0.62 the scheduler's and
 walker's cells were packed into bins of 59 to 64% below and beside the
 banks, and global routing after the tree failed there (run 18). At 0.50
 the strip below the banks filled to 50% from x 10 to 150 um while its
 east end kept under 25%, and the router's markers of run 25 sat in that
-strip above the R channel's pins; at 0.42 it takes 37% (run 28). The clock regions
-are not held to placement guides. The placer keeps each region's cells
+strip above the R channel's pins. At 0.42 the strip takes 37% (run 28).
+The clock regions are not held to placement guides. The placer keeps each region's cells
 near its own macros and ports by connectivity alone, and the clock trunk
 finds each region's gate at the centroid of its registers after
 placement.
@@ -179,6 +184,9 @@ each stage. The flops are then stitched into 16 chains:
   drives ``scan_out[i]``.
 * Only when there are more domains than chains is the smallest domain
   appended to the shortest chain behind a ``DLLx1`` lockup latch.
+* The ``clk_cfg`` divider never ends a chain. At a chain's end it would
+  be the register of a ``scan_out`` port, which the functional SDC times
+  against ``clk_core``, so it changes places with the flop before it.
 
 ``build/hydrus_rpf/reports/scan_chains.tsv`` lists every chain position.
 ``make scan-sim`` flushes every chain of a database in simulation.
@@ -213,32 +221,34 @@ Balancing then takes the latest ``clk_core`` tree's mean latency as its
 target and puts ``BUFx4f`` delay cells (about 16 ps each at SS) in front
 of the driver of every earlier tree, on the driver's clock input alone,
 until each tree's mean is within half a step of the target. A buffer
-there drives one pin and adds a known step; one after the driver drives
-the whole root net, macro feeds included, and added 50 ps to the banks'
-tree in one step.
+there drives one pin and adds a known step, whereas one after the driver
+drives the whole root net, macro feeds included, and added 50 ps to the
+banks' tree in one step.
 
 Macro clock pins are taken off before the tree is built. The macros of
-each root net are then split by location into groups of up to four; each
+each root net are then split by location into groups of up to four. Each
 group hangs on a ``BUFx12f`` beside the root's driver, with repeaters to
 a buffer at the group's centroid, and each macro is fed from there through
 its own repeaters and a ``BUFx6f`` at the pin. The gate thus drives its
 tree and one pin for each group (run 19's banks' gate drove 17 loads and
-lost 94 ps in the extracted wire). The macros are clocked ahead of the registers
-and their registered inputs meet the macros' 50 ps hold without hold
-buffers. The nets from the divider to the ``clk_cfg`` buffer are kept
-from repair from placement on (in run 29, repaired at placement and
-resize, they kept three buffers on the clock path), and the divider's
-data loads (its own input, and ``scan_out[10]``, since the divider ends
-scan chain 10) hang on a buffer of their own. The port must move too,
-because the port buffering of global route cannot disconnect it from a
-kept net (ODB-1106, run 30).
+lost 94 ps in the extracted wire). The macros are clocked ahead of the
+registers, and their registered inputs meet the macros' 50 ps hold
+without hold buffers. The nets from the divider to the ``clk_cfg`` buffer
+are kept from repair from placement on (in run 29, repaired at placement
+and resize, they kept three buffers on the clock path), and the divider's
+data loads (its own input and the next flop of its scan chain) hang on a
+buffer of their own. A port on those nets would have to move behind that
+buffer as well, because the port buffering of global route cannot
+disconnect it from a kept net (ODB-1106, run 30). The scan stitching
+therefore never ends a chain on the divider, and in run 35 it sits inside
+chain 11.
 
 In shift mode ``scan_clk`` reaches every register through the test input
 of its domain's clock mux. The core mux drives the trunk and the regional
 trees, while the ``clk_cfg`` and ``clk_pix`` muxes drive small trees of
 their own, so the registers of those domains were clocked about 280 ps
 before the core's and every path between the domains missed hold in
-shift mode; the ``scan_clk`` pin also drove its three muxes across the
+shift mode. The ``scan_clk`` pin also drove its three muxes across the
 die without a buffer (77 fF). ``scan_clock.tcl`` reads the tree with the
 shift SDC, feeds the three muxes from a buffer at the pin through
 repeaters, and puts ``BUFx4f`` delay cells in front of the ``clk_cfg``
@@ -251,8 +261,8 @@ views, under which the registers behind the clock gates are untimed in
 shift mode (see the ECO below), so its hold repair cannot see them, and
 its mean arrivals rest on the registers that the timer reaches (not
 measured apart). The ECO's shift session repairs the hold that this
-leaves; the stage itself is to read the copied views at the next rebuild
-from the tree.
+leaves, and the stage itself is to read the copied views at the next
+rebuild from the tree.
 
 After that, ``cts_repair.tcl`` reads the SDC with the tree built and
 repairs setup and then hold at both corners. Hold repair leaves out the
@@ -269,12 +279,12 @@ Routing and the final database
 15% of every layer's tracks kept for the detailed router and up to 20
 congestion iterations, and stops on any overflow. It then repairs
 setup, then hold without giving up setup, on the global route's
-parasitics, and routes the changed
-nets again, and saves ``groute.odb``. Repair removes some of the port
-buffers that placement put in (47 ports met logic directly in run 19), so
-a ``BUFx2`` goes at every port whose input loads or output driver are not
-all buffers or hold cells (``flow/lib/ports.tcl``; an inverter counts as
-logic there, though the sign-off counts it as a buffer). ``route.tcl``
+parasitics, routes the changed nets again, and saves ``groute.odb``.
+Repair removes some of the port buffers that placement put in (47 ports
+met logic directly in run 19), so a ``BUFx2`` goes at every port whose
+input loads or output driver are not all buffers or hold cells
+(``flow/lib/ports.tcl``). An inverter counts as logic there, though
+sign-off counts it as a buffer. ``route.tcl``
 starts detailed routing from that database only when the worst setup
 slack is within ``ROUTE_WNS_LIMIT`` (250 ps unless given), stops it after
 ``ROUTE_END_ITER`` + 1 passes (five unless given), saves
@@ -286,16 +296,16 @@ database that it reads), then runs three sessions on that SPEF, read at
 both corners:
 
 - ``eco.tcl`` (functional mode) removes the filler and records every
-  cell and every net's pins (``eco_state.tcl``); gives each clock net
+  cell and every net's pins (``eco_state.tcl``). It gives each clock net
   whose register pins see over 50 ps of slew at SS a copy of its driver
-  beside the far half of its pins; splits ties only where one still
-  drives more than one pin; repairs slew, capacitance and fan-out with
-  the case analysis on ``test_mode`` and ``scan_en`` lifted (held, their
-  nets show no slew, and run 20 left 0.879 ns on ``test_mode``'s); then
-  setup, with the repair's last gasp (without it, run 22's first attempt
-  left -27.5 ps), and hold (``clk_cfg`` endpoints left out, as before); buffers
-  ports as above; and legalizes the new and resized cells with every
-  other cell locked (``eco_repair.odb``).
+  beside the far half of its pins, and splits ties only where one still
+  drives more than one pin. It repairs slew, capacitance and fan-out with
+  the case analysis on ``test_mode`` and ``scan_en`` lifted, because held
+  nets show no slew (run 20 left 0.879 ns on ``test_mode``'s). It then
+  repairs setup with the repair's last gasp (without it, run 22's first
+  attempt left -27.5 ps) and hold with the ``clk_cfg`` endpoints left
+  out, as before. Finally it buffers ports as above and legalizes the new
+  and resized cells with every other cell locked (``eco_repair.odb``).
 - ``eco_shift.tcl`` (shift mode) repairs hold. Under shift mode's case
   analysis every clock gate's test enable is held at 1, and the kit's
   gates pass the clock only "when ENA + !ENA * SE", so with the stock
@@ -310,13 +320,13 @@ both corners:
   asks ``scan_in`` for 60 ps more hold than the SDC.
 - ``eco_route.tcl`` removes the wires of every signal net
   (``ECO_WIRES=all``, the default), routes globally with the first
-  route's reserve until no overflow is left (at most 100 rounds; any
-  overflow stops the flow), and routes in detail, bounded at
+  route's reserve until no overflow is left (at most 100 rounds, after
+  which any overflow stops the flow), and routes in detail, bounded at
   ``ECO_END_ITER`` + 1 passes (nine unless given: run 22's first attempt
   had 59 markers after its seventh pass, and each later stubborn-tile
   pass took about 16 minutes). With ``ECO_WIRES=changed`` only the nets
   on a cell changed since the routed database and the nets whose pins
-  changed lose their wires; the global router then routes those nets
+  changed lose their wires. The global router then routes those nets
   alone around the kept wires, which it counts as used tracks, and in
   run 22 nets of about 120 um came out at 510 um through the crowded
   scoreboard (extracted setup -607.1 ps), and one trunk net was left
@@ -327,8 +337,9 @@ both corners:
   of four attempts, each a scan flop's SE pin on a cell that the round
   had not changed, so from the second attempt on a round that keeps the
   other wires removes every signal net's wires and routes the block
-  along the guides stored with the database; the pins are kept in ``reports/eco_access_pins.txt``,
-  so that a session run again by hand starts with them.
+  along the guides stored with the database. The pins are kept in
+  ``reports/eco_access_pins.txt``, so that a session run again by hand
+  starts with them.
 
 ``make eco2`` and ``make eco3`` are two more rounds of the same sessions,
 each on the extracted parasitics of the round before, with the
@@ -345,7 +356,7 @@ The rounds' own repairs time the nets that they change on the placer's
 estimate, and their routed wires come out longer: after run 35's first
 round the pins over 320 ps at SS were mostly inputs on buffers of the
 scoreboard that drive ten pins across 140 um, with 43 fF of extracted
-wire, where the estimate's 0.173 fF/um over that span gives 24 fF; each
+wire, where the estimate's 0.173 fF/um over that span gives 24 fF. Each
 later round's routing of the nets that it changes can leave a few more.
 
 ``make eco5`` is a hold patch on the fourth round (``eco_hold.tcl``):
@@ -353,17 +364,18 @@ functional hold repair at the fast corner alone, as sign-off times it,
 and nothing else, then the routing session on the changed nets. Run
 35's fourth round left one endpoint at -14.2 ps at FF in sign-off (a
 register of the reorder banks into an SRAM's write data pin), after its
-slew session had buffered 561 nets; the patch inserted 6 hold buffers
+slew session had buffered 561 nets. The patch inserted 6 hold buffers
 and routed 12 nets again in one attempt.
 
 ``final.tcl`` starts from ``eco5.odb``, or from ``eco4.odb``, ``eco3.odb``,
-``eco2.odb``, ``eco.odb`` or ``route.odb`` with ``FINAL_FROM``, gives each port's net the port's name
-(``flow/lib/port_nets.tcl``: a port buffer leaves the port on a new net
-and the old net, named after the port, inside, and a netlist written so
-shorts the buffer; sign-off's equivalence check found 171 such loops in
-run 20's first final netlist), writes the final database, DEF
-and netlist, extracts parasitics with the platform's rules into one SPEF
-per corner, and reports the extracted timing. ``make gds`` streams the DEF with the
+``eco2.odb``, ``eco.odb`` or ``route.odb`` with ``FINAL_FROM``. It gives
+each port's net the port's name (``flow/lib/port_nets.tcl``), because a
+port buffer leaves the port on a new net and the old net, named after
+the port, inside, and a netlist written so shorts the buffer. Sign-off's
+equivalence check found 171 such loops in run 20's first final netlist.
+The stage then writes the final database, DEF and netlist, extracts
+parasitics with the platform's rules into one SPEF per corner, and
+reports the extracted timing. ``make gds`` streams the DEF with the
 platform's layer map. The four fake macros have no layout and stay empty
 cells in the GDS.
 

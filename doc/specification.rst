@@ -114,8 +114,8 @@ edge  action
 
 The beat number at edge 2 is the slot's count plus one when a beat of the
 same slot is in the landing registers, so back-to-back beats of one slot
-go to consecutive rows. The count of a slot is its landed state: beat b is
-readable once the count exceeds b. The bank is written one edge before the
+go to consecutive rows. The count of a slot is its landed state, and beat
+b is readable once the count exceeds b. The bank is written one edge before the
 earliest read that the count allows. It is chosen from the landing
 registers, because the banks are spread over the block and the beat count
 lookup does not fit in the same cycle as the wire to them.
@@ -125,6 +125,8 @@ pair register takes the first pixel pair at edge 7, and the egress FIFO
 writes it at edge 8. On the pixel side the pair then passes the three
 stages of the write pointer's synchronizer, the FIFO macro is read from
 the third stage, and the output register presents it on ``pix_data``.
+The skid register is not on this path, because the output register of a
+waiting readout is empty.
 From the core edge that takes the last needed beat to the pixel edge at
 which the blender first samples the pair, a waiting readout therefore
 takes at most seven core periods and six pixel periods.
@@ -177,9 +179,9 @@ virtual page number [55:28], physical page number [27:0]}. The valid bits
 are 256 registers beside the macros, so that a frame start clears them in
 one cycle.
 
-The set of a page is its position along the output line: the page column
-(tx / 8) at 0 and 180 degrees, the page row (ty / 8) at 90 and 270, modulo
-128. An output line crosses at most 45 pages, so the pages of one band
+The set of a page is its position along the output line, modulo 128. That
+is the page column (tx / 8) at 0 and 180 degrees and the page row (ty / 8)
+at 90 and 270. An output line crosses at most 45 pages, so the pages of one band
 never share a set, and those of two consecutive bands share at most two
 to a set. A set keeps one bit that names the way the walk used last, and a
 fill replaces the other way.
@@ -215,8 +217,8 @@ Frame control
 
 The frame controller sits in the scheduler. Its states are STOPPED,
 DRAINING, STARTING and RUNNING. A frame start request (a ``pix_vblank``
-rise with ``enable`` set) from STOPPED goes to STARTING; from RUNNING it
-goes to DRAINING first. A disable, a configuration reset or a pixel reset
+rise with ``enable`` set) moves the controller from STOPPED to STARTING,
+and from RUNNING to DRAINING first. A disable, a configuration reset or a pixel reset
 also goes to DRAINING, and from there to STOPPED. DRAINING waits until no
 AR request is presented and no read is outstanding, then frees every slot
 and returns the ring pointers and beat counts to zero. STARTING
@@ -259,22 +261,44 @@ egress drains, so throughput is the same at every size.
 Egress FIFO
 ~~~~~~~~~~~
 
-Each entry is 92 bits, split over two ``fakeregfile_32x46`` macros: the two
-pixels, ``sof``, ``eol``, and the frame parity. The write side runs on
-``clk_core_ro`` and the read side on ``clk_pix``. The pointers cross in Gray
-code through synchronizers. The read side keeps a pixel-pair output
-register that drives the ``pix_`` outputs.
+The FIFO has 32 entries of 92 bits, split over two ``fakeregfile_32x46``
+macros. An entry holds the two pixels, ``sof``, ``eol`` and the frame
+parity in its low 83 bits, and the rest are written as zero. The write
+side runs on ``clk_core_ro`` and the read side on ``clk_pix``. The
+pointers are 6 bits wide and cross in Gray code, the write pointer
+through three stages and the read pointer through two. The core side
+counts the entries against its synchronized copy of the read pointer and
+is full at 32. The readout writes a tile's pairs only when they fit in
+that count, and ARQOS adds the same count, doubled, to the buffered
+pixels.
+
+The read side has two pair registers behind the macros, the output
+register, which drives the ``pix_`` outputs, and a skid register. A macro
+read takes one ``clk_pix`` cycle, so a read is issued before it is known
+whether the blender takes the pair in the output register. A read is
+issued while the output register, the skid register and the read in
+flight hold at most one pair between them, counting a pair that the
+blender takes in that cycle as gone. The pair that a read returns goes
+to the output register when that register is empty or is being taken.
+Otherwise (``pix_valid`` high and ``pix_ready`` low) the skid register
+is loaded with it, and it moves on to the output register when the
+blender takes the pair in front of it. Under a stall the egress side
+therefore holds 34 pairs: the 32 entries in the macros, the skid register
+and the output register.
 
 The core side toggles its frame parity at every synchronized ``pix_vblank``
 rise and writes it into each entry. The pixel side toggles its own at every
 ``pix_vblank`` rise and discards entries of the other parity, so pixels of
-an earlier frame never leave.
+an earlier frame never leave. The output and skid registers are emptied
+at that rise as well.
 
 A reset of either side flushes both. Each side's reset reaches the other
-through a synchronizer, the write pointer crosses through three stages
-against the reset's two, so the pixel side is always in reset before it can
-see a pointer that the core reset has changed, and ``pix_valid`` stays low
-until both sides are out of reset.
+through a synchronizer, and the write pointer crosses through three stages
+against the reset's two, so the pixel side is always in reset before it
+can see a pointer that the core reset has changed. After a flush the pixel
+side discards every entry until its next ``pix_vblank`` rise, so
+``pix_valid`` stays low until both sides are out of reset and a new frame
+has begun. Pairs of a frame cut short by a reset therefore never leave.
 
 Clocks and gating
 -----------------
@@ -296,18 +320,27 @@ Hold uncertainty is 10 ps for every clock. ``clk_cfg`` is synchronous to
 ======  ===========  =====================================================
 region  gated net    closes when
 ======  ===========  =====================================================
-wt      clk_core_wt  plane stopped, or reorder buffer full, and wt idle
-ss      clk_core_ss  plane stopped, or reorder buffer full, and ss idle
+wt      clk_core_wt  plane stopped, or reorder buffer full with the fetch
+                     idle
+ss      clk_core_ss  plane stopped, or reorder buffer full with the fetch
+                     idle
 rp      clk_core_rp  plane stopped
 rb      clk_core_rb  plane stopped
 ro      clk_core_ro  plane stopped, or ``pix_vblank`` high with the egress
                      FIFO full
 ======  ===========  =====================================================
 
-A region is idle when it holds no request that has been presented and not
-accepted (``m_axi_arvalid`` high counts) and no read is outstanding. Each
-gate is an ICG cell behind ``hydrus_icg``, whose enable is a register in
-``hydrus_clk_ctrl`` on ungated ``clk_core``. The enable computed in one
+The fetch is idle when the scheduler presents no AR request
+(``m_axi_arvalid`` high counts), issues none in the current cycle and has
+no read outstanding, and the translator has no page-table read
+outstanding or waiting. wt, ss and ro are held open while the frame
+controller is in DRAINING or STARTING and while a frame start or a stop
+request is pending, and ro is also held open while the pixel reset is
+asserted in the core domain, so that the egress FIFO's write side is
+flushed.
+
+Each gate is an ICG cell behind ``hydrus_icg``, whose enable is a register
+in ``hydrus_clk_ctrl`` on ungated ``clk_core``. The enable computed in one
 cycle passes or stops the next edge.
 
 An event into a closed region is held by its sender, and the enable logic
@@ -321,7 +354,7 @@ event                       into        held by
 slot release                ss          readout, until ss takes it
 page-table beat             wt          return path, with ``m_axi_rready`` low
 egress FIFO space           ro          the ungated read-pointer synchronizer
-frame start, stop request   ss          clock control
+frame start, stop request   wt, ss, ro  clock control
 ==========================  ==========  =========================================
 
 Every regional enable resets to open and is held open while the core
@@ -331,7 +364,7 @@ test enable and selects ``scan_clk`` at each clock root. The ungated
 ``clk_core`` flops are the enable registers, the divider, the synchronizers,
 the reset synchronizers, the scoreboard's first level of the readout's
 beat count lookup, and the readout's frontier count and copy of the bank
-writes, 328 of the 6,502 ``clk_core`` flops (5.0%).
+writes, 328 of the 6,582 ``clk_core`` flops (5.0%) in run 35.
 
 Floorplan
 ---------
@@ -341,10 +374,11 @@ synthesized cell area plus the macro area, divided by the starting
 utilization of 0.54. At the 4x2 transpose size the cells take 5,707 um2 and
 the 22 macros 12,865 um2, which gives 234.36 x 146.88 um (34,423 um2) on the
 site and row grid (234.36 x 147.96 um before the frontier change of the
-scoreboard, 235.44 x 146.88 um at the freeze). Every wide interface is on the south edge: the AXI4 read
-master on the west half in the NoC port's order, ``clk_core`` and
-``rst_core_n`` in the middle, and the egress port, ``clk_pix`` and
-``rst_pix_n`` on the east half in the blender's order. AXI4-Lite, ``irq``,
+scoreboard, 235.44 x 146.88 um at the freeze). Every wide interface is on
+the south edge. The AXI4 read master is on the west half in the NoC port's
+order, ``clk_core`` and ``rst_core_n`` are in the middle, and the egress
+port, ``clk_pix`` and ``rst_pix_n`` are on the east half in the blender's
+order. AXI4-Lite, ``irq``,
 ``cfg_phase``, the scan ports and ``rst_cfg_n`` are on the north edge.
 
 The sixteen reorder banks stand in two rows of eight across the middle and
