@@ -106,3 +106,4 @@ model:
 FORCE:
 include flow/backend.mk
 include scripts/checks.mk
+include flow/views.mk

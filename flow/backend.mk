@@ -42,7 +42,6 @@ eco4: $(ECO4_DB)
 eco5: $(ECO5_DB)
 final: $(FINAL) $(FINAL_GDS)
 gds: $(FINAL_GDS)
-views: $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_ff.lib $(VIEWS)/$(DESIGN)_shift_ss.sdc
 
 $(STAMPS)/resize: FORCE $(PLACED)
 	@scripts/stamp.sh $@ $(PLACED) $(SESSION) $(BACKEND_LIBS) $(SDC) $(BLOCK)/resize.tcl
@@ -195,21 +194,6 @@ $(FINAL_GDS): $(FINAL) $(BUILD)/klayout.lyt
 	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(BUILD)/final.def \
 	  -rd in_files="$(KIT_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/gds.log 2>&1 || (tail -20 $(LOGS)/gds.log; false)
-
-# views from an SDC without the board's driving cell, which would count into every arc, one corner a session
-$(VIEW_SDC): $(SDC)
-	@mkdir -p $(VIEWS)
-	grep -v '^set_driving_cell' $< > $@
-$(VIEWS)/$(DESIGN)_shift_board.sdc: $(SHIFT_SDC)
-	@mkdir -p $(VIEWS)
-	grep -v '^set_driving_cell' $< > $@
-
-$(VIEWS)/$(DESIGN)_%.lib: $(FINAL) $(VIEW_SDC)
-	VIEW_CORNER=$* VIEW_MODE=func VIEW_SDC=$(VIEW_SDC) $(PIN) $(OPENROAD) $(BLOCK)/views.tcl \
-	  > $(LOGS)/views_$*.log 2>&1 || (tail -20 $(LOGS)/views_$*.log; false)
-$(VIEWS)/$(DESIGN)_shift_ss.sdc: $(FINAL) $(VIEWS)/$(DESIGN)_shift_board.sdc
-	VIEW_CORNER=ss VIEW_MODE=shift VIEW_SDC=$(VIEWS)/$(DESIGN)_shift_board.sdc $(PIN) $(OPENROAD) $(BLOCK)/views.tcl \
-	  > $(LOGS)/views_shift.log 2>&1 || (tail -20 $(LOGS)/views_shift.log; false)
 
 # insertion delay and skew by region, one corner a session, on the extracted parasitics for the final database;
 # limits can be given on the command line
