@@ -113,3 +113,4 @@ model:
 FORCE:
 include flow/backend.mk
 include scripts/checks.mk
+include flow/views.mk
