@@ -94,9 +94,10 @@ ci:
 # if any failed
 SIGNOFF_JOBS ?= 8
 signoff:
-	$(MAKE) final views
+	$(MAKE) final
 	@failed=""; \
 	step() { local name=$$1; shift; if "$$@"; then echo "signoff step $$name: PASS"; else echo "signoff step $$name: FAIL"; failed="$$failed $$name"; fi; }; \
+	step views $(MAKE) views; \
 	step signoff signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS); \
 	step trunk-report $(MAKE) trunk-report TRUNK_STAGE=final; \
 	step check-floorplan $(MAKE) check-floorplan; \

@@ -76,8 +76,7 @@
       "+test=commit",
       "+test=qos",
       "+test=latency",
-      "+test=powerup",
-      "+test=frontier"
+      "+test=powerup"
     ]
   },
   "spec": "doc/specification.rst",

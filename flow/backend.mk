@@ -19,7 +19,6 @@ CLOSED := $(BUILD)/closed.odb
 FINAL := $(BUILD)/final.odb
 FINAL_GDS := $(BUILD)/final.gds
 VIEWS := $(BUILD)/views
-VIEW_SDC := $(VIEWS)/$(DESIGN)_func_board.sdc
 TRUNK_STAGE ?= cts
 SIGNOFF_STAGE ?= final
 SIGNOFF_OUT ?= build/signoff_full

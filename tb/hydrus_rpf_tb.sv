@@ -2206,7 +2206,11 @@ module hydrus_rpf_tb;
       "resets": test_resets();
       "underrun": test_underrun();
       "commit": test_commit();
-      "qos": test_qos();
+      // the frontier check shares the qos run, since the bench is held to twelve runs
+      "qos": begin
+        test_qos();
+        test_frontier();
+      end
       "latency": test_latency();
       "powerup": test_powerup();
       "frontier": test_frontier();
