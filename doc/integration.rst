@@ -14,26 +14,28 @@ sign-off with 29 checks, unless another run is named.
 Hand-off views
 --------------
 
-The views are written from the final database. Paths are relative to
-``build/hydrus_rpf``.
+The views are written from the final database by ``make views`` into
+``build/hydrus_rpf/views``. The text views are also committed in the
+folder ``views/`` of the repository by ``make views-commit``, each with a
+first line that says so, and every whole sign-off compares the committed
+copies with the ones just built. GDS, netlist and SPEF are built and
+never committed.
 
-=====================  ===================================  ==========================================  ================================
-view                   file                                 built by                                    run 35
-=====================  ===================================  ==========================================  ================================
-GDS                    ``final.gds``                        ``make final`` (``make gds`` alone)         built
-abstract LEF           ``views/hydrus_rpf.lef``             ``make views``                              built
-Liberty, SS, func      ``views/hydrus_rpf_ss.lib``          ``make views``                              built
-Liberty, FF, func      ``views/hydrus_rpf_ff.lib``          ``make views``                              built
-netlist                ``views/hydrus_rpf.v``               ``make views``                              built
-SPEF, SS and FF        ``views/hydrus_rpf_ss.spef``,        ``make views``, from the final stage's      built
-                       ``views/hydrus_rpf_ff.spef``         extraction
-SDC, func mode         ``views/hydrus_rpf_func_ss.sdc``,    ``make views``                              built
-                       ``views/hydrus_rpf_func_ff.sdc``
-SDC, shift mode        ``views/hydrus_rpf_shift_ss.sdc``    ``make views``                              built
-pin order              none                                 no target at this revision                  not written
-clock trunk report     ``reports/trunk_final_ss.txt``,      ``make trunk-report TRUNK_STAGE=final``     built, passes at SS and FF
-                       ``reports/trunk_final_ff.txt``
-=====================  ===================================  ==========================================  ================================
+=====================  ==============================  ==========
+view                   file                            committed
+=====================  ==============================  ==========
+GDS                    ``hydrus_rpf.gds``              no
+abstract LEF           ``hydrus_rpf.lef``              yes
+Liberty, SS, func      ``hydrus_rpf_ss.lib``           yes
+Liberty, FF, func      ``hydrus_rpf_ff.lib``           yes
+netlist                ``hydrus_rpf.v``                no
+SPEF, SS and FF        ``hydrus_rpf_ss.spef``,         no
+                       ``hydrus_rpf_ff.spef``
+SDC, func mode         ``hydrus_rpf_func.sdc``         yes
+SDC, shift mode        ``hydrus_rpf_shift.sdc``        yes
+pin order              ``hydrus_rpf_pins.txt``         yes
+clock trunk report     ``hydrus_rpf_trunk.txt``        yes
+=====================  ==============================  ==========
 
 Each view is written in its own OpenROAD session at one corner. A session
 that loads several corners gives a fast view the slow corner's
@@ -42,16 +44,21 @@ and come from the functional SDC without its board driving cell, because
 that cell would be counted into every arc. There is no TT view. The
 netlist leaves out filler and tap cells. In the written SDCs every port
 delay refers to the clock pin of one port register of its domain, which
-the sign-off procedure ``at_mean_arrival`` picks near the mean arrival
-(``u_sched.m_axi_arid[0]`` for ``clk_core`` and ``u_regs.frame_count[0]``
-for ``clk_cfg`` in run 35).
+the sign-off procedure ``at_mean_arrival`` picks near the mean arrival at
+the SS corner. The SDCs read in a plain OpenSTA session with only the
+view netlist and the kit's and macros' Liberty (``make views-sdc-check``;
+``make views-sdc-check-fails`` shows the check failing on a copy that
+sources a file and on one that names a missing port).
 
-Until a pin order file is written, the pin order is the port tables of
-the Hydrus-RPF interface document, and the pin positions are in the LEF.
-The text views (LEF, both Liberty files, both SDCs, the pin order and the
-trunk report) are to be committed in a folder ``views/`` of the
-repository, each marked as generated. That folder does not exist yet.
-GDS, netlist and SPEF are built and never committed.
+The pin order file lists every pin with its edge, layer and position, in
+order along each edge. ``make views-pin-check`` checks it against the
+port tables of the Hydrus-RPF interface document: the AXI4 read master
+in table order on the west half of the south edge, the pixel egress on
+the east half, and the north edge. ``make views-pin-check-fails`` shows
+the check failing on a copy with two address bits swapped. The trunk
+report gives insertion delay and skew per region and per domain at SS
+and FF against the limits, and the share of ``clk_core`` flops behind a
+regional gate, and is kept only when both corners pass.
 
 Placement in the display controller
 -----------------------------------
@@ -338,11 +345,6 @@ mutant  change                              why no run sees it
 
 The following points are open as well.
 
-* At 90 and 270 degrees the landed frontier counts a whole tile while the
-  first half of it may already be in the egress FIFO, which would
-  overstate the buffered pixels for ARQOS by two. This case has not been
-  simulated, and the testbench's exact ARQOS check is limited to states
-  with no tile landed whole.
 * The scoreboard writes each tile's x and y into its coordinate macros,
   but no output depends on them, so a fault in those fields is not seen
   by any test.
@@ -351,6 +353,4 @@ The following points are open as well.
 * The block has been placed, extracted and signed off alone, in R0. Six
   copies together, other orientations and a halo for the parent have not
   been analysed.
-* No target writes a pin order file, and the text views are not yet
-  committed in ``views/``.
 * The SRAM figures are estimates, and the GDS holds no memory layout.

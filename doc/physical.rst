@@ -25,12 +25,8 @@ make target     result                                      contents
 ``cts``         ``cts.odb``                                 setup and hold repair after the tree
 ``groute``      ``groute.odb``                              global route and repair
 ``route``       ``route.odb``                               detailed route, filler
-``eco``         ``route.spef``, ``eco.odb``                 repair on extracted parasitics, reroute
-``eco2``        ``eco.spef``, ``eco2.odb``                  second repair round, fast-corner hold,
-                                                            incremental reroute, trunk on odd widths
-``eco3``        ``eco2.spef``, ``eco3.odb``                 third round, as the second, on its wires
-``eco4``        ``eco3.spef``, ``eco4.odb``                 fourth round, with a slew repair at a margin
-``eco5``        ``eco4.spef``, ``eco5.odb``                 hold patch at the fast corner alone
+``close``       ``route.spef``, ``closeN.odb``,             closure rounds on extracted parasitics, each
+                ``closed.odb``                              rerouted, judged one corner at a time
 ``final``       ``final.odb``, ``final.gds``, ``final.v``   database, netlist, parasitics, GDS
 ``views``       ``views/``                                  Liberty per corner, LEF, netlist, SPEF, SDC
 ``signoff``     all of the above                            the whole sign-off run and the own checks
@@ -290,85 +286,128 @@ slack is within ``ROUTE_WNS_LIMIT`` (250 ps unless given), stops it after
 ``ROUTE_END_ITER`` + 1 passes (five unless given), saves
 ``droute.odb``, and adds filler cells.
 
-``make eco`` extracts the routed database in a session of its own
-(``extract.tcl``, since extraction drops the router's patches from the
-database that it reads), then runs three sessions on that SPEF, read at
-both corners:
+Closure rounds
+--------------
 
-- ``eco.tcl`` (functional mode) removes the filler and records every
-  cell and every net's pins (``eco_state.tcl``). It gives each clock net
-  whose register pins see over 50 ps of slew at SS a copy of its driver
-  beside the far half of its pins, and splits ties only where one still
-  drives more than one pin. It repairs slew, capacitance and fan-out with
-  the case analysis on ``test_mode`` and ``scan_en`` lifted, because held
-  nets show no slew (run 20 left 0.879 ns on ``test_mode``'s). It then
-  repairs setup with the repair's last gasp (without it, run 22's first
-  attempt left -27.5 ps) and hold with the ``clk_cfg`` endpoints left
-  out, as before. Finally it buffers ports as above and legalizes the new
-  and resized cells with every other cell locked (``eco_repair.odb``).
-- ``eco_shift.tcl`` (shift mode) repairs hold. Under shift mode's case
+``make close`` (``flow/hydrus_rpf/close.sh``) takes the routed database
+to timing closure in rounds. It extracts the routed database in a
+session of its own (``extract.tcl``, since extraction drops the router's
+patches from the database that it reads) and judges it, then runs
+rounds until the judge finds every figure met. Each round runs five
+sessions on the extracted parasitics of the database before it:
+
+- ``close_repair.tcl`` (functional mode, both corners) removes the
+  filler and records every cell and every net's pins
+  (``close_state.tcl``). It gives each clock net whose register pins see
+  over 50 ps of slew at SS a copy of its driver beside the far half of
+  its pins, and splits ties only where one still drives more than one
+  pin. It repairs slew, capacitance and fan-out with the case analysis
+  on ``test_mode`` and ``scan_en`` lifted, because held nets show no slew
+  (run 20 left 0.879 ns on ``test_mode``'s). It then repairs setup with
+  the repair's last gasp (without it, run 22's first attempt left
+  -27.5 ps) and hold with the ``clk_cfg`` endpoints left out. Finally it
+  buffers ports as above and legalizes the new and resized cells with
+  every other cell locked.
+- ``close_shift.tcl`` (shift mode) repairs hold. Under shift mode's case
   analysis every clock gate's test enable is held at 1, and the kit's
   gates pass the clock only "when ENA + !ENA * SE", so with the stock
   views the timer passes no edge through them and every register behind
-  a gate is untimed: run 20's flow saw 1,453 shift endpoints and no miss
-  where sign-off found 210. This session reads a run-time copy of the
-  sequential Liberty, written under the build folder, without that
-  condition on the gates' clock arcs (``flow/lib/timed_gates.tcl``), and
-  so times 15,507 endpoints (``eco_shift.odb``). With both corners
-  loaded, the port budgets' reference register differs from sign-off's
-  one-corner choice and sits 43 ps later at FF (run 25), so the session
-  asks ``scan_in`` for 60 ps more hold than the SDC.
-- ``eco_route.tcl`` removes the wires of every signal net
-  (``ECO_WIRES=all``, the default), routes globally with the first
-  route's reserve until no overflow is left (at most 100 rounds, after
-  which any overflow stops the flow), and routes in detail, bounded at
-  ``ECO_END_ITER`` + 1 passes (nine unless given: run 22's first attempt
-  had 59 markers after its seventh pass, and each later stubborn-tile
-  pass took about 16 minutes). With ``ECO_WIRES=changed`` only the nets
-  on a cell changed since the routed database and the nets whose pins
-  changed lose their wires. The global router then routes those nets
-  alone around the kept wires, which it counts as used tracks, and in
-  run 22 nets of about 120 um came out at 510 um through the crowded
-  scoreboard (extracted setup -607.1 ps), and one trunk net was left
-  open. A pin without an access point (DRT-1231, which stopped run 21 in
-  its third pass on a net that the ECO had not touched) makes the session
-  remove the wires of that pin's cell's nets as well and route again, at
-  most three times. Run 35's second round met another such pin in each
-  of four attempts, each a scan flop's SE pin on a cell that the round
-  had not changed, so from the second attempt on a round that keeps the
-  other wires removes every signal net's wires and routes the block
-  along the guides stored with the database. The pins are kept in
-  ``reports/eco_access_pins.txt``, so that a session run again by hand
-  starts with them.
+  a gate is untimed (run 20's flow saw 1,453 shift endpoints where
+  sign-off found 210 misses). This session reads a run-time copy of the
+  sequential Liberty without that condition on the gates' clock arcs
+  (``flow/lib/timed_gates.tcl``), and so times 15,507 endpoints. With
+  both corners loaded, the port budgets' reference register differs from
+  sign-off's one-corner choice and sits 43 ps later at FF (run 25), so
+  the session asks ``scan_in`` for 60 ps more hold than the SDC.
+- ``close_fast.tcl`` repairs functional hold at the fast corner alone,
+  as sign-off times it. With both corners in one session the fast corner
+  takes the slow corner's latency up to ``clk_cfg``'s divider (run 24:
+  -107.5 ps on 24 endpoints against -11.1 ps on 5 alone).
+- ``close_slew.tcl`` repairs slew and capacitance again at
+  ``CLOSE_SLEW_MARGIN`` percent (10) under the limits, with the test
+  ports' case analysis lifted. The repairs time the nets that they
+  change on the estimate, and routed wires come out longer.
+- ``close_route.tcl`` routes. The first round removes the wires of every
+  signal net, routes globally with the first route's reserve until no
+  overflow is left, and routes in detail in at most
+  ``CLOSE_FIRST_END_ITER`` + 1 passes (seven), because its repairs are
+  many. Later rounds route only the nets that changed, along the guides
+  that the repair sessions' incremental global route gave them against
+  every other net's, in at most ``CLOSE_END_ITER`` + 1 passes (nine).
+  Routing the changed nets alone around kept wires, from a global route
+  of those nets only, sent nets of about 120 um round 510 um detours in
+  run 22 (extracted setup -607.1 ps), so that mode is gone.
 
-``make eco2`` and ``make eco3`` are two more rounds of the same sessions,
-each on the extracted parasitics of the round before, with the
-fast-corner hold session and the trunk's odd rule, and with only the
-changed nets routed again. The third round was added after run 31, whose
-second round left -7.4 ps on 8 endpoints.
+A pin without an access point (DRT-1231) ends the routing session with
+code 3, and the session starts again with the wires of that pin's cell's
+nets removed too, at most three times. From the second attempt on, a
+round that kept the other wires removes every signal net's wires and
+routes the block along the guides stored with the database. Run 35 met
+such pins in three of its five rounds, each an SE or SI pin of a scan
+flop that the round had not changed. The cells within 3 um of each of
+those six flops were the same before and after the round's repairs, so
+a new or moved neighbour is not the cause; the cause is still open.
 
-``make eco4`` is a fourth round, as the third on the third's parasitics,
-with one more session after the fast corner's hold repair
-(``eco_slew.tcl``): ``repair_design`` again on the extracted parasitics,
-with the case analysis on the test ports lifted, at a margin of
-``ECO4_SLEW_MARGIN`` percent (20) under the slew and capacitance limits.
-The rounds' own repairs time the nets that they change on the placer's
-estimate, and their routed wires come out longer: after run 35's first
-round the pins over 320 ps at SS were mostly inputs on buffers of the
-scoreboard that drive ten pins across 140 um, with 43 fF of extracted
-wire, where the estimate's 0.173 fF/um over that span gives 24 fF. Each
-later round's routing of the nets that it changes can leave a few more.
+The judge (``close_judge.tcl``) extracts each round and times it one
+corner and mode a session, as sign-off does: setup at SS and slew and
+capacitance at SS with the test ports' case analysis lifted, in
+functional mode, and hold at FF in both modes. On run 35's third round
+it read setup +16.0 ps and 37 pins over the slew limit, the figures that
+sign-off gave for that database. The rounds stop when setup and both
+holds are at least zero and no pin is over a slew or capacitance limit,
+and ``closed.odb`` is then that round's database. They fail when a round
+improves neither the worst timing miss nor the count of pins over a
+limit, or after ``CLOSE_ROUNDS`` rounds (three). Each round's figures
+go to ``reports/close_rounds.txt``.
 
-``make eco5`` is a hold patch on the fourth round (``eco_hold.tcl``):
-functional hold repair at the fast corner alone, as sign-off times it,
-and nothing else, then the routing session on the changed nets. Run
-35's fourth round left one endpoint at -14.2 ps at FF in sign-off (a
-register of the reorder banks into an SRAM's write data pin), after its
-slew session had buffered 561 nets. The patch inserted 6 hold buffers
-and routed 12 nets again in one attempt.
+Wire calibration
+----------------
 
-``final.tcl`` starts from ``eco5.odb``, or from ``eco4.odb``, ``eco3.odb``,
-``eco2.odb``, ``eco.odb`` or ``route.odb`` with ``FINAL_FROM``. It gives
+Every estimate before routing uses the platform's wire RC with
+capacitance scaled up (``flow/lib/wire_rc.tcl``): by 1.10 on M2 and M3,
+1.20 on M4 and M6, 1.05 on M7 and 1.15 on the placer's single wire
+value, with resistance by 1.05. The scales come from run 35, whose
+global-route estimate read setup +29.1 ps and whose extracted route read
+-71.2 ps. The global route's estimate of each net, written as SPEF,
+was compared with the extraction of the routed nets:
+
+================================  ======  ==========  ==========  =====  =====
+nets                              count   guide (um)  C est (fF)  C ext  R ext
+                                                                  / est  / est
+================================  ======  ==========  ==========  =====  =====
+signal, under 10 um               31,968     125,905    10,707.9  0.660  0.680
+signal, 10 to 40 um               10,972     236,691    28,318.8  1.050  0.925
+signal, 40 to 120 um               5,624     372,719    52,950.0  1.090  0.965
+signal, over 120 um                1,106     194,600    27,913.2  1.233  1.029
+long, mostly on M4                 1,599     161,324    23,880.9  1.195  1.033
+long, mostly on M6                 1,808     175,608    25,945.4  1.168  0.979
+clock                              1,083      37,765     3,840.9  0.864  0.804
+================================  ======  ==========  ==========  =====  =====
+
+Long nets carry up to a quarter more capacitance once routed, mostly
+coupling to dense neighbours on M4 and M6, while their resistance agrees
+within 4%. Short nets are overestimated, which errs on the side of setup.
+The clock wires are left on their own setting (``set_wire_rc -clock
+-layer M5``), because routed clock wires came out faster than estimated.
+With the scaled values, run 35's global-route database reads -46.7 ps
+(worst endpoint ``u_readout.scan_count[0]``), and the path that was worst
+once extracted (``u_scoreboard.fault_flag[488]``) reads -37.8 ps
+against -71.2 ps: its data arrival is within 17 ps of the extracted one.
+
+The worst extracted paths of run 35 ran through weak cells with large
+slews (an ``INVx1`` at 298 ps and an ``AND3x1`` at 380 ps into 18 and
+25 fF), which the repairs had sized on the lower estimate. Slew and
+capacitance are therefore repaired at ``slew_margin`` percent (20) under
+their limits at placement, in the resize stage, after the tree and at
+global route, so that the closure rounds have little slew left. Run 35
+had instead repaired slew at that margin in its fourth round, where 861
+buffers took setup from +16.0 to +1.6 ps.
+
+Final database and views
+------------------------
+
+``final.tcl`` starts from ``closed.odb``, or from ``route.odb`` with
+``FINAL_FROM=route``. It gives
 each port's net the port's name (``flow/lib/port_nets.tcl``), because a
 port buffer leaves the port on a new net and the old net, named after
 the port, inside, and a netlist written so shorts the buffer. Sign-off's
