@@ -308,7 +308,7 @@ sessions on the extracted parasitics of the database before it:
   -27.5 ps) and hold with the ``clk_cfg`` endpoints left out. Finally it
   buffers ports as above and legalizes the new and resized cells with
   every other cell locked.
-- ``close_shift.tcl`` (shift mode) repairs hold. Under shift mode's case
+- ``close_shift.tcl`` (shift mode, fast corner alone) repairs hold. Under shift mode's case
   analysis every clock gate's test enable is held at 1, and the kit's
   gates pass the clock only "when ENA + !ENA * SE", so with the stock
   views the timer passes no edge through them and every register behind
@@ -316,9 +316,10 @@ sessions on the extracted parasitics of the database before it:
   sign-off found 210 misses). This session reads a run-time copy of the
   sequential Liberty without that condition on the gates' clock arcs
   (``flow/lib/timed_gates.tcl``), and so times 15,507 endpoints. With
-  both corners loaded, the port budgets' reference register differs from
-  sign-off's one-corner choice and sits 43 ps later at FF (run 25), so
-  the session asks ``scan_in`` for 60 ps more hold than the SDC.
+  both corners loaded, the port budgets refer to another register than
+  sign-off's one-corner choice: run 36's first round read shift hold at
+  +10.0 ps in this session and -27.9 ps at FF alone, from
+  ``m_axi_rvalid`` into the scoreboard.
 - ``close_fast.tcl`` repairs functional hold at the fast corner alone,
   as sign-off times it. With both corners in one session the fast corner
   takes the slow corner's latency up to ``clk_cfg``'s divider (run 24:
@@ -327,16 +328,15 @@ sessions on the extracted parasitics of the database before it:
   ``CLOSE_SLEW_MARGIN`` percent (10) under the limits, with the test
   ports' case analysis lifted. The repairs time the nets that they
   change on the estimate, and routed wires come out longer.
-- ``close_route.tcl`` routes. The first round removes the wires of every
-  signal net, routes globally with the first route's reserve until no
-  overflow is left, and routes in detail in at most
-  ``CLOSE_FIRST_END_ITER`` + 1 passes (seven), because its repairs are
-  many. Later rounds route only the nets that changed, along the guides
+- ``close_route.tcl`` routes the nets that changed, along the guides
   that the repair sessions' incremental global route gave them against
-  every other net's, in at most ``CLOSE_END_ITER`` + 1 passes (nine).
-  Routing the changed nets alone around kept wires, from a global route
-  of those nets only, sent nets of about 120 um round 510 um detours in
-  run 22 (extracted setup -607.1 ps), so that mode is gone.
+  every other net's, with every other wire kept, in at most
+  ``CLOSE_END_ITER`` + 1 passes (nine). Run 36's first round routed
+  every net again from a new global route instead, and the new wires
+  undid its repairs (setup from +10.3 to -6.5 ps, slew from 81 to 78
+  pins). Routing the changed nets alone around kept wires, from a
+  global route of those nets only, sent nets of about 120 um round
+  510 um detours in run 22 (extracted setup -607.1 ps).
 
 A pin without an access point (DRT-1231) ends the routing session with
 code 3, and the session starts again with the wires of that pin's cell's

@@ -51,7 +51,7 @@ CLOSE_SCRIPTS := $(SESSION) $(BACKEND_LIBS) $(SDC) $(SHIFT_SDC) $(BLOCK)/extract
   $(BLOCK)/close_fast.tcl $(BLOCK)/close_slew.tcl $(BLOCK)/close_route.tcl $(BLOCK)/close_judge.tcl
 $(STAMPS)/close: FORCE $(ROUTED)
 	@scripts/stamp.sh $@ $(ROUTED) $(CLOSE_SCRIPTS) -vrounds=$(CLOSE_ROUNDS) -vmargin=$(CLOSE_SLEW_MARGIN) \
-	  -vfirst=$(CLOSE_FIRST_END_ITER) -vpasses=$(CLOSE_END_ITER)
+	  -vpasses=$(CLOSE_END_ITER)
 # the final database comes from the closure rounds; FINAL_FROM=route takes the routed database as it is
 FINAL_FROM ?= closed
 $(STAMPS)/final: FORCE $(BUILD)/$(FINAL_FROM).odb
@@ -94,19 +94,19 @@ $(ROUTED): $(STAMPS)/route
 	@cat $(REPORTS)/route_violations.txt $(REPORTS)/route_slack.txt
 
 # closure rounds on the routed database (close.sh): each repairs on the extracted parasitics of the database before
-# it (functional setup, hold and slew, shift-mode hold, functional hold at the fast corner alone, slew with a margin)
-# and routes again, then is extracted and judged one corner at a time. The first round routes every net again from a
-# new global route, since its repairs are many (run 22); later rounds route only the changed nets along the guides
-# that their repair sessions gave them. The rounds stop once setup at SS, hold at FF in both modes, slew and
-# capacitance are met; they fail when a round gains nothing or after CLOSE_ROUNDS rounds
+# it (functional setup, hold and slew, shift-mode hold and functional hold at the fast corner alone, slew with a
+# margin), routes the changed nets again along the guides that the repair sessions gave them with every other wire
+# kept, and is then extracted and judged one corner at a time. Run 36's first round routed every net again instead,
+# and the new wires undid its repairs: setup went from +10.3 to -6.5 ps and slew from 81 to 78 pins. The rounds stop
+# once setup at SS, hold at FF in both modes, slew and capacitance are met; they fail when a round gains nothing or
+# after CLOSE_ROUNDS rounds
 CLOSE_ROUNDS ?= 3
 CLOSE_SLEW_MARGIN ?= 10
-CLOSE_FIRST_END_ITER ?= 6
 CLOSE_END_ITER ?= 8
 $(CLOSED): $(STAMPS)/close
 	@mkdir -p $(LOGS)
 	BUILD=$(BUILD) THREADS=$(THREADS) PIN="$(PIN)" SDC=$(SDC) SHIFT_SDC=$(SHIFT_SDC) CLOSE_ROUNDS=$(CLOSE_ROUNDS) \
-	  CLOSE_SLEW_MARGIN=$(CLOSE_SLEW_MARGIN) CLOSE_FIRST_END_ITER=$(CLOSE_FIRST_END_ITER) CLOSE_END_ITER=$(CLOSE_END_ITER) \
+	  CLOSE_SLEW_MARGIN=$(CLOSE_SLEW_MARGIN) CLOSE_END_ITER=$(CLOSE_END_ITER) \
 	  $(BLOCK)/close.sh 2>&1 | tee $(LOGS)/close.log
 	@cat $(REPORTS)/close_rounds.txt
 

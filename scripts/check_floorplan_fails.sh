@@ -1,5 +1,4 @@
 #!/bin/sh
-# usage: scripts/check_floorplan_fails.sh "openroad -no_init -no_splash -exit"
 openroad=${1:-openroad -no_init -no_splash -exit}
 build=${BUILD:-build/hydrus_rpf}
 work=$(mktemp -d)

@@ -1,5 +1,4 @@
 #!/usr/bin/env bash
-# the CI test: sign-off's function checks beside the flow through placement and the project's own checks
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci

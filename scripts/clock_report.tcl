@@ -1,4 +1,3 @@
-# gated share of clk_core flops and SLVT share of cells, from a placed or routed database
 set odb $::env(CHECK_ODB)
 set min_gated_pct [expr {[info exists ::env(MIN_GATED_PCT)] ? $::env(MIN_GATED_PCT) : 90.0}]
 set max_slvt_pct [expr {[info exists ::env(MAX_SLVT_PCT)] ? $::env(MAX_SLVT_PCT) : 35.0}]

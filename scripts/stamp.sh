@@ -1,6 +1,4 @@
 #!/bin/sh
-# usage: stamp.sh STAMP [FILE | -vNAME=VALUE]...
-# the stamp is rewritten only when the inputs' content changes, so make reruns a stage on content and not on dates
 stamp=$1
 shift
 list=$(mktemp)

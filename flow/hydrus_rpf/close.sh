@@ -69,8 +69,7 @@ previous_pins=$((slew + cap))
 source=route
 for round in $(seq 1 "$CLOSE_ROUNDS"); do
     name=close$round
-    if [ "$round" -eq 1 ]; then wires=all; passes=$CLOSE_FIRST_END_ITER; else wires=incremental; passes=$CLOSE_END_ITER; fi
-    common=(ECO_SOURCE="$source" ECO_NAME="$name" ECO_WIRES="$wires" SDC="$SDC")
+    common=(ECO_SOURCE="$source" ECO_NAME="$name" ECO_WIRES=incremental SDC="$SDC")
     session "$name" "${common[@]}" $block/close_repair.tcl
     session "${name}_shift" "${common[@]}" SHIFT_SDC="$SHIFT_SDC" $block/close_shift.tcl
     session "${name}_fast" "${common[@]}" $block/close_fast.tcl
@@ -79,7 +78,7 @@ for round in $(seq 1 "$CLOSE_ROUNDS"); do
     # a pin without an access point ends the routing session with code 3, and it starts again
     rm -f "$reports/${name}_access_pins.txt"
     for attempt in 1 2 3; do
-        env "${common[@]}" ECO_FAST_HOLD=1 ECO_END_ITER="$passes" ECO_ATTEMPT=$attempt $PIN \
+        env "${common[@]}" ECO_FAST_HOLD=1 ECO_END_ITER="$CLOSE_END_ITER" ECO_ATTEMPT=$attempt $PIN \
             openroad -no_init -no_splash -threads "$THREADS" -exit $block/close_route.tcl > "$logs/${name}_route.log" 2>&1
         status=$?
         [ $status -eq 3 ] || break
