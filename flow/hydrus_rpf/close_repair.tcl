@@ -100,7 +100,9 @@ read_constraints $::env(SDC)
 set_dont_use $dont_use_cells
 # with its last gasp: without it (run 22's first attempt) three endpoints of the readout-to-scoreboard lookup were
 # left at -27.5 ps, and a session with it took the same database to +5.1 ps on ten more resized cells
-repair_timing -setup -setup_margin 5 -max_passes 80
+# the margin covers the gap between the estimate of the nets that a round changes and their extraction once routed
+# (run 37's second round: +11.1 ps repaired, -13.3 ps extracted on one register of the return path)
+repair_timing -setup -setup_margin 20 -max_passes 80
 # with both corners in one session, clk_cfg hold reads about 200 ps worse than with the fast corner alone, which is
 # how sign-off times it; those endpoints are left out here as in the earlier repairs
 set_false_path -hold -to [get_clocks clk_cfg]

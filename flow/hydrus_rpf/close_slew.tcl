@@ -30,6 +30,7 @@ unset_case_analysis [get_ports {test_mode scan_en scan_in*}]
 puts "eco slew: [slew_violators $report_dir/${name}_slew_before.txt] pins over the slew limit before"
 eco_incremental_start
 repair_design -slew_margin $margin -cap_margin $margin
+puts "eco slew: [buffer_far_loads BUFx4f_ASAP7_75t_R] far-load buffers"
 puts "eco slew: [slew_violators $report_dir/${name}_slew_after.txt] pins over the slew limit after, on the estimate"
 read_constraints $::env(SDC)
 set_dont_use $dont_use_cells

@@ -122,3 +122,49 @@ proc eco_incremental_end {session} {
   global_route -end_incremental -congestion_report_file $report
   require {![file exists $report] || [file size $report] == 0} "eco: the incremental global route of $session left congestion ($report)"
 }
+
+# loads still over the slew limit after repair_design lie at the far end of a long wire, which the repair sizes
+# from its driver's end (run 37's second round: a BUFx6f 122 um from two NOR2 inputs, 380 ps at their pins). The
+# far loads of each such net get a buffer halfway between the driver and their centroid; returns the count
+proc buffer_far_loads {buffer_cell} {
+  global report_dir
+  set block [ord::get_db_block]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -digits 1
+  set text [sta::redirect_string_end]
+  set far [dict create]
+  foreach {- name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $text] {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1 || [get_property $pin direction] ne "input"} continue
+    set net [get_nets -of_objects $pin]
+    dict lappend far [get_full_name $net] $pin
+  }
+  set count 0
+  dict for {net_name pins} $far {
+    set net [get_nets $net_name]
+    set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+    if {$driver eq ""} continue
+    set driver_xy [[[sta::sta_to_db_pin $driver] getInst] getLocation]
+    set xs {}
+    set ys {}
+    foreach pin $pins {
+      lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set x [expr {round(([tcl::mathop::+ {*}$xs] / double([llength $xs]) + [lindex $driver_xy 0]) / 2)}]
+    set y [expr {round(([tcl::mathop::+ {*}$ys] / double([llength $ys]) + [lindex $driver_xy 1]) / 2)}]
+    set name far_load_buffer_[incr count]
+    while {[$block findInst $name] ne "NULL"} { set name far_load_buffer_[incr count] }
+    set load [sta::sta_to_db_pin [lindex $pins 0]]
+    insert_buffer -buffer_cell $buffer_cell -net $net -load_pins $pins -buffer_name $name -net_name ${name}_net
+    set inst NULL
+    foreach iterm [[$load getNet] getITerms] {
+      if {[$iterm isOutputSignal]} { set inst [$iterm getInst] }
+    }
+    require {$inst ne "NULL" && [[$inst getMaster] getName] eq $buffer_cell} "eco slew: no buffer ahead of [$load getName]"
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+  return $count
+}
