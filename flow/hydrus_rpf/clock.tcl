@@ -178,9 +178,10 @@ foreach group [bisect $free_sinks 2] {
 }
 puts "clock: [llength $free_sinks] ungated sinks on clk_core_free, in $part parts"
 
-# double spacing, and triple width on M6 and M7, since the deck forbids even multiples of the minimum width on M4
-# to M7 (run 22's sign-off: 89 violations on a double-width trunk)
-create_ndr -name clock_trunk -spacing {M4:M7 *2} -width {M4:M5 *1 M6:M7 *3}
+# triple width on M6 and M7, since the deck forbids even multiples of the minimum width on M4 to M7 (run 22's
+# sign-off: 89 violations on a double-width trunk). A wire over 0.033 um wide needs 0.072 um to its neighbours on
+# those layers, which double spacing (0.064) misses (run 38: 22 markers beside the reorder banks' trunk on M6)
+create_ndr -name clock_trunk -spacing {M4:M5 *2 M6:M7 *3} -width {M4:M5 *1 M6:M7 *3}
 foreach net [$block getNets] {
   if {[regexp {^clk_(core_trunk|trunk_.*|tap_.*)$} [$net getName]]} { assign_ndr -ndr clock_trunk -net [$net getName] }
 }

@@ -56,7 +56,7 @@ extract() {
 }
 
 round_ok() {
-    [ "$(deficit)" = "0.0" ] && [ "$slew" -eq 0 ] && [ "$cap" -eq 0 ]
+    [ "$(deficit)" = "0.0" ] && [ "$slew" -eq 0 ] && [ "$cap" -eq 0 ] && [ "$markers" -eq 0 ]
 }
 
 rm -f "$table" "$BUILD/closed.odb"
@@ -64,7 +64,7 @@ printf '%-8s %10s %10s %10s %6s %6s\n' stage setup_ss hold_ff shift_ff slew cap 
 extract route
 judge route
 previous_deficit=$(deficit)
-previous_pins=$((slew + cap))
+previous_pins=$((slew + cap + $(figure "$reports/route_violations.txt" violations)))
 
 source=route
 for round in $(seq 1 "$CLOSE_ROUNDS"); do
@@ -86,6 +86,8 @@ for round in $(seq 1 "$CLOSE_ROUNDS"); do
     done
     [ $status -eq 0 ] || { tail -20 "$logs/${name}_route.log"; echo "close: routing of $name failed"; exit 1; }
     cat "$reports/${name}_violations.txt"
+    markers=$(figure "$reports/${name}_violations.txt" violations)
+    [[ $markers =~ ^[0-9]+$ ]] || { echo "close: routing of $name gave no marker count"; exit 1; }
 
     extract "$name"
     judge "$name"
@@ -95,9 +97,9 @@ for round in $(seq 1 "$CLOSE_ROUNDS"); do
         exit 0
     fi
     current_deficit=$(deficit)
-    current_pins=$((slew + cap))
+    current_pins=$((slew + cap + markers))
     if awk -v a="$current_deficit" -v b="$previous_deficit" 'BEGIN { exit !(a >= b) }' && [ "$current_pins" -ge "$previous_pins" ]; then
-        echo "close: round $round gained nothing (worst miss $current_deficit ps, $current_pins pins over a limit)"
+        echo "close: round $round gained nothing (worst miss $current_deficit ps, $current_pins pins over a limit and router markers)"
         exit 1
     fi
     previous_deficit=$current_deficit

@@ -41,6 +41,17 @@ proc add_cell_nets {nets_name pin} {
 }
 foreach pin $access_pins { add_cell_nets nets $pin }
 
+# the nets at the markers that the source's routing left are routed again too (run 38's second round kept one M2
+# marker beside a bank's pin, which sign-off's routing check then failed)
+set marker_report [expr {$source eq "route" ? "$report_dir/route_drc.rpt" : "$report_dir/${source}_drc.rpt"}]
+require {[file exists $marker_report]} "eco: no marker report $marker_report"
+set handle [open $marker_report]
+foreach {- net_name} [regexp -all -inline {net:(\S+)} [read $handle]] {
+  set net [$block findNet $net_name]
+  if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![$net isSpecial]} { dict set nets $net_name $net }
+}
+close $handle
+
 proc destroy_wires {nets} {
   foreach net [dict values $nets] {
     set wire [$net getWire]

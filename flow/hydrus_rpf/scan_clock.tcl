@@ -52,7 +52,7 @@ foreach {domain mux_name} $muxes {
   [dict get $mux_pins $mux_name] connect $feed
   dict set feeds $domain $feed
 }
-create_ndr -name scan_clock_trunk -spacing {M4:M7 *2} -width {M4:M5 *1 M6:M7 *3}
+create_ndr -name scan_clock_trunk -spacing {M4:M5 *2 M6:M7 *3} -width {M4:M5 *1 M6:M7 *3}
 foreach net [$block getNets] {
   if {[regexp {^scan_clk_(root|.*_repeater_\d+|core|cfg|pix)_net$} [$net getName]]} {
     assign_ndr -ndr scan_clock_trunk -net [$net getName]
