@@ -354,11 +354,28 @@ capacitance at SS with the test ports' case analysis lifted, in
 functional mode, and hold at FF in both modes. On run 35's third round
 it read setup +16.0 ps and 37 pins over the slew limit, the figures that
 sign-off gave for that database. The rounds stop when setup and both
-holds are at least zero and no pin is over a slew or capacitance limit,
-and ``closed.odb`` is then that round's database. They fail when a round
-improves neither the worst timing miss nor the count of pins over a
-limit, or after ``CLOSE_ROUNDS`` rounds (three). Each round's figures
+holds are at least zero, no pin is over a slew or capacitance limit and
+the round's routing left no marker, and ``closed.odb`` is then that
+round's database. The nets at the markers that a round's source left
+are routed again in the round. The rounds fail when a round improves
+neither the worst timing miss nor the count of pins over a limit and
+markers, or after ``CLOSE_ROUNDS`` rounds (three).
+
+The slew session also buffers the far loads of any net still over the
+slew limit after ``repair_design``, halfway between the driver and their
+centroid, because the repair sizes a long net from its driver's end (run
+37: two NOR2 inputs at 380 ps, 122 um from a ``BUFx6f``, left in three
+rounds). The functional repair asks for 20 ps of setup margin, the gap
+that run 37's second round showed between a repaired estimate and its
+extraction (+11.1 against -13.3 ps). Each round's figures
 go to ``reports/close_rounds.txt``.
+
+The clock trunk's rule is set in the tree stage: minimum width on M4 and
+M5 with double spacing, and triple width on M6 and M7 with triple
+spacing. The deck forbids even multiples of the minimum width on M4 to
+M7, and the LEF asks 0.072 um beside any wire over 0.033 um wide, which
+double spacing (0.064 um) missed in run 38 (22 markers beside the
+reorder banks' trunk).
 
 Wire calibration
 ----------------

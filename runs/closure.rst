@@ -77,3 +77,155 @@ third rounds. Pin access itself found an access point for every pin
 their SE or SI nets and the cells within 3 um of them were unchanged by
 the round's repairs, so the failure comes later, in the routing of a net
 that the router rips up. Its cause is not found.
+
+Run 37
+------
+
+Run 37 took commit 6084d1e from a clean clone (build folder empty,
+12 threads). Every stage through routing repeated run 36 exactly (global
+route +28.0 ps, 52 router markers, the same extracted figures). All
+three rounds routed only the changed nets, in one attempt each, with no
+pin left without an access point:
+
+=======  ==========  =========  ==========  ==========  ===========
+stage    setup SS    hold FF    shift hold  slew pins   cap pins
+=======  ==========  =========  ==========  ==========  ===========
+route    +10.3       -5.9       -33.4       81          1
+close1   -21.5       +7.4       -17.8       2           0
+close2   -13.3       +7.2       +9.9        2           0
+close3   +17.3       +7.2       +9.9        2           0
+=======  ==========  =========  ==========  ==========  ===========
+
+The stage stopped after three rounds on two NOR2 inputs in the
+scoreboard at 380 ps of slew, 122 um from their ``BUFx6f`` driver, which
+``repair_design`` left in every round. The setup misses of the first two
+rounds were one register, ``u_rpath.pt_data[100]``, behind
+``m_axi_rvalid``: the shift-hold repair, which cannot see functional
+setup, put two buffers on that path, and the next round's setup repair
+read +11.1 ps on its estimate where the extraction gave -13.3 ps. Commit
+eb5ad55 buffers the far loads of any net still over the slew limit
+after ``repair_design`` (halfway between the driver and their centroid)
+and raises the rounds' setup margin from 5 to 20 ps.
+
+Run 38
+------
+
+Run 38 is commit eb5ad55 in a clean clone whose build folder was given
+run 37's databases up to routing. eb5ad55 changes none of those stages'
+inputs, so their content stamps matched and ``make signoff THREADS=12``
+started at the closure stage (54 minutes to the last check).
+
+=======  ==========  =========  ==========  ==========  ===========
+stage    setup SS    hold FF    shift hold  slew pins   cap pins
+=======  ==========  =========  ==========  ==========  ===========
+route    +10.3       -5.9       -33.4       81          1
+close1   -22.4       +7.3       -17.3       0           0
+close2   +3.3        +7.2       +9.5        0           0
+=======  ==========  =========  ==========  ==========  ===========
+
+The first round's slew session buffered four far-load nets. The rounds
+met their stop rule after the second round (690 and 21 cells changed,
+1,309 and 40 nets routed again, one attempt each, one router marker
+left). Stage times at 12 threads:
+
+======================  ==========  =====================================
+stage                   run 37/38   run 35
+======================  ==========  =====================================
+floorplan               49 s        under 1 min
+placement               2.1 min     1 min
+resize                  1.5 min     1 min
+tree and scan clock     2.0 min     1 min
+repair after the tree   1.3 min     1 min
+global route            3.1 min     3 min
+detailed route          18.7 min    19 min
+closure                 32.4 min    eco to eco5: 25, 40, 33, 39 and 9 min
+final                   1.4 min     about 2 min
+======================  ==========  =====================================
+
+The first closure round ran beside run 37's third round, so its time is
+longer than it would be alone.
+
+Sign-off of run 38 (``signoff run`` inside ``make signoff``): SIGNOFF
+FAIL, 27 passed, failed routing and record, with frozen, antenna,
+rebuilt, levels and faults not applicable::
+
+    PASS  slack        36 of 36 items passed, 152 s
+    PASS  electrical   13 of 13 items passed, 151 s
+    PASS  clocks       16 of 16 items passed, 336 s
+    PASS  ir           2 of 2 items passed, 453 s
+    FAIL  routing      4 of 6 items passed, 670 s
+        fail rules/Metal_Spacing/M2: 1 ... u_rob_banks.g_bank[10].u_bank.u_macro and net6106
+        fail rules/Metal_Spacing/M6: 22 ... _01494_ and clk_trunk_rb_1_net at 100.737 63.648 um ...
+    PASS  drc          3 of 3 items passed, 689 s
+    PASS  mutants      2 of 2 items passed, 736 s
+    PASS  goals        5 of 5 items passed, 0 s
+    FAIL  record       15 of 17 items passed, 0 s
+
+The M6 markers lie between a net that the first round routed again and
+the reorder banks' trunk. The trunk runs 0.096 um wide on M6 (three
+times the minimum, since the deck forbids even multiples), and the LEF's
+spacing table asks 0.072 um beside any wire over 0.033 um. The trunk's
+rule gave double spacing, 0.064 um, which the router kept to. The M2
+marker is the one that the second round's routing left. Commit c444b64
+gives the trunk three pitches of spacing on M6 and M7, reroutes the nets
+at the source's router markers in every round, and counts the markers in
+the stop rule. The record check fails because runs/signoff.csv still
+holds run 35's figures. The other steps of ``make signoff`` passed: the
+views with their SDC and pin order checks, the trunk report, the
+floorplan check, the four-state simulation, the scan shift simulation
+(16 chains, 1,220 shift cycles) and the gated-flop and SLVT check
+(95.0% gated, SLVT 21.9% of 52,936 cells).
+
+=============================  =================  =================
+figure                         run 35             run 38
+=============================  =================  =================
+verdict                        PASS, 29 passed    FAIL, 27 passed
+closure rounds                 4 and a patch      2
+setup, SS, TT, FF (ps)         +1.6, +154.1,      +1.9, +131.3,
+                               +227.8             +192.3
+hold func, SS, TT, FF (ps)     +32.9, +17.7,      +30.4, +17.9,
+                               +3.7               +7.2
+hold shift, SS, TT, FF (ps)    +14.6, +17.7,      +8.1, +13.1,
+                               +3.7               +9.5
+slew and capacitance           met                met, worst 0.3185 ns
+router markers (sign-off)      0                  23
+drc, lvs                       pass               pass
+placed cells, cell area        52,773, 7,208.5    53,102, 7,495.1 um2
+                               um2
+power, IR drop                 103.7 mW, 2.06%    103.7 mW, 1.94%
+die, aspect                    34,422.8 um2,      34,422.8 um2,
+                               1.596              1.596
+clk_core insertion, skew, SS   338.9, 71.5 ps     335.3, 72.2 ps
+clk_core insertion, skew, FF   232.1, 49.5 ps     232.3, 53.4 ps
+=============================  =================  =================
+
+Setup at SS is still thin. Its worst path is ``m_axi_rvalid`` into
+``u_rpath.pt_data[100]``, which shift-mode hold and functional setup
+both bind: the shift-hold sessions cannot see functional setup, and the
+functional repair cannot see shift hold.
+
+Trunk report of run 38's final database, by region, late arrival at the
+register clock pins (``make views``, ``hydrus_rpf_trunk.txt``):
+
+======  =========  =====  =============  =============  =============  =============
+group   clock      sinks  SS mean (ps)   SS max / skew  FF mean (ps)   FF max / skew
+======  =========  =====  =============  =============  =============  =============
+wt      clk_core   1,065  304.1          308.0 / 8.0    211.4          214.6 / 6.8
+ss      clk_core   4,042  318.3          335.0 / 39.2   217.1          232.3 / 31.7
+rp      clk_core     283  299.6          318.9 / 26.5   202.3          219.0 / 24.4
+rb      clk_core     280  310.7          317.6 / 15.5   210.9          217.0 / 13.5
+ro      clk_core     584  281.5          303.4 / 40.3   196.4          218.2 / 39.3
+free    clk_core     327  320.2          335.3 / 22.5   218.8          231.8 / 17.3
+cfg     clk_cfg      197  366.2          375.8 / 17.1   242.5          251.7 / 16.3
+pix     clk_pix      203  132.4          134.5 / 4.6    83.4           86.1 / 5.0
+======  =========  =====  =============  =============  =============  =============
+
+By domain at SS: ``clk_core`` 335.3 ps insertion and 72.2 ps skew,
+``clk_cfg`` 375.8 and 17.1 ps, ``clk_pix`` 134.5 and 4.6 ps; at FF
+232.3 and 53.4, 251.7 and 16.3, 86.1 and 5.0 ps. 6,254 of 6,581
+``clk_core`` register clock pins (95.0%) are behind a regional gate.
+
+Nothing in this record was run from a clean checkout of one commit from
+synthesis to the last check with a passing verdict: run 37 ran clean and
+stopped at the closure stage, and run 38 reused its databases through
+routing.

@@ -68,6 +68,13 @@ run   RTL         size       stage        WNS (ps)    TNS (ps)      hold (ps)   
 35    7fba973     4x2        final from   +6.1        0             +3.7        0         0      7,208 um2     rtl_changes (change 6
                              hold patch                                                                        withdrawn), signoff_run,
                              on round 4                                                                        signoff_r35.txt
+36    7fba973     4x2        closure      -6.5        \-            +0.6        0         52     7,581 um2     closure (stopped by hand)
+                             round 1
+37    7fba973     4x2        closure      +17.3       \-            +7.2        0         1      \-            closure (three rounds, slew
+                             round 3                                                                           left on 2 pins)
+38    7fba973     4x2        final from   +1.9        0             +7.2        0         1      7,495 um2     closure (sign-off FAIL on
+                             closure                                                                           routing spacing)
+                             round 2
 33    4e1b860     4x2        global       \-          \-            \-          85,       \-     \-            rtl_changes (change 5,
                              route,                                             failed                         withdrawn)
                              failed
@@ -223,3 +230,10 @@ clock_tree.rst      the clock trunk, the regional trees and the macro clocks,
 routing.rst         the routing reserve, placement density and detailed routing
 signoff_run.rst     the sign-offs of runs 19, 20, 22, 25, 29, 31, 32 and 35
 ==================  ==========================================================
+
+Runs 36 to 38 are the closure flow (runs/closure.rst), on the RTL of
+7fba973, whose RTL the later commits leave unchanged. Run 36's WNS and
+hold are its first closure round's judge; run 37's its third round's;
+run 38's WNS and hold are sign-off's (SS setup, FF hold), its DRC the
+router's markers after its last round, and its cell area sign-off's.
+

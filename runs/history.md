@@ -3,7 +3,7 @@
 This was the project's summary before the closing run of the closure
 flow; its figures name their runs and are kept as they were.
 
-![final hydrus_rpf, run 35](hydrus_rpf_final.png)
+![final hydrus_rpf, run 35](hydrus_rpf_final_r35.png)
 
 Run 35's final layout is signed off: a whole `signoff run
 signoff/hydrus_rpf.toml` on it gives SIGNOFF PASS, 29 passed
