@@ -18,8 +18,11 @@ The views are written from the final database by ``make views`` into
 ``build/hydrus_rpf/views``. The text views are also committed in the
 folder ``views/`` of the repository by ``make views-commit``, each with a
 first line that says so, and every whole sign-off compares the committed
-copies with the ones just built. GDS, netlist and SPEF are built and
-never committed.
+copies with the ones just built once they are listed as rebuilt files in
+the sign-off configuration. GDS, netlist and SPEF are built and never
+committed. The views now in ``views/`` come from run 38's final database,
+which failed sign-off's routing check, so they are not listed yet and
+are not a release.
 
 =====================  ==============================  ==========
 view                   file                            committed
