@@ -254,7 +254,7 @@ the tester's inputs, timed from the mean arrival, into registers clocked
 up to 80 ps after it. ``scan_clk`` is held at 0 in func mode, so none of
 this changes functional timing. This stage still reads the kit's stock
 views, under which the registers behind the clock gates are untimed in
-shift mode (see the ECO below), so its hold repair cannot see them, and
+shift mode (see the closure rounds below), so its hold repair cannot see them, and
 its mean arrivals rest on the registers that the timer reaches (not
 measured apart). The ECO's shift session repairs the hold that this
 leaves, and the stage itself is to read the copied views at the next
