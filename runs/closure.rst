@@ -229,3 +229,44 @@ Nothing in this record was run from a clean checkout of one commit from
 synthesis to the last check with a passing verdict: run 37 ran clean and
 stopped at the closure stage, and run 38 reused its databases through
 routing.
+
+Run 39
+------
+
+Run 39 is ``make signoff THREADS=12`` on a clean clone of commit c444b64
+with an empty build folder, 94 minutes from synthesis to the last check.
+The trunk's wider spacing changed routing: the routed block extracted at
++61.4 ps with 39 router markers.
+
+=======  ==========  =========  ==========  ==========  ===========  =======
+stage    setup SS    hold FF    shift hold  slew pins   cap pins     markers
+=======  ==========  =========  ==========  ==========  ===========  =======
+route    +61.4       -13.5      -28.0       32          0            39
+close1   +5.8        +4.2       +4.0        0           0            22
+close2   +15.7       +10.1      +9.9        0           0            0
+=======  ==========  =========  ==========  ==========  ===========  =======
+
+The first round met timing and slew but left 22 router markers; the
+second routed their nets again (10 cells changed, 32 nets) and met the
+stop rule. Sign-off: SIGNOFF FAIL, 27 passed, failed routing and record.
+Setup +12.5, +141.9 and +212.6 ps at SS, TT and FF (worst path still
+``m_axi_rvalid`` into ``u_rpath.pt_data[100]``), hold +33.0, +17.7 and
++10.1 ps in functional mode and +18.7, +17.7 and +10.1 ps in shift mode,
+no slew or capacitance miss (worst 0.2877 ns), IR drop 1.94%, 103.7 mW,
+53,046 placed cells, 7,493.4 um2. Every own step passed: trunk report
+(``clk_core`` 341.9 ps insertion and 74.8 ps skew at SS, 235.3 and
+53.4 ps at FF; ``clk_cfg`` 382.2 ps; ``clk_pix`` 133.9 ps), floorplan
+check, four-state simulation, scan shift (16 chains), 95.0% gated and
+21.9% SLVT of 52,880 cells::
+
+    FAIL  routing      4 of 5 items passed, 630 s
+        fail rules/Metal_Spacing/M6: 16 ... clk_trunk_ro_1_net and net5714 at 118.608 61.824 um,
+        clk_trunk_rp_1_net and net5695 at 78.580 65.248 um, net5696 and scan_clk_cfg_repeater_2_net
+        at 98.288 125.696 um and 13 more
+
+The router's own count was 0, and the trunk rule now asks three pitches
+of spacing (0.096 um) on M6, so the 16 markers are trunk wires closer
+than 0.072 um to signal wires that the router held legal. Why the router
+did so is not found; the next step is to measure the gaps at those
+points in the routed database and to compare the router's rule with the
+LEF's spacing table for wires routed along an NDR net.

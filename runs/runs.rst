@@ -75,6 +75,9 @@ run   RTL         size       stage        WNS (ps)    TNS (ps)      hold (ps)   
 38    7fba973     4x2        final from   +1.9        0             +7.2        0         1      7,495 um2     closure (sign-off FAIL on
                              closure                                                                           routing spacing)
                              round 2
+39    7fba973     4x2        final from   +12.5       0             +10.1       0         0      7,493 um2     closure (clean checkout;
+                             closure                                                                           sign-off FAIL on trunk
+                             round 2                                                                           spacing)
 33    4e1b860     4x2        global       \-          \-            \-          85,       \-     \-            rtl_changes (change 5,
                              route,                                             failed                         withdrawn)
                              failed
@@ -231,9 +234,9 @@ routing.rst         the routing reserve, placement density and detailed routing
 signoff_run.rst     the sign-offs of runs 19, 20, 22, 25, 29, 31, 32 and 35
 ==================  ==========================================================
 
-Runs 36 to 38 are the closure flow (runs/closure.rst), on the RTL of
+Runs 36 to 39 are the closure flow (runs/closure.rst), on the RTL of
 7fba973, whose RTL the later commits leave unchanged. Run 36's WNS and
 hold are its first closure round's judge; run 37's its third round's;
-run 38's WNS and hold are sign-off's (SS setup, FF hold), its DRC the
+run 38's and 39's WNS and hold are sign-off's (SS setup, FF hold), its DRC the
 router's markers after its last round, and its cell area sign-off's.
 

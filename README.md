@@ -12,46 +12,44 @@ registers in [doc/interface.rst](doc/interface.rst), the physical design in
 
 ![final hydrus_rpf, run 38](runs/hydrus_rpf_final.png)
 
-The block is not signed off in the closure flow yet. Run 38, the
-closing run of that flow (`make signoff` at 12 threads on commit
-eb5ad55), passed every own check and 27 of sign-off's checks, and failed
-routing on 23 spacing markers (22 of them between a signal net and the
-reorder banks' clock trunk on M6) and the record check, whose
-runs/signoff.csv still holds run 35's figures. The cause of the trunk
-markers is fixed in the flow (three pitches of spacing beside the
-trunk's triple-width wires on M6 and M7), and the run of that flow had
-not finished when this was written. No release has been made.
-Run 35's final database, built by the earlier ECO flow, remains the
-last one with SIGNOFF PASS (29 passed, runs/history.md). Details of the
-closure runs are in [runs/closure.rst](runs/closure.rst), and the open
-rows in signoff/pending.
+The block is not signed off in the closure flow yet. Run 39, the
+closing run of that flow (`make signoff` at 12 threads on a clean
+checkout of c444b64 with an empty build folder), passed every own check
+and 27 of sign-off's checks, and failed routing on 16 M6 spacing markers
+between clock trunk wires and signal nets, which the router counted as
+clean, and the record check, whose runs/signoff.csv still holds run 35's
+figures. No release has been made. Run 35's final database, built by
+the earlier ECO flow, remains the last one with SIGNOFF PASS (29 passed,
+runs/history.md). Details of the closure runs are in
+[runs/closure.rst](runs/closure.rst), and the open rows in
+signoff/pending.
 
 ## Targets
 
-Figures are from run 38's `make signoff` (commit eb5ad55, 12 threads,
-run 37's databases through routing) unless the row says otherwise. Sign-off times one corner a session on parasitics extracted
+Figures are from run 39's `make signoff` (clean checkout of c444b64, 12
+threads) unless the row says otherwise. Sign-off times one corner a session on parasitics extracted
 with the kit's rules. The SRAM views are typical only, so every figure
 that passes through a macro is an estimate. Earlier runs are in
 [runs/runs.rst](runs/runs.rst) and [runs/history.md](runs/history.md).
 
-| target | required | run 38 | state |
+| target | required | run 39 | state |
 |---|---|---|---|
-| clk_core | 900 MHz, setup at SS with 5% OCV and 33 ps | +1.9 ps at SS, +131.3 at TT, +192.3 at FF; worst path `m_axi_rvalid` into `u_rpath.pt_data[100]` | met, thin |
-| clk_cfg | 450 MHz, divided on the block, timed both ways | setup +285.1 ps in the final stage's report; met in sign-off's slack check | met |
-| clk_pix | 350 MHz, asynchronous | +897.3 ps in the final stage's report; met in sign-off | met |
-| scan_clk | 100 MHz, shift only | setup +6,998.6 ps at SS in sign-off's shift mode | met |
-| hold at SS, TT and FF | no negative slack, 10 ps uncertainty | func +30.4, +17.9, +7.2 ps; shift +8.1, +13.1, +9.5 ps | met |
-| insertion delay | 350 ps clk_core and clk_pix, 420 ps clk_cfg | SS: 335.3, 134.5, 375.8 ps; FF: 232.3, 86.1, 251.7 ps (trunk report) | met |
-| skew per domain, regions included | 80 ps | SS: 72.2, 4.6, 17.1 ps; FF: 53.4, 5.0, 16.3 ps (clk_core, clk_pix, clk_cfg) | met |
-| port budgets | AXI 555 ps, egress 1.14 ns, AXI4-Lite 1.0 ns | in the SDC of both modes; output setup +249.3 ps at SS; port register skew 33.6 ps against 55.6 ps (clk_core, SS) | met |
-| SLVT share | at most 35% of cells | 21.9% (11,591 of 52,936) | met |
+| clk_core | 900 MHz, setup at SS with 5% OCV and 33 ps | +12.5 ps at SS, +141.9 at TT, +212.6 at FF; worst path `m_axi_rvalid` into `u_rpath.pt_data[100]` | met |
+| clk_cfg | 450 MHz, divided on the block, timed both ways | met in sign-off's slack check at every corner | met |
+| clk_pix | 350 MHz, asynchronous | met in sign-off at every corner | met |
+| scan_clk | 100 MHz, shift only | setup +7,044.4 ps at SS in sign-off's shift mode | met |
+| hold at SS, TT and FF | no negative slack, 10 ps uncertainty | func +33.0, +17.7, +10.1 ps; shift +18.7, +17.7, +10.1 ps | met |
+| insertion delay | 350 ps clk_core and clk_pix, 420 ps clk_cfg | SS: 341.9, 133.9, 382.2 ps; FF: 235.3, 85.3, 254.4 ps (trunk report) | met |
+| skew per domain, regions included | 80 ps | SS: 74.8 ps for clk_core, 3.4 for clk_pix, 14.8 for clk_cfg; FF: 53.4, 3.9, 14.3 ps | met |
+| port budgets | AXI 555 ps, egress 1.14 ns, AXI4-Lite 1.0 ns | in the SDC of both modes; met in sign-off's slack and clocks checks | met |
+| SLVT share | at most 35% of cells | 21.9% (11,588 of 52,880) | met |
 | gated clk_core flops | at least 90% | 95.0% (6,254 of 6,581 register clock pins) | met |
 | outline | about 1.6:1, long side south, 54%; die at most 34,600 um2, aspect 1.55 to 1.65 | 234.36 x 146.88 um, 34,422.8 um2, aspect 1.596, 54.0% at the floorplan | met |
-| routing layers | M1 to M7 for signals | signals on M2 to M7, grid to M7, global route overflow 0; 23 spacing markers in sign-off's routing check (22 at the rb trunk on M6, 1 on M2) | open (routing) |
+| routing layers | M1 to M7 for signals | signals on M2 to M7, grid to M7, global route overflow 0, 0 router markers; 16 M6 spacing markers at the clock trunks in sign-off's routing check | open (routing) |
 | static IR drop | at most 3% per rail | 1.94% (13.6 mV, VSS), 1.74% (VDD) at 103.7 mW | met |
 | egress rate | 2 pixels per pixel clock | 2.000 (bench, test=workload) | met |
 | issue rate | one burst per 4 core cycles | 4.000 cycles per burst (bench, test=issue) | met |
-| size | about 50,000 placed instances | 53,102 placed cells by sign-off's count (50,930 at placement in run 35) | 6.2% over the estimate |
+| size | about 50,000 placed instances | 53,046 placed cells by sign-off's count (50,930 at placement in run 35) | 6.1% over the estimate |
 | scan shift | every chain shifts | 16 chains, 1,220 shift cycles (`make scan-sim` on the final database) | met |
 | reset | no control output unknown after reset | 600 core cycles checked (`make fourstate`) | met |
 | hand-off | GDS, netlist, SDC of both modes, pin order, trunk report | `make views` builds GDS, LEF, Liberty at SS and FF, netlist, SPEF at SS and FF, both SDCs, the pin order and the trunk report; the SDC and pin order checks pass; text views in views/ from run 38 | built, not released |
@@ -62,7 +60,7 @@ landed frontier at 90 and 270 degrees against ARQOS with no overstatement
 allowed. Sign-off's coverage check gives
 99.9% of lines and 99.4% of branches, and the mutation check catches 27
 of 30 mutants (one set aside by its rule) and 20 of 20 in control logic
-(one more proved equivalent), on the RTL of 7fba973 in run 38's sign-off. The survivors change no
+(one more proved equivalent), on the RTL of 7fba973 in run 39's sign-off. The survivors change no
 output that a test can see:
 
 | mutant | change | why no run sees it |
