@@ -94,7 +94,7 @@ repository. The ASAP7 platform is taken from `$FLOW_HOME/platforms/asap7`.
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the CI test: `make ci` |
-| `make ci` | sign-off's lock, design, bench, coverage and mutants checks, beside synthesis, floorplan and placement with sign-off's early checks, the floorplan and scan target check, the gated-flop and SLVT check, the four-state and scan shift simulations and the reference model's self-test; it ends with a line of passed and failed steps (7 minutes on a clean checkout of 8383387 with an empty HOME; 6 passed, 0 failed) |
+| `make ci` | sign-off's lock, design, bench, coverage and mutants checks, beside synthesis, floorplan and placement with sign-off's early checks, the floorplan and scan target check, the gated-flop and SLVT check, the four-state and scan shift simulations and the reference model's self-test; it ends with a line of passed and failed steps (7 minutes on a clean checkout of 2189f45 with an empty HOME; 6 passed, 0 failed) |
 | `make resize tree scan-clock cts groute route close final views trunk-report` | the back end after placement (flow/backend.mk, flow/views.mk); `make close` runs the closure rounds on the routed database with their stop rule |
 | `make image`, `make image-final` | the pictures of the placed and the final block in runs/ |
 | `make signoff` | the whole flow to the final database, then every step even after a failure: the views with their SDC and pin order checks, `signoff run`, the trunk report, the floorplan check, both simulations and the gated-flop and SLVT check; it fails at the end if any step failed |
