@@ -103,11 +103,40 @@ if {!$incremental} {
 # the make recipe starts it again (at most three times), with the wires of that pin's cell's nets removed from the
 # start. Run 25 started the router again in the same session instead and ended with 4,846 markers after nine
 # passes, where run 24, started again as a new session on the same database, ended with 702
+# the router reads a kept wire of a net with a non-default rule at its layer's default width, and keeps the rule's
+# spacing from that width's edge rather than from the drawn one. Run 39's rounds so left 16 signal wires on M6
+# 0.064 um from the 0.096 um trunk wires (the rule asks 0.096 um, the LEF's table 0.072 um), all 0.128 um from the
+# trunk's centre, with the router's count at 0; the full route, which draws the trunk itself, left none. Rerouted
+# on run 39's closed database with the rule's spacing raised by half the width's excess, the same nets lay 0.128 um
+# from the drawn edge, with 0 markers. The spacing is so raised while the changed nets are routed, and restored
+# before the database is saved
+proc raise_rule_spacing {} {
+  set restore {}
+  foreach rule [[ord::get_db_block] getNonDefaultRules] {
+    foreach layer [[ord::get_db_tech] getLayers] {
+      if {[$layer getType] ne "ROUTING"} continue
+      set layer_rule [$rule getLayerRule $layer]
+      if {$layer_rule eq "NULL"} continue
+      set excess [expr {[$layer_rule getWidth] - [$layer getWidth]}]
+      if {$excess <= 0} continue
+      lappend restore [list $layer_rule [$layer_rule getSpacing]]
+      $layer_rule setSpacing [expr {[$layer_rule getSpacing] + ($excess + 1) / 2}]
+      puts "eco: rule [$rule getName] on [$layer getName]: spacing [$layer_rule getSpacing] while routing"
+    }
+  }
+  return $restore
+}
+set rule_spacing [raise_rule_spacing]
+
 utl::teeStringBegin
 set failed [catch {
   detailed_route -output_drc $report_dir/${name}_drc.rpt -droute_end_iter $::env(ECO_END_ITER) -verbose 1
 } message]
 set text [utl::teeStringEnd]
+foreach entry $rule_spacing {
+  lassign $entry layer_rule spacing
+  $layer_rule setSpacing $spacing
+}
 if {$failed} {
   # the router prints the database's names, whose brackets keep their backslashes (run 24 stopped on a name
   # without them)

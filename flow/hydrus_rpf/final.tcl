@@ -5,7 +5,7 @@ source [file dirname [info script]]/../lib/port_nets.tcl
 set start [clock seconds]
 
 set ::clock_tree_built 1
-# the routed database, or the one after the timing ECO (FINAL_FROM=eco)
+# the database of the closure rounds (FINAL_FROM=closed), or the routed one as it is (FINAL_FROM=route)
 open_stage $::env(FINAL_FROM)
 name_port_nets
 
