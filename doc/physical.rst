@@ -375,7 +375,13 @@ M5 with double spacing, and triple width on M6 and M7 with triple
 spacing. The deck forbids even multiples of the minimum width on M4 to
 M7, and the LEF asks 0.072 um beside any wire over 0.033 um wide, which
 double spacing (0.064 um) missed in run 38 (22 markers beside the
-reorder banks' trunk).
+reorder banks' trunk). The closure rounds' routing keeps the trunk's
+wires, and the router reads a kept wire of a net with a non-default rule
+at the layer's default width, keeping the rule's spacing from that
+width's edge: run 39's rounds so left 16 signal wires 0.064 um from the
+trunk on M6. While a round routes, each rule's spacing is raised by half
+the excess of its width over the layer's (to 0.128 um on M6 and M7), and
+restored before the database is saved.
 
 Wire calibration
 ----------------

@@ -267,6 +267,35 @@ check, four-state simulation, scan shift (16 chains), 95.0% gated and
 The router's own count was 0, and the trunk rule now asks three pitches
 of spacing (0.096 um) on M6, so the 16 markers are trunk wires closer
 than 0.072 um to signal wires that the router held legal. Why the router
-did so is not found; the next step is to measure the gaps at those
-points in the routed database and to compare the router's rule with the
-LEF's spacing table for wires routed along an NDR net.
+did so was found afterwards, on run 39's databases.
+
+Trunk markers: cause
+--------------------
+
+Run 39's DEF of each stage, read at the marker points: the routed
+database (``route.odb``) had no M6 wire of the five signal nets named
+within 0.3 um of any of the 16 points; the first round's database (``close1.odb``) and the
+final one had each marker's signal wire 0.128 um from the trunk wire's
+centre, which is 0.064 um from the edge of the 0.096 um wide trunk
+wire. For example, ``clk_trunk_rp_1_net`` runs on M6 at y = 65.168 um
+from x = 73.452 to 118.668 um, and ``net5695`` at y = 65.296 um from
+78.480 to 78.684 um. So the markers came from the rounds' routing, which
+keeps the trunk's wires, and not from the full route, which draws them.
+
+0.128 um from the centre is what the router asks when it reads the kept
+trunk wire at the layer's default width (0.032 um) and keeps the rule's
+spacing (0.096 um) from that width's edge: 0.016 + 0.096 + 0.016. A
+test on run 39's closed database removed the wires of the five signal
+nets at the markers (``net5714``, ``net5695``, ``net5696``, ``net5698``,
+``net5997``) and routed them again (``detailed_route``, 6 threads), once
+with the trunk rules' M6 and M7 spacing raised to 0.128 um and once with
+thin routing obstructions 0.072 um outside each wide trunk wire. With
+the raised spacing the router ended at 0 markers and every rerouted wire
+near the trunks lay 0.128 um or more from the drawn edge (``net5695`` at
+y = 65.360 um, ``net5696`` at 125.968 um beside
+``scan_clk_cfg_repeater_2_net`` at 125.776 um); the obstructions left 2
+markers. The rounds' routing (``close_route.tcl``) now raises each
+non-default rule's spacing by half the excess of its width over the
+layer's default width while it routes (0.128 um on M6 and M7), and
+restores it before the database is saved. The full route keeps the rule
+as it is.
