@@ -299,3 +299,46 @@ non-default rule's spacing by half the excess of its width over the
 layer's default width while it routes (0.128 um on M6 and M7), and
 restores it before the database is saved. The full route keeps the rule
 as it is.
+
+Run 40
+------
+
+Run 40 is ``make signoff THREADS=12`` on a clean clone of commit
+ce1e1c6 (the rounds' routing with the raised rule spacing) with an
+empty build folder, 97 minutes from synthesis to the last check. Every
+stage up to routing gave run 39's figures (global route +24.5 ps, routed
++61.4 ps with 39 router markers), so the flow repeats at 12 threads.
+
+=======  ==========  =========  ==========  ==========  ===========  =======
+stage    setup SS    hold FF    shift hold  slew pins   cap pins     markers
+=======  ==========  =========  ==========  ==========  ===========  =======
+route    +61.4       -13.5      -28.0       32          0            39
+close1   +5.8        +4.2       +5.3        0           0            22
+close2   +15.7       +10.1      +10.1       0           0            0
+=======  ==========  =========  ==========  ==========  ===========  =======
+
+The rounds printed the raised spacing (0.128 um on M6 and M7 for both
+trunk rules). Sign-off: SIGNOFF FAIL, 27 passed. Routing passed all its
+items, with 0 router markers in sign-off's count, and failed only on the
+pending row for the trunk markers, which nothing failed under any more;
+record stayed open (runs/signoff.csv still held run 35's figures). Setup
++12.5, +142.2 and +212.6 ps at SS, TT and FF (worst path
+``m_axi_rvalid`` into ``u_rpath.pt_data[100]``), hold +33.0, +17.7 and
++10.1 ps in functional mode and +18.7, +17.7 and +10.1 ps in shift mode,
+IR drop 1.94%, 103.7 mW, 53,045 placed cells, 7,493.3 um2, die
+34,422.8 um2 at an aspect of 1.596. Every own step passed (trunk report:
+``clk_core`` 341.9 ps insertion and 74.8 ps skew at SS; ``clk_cfg``
+381.5 ps; ``clk_pix`` 133.9 ps; 95.0% gated)::
+
+    FAIL  routing      5 of 6 items passed, 593 s
+            fail pending/*: nothing fails under the pending row hydrus_rpf:routing: remove the row
+    OPEN  record       15 of 17 items passed, 0 s
+    SIGNOFF FAIL hydrus_rpf (not signed off): 27 passed; failed: routing; open: record;
+    not applicable: frozen, antenna, rebuilt, levels, faults
+
+Both pending rows were then removed, and ``signoff run
+signoff/hydrus_rpf.toml --record`` on run 40's build wrote
+runs/signoff.csv and ended ``SIGNOFF PASS hydrus_rpf: 28 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults, record``. The
+views of run 40 were committed with ``make views-commit``, and the
+configuration names them under ``[[rebuilt]]``.

@@ -89,3 +89,33 @@ scheme = "reset"
 from = ["u_clk_ctrl.u_rst_core_sync.q", "u_clk_ctrl.u_rst_pix_sync.q"]
 modes = ["func"]
 reason = "a reset of either side of the egress FIFO reaches the other side through a reset synchronizer, so both sides flush"
+
+# committed views equal the ones that make views builds from the final database
+
+[[rebuilt]]
+committed = "views/hydrus_rpf.lef"
+built = "build/hydrus_rpf/views/hydrus_rpf.lef"
+
+[[rebuilt]]
+committed = "views/hydrus_rpf_ss.lib"
+built = "build/hydrus_rpf/views/hydrus_rpf_ss.lib"
+
+[[rebuilt]]
+committed = "views/hydrus_rpf_ff.lib"
+built = "build/hydrus_rpf/views/hydrus_rpf_ff.lib"
+
+[[rebuilt]]
+committed = "views/hydrus_rpf_func.sdc"
+built = "build/hydrus_rpf/views/hydrus_rpf_func.sdc"
+
+[[rebuilt]]
+committed = "views/hydrus_rpf_shift.sdc"
+built = "build/hydrus_rpf/views/hydrus_rpf_shift.sdc"
+
+[[rebuilt]]
+committed = "views/hydrus_rpf_pins.txt"
+built = "build/hydrus_rpf/views/hydrus_rpf_pins.txt"
+
+[[rebuilt]]
+committed = "views/hydrus_rpf_trunk.txt"
+built = "build/hydrus_rpf/views/hydrus_rpf_trunk.txt"
