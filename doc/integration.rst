@@ -7,9 +7,13 @@ through its own AXI4 read master and sends two 40-bit pixels per pixel
 clock to the blender. Software programs it through an AXI4-Lite slave.
 The block is flat, uses M1 to M7 of ASAP7, and contains 22 SRAM macros.
 Its ports, registers and outcomes are given in the Hydrus-RPF interface
-document and its design in the Hydrus-RPF specification. Every figure
-below is from run 35 (RTL of 7fba973), whose final database passed
-sign-off with 29 checks, unless another run is named.
+document and its design in the Hydrus-RPF specification. This note
+describes release 1.0 (commit a79fc68). Every figure below is from
+run 40 (RTL of 7fba973), a clean build of the closure flow whose views
+are the committed ones, unless another run is named. Run 41, the release
+run, rebuilt the block from a clean checkout of a79fc68 with the same
+figures, and sign-off passed it with 30 checks and in its release
+run.
 
 Hand-off views
 --------------
@@ -18,11 +22,10 @@ The views are written from the final database by ``make views`` into
 ``build/hydrus_rpf/views``. The text views are also committed in the
 folder ``views/`` of the repository by ``make views-commit``, each with a
 first line that says so, and every whole sign-off compares the committed
-copies with the ones just built once they are listed as rebuilt files in
-the sign-off configuration. GDS, netlist and SPEF are built and never
-committed. The views now in ``views/`` come from run 38's final database,
-which failed sign-off's routing check, so they are not listed yet and
-are not a release.
+copies with the ones just built, since they are listed as rebuilt files
+in the sign-off configuration (Liberty within 1% or 0.5 ps, the others
+equal). GDS, netlist and SPEF are built and never committed. The views
+in ``views/`` come from run 40's final database.
 
 =====================  ==============================  ==========
 view                   file                            committed
@@ -122,7 +125,7 @@ supply bars reach a grid of M5 straps of their own.
 
 Sign-off's power check gives 103.7 mW in functional mode with the activity
 of the testbench's workload run, so the six copies take about 622 mW at
-that load. Its IR check gives a static drop of 2.06% (14.4 mV) with the
+that load. Its IR check gives a static drop of 1.94% (13.6 mV, VSS) with the
 supply held at the M7 pins, against a limit of 3% per rail. The drop that
 the parent's grid adds up to those pins comes on top of this figure.
 
@@ -132,11 +135,11 @@ Clocks
 ========  ==================  ==========  ============================  ==============  ==============
 clock     entry               period      source                        SS (ps)         FF (ps)
 ========  ==================  ==========  ============================  ==============  ==============
-clk_core  south, x 116.16 um  1.1111 ns   SoC clock controller,         267.4 to 338.9  182.6 to 232.1
+clk_core  south, x 116.16 um  1.1111 ns   SoC clock controller,         267.1 to 341.9  181.9 to 235.3
                                           900 MHz at most
-clk_cfg   none                2.2222 ns   ``clk_core`` divided by two   365.8 to 385.4  241.3 to 259.7
+clk_cfg   none                2.2222 ns   ``clk_core`` divided by two   367.4 to 381.5  240.1 to 253.6
                                           inside the block
-clk_pix   south, x 229.20 um  2.857 ns    display PLL, 350 MHz at most  130.7 to 134.6  81.7 to 85.4
+clk_pix   south, x 229.20 um  2.857 ns    display PLL, 350 MHz at most  130.5 to 133.9  81.4 to 85.3
 scan_clk  north, x 230.35 um  10 ns       tester, shift mode only       not reported    not reported
 ========  ==================  ==========  ============================  ==============  ==============
 
@@ -144,8 +147,8 @@ The SS and FF columns give the earliest and the latest arrival at the
 registers' clock pins, from the clock port, on the extracted parasitics
 of the final database. ``clk_cfg`` is measured from the ``clk_core`` pin.
 The latest arrival is the insertion delay that the parent balances
-against. The skew within a domain is 71.5 ps (``clk_core``), 19.6 ps
-(``clk_cfg``) and 3.9 ps (``clk_pix``) at SS, and 49.5, 18.3 and 3.7 ps
+against. The skew within a domain is 74.8 ps (``clk_core``), 14.1 ps
+(``clk_cfg``) and 3.4 ps (``clk_pix``) at SS, and 53.4, 13.5 and 3.9 ps
 at FF. The trunk report judges them against 350 ps of insertion for
 ``clk_core`` and ``clk_pix``, 420 ps for ``clk_cfg`` and 80 ps of skew,
 and passes at both corners. Its mean arrival per clock region is in the
@@ -227,7 +230,7 @@ In functional mode ``test_mode``, ``scan_en``, ``scan_clk`` and
 the chains are numbered by the position of their heads from west to east.
 The stages of each synchronizer stay together and in order. A ``DLLx1``
 lockup latch is inserted only where there are more clock domains than
-chains. Run 35 has eight domains and no lockup latch.
+chains. Run 40 has eight domains and no lockup latch.
 
 =====  ================  ======  =====  ================  ======
 chain  domain            length  chain  domain            length
@@ -245,7 +248,7 @@ chain  domain            length  chain  domain            length
 The chains hold 6,982 flops. The chain order file is
 ``build/hydrus_rpf/reports/scan_chains.tsv``, written at placement, with
 one line per flop (chain, position, instance, clock net). ``make
-scan-sim`` traced the 16 chains of run 35's final database against that
+scan-sim`` traced the 16 chains of run 40's final database against that
 file and shifted a pseudo-random stream through all of them in 1,220
 cycles. In shift mode the tester's inputs and outputs have 2.0 ns (20% of
 the ``scan_clk`` period) of budget from the mean arrival of ``scan_clk``.
@@ -273,19 +276,19 @@ shift   tester               scan_clk    every port but the clocks,   2,000 ps  
 ======  ===================  ==========  ===========================  =========================  ===============
 
 The minimum input and output delay is 0 everywhere, and the remainder of
-each period belongs to the block. Run 35's sign-off results on these
+each period belongs to the block. Run 40's sign-off results on these
 budgets are below.
 
 ==============  ========  ==========  ==========
 check           SS (ps)   TT (ps)     FF (ps)
 ==============  ========  ==========  ==========
-setup, func     +1.6      +154.1      +227.8
-setup, shift    +7,036.6  \-          \-
-hold, func      +32.9     +17.7       +3.7
-hold, shift     +14.6     +17.7       +3.7
+setup, func     +12.5     +142.2      +212.6
+setup, shift    +7,042.6  \-          \-
+hold, func      +33.0     +17.7       +10.1
+hold, shift     +18.7     +17.7       +10.1
 ==============  ========  ==========  ==========
 
-Sign-off's clocks check gives a port skew of 41.9 ps, with the divider
+Sign-off's clocks check gives a port skew of 42.3 ps, with the divider
 listed apart.
 
 Data rates and buffering
@@ -327,9 +330,10 @@ and must be replaced by real memories before the GDS is merged.
 Open items and weak points
 --------------------------
 
-The setup margin at SS is thin. Run 35 has +1.6 ps, and the third ECO
-round's final database had +16.0 ps before the fourth round's 861 slew
-buffers. Hold at FF has +3.7 ps in both modes.
+The setup margin at SS is +12.5 ps, on the path from ``m_axi_rvalid``
+into ``u_rpath.pt_data[100]``, where shift-mode hold and functional setup
+bind the same input. Hold at FF has +10.1 ps in both modes, which is the
+margin left for the parent's flat timing of the block's internal paths.
 
 Sign-off's mutation check catches 27 of 30 mutants and all 20 in control
 logic. The three survivors change no output that a test can see, and

@@ -342,3 +342,28 @@ runs/signoff.csv and ended ``SIGNOFF PASS hydrus_rpf: 28 passed; not
 applicable: frozen, antenna, rebuilt, levels, faults, record``. The
 views of run 40 were committed with ``make views-commit``, and the
 configuration names them under ``[[rebuilt]]``.
+
+Run 41: the release run
+-----------------------
+
+Run 41 is ``make signoff THREADS=12`` on a clean clone of commit a79fc68
+(run 40's flow, with runs/signoff.csv recorded from run 40, run 40's
+views committed under ``[[rebuilt]]`` and no pending row) with an empty
+build folder, 101 minutes from synthesis to the last check. Every stage
+and every figure of sign-off equalled run 40's (only the RTL
+simulation's run time differed), and the closure rounds gave the same
+table:
+
+=======  ==========  =========  ==========  ==========  ===========  =======
+stage    setup SS    hold FF    shift hold  slew pins   cap pins     markers
+=======  ==========  =========  ==========  ==========  ===========  =======
+route    +61.4       -13.5      -28.0       32          0            39
+close1   +5.8        +4.2       +5.3        0           0            22
+close2   +15.7       +10.1      +10.1       0           0            0
+=======  ==========  =========  ==========  ==========  ===========  =======
+
+``make signoff`` ended with ``signoff steps: all passed``; sign-off's
+verdict was ``SIGNOFF PASS hydrus_rpf: 30 passed; not applicable:
+frozen, antenna, levels, faults``, with rebuilt (7 of 7 views) and
+record (18 of 18 items) among the passed checks. The release run on the
+same build is in runs/release.rst.

@@ -81,6 +81,9 @@ run   RTL         size       stage        WNS (ps)    TNS (ps)      hold (ps)   
 40    7fba973     4x2        final from   +12.5       0             +10.1       0         0      7,493 um2     closure (clean checkout;
                              closure                                                                           routing clean; record
                              round 2                                                                           open)
+41    7fba973     4x2        final from   +12.5       0             +10.1       0         0      7,493 um2     closure, release (clean
+                             closure                                                                           checkout of a79fc68;
+                             round 2                                                                           SIGNOFF PASS, 30 passed)
 33    4e1b860     4x2        global       \-          \-            \-          85,       \-     \-            rtl_changes (change 5,
                              route,                                             failed                         withdrawn)
                              failed

@@ -10,57 +10,55 @@ registers in [doc/interface.rst](doc/interface.rst), the physical design in
 [doc/physical.rst](doc/physical.rst) and the hand-off in
 [doc/integration.rst](doc/integration.rst).
 
-![final hydrus_rpf, run 38](runs/hydrus_rpf_final.png)
+![final hydrus_rpf, run 40](runs/hydrus_rpf_final.png)
 
-The block is not signed off in the closure flow yet. Run 39, the
-closing run of that flow (`make signoff` at 12 threads on a clean
-checkout of c444b64 with an empty build folder), passed every own check
-and 27 of sign-off's checks, and failed routing on 16 M6 spacing markers
-between clock trunk wires and signal nets, which the router counted as
-clean, and the record check, whose runs/signoff.csv still holds run 35's
-figures. No release has been made. Run 35's final database, built by
-the earlier ECO flow, remains the last one with SIGNOFF PASS (29 passed,
-runs/history.md). Details of the closure runs are in
-[runs/closure.rst](runs/closure.rst), and the open rows in
-signoff/pending.
+Release 1.0 is commit a79fc68, tagged `v1.0`. Run 41 signs it off:
+`make signoff THREADS=12` on a clean checkout of a79fc68 with an empty
+build folder gave SIGNOFF PASS with 30 checks passed and every own step
+passing, and `signoff run signoff/hydrus_rpf.toml --release` on the same
+build passed (runs/release.rst). Run 40, the same flow on a clean
+checkout of ce1e1c6, built the committed views and wrote
+runs/signoff.csv; run 41 repeated its figures. Later commits change only
+documents and records. No row stands in signoff/pending. The closure
+runs are described in [runs/closure.rst](runs/closure.rst).
 
 ## Targets
 
-Figures are from run 39's `make signoff` (clean checkout of c444b64, 12
+Figures are from run 41's `make signoff` (clean checkout of a79fc68, 12
 threads) unless the row says otherwise. Sign-off times one corner a session on parasitics extracted
 with the kit's rules. The SRAM views are typical only, so every figure
 that passes through a macro is an estimate. Earlier runs are in
 [runs/runs.rst](runs/runs.rst) and [runs/history.md](runs/history.md).
 
-| target | required | run 39 | state |
+| target | required | run 41 | state |
 |---|---|---|---|
-| clk_core | 900 MHz, setup at SS with 5% OCV and 33 ps | +12.5 ps at SS, +141.9 at TT, +212.6 at FF; worst path `m_axi_rvalid` into `u_rpath.pt_data[100]` | met |
+| clk_core | 900 MHz, setup at SS with 5% OCV and 33 ps | +12.5 ps at SS, +142.2 at TT, +212.6 at FF; worst path `m_axi_rvalid` into `u_rpath.pt_data[100]` | met |
 | clk_cfg | 450 MHz, divided on the block, timed both ways | met in sign-off's slack check at every corner | met |
 | clk_pix | 350 MHz, asynchronous | met in sign-off at every corner | met |
-| scan_clk | 100 MHz, shift only | setup +7,044.4 ps at SS in sign-off's shift mode | met |
+| scan_clk | 100 MHz, shift only | setup +7,042.6 ps at SS in sign-off's shift mode | met |
 | hold at SS, TT and FF | no negative slack, 10 ps uncertainty | func +33.0, +17.7, +10.1 ps; shift +18.7, +17.7, +10.1 ps | met |
-| insertion delay | 350 ps clk_core and clk_pix, 420 ps clk_cfg | SS: 341.9, 133.9, 382.2 ps; FF: 235.3, 85.3, 254.4 ps (trunk report) | met |
-| skew per domain, regions included | 80 ps | SS: 74.8 ps for clk_core, 3.4 for clk_pix, 14.8 for clk_cfg; FF: 53.4, 3.9, 14.3 ps | met |
+| insertion delay | 350 ps clk_core and clk_pix, 420 ps clk_cfg | SS: 341.9, 133.9, 381.5 ps; FF: 235.3, 85.3, 253.6 ps (trunk report) | met |
+| skew per domain, regions included | 80 ps | SS: 74.8 ps for clk_core, 3.4 for clk_pix, 14.1 for clk_cfg; FF: 53.4, 3.9, 13.5 ps | met |
 | port budgets | AXI 555 ps, egress 1.14 ns, AXI4-Lite 1.0 ns | in the SDC of both modes; met in sign-off's slack and clocks checks | met |
 | SLVT share | at most 35% of cells | 21.9% (11,588 of 52,880) | met |
 | gated clk_core flops | at least 90% | 95.0% (6,254 of 6,581 register clock pins) | met |
 | outline | about 1.6:1, long side south, 54%; die at most 34,600 um2, aspect 1.55 to 1.65 | 234.36 x 146.88 um, 34,422.8 um2, aspect 1.596, 54.0% at the floorplan | met |
-| routing layers | M1 to M7 for signals | signals on M2 to M7, grid to M7, global route overflow 0, 0 router markers; 16 M6 spacing markers at the clock trunks in sign-off's routing check | open (routing) |
+| routing layers | M1 to M7 for signals | signals on M2 to M7, grid to M7, global route overflow 0, 0 router markers, sign-off's routing check passed | met |
 | static IR drop | at most 3% per rail | 1.94% (13.6 mV, VSS), 1.74% (VDD) at 103.7 mW | met |
 | egress rate | 2 pixels per pixel clock | 2.000 (bench, test=workload) | met |
 | issue rate | one burst per 4 core cycles | 4.000 cycles per burst (bench, test=issue) | met |
-| size | about 50,000 placed instances | 53,046 placed cells by sign-off's count (50,930 at placement in run 35) | 6.1% over the estimate |
+| size | about 50,000 placed instances | 53,045 placed cells by sign-off's count (50,930 at placement in run 35) | 6.1% over the estimate |
 | scan shift | every chain shifts | 16 chains, 1,220 shift cycles (`make scan-sim` on the final database) | met |
 | reset | no control output unknown after reset | 600 core cycles checked (`make fourstate`) | met |
-| hand-off | GDS, netlist, SDC of both modes, pin order, trunk report | `make views` builds GDS, LEF, Liberty at SS and FF, netlist, SPEF at SS and FF, both SDCs, the pin order and the trunk report; the SDC and pin order checks pass; text views in views/ from run 38 | built, not released |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 passed, routing and record failed | open |
+| hand-off | GDS, netlist, SDC of both modes, pin order, trunk report | `make views` builds GDS, LEF, Liberty at SS and FF, netlist, SPEF at SS and FF, both SDCs, the pin order and the trunk report; the SDC and pin order checks pass; text views in views/ from run 40, compared with run 41's by sign-off | released |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed; `--release` passed | met |
 
 The testbench passes all twelve runs, and the qos run also checks the
 landed frontier at 90 and 270 degrees against ARQOS with no overstatement
 allowed. Sign-off's coverage check gives
 99.9% of lines and 99.4% of branches, and the mutation check catches 27
 of 30 mutants (one set aside by its rule) and 20 of 20 in control logic
-(one more proved equivalent), on the RTL of 7fba973 in run 39's sign-off. The survivors change no
+(one more proved equivalent), on the RTL of 7fba973 in run 41's sign-off. The survivors change no
 output that a test can see:
 
 | mutant | change | why no run sees it |
@@ -80,7 +78,11 @@ Known weaknesses:
   access point on a scan flop that the round did not change (run 35,
   and run 36's second round); pin access finds points for every pin,
   and the cause is not found. The round then routes every net along its
-  stored guides.
+  stored guides. Runs 37 to 41 met none.
+- The router reads a kept wire of a net with a non-default rule at the
+  layer's default width, so the closure rounds route with the trunk
+  rules' spacing raised by the width's excess (runs/closure.rst); a
+  later change to the trunk's rule must keep that in view.
 - The SRAM views are typical only, so macro timing and power are
   estimates.
 
@@ -94,10 +96,10 @@ repository. The ASAP7 platform is taken from `$FLOW_HOME/platforms/asap7`.
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the CI test: `make ci` |
-| `make ci` | sign-off's lock, design, bench, coverage and mutants checks, beside synthesis, floorplan and placement with sign-off's early checks, the floorplan and scan target check, the gated-flop and SLVT check, the four-state and scan shift simulations and the reference model's self-test; it ends with a line of passed and failed steps (7 minutes on a clean checkout of 2189f45 with an empty HOME; 6 passed, 0 failed) |
+| `make ci` | sign-off's lock, design, bench, coverage and mutants checks, beside synthesis, floorplan and placement with sign-off's early checks, the floorplan and scan target check, the gated-flop and SLVT check, the four-state and scan shift simulations and the reference model's self-test; it ends with a line of passed and failed steps (about 6 minutes on a clean checkout of a79fc68 with an empty HOME; 6 passed, 0 failed) |
 | `make resize tree scan-clock cts groute route close final views trunk-report` | the back end after placement (flow/backend.mk, flow/views.mk); `make close` runs the closure rounds on the routed database with their stop rule |
 | `make image`, `make image-final` | the pictures of the placed and the final block in runs/ |
-| `make signoff` | the whole flow to the final database, then every step even after a failure: the views with their SDC and pin order checks, `signoff run`, the trunk report, the floorplan check, both simulations and the gated-flop and SLVT check; it fails at the end if any step failed |
+| `make signoff THREADS=12` | the whole flow to the final database (about 100 minutes at 12 threads; the flow repeats exactly at a fixed thread count), then every step even after a failure: the views with their SDC and pin order checks, `signoff run`, the trunk report, the floorplan check, both simulations and the gated-flop and SLVT check; it fails at the end if any step failed |
 | `make fourstate`, `make scan-sim` | the four-state reset simulation and the scan shift simulation; `make fourstate-fails` and `make scan-sim-fails` show each failing on a bad input |
 | `make synth`, `make floorplan`, `make place` | one flow stage each; a stage reruns when the content of its inputs changes |
 | `make model` | the Murphi models and the reference model's self-test (outside CI; needs the Debian package rumur, which `make -C model tools` installs) |
