@@ -90,8 +90,8 @@ ci-flow: early check-floorplan
 ci:
 	scripts/ci.sh
 
-# the whole sign-off of the final layout: every step runs, each prints its verdict, and the target fails at the end
-# if any failed
+# the whole sign-off of release 1.0's final layout and then of the 1.1 ECO on it: every step runs, each prints its
+# verdict, and the target fails at the end if any failed
 SIGNOFF_JOBS ?= 8
 signoff:
 	$(MAKE) final
@@ -104,6 +104,7 @@ signoff:
 	step fourstate $(MAKE) fourstate; \
 	step scan-sim $(MAKE) scan-sim SCAN_ODB=$(BUILD)/final.odb; \
 	step clock-report env CHECK_ODB=$(BUILD)/final.odb $(OPENROAD) scripts/clock_report.tcl; \
+	step eco $(MAKE) eco-signoff; \
 	if [ -n "$$failed" ]; then echo "signoff steps failed:$$failed"; exit 1; fi; \
 	echo "signoff steps: all passed"
 
@@ -115,3 +116,4 @@ FORCE:
 include flow/backend.mk
 include scripts/checks.mk
 include flow/views.mk
+include eco/eco.mk

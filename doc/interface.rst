@@ -185,10 +185,13 @@ offset  name            access  fields
 0x02C   DEADLINE        RW S    [15:0] underrun deadline in pixels
 0x030   VBLANK_CREDIT   RW S    [15:0] blanking credit in pixels
 0x034   FRAME_COUNT     RO      [15:0] frames started since the configuration reset
-0x038   ID              RO      0x5250_0100
+0x038   ID              RO      0x5250_0110 (0x5250_0100 in release 1.0)
+0x03C   FAULT_TILE      RO,     [9:0] tx, [25:16] ty, [28] translation fault,
+                        W1C 31  [29] read error, [31] valid (write 1 to release)
 ======  ==============  ======  =========================================================
 
-``S`` marks the shadow set. Every register resets to zero but ID. Address
+``S`` marks the shadow set. Every register resets to zero but ID. Release
+1.0 has no FAULT_TILE, and 0x03C is unmapped there. Address
 bits 1:0 are ignored, and ``WSTRB`` selects the bytes written. A read of
 an unmapped offset returns zero with SLVERR, and a write there is dropped
 with SLVERR. Writes to read-only registers are dropped with OKAY.
@@ -198,8 +201,39 @@ line, its width at 0 and 180 degrees or its height at 90 and 270, exceeds
 1440 pixels is outside the specification, and the fetch is then undefined
 but ends at the next frame start.
 
-Surface and page table
-----------------------
+Fault tile
+~~~~~~~~~~
+
+FAULT_TILE reports the first tile that faulted after the configuration
+reset or after software last released the register, so that software can
+find the surface address behind a ``translation_fault`` or ``read_error``
+interrupt. tx and ty are the tile's surface coordinates in the address
+formula below, whatever the rotation and mirror. Exactly one of bits 28
+and 29 is set while valid is set, and the whole register reads zero while
+valid is clear. Writing 1 to bit 31 releases it, and every other written
+bit is ignored.
+
+The capture is armed while valid is clear and no capture is in flight.
+The first fault that finds it armed claims it in that fault's own core
+cycle and disarms it. A fault that finds it disarmed changes nothing.
+
+=================  ===========================================================
+fault              claimed in the core cycle
+=================  ===========================================================
+read error         in which the beat lands, two core cycles after its R
+                   handshake (SLVERR or DECERR on a pixel beat)
+translation fault  after the tile's allocation, when its coordinate entry is
+                   written (invalid page-table entry, or an error response to
+                   the page-table read)
+=================  ===========================================================
+
+``IRQ_STATUS.read_error`` is raised in the cycle in which the beat lands,
+and ``IRQ_STATUS.translation_fault`` in the cycle of the allocation. An
+event raised in a core cycle sets its IRQ_STATUS bit at the first
+``clk_cfg`` rise after that cycle ends. When the fault claimed the capture,
+valid is set at most 12 core cycles (six ``clk_cfg`` cycles) after its
+IRQ_STATUS bit, unless a reset intervenes.
+
 
 A tile is one 64-byte burst: 4 x 4 pixels at 32 bits per pixel, 8 x 4 at
 16. Beat b of a tile holds pixel row b. Pixel p of a row lies at bytes
@@ -300,6 +334,17 @@ commit written in the clk_cfg cycle of      The copy is made and ``commit`` stay
 the copy                                    next frame.
 IRQ_STATUS bit set by hardware and cleared  The bit stays set.
 by a write in one cycle
+read error and translation fault claimed    The read error is kept, because its tile is earlier
+in one core cycle                           in the walk.
+fault while FAULT_TILE is valid or a        FAULT_TILE and the capture are unchanged, and the
+capture is in flight                        IRQ_STATUS bit is set as usual.
+FAULT_TILE release while valid is clear     Nothing changes. A capture in flight is loaded when
+                                            it reaches the register.
+FAULT_TILE release in the clk_cfg cycle in  They cannot meet, because a capture is loaded only
+which a capture is loaded                   while valid is clear, where a release clears
+                                            nothing. The capture is loaded.
+FAULT_TILE read in the clk_cfg cycle in     The read returns the value from before the load.
+which a capture is loaded
 reorder bank written by a beat and read by  The write goes first, and the read waits one core
 the readout in one cycle                    cycle.
 slot freed by the readout and reissued      A slot is reissued no earlier than the cycle after
@@ -329,12 +374,19 @@ rst_core_n                     All core logic resets and outstanding reads are d
                                after a full high phase and restarts on release. The
                                registers keep their values. The egress FIFO is flushed on
                                both sides, and the plane restarts at the first frame
-                               start after release.
+                               start after release. FAULT_TILE keeps its value. A
+                               capture in flight is dropped and the capture is armed
+                               again if valid is clear, so valid can stay clear while
+                               an IRQ_STATUS fault bit is set: the tile is then unknown.
 rst_cfg_n                      The registers reset, so ``enable`` clears and the plane
-                               stops as on a disable. ``irq`` is low.
+                               stops as on a disable. ``irq`` is low. FAULT_TILE clears
+                               and the capture is armed. A capture in flight and any
+                               fault claimed while the reset is asserted inside the
+                               block are dropped, so no fault from before the reset's
+                               end appears in FAULT_TILE.
 rst_pix_n                      The pixel side resets and the egress FIFO is flushed on
                                both sides. The plane stops as on a disable and restarts
-                               at the next frame start.
+                               at the next frame start. A capture in flight completes.
 =============================  ==========================================================
 
 No port accepts a transfer while the logic behind it is in reset.

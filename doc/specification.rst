@@ -170,6 +170,43 @@ readout sends the pixels of a faulted beat as transparent black. A flag
 per beat keeps the outcome independent of when the readout reads the
 tile's other beats.
 
+Fault capture
+~~~~~~~~~~~~~
+
+Release 1.1 reads the coordinate entries for FAULT_TILE (see the
+Hydrus-RPF interface for the register and its outcomes). The capture runs
+in the scoreboard on ``clk_core_ss``. It is claimed by a read error when
+the beat lands, from the landing registers, or by a translation fault when
+the faulted allocation's coordinate entry is written. The claim needs
+FAULT_TILE clear and no capture in flight, and it sets the capture busy in
+the same cycle, so no later fault can displace it while its coordinates
+are read or handed over. A translation fault takes tx and ty from the
+entry being written. A read error takes the landing slot and reads its
+entry from the coordinate macro of its parity, in the first cycle in which
+neither the allocation's write nor the readout's read takes that macro.
+Each read is tagged with its requester. The readout's held result loads
+only on the readout's read, and the capture's tx and ty only on the
+capture's read, so a capture read between two readout reads cannot change
+the readout's result.
+
+The result reaches ``clk_cfg`` as the interrupt events do. It is offered
+at a ``clk_core`` edge where ``clk_cfg`` falls, stays offered across
+exactly one ``clk_cfg`` rise, which loads FAULT_TILE while valid is clear,
+and the capture is free again at the next edge where ``clk_cfg`` falls.
+From the claim until then the capture is an event into ss. The busy flag,
+and a faulted allocation's write until it is taken, reach the ss enable
+through a ``clk_core`` register in the clock control, so that ss opens
+within three edges and stays open while the capture is busy, even with
+the plane stopped, the reorder buffer full or the readout in blanking.
+A core reset or a configuration reset clears the capture. The claim reads
+FAULT_TILE's valid bit and the synchronized configuration reset, both
+``clk_cfg`` registers timed into ``clk_core``.
+
+The bound of 12 core cycles from the IRQ_STATUS bit to valid covers two
+gated ss edges after the claim, three cycles in which the macro is taken
+by writes and the readout, the macro read, and the wait for an edge where
+``clk_cfg`` falls and for the next rise.
+
 Translation
 ~~~~~~~~~~~
 
@@ -354,6 +391,7 @@ event                       into        held by
 slot release                ss          readout, until ss takes it
 page-table beat             wt          return path, with ``m_axi_rready`` low
 egress FIFO space           ro          the ungated read-pointer synchronizer
+fault capture (1.1)         ss          scoreboard, until ``clk_cfg`` has taken it
 frame start, stop request   wt, ss, ro  clock control
 ==========================  ==========  =========================================
 
