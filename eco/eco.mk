@@ -105,8 +105,7 @@ eco-signoff: $(ECO_FINAL)
 	step views $(ECO_MAKE) views; \
 	step signoff signoff run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_JOBS); \
 	step trunk-report $(ECO_MAKE) trunk-report TRUNK_STAGE=final; \
-	step check-placed env CHECK_PARTS=placed CHECK_PLACED=$(ECO_FINAL) CHECK_HIERARCHY=$(ECO_BUILD)/synth/hierarchy.tsv \
-	  $(OPENROAD) scripts/check_floorplan.tcl; \
+	step check-layout env CHECK_PARTS=layout CHECK_PLACED=$(ECO_FINAL) $(OPENROAD) scripts/check_floorplan.tcl; \
 	step fourstate $(ECO_MAKE) fourstate FOURSTATE_NETLIST=$(ECO_NETLIST); \
 	step scan-sim $(ECO_MAKE) scan-sim SCAN_ODB=$(ECO_FINAL); \
 	step clock-report env CHECK_ODB=$(ECO_FINAL) $(OPENROAD) scripts/clock_report.tcl; \

@@ -120,18 +120,6 @@ proc cone_net {name} {
   return [dict get $nets $name]
 }
 
-# their input logic, copied from the resynthesized netlist; its buffers are left to the timing repair
-set buffers [dict create]
-foreach entry $eco_gates {
-  lassign $entry name master connections
-  if {[string match BUF* $master]} { dict set buffers [dict get $connections Y] [dict get $connections A] }
-}
-proc through_buffers {name} {
-  global buffers
-  while {[dict exists $buffers $name]} { set name [dict get $buffers $name] }
-  return $name
-}
-
 # the new registers, named as in the RTL, as scan flops; their scan pins are stitched below
 set twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set registers [dict create]
@@ -141,15 +129,15 @@ foreach entry $eco_registers {
   require {[dict exists $twins $base]} "eco: no scan twin for $master"
   set flop [odb::dbInst_create $block [$db findMaster [dict get $twins $base]$flavour] [db_name $name]]
   [$flop findITerm QN] connect [cone_net $output]
-  if {$data ne ""} { [$flop findITerm D] connect [cone_net [through_buffers $data]] }
+  if {$data ne ""} { [$flop findITerm D] connect [cone_net $data] }
   lappend new_cells $flop
   dict set registers $name [list $flop $clock]
 }
 
+# their input logic, copied from the resynthesized netlist with its buffers
 foreach entry $eco_gates {
   lassign $entry name master connections
-  if {[string match BUF* $master]} continue
-  new_cell [unit_of $name] $master [concat {*}[lmap {pin net} $connections {list $pin [cone_net [through_buffers $net]]}]]
+  new_cell [unit_of $name] $master [concat {*}[lmap {pin net} $connections {list $pin [cone_net $net]}]]
 }
 
 # the true value of a register, whose flop drives QN only
@@ -214,6 +202,7 @@ set fetch_next [gate u_scoreboard AO21x1_ASAP7_75t_R A1 $capture_start A2 $claim
 foreach {macro enable parity} [list $even $even_enable $slot0_low $odd $odd_enable $slot0_value] {
   set wanted [gate u_scoreboard AND2x2_ASAP7_75t_R A $fetch_value B $parity]
   [$macro findITerm ce_in] connect [gate u_scoreboard OR2x2_ASAP7_75t_R A $enable B $wanted]
+  set enable [gate u_scoreboard BUFx4f_ASAP7_75t_R A $enable]
   for {set bit 0} {$bit < 8} {incr bit} {
     set slot_low [pin_net [find_inst [register_named "u_scoreboard.capture_slot\\\[[expr {$bit + 1}]\\\]*"]] QN]
     set old_address [pin_net $macro addr_in\[$bit\]]
@@ -275,7 +264,7 @@ for {set bit 0} {$bit < 10} {incr bit} {
 set read_error_flop [find_inst [register_named {u_regs.fault_read_error$*}]]
 dict set fields 28 [pin_net $read_error_flop QN]
 dict set fields 29 [register_value [register_named {u_regs.fault_read_error$*}]]
-set read_valid [gate u_regs AND2x2_ASAP7_75t_R A $read_fault_tile B $valid_value]
+set read_valid [gate u_regs BUFx4f_ASAP7_75t_R A [gate u_regs AND2x2_ASAP7_75t_R A $read_fault_tile B $valid_value]]
 dict for {bit value} $fields {
   set term [gate u_regs AND2x2_ASAP7_75t_R A $read_valid B $value]
   if {$bit == 4} { set term [gate u_regs OR2x2_ASAP7_75t_R A $term B $read_id] }
@@ -331,14 +320,67 @@ foreach inst $new_cells {
   require {[dict exists $where [$inst getName]]} "eco: [$inst getName] connects to no placed cell"
 }
 
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# the reset and phase nets are tapped from the copy in their buffer tree nearest to each new load
+proc tree_copies {root} {
+  set copies [list $root]
+  set pending [list $root]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend copies [$out getNet]
+          lappend pending [$out getNet]
+        }
+      }
+    }
+  }
+  return $copies
+}
+proc driver_center {net} {
+  global new_names
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && ![dict exists $new_names [[$iterm getInst] getName]]} {
+      return [cell_center [$iterm getInst]]
+    }
+  }
+  return ""
+}
+set retapped 0
+foreach root [list [$block findNet rst_core_n_s] [$block findNet rst_cfg_n_s] [inside_net [$block findNet cfg_phase]]] {
+  set copies [lmap net [tree_copies $root] {list $net [driver_center $net]}]
+  foreach iterm [$root getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![dict exists $new_names [$inst getName]]} continue
+    set best ""
+    foreach copy $copies {
+      lassign $copy net place
+      if {$place eq ""} continue
+      set far [distance $place [dict get $where [$inst getName]]]
+      if {$best eq "" || $far < $best_far} {
+        set best $net
+        set best_far $far
+      }
+    }
+    if {$best ne $root} {
+      $iterm connect $best
+      incr retapped
+    }
+  }
+}
+puts "eco: $retapped reset and phase loads tapped from a nearer copy"
+
 # clocks: the earliest leaves of each register's tree, at most three new registers to a leaf, the nearest first
 # (the trunk has 8.1 ps of insertion and 5.2 ps of skew headroom at SS; a late leaf would spend it)
 set per_leaf 3
 set leaf_use [dict create]
 set clock_table {}
-proc distance {a b} {
-  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
-}
 proc leaf_center {net} {
   set xs {}
   set ys {}

@@ -78,9 +78,10 @@ proc pick {ports names} {
   return [lmap name $names {lindex $ports [lsearch -index 0 $ports $name]}]
 }
 
-# floorplan
-if {"floorplan" in $parts} {
-open_odb $floorplan_odb
+# floorplan, or its items on a later database of the same outline (layout), where the starting utilization is left
+# to the floorplan database
+if {"floorplan" in $parts || "layout" in $parts} {
+open_odb [expr {"floorplan" in $parts ? $floorplan_odb : $placed_odb}]
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set core [$block getCoreArea]
@@ -99,8 +100,12 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {($cell_area + $macro_area) / $die_area}]
-verdict utilization [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] \
-  [format "(cells %.0f + macros %.0f um2) / die %.0f um2 = %.3f, target %.2f" $cell_area $macro_area $die_area $utilization $target_utilization]
+if {"floorplan" in $parts} {
+  verdict utilization [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] \
+    [format "(cells %.0f + macros %.0f um2) / die %.0f um2 = %.3f, target %.2f" $cell_area $macro_area $die_area $utilization $target_utilization]
+} else {
+  puts [format "NOTE utilization not judged here: %.3f with fill, a starting figure judged on the floorplan database" $utilization]
+}
 set aspect [expr {double([$die dx]) / [$die dy]}]
 verdict outline [expr {abs($aspect - $aspect_ratio) <= $aspect_tolerance}] \
   [format "die %.2f x %.2f um, aspect %.3f, target %.2f with the long side south" [um [$die dx]] [um [$die dy]] $aspect $aspect_ratio]
