@@ -40,7 +40,7 @@ ECO_RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open
 
 # the copy synthesized with the released synthesis script, for equiv and for the new registers' input logic
 $(ECO_STAMPS)/synth: FORCE $(ECO_JSON)
-	@scripts/stamp.sh $@ $(ECO_JSON) $(ECO_PATCH) $(RTL_FILES) flow/lib/synth.tcl flow/lib/libs.tcl $(BLOCK)/setup.tcl \
+	@scripts/stamp.sh $@ $(wildcard $(ECO_SRC)/rtl/*.sv) flow/lib/synth.tcl flow/lib/libs.tcl $(BLOCK)/setup.tcl \
 	  $(BLOCK)/synth.tcl
 $(ECO_NETLIST): $(ECO_STAMPS)/synth
 	@mkdir -p $(ECO_LOGS)
@@ -106,13 +106,13 @@ eco-signoff: $(ECO_FINAL)
 	step signoff signoff run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_JOBS); \
 	step trunk-report $(ECO_MAKE) trunk-report TRUNK_STAGE=final; \
 	step check-layout env CHECK_PARTS=layout CHECK_PLACED=$(ECO_FINAL) $(OPENROAD) scripts/check_floorplan.tcl; \
-	step fourstate $(ECO_MAKE) fourstate FOURSTATE_NETLIST=$(ECO_NETLIST); \
+	step fourstate $(ECO_MAKE) fourstate FOURSTATE_NETLIST=$(ECO_NETLIST) FOURSTATE_TB=$(ECO_SRC)/tb/fourstate_tb.sv; \
 	step scan-sim $(ECO_MAKE) scan-sim SCAN_ODB=$(ECO_FINAL); \
 	step clock-report env CHECK_ODB=$(ECO_FINAL) $(OPENROAD) scripts/clock_report.tcl; \
 	if [ -n "$$failed" ]; then echo "eco steps failed:$$failed"; exit 1; fi; \
 	echo "eco steps: all passed"
 
-# the ECO's own Liberty and trunk report, into the repository; its LEF, pin order and SDCs are release 1.0's
+# the ECO's own Liberty, SDCs and trunk report, into the repository; its LEF and pin order are release 1.0's
 eco-views-commit: eco-views
 	mkdir -p views/eco
-	cp $(ECO_BUILD)/views/$(DESIGN)_ss.lib $(ECO_BUILD)/views/$(DESIGN)_ff.lib $(ECO_BUILD)/views/$(DESIGN)_trunk.txt views/eco/
+	cp $(addprefix $(ECO_BUILD)/views/$(DESIGN)_,ss.lib ff.lib func.sdc shift.sdc trunk.txt) views/eco/

@@ -1,6 +1,6 @@
 diff -ruN a/rtl/hydrus_clk_ctrl.sv b/rtl/hydrus_clk_ctrl.sv
---- a/rtl/hydrus_clk_ctrl.sv	2026-12-23 13:07:19.023137254 +0000
-+++ b/rtl/hydrus_clk_ctrl.sv	2026-12-23 13:07:19.027473545 +0000
+--- a/rtl/hydrus_clk_ctrl.sv
++++ b/rtl/hydrus_clk_ctrl.sv
 @@ -17,6 +17,7 @@
      input  logic free_req,
      input  logic rp_pt_pending,
@@ -42,8 +42,8 @@ diff -ruN a/rtl/hydrus_clk_ctrl.sv b/rtl/hydrus_clk_ctrl.sv
              en_rb <= plane_active;
              en_ro <= !rst_pix_in_core_n_s | (plane_active & (plane_control | free_seen | !readout_parked));
 diff -ruN a/rtl/hydrus_regs.sv b/rtl/hydrus_regs.sv
---- a/rtl/hydrus_regs.sv	2026-12-23 13:07:19.023607214 +0000
-+++ b/rtl/hydrus_regs.sv	2026-12-23 13:07:19.027786491 +0000
+--- a/rtl/hydrus_regs.sv
++++ b/rtl/hydrus_regs.sv
 @@ -41,6 +41,11 @@
      input  logic         enable_core,
      input  logic         plane_fetching,
@@ -113,8 +113,8 @@ diff -ruN a/rtl/hydrus_regs.sv b/rtl/hydrus_regs.sv
          endcase
      end
 diff -ruN a/rtl/hydrus_rpf.sv b/rtl/hydrus_rpf.sv
---- a/rtl/hydrus_rpf.sv	2026-12-23 13:07:19.023897748 +0000
-+++ b/rtl/hydrus_rpf.sv	2026-12-23 13:07:19.028014117 +0000
+--- a/rtl/hydrus_rpf.sv
++++ b/rtl/hydrus_rpf.sv
 @@ -169,6 +169,12 @@
      logic         ev_frame_done;
      logic         ro_active;
@@ -173,8 +173,8 @@ diff -ruN a/rtl/hydrus_rpf.sv b/rtl/hydrus_rpf.sv
  
      hydrus_rpath u_rpath (
 diff -ruN a/rtl/hydrus_scoreboard.sv b/rtl/hydrus_scoreboard.sv
---- a/rtl/hydrus_scoreboard.sv	2026-12-23 13:07:19.024102251 +0000
-+++ b/rtl/hydrus_scoreboard.sv	2026-12-23 13:07:19.028118633 +0000
+--- a/rtl/hydrus_scoreboard.sv
++++ b/rtl/hydrus_scoreboard.sv
 @@ -4,6 +4,8 @@
      input  logic        clk,
      input  logic        clk_core_g,
@@ -315,3 +315,29 @@ diff -ruN a/rtl/hydrus_scoreboard.sv b/rtl/hydrus_scoreboard.sv
          .write_data (write_coord),
          .read_data  (odd_data)
      );
+diff -ruN a/tb/fourstate_tb.sv b/tb/fourstate_tb.sv
+--- a/tb/fourstate_tb.sv
++++ b/tb/fourstate_tb.sv
+@@ -16,7 +16,8 @@
+ 
+   localparam logic [11:0] A_STATUS = 12'h004;
+   localparam logic [11:0] A_ID = 12'h038;
+-  localparam logic [31:0] ID_VALUE = 32'h5250_0100;
++  localparam logic [11:0] A_FAULT_TILE = 12'h03C;
++  localparam logic [31:0] ID_VALUE = 32'h5250_0110;
+ 
+   logic         clk_core = 1'b0;
+   logic         clk_pix = 1'b0;
+@@ -217,6 +218,12 @@
+     end
+     register_read(A_STATUS, data, response);
+     $display("read STATUS 0x%08h response %b", data, response);
++    register_read(A_FAULT_TILE, data, response);
++    $display("read FAULT_TILE 0x%08h response %b", data, response);
++    if (data !== 32'h0 || response !== 2'b00) begin
++      failures++;
++      $display("FAIL: FAULT_TILE read 0x%08h response %b, expected 0 OKAY", data, response);
++    end
+ 
+     wait (core_edges >= CHECK_EDGES);
+     $display("checked %0d clk_core and %0d clk_pix edges", core_edges, pix_edges);

@@ -14,12 +14,13 @@ $(SIM_CELLS): scripts/sim_cells.tcl flow/lib/libs.tcl $(BLOCK)/setup.tcl
 
 # four-state reset simulation of the synthesized netlist, because Icarus cannot elaborate the RTL
 FOURSTATE_NETLIST ?= $(NETLIST)
+FOURSTATE_TB ?= tb/fourstate_tb.sv
 
 define fourstate_compile
 	@mkdir -p $(1)
 	@! grep -nE '^\s*initial\b' $(2) $(MACRO_MODELS) $(SIM_CELLS) || (echo "FOURSTATE FAIL: initial values in the design"; false)
 	$(ICARUS) -s fourstate_tb -o $(1)/fourstate.vvp $(2) $(MACRO_MODELS) $(SIM_CELLS) tb/clock_gate_model.v \
-	  tb/fourstate_tb.sv > $(1)/compile.log 2>&1 || (tail -20 $(1)/compile.log; false)
+	  $(FOURSTATE_TB) > $(1)/compile.log 2>&1 || (tail -20 $(1)/compile.log; false)
 endef
 
 fourstate_run = (vvp -n $(1)/fourstate.vvp > $(1)/fourstate.log 2>&1; status=$$?; \

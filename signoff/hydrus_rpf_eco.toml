@@ -96,8 +96,8 @@ from = ["u_clk_ctrl.u_rst_core_sync.q", "u_clk_ctrl.u_rst_pix_sync.q"]
 modes = ["func"]
 reason = "a reset of either side of the egress FIFO reaches the other side through a reset synchronizer, so both sides flush"
 
-# the LEF, the pin order and both SDCs of release 1.1 equal the committed views of release 1.0; its Liberty and
-# trunk report are its own
+# the LEF and the pin order of release 1.1 equal the committed views of release 1.0; its Liberty, its SDCs, whose
+# clk_cfg port budgets refer to a register that the new flops' clock arrivals select, and its trunk report are its own
 
 [[rebuilt]]
 committed = "views/hydrus_rpf.lef"
@@ -108,11 +108,11 @@ committed = "views/hydrus_rpf_pins.txt"
 built = "build/hydrus_rpf_eco/views/hydrus_rpf_pins.txt"
 
 [[rebuilt]]
-committed = "views/hydrus_rpf_func.sdc"
+committed = "views/eco/hydrus_rpf_func.sdc"
 built = "build/hydrus_rpf_eco/views/hydrus_rpf_func.sdc"
 
 [[rebuilt]]
-committed = "views/hydrus_rpf_shift.sdc"
+committed = "views/eco/hydrus_rpf_shift.sdc"
 built = "build/hydrus_rpf_eco/views/hydrus_rpf_shift.sdc"
 
 [[rebuilt]]
@@ -126,3 +126,23 @@ built = "build/hydrus_rpf_eco/views/hydrus_rpf_ff.lib"
 [[rebuilt]]
 committed = "views/eco/hydrus_rpf_trunk.txt"
 built = "build/hydrus_rpf_eco/views/hydrus_rpf_trunk.txt"
+
+# the ECO's own targets: the patch adds 66 registers and 447 gates (eco/fault_tile.tcl), and the closure round its
+# repair buffers, about 40 in run 42; no cell of release 1.0 is moved or removed; the ECO routes about 740 changed
+# nets, and the router and the closure round move the wires of some of their neighbours
+
+[[goal]]
+figure = "cells_added"
+max = 600
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1500
