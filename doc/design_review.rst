@@ -71,3 +71,46 @@ budgets, the one-cycle issue decision, the pin counts, the macro rows
 within the outline, and the gated-flop share. The insertion-delay estimate
 of 280 to 325 ps for ``clk_core`` holds only with low-threshold clock
 cells, so SLVT clock cells are allowed.
+
+Release 1.1
+-----------
+
+The FAULT_TILE register of release 1.1 was reviewed in the same way,
+against the requirements, the plan and the release 1.0 specification,
+interface and layout. Each finding is fixed in the specification of
+release 1.1 and covered as the last column says.
+
+======  ========  ====================================================  ====================================================  ================================================
+id      severity  failing case                                          fix                                                   covered by
+======  ========  ====================================================  ====================================================  ================================================
+DR11    serious   A read error lands on the last outstanding slot with  The capture is an event into ss from its claim until  ``test=capture``: a read error on slot 511's
+                  the ring full in blanking. The capture's macro read   ``clk_cfg`` has taken the result, through             last beat with the ring full in blanking, and
+                  was its only event into ss, so ss closed before       ``capture_seen`` in the clock control.                with CTRL.enable cleared 0 to 8 edges after the
+                  ``clk_cfg`` took the result and valid was late by                                                           claim. The bound is checked on every capture.
+                  the whole blanking interval.
+DR12    serious   A read error lands at edge n and an allocation with   The first fault claims the capture in its own cycle   ``test=capture``: a read error swept over 12
+                  an invalid entry at n+1 wins the macro, so the later  and disarms it. A fault while disarmed changes        cycles around a faulted allocation at both
+                  tile displaced the earlier one.                       nothing.                                              ``clk_cfg`` parities (24 trials), one switch of
+                                                                                                                              the winner, same-cycle claims keep the read
+                                                                                                                              error.
+DR13    serious   A core reset while the capture waits for its macro    A clear valid means the tile is unknown. The          ``test=resets``: a core reset at 10 offsets and
+                  read or hand-off leaves IRQ_STATUS.read_error set     interface gives each reset's outcome, and the         a configuration reset at 8 offsets after a read
+                  and valid clear for ever, and the bound on valid      testbench disarms the bound across a core reset.      error, with FAULT_TILE read across each release.
+                  breaks in the core reset test.
+DR14    serious   The capture reads a macro while the readout's result  Each coordinate read is tagged with its requester,   ``test=capture``: the error beat stepped over 12
+                  for another slot is held until its next read. A       and each result register loads only on its own       consecutive core cycles on band-end tiles of
+                  result register loaded on every read gives the        requester's read.                                    both slot parities, frames checked pixel by
+                  readout the capture's end-of-band bits.                                                                    pixel.
+DR15    serious   Changing rtl/ in place makes ``make`` rebuild the     rtl/, tb/ and the flow stay at release 1.0. The 1.1   ``make signoff``: SIGNOFF PASS of both
+                  1.0 database and check it against 1.1's RTL and       change is a patch in eco/ applied to a copy, and the  configurations from one clean checkout (runs/release.rst).
+                  testbench, so equiv and the new tests fail on 1.0.    ECO has its own sign-off configuration with the same
+                                                                        limits, a frozen table and its own targets.
+DR16    minor     About 33 new ss flops on the leaf nearest the         The new flops hang on the earliest leaves of their    The trunk report of the ECO's placement and of
+                  coordinate macros add some 10 ps to that leaf,        tree, at most three to a leaf, and the trunk is       its final database at SS and FF (run 42:
+                  against 8.1 ps of insertion and 5.2 ps of skew        reported at both corners right after the ECO's        ``clk_core`` insertion 341.9 ps and skew 74.8 ps
+                  headroom at SS.                                       placement.                                            at SS, as in release 1.0).
+DR17    minor     With fillers in every free site, new cells cannot be  Fillers are taken out only under the new cells'       The ECO's frozen figures in its sign-off (run
+                  legalized beside fixed start cells, and removing all  legal places and the rest put back under their own    42: 2,227 fillers lifted, placement unchanged,
+                  fillers counts thousands of cells against the         names. The closure flow fills the gaps again.         551 cells added, none moved or removed).
+                  placement aim.
+======  ========  ====================================================  ====================================================  ================================================

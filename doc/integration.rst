@@ -316,6 +316,43 @@ Software sequence
 5. Keep the page table and the surface unchanged while a frame that uses
    them is fetched.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the FAULT_TILE register at 0x03C and changes ID to
+0x5250_0110. Software that takes a ``translation_fault`` or
+``read_error`` interrupt reads the first faulted tile's surface
+coordinates there, and releases the register by writing 1 to bit 31.
+The register and its outcomes are given in the Hydrus-RPF interface
+document.
+
+Release 1.1 is an ECO on release 1.0's final database. Its pins, pin
+order, outline and every cell of release 1.0 stay where they are, and
+sign-off's frozen check holds the ECO's final database to release 1.0's.
+For integration this means the following.
+
+==============================  ============================================================
+view                            release 1.1 against release 1.0
+==============================  ============================================================
+LEF                             equal (the committed 1.0 view, compared by sign-off)
+pin order                       equal (compared by sign-off)
+SDC of both modes               equal (compared by sign-off)
+Liberty at SS and FF            its own (``views/eco/``), since new paths end at registers
+                                behind the ports
+trunk report                    its own (``views/eco/``)
+GDS, netlist, SPEF              rebuilt by ``make eco-views`` into ``build/hydrus_rpf_eco``
+==============================  ============================================================
+
+The parent's floorplan, pin assignment and constraints need no change.
+Its timing must read the 1.1 Liberty views, and its netlist and GDS
+take the 1.1 block. In run 42, the ECO on run 41's database, sign-off
+read setup +52.8 ps at SS (a closure round improved the return path's
+binding register, +12.5 ps in release 1.0), hold +10.0 ps at FF in
+functional mode and +9.2 ps in shift mode, and ``clk_cfg`` insertion
+384.8 ps at SS. ``clk_core`` insertion and skew are release 1.0's
+(341.9 ps and 74.8 ps at SS), and 95.0% of its flops stay behind a
+regional gate.
+
 SRAM figures
 ------------
 
@@ -352,9 +389,9 @@ mutant  change                              why no run sees it
 
 The following points are open as well.
 
-* The scoreboard writes each tile's x and y into its coordinate macros,
-  but no output depends on them, so a fault in those fields is not seen
-  by any test.
+* In release 1.0 the scoreboard writes each tile's x and y into its
+  coordinate macros, but no output depends on them, so a fault in those
+  fields is not seen by any test. Release 1.1 reads them in FAULT_TILE.
 * Only the shift mode of scan is constrained. There is no capture-mode
   SDC and no test pattern or fault coverage figure.
 * The block has been placed, extracted and signed off alone, in R0. Six

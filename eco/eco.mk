@@ -24,9 +24,9 @@ eco-route: $(ECO_ROUTED)
 eco-close: $(ECO_CLOSED)
 eco-final: $(ECO_FINAL)
 
-# the patched copy, and its design.json with every path into the copy
+# the patched copy, and its design.json with every path into the copy and the testbench runs of release 1.1
 $(ECO_STAMPS)/src: FORCE
-	@scripts/stamp.sh $@ $(ECO_PATCH) design.json $(RTL_FILES) $(wildcard rtl/models/*.v) $(ECO_TB_FILES)
+	@scripts/stamp.sh $@ $(ECO_PATCH) eco/plusargs.json design.json $(RTL_FILES) $(wildcard rtl/models/*.v) $(ECO_TB_FILES)
 $(ECO_JSON): $(ECO_STAMPS)/src
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
@@ -34,7 +34,7 @@ $(ECO_JSON): $(ECO_STAMPS)/src
 	patch -p1 -s -d $(ECO_SRC) < $(ECO_PATCH)
 	$(PYTHON) -c 'import json, sys; d = json.load(open("design.json")); p = lambda f: "$(ECO_SRC)/" + f; \
 	  d["files"] = [p(f) for f in d["files"]]; d["bench"]["files"] = [p(f) for f in d["bench"]["files"]]; \
-	  json.dump(d, open("$@", "w"), indent=2)'
+	  d["bench"]["plusargs"] = json.load(open("eco/plusargs.json")); json.dump(d, open("$@", "w"), indent=2)'
 
 ECO_RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO_JSON)"))["files"]))')
 

@@ -84,6 +84,10 @@ run   RTL         size       stage        WNS (ps)    TNS (ps)      hold (ps)   
 41    7fba973     4x2        final from   +12.5       0             +10.1       0         0      7,493 um2     closure, release (clean
                              closure                                                                           checkout of a79fc68;
                              round 2                                                                           SIGNOFF PASS, 30 passed)
+42    ECO patch   4x2        ECO final    +52.8       0             +9.2        0         0      7,556 um2     eco (1.1 on run 41's
+      of 7fba973             from                                                                              build, 7406a5e)
+                             closure
+                             round 1
 33    4e1b860     4x2        global       \-          \-            \-          85,       \-     \-            rtl_changes (change 5,
                              route,                                             failed                         withdrawn)
                              failed
@@ -238,6 +242,7 @@ clock_tree.rst      the clock trunk, the regional trees and the macro clocks,
                     the gates, balancing and the scan clock
 routing.rst         the routing reserve, placement density and detailed routing
 signoff_run.rst     the sign-offs of runs 19, 20, 22, 25, 29, 31, 32 and 35
+eco.rst             release 1.1, the FAULT_TILE ECO on release 1.0's database
 ==================  ==========================================================
 
 Runs 36 to 39 are the closure flow (runs/closure.rst), on the RTL of

@@ -12,15 +12,25 @@ registers in [doc/interface.rst](doc/interface.rst), the physical design in
 
 ![final hydrus_rpf, run 40](runs/hydrus_rpf_final.png)
 
-Release 1.0 is commit a79fc68, tagged `v1.0`. Run 41 signs it off:
-`make signoff THREADS=12` on a clean checkout of a79fc68 with an empty
-build folder gave SIGNOFF PASS with 30 checks passed and every own step
-passing, and `signoff run signoff/hydrus_rpf.toml --release` on the same
-build passed (runs/release.rst). Run 40, the same flow on a clean
-checkout of ce1e1c6, built the committed views and wrote
-runs/signoff.csv; run 41 repeated its figures. Later commits change only
-documents and records. No row stands in signoff/pending. The closure
-runs are described in [runs/closure.rst](runs/closure.rst).
+Release 1.0 is commit a79fc68. Run 41 signs it off: `make signoff
+THREADS=12` on a clean checkout of a79fc68 with an empty build folder gave
+SIGNOFF PASS with 30 checks passed and every own step passing, and
+`signoff run signoff/hydrus_rpf.toml --release` on the same build passed
+(runs/release.rst).
+
+Release 1.1 adds the FAULT_TILE register (0x03C), which holds the surface
+tile coordinates of the first tile that faulted, and changes ID to
+0x5250_0110. It is an ECO on release 1.0's final database: rtl/, tb/,
+the constraints and the flow stay at release 1.0, the RTL and testbench
+change is [eco/fault_tile.patch](eco/fault_tile.patch), applied to a
+copy, and [eco/fault_tile.tcl](eco/fault_tile.tcl) adds the new cells to
+the 1.0 layout with its pins, outline and cells in place. It has its own
+sign-off configuration, signoff/hydrus_rpf_eco.toml, with the same
+limits and a frozen table. The ECO is described in
+[runs/eco.rst](runs/eco.rst). Run 42 built the ECO on run 41's 1.0
+build at 12 threads, and `signoff run signoff/hydrus_rpf_eco.toml`
+gave SIGNOFF PASS with 30 checks passed; the release run of 1.1 is
+recorded in runs/release.rst.
 
 ## Targets
 
@@ -69,9 +79,6 @@ output that a test can see:
 
 Known weaknesses:
 
-- The scoreboard writes each tile's x and y into its coordinate macros,
-  but no output depends on them, so a fault in those fields is not seen
-  by any test (mutant 110 on a0b36e9).
 - Only the shift mode of scan is constrained; there is no capture-mode
   SDC, test pattern or fault coverage figure.
 - The routing sessions of a closure round can meet a pin without an
@@ -99,11 +106,12 @@ repository. The ASAP7 platform is taken from `$FLOW_HOME/platforms/asap7`.
 | `make ci` | sign-off's lock, design, bench, coverage and mutants checks, beside synthesis, floorplan and placement with sign-off's early checks, the floorplan and scan target check, the gated-flop and SLVT check, the four-state and scan shift simulations and the reference model's self-test; it ends with a line of passed and failed steps (about 6 minutes on a clean checkout of a79fc68 with an empty HOME; 6 passed, 0 failed) |
 | `make resize tree scan-clock cts groute route close final views trunk-report` | the back end after placement (flow/backend.mk, flow/views.mk); `make close` runs the closure rounds on the routed database with their stop rule |
 | `make image`, `make image-final` | the pictures of the placed and the final block in runs/ |
-| `make signoff THREADS=12` | the whole flow to the final database (about 100 minutes at 12 threads; the flow repeats exactly at a fixed thread count), then every step even after a failure: the views with their SDC and pin order checks, `signoff run`, the trunk report, the floorplan check, both simulations and the gated-flop and SLVT check; it fails at the end if any step failed |
+| `make signoff THREADS=12` | the whole 1.0 flow to the final database (about 100 minutes at 12 threads; the flow repeats exactly at a fixed thread count), then every step even after a failure: the views with their SDC and pin order checks, `signoff run`, the trunk report, the floorplan check, both simulations and the gated-flop and SLVT check; beside those checks the 1.1 ECO to its final database, then the same steps for it (`make eco-signoff`); it fails at the end if any step failed |
+| `make eco-src`, `make eco-synth`, `make eco-final`, `make eco-views` | the 1.1 copy of rtl/ and tb/ with the patch applied, its synthesis, the ECO on the 1.0 final database through routing, closure and the final stage (eco/eco.mk), and its views |
 | `make fourstate`, `make scan-sim` | the four-state reset simulation and the scan shift simulation; `make fourstate-fails` and `make scan-sim-fails` show each failing on a bad input |
 | `make synth`, `make floorplan`, `make place` | one flow stage each; a stage reruns when the content of its inputs changes |
 | `make model` | the Murphi models and the reference model's self-test (outside CI; needs the Debian package rumur, which `make -C model tools` installs) |
-| `signoff run signoff/hydrus_rpf.toml --only design,bench` | the testbench on the RTL |
+| `signoff run signoff/hydrus_rpf.toml --only design,bench` | the testbench on the RTL; for release 1.1, `make eco-src` and then `signoff run signoff/hydrus_rpf_eco.toml --only design,bench` |
 
 Build results go to `build/`, which should be a link to a folder outside
 the checkout.
@@ -112,7 +120,8 @@ the checkout.
 
 | folder | contents |
 |---|---|
-| views/ | text views for integration (LEF, Liberty, SDC, pin order, trunk report), generated by `make views-commit` |
+| views/ | text views for integration (LEF, Liberty, SDC, pin order, trunk report), generated by `make views-commit`; views/eco/ holds release 1.1's own, from `make eco-views-commit` |
+| eco/ | release 1.1: the RTL and testbench patch, the ECO stage and its closure driver |
 | rtl/ | SystemVerilog, one module per file; rtl/models/ holds the macros' simulation models |
 | tb/ | the self-checking top-level testbench |
 | model/ | reference model and Murphi models |
