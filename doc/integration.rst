@@ -8,7 +8,8 @@ clock to the blender. Software programs it through an AXI4-Lite slave.
 The block is flat, uses M1 to M7 of ASAP7, and contains 22 SRAM macros.
 Its ports, registers and outcomes are given in the Hydrus-RPF interface
 document and its design in the Hydrus-RPF specification. This note
-describes release 1.0 (commit a79fc68). Every figure below is from
+describes release 1.0 (commit a79fc68), and its section on release 1.1
+what release 1.1 (commit 88b413e, run 44) changes. Every figure below is from
 run 40 (RTL of 7fba973), a clean build of the closure flow whose views
 are the committed ones, unless another run is named. Run 41, the release
 run, rebuilt the block from a clean checkout of a79fc68 with the same
@@ -345,9 +346,11 @@ GDS, netlist, SPEF              rebuilt by ``make eco-views`` into ``build/hydru
 
 The parent's floorplan, pin assignment and constraints need no change.
 Its timing must read the 1.1 Liberty views, and its netlist and GDS
-take the 1.1 block. In run 42, the ECO on run 41's database, sign-off
-read setup +52.8 ps at SS (a closure round improved the return path's
-binding register, +12.5 ps in release 1.0), hold +10.0 ps at FF in
+take the 1.1 block. In run 42, the ECO on run 41's database, and in
+runs 43 and 44 on clean checkouts of 88b413e, sign-off
+read setup +52.8 ps at SS (the closure round swapped the threshold of
+one cell on the return-path input that bound release 1.0 at +12.5 ps),
+hold +10.0 ps at FF in
 functional mode and +9.2 ps in shift mode, and ``clk_cfg`` insertion
 384.8 ps at SS. ``clk_core`` insertion and skew are release 1.0's
 (341.9 ps and 74.8 ps at SS), and 95.0% of its flops stay behind a
@@ -392,6 +395,13 @@ The following points are open as well.
 * In release 1.0 the scoreboard writes each tile's x and y into its
   coordinate macros, but no output depends on them, so a fault in those
   fields is not seen by any test. Release 1.1 reads them in FAULT_TILE.
+* ``m_axi_arqos`` can carry QOS.urgent for about 4 cycles just after
+  ``pix_vblank`` falls while the buffered pixels are well above DEADLINE.
+  The scheduler drops the blanking credit six cycles before the readout's
+  frontier count takes the last landed tile. A probe met it in 43 of
+  12,040 blanking falls at 90 and 270 degrees. It is not fixed in either
+  release, and a memory system that reacts to ARQOS sees a short false
+  raise of priority at those falls.
 * Only the shift mode of scan is constrained. There is no capture-mode
   SDC and no test pattern or fault coverage figure.
 * The block has been placed, extracted and signed off alone, in R0. Six

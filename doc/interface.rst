@@ -402,7 +402,11 @@ never leave.
 ``m_axi_arvalid`` is low during a core reset. An AXI4-Lite transfer
 presented in the first ``clk_cfg`` cycle after a reset ends is accepted in
 the next cycle, as at any other time, and the first ``clk_pix`` edge after
-the pixel reset ends can take ``pix_ready``.
+the pixel reset ends can take ``pix_ready``. For the AXI4-Lite port a core
+reset ends at the first ``clk_cfg`` edge after ``clk_cfg`` restarts,
+because the ready mask follows the core reset through a ``clk_cfg``
+register, so a transfer held across the release is accepted at the third
+``clk_cfg`` edge after the restart.
 
 The configuration reset must stay asserted for at least two ``clk_cfg``
 edges, which needs a running ``clk_core`` outside a core reset. The core

@@ -121,3 +121,19 @@ bench, gatesim, coverage, mutants, power and IR checks failed on the ID
 and 0x03C expectations, and the ECO's own four-state check failed on
 the ID. Every layout check passed (placement, routing, DRC, LVS, slack,
 clocks, SDC, crossings, equiv, rtl, frozen).
+
+Runs 43 and 44: the release runs
+--------------------------------
+
+Runs 43 and 44 are ``make signoff THREADS=12`` on a clean clone of
+88b413e with an empty build folder (run 43 took 143 minutes, run 44 on a
+new machine 178 minutes). Release 1.0 came out with run 41's
+figures, and the ECO on it with run 42's: the same 66 registers and 447
+gates, 2,227 fillers lifted, the same routing (+18.1, +5.5, -10.6 ps, 4
+slew pins), one closure round to +52.7, +10.0 and +9.2 ps, and sign-off
+figures equal to the table above (frozen: 551 added, 0 removed, 1
+resized, 0 moved, 1,215 rerouted). Both sign-offs passed, and every own
+step of both passed, in both runs. The machine of run 43 stopped during
+its ``--release`` run and its build was lost, so run 44 repeated the
+whole run, and its ``--release`` run followed on its build. The
+verdicts are in runs/release.rst.

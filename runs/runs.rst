@@ -88,6 +88,14 @@ run   RTL         size       stage        WNS (ps)    TNS (ps)      hold (ps)   
       of 7fba973             from                                                                              build, 7406a5e)
                              closure
                              round 1
+43    ECO patch   4x2        ECO final    +52.8       0             +9.2        0         0      7,556 um2     eco, release 1.1 (clean
+      of 7fba973             from                                                                              checkout of 88b413e;
+                             closure                                                                           SIGNOFF PASS, 30 and 31;
+                             round 1                                                                           --release lost)
+44    ECO patch   4x2        ECO final    +52.8       0             +9.2        0         0      7,556 um2     eco, release 1.1 (clean
+      of 7fba973             from                                                                              checkout of 88b413e;
+                             closure                                                                           SIGNOFF PASS, 30 and 31;
+                             round 1                                                                           --release passed)
 33    4e1b860     4x2        global       \-          \-            \-          85,       \-     \-            rtl_changes (change 5,
                              route,                                             failed                         withdrawn)
                              failed
