@@ -128,7 +128,7 @@ repository. The ASAP7 platform is taken from `$FLOW_HOME/platforms/asap7`.
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the CI test: `make ci` |
-| `make ci` | sign-off's lock, design, bench, coverage and mutants checks for release 1.0 and for the 1.1 copy, beside synthesis, floorplan and placement with sign-off's early checks, the floorplan and scan target check, the gated-flop and SLVT check, the four-state and scan shift simulations and the reference model's self-test; it ends with a line of passed and failed steps (about 6 minutes on a clean checkout of a79fc68 with an empty HOME; 6 passed, 0 failed) |
+| `make ci` | sign-off's lock, design, bench, coverage and mutants checks for release 1.0 and for the 1.1 copy, beside synthesis, floorplan and placement with sign-off's early checks, the floorplan and scan target check, the gated-flop and SLVT check, the four-state and scan shift simulations and the reference model's self-test; it ends with a line of passed and failed steps (9 minutes on a clean checkout of 2819bfb with an empty HOME; 6 passed, 0 failed) |
 | `make resize tree scan-clock cts groute route close final views trunk-report` | the back end after placement (flow/backend.mk, flow/views.mk); `make close` runs the closure rounds on the routed database with their stop rule |
 | `make image`, `make image-final` | the pictures of the placed and the final block in runs/ |
 | `make signoff THREADS=12` | the whole 1.0 flow to the final database (with the ECO and both sign-offs, 143 minutes in run 43 and 178 in run 44 at 12 threads; the flow repeats exactly at a fixed thread count), then every step even after a failure: the views with their SDC and pin order checks, `signoff run`, the trunk report, the floorplan check, both simulations and the gated-flop and SLVT check; beside those checks the 1.1 ECO to its final database, then the same steps for it (`make eco-signoff`); it fails at the end if any step failed |
