@@ -116,3 +116,11 @@ eco-signoff: $(ECO_FINAL)
 eco-views-commit: eco-views
 	mkdir -p views/eco
 	cp $(addprefix $(ECO_BUILD)/views/$(DESIGN)_,ss.lib ff.lib func.sdc shift.sdc trunk.txt) views/eco/
+
+# small picture of the ECO's final block, drawn headless
+.PHONY: eco-image
+eco-image: runs/$(DESIGN)_eco_final.png
+runs/$(DESIGN)_eco_final.png: $(ECO_FINAL)
+	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$< IMAGE_PNG=$@ IMAGE_RESOLUTION=0.27 $(OPENROAD) flow/lib/image.tcl \
+	  > $(ECO_LOGS)/image_final.log 2>&1
+	convert $@ -colors 8 PNG8:$@

@@ -5,7 +5,8 @@ Release 1.1 is commit 88b413e. It adds FAULT_TILE as an ECO on release
 1.0's final database (runs/eco.rst), with rtl/, tb/, the constraints and
 the flow of release 1.0. Its record rows in runs/signoff.csv come from
 run 42, the same ECO on run 41's build. Later commits change only
-documents and records.
+documents and records, and add the ``eco-image`` target for the picture
+of run 44's ECO database.
 
 Run 44 took a clean clone of 88b413e with ``build`` linked to an empty
 folder, and ran ``make signoff THREADS=12`` (178 minutes). It rebuilt

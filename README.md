@@ -36,7 +36,11 @@ configuration (31 passed), with every own step of both passing; then
 gave SIGNOFF PASS, 31 passed (runs/release.rst). Run 43, the same run on an earlier
 machine, passed `make signoff` with the same figures, but that machine
 stopped during its `--release` run and its build was lost. Later commits
-change only documents and records. No row stands in signoff/pending.
+change only documents and records, and add the `eco-image` target, which
+drew the picture below from run 44's ECO database. No row stands in
+signoff/pending.
+
+![final hydrus_rpf of release 1.1, run 44](runs/hydrus_rpf_eco_final.png)
 
 ## Targets
 
@@ -132,7 +136,7 @@ repository. The ASAP7 platform is taken from `$FLOW_HOME/platforms/asap7`.
 | `make resize tree scan-clock cts groute route close final views trunk-report` | the back end after placement (flow/backend.mk, flow/views.mk); `make close` runs the closure rounds on the routed database with their stop rule |
 | `make image`, `make image-final` | the pictures of the placed and the final block in runs/ |
 | `make signoff THREADS=12` | the whole 1.0 flow to the final database (with the ECO and both sign-offs, 143 minutes in run 43 and 178 in run 44 at 12 threads; the flow repeats exactly at a fixed thread count), then every step even after a failure: the views with their SDC and pin order checks, `signoff run`, the trunk report, the floorplan check, both simulations and the gated-flop and SLVT check; beside those checks the 1.1 ECO to its final database, then the same steps for it (`make eco-signoff`); it fails at the end if any step failed |
-| `make eco-src`, `make eco-synth`, `make eco-final`, `make eco-views` | the 1.1 copy of rtl/ and tb/ with the patch applied, its synthesis, the ECO on the 1.0 final database through routing, closure and the final stage (eco/eco.mk), and its views |
+| `make eco-src`, `make eco-synth`, `make eco-final`, `make eco-views`, `make eco-image` | the 1.1 copy of rtl/ and tb/ with the patch applied, its synthesis, the ECO on the 1.0 final database through routing, closure and the final stage (eco/eco.mk), its views and its picture in runs/ |
 | `make fourstate`, `make scan-sim` | the four-state reset simulation and the scan shift simulation; `make fourstate-fails` and `make scan-sim-fails` show each failing on a bad input |
 | `make synth`, `make floorplan`, `make place` | one flow stage each; a stage reruns when the content of its inputs changes |
 | `make model` | the Murphi models and the reference model's self-test (outside CI; needs the Debian package rumur, which `make -C model tools` installs) |
