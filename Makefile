@@ -90,15 +90,13 @@ ci-flow: early check-floorplan
 ci:
 	scripts/ci.sh
 
-# the whole sign-off of release 1.0's final layout and of the 1.1 ECO on it: the copy's synthesis runs beside the 1.0
-# flow and the ECO's layout beside 1.0's checks; every step runs, each prints its verdict, and the target fails at the
-# end if any failed
+# the whole sign-off of the final layout: every step runs, each prints its verdict, and the target fails at the end
+# if any failed
 SIGNOFF_JOBS ?= 8
 signoff:
-	$(MAKE) -j2 final eco-synth
+	$(MAKE) final
 	@failed=""; \
 	step() { local name=$$1; shift; if "$$@"; then echo "signoff step $$name: PASS"; else echo "signoff step $$name: FAIL"; failed="$$failed $$name"; fi; }; \
-	$(MAKE) eco-final > $(LOGS)/eco_layout.log 2>&1 & eco_layout=$$!; \
 	step views $(MAKE) views; \
 	step signoff signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS); \
 	step trunk-report $(MAKE) trunk-report TRUNK_STAGE=final; \
@@ -106,9 +104,6 @@ signoff:
 	step fourstate $(MAKE) fourstate; \
 	step scan-sim $(MAKE) scan-sim SCAN_ODB=$(BUILD)/final.odb; \
 	step clock-report env CHECK_ODB=$(BUILD)/final.odb $(OPENROAD) scripts/clock_report.tcl; \
-	step eco-layout wait $$eco_layout; \
-	tail -5 $(LOGS)/eco_layout.log; \
-	step eco $(MAKE) eco-signoff; \
 	if [ -n "$$failed" ]; then echo "signoff steps failed:$$failed"; exit 1; fi; \
 	echo "signoff steps: all passed"
 
@@ -120,4 +115,3 @@ FORCE:
 include flow/backend.mk
 include scripts/checks.mk
 include flow/views.mk
-include eco/eco.mk

@@ -73,7 +73,7 @@
       "+test=disable",
       "+test=resets",
       "+test=underrun",
-      "+test=commit",
+      "+test=capture",
       "+test=qos",
       "+test=latency",
       "+test=powerup"

@@ -1,6 +1,6 @@
-# release 1.1, the FAULT_TILE register as an ECO on the release 1.0 final database; included by the Makefile last
-# rtl/, tb/, the constraints and the flow stay at release 1.0, and the 1.1 change to the RTL and the testbench is
-# eco/fault_tile.patch, applied here to a copy
+# release 1.1, the FAULT_TILE register as an ECO on the release 1.0 final database. It runs at commit 88b413e, where
+# the Makefile includes this file and the sign-off configuration is signoff/hydrus_rpf_eco.toml (here
+# eco/hydrus_rpf_eco.toml); rtl/ and tb/ now hold the change, so the patch no longer applies
 
 ECO_BUILD := build/$(DESIGN)_eco
 ECO_SRC := $(ECO_BUILD)/src

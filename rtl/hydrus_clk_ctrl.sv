@@ -17,6 +17,7 @@ module hydrus_clk_ctrl (
     input  logic free_req,
     input  logic rp_pt_pending,
     input  logic fifo_full_core,
+    input  logic capture_wake,
 
     output logic clk_core_g,
     output logic clk_core_wt,
@@ -181,12 +182,21 @@ module hydrus_clk_ctrl (
     logic plane_control;
     logic fetch_parked;
     logic readout_parked;
+    logic capture_seen;
 
     always_ff @(posedge clk_core_g) begin
         if (!rst_core_n_s)
             free_seen <= 1'b0;
         else
             free_seen <= free_req;
+    end
+
+    // a fault capture keeps ss open from its claim until clk_cfg has taken it, whatever else closes ss
+    always_ff @(posedge clk_core_g) begin
+        if (!rst_core_n_s)
+            capture_seen <= 1'b0;
+        else
+            capture_seen <= capture_wake;
     end
 
     assign plane_active = !plane_stopped | start_pending;
@@ -204,7 +214,7 @@ module hydrus_clk_ctrl (
         end
         else begin
             en_wt <= plane_active & (plane_control | rp_pt_pending | !fetch_parked);
-            en_ss <= plane_active & (plane_control | free_seen | !fetch_parked);
+            en_ss <= (plane_active & (plane_control | free_seen | !fetch_parked)) | capture_seen;
             en_rp <= plane_active;
             en_rb <= plane_active;
             en_ro <= !rst_pix_in_core_n_s | (plane_active & (plane_control | free_seen | !readout_parked));

@@ -41,6 +41,11 @@ module hydrus_regs (
     input  logic         enable_core,
     input  logic         plane_fetching,
     input  logic         plane_stopped,
+    input  logic         capture_offer,
+    input  logic         capture_read_error,
+    input  logic [9:0]   capture_x,
+    input  logic [9:0]   capture_y,
+    output logic         fault_held,
 
     output logic         cfg_enable,
     output logic [1:0]   act_format,
@@ -147,7 +152,7 @@ module hydrus_regs (
             write_ready <= s_axil_awvalid & s_axil_wvalid & !s_axil_bvalid & !write_ready & reset_clear;
     end
     assign write_index = s_axil_awaddr[11:2];
-    assign write_mapped = write_index <= 10'd14;
+    assign write_mapped = write_index <= 10'd15;
     assign write_mask = {{8{s_axil_wstrb[3]}}, {8{s_axil_wstrb[2]}}, {8{s_axil_wstrb[1]}}, {8{s_axil_wstrb[0]}}};
     assign write_bits = s_axil_wdata & write_mask;
     assign write_clear = ~write_mask;
@@ -191,6 +196,35 @@ module hydrus_regs (
                 irq_enable <= (irq_enable & write_clear[3:0]) | write_bits[3:0];
             if (start_seen)
                 frame_count <= frame_count + 16'd1;
+        end
+    end
+
+    // fault tile
+    // the scoreboard offers a capture only while the register is clear, and a release in the same cycle finds
+    // nothing to clear
+    logic       fault_valid;
+    logic       fault_read_error;
+    logic [9:0] fault_x;
+    logic [9:0] fault_y;
+    logic       fault_take;
+
+    assign fault_take = capture_offer & !fault_valid;
+    assign fault_held = fault_valid;
+
+    always_ff @(posedge clk_cfg) begin
+        if (!rst_cfg_n_s)
+            fault_valid <= 1'b0;
+        else if (fault_take)
+            fault_valid <= 1'b1;
+        else if (write_hits(10'd15) & write_bits[31])
+            fault_valid <= 1'b0;
+    end
+
+    always_ff @(posedge clk_cfg) begin
+        if (fault_take) begin
+            fault_read_error <= capture_read_error;
+            fault_x <= capture_x;
+            fault_y <= capture_y;
         end
     end
 
@@ -274,7 +308,9 @@ module hydrus_regs (
             10'd11: read_value = {16'b0, deadline};
             10'd12: read_value = {16'b0, vblank_credit};
             10'd13: read_value = {16'b0, frame_count};
-            10'd14: read_value = 32'h5250_0100;
+            10'd14: read_value = 32'h5250_0110;
+            10'd15: read_value = {fault_valid, 1'b0, fault_valid & fault_read_error, fault_valid & !fault_read_error,
+                                  2'b0, fault_y & {10{fault_valid}}, 6'b0, fault_x & {10{fault_valid}}};
             default: read_mapped = 1'b0;
         endcase
     end

@@ -169,6 +169,12 @@ module hydrus_rpf #(
     logic         ev_frame_done;
     logic         ro_active;
     logic         fifo_full_core;
+    logic         capture_wake;
+    logic         capture_offer;
+    logic         capture_read_error;
+    logic [9:0]   capture_x;
+    logic [9:0]   capture_y;
+    logic         fault_held;
     logic [5:0]   fifo_pairs_core;
 
     hydrus_clk_ctrl u_clk_ctrl (
@@ -189,6 +195,7 @@ module hydrus_rpf #(
         .free_req            (free_req),
         .rp_pt_pending       (rp_pt_pending),
         .fifo_full_core      (fifo_full_core),
+        .capture_wake        (capture_wake),
         .clk_core_g          (clk_core_g),
         .clk_core_wt         (clk_core_wt),
         .clk_core_ss         (clk_core_ss),
@@ -251,6 +258,11 @@ module hydrus_rpf #(
         .enable_core       (enable_core),
         .plane_fetching    (plane_fetching),
         .plane_stopped     (plane_stopped),
+        .capture_offer     (capture_offer),
+        .capture_read_error(capture_read_error),
+        .capture_x         (capture_x),
+        .capture_y         (capture_y),
+        .fault_held        (fault_held),
         .cfg_enable        (cfg_enable),
         .act_format        (act_format),
         .act_rotation      (act_rotation),
@@ -425,6 +437,8 @@ module hydrus_rpf #(
         .clk               (clk_core_ss),
         .clk_core_g        (clk_core_g),
         .rst_n             (rst_core_n_s),
+        .rst_cfg_n         (rst_cfg_n_s),
+        .cfg_phase         (cfg_phase),
         .alloc_valid       (alloc_valid),
         .alloc_fault       (alloc_fault),
         .alloc_coord       (alloc_coord),
@@ -455,7 +469,13 @@ module hydrus_rpf #(
         .coord_valid       (coord_valid),
         .coord_result_slot (coord_result_slot),
         .coord_end_band    (coord_end_band),
-        .coord_end_frame   (coord_end_frame)
+        .coord_end_frame   (coord_end_frame),
+        .fault_held        (fault_held),
+        .capture_wake      (capture_wake),
+        .capture_offer     (capture_offer),
+        .capture_read_error(capture_read_error),
+        .capture_x         (capture_x),
+        .capture_y         (capture_y)
     );
 
     hydrus_rpath u_rpath (

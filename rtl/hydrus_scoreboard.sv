@@ -4,6 +4,8 @@ module hydrus_scoreboard #(
     input  logic        clk,
     input  logic        clk_core_g,
     input  logic        rst_n,
+    input  logic        rst_cfg_n,
+    input  logic        cfg_phase,
 
     input  logic        alloc_valid,
     input  logic        alloc_fault,
@@ -38,7 +40,14 @@ module hydrus_scoreboard #(
     output logic        coord_valid,
     output logic [8:0]  coord_result_slot,
     output logic        coord_end_band,
-    output logic        coord_end_frame
+    output logic        coord_end_frame,
+
+    input  logic        fault_held,
+    output logic        capture_wake,
+    output logic        capture_offer,
+    output logic        capture_read_error,
+    output logic [9:0]  capture_x,
+    output logic [9:0]  capture_y
 );
 
     logic [8:0]  head;
@@ -93,6 +102,7 @@ module hydrus_scoreboard #(
     logic [31:0] hit_group;
     logic [15:0] hit_entry;
     logic [3:0]  hit_fault;
+    logic [8:0]  hit_slot;
 
     always_ff @(posedge clk) begin
         if (!rst_n)
@@ -118,6 +128,7 @@ module hydrus_scoreboard #(
             hit_fault <= beat_pixel && beat_error ? 4'd1 << beat_number : 4'd0;
         end
         hit_entry <= 16'd1 << beat_slot[3:0];
+        hit_slot <= beat_slot;
         land_beat <= beat_number;
     end
 
@@ -355,27 +366,94 @@ module hydrus_scoreboard #(
     assign coord_valid = result_valid;
     assign coord_result_slot = result_slot;
 
+    // fault capture
+    // the first fault that finds FAULT_TILE empty claims the capture in its own cycle, and no later fault can
+    // displace it; a read error's tile is read from its slot's coordinate macro below the two other requesters
+    // the result is offered to clk_cfg across exactly one clk_cfg edge and changes only where clk_cfg falls
+    logic        claim_read_error;
+    logic        claim_fault;
+    logic        capture_start;
+    logic        capture_busy;
+    logic        capture_fetch;
+    logic        capture_issue;
+    logic        capture_read;
+    logic [8:0]  capture_slot;
+    logic        even_busy;
+    logic        odd_busy;
+    logic [31:0] capture_data;
+
+    assign claim_read_error = |hit_fault;
+    assign claim_fault = write_valid && array_fault;
+    assign capture_start = !fault_held && !capture_busy && (claim_read_error || claim_fault);
+
+    always_ff @(posedge clk) begin
+        if (!rst_n || !rst_cfg_n) begin
+            capture_busy <= 1'b0;
+            capture_fetch <= 1'b0;
+            capture_read <= 1'b0;
+            capture_offer <= 1'b0;
+        end
+        else begin
+            if (capture_start)
+                capture_busy <= 1'b1;
+            else if (capture_offer && !cfg_phase)
+                capture_busy <= 1'b0;
+            if (capture_start)
+                capture_fetch <= claim_read_error;
+            else if (capture_issue)
+                capture_fetch <= 1'b0;
+            capture_read <= capture_issue;
+            if (!cfg_phase)
+                capture_offer <= capture_busy && !capture_fetch && !capture_read && !capture_offer;
+        end
+    end
+
+    // a read error is kept over a translation fault of the same cycle, because its tile is earlier in the walk
+    assign capture_data = capture_slot[0] ? odd_data : even_data;
+
+    always_ff @(posedge clk) begin
+        if (capture_start) begin
+            capture_slot <= hit_slot;
+            capture_read_error <= claim_read_error;
+        end
+        if (capture_start && !claim_read_error) begin
+            capture_x <= write_coord[25:16];
+            capture_y <= write_coord[9:0];
+        end
+        else if (capture_read) begin
+            capture_x <= capture_data[25:16];
+            capture_y <= capture_data[9:0];
+        end
+    end
+
+    // a faulted write keeps ss open for the cycle that claims it
+    assign capture_wake = capture_busy || claim_fault;
+
     // coordinate macros, even and odd slots
+    // the capture reads a macro in a cycle that neither the allocation's write nor the readout's read takes
     logic        even_write;
     logic        odd_write;
 
     assign even_write = write_valid && !write_slot[0];
     assign odd_write = write_valid && write_slot[0];
+    assign even_busy = even_write || (coord_issue && !request_slot[0]);
+    assign odd_busy = odd_write || (coord_issue && request_slot[0]);
+    assign capture_issue = capture_fetch && (capture_slot[0] ? !odd_busy : !even_busy);
 
     hydrus_sram_256x32 u_coord_even (
         .clk        (clk),
-        .enable     (even_write || (coord_issue && !request_slot[0])),
+        .enable     (even_busy || (capture_fetch && !capture_slot[0])),
         .write      (even_write),
-        .address    (even_write ? write_slot[8:1] : request_slot[8:1]),
+        .address    (even_busy ? (even_write ? write_slot[8:1] : request_slot[8:1]) : capture_slot[8:1]),
         .write_data (write_coord),
         .read_data  (even_data)
     );
 
     hydrus_sram_256x32 u_coord_odd (
         .clk        (clk),
-        .enable     (odd_write || (coord_issue && request_slot[0])),
+        .enable     (odd_busy || (capture_fetch && capture_slot[0])),
         .write      (odd_write),
-        .address    (odd_write ? write_slot[8:1] : request_slot[8:1]),
+        .address    (odd_busy ? (odd_write ? write_slot[8:1] : request_slot[8:1]) : capture_slot[8:1]),
         .write_data (write_coord),
         .read_data  (odd_data)
     );

@@ -18,11 +18,8 @@ step() {
     fi
 }
 
-# release 1.0 from rtl/ and tb/, release 1.1 from their patched copy
 function_checks() {
-    signoff run signoff/hydrus_rpf.toml --only lock,design,bench,mutants,coverage --out build/ci/function -j 6 &&
-        make eco-src &&
-        signoff run signoff/hydrus_rpf_eco.toml --only lock,design,bench,mutants,coverage --out build/ci/function_eco -j 6
+    signoff run signoff/hydrus_rpf.toml --only lock,design,bench,mutants,coverage --out build/ci/function -j 6
 }
 
 # function checks run beside the flow, which keeps eight threads busy

@@ -16,7 +16,8 @@ module fourstate_tb;
 
   localparam logic [11:0] A_STATUS = 12'h004;
   localparam logic [11:0] A_ID = 12'h038;
-  localparam logic [31:0] ID_VALUE = 32'h5250_0100;
+  localparam logic [11:0] A_FAULT_TILE = 12'h03C;
+  localparam logic [31:0] ID_VALUE = 32'h5250_0110;
 
   logic         clk_core = 1'b0;
   logic         clk_pix = 1'b0;
@@ -217,6 +218,12 @@ module fourstate_tb;
     end
     register_read(A_STATUS, data, response);
     $display("read STATUS 0x%08h response %b", data, response);
+    register_read(A_FAULT_TILE, data, response);
+    $display("read FAULT_TILE 0x%08h response %b", data, response);
+    if (data !== 32'h0 || response !== 2'b00) begin
+      failures++;
+      $display("FAIL: FAULT_TILE read 0x%08h response %b, expected 0 OKAY", data, response);
+    end
 
     wait (core_edges >= CHECK_EDGES);
     $display("checked %0d clk_core and %0d clk_pix edges", core_edges, pix_edges);

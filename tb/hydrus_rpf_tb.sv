@@ -3,7 +3,7 @@
 module hydrus_rpf_tb;
 
   localparam int SLOTS = 512;
-  localparam int FRAMES = 64;
+  localparam int FRAMES = 256;
   localparam int RING = 8192;
 
   // windows in clock edges, each covering a synchronizer and the register behind it
@@ -37,12 +37,22 @@ module hydrus_rpf_tb;
   localparam logic [11:0] A_VBLANK_CREDIT = 12'h030;
   localparam logic [11:0] A_FRAME_COUNT = 12'h034;
   localparam logic [11:0] A_ID = 12'h038;
-  localparam logic [31:0] ID_VALUE = 32'h5250_0100;
+  localparam logic [11:0] A_FAULT_TILE = 12'h03C;
+  localparam logic [31:0] ID_VALUE = 32'h5250_0110;
 
   localparam logic [3:0] IRQ_FRAME_DONE = 4'b0001;
   localparam logic [3:0] IRQ_UNDERRUN = 4'b0010;
   localparam logic [3:0] IRQ_FAULT = 4'b0100;
   localparam logic [3:0] IRQ_READ_ERROR = 4'b1000;
+
+  localparam int FAULT_NONE = 0;
+  localparam int FAULT_READ = 1;
+  localparam int FAULT_TRANSLATION = 2;
+  localparam int FAULT_EITHER = 3;
+
+  // FAULT_TILE must be valid when read this many core edges after the IRQ_STATUS bit: the 12-cycle bound, and
+  // the read returns the value from before its own clk_cfg edge
+  localparam int CAPTURE_READ_EDGES = 14;
 
   localparam int READY_HIGH = 0;
   localparam int READY_RANDOM = 1;
@@ -156,7 +166,7 @@ module hydrus_rpf_tb;
 
   // reset tracking
   int  core_reset_edges, core_run_edges, pix_reset_edges, core_reset_pix_edges, pix_run_edges;
-  int  cfg_reset_ticks, cfg_run_ticks;
+  int  cfg_reset_ticks, cfg_run_ticks, cfg_core_ticks;
   int  core_flush_countdown;
   bit  core_reset_seen, pix_reset_seen, cfg_reset_seen;
   bit  previous_cfg_phase;
@@ -282,6 +292,22 @@ module hydrus_rpf_tb;
   bit          write_aligned, read_aligned, read_compare;
   int          write_requested, write_completed, read_requested, read_completed;
   longint      write_cycle, write_tick, read_cycle, read_tick;
+
+  // fault capture
+  logic [31:0] fault_model;
+  bit          fault_known;
+  bit          watch_on, watch_irq_low;
+  longint      watch_error_edge, watch_error_tick, watch_irq_tick, watch_bound;
+  int          watch_claimant;
+  logic [31:0] watch_error_value;
+  logic        previous_irq;
+  longint      last_tick_edge;
+  realtime     tick_time, tick_step, pix_fall_time, pix_step, start_phase;
+  bit          align_starts;
+  bit          hold_on [2];
+  logic [39:0] hold_addr [2];
+  int          hold_beat [2];
+  longint      hold_at [2], hold_taken [2];
 
   // command process
   int          command_code, command_requested, command_completed, command_frame, command_count;
@@ -555,7 +581,7 @@ module hydrus_rpf_tb;
   endfunction
 
   function automatic bit mapped(logic [11:0] addr);
-    return addr[1:0] == 2'b00 && addr <= A_ID;
+    return addr[1:0] == 2'b00 && addr <= A_FAULT_TILE;
   endfunction
 
   function automatic plane_set_t shadow_set();
@@ -594,6 +620,8 @@ module hydrus_rpf_tb;
       A_IRQ_ENABLE, A_SURF_BASE_LO, A_SURF_BASE_HI, A_PT_BASE_LO, A_PT_BASE_HI, A_SURF_SIZE, A_FORMAT,
       A_QOS, A_DEADLINE, A_VBLANK_CREDIT:
         shadow[index] = ((shadow[index] & ~bytes) | (data & bytes)) & register_mask(addr);
+      A_FAULT_TILE:
+        if (strobe[3] && data[31]) fault_model = 0;
       default: ;
     endcase
   endfunction
@@ -718,6 +746,7 @@ module hydrus_rpf_tb;
     core_reset_pix_edges = 0;
     cfg_reset_ticks = 0;
     cfg_run_ticks = 0;
+    cfg_core_ticks = 0;
     core_flush_countdown = 0;
     core_reset_seen = 0;
     pix_reset_seen = 0;
@@ -768,6 +797,13 @@ module hydrus_rpf_tb;
     first_beat_time = 0;
     forced_beats_sent = 0;
     lone_beats_sent = 0;
+    for (int h = 0; h < 2; h++) begin
+      hold_on[h] = 0;
+      hold_addr[h] = 0;
+      hold_beat[h] = 0;
+      hold_at[h] = 0;
+      hold_taken[h] = -1;
+    end
     arready_next = 0;
     rvalid_next = 0;
     rlast_next = 0;
@@ -885,6 +921,25 @@ module hydrus_rpf_tb;
     write_completed = 0;
     read_requested = 0;
     read_completed = 0;
+
+    fault_model = 0;
+    fault_known = 1;
+    watch_on = 0;
+    watch_irq_low = 0;
+    watch_error_edge = -1;
+    watch_error_tick = -1;
+    watch_irq_tick = -1;
+    watch_bound = -1;
+    watch_claimant = FAULT_NONE;
+    watch_error_value = 0;
+    previous_irq = 0;
+    last_tick_edge = -1;
+    tick_time = 0;
+    tick_step = 2 * core_period;
+    pix_fall_time = 0;
+    pix_step = pix_period;
+    start_phase = -1.0;
+    align_starts = 0;
   endfunction
 
   // core clock: request checks, memory model, AXI4-Lite monitor
@@ -900,14 +955,30 @@ module hydrus_rpf_tb;
     end
     if (model_live && core_reset_edges >= 4) core_reset_seen = 1;
 
+    // the core reset reaches the ready outputs through a clk_cfg register, so a transfer counts as seen from the
+    // second clk_cfg edge after the restart
+    if (!rst_core_n) begin
+      cfg_core_ticks = 0;
+      write_seen = 0;
+      read_seen = 0;
+    end
+
     if (model_live && core_reset_seen) begin
       core_checks();
       memory_step();
     end
+    if (cfg_phase === 1'b1) begin
+      if (last_tick_edge == core_cycle - 2) tick_step = $realtime - tick_time;
+      last_tick_edge = core_cycle;
+      tick_time = $realtime;
+    end
+    if (watch_on) watch_step();
+    previous_irq = irq;
     previous_cfg_phase = cfg_phase;
 
     if (cfg_phase === 1'b1 && model_live) begin
       cfg_ticks++;
+      cfg_core_ticks++;
       if (rst_cfg_n) begin
         cfg_reset_ticks = 0;
         cfg_run_ticks++;
@@ -1174,6 +1245,8 @@ module hydrus_rpf_tb;
     if (!m_axi_rid[9] && previous_beat_cycle == core_cycle - 1)
       beat_contended[previous_beat_entry][previous_beat_number] = 1;
     if (!request_busy[id]) return;
+    if (held(id) >= 0) hold_taken[held(id)] = core_cycle;
+    if (watch_on && watch_error_edge < 0 && !m_axi_rid[9] && m_axi_rresp[1] === 1'b1) watch_read_error(id);
     if (!m_axi_rid[9] && request_tile[id] >= 0 && request_frame[id] >= 0) record_beat(id);
     if (first_beat_armed && !m_axi_rid[9] && m_axi_rid[8:0] == 0 && request_beat[id] == 0) begin
       first_beat_time = $realtime;
@@ -1407,11 +1480,25 @@ module hydrus_rpf_tb;
     end
   endfunction
 
+  function automatic int held(int id);
+    for (int h = 0; h < 2; h++)
+      if (hold_on[h] && request_addr[id] == hold_addr[h] && request_beat[id] == hold_beat[h]) return h;
+    return -1;
+  endfunction
+
+  // a held beat goes first at its release, so that it crosses the port in exactly the chosen cycle
   function automatic int choose_request();
     int candidates [8];
     int count = 0;
+    for (int i = 0; i < request_order.size(); i++) begin
+      int id = request_order[i];
+      int h = held(id);
+      if (h >= 0 && core_cycle + 1 >= hold_at[h] && request_ready_at[id] <= core_cycle) return id;
+    end
     for (int i = 0; i < request_order.size() && i < 64 && count < 8; i++) begin
       int id = request_order[i];
+      int h = held(id);
+      if (h >= 0 && core_cycle + 1 < hold_at[h]) continue;
       if (request_ready_at[id] <= core_cycle && (id >= SLOTS || request_beat[id] <= beat_limit)) begin
         candidates[count] = id;
         count++;
@@ -1442,8 +1529,8 @@ module hydrus_rpf_tb;
 
     // two synchronizer edges after a configuration reset, ready rises in the cycle after the valids are
     // first seen, and the response in the cycle after that
-    bit write_eligible = s_axil_awvalid && s_axil_wvalid && cfg_run_ticks >= 3 && !write_owed;
-    bit read_eligible = s_axil_arvalid && cfg_run_ticks >= 3 && !read_owed;
+    bit write_eligible = s_axil_awvalid && s_axil_wvalid && cfg_run_ticks >= 3 && cfg_core_ticks >= 2 && !write_owed;
+    bit read_eligible = s_axil_arvalid && cfg_run_ticks >= 3 && cfg_core_ticks >= 2 && !read_owed;
     if (write_eligible && seen_awready !== (write_seen > 0))
       fail($sformatf("s_axil_awready %b after the write was seen for %0d cycles", seen_awready, write_seen));
     if (read_eligible && seen_arready !== (read_seen > 0))
@@ -1541,6 +1628,8 @@ module hydrus_rpf_tb;
   end
 
   always @(negedge clk_pix) begin
+    pix_step = $realtime - pix_fall_time;
+    pix_fall_time = $realtime;
     if (model_live && vblank_request && !pix_vblank) vblank_rose();
     pix_vblank = vblank_request;
     case (ready_mode)
@@ -1826,6 +1915,7 @@ module hydrus_rpf_tb;
       if (read_cycle != 0) begin
         if (read_resp !== (mapped(read_addr) ? 2'b00 : 2'b10))
           fail($sformatf("read of %h answered %b", read_addr, read_resp));
+        if (read_addr == A_FAULT_TILE) fault_tile_form(read_value);
         expected = model_value(read_addr, read_value);
         if (read_compare && read_value !== expected)
           fail($sformatf("register %h reads %h, expected %h", read_addr, read_value, expected));
@@ -1841,6 +1931,7 @@ module hydrus_rpf_tb;
       A_CTRL: return {30'd0, model_commit, model_enable};
       A_FRAME_COUNT: return {16'd0, 16'(model_frame_count)};
       A_ID: return ID_VALUE;
+      A_FAULT_TILE: return fault_known ? fault_model : seen;
       A_STATUS, A_IRQ_STATUS: return seen;
       default: return shadow[addr[5:2]];
     endcase
@@ -1873,7 +1964,7 @@ module hydrus_rpf_tb;
   endtask
 
   task automatic check_registers_body();
-    for (int a = 0; a <= 14; a++) reg_check(12'(4 * a));
+    for (int a = 0; a <= 15; a++) reg_check(12'(4 * a));
   endtask
 
   task automatic check_irq_status_body();
@@ -1957,6 +2048,7 @@ module hydrus_rpf_tb;
   task automatic raise_vblank(output int f);
     if (pix_vblank) fail("bench error: pix_vblank already high");
     while (core_cycle < last_cfg_write + 40) @(posedge clk_core);
+    if (align_starts) align_pix_phase();
     vblank_request = 1;
     wait (pix_vblank === 1'b1);
     f = last_rise_frame;
@@ -2088,6 +2180,208 @@ module hydrus_rpf_tb;
     return s.pt_base + {9'd0, s.surf_base[39:12] + 28'(page), 3'b000};
   endfunction
 
+  // fault capture
+
+  function automatic logic [31:0] fault_word(int kind, int tx, int ty);
+    return {1'b1, 1'b0, kind == FAULT_READ, kind == FAULT_TRANSLATION, 2'b00, 10'(ty), 6'd0, 10'(tx)};
+  endfunction
+
+  function automatic string fault_text(logic [31:0] value);
+    string kind = "translation fault";
+    if (value[31] !== 1'b1) return "none";
+    if (value[29]) kind = "read error";
+    return $sformatf("%s at tile (%0d, %0d)", kind, value[9:0], value[25:16]);
+  endfunction
+
+  function automatic void fault_tile_form(logic [31:0] value);
+    if (value[31] !== 1'b1) begin
+      if (value !== 32'd0) fail($sformatf("FAULT_TILE %h with valid clear, expected zero", value));
+    end else if ((value & 32'h4C00_FC00) != 0 || value[28] === value[29])
+      fail($sformatf("FAULT_TILE %h has reserved bits set or not exactly one of bits 28 and 29", value));
+  endfunction
+
+  // first faulted tile in walk order: an invalid entry, an entry read error, or an error on any beat
+  function automatic logic [31:0] first_fault(int f);
+    int tx, ty;
+    logic [39:0] physical;
+    for (int t = 0; t < frame_tiles[f]; t++) begin
+      walk_tile(f, t, tx, ty);
+      case (tile_fault(f, tx, ty, physical))
+        1, 2: return fault_word(FAULT_TRANSLATION, tx, ty);
+        3: return fault_word(FAULT_READ, tx, ty);
+        default: ;
+      endcase
+    end
+    return 32'd0;
+  endfunction
+
+  function automatic logic [31:0] predict_first_fault(plane_set_t s);
+    frame_set[frames] = s;
+    frame_memory[frames] = mem;
+    frame_derive(frames);
+    return first_fault(frames);
+  endfunction
+
+  function automatic logic [39:0] surface_tile_physical(plane_set_t s, int tx, int ty);
+    int pages_per_row = (int'(s.width_m1) + 8) / 8;
+    logic [39:0] page = 40'((ty / 8) * pages_per_row + tx / 8);
+    logic [39:0] virtual_address = s.surf_base + (page << 12) + 40'(((ty % 8) * 8 + tx % 8) * 64);
+    logic [63:0] entry = entry_word(mem, s.pt_base + {9'd0, virtual_address[39:12], 3'b000});
+    return {entry[39:12], virtual_address[11:0]};
+  endfunction
+
+  function automatic void force_beat_error(int index, plane_set_t s, int tx, int ty, int beat);
+    logic [39:0] physical = surface_tile_physical(s, tx, ty);
+    mem.forced_beat_on[index] = 1;
+    mem.forced_beat_tile[34*index +: 34] = physical[39:6];
+    mem.forced_beat_mask[4*index +: 4] = 4'(1 << beat);
+  endfunction
+
+  function automatic void hold_request(int index, logic [39:0] addr, int beat);
+    hold_on[index] = 1;
+    hold_addr[index] = addr;
+    hold_beat[index] = beat;
+    hold_at[index] = 64'h7fff_ffff_ffff_ffff;
+    hold_taken[index] = -1;
+  endfunction
+
+  function automatic void watch_arm();
+    watch_on = 1;
+    watch_irq_low = 0;
+    watch_error_edge = -1;
+    watch_error_tick = -1;
+    watch_irq_tick = -1;
+    watch_bound = -1;
+    watch_claimant = FAULT_NONE;
+    watch_error_value = 0;
+  endfunction
+
+  function automatic void watch_read_error(int id);
+    int tx, ty;
+    watch_error_edge = core_cycle;
+    watch_error_value = 32'hffff_ffff;
+    if (request_tile[id] >= 0 && request_frame[id] >= 0) begin
+      walk_tile(request_frame[id], request_tile[id], tx, ty);
+      watch_error_value = fault_word(FAULT_READ, tx, ty);
+    end
+  endfunction
+
+  // the first read error is claimed two edges after its handshake and is seen at the R port. The first
+  // translation fault shows as the irq rise with only its enable set, at the first clk_cfg edge after its
+  // allocation, so it was claimed one or two edges before that rise. A read error claimed in the same cycle
+  // wins, so only a read error taken exactly two edges before the rise leaves the claimant open.
+  function automatic void watch_step();
+    longint n = watch_error_edge;
+    longint r;
+    if (irq === 1'b0) watch_irq_low = 1;
+    else if (irq === 1'b1 && previous_irq === 1'b0 && watch_irq_low && watch_irq_tick < 0) begin
+      watch_irq_tick = core_cycle - 1;
+      if (previous_cfg_phase !== 1'b1) fail("irq rose away from a clk_cfg edge");
+    end
+    if (n >= 0 && watch_error_tick < 0 && cfg_phase === 1'b1 && core_cycle > n + 2) watch_error_tick = core_cycle;
+    r = watch_irq_tick;
+    if (watch_bound >= 0) return;
+    if (n >= 0 && watch_error_tick >= 0 && core_cycle >= n + 3 && (r < 0 || r >= n + 3)) begin
+      watch_claimant = FAULT_READ;
+      watch_bound = watch_error_tick + CAPTURE_READ_EDGES;
+    end else if (r >= 0 && (n < 0 || n >= r - 1)) begin
+      watch_claimant = FAULT_TRANSLATION;
+      watch_bound = r + CAPTURE_READ_EDGES;
+    end else if (r >= 0 && n == r - 2 && watch_error_tick >= 0) begin
+      watch_claimant = FAULT_EITHER;
+      watch_bound = (watch_error_tick > r ? watch_error_tick : r) + CAPTURE_READ_EDGES;
+    end
+  endfunction
+
+  // frames start at one phase of clk_pix against clk_cfg, so that repeated frames run edge for edge alike
+  task automatic align_pix_phase();
+    realtime phase;
+    forever begin
+      @(negedge clk_pix);
+      #(0.01);
+      phase = pix_fall_time + pix_step - tick_time;
+      phase = phase - tick_step * $floor(phase / tick_step);
+      if (start_phase < 0) start_phase = phase;
+      if (phase > start_phase - 0.0004 && phase < start_phase + 0.0004) return;
+    end
+  endtask
+
+  // requested at a clk_cfg edge with no jitter, an access is taken three clk_cfg edges later
+  task automatic timed_read(logic [11:0] addr, longint due, output logic [31:0] data);
+    bit jitter = lite_jitter;
+    do @(cfg_tick); while (core_cycle + 6 < due);
+    if (core_cycle + 6 != due)
+      fail($sformatf("bench error: read due at edge %0d requested at edge %0d", due, core_cycle));
+    lite_jitter = 0;
+    reg_read(addr, data);
+    lite_jitter = jitter;
+    if (read_cycle != due)
+      fail($sformatf("bench error: read of %h taken at edge %0d, not %0d", addr, read_cycle, due));
+  endtask
+
+  task automatic timed_write(logic [11:0] addr, logic [31:0] data, longint due);
+    bit jitter = lite_jitter;
+    do @(cfg_tick); while (core_cycle + 6 < due);
+    if (core_cycle + 6 != due)
+      fail($sformatf("bench error: write due at edge %0d requested at edge %0d", due, core_cycle));
+    lite_jitter = 0;
+    reg_write(addr, data);
+    lite_jitter = jitter;
+    if (write_cycle != due)
+      fail($sformatf("bench error: write of %h taken at edge %0d, not %0d", addr, write_cycle, due));
+  endtask
+
+  // FAULT_TILE read at the bound of the capture that the watch has seen claimed
+  task automatic capture_read(output logic [31:0] data);
+    longint limit = core_cycle + 200000;
+    while (watch_bound < 0 && core_cycle < limit) @(posedge clk_core);
+    if (watch_bound < 0) begin
+      fail("time-out: no fault seen for the capture");
+      watch_on = 0;
+      data = 32'hx;
+      return;
+    end
+    timed_read(A_FAULT_TILE, watch_bound, data);
+    if (data[31] !== 1'b1)
+      fail($sformatf("FAULT_TILE %h at edge %0d, %0d edges after the IRQ_STATUS bit: %s", data, watch_bound,
+                     CAPTURE_READ_EDGES, "valid not set within 12 core cycles"));
+  endtask
+
+  task automatic check_capture(logic [31:0] expected);
+    logic [31:0] data;
+    fault_known = 0;
+    capture_read(data);
+    if (watch_claimant == FAULT_READ && watch_error_value !== expected)
+      fail($sformatf("bench error: first read error at the port was %s, walk order gives %s",
+                     fault_text(watch_error_value), fault_text(expected)));
+    if (data[31] === 1'b1 && data !== expected)
+      fail($sformatf("FAULT_TILE %h (%s), expected %h (%s)", data, fault_text(data), expected, fault_text(expected)));
+    fault_model = expected;
+    fault_known = 1;
+  endtask
+
+  task automatic release_capture();
+    reg_write(A_FAULT_TILE, 32'h8000_0000);
+    reg_check(A_FAULT_TILE);
+  endtask
+
+  // a read presented while a reset is asserted is taken within a few clk_cfg edges of the release
+  task automatic read_across_release(logic [11:0] addr, ref longint release_tick, output logic [31:0] data);
+    bit jitter = lite_jitter;
+    lite_jitter = 0;
+    read_addr = addr;
+    read_aligned = 0;
+    read_compare = 0;
+    read_requested++;
+    wait (read_completed == read_requested);
+    lite_jitter = jitter;
+    data = read_value;
+    if (read_cycle == 0) return;
+    if (release_tick < 0) fail($sformatf("read of %h accepted while the reset was asserted", addr));
+    else if (read_tick - release_tick > 4)
+      fail($sformatf("read across a reset accepted %0d clk_cfg edges after the release", read_tick - release_tick));
+  endtask
+
   // resets
 
   function automatic void core_reset_begin();
@@ -2097,6 +2391,7 @@ module hydrus_rpf_tb;
     ar_next = -1;
     qos_fill = 0;
     core_flush_countdown = FLUSH_EDGES;
+    watch_on = 0;
   endfunction
 
   function automatic void cfg_reset_begin();
@@ -2107,6 +2402,9 @@ module hydrus_rpf_tb;
     irq_must = 0;
     irq_may = 0;
     last_irq_clear = core_cycle;
+    fault_model = 0;
+    fault_known = 1;
+    watch_on = 0;
     stop_plane(core_cycle + CFG_STOP_WINDOW);
   endfunction
 
@@ -2203,7 +2501,10 @@ module hydrus_rpf_tb;
       "backpressure": test_backpressure();
       "errors": test_errors();
       "disable": test_disable();
-      "resets": test_resets();
+      "resets": begin
+        test_resets();
+        test_capture_resets();
+      end
       "underrun": test_underrun();
       "commit": test_commit();
       // the frontier check shares the qos run, since the bench is held to twelve runs
@@ -2212,7 +2513,12 @@ module hydrus_rpf_tb;
         test_frontier();
       end
       "latency": test_latency();
-      "powerup": test_powerup();
+      "capture": test_capture();
+      // the commit checks share the powerup run, since the bench is held to twelve runs
+      "powerup": begin
+        test_powerup();
+        test_commit();
+      end
       "frontier": test_frontier();
       default: fail($sformatf("bench error: unknown test %s", test_name));
     endcase
@@ -2428,6 +2734,7 @@ module hydrus_rpf_tb;
     plane_set_t s;
     int f, lone_sent;
     reset_all();
+    test_fault_tile();
     memory_speed(10, 80, 200, 1, 800, 0);
     ready_mode = READY_RANDOM;
     ready_low_pm = 200;
@@ -2550,6 +2857,9 @@ module hydrus_rpf_tb;
     wait_idle();
     check_irq_status();
     check_irq_pin();
+
+    // every fault above found the capture held and left it as it was
+    reg_check(A_FAULT_TILE);
   endtask
 
   task automatic test_disable();
@@ -3134,6 +3444,526 @@ module hydrus_rpf_tb;
     else
       $display("frontier: no overstatement seen, %0d allowed, %0d errors", FRONTIER_OVERSTATEMENT_ALLOWED,
                frontier_errors);
+    check_irq_status();
+  endtask
+
+
+  // FAULT_TILE: tile coordinates of the first fault in walk order, and the register's access rules
+
+  task automatic fault_frame(plane_set_t s, output int f, output logic [31:0] expected);
+    expected = predict_first_fault(s);
+    program_set(s);
+    reg_write(A_CTRL, 32'h3);
+    clear_irq();
+    reg_check(A_FAULT_TILE);
+    watch_arm();
+    fork
+      start_frame(100.0, f);
+      check_capture(expected);
+    join
+  endtask
+
+  task automatic test_fault_tile();
+    plane_set_t s;
+    int f, wt, ht, first_page, second_page;
+    logic [31:0] expected;
+    memory_speed(20, 20, 0, 0, 1000, 0);
+    ready_mode = READY_RANDOM;
+    ready_low_pm = 100;
+    reg_write(A_IRQ_ENABLE, 32'h4);
+
+    // zero from reset, a release with nothing held, and the first unmapped offset
+    reg_check(A_FAULT_TILE);
+    release_capture();
+    reg_write(12'h040, 32'hffff_ffff);
+    reg_check(12'h040);
+
+    for (int rotation = 0; rotation < 4; rotation++)
+      for (int mirror = 0; mirror < 2; mirror++)
+        for (int kind = 0; kind < 6; kind++) begin
+          clean_memory(32'hf000 + 32'(16 * rotation + 8 * mirror + kind));
+          if (kind < 4) begin
+            // three tiles of one page fail on the same beat, and walk order picks the first
+            wt = 3 + pick(6);
+            ht = 2 + pick(6);
+            s = make_set(pick(3), rotation, mirror[0], wt, ht);
+            for (int i = 0; i < 3; i++) force_beat_error(i, s, pick(wt), pick(ht), kind);
+          end else begin
+            // two of four pages fault, by an invalid entry or by an error on the entry read
+            wt = 9 + pick(4);
+            ht = 9 + pick(4);
+            s = make_set(pick(3), rotation, mirror[0], wt, ht);
+
+            // the walk passes a run of faulted tiles one per cycle, later than the ARQOS bounds let a faulted
+            // tile settle, so these frames keep ARQOS normal
+            s.deadline = 16'd0;
+            first_page = pick(4);
+            second_page = (first_page + 1 + pick(3)) % 4;
+            mem.forced_on = 4'b0011;
+            mem.forced_error = kind == 5 ? 4'b0011 : 4'b0000;
+            mem.forced_entry[39:0] = page_entry(s, first_page);
+            mem.forced_entry[79:40] = page_entry(s, second_page);
+          end
+          fault_frame(s, f, expected);
+          wait_frame(f, 20000.0);
+          reg_check(A_FAULT_TILE);
+
+          // bits other than 31, or bit 31 without its byte, are ignored
+          if (rotation == 0 && mirror == 0) begin
+            reg_write(A_FAULT_TILE, 32'h7fff_ffff);
+            reg_check(A_FAULT_TILE);
+            reg_write(A_FAULT_TILE, 32'hffff_ffff, 4'b0111);
+            reg_check(A_FAULT_TILE);
+            reg_write(A_FAULT_TILE, 32'h8000_0000, 4'b1000);
+            reg_check(A_FAULT_TILE);
+          end else begin
+            release_capture();
+          end
+        end
+
+    // every bit of tx and ty set in one capture and clear in the other. Both frames are stopped after the
+    // capture, since only the first band is needed.
+    clean_memory(32'hf0f0);
+    s = make_set(0, 3, 0, 683, 342);
+    force_beat_error(0, s, 682, 341, 2);
+    fault_frame(s, f, expected);
+    if (expected !== fault_word(FAULT_READ, 682, 341)) fail("bench error: walk order misses tile (682, 341)");
+    reg_write(A_CTRL, 32'h0);
+    wait_stopped(40000.0);
+    release_capture();
+    clean_memory(32'h0f0f);
+    s = make_set(1, 2, 0, 342, 683);
+    force_beat_error(0, s, 341, 682, 0);
+    fault_frame(s, f, expected);
+    if (expected !== fault_word(FAULT_READ, 341, 682)) fail("bench error: walk order misses tile (341, 682)");
+    reg_write(A_CTRL, 32'h0);
+    wait_stopped(40000.0);
+
+    // the capture stays held through the frames that follow
+    clear_irq();
+  endtask
+
+  task automatic fresh_capture();
+    fault_known = 1;
+    release_capture();
+    clear_irq();
+  endtask
+
+  // the read error on beat 2 of tile (1, 0) is taken at the port 10 edges after a clk_cfg edge, so it is claimed
+  // at the 12th and its IRQ_STATUS bit sets at the 14th. FAULT_TILE is then read or released at a chosen edge.
+  task automatic handoff_trial(logic [39:0] physical, bit releasing, int step, output logic [31:0] data);
+    int f;
+    longint error_edge, irq_edge;
+    fresh_capture();
+    hold_request(0, physical, 2);
+    fault_known = 0;
+    start_frame(100.0, f);
+    do @(cfg_tick); while (core_cycle < frame_rise[f] + 300);
+    error_edge = core_cycle + 10;
+    irq_edge = core_cycle + 14;
+    watch_arm();
+    hold_at[0] = error_edge;
+    if (releasing) begin
+      timed_write(A_FAULT_TILE, 32'h8000_0000, irq_edge + 2 * step);
+      wait_cycles(40);
+      reg_read(A_FAULT_TILE, data);
+    end else begin
+      timed_read(A_FAULT_TILE, irq_edge + 2 * step, data);
+    end
+    if (watch_error_edge != error_edge || watch_error_tick != irq_edge)
+      fail($sformatf("bench error: error beat taken at edge %0d with its clk_cfg edge at %0d, expected %0d and %0d",
+                     watch_error_edge, watch_error_tick, error_edge, irq_edge));
+    if (watch_irq_tick != irq_edge)
+      fail($sformatf("irq for the read error rose after edge %0d, expected after %0d, the first clk_cfg edge %s",
+                     watch_irq_tick, irq_edge, "after the landing cycle"));
+    watch_on = 0;
+    wait_frame(f, 20000.0);
+    hold_on[0] = 0;
+  endtask
+
+  // read error on beat 3 of tile (7, 0) and the translation fault of tile (8, 0), whose entry beat is taken first
+  task automatic race_trial(logic [39:0] entry_address, logic [39:0] physical, int parity, int gap,
+                            output longint entry_edge, output longint error_edge, output longint irq_edge,
+                            output logic [31:0] data);
+    int f;
+    longint start;
+    fresh_capture();
+    hold_request(0, entry_address, 0);
+    hold_request(1, physical, 3);
+    fault_known = 0;
+    start_frame(100.0, f);
+    do @(cfg_tick); while (core_cycle < frame_rise[f] + 400);
+    start = core_cycle;
+    watch_arm();
+    hold_at[0] = start + 10 + parity;
+    hold_at[1] = start + 10 + parity + gap;
+    capture_read(data);
+    wait_frame(f, 20000.0);
+    watch_on = 0;
+    entry_edge = hold_taken[0];
+    error_edge = watch_error_edge;
+    irq_edge = watch_irq_tick;
+    hold_on[0] = 0;
+    hold_on[1] = 0;
+  endtask
+
+  // the last slot of a full ring lands with an error while the readout is parked in blanking, and with gap >= 0
+  // CTRL.enable is cleared gap edges after the claim
+  task automatic full_ring_trial(logic [39:0] physical, logic [31:0] expected, int gap);
+    int f, handshakes;
+    longint error_edge;
+    fresh_capture();
+    hold_request(0, physical, 3);
+    reg_write(A_CTRL, 32'h3);
+    ready_mode = READY_FORCED;
+    ready_force = 0;
+    raise_vblank(f);
+    for (int i = 0; i < 20000 && !(ar_cursor[f] >= SLOTS && pixel_outstanding == 1); i++) @(posedge clk_core);
+    wait_cycles(1000);
+    if (ar_cursor[f] != SLOTS || pixel_outstanding != 1)
+      fail($sformatf("ring not full before the error: %0d bursts issued, %0d outstanding", ar_cursor[f],
+                     pixel_outstanding));
+    handshakes = ar_handshakes;
+    watch_arm();
+    fault_known = 0;
+    @(cfg_tick);
+    error_edge = core_cycle + 10 + (gap < 0 ? 0 : gap % 2);
+    hold_at[0] = error_edge;
+    if (gap < 0) begin
+      check_capture(expected);
+    end else begin
+      fork
+        timed_write(A_CTRL, 32'h0, error_edge + 2 + gap);
+        check_capture(expected);
+      join
+      wait_stopped(20000.0);
+    end
+    if (watch_error_edge != error_edge)
+      fail($sformatf("bench error: error beat taken at edge %0d, not %0d", watch_error_edge, error_edge));
+    if (ar_handshakes != handshakes) fail("request issued while the ring was full and the readout parked");
+    hold_on[0] = 0;
+    ready_mode = READY_HIGH;
+    lower_vblank();
+    if (gap < 0) wait_frame(f, 60000.0);
+    else wait_cycles(1000);
+  endtask
+
+  task automatic test_capture();
+    plane_set_t s;
+    int f, first_valid, consistent, delay, checked, same_cycle, read_wins, translation_wins, switches, count;
+    int gaps [7] = '{-1, 0, 1, 2, 3, 5, 8};
+    logic [39:0] physical, entry_address;
+    logic [31:0] expected, data, read_fault, translation_fault;
+    logic [31:0] race_data [2][12];
+    longint entry_edge [2][12], error_edge [2][12], irq_edge [2][12];
+    longint calibration_entry, calibration_error, calibration_irq, allocation, offset;
+    reset_all();
+    memory_speed(20, 20, 0, 0, 1000, 0);
+    ready_mode = READY_HIGH;
+    reg_write(A_IRQ_ENABLE, 32'h4);
+    align_starts = 1;
+
+    // reads and releases swept across the load, in repeated frames that run alike, with irq on the read error
+    reg_write(A_IRQ_ENABLE, 32'h8);
+    clean_memory(32'h10ad);
+    s = make_set(0, 0, 0, 4, 2);
+    force_beat_error(0, s, 1, 0, 2);
+    physical = surface_tile_physical(s, 1, 0);
+    expected = fault_word(FAULT_READ, 1, 0);
+    program_set(s);
+    reg_write(A_CTRL, 32'h3);
+    first_valid = -1;
+    for (int step = 0; step < 8; step++) begin
+      handoff_trial(physical, 0, step, data);
+      if (data !== 32'd0 && data !== expected)
+        fail($sformatf("FAULT_TILE %h read %0d edges after the IRQ_STATUS bit, expected zero or %h",
+                       data, 2 * step, expected));
+      else if (data === expected && first_valid < 0) first_valid = step;
+      else if (data === 32'd0 && first_valid >= 0)
+        fail($sformatf("FAULT_TILE zero %0d edges after the IRQ_STATUS bit, valid %0d edges after it",
+                       2 * step, 2 * first_valid));
+    end
+    if (first_valid == 0) fail("FAULT_TILE valid when read at the edge that sets the IRQ_STATUS bit");
+    if (first_valid < 0) fail("FAULT_TILE not valid 14 edges after the IRQ_STATUS bit");
+    else $display("handoff: FAULT_TILE first read valid %0d edges after the IRQ_STATUS bit", 2 * first_valid);
+
+    // a release up to the load's own edge finds valid clear and leaves the capture to load
+    for (int step = 0; step < 8 && first_valid > 0; step++) begin
+      handoff_trial(physical, 1, step, data);
+      if (step < first_valid && data !== expected)
+        fail($sformatf("release %0d edges after the IRQ_STATUS bit, before the load, left FAULT_TILE %h, expected %h",
+                       2 * step, data, expected));
+      if (step >= first_valid && data !== 32'd0)
+        fail($sformatf("release %0d edges after the IRQ_STATUS bit, after the load, left FAULT_TILE %h",
+                       2 * step, data));
+    end
+
+    // a read error and a translation fault a few edges apart. With only the translation_fault enable set, the
+    // irq rise places the allocation one or two edges before it.
+    reg_write(A_IRQ_ENABLE, 32'h4);
+    clean_memory(32'hd012);
+    s = make_set(0, 0, 0, 9, 1);
+    entry_address = page_entry(s, 1);
+    mem.forced_on = 4'b0001;
+    mem.forced_entry[39:0] = entry_address;
+    force_beat_error(0, s, 7, 0, 3);
+    physical = surface_tile_physical(s, 7, 0);
+    read_fault = fault_word(FAULT_READ, 7, 0);
+    translation_fault = fault_word(FAULT_TRANSLATION, 8, 0);
+    program_set(s);
+    reg_write(A_CTRL, 32'h3);
+    start_phase = -1.0;
+    race_trial(entry_address, physical, 0, 300, calibration_entry, calibration_error, calibration_irq, data);
+    if (data !== translation_fault)
+      fail($sformatf("FAULT_TILE %h with the read error far behind, expected %h", data, translation_fault));
+    offset = calibration_irq - calibration_entry - 8;
+    for (int parity = 0; parity < 2; parity++)
+      for (int i = 0; i < 12; i++) begin
+        race_trial(entry_address, physical, parity, int'(offset) + i, entry_edge[parity][i], error_edge[parity][i],
+                   irq_edge[parity][i], race_data[parity][i]);
+        data = race_data[parity][i];
+        if (irq_edge[parity][i] < 0 || error_edge[parity][i] < 0) begin
+          fail("no translation fault irq or no read error seen");
+          continue;
+        end
+        if (data !== read_fault && data !== translation_fault)
+          fail($sformatf("FAULT_TILE %h, expected %h or %h", data, read_fault, translation_fault));
+        else if (error_edge[parity][i] <= irq_edge[parity][i] - 3 && data !== read_fault)
+          fail($sformatf("read error taken at edge %0d, irq at %0d: a later translation fault displaced it",
+                         error_edge[parity][i], irq_edge[parity][i]));
+        else if (error_edge[parity][i] >= irq_edge[parity][i] - 1 && data !== translation_fault)
+          fail($sformatf("read error taken at edge %0d, irq at %0d: it displaced an earlier translation fault",
+                         error_edge[parity][i], irq_edge[parity][i]));
+      end
+
+    // with entry beats of both parities against clk_cfg, a single delay from the entry beat to the allocation
+    // fits every irq edge, and the allocation is then known to the edge
+    consistent = 0;
+    delay = -1;
+    for (int candidate = 0; candidate < 64; candidate++) begin
+      bit fits = 1;
+      for (int parity = 0; parity < 2; parity++)
+        for (int i = 0; i < 12; i++) begin
+          allocation = entry_edge[parity][i] + candidate;
+          if (irq_edge[parity][i] != allocation + ((allocation - last_tick_edge) % 2 == 0 ? 2 : 1)) fits = 0;
+        end
+      if (fits) begin
+        consistent++;
+        delay = candidate;
+      end
+    end
+    checked = 0;
+    same_cycle = 0;
+    read_wins = 0;
+    translation_wins = 0;
+    if (consistent == 1) begin
+      for (int parity = 0; parity < 2; parity++) begin
+        switches = 0;
+        for (int i = 0; i < 12; i++) begin
+          allocation = entry_edge[parity][i] + delay;
+          expected = error_edge[parity][i] + 1 <= allocation ? read_fault : translation_fault;
+          checked++;
+          if (error_edge[parity][i] + 1 == allocation) same_cycle++;
+          if (expected === read_fault) read_wins++;
+          else translation_wins++;
+          if (race_data[parity][i] !== expected)
+            fail($sformatf("read error claimed at edge %0d, translation fault at %0d: FAULT_TILE %h, expected %h",
+                           error_edge[parity][i] + 2, allocation + 1, race_data[parity][i], expected));
+          if (i > 0 && race_data[parity][i] !== race_data[parity][i - 1]) switches++;
+        end
+        if (switches != 1) fail($sformatf("claimant switched %0d times over the sweep, expected once", switches));
+      end
+      $display("race: allocation %0d edges after the entry beat, %0d trials (%0d claimed in one cycle), %0d %s",
+               delay, checked, same_cycle, read_wins, $sformatf("read errors kept, %0d translation faults kept",
+               translation_wins));
+      if (same_cycle < 2 || read_wins < 4 || translation_wins < 4) fail("sweep missed the crossover");
+    end else begin
+      $display("race: %0d delays from the entry beat to the allocation fit the irq edges, %s", consistent,
+               "so the claim order is checked per trial alone");
+    end
+
+    // the last slot of a full ring, in blanking and then just before a disable
+    clean_memory(32'hf011);
+    s = make_set(0, 0, 0, 16, 33);
+    force_beat_error(0, s, 15, 31, 3);
+    physical = surface_tile_physical(s, 15, 31);
+    expected = fault_word(FAULT_READ, 15, 31);
+    program_set(s);
+    align_starts = 0;
+    foreach (gaps[i]) full_ring_trial(physical, expected, gaps[i]);
+    wait_idle();
+
+    // read errors swept over the readout's coordinate scan, on band ends of both slot parities
+    align_starts = 1;
+    start_phase = -1.0;
+    clean_memory(32'h5ca1);
+    s = make_set(0, 0, 0, 15, 4);
+    program_set(s);
+    reg_write(A_CTRL, 32'h3);
+    for (int band = 1; band < 3; band++) begin
+      mem.forced_beat_on = 0;
+      force_beat_error(0, s, 14, band, 1);
+      physical = surface_tile_physical(s, 14, band);
+      expected = fault_word(FAULT_READ, 14, band);
+
+      // the port reaches the last line of the band before, and the readout is on the band's first line
+      fresh_capture();
+      hold_request(0, physical, 1);
+      watch_arm();
+      start_frame(100.0, f);
+      wait_pairs(f, (4 * band - 1) * 30, 20000.0);
+      offset = core_cycle - frame_rise[f];
+      hold_at[0] = core_cycle + 4;
+      check_capture(expected);
+      wait_frame(f, 20000.0);
+      for (int step = 0; step < 12; step++) begin
+        fresh_capture();
+        hold_request(0, physical, 1);
+        start_frame(100.0, f);
+        while (core_cycle < frame_rise[f] + offset - 20) @(negedge clk_core);
+        watch_arm();
+        hold_at[0] = frame_rise[f] + offset + step;
+        check_capture(expected);
+        if (watch_error_edge != hold_at[0])
+          fail($sformatf("bench error: error beat taken at edge %0d, not %0d", watch_error_edge, hold_at[0]));
+        wait_frame(f, 20000.0);
+      end
+    end
+    hold_on[0] = 0;
+    align_starts = 0;
+    wait_idle();
+    check_irq_status();
+  endtask
+
+  // a capture claimed and not yet loaded when a reset arrives, with FAULT_TILE read in the first clk_cfg cycle
+  // after the reset
+  task automatic test_capture_resets();
+    plane_set_t s;
+    logic [39:0] first, second;
+    logic [31:0] expected, data, later, status;
+    longint error_edge, release_tick, release_edge;
+    int f, lost;
+    int core_offsets [10] = '{1, 2, 3, 4, 5, 6, 8, 10, 13, 18};
+    int cfg_offsets [8] = '{-2, 1, 2, 3, 4, 6, 9, 14};
+    memory_speed(20, 20, 0, 0, 1000, 0);
+    ready_mode = READY_HIGH;
+    clean_memory(32'h4e5e);
+    s = make_set(0, 0, 0, 4, 2);
+    force_beat_error(0, s, 2, 1, 0);
+    force_beat_error(1, s, 3, 1, 0);
+    first = surface_tile_physical(s, 2, 1);
+    second = surface_tile_physical(s, 3, 1);
+    expected = fault_word(FAULT_READ, 2, 1);
+    program_set(s);
+    reg_write(A_IRQ_ENABLE, 32'h4);
+    reg_write(A_CTRL, 32'h3);
+    lost = 0;
+
+    // core reset at the pin from the edge after the claim to past the bound
+    foreach (core_offsets[i]) begin
+      fresh_capture();
+      hold_request(0, first, 0);
+      hold_request(1, second, 0);
+      fault_known = 0;
+      start_frame(100.0, f);
+      do @(cfg_tick); while (core_cycle < frame_rise[f] + 300);
+      error_edge = core_cycle + 10;
+      hold_at[0] = error_edge;
+      release_tick = -1;
+      fork
+        begin
+          while (core_cycle < error_edge + core_offsets[i] - 1) @(negedge clk_core);
+          rst_core_n = 0;
+          core_reset_begin();
+          repeat (10) @(negedge clk_core);
+          release_tick = cfg_ticks;
+          rst_core_n = 1;
+        end
+        begin
+          wait (rst_core_n === 1'b0);
+          wait_cycles(4);
+          read_across_release(A_FAULT_TILE, release_tick, data);
+        end
+      join
+      if (data !== 32'd0 && data !== expected)
+        fail($sformatf("FAULT_TILE %h after a core reset %0d edges after the error, expected zero or %h",
+                       data, core_offsets[i], expected));
+      else if (core_offsets[i] >= 18 && data !== expected)
+        fail($sformatf("FAULT_TILE %h after a core reset past the bound, expected it kept as %h", data, expected));
+      wait_cycles(100);
+      reg_read(A_FAULT_TILE, later);
+      if (later !== data) fail($sformatf("FAULT_TILE moved from %h to %h after a core reset", data, later));
+      reg_read(A_IRQ_STATUS, status);
+      if (data === 32'd0 && status[3]) lost++;
+
+      // the capture is armed again
+      fault_model = later;
+      fault_known = 1;
+      fresh_capture();
+      hold_on[0] = 0;
+      hold_on[1] = 0;
+      watch_arm();
+      fork
+        start_frame(100.0, f);
+        check_capture(expected);
+      join
+      wait_frame(f, 20000.0);
+    end
+    $display("core resets: %0d of %0d left valid clear with IRQ_STATUS.read_error set", lost, $size(core_offsets));
+
+    // configuration reset, with a second error claimed at the edge that releases it at the pin or one or two
+    // edges later, while the synchronizer still holds it inside the block
+    foreach (cfg_offsets[i]) begin
+      fresh_capture();
+      hold_request(0, first, 0);
+      hold_request(1, second, 0);
+      fault_known = 0;
+      start_frame(100.0, f);
+      do @(cfg_tick); while (core_cycle < frame_rise[f] + 300);
+      error_edge = core_cycle + 10;
+      hold_at[0] = error_edge;
+      release_tick = -1;
+      fork
+        begin
+          while (core_cycle < error_edge + cfg_offsets[i] - 1) @(negedge clk_core);
+          rst_cfg_n = 0;
+          cfg_reset_begin();
+          repeat (10) @(cfg_tick);
+          release_edge = core_cycle + 6;
+          hold_at[1] = release_edge - 2 + i % 3;
+          while (core_cycle < release_edge - 1) @(negedge clk_core);
+          release_tick = cfg_ticks;
+          rst_cfg_n = 1;
+        end
+        begin
+          wait (rst_cfg_n === 1'b0);
+          repeat (2) @(cfg_tick);
+          read_across_release(A_FAULT_TILE, release_tick, data);
+        end
+      join
+      if (data !== 32'd0)
+        fail($sformatf("FAULT_TILE %h after a configuration reset %0d edges after the error, expected zero",
+                       data, cfg_offsets[i]));
+      if (hold_taken[1] != hold_at[1])
+        fail($sformatf("bench error: second error beat taken at edge %0d, not %0d", hold_taken[1], hold_at[1]));
+      wait_stopped(20000.0);
+      wait_cycles(100);
+      reg_check(A_FAULT_TILE);
+
+      // the next fault is captured
+      hold_on[0] = 0;
+      hold_on[1] = 0;
+      program_set(s);
+      reg_write(A_IRQ_ENABLE, 32'h4);
+      reg_write(A_CTRL, 32'h3);
+      watch_arm();
+      fork
+        start_frame(100.0, f);
+        check_capture(expected);
+      join
+      wait_frame(f, 20000.0);
+    end
+    wait_idle();
     check_irq_status();
   endtask
 
