@@ -28,6 +28,7 @@ module hydrus_regs (
     output logic         s_axil_rvalid,
     input  logic         s_axil_rready,
     output logic         irq,
+    input  logic         axil_open,
 
     input  logic         en_ss,
     input  logic         en_rp,
@@ -120,7 +121,7 @@ module hydrus_regs (
     assign copy_seen = event_held[4];
 
     assign cfg_enable = ctrl_enable;
-    assign irq = |(irq_status & irq_enable);
+    assign irq = |(irq_status & irq_enable) & axil_open;
 
     // write channel
     logic        reset_clear;
@@ -133,13 +134,14 @@ module hydrus_regs (
     logic [31:0] write_bits;
     logic [31:0] write_clear;
 
-    // the core reset is sampled on clk_cfg, which keeps running for at least one edge after the core reset asserts,
-    // so the ready outputs come from clk_cfg registers alone and are masked before clk_cfg stops
+    // core_running holds the readies low up to the first clk_cfg edge after a core reset ends. axil_open is in
+    // reset_clear as well as on the valids, so that no transfer completes on one side of the port alone when the
+    // mask falls between two clk_cfg edges
     always_ff @(posedge clk_cfg) begin
         core_running <= rst_core_n_s;
     end
 
-    assign reset_clear = rst_cfg_n_s & core_running;
+    assign reset_clear = rst_cfg_n_s & core_running & axil_open;
     assign write_fire = write_ready & s_axil_awvalid & s_axil_wvalid & reset_clear;
     assign s_axil_awready = write_ready & reset_clear;
     assign s_axil_wready = write_ready & reset_clear;

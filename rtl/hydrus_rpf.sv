@@ -97,6 +97,14 @@ module hydrus_rpf #(
     logic en_ss;
     logic en_rp;
     logic en_ro;
+    logic rst_cfg_in_core_n_s;
+
+    // output masks
+    logic axi_open;
+    logic axil_open;
+    logic sched_arvalid;
+    logic regs_bvalid;
+    logic regs_rvalid;
 
     // frame control
     logic cfg_enable;
@@ -221,6 +229,32 @@ module hydrus_rpf #(
         .en_ro               (en_ro)
     );
 
+    // AXI outputs in reset
+    // clk_cfg stops through a core reset, and clk_core_ss can be closed when it asserts, so the valids, the readies
+    // and irq are masked by registers on clk_core_g, which runs through every reset. The AXI4-Lite mask also
+    // follows rst_cfg_n, through a synchronizer of its own on clk_core_g
+    hydrus_sync u_rst_cfg_in_core_sync (
+        .clk   (clk_core_g),
+        .rst_n (1'b1),
+        .d     (rst_cfg_n),
+        .q     (rst_cfg_in_core_n_s)
+    );
+
+    always_ff @(posedge clk_core_g) begin
+        if (!rst_core_n_s) begin
+            axi_open <= 1'b0;
+            axil_open <= 1'b0;
+        end
+        else begin
+            axi_open <= 1'b1;
+            axil_open <= rst_cfg_in_core_n_s;
+        end
+    end
+
+    assign m_axi_arvalid = sched_arvalid & axi_open;
+    assign s_axil_bvalid = regs_bvalid & axil_open;
+    assign s_axil_rvalid = regs_rvalid & axil_open;
+
     hydrus_regs u_regs (
         .clk_cfg           (clk_cfg),
         .clk_core_g        (clk_core_g),
@@ -236,16 +270,17 @@ module hydrus_rpf #(
         .s_axil_wvalid     (s_axil_wvalid),
         .s_axil_wready     (s_axil_wready),
         .s_axil_bresp      (s_axil_bresp),
-        .s_axil_bvalid     (s_axil_bvalid),
+        .s_axil_bvalid     (regs_bvalid),
         .s_axil_bready     (s_axil_bready),
         .s_axil_araddr     (s_axil_araddr),
         .s_axil_arvalid    (s_axil_arvalid),
         .s_axil_arready    (s_axil_arready),
         .s_axil_rdata      (s_axil_rdata),
         .s_axil_rresp      (s_axil_rresp),
-        .s_axil_rvalid     (s_axil_rvalid),
+        .s_axil_rvalid     (regs_rvalid),
         .s_axil_rready     (s_axil_rready),
         .irq               (irq),
+        .axil_open         (axil_open),
         .en_ss             (en_ss),
         .en_rp             (en_rp),
         .en_ro             (en_ro),
@@ -386,7 +421,7 @@ module hydrus_rpf #(
         .m_axi_arcache      (m_axi_arcache),
         .m_axi_arprot       (m_axi_arprot),
         .m_axi_arqos        (m_axi_arqos),
-        .m_axi_arvalid      (m_axi_arvalid),
+        .m_axi_arvalid      (sched_arvalid),
         .m_axi_arready      (m_axi_arready),
         .plane_stopped      (plane_stopped),
         .plane_changing     (plane_changing),
