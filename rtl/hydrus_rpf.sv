@@ -102,6 +102,7 @@ module hydrus_rpf #(
     // output masks
     logic axi_open;
     logic axil_open;
+    logic [1:0] core_held_n;
     logic sched_arvalid;
     logic regs_bvalid;
     logic regs_rvalid;
@@ -231,8 +232,7 @@ module hydrus_rpf #(
 
     // AXI outputs in reset
     // clk_cfg stops through a core reset, and clk_core_ss can be closed when it asserts, so the valids, the readies
-    // and irq are masked by registers on clk_core_g, which runs through every reset. The AXI4-Lite mask also
-    // follows rst_cfg_n, through a synchronizer of its own on clk_core_g
+    // and irq are masked by registers on clk_core_g, which runs through every reset
     hydrus_sync u_rst_cfg_in_core_sync (
         .clk   (clk_core_g),
         .rst_n (1'b1),
@@ -241,14 +241,24 @@ module hydrus_rpf #(
     );
 
     always_ff @(posedge clk_core_g) begin
-        if (!rst_core_n_s) begin
+        if (!rst_core_n_s)
             axi_open <= 1'b0;
-            axil_open <= 1'b0;
-        end
-        else begin
+        else
             axi_open <= 1'b1;
+    end
+
+    // axil_open changes only at clk_cfg edges or while the divider is held, so the AXI4-Lite outputs have a whole
+    // clk_cfg cycle from it. core_held_n follows the divider hold, and axil_open falls on the clk_core edge that
+    // stops clk_cfg in a core reset
+    always_ff @(posedge clk_core_g) begin
+        core_held_n <= {core_held_n[0], rst_core_n_s};
+    end
+
+    always_ff @(posedge clk_core_g) begin
+        if (!core_held_n[1])
+            axil_open <= 1'b0;
+        else if (cfg_phase)
             axil_open <= rst_cfg_in_core_n_s;
-        end
     end
 
     assign m_axi_arvalid = sched_arvalid & axi_open;
