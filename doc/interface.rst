@@ -95,12 +95,24 @@ A pair moves when ``pix_valid`` and ``pix_ready`` are both high at a
 ``pix_valid`` is high and ``pix_ready`` low. Each pixel is {A, R, G, B} at
 10 bits each, A in bits 39:30 of the pixel.
 
-While ``pix_ready`` is held low the block buffers 34 pairs on the egress
-side. The egress FIFO holds 32, the pair register that drives the
+While ``pix_ready`` is held low the block buffers up to 34 pairs on the
+egress side. The egress FIFO holds 32, the pair register that drives the
 ``pix_`` outputs holds one, and a skid register holds one more. The skid
 register is loaded when a pair read from the FIFO arrives while the
 output pair is presented and not taken, and it passes that pair to the
 outputs when the blender takes the one in front of it.
+
+The readout writes a tile's segment of a line into the FIFO only whole. A
+segment is one pair at 90 and 270 degrees, two at 0 and 180 degrees, and
+four with RGB565 at 0 and 180 degrees. With T pairs of the frame taken
+before the stall, the block holds 34 - ((T + 2) mod segment) pairs, so
+with RGB565 at 0 and 180 degrees it holds 32 under a stall from the
+frame's first pair.
+
+``pix_vblank`` must stay high, and low, for at least two ``clk_core``
+periods, because the core samples it through a synchronizer. With
+``clk_core`` slower than ``clk_pix`` a pulse or gap of one pixel cycle
+could otherwise be missed by the core.
 
 AXI4-Lite slave (clk_cfg) and interrupt
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -168,8 +180,9 @@ offset  name            access  fields
 ======  ==============  ======  =========================================================
 0x000   CTRL            RW      [0] enable, [1] commit (a 1 requests a copy and a 0
                                 has no effect, and the bit clears when the copy is made)
-0x004   STATUS          RO      [0] enable seen by the core, [1] fetching a frame,
-                                [2] stopped (drained and idle), [3] commit pending
+0x004   STATUS          RO      [0] enable seen by the core, [1] frame running (from
+                                its start to the next start or stop), [2] stopped
+                                (drained and idle), [3] commit pending
 0x008   IRQ_STATUS      W1C     [0] frame_done, [1] underrun, [2] translation_fault,
                                 [3] read_error
 0x00C   IRQ_ENABLE      RW      [3:0] enables for the IRQ_STATUS bits
@@ -184,13 +197,17 @@ offset  name            access  fields
 0x028   QOS             RW S    [3:0] normal ARQOS, [7:4] urgent ARQOS
 0x02C   DEADLINE        RW S    [15:0] underrun deadline in pixels
 0x030   VBLANK_CREDIT   RW S    [15:0] blanking credit in pixels
-0x034   FRAME_COUNT     RO      [15:0] frames started since the configuration reset
+0x034   FRAME_COUNT     RO      [15:0] frames whose fetch has started since the
+                                configuration reset
 0x038   ID              RO      0x5250_0110 (0x5250_0100 in release 1.0)
 0x03C   FAULT_TILE      RO,     [9:0] tx, [25:16] ty, [28] translation fault,
                         W1C 31  [29] read error, [31] valid (write 1 to release)
 ======  ==============  ======  =========================================================
 
-``S`` marks the shadow set. Every register resets to zero but ID. Release
+``S`` marks the shadow set. Every register resets to zero but ID, and
+STATUS, which reads 0x4 once the core is out of reset. The active set is
+not reset. The first enable after power-up must come with commit, and
+after a configuration reset the active set is the one last copied. Release
 1.0 has no FAULT_TILE, and 0x03C is unmapped there. Address
 bits 1:0 are ignored, and ``WSTRB`` selects the bytes written. A read of
 an unmapped offset returns zero with SLVERR, and a write there is dropped
@@ -230,7 +247,8 @@ translation fault  after the tile's allocation, when its coordinate entry is
 ``IRQ_STATUS.read_error`` is raised in the cycle in which the beat lands,
 and ``IRQ_STATUS.translation_fault`` in the cycle of the allocation. An
 event raised in a core cycle sets its IRQ_STATUS bit at the first
-``clk_cfg`` rise after that cycle ends. When the fault claimed the capture,
+``clk_cfg`` rise after the edge that ends that cycle, two core edges later
+when that edge is itself a ``clk_cfg`` rise. When the fault claimed the capture,
 valid is set at most 12 core cycles (six ``clk_cfg`` cycles) after its
 IRQ_STATUS bit, unless a reset intervenes.
 
@@ -246,6 +264,7 @@ surface, and tiles row by row within a page. The virtual address of tile
     page   = (ty / 8) * pages_per_row + (tx / 8)
     va     = surface_base + page * 4096 + ((ty % 8) * 8 + (tx % 8)) * 64
 
+``va`` is taken modulo 2^40, like the entry address below.
 The page table is linear and indexed by the virtual page number. The entry
 for virtual address ``va`` is the 64-bit word at physical address
 ``pt_base + (va >> 12) * 8``, taken modulo 2^40. Its bit 0 is valid and its
@@ -306,6 +325,22 @@ is set. At that edge, in this order:
 4. If ``CTRL.commit`` is set, the shadow set is copied and ``commit`` clears.
 5. The walk starts at the frame's first tile.
 
+A rise while an earlier frame start still waits for step 1 (the drain)
+replaces that start, so one copy is made and FRAME_COUNT counts one. A
+disable or a reset during the wait cancels the start. No copy is made and
+FRAME_COUNT does not count it, and ``commit`` stays set unless the reset
+is a configuration reset, which clears it.
+
+A rise while ``rst_core_n`` or ``rst_pix_n`` is asserted may or may not
+start a frame, and so may a rise within three ``clk_core`` cycles plus four
+``clk_pix`` cycles after ``rst_core_n`` is released, within four
+``clk_pix`` cycles after ``rst_pix_n`` is released, or within two
+``clk_core`` cycles before the ``clk_cfg`` edge that takes a write of
+``CTRL.enable``. Every later rise with ``enable`` set starts one. A rise
+near a reset's release can be seen by the core and not by the pixel side,
+which then discards the pixels of every later frame until a reset of
+either side is released with ``pix_vblank`` low.
+
 ``IRQ_STATUS.frame_done`` is set when the frame's last pixel pair has been
 written into the egress FIFO. Software must keep the page table and the
 surface unchanged while a frame that uses them is being fetched.
@@ -314,7 +349,10 @@ A disable (``CTRL.enable`` cleared) stops the plane. The walk stops, the
 AR handshake in progress completes, every outstanding read lands and is
 dropped, every slot is freed and the plane becomes idle
 (``STATUS.stopped``). Pixels already in the egress FIFO still leave. A
-later enable takes effect at the next frame start.
+dropped read that returns an error response still sets ``read_error``,
+and FAULT_TILE can capture it. A later enable takes effect at the next
+frame start. A frame stopped by a disable or a reset is no longer in
+progress, so its unsent pixels set no underrun.
 
 Outcomes where requests meet
 ----------------------------
@@ -378,8 +416,14 @@ rst_core_n                     All core logic resets and outstanding reads are d
                                capture in flight is dropped and the capture is armed
                                again if valid is clear, so valid can stay clear while
                                an IRQ_STATUS fault bit is set: the tile is then unknown.
+                               An IRQ event, the count of a frame start in FRAME_COUNT
+                               or a ``pix_vblank`` rise in the last two core cycles
+                               before the reset reaches the logic, or an event from an
+                               R beat accepted in them, can be lost.
 rst_cfg_n                      The registers reset, so ``enable`` clears and the plane
-                               stops as on a disable. ``irq`` is low. FAULT_TILE clears
+                               stops as on a disable. ``irq`` is low. An AXI4-Lite
+                               response not yet taken when the reset reaches the logic
+                               is dropped. FAULT_TILE clears
                                and the capture is armed. A capture in flight and any
                                fault claimed while the reset is asserted inside the
                                block are dropped, so no fault from before the reset's
