@@ -82,8 +82,8 @@ rotation  c              r           c, mirror       r, mirror
 Each tile in walk order takes the next of 512 slots in ring order, so slot
 s holds tile number s modulo 512 of the frame. A band of 1440 pixels needs
 at most 360 slots, which leaves 152 slots to fetch the next band while the
-current one is read out. A slot is freed when the readout has read its
-tile for the band's last line. Slots are freed in ring order.
+current one is read out. A band's slots are freed, in ring order, when
+the readout has read the band's last line.
 
 Reorder banks
 ~~~~~~~~~~~~~
@@ -221,7 +221,8 @@ is the page column (tx / 8) at 0 and 180 degrees and the page row (ty / 8)
 at 90 and 270. An output line crosses at most 45 pages, so the pages of one band
 never share a set, and those of two consecutive bands share at most two
 to a set. A set keeps one bit that names the way the walk used last, and a
-fill replaces the other way.
+fill replaces the other way. A page can be read twice in a frame when two
+pages of one set are filled before the walk uses either.
 
 The prefetcher steps through the frame's walk order one page at a time and
 stays at most one band ahead of the walk. For each page it looks up the
@@ -238,7 +239,9 @@ tile, the scoreboard has a free slot, the AR register is free, and at
 least four cycles have passed since the previous pixel burst. The decision
 is made in one core cycle from registered inputs. A page-table read takes
 the AR register in a cycle in which no pixel burst is issued. A faulted
-tile takes its slot without a read, and costs no AR cycle.
+tile takes its slot without a read, and costs no AR cycle. A run of
+faulted tiles delays the next pixel burst by about two core cycles per
+tile, because the translation passes at most one tile every two cycles.
 
 ARQOS is QOS.urgent while the buffered pixels are below DEADLINE, and
 QOS.normal otherwise. The buffered pixels are the pixels in output order
@@ -320,8 +323,9 @@ to the output register when that register is empty or is being taken.
 Otherwise (``pix_valid`` high and ``pix_ready`` low) the skid register
 is loaded with it, and it moves on to the output register when the
 blender takes the pair in front of it. Under a stall the egress side
-therefore holds 34 pairs: the 32 entries in the macros, the skid register
-and the output register.
+holds up to 34 pairs (the 32 entries in the macros, the skid register and
+the output register), fewer when a tile's segment does not fit whole, as
+given in the Hydrus-RPF interface, section Pixel egress.
 
 The core side toggles its frame parity at every synchronized ``pix_vblank``
 rise and writes it into each entry. The pixel side toggles its own at every
