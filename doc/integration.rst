@@ -299,10 +299,16 @@ The block sends 2 pixels per pixel clock while its data keeps up
 (``test=workload``) and issues a 64-byte burst at most every 4 core
 cycles (``test=issue``). At most 512 pixel bursts and 4 page-table reads
 are outstanding, and their IDs are 10 bits wide. Under a stall of the
-blender the egress side holds 34 pixel pairs: 32 entries in the FIFO's
-two ``fakeregfile_32x46`` macros, the skid register, which takes the pair
-read from the macros while the output register is held, and the output
-register that drives the ``pix_`` outputs.
+blender the egress side holds up to 34 pixel pairs, 32 of them in the
+FIFO's two ``fakeregfile_32x46`` macros. The count for each format and
+rotation is given in the Hydrus-RPF interface, section Pixel egress.
+
+A band's slots are freed only when the readout has read the band's last
+line. At 1440-pixel lines a band takes 360 of the 512 slots, so the next
+band's tiles from the 153rd on are requested only then, and reads must
+return within about 835 core cycles for the egress to stay full at
+350 MHz. With a fixed read latency of 825 core cycles it stays full, and
+latencies of 850 and 875 leave about 5 and 15 empty pixel cycles a band.
 
 Software sequence
 -----------------
