@@ -5,7 +5,7 @@ ICARUS := iverilog -g2012
 VERILATOR := verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
   -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
 
-.PHONY: fourstate fourstate-fails scan-sim scan-sim-fails
+.PHONY: fourstate fourstate-fails scan-sim scan-sim-fails bench-8x4 bench-4x2
 
 # kit cells from Liberty, for both simulations
 $(SIM_CELLS): scripts/sim_cells.tcl flow/lib/libs.tcl $(BLOCK)/setup.tcl
@@ -73,3 +73,19 @@ scan-sim-fails: $(SCAN_ODB) $(SIM_CELLS)
 	! $(call scan_run,$(SIMS)/scan_fails)
 	grep -q '^SCAN SHIFT FAIL: chains 3 12$$' $(SIMS)/scan_fails/scan_shift.log
 	@echo "scan-sim-fails: caught"
+
+# the testbench's throughput run with the design at another transpose size, which the sign-off bench cannot set
+BENCH_TESTS ?= throughput
+
+bench-8x4 bench-4x2: bench-%: $(SIM_CELLS)
+	@mkdir -p $(SIMS)/bench_$*
+	$(VERILATOR) --timescale 1ns/1ps --top-module hydrus_rpf_tb --Mdir $(SIMS)/bench_$*/obj -o bench \
+	  -DBENCH_TRANSPOSE_W=$(word 1,$(subst x, ,$*)) -DBENCH_TRANSPOSE_H=$(word 2,$(subst x, ,$*)) \
+	  $(MACRO_MODELS) $(SIM_CELLS) tb/clock_gate_model.v $(RTL_FILES) tb/hydrus_rpf_tb.sv \
+	  > $(SIMS)/bench_$*/verilator.log 2>&1 || (tail -20 $(SIMS)/bench_$*/verilator.log; false)
+	@failed=0; for test in $(BENCH_TESTS); do \
+	  $(SIMS)/bench_$*/obj/bench +test=$$test > $(SIMS)/bench_$*/$$test.log 2>&1; \
+	  grep -E '^(throughput|summary|\[)' $(SIMS)/bench_$*/$$test.log | head -20; \
+	  tail -1 $(SIMS)/bench_$*/$$test.log | grep -q '^BENCH PASS' || failed=1; \
+	done; \
+	if [ $$failed = 0 ]; then echo "BENCH $* PASS: $(BENCH_TESTS)"; else echo "BENCH $* FAIL: $(BENCH_TESTS)"; false; fi

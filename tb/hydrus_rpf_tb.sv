@@ -19,6 +19,10 @@ module hydrus_rpf_tb;
   localparam int QOS_MARGIN = 64;
   localparam int QOS_HISTORY = 24;
 
+  // an empty pixel cycle counts as starvation once every tile that the next pair needs has been at the port this
+  // long, four times the beat-to-egress bound of a waiting readout
+  localparam realtime STARVE_AGE = 100.0;
+
   // overstatement of the buffered pixels that the frontier test accepts, in pixels
   localparam int FRONTIER_OVERSTATEMENT_ALLOWED = 0;
 
@@ -130,7 +134,12 @@ module hydrus_rpf_tb;
   logic         test_mode, scan_en;
   logic [15:0]  scan_in, scan_out;
 
+  // only the transpose-size target sets these, because sign-off builds the design as it stands
+`ifdef BENCH_TRANSPOSE_W
+  hydrus_rpf #(.TRANSPOSE_W(`BENCH_TRANSPOSE_W), .TRANSPOSE_H(`BENCH_TRANSPOSE_H)) dut (
+`else
   hydrus_rpf dut (
+`endif
     .clk_core(clk_core), .rst_core_n(rst_core_n), .clk_pix(clk_pix), .rst_pix_n(rst_pix_n),
     .rst_cfg_n(rst_cfg_n), .cfg_phase(cfg_phase),
     .m_axi_arid(m_axi_arid), .m_axi_araddr(m_axi_araddr), .m_axi_arlen(m_axi_arlen),
@@ -250,6 +259,18 @@ module hydrus_rpf_tb;
   int          frontier_upper [QOS_HISTORY], frontier_lower [QOS_HISTORY];
   int          frontier_requests, frontier_urgent_checked, frontier_bound_checked, frontier_normal_checked;
   int          frontier_errors, frontier_worst, frontier_worst_rotation;
+
+  // ARQOS against the buffered pixels of the whole window, with the frontier paced at one tile a cycle
+  bit          qos_settled;
+  int          paced_frontier;
+  int          qos_settled_low [QOS_HISTORY];
+  int          qos_settled_checked;
+
+  // egress starvation
+  bit          starve_judge;
+  int          starve_judged, starve_cycles, starve_first;
+  realtime     starve_age;
+  int          slow_every, slow_extra, slow_count;
 
   // egress checking
   int          pix_frame;
@@ -849,6 +870,17 @@ module hydrus_rpf_tb;
     frontier_errors = 0;
     frontier_worst = 0;
     frontier_worst_rotation = -1;
+    qos_settled = 0;
+    paced_frontier = 0;
+    qos_settled_checked = 0;
+    starve_judge = 0;
+    starve_judged = 0;
+    starve_cycles = 0;
+    starve_first = -1;
+    starve_age = 0;
+    slow_every = 0;
+    slow_extra = 0;
+    slow_count = 0;
 
     pix_frame = -1;
     rise_pending = 0;
@@ -1085,6 +1117,7 @@ module hydrus_rpf_tb;
     for (int i = 0; i < RING; i++) landed[i] = 0;
     frontier = 0;
     lag_frontier = 0;
+    paced_frontier = 0;
     for (int i = 0; i < 8; i++) frontier_history[i] = 0;
     ready_pairs = 0;
     qos_fill = 0;
@@ -1227,6 +1260,10 @@ module hydrus_rpf_tb;
     request_frame[id] = pending_frame;
     request_ready_at[id] = core_cycle + latency_min;
     if (latency_max > latency_min) request_ready_at[id] += pick(latency_max - latency_min + 1);
+    if (slow_every > 0 && !m_axi_arid[9]) begin
+      slow_count++;
+      if (slow_count % slow_every == 0) request_ready_at[id] += slow_extra;
+    end
     request_order.push_back(id);
     if (m_axi_arid[9]) entry_outstanding++;
     else begin
@@ -1333,6 +1370,8 @@ module hydrus_rpf_tb;
     if (lag_frontier > frontier_history[6]) lag_frontier = frontier_history[6];
     else if (lag_frontier < frontier_history[6] && fault_settled(f, lag_frontier)) lag_frontier++;
     while (ready_pairs < frame_pairs[f] && pair_landed(f, ready_pairs)) ready_pairs++;
+    if (paced_frontier < frontier) paced_frontier++;
+    else paced_frontier = frontier;
     credit = pix_vblank ? int'(frame_set[f].vblank_credit) : 0;
     high = buffered_pixels(f, frame_sent[f], frontier) + credit;
     low = buffered_pixels(f, frame_sent[f], lag_frontier) + credit;
@@ -1360,6 +1399,8 @@ module hydrus_rpf_tb;
     end
     frontier_upper[0] = high - held;
     frontier_lower[0] = low - held - frame_tile_span[f];
+    for (int i = QOS_HISTORY - 1; i > 0; i--) qos_settled_low[i] = qos_settled_low[i - 1];
+    qos_settled_low[0] = buffered_pixels(f, frame_sent[f], paced_frontier) + credit - held - frame_tile_span[f];
     if (qos_fill < QOS_HISTORY) qos_fill++;
   endfunction
 
@@ -1388,6 +1429,20 @@ module hydrus_rpf_tb;
       if (m_axi_arqos !== frame_set[f].qos_normal)
         fail($sformatf("ARQOS %h in blanking, expected normal %h with a credit of %0d (deadline %0d)",
                        m_axi_arqos, frame_set[f].qos_normal, frame_set[f].vblank_credit, deadline));
+    end
+
+    // the sum may follow the buffered pixels by a few cycles, but never with its terms at different delays, so
+    // ARQOS is normal when the pixels stayed above the deadline over the whole window
+    if (qos_settled && !frame_faulty[f]) begin
+      int settled = 32'h7fff_ffff;
+      for (int i = 0; i < QOS_HISTORY; i++)
+        if (qos_settled_low[i] < settled) settled = qos_settled_low[i];
+      if (settled - QOS_MARGIN > deadline) begin
+        qos_settled_checked++;
+        if (m_axi_arqos !== frame_set[f].qos_normal)
+          fail($sformatf("ARQOS %h, expected normal %h with at least %0d pixels buffered for %0d cycles (deadline %0d)",
+                         m_axi_arqos, frame_set[f].qos_normal, settled, QOS_HISTORY, deadline));
+      end
     end
 
     if (high + QOS_MARGIN < deadline) begin
@@ -1660,6 +1715,7 @@ module hydrus_rpf_tb;
     if (pix_reset_edges == 4) pix_frame = -1;
     if (held_low && pix_valid !== 1'b0) fail("pix_valid high while the egress FIFO is in reset");
     if (pix_valid !== 1'b0 && pix_valid !== 1'b1) fail("pix_valid unknown");
+    if (starve_judge && !held_low) starve_check();
 
     if (pix_valid === 1'b1 && !held_low) begin
       f = pix_frame;
@@ -1702,6 +1758,35 @@ module hydrus_rpf_tb;
           irq_may |= IRQ_UNDERRUN;
       end
       pix_frame = rise_frame;
+    end
+  endfunction
+
+  // an empty cycle with the blender ready and the next pair's tiles, from the start of its band, landed whole
+  function automatic void starve_check();
+    int f = pix_frame;
+    int p, y, x, band_start, t;
+    realtime landed_at = 0;
+    if (pix_valid === 1'b1 || pix_ready !== 1'b1 || f < 0 || frame_sent[f] == 0 || frame_sent[f] >= frame_pairs[f])
+      return;
+    p = 2 * frame_sent[f];
+    y = p / frame_out_width[f];
+    x = p % frame_out_width[f];
+    band_start = (y / frame_band_lines[f]) * frame_band_tiles[f];
+    t = band_start + x / frame_tile_span[f];
+    for (int u = band_start; u <= t; u++) begin
+      if (beat_frame[u % RING] != f || beat_tile[u % RING] != u) return;
+      for (int b = 0; b < 4; b++) begin
+        if (beat_time[u % RING][b] < 0) return;
+        if (beat_time[u % RING][b] > landed_at) landed_at = beat_time[u % RING][b];
+      end
+    end
+    starve_judged++;
+    if ($realtime - landed_at > STARVE_AGE) begin
+      if (starve_cycles == 0) begin
+        starve_first = frame_sent[f];
+        starve_age = $realtime - landed_at;
+      end
+      starve_cycles++;
     end
   endfunction
 
@@ -2511,6 +2596,8 @@ module hydrus_rpf_tb;
       "qos": begin
         test_qos();
         test_frontier();
+        qos_blank_fall();
+        qos_parked();
       end
       "latency": test_latency();
       "capture": test_capture();
@@ -2518,7 +2605,9 @@ module hydrus_rpf_tb;
       "powerup": begin
         test_powerup();
         test_commit();
+        test_throughput();
       end
+      "throughput": test_throughput();
       "frontier": test_frontier();
       default: fail($sformatf("bench error: unknown test %s", test_name));
     endcase
@@ -3243,6 +3332,80 @@ module hydrus_rpf_tb;
     check_irq_status();
   endtask
 
+  // the ring parks full with every tile landed, the last one far behind the frontier, and then a band is freed
+  task automatic qos_parked();
+    plane_set_t s = make_set(0, 0, 0, 8, 66);
+    int f, normal, settled;
+    reset_all();
+    s.qos_normal = 4'h6;
+    s.qos_urgent = 4'h8;
+    s.deadline = 16'd2000;
+    s.vblank_credit = 16'd0;
+    program_set(s);
+    reg_write(A_CTRL, 32'h3);
+    memory_speed(20, 20, 0, 0, 1000, 0);
+    hold_request(0, surface_tile_physical(s, 1, 0), 3);
+    ready_mode = READY_FORCED;
+    ready_force = 0;
+    qos_settled = 1;
+    start_frame(200.0, f);
+    for (int i = 0; i < 20000 && !(issue_count >= SLOTS && pixel_outstanding == 1); i++) @(posedge clk_core);
+    if (issue_count < SLOTS || pixel_outstanding != 1)
+      fail($sformatf("ring not full behind the held tile: %0d bursts, %0d outstanding", issue_count, pixel_outstanding));
+
+    // the frontier climbs the ring at one tile a cycle while ss is parked, then the blender frees band 0
+    hold_at[0] = core_cycle + 1;
+    wait_cycles(1500);
+    normal = qos_normal_checked;
+    settled = qos_settled_checked;
+    ready_mode = READY_HIGH;
+    wait_frame(f, 60000.0);
+    wait_idle();
+    qos_settled = 0;
+    hold_on[0] = 0;
+    $display("parked ring: %0d requests judged normal, %0d on the settled bound",
+             qos_normal_checked - normal, qos_settled_checked - settled);
+    if (qos_normal_checked - normal < 8) fail("too few requests after the parked ring judged normal");
+  endtask
+
+  // pix_vblank falls a few cycles after the tile that ends a band lands, which lifts the buffered pixels by three
+  // band lines above the deadline while the credit goes
+  task automatic qos_blank_fall();
+    plane_set_t s;
+    int f, settled, waiting;
+    reset_all();
+    qos_settled = 1;
+    memory_speed(20, 20, 0, 0, 1000, 0);
+    for (int offset = -6; offset <= 5; offset++) begin
+      s = make_set(0, 1, 0, 16, 14);
+      s.qos_normal = 4'h6;
+      s.qos_urgent = 4'h8;
+      s.deadline = 16'd96;
+      s.vblank_credit = 16'd512;
+      program_set(s);
+      reg_write(A_CTRL, 32'h3);
+      hold_request(0, surface_tile_physical(s, 1, 0), 3);
+      settled = qos_settled_checked;
+      raise_vblank(f);
+
+      // the readout waits at the last tile of band 1 on its first line
+      waiting = frame_out_width[f] * frame_band_lines[f] / 2 + frame_band_tiles[f] * 2 - 2;
+      for (int i = 0; i < 20000 && frame_sent[f] < waiting; i++) @(posedge clk_core);
+      if (frame_sent[f] != waiting) fail($sformatf("%0d pairs sent before the held tile, expected %0d", frame_sent[f], waiting));
+      wait_cycles(40);
+      @(negedge clk_pix);
+      #(0.1);
+      hold_at[0] = core_cycle + 3 + offset;
+      lower_vblank();
+      wait_frame(f, 60000.0);
+      wait_idle();
+      hold_on[0] = 0;
+      $display("band's last tile released %0d cycles from the blanking fall: %0d requests on the settled bound",
+               offset, qos_settled_checked - settled);
+    end
+    qos_settled = 0;
+  endtask
+
   task automatic test_latency();
     plane_set_t s = make_set(0, 0, 0, 8, 4);
     int f, timed;
@@ -3361,6 +3524,47 @@ module hydrus_rpf_tb;
     wait_idle();
     check_irq_status();
     check_irq_pin();
+  endtask
+
+  // two pixels per pixel clock while the data has landed, at every transpose size
+  task automatic test_throughput();
+    plane_set_t s;
+    int f;
+    real rate;
+    reset_all();
+    reg_write(A_IRQ_ENABLE, 32'h1);
+    memory_speed(100, 100, 0, 0, 1000, 0);
+    for (int pass = 0; pass < 2; pass++) begin
+      s = pass == 0 ? make_set(0, 1, 0, 4, 360) : make_set(0, 1, 0, 12, 199);
+      s.deadline = 16'd1200;
+      s.vblank_credit = 16'd1500;
+      program_set(s);
+      reg_write(A_CTRL, 32'h3);
+
+      // every tenth burst answered 8 cycles late in the first frame
+      slow_every = pass == 0 ? 10 : 0;
+      slow_extra = 8;
+      slow_count = 0;
+      starve_judged = 0;
+      starve_cycles = 0;
+      starve_judge = 1;
+      start_frame(1000.0, f);
+      wait_frame(f, 200000.0);
+      starve_judge = 0;
+      slow_every = 0;
+      rate = 0;
+      if (frame_last_cycle[f] > frame_first_cycle[f])
+        rate = 2.0 * frame_pairs[f] / real'(frame_last_cycle[f] - frame_first_cycle[f] + 1);
+      $display("throughput: %0d x %0d tiles at 90 degrees, %.4f pixels per clock, %0d empty cycles with the data landed",
+               frame_width_tiles[f], frame_height_tiles[f], rate, starve_judged);
+      if (starve_cycles > 0) begin
+        int y = 2 * starve_first / frame_out_width[f];
+        fail($sformatf("%0d empty pixel cycles in frame %0d with the data landed over %.0f ns before, the first at pair %0d (band %0d, line %0d), %.1f ns after its last tile",
+                       starve_cycles, f, STARVE_AGE, starve_first, y / frame_band_lines[f], y, starve_age));
+      end
+      wait_idle();
+    end
+    check_irq_status();
   endtask
 
   task automatic test_frontier();
