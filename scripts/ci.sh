@@ -32,6 +32,7 @@ step clock_report env CHECK_ODB=build/hydrus_rpf/place.odb \
     openroad -no_init -no_splash -exit scripts/clock_report.tcl
 step fourstate make fourstate THREADS=4
 step scan_sim make scan-sim THREADS=4
+step bench_8x4 make bench-8x4 THREADS=4
 
 if wait $function_pid; then
     echo "ci: function passed"
@@ -43,7 +44,7 @@ else
 fi
 grep -E '^(PASS|FAIL|SIGNOFF|OPEN)' build/ci/function.log
 grep -E '^(PASS|FAIL|CHECK|setup|hold|clk_core_flops|cells)' build/ci/flow.log build/ci/clock_report.log | cut -d: -f2-
-grep -E '^(FOURSTATE|SCAN SHIFT)' build/ci/fourstate.log build/ci/scan_sim.log | cut -d: -f2-
+grep -E '^(FOURSTATE|SCAN SHIFT|BENCH)' build/ci/fourstate.log build/ci/scan_sim.log build/ci/bench_8x4.log | cut -d: -f2-
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -6,13 +6,16 @@ module fourstate_tb;
   localparam real PIX_PERIOD = 2.857;
 
   // reset lengths and the edges after each release before the outputs are judged
-  localparam int CORE_RESET_EDGES = 16;
-  localparam int CFG_RESET_EDGES = 4;
+  localparam int CORE_RESET_EDGES = 40;
+  localparam int CFG_RESET_EXTRA_EDGES = 16;
   localparam int SYNC_EDGES = 3;
   localparam int CHECK_EDGES = 600;
   localparam int READ_AFTER = 100;
   localparam int HANDSHAKE_EDGES = 64;
   localparam int REPORT_LIMIT = 20;
+
+  // AXI valids and readies and irq are low from this clk_core edge after the core reset asserts
+  localparam int RESET_OUTPUT_EDGES = 3;
 
   localparam logic [11:0] A_STATUS = 12'h004;
   localparam logic [11:0] A_ID = 12'h038;
@@ -95,6 +98,21 @@ module fourstate_tb;
   int failures = 0;
   int core_edges = 0;
   int pix_edges = 0;
+  int reset_edges = 0;
+  int reset_faults [7];
+  int reset_last [7];
+
+  function automatic string reset_name(input int i);
+    case (i)
+      0: return "m_axi_arvalid";
+      1: return "s_axil_bvalid";
+      2: return "s_axil_rvalid";
+      3: return "s_axil_awready";
+      4: return "s_axil_wready";
+      5: return "s_axil_arready";
+      default: return "irq";
+    endcase
+  endfunction
 
   task automatic known(input string name, input logic [127:0] value, input int width);
     string bits;
@@ -107,6 +125,21 @@ module fourstate_tb;
         $display("FAIL at %t: %s is %s", $realtime, name, bits);
     end
   endtask
+
+  // outputs held low through the power-on core reset
+  always @(posedge clk_core) begin
+    logic [6:0] outputs;
+    if (rst_core_n === 1'b0) begin
+      reset_edges++;
+      outputs = {irq, s_axil_arready, s_axil_wready, s_axil_awready, s_axil_rvalid, s_axil_bvalid, m_axi_arvalid};
+      if (reset_edges >= RESET_OUTPUT_EDGES)
+        for (int i = 0; i < 7; i++)
+          if (outputs[i] !== 1'b0) begin
+            reset_faults[i]++;
+            reset_last[i] = reset_edges;
+          end
+    end
+  end
 
   always @(posedge clk_core) begin
     if (checking) begin
@@ -195,14 +228,22 @@ module fourstate_tb;
 
     $timeformat(-9, 3, " ns", 0);
 
-    // all three resets asserted with both clocks running
+    // all three resets asserted from power-up with both clocks running
     repeat (CORE_RESET_EDGES) @(posedge clk_core);
     #0.1;
     rst_core_n = 1'b1;
     rst_pix_n = 1'b1;
+    $display("checked %0d clk_core edges of the core reset from edge %0d", reset_edges - RESET_OUTPUT_EDGES + 1,
+             RESET_OUTPUT_EDGES);
+    for (int i = 0; i < 7; i++)
+      if (reset_faults[i] > 0) begin
+        failures += reset_faults[i];
+        $display("FAIL: %s not low at %0d edges of the core reset, the last at edge %0d", reset_name(i),
+                 reset_faults[i], reset_last[i]);
+      end
 
     // the configuration reset needs clk_cfg, which starts after the core reset ends
-    repeat (CFG_RESET_EDGES) @(cfg_edge);
+    repeat (CFG_RESET_EXTRA_EDGES) @(posedge clk_core);
     #0.1;
     rst_cfg_n = 1'b1;
     repeat (SYNC_EDGES) @(cfg_edge);

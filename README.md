@@ -137,6 +137,7 @@ repository. The ASAP7 platform is taken from `$FLOW_HOME/platforms/asap7`.
 | `make image`, `make image-final` | the pictures of the placed and the final block in runs/ |
 | `make signoff THREADS=12` | the whole 1.0 flow to the final database (with the ECO and both sign-offs, 143 minutes in run 43 and 178 in run 44 at 12 threads; the flow repeats exactly at a fixed thread count), then every step even after a failure: the views with their SDC and pin order checks, `signoff run`, the trunk report, the floorplan check, both simulations and the gated-flop and SLVT check; beside those checks the 1.1 ECO to its final database, then the same steps for it (`make eco-signoff`); it fails at the end if any step failed |
 | `make eco-src`, `make eco-synth`, `make eco-final`, `make eco-views`, `make eco-image` | the 1.1 copy of rtl/ and tb/ with the patch applied, its synthesis, the ECO on the 1.0 final database through routing, closure and the final stage (eco/eco.mk), its views and its picture in runs/ |
+| `make bench-8x4`, `make bench-4x2` | the testbench's throughput run (`+test=throughput`, or the runs in `BENCH_TESTS`) built by Verilator with the design at that transpose size, which the sign-off bench cannot set; it ends with a line BENCH PASS or BENCH FAIL |
 | `make fourstate`, `make scan-sim` | the four-state reset simulation and the scan shift simulation; `make fourstate-fails` and `make scan-sim-fails` show each failing on a bad input |
 | `make synth`, `make floorplan`, `make place` | one flow stage each; a stage reruns when the content of its inputs changes |
 | `make model` | the Murphi models and the reference model's self-test (outside CI; needs the Debian package rumur, which `make -C model tools` installs) |
