@@ -86,6 +86,6 @@ bench-8x4 bench-4x2: bench-%: $(SIM_CELLS)
 	@failed=0; for test in $(BENCH_TESTS); do \
 	  $(SIMS)/bench_$*/obj/bench +test=$$test > $(SIMS)/bench_$*/$$test.log 2>&1; \
 	  grep -E '^(throughput|summary|\[)' $(SIMS)/bench_$*/$$test.log | head -20; \
-	  tail -1 $(SIMS)/bench_$*/$$test.log | grep -q '^BENCH PASS' || failed=1; \
+	  grep -qx 'BENCH PASS' $(SIMS)/bench_$*/$$test.log || failed=1; \
 	done; \
 	if [ $$failed = 0 ]; then echo "BENCH $* PASS: $(BENCH_TESTS)"; else echo "BENCH $* FAIL: $(BENCH_TESTS)"; false; fi

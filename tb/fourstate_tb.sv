@@ -237,7 +237,6 @@ module fourstate_tb;
              RESET_OUTPUT_EDGES);
     for (int i = 0; i < 7; i++)
       if (reset_faults[i] > 0) begin
-        failures += reset_faults[i];
         $display("FAIL: %s not low at %0d edges of the core reset, the last at edge %0d", reset_name(i),
                  reset_faults[i], reset_last[i]);
       end
@@ -268,6 +267,8 @@ module fourstate_tb;
 
     wait (core_edges >= CHECK_EDGES);
     $display("checked %0d clk_core and %0d clk_pix edges", core_edges, pix_edges);
+    for (int i = 0; i < 7; i++)
+      failures += reset_faults[i];
     if (failures) begin
       $display("FOURSTATE FAIL: %0d unknown values", failures);
       $fatal(1, "four-state check failed");
