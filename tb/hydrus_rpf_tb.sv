@@ -16,6 +16,9 @@ module hydrus_rpf_tb;
   // egress FIFO, output register and transpose block, in pairs
   localparam int FIFO_SLACK = 48;
 
+  // the egress FIFO with the output and skid registers, in pairs
+  localparam int EGRESS_PAIRS = 34;
+
   localparam int QOS_MARGIN = 64;
   localparam int QOS_HISTORY = 24;
 
@@ -58,6 +61,7 @@ module hydrus_rpf_tb;
   localparam int READY_RANDOM = 1;
   localparam int READY_PERIODIC = 2;
   localparam int READY_FORCED = 3;
+  localparam int READY_LIMIT = 4;
 
   localparam int COMMAND_PROGRAM = 0;
   localparam int COMMAND_START = 1;
@@ -195,11 +199,12 @@ module hydrus_rpf_tb;
   int          frame_sent [FRAMES];
   longint      frame_first_cycle [FRAMES], frame_last_cycle [FRAMES];
   realtime     frame_first_valid [FRAMES];
+  int          frame_stop_sent [FRAMES], frame_stop_allowed [FRAMES];
 
   // memory model
   memory_t     mem;
   int          latency_min, latency_max, r_gap_pm, ar_ready_pm, ar_long_stall_pm, ar_stall_left;
-  bit          r_interleave, ar_hold;
+  bit          r_interleave, ar_hold, pixel_hold;
   int          beat_limit;
   int          ar_grants;
   bit          request_busy [1024];
@@ -256,8 +261,10 @@ module hydrus_rpf_tb;
   bit          rise_pending;
   int          rise_frame;
   bit          previous_valid, previous_ready, drop_excused;
+  int          mismatch_frame;
+  bit          stray_previous;
   int          pairs_checked, faulted_pairs;
-  int          ready_mode, ready_low_pm, ready_period, ready_run;
+  int          ready_mode, ready_low_pm, ready_period, ready_run, ready_frame, ready_limit;
   bit          ready_level, ready_force, vblank_request;
   int          probe_frame, probe_first, probe_last;
   longint      probe_first_cycle, probe_last_cycle;
@@ -318,7 +325,7 @@ module hydrus_rpf_tb;
 
   function automatic void fail(string message);
     errors++;
-    if (shown < 40) begin
+    if (shown < 120) begin
       shown++;
       $display("[%0t] error: %s", $realtime, message);
     end
@@ -631,6 +638,12 @@ module hydrus_rpf_tb;
       if (frame_running[f]) begin
         frame_running[f] = 0;
         if (frame_stop_at[f] > deadline) frame_stop_at[f] = deadline;
+
+        // only pairs already on the egress side leave, and the readout may write until the stop arrives
+        if (frame_stop_sent[f] < 0) begin
+          frame_stop_sent[f] = frame_sent[f];
+          frame_stop_allowed[f] = EGRESS_PAIRS + int'(deadline - core_cycle);
+        end
       end
     end
   endfunction
@@ -655,6 +668,8 @@ module hydrus_rpf_tb;
     frame_first_cycle[f] = -1;
     frame_last_cycle[f] = -1;
     frame_first_valid[f] = 0;
+    frame_stop_sent[f] = -1;
+    frame_stop_allowed[f] = 0;
     ar_cursor[f] = 0;
     ar_after_last[f] = 0;
     if (frame_faulty[f]) irq_may = irq_may | IRQ_FAULT | IRQ_READ_ERROR;
@@ -785,6 +800,7 @@ module hydrus_rpf_tb;
     ar_stall_left = 0;
     r_interleave = 0;
     ar_hold = 0;
+    pixel_hold = 0;
     beat_limit = 3;
     ar_grants = -1;
     for (int i = 0; i < 1024; i++) request_busy[i] = 0;
@@ -856,12 +872,16 @@ module hydrus_rpf_tb;
     previous_valid = 0;
     previous_ready = 0;
     drop_excused = 1;
+    mismatch_frame = -1;
+    stray_previous = 0;
     pairs_checked = 0;
     faulted_pairs = 0;
     ready_mode = READY_HIGH;
     ready_low_pm = 0;
     ready_period = 1;
     ready_run = 0;
+    ready_frame = -1;
+    ready_limit = 0;
     ready_level = 1;
     ready_force = 0;
     vblank_request = 0;
@@ -1499,6 +1519,7 @@ module hydrus_rpf_tb;
       int id = request_order[i];
       int h = held(id);
       if (h >= 0 && core_cycle + 1 < hold_at[h]) continue;
+      if (pixel_hold && id < SLOTS) continue;
       if (request_ready_at[id] <= core_cycle && (id >= SLOTS || request_beat[id] <= beat_limit)) begin
         candidates[count] = id;
         count++;
@@ -1643,6 +1664,7 @@ module hydrus_rpf_tb;
         pix_ready = ready_level;
       end
       READY_PERIODIC: pix_ready = (pix_cycle % ready_period) == 0;
+      READY_LIMIT: pix_ready = ready_frame >= 0 && frame_sent[ready_frame] < ready_limit;
       default: pix_ready = ready_force;
     endcase
   end
@@ -1664,9 +1686,13 @@ module hydrus_rpf_tb;
     if (pix_valid === 1'b1 && !held_low) begin
       f = pix_frame;
       if (f < 0 || frame_sent[f] >= frame_pairs[f]) begin
-        fail($sformatf("pix_valid with no pair due (frame %0d), data %h sof %b eol %b",
-                       f, pix_data, pix_sof, pix_eol));
+        // a run of stray pairs is one error
+        if (!stray_previous)
+          fail($sformatf("pix_valid with no pair due (frame %0d), data %h sof %b eol %b",
+                         f, pix_data, pix_sof, pix_eol));
+        stray_previous = 1;
       end else begin
+        stray_previous = 0;
         if (frame_first_valid[f] == 0) frame_first_valid[f] = $realtime;
         if (f != timed_frame || frame_sent[f] != timed_pair) begin
           timed_frame = f;
@@ -1675,8 +1701,10 @@ module hydrus_rpf_tb;
         end
         expected = expected_pair(f, frame_sent[f], cause);
         got = {pix_eol, pix_sof, pix_data};
-        if (got !== expected) begin
+        // the first mismatch of a frame is reported, so that a frame of stale pairs is one error
+        if (got !== expected && f != mismatch_frame) begin
           int p = 2 * frame_sent[f];
+          mismatch_frame = f;
           fail($sformatf("pixel mismatch in frame %0d pair %0d (x %0d, line %0d): expected %b%b %h %h, got %b%b %h %h",
                          f, frame_sent[f], p % frame_out_width[f], p / frame_out_width[f], expected[81], expected[80],
                          expected[79:40], expected[39:0], got[81], got[80], got[79:40], got[39:0]));
@@ -1685,6 +1713,7 @@ module hydrus_rpf_tb;
       end
     end
 
+    if (pix_valid !== 1'b1) stray_previous = 0;
     if (previous_valid && !previous_ready && pix_valid !== 1'b1 && !excuse)
       fail("pix_valid dropped before the pair was taken");
     drop_excused = !rst_pix_n || !rst_core_n || pix_run_edges < FLUSH_EDGES || core_flush_countdown > 0;
@@ -1759,6 +1788,9 @@ module hydrus_rpf_tb;
     if (f == probe_frame && frame_sent[f] == probe_last) probe_last_cycle = pix_cycle;
     frame_sent[f]++;
     pairs_checked++;
+    if (frame_stop_sent[f] >= 0 && frame_sent[f] == frame_stop_sent[f] + frame_stop_allowed[f] + 1)
+      fail($sformatf("frame %0d sent more than %0d pairs after it was stopped with %0d sent", f,
+                     frame_stop_allowed[f], frame_stop_sent[f]));
     if (cause != 0) faulted_pairs++;
     if (frame_sent[f] >= frame_pairs[f] - FIFO_SLACK) irq_may |= IRQ_FRAME_DONE;
     if (frame_sent[f] == frame_pairs[f] && clean) irq_must |= IRQ_FRAME_DONE;
@@ -2443,6 +2475,30 @@ module hydrus_rpf_tb;
     rst_pix_n = 1;
   endtask
 
+  task automatic pulse_core_reset(int edges);
+    @(negedge clk_core);
+    rst_core_n = 0;
+    core_reset_begin();
+    repeat (edges) @(negedge clk_core);
+    rst_core_n = 1;
+  endtask
+
+  // pix_vblank takes the level at the falling clk_pix edge that ends the given number of pixel cycles
+  task automatic drive_vblank(bit level, int cycles);
+    repeat (cycles - 1) @(negedge clk_pix);
+    @(posedge clk_pix);
+    vblank_request = level;
+    wait (pix_vblank === level);
+  endtask
+
+  task automatic set_periods(realtime core, realtime pix);
+    core_period = core;
+    pix_period = pix;
+    latency_bound = 7 * core_period + 6 * pix_period + 0.02;
+    repeat (4) @(posedge clk_core);
+    repeat (4) @(posedge clk_pix);
+  endtask
+
   // a write presented while the reset is asserted must be taken within a few clk_cfg edges of the release
   task automatic write_across_release(logic [11:0] addr, logic [31:0] data, ref longint release_tick);
     write_addr = addr;
@@ -2504,6 +2560,7 @@ module hydrus_rpf_tb;
       "resets": begin
         test_resets();
         test_capture_resets();
+        test_frame_resets();
       end
       "underrun": test_underrun();
       "commit": test_commit();
@@ -2914,6 +2971,83 @@ module hydrus_rpf_tb;
     wait_frame(f, 60000.0);
     wait_idle();
     check_registers();
+
+    repeat (3) disable_drain_trial();
+    two_rises_trial(3 + pick(60));
+    two_rises_trial(600 + pick(2400));
+  endtask
+
+  // disable with pixel reads outstanding and pix_ready high
+  task automatic disable_drain_trial();
+    plane_set_t s = make_set(0, pick(4), pick(2), 20 + pick(81), 4 + pick(9));
+    int f, g;
+    logic [31:0] data;
+    $display("[%0t] disable with reads outstanding, pix_ready high", $realtime);
+    reset_all();
+    memory_speed(10, 600, 0, 1, 1000, 0);
+    ready_mode = READY_HIGH;
+    program_set(s);
+    reg_write(A_CTRL, 32'h3);
+    clear_irq();
+    start_frame(200.0, f);
+    wait_pairs(f, 50, 40000.0);
+    if (pixel_outstanding == 0) fail("bench error: no pixel read outstanding at the disable");
+    reg_write(A_CTRL, 32'h0);
+    wait_stopped(20000.0);
+    wait_cycles(200);
+    reg_read(A_IRQ_STATUS, data);
+    if (data[1] !== 1'b0) fail($sformatf("IRQ_STATUS %b after a disable, expected no underrun", data[3:0]));
+
+    // the next frame starts at its own first pair
+    program_set(make_set(0, 0, 0, 2, 2));
+    reg_write(A_CTRL, 32'h3);
+    start_frame(200.0, g);
+    reg_read(A_IRQ_STATUS, data);
+    if (data[1] !== 1'b0)
+      fail($sformatf("IRQ_STATUS %b after the first frame start since a disable, expected no underrun", data[3:0]));
+    wait_frame(g, 20000.0);
+    wait_idle();
+  endtask
+
+  // frame A's beats are held while B and C start, gap pixel cycles apart
+  task automatic two_rises_trial(int gap);
+    plane_set_t first = make_set(0, 0, 0, 4, 2);
+    plane_set_t second = make_set(0, 0, 0, 4, 2);
+    int a, b, c;
+    longint rise_cycle;
+    $display("[%0t] two frame starts %0d pixel cycles apart while the first frame's beats are held", $realtime, gap);
+    reset_all();
+    memory_speed(20, 60, 0, 1, 1000, 0);
+    ready_mode = READY_HIGH;
+    program_set(first);
+    reg_write(A_CTRL, 32'h3);
+    pixel_hold = 1;
+    start_frame(100.0, a);
+    for (int i = 0; i < 4000 && pixel_outstanding < frame_tiles[a]; i++) @(posedge clk_core);
+    if (pixel_outstanding < frame_tiles[a]) fail("bench error: frame A did not issue all its bursts");
+
+    // C takes the second set, which B also takes when the gap is too short to program it
+    if (gap < 600) begin
+      program_set(second);
+      reg_write(A_CTRL, 32'h3);
+    end
+    while (core_cycle < last_cfg_write + 40) @(posedge clk_core);
+    drive_vblank(1, 1);
+    b = last_rise_frame;
+    rise_cycle = pix_cycle;
+    drive_vblank(0, (gap + 1) / 2);
+    if (gap >= 600) begin
+      program_set(second);
+      reg_write(A_CTRL, 32'h3);
+      while (core_cycle < last_cfg_write + 40) @(posedge clk_core);
+    end
+    if (pix_cycle >= rise_cycle + gap) fail($sformatf("bench error: gap of %0d pixel cycles overrun", gap));
+    drive_vblank(1, int'(rise_cycle + gap - pix_cycle));
+    c = last_rise_frame;
+    drive_vblank(0, 40);
+    pixel_hold = 0;
+    wait_frame(c, 20000.0);
+    wait_idle();
   endtask
 
   task automatic test_resets();
@@ -3046,6 +3180,74 @@ module hydrus_rpf_tb;
     wait_idle();
     check_irq_status();
     check_irq_pin();
+
+    tail_underrun_trial(1);
+    tail_underrun_trial(2);
+    tail_underrun_trial(1 + pick(2));
+    tail_underrun_trial(3 + pick(8));
+    close_rises_trial(3 + pick(29));
+    close_rises_trial(3 + pick(29));
+    close_rises_trial(32 + pick(96));
+    clear_irq();
+  endtask
+
+  // the blender leaves the last pairs of a frame at the port when pix_vblank rises
+  task automatic tail_underrun_trial(int left);
+    plane_set_t s = make_set(0, 0, 0, 1, 3);
+    int f, g;
+    logic [31:0] data;
+    $display("[%0t] frame start with %0d pairs left at the port", $realtime, left);
+    reset_all();
+    memory_speed(20, 60, 0, 0, 1000, 0);
+    program_set(s);
+    reg_write(A_CTRL, 32'h3);
+    ready_mode = READY_LIMIT;
+    ready_frame = frames;
+    ready_limit = 24 - left;
+    start_frame(200.0, f);
+    wait_pairs(f, ready_limit, 20000.0);
+    wait_cycles(200);
+    clear_irq();
+    start_frame(200.0, g);
+    reg_read(A_IRQ_STATUS, data);
+    if (data[1] !== 1'b1)
+      fail($sformatf("IRQ_STATUS %b after a frame start with %0d of %0d pairs unsent, expected underrun",
+                     data[3:0], frame_pairs[f] - frame_sent[f], frame_pairs[f]));
+    ready_mode = READY_HIGH;
+    wait_frame(g, 20000.0);
+    wait_idle();
+  endtask
+
+  // A fills the egress side with pix_ready low, B starts with its reads held, and C starts gap pixel cycles after B
+  task automatic close_rises_trial(int gap);
+    plane_set_t s = make_set(0, 0, 0, 16, 4);
+    int a, b, c;
+    $display("[%0t] frame starts %0d pixel cycles apart with the egress side full", $realtime, gap);
+    reset_all();
+    memory_speed(20, 60, 0, 0, 1000, 0);
+    program_set(s);
+    reg_write(A_CTRL, 32'h3);
+    ready_mode = READY_LIMIT;
+    ready_frame = frames;
+    ready_limit = 4 + pick(60);
+    start_frame(200.0, a);
+    wait_pairs(a, ready_limit, 20000.0);
+    wait_cycles(400);
+    ready_mode = READY_FORCED;
+    ready_force = 0;
+    ar_hold = 1;
+    while (core_cycle < last_cfg_write + 40) @(posedge clk_core);
+    drive_vblank(1, 1);
+    b = last_rise_frame;
+    drive_vblank(0, gap - 2);
+    drive_vblank(1, 2);
+    c = last_rise_frame;
+    drive_vblank(0, 40);
+    ready_mode = READY_HIGH;
+    wait_cycles(100);
+    ar_hold = 0;
+    wait_frame(c, 40000.0);
+    wait_idle();
   endtask
 
   task automatic test_commit();
@@ -3965,6 +4167,158 @@ module hydrus_rpf_tb;
     end
     wait_idle();
     check_irq_status();
+  endtask
+
+  // frame starts around resets, and resets of the least length against the other side's clock
+  task automatic test_frame_resets();
+    realtime core_nominal = core_period;
+    realtime pix_nominal = pix_period;
+    for (int starts = 1; starts <= 3; starts++) pixel_cut_trial(starts);
+    repeat (2) blanking_core_reset_trial();
+    for (int offset = 1; offset <= 4; offset++) release_rise_trial(offset);
+    slow_pixel_core_reset_trial(8.0, 4);
+    slow_pixel_core_reset_trial(20.0, 4 + pick(9));
+    set_periods(core_nominal, pix_nominal);
+    slow_core_pixel_reset_trial(4 + pick(2));
+    set_periods(core_nominal, pix_nominal);
+    wait_idle();
+  endtask
+
+  // a pixel reset cuts a frame with reads outstanding, and the next frame starts while they land
+  task automatic pixel_cut_trial(int starts);
+    plane_set_t s = make_set(0, 0, 0, 8, 8);
+    int f;
+    $display("[%0t] pixel reset with reads outstanding after %0d frame starts", $realtime, starts);
+    reset_all();
+    memory_speed(150, 600, 0, 1, 1000, 0);
+    ready_mode = READY_HIGH;
+    program_set(s);
+    reg_write(A_CTRL, 32'h3);
+    for (int i = 1; i < starts; i++) begin
+      start_frame(200.0, f);
+      wait_frame(f, 10000.0);
+    end
+    start_frame(200.0, f);
+    wait_pairs(f, 20, 10000.0);
+    if (pixel_outstanding == 0) fail("bench error: no pixel read outstanding at the pixel reset");
+    pulse_pix_reset(4 + pick(4));
+    wait_cycles(pick(400));
+    repeat (2) begin
+      start_frame(200.0, f);
+      wait_frame(f, 10000.0);
+    end
+    wait_idle();
+  endtask
+
+  // a core reset inside a long blanking
+  task automatic blanking_core_reset_trial();
+    plane_set_t s = make_set(0, 0, 0, 2 + pick(3), 2 + pick(3));
+    int f;
+    longint rise_cycle;
+    $display("[%0t] core reset while pix_vblank is high", $realtime);
+    reset_all();
+    memory_speed(20, 60, 0, 1, 1000, 0);
+    ready_mode = READY_HIGH;
+    program_set(s);
+    reg_write(A_CTRL, 32'h3);
+    start_frame(200.0, f);
+    wait_frame(f, 3000.0);
+    raise_vblank(f);
+    rise_cycle = pix_cycle;
+    wait_cycles(10 + pick(1500));
+    pulse_core_reset(6 + pick(35));
+    while (pix_cycle < rise_cycle + 3000) @(posedge clk_pix);
+    lower_vblank();
+    repeat (4) begin
+      start_frame(200.0, f);
+      wait_frame(f, 3000.0);
+    end
+    wait_idle();
+  endtask
+
+  // pix_vblank rises offset pixel cycles after a pixel reset ends. That frame may be dropped, and every later one
+  // is sent.
+  task automatic release_rise_trial(int offset);
+    plane_set_t s = make_set(0, 0, 0, 2, 2);
+    int f;
+    $display("[%0t] pix_vblank rising %0d pixel cycles after a pixel reset ends", $realtime, offset);
+    reset_all();
+    memory_speed(20, 60, 0, 1, 1000, 0);
+    ready_mode = READY_HIGH;
+    program_set(s);
+    reg_write(A_CTRL, 32'h3);
+    repeat (1 + pick(2)) begin
+      start_frame(200.0, f);
+      wait_frame(f, 3000.0);
+    end
+    wait_idle();
+    pulse_pix_reset(4);
+    drive_vblank(1, offset);
+    drive_vblank(0, 70);
+    repeat (3) begin
+      start_frame(200.0, f);
+      wait_frame(f, 3000.0);
+    end
+    wait_idle();
+    clear_irq();
+  endtask
+
+  // a core reset of four edges with clk_pix much slower than clk_core
+  task automatic slow_pixel_core_reset_trial(realtime pix, int edges);
+    plane_set_t s = make_set(0, 0, 0, 2, 2);
+    int f;
+    set_periods(core_period, pix);
+    $display("[%0t] core reset of %0d edges with clk_pix at %0.1f ns", $realtime, edges, pix);
+    reset_all();
+    memory_speed(20, 60, 0, 1, 1000, 0);
+    ready_mode = READY_HIGH;
+
+    // ARQOS is judged at the nominal clocks, and a deadline of 0 holds it at normal here
+    s.deadline = 0;
+    program_set(s);
+    reg_write(A_CTRL, 32'h3);
+    start_frame(200.0, f);
+    wait_frame(f, 3000.0);
+    wait_idle();
+
+    // the reset starts after a clk_pix edge and ends before the next
+    @(posedge clk_pix);
+    pulse_core_reset(edges);
+    repeat (40) @(posedge clk_pix);
+    repeat (2) begin
+      start_frame(200.0, f);
+      wait_frame(f, 3000.0);
+    end
+    wait_idle();
+  endtask
+
+  // a pixel reset of a few pixel edges with clk_core at 20 ns
+  task automatic slow_core_pixel_reset_trial(int edges);
+    plane_set_t s = make_set(0, 0, 0, 8, 8);
+    int f;
+    set_periods(20.0, pix_period);
+    $display("[%0t] pixel reset of %0d edges with clk_core at 20 ns", $realtime, edges);
+    reset_all();
+    memory_speed(20, 60, 0, 1, 1000, 0);
+    ready_mode = READY_HIGH;
+
+    // ARQOS is judged at the nominal clocks, and a deadline of 0 holds it at normal here
+    s.deadline = 0;
+    program_set(s);
+    reg_write(A_CTRL, 32'h3);
+    start_frame(200.0, f);
+    wait_pairs(f, 16, 60000.0);
+    if (ar_after_last[f] >= frame_tiles[f]) fail("bench error: frame fetched whole before the pixel reset");
+
+    // the reset starts after a clk_core edge and ends before the next
+    @(posedge clk_core);
+    pulse_pix_reset(edges);
+    wait_stopped(20000.0);
+    repeat (2) begin
+      start_frame(400.0, f);
+      wait_frame(f, 20000.0);
+    end
+    wait_idle();
   endtask
 
 endmodule
