@@ -3196,7 +3196,7 @@ module hydrus_rpf_tb;
     plane_set_t s = make_set(0, 0, 0, 1, 3);
     int f, g;
     logic [31:0] data;
-    $display("[%0t] frame start with %0d pairs left at the port", $realtime, left);
+    $display("[%0t] frame start with the last %0d pairs of the frame at the port", $realtime, left);
     reset_all();
     memory_speed(20, 60, 0, 0, 1000, 0);
     program_set(s);
