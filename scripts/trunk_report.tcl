@@ -25,56 +25,127 @@ if {[info exists ::env(TRUNK_SPEF)]} {
   estimate_parasitics -placement
 }
 
-set groups {}
-foreach region [dict keys $clock_regions] { lappend groups $region clk_core [dict get $clock_regions $region net] }
-lappend groups free clk_core clk_core_free cfg clk_cfg clk_cfg pix clk_pix clk_pix_g
-
-puts "corner $corner, [file tail $::env(TRUNK_ODB)], register clock pins, rising edge, late arrival from the clock port"
-puts [format "%-7s %-9s %6s %9s %9s %9s %8s" group clock sinks min_ps mean_ps max_ps skew_ps]
-set failures 0
-set domains {}
-set gated 0
-foreach {group clock net} $groups {
-  lassign [group_latency $net] count low mean high
-  puts [format "%-7s %-9s %6d %9.1f %9.1f %9.1f %8.1f" $group $clock $count $low $mean $high [expr {$high - $low}]]
-  if {$count == 0} {
-    puts "FAIL $group: $net reaches no register"
-    incr failures
-    continue
+# every clock pin below a domain's root, through buffers, inverters and clock gates; a sink takes the group of the
+# last named net above it, and the register that divides clk_core into clk_cfg is a group of its own
+proc domain_sinks {root_name group names divider} {
+  set block [ord::get_db_block]
+  set sinks {}
+  set pending [list [list [$block findNet $root_name] $group]]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending item]
+    lassign $item net group
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {![$master isBlock] && ([is_clock_buffer $master] || [string match ICG* [$master getName]])} {
+        foreach out [$inst getITerms] {
+          if {![$out isOutputSignal] || [$out getNet] eq "NULL"} continue
+          set next [[$out getNet] getName]
+          lappend pending [list [$out getNet] [expr {[dict exists $names $next] ? [dict get $names $next] : $group}]]
+        }
+      } elseif {[$master isBlock]} {
+        lappend sinks [list $iterm $group macro]
+      } elseif {$inst eq $divider} {
+        lappend sinks [list $iterm divider register]
+      } else {
+        lappend sinks [list $iterm $group register]
+      }
+    }
   }
-  if {[dict exists $clock_regions $group]} { incr gated $count }
-  if {![dict exists $domains $clock]} { dict set domains $clock [list $low $high $count] ; continue }
-  lassign [dict get $domains $clock] domain_low domain_high domain_count
-  dict set domains $clock [list [expr {min($low, $domain_low)}] [expr {max($high, $domain_high)}] \
-    [expr {$count + $domain_count}]]
+  return $sinks
+}
+
+# the divider drives the clk_cfg buffer through inverters only
+set block [ord::get_db_block]
+set divider [[[[$block findInst u_clk_ctrl.u_cfg_buf] findITerm A] getNet] getFirstOutput]
+while {[is_clock_buffer [[$divider getInst] getMaster]]} {
+  set divider [[[[$divider getInst] findITerm A] getNet] getFirstOutput]
+}
+set divider [$divider getInst]
+
+set names [dict create clk_core_free free]
+foreach region [dict keys $clock_regions] { dict set names [dict get $clock_regions $region net] $region }
+set roots {clk_core clk_core_g trunk clk_cfg clk_cfg cfg clk_pix clk_pix_g pix}
+
+sta::worst_slack_cmd max
+set failures 0
+set rows [dict create]
+set domains [dict create]
+foreach {clock root group} $roots {
+  foreach sink [domain_sinks $root $group $names $divider] {
+    lassign $sink iterm group kind
+    set latency [pin_latency $iterm]
+    if {$latency eq ""} {
+      puts "FAIL $clock: no clock arrival at [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      incr failures
+      continue
+    }
+    dict lappend rows [list $group $clock $kind] $latency
+    dict lappend domains $clock [list $latency [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $kind]
+  }
+}
+
+puts "corner $corner, [file tail $::env(TRUNK_ODB)], every clock pin of registers and macros, rising edge, late arrival from the clock port"
+puts [format "%-7s %-9s %-8s %6s %9s %9s %9s %9s" group clock kind sinks min_ps mean_ps max_ps spread_ps]
+set gated 0
+set core_registers 0
+set order {}
+foreach group [concat [dict keys $clock_regions] free divider trunk cfg pix] {
+  foreach kind {register macro} {
+    lappend order {*}[lsearch -all -inline -exact -index 0 [lsearch -all -inline -exact -index 2 [dict keys $rows] $kind] $group]
+  }
+}
+foreach key $order {
+  lassign $key group clock kind
+  set values [dict get $rows $key]
+  set low [tcl::mathfunc::min {*}$values]
+  set high [tcl::mathfunc::max {*}$values]
+  set sum 0.0
+  foreach value $values { set sum [expr {$sum + $value}] }
+  set mean [expr {$sum / [llength $values]}]
+  puts [format "%-7s %-9s %-8s %6d %9.1f %9.1f %9.1f %9.1f" $group $clock $kind [llength $values] $low $mean $high \
+    [expr {$high - $low}]]
+  if {$clock eq "clk_core" && $kind eq "register"} {
+    incr core_registers [llength $values]
+    if {[dict exists $clock_regions $group]} { incr gated [llength $values] }
+  }
+}
+foreach group [concat [dict keys $clock_regions] free cfg pix] {
+  if {[lsearch -exact -index 0 [lsearch -all -inline -exact -index 2 [dict keys $rows] register] $group] < 0} {
+    puts "FAIL $group: its net reaches no register"
+    incr failures
+  }
 }
 
 puts ""
-puts [format "%-9s %6s %12s %10s %8s %10s" clock sinks insertion_ps limit_ps skew_ps limit_ps]
+puts [format "%-9s %6s %12s %10s %8s %10s  %s" clock sinks insertion_ps limit_ps skew_ps limit_ps "earliest and latest sink"]
 foreach clock [dict keys $max_latency] {
   if {![dict exists $domains $clock]} {
-    puts "FAIL $clock: no group reaches a register"
+    puts "FAIL $clock: no clock pin reached"
     incr failures
     continue
   }
-  lassign [dict get $domains $clock] low high count
+  set sorted [lsort -real -index 0 [dict get $domains $clock]]
+  lassign [lindex $sorted 0] low first
+  lassign [lindex $sorted end] high last
   set limit [dict get $max_latency $clock]
-  puts [format "%-9s %6d %12.1f %10.1f %8.1f %10.1f" $clock $count $high $limit [expr {$high - $low}] $max_skew]
+  puts [format "%-9s %6d %12.1f %10.1f %8.1f %10.1f  %s, %s" $clock [llength $sorted] $high $limit [expr {$high - $low}] \
+    $max_skew $first $last]
   if {$high > $limit} {
-    puts [format "FAIL %s insertion %.1f ps over %.1f ps" $clock $high $limit]
+    puts [format "FAIL %s insertion %.1f ps over %.1f ps at %s" $clock $high $limit $last]
     incr failures
   }
   if {$high - $low > $max_skew} {
-    puts [format "FAIL %s skew %.1f ps over %.1f ps" $clock [expr {$high - $low}] $max_skew]
+    puts [format "FAIL %s skew %.1f ps over %.1f ps, %s to %s" $clock [expr {$high - $low}] $max_skew $first $last]
     incr failures
   }
 }
 
 # clk_core flops behind one of the regional gates
 puts ""
-set core_count [expr {[dict exists $domains clk_core] ? [lindex [dict get $domains clk_core] 2] : 0}]
-set share [expr {$core_count ? 100.0 * $gated / $core_count : 0.0}]
-puts [format "gated clk_core %d of %d sinks, %.1f %%, limit %.1f %%" $gated $core_count $share $min_gated_share]
+set share [expr {$core_registers ? 100.0 * $gated / $core_registers : 0.0}]
+puts [format "gated clk_core %d of %d registers, %.1f %%, limit %.1f %%" $gated $core_registers $share $min_gated_share]
 if {$share < $min_gated_share} {
   puts [format "FAIL gated share %.1f %% under %.1f %%" $share $min_gated_share]
   incr failures
