@@ -249,7 +249,7 @@ puts "clock: $moved sinks moved from branch nets to leaf nets"
 # In run 19 each macro's run left the root net itself, and the rob banks' gate drove 18 pins: 94 ps of extracted wire
 # delay before its registers' tree, against 12 ps estimated. The macros on a root net now go in groups of up to four by
 # location, each group on a buffer beside the root's driver and a run to a buffer at the group's centroid.
-set macro_buffer_cell BUFx6f_ASAP7_75t_SL
+set macro_buffer_cell BUFx12f_ASAP7_75t_SL
 set macro_index 0
 set macro_groups [dict create]
 foreach pair $macro_pins {
@@ -306,12 +306,25 @@ for {set round 0} {$round < 12} {incr round} {
     set steps [expr {min(4, int(floor(($target - [dict get $latest $net]) / $step_delay)))}]
     if {$steps <= 0} continue
     set driver [[[$block findNet $net] getFirstOutput] getInst]
-    set clock_input [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]]
-    set pin_name [$driver getName]/[[$clock_input getMTerm] getName]
     lassign [$driver getLocation] x y
-    for {set index 0} {$index < $steps} {incr index} {
-      insert_buffer -net [[$clock_input getNet] getName] -load_pins [get_pins $pin_name] -buffer_cell $delay_cell \
-        -location [list [expr {$x / double($dbu) - 1.0}] [expr {$y / double($dbu)}]] -buffer_name clk_balance_${round}_
+    set location [list [expr {$x / double($dbu) - 1.0}] [expr {$y / double($dbu)}]]
+    # behind a gate the steps go after it, on the tree's own loads, so that the macro runs on the gate keep their time
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      set tree_loads [lmap iterm [[$block findNet $net] getITerms] {
+        expr {[$iterm isInputSignal] && ![string match clk_macro_fan_* [[$iterm getInst] getName]] ? $iterm : [continue]}
+      }]
+      set load_pins [lmap iterm $tree_loads {sta_pin $iterm}]
+      for {set index 0} {$index < $steps} {incr index} {
+        insert_buffer -net [[[lindex $tree_loads 0] getNet] getName] -load_pins $load_pins -buffer_cell $delay_cell \
+          -location $location -buffer_name clk_balance_${round}_
+      }
+    } else {
+      set clock_input [$driver findITerm A]
+      set pin_name [$driver getName]/A
+      for {set index 0} {$index < $steps} {incr index} {
+        insert_buffer -net [[$clock_input getNet] getName] -load_pins [get_pins $pin_name] -buffer_cell $delay_cell \
+          -location $location -buffer_name clk_balance_${round}_
+      }
     }
     incr changed
   }
@@ -320,6 +333,37 @@ for {set round 0} {$round < 12} {incr round} {
 }
 foreach net {clk_cfg clk_pix_g} {
   puts [format "tree %-16s %5d sinks %6.1f %6.1f %6.1f ps" $net {*}[group_latency $net]]
+}
+
+# macro clocks: delay steps ahead of each macro's pin buffer bring it to the middle of its domain's register arrivals,
+# and no further, since the skew check counts the macros and their runs can land either side of the registers
+set spans [dict create clk_pix [list {*}[group_latency clk_pix_g]]]
+set core_spans [lmap net $core_trees {group_latency $net}]
+dict set spans clk_core [list 0 [tcl::mathfunc::min {*}[lmap span $core_spans {lindex $span 1}]] 0 \
+  [tcl::mathfunc::max {*}[lmap span $core_spans {lindex $span 3}]]]
+set macro_steps {}
+foreach pair $macro_pins {
+  lassign $pair iterm net_name
+  lassign [dict get $spans [expr {$net_name eq "clk_pix_g" ? "clk_pix" : "clk_core"}]] count low mean high
+  set latency [pin_latency $iterm]
+  set steps [expr {max(0, min(8, int(floor((($low + $high) / 2.0 - $latency) / $step_delay))))}]
+  lappend macro_steps $iterm $steps
+  puts [format "macro %-40s %6.1f ps, %d steps toward %.1f ps" [[$iterm getInst] getName] $latency $steps \
+    [expr {($low + $high) / 2.0}]]
+}
+foreach {iterm steps} $macro_steps {
+  set pin_buffer [[[$iterm getNet] getFirstOutput] getInst]
+  lassign [$pin_buffer getLocation] x y
+  for {set index 0} {$index < $steps} {incr index} {
+    insert_buffer -net [[[$pin_buffer findITerm A] getNet] getName] -load_pins [get_pins [$pin_buffer getName]/A] \
+      -buffer_cell $delay_cell -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 1.0}]] \
+      -buffer_name clk_macro_delay_
+  }
+}
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+foreach {iterm steps} $macro_steps {
+  puts [format "macro %-40s %6.1f ps" [[$iterm getInst] getName] [pin_latency $iterm]]
 }
 detailed_placement
 save_stage tree
