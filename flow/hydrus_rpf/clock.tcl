@@ -243,9 +243,8 @@ foreach tree_net $tree_nets {
 }
 puts "clock: $moved sinks moved from branch nets to leaf nets"
 
-# macro clock pins are fed from their tree's root, through repeaters to a buffer of their own at the pin, so that
-# they are clocked ahead of the registers; their inputs are registered beside them and need about 50 ps of hold,
-# which an early clock gives without hold buffers on nets that also carry setup paths
+# macro clock pins are fed from their tree's root, through repeaters to a buffer of their own at the pin, and are
+# brought to their domain's registers after balancing
 # In run 19 each macro's run left the root net itself, and the rob banks' gate drove 18 pins: 94 ps of extracted wire
 # delay before its registers' tree, against 12 ps estimated. The macros on a root net now go in groups of up to four by
 # location, each group on a buffer beside the root's driver and a run to a buffer at the group's centroid.
@@ -282,9 +281,9 @@ dict for {net_name iterms} $macro_groups {
   }
 }
 
-# balance the clk_core trees: delay buffers ahead of the driver of each tree whose registers are early, on the
-# driver's clock input alone, where a buffer drives one pin and adds a known step; a buffer after the driver would
-# drive the whole root net, macro feeds included, and one added 50 ps to the banks' tree in a single step
+# balance the clk_core trees: delay buffers ahead of a tree's driver, or behind a gate ahead of the tree's own loads,
+# so that each adds a known step and the macro feeds on the gated net keep their time; one buffer on the whole gated
+# net added 50 ps to the banks' tree in a single step
 estimate_parasitics -placement
 # the target is the latest register of any tree before balancing, held fixed, and a tree takes only the whole steps
 # (about 16 ps at SS) that keep its own latest register at or before it. Balanced by their means instead, trees with
@@ -308,7 +307,6 @@ for {set round 0} {$round < 12} {incr round} {
     set driver [[[$block findNet $net] getFirstOutput] getInst]
     lassign [$driver getLocation] x y
     set location [list [expr {$x / double($dbu) - 1.0}] [expr {$y / double($dbu)}]]
-    # behind a gate the steps go after it, on the tree's own loads, so that the macro runs on the gate keep their time
     if {[string match ICG* [[$driver getMaster] getName]]} {
       set tree_loads [lmap iterm [[$block findNet $net] getITerms] {
         expr {[$iterm isInputSignal] && ![string match clk_macro_fan_* [[$iterm getInst] getName]] ? $iterm : [continue]}
