@@ -213,23 +213,24 @@ width and spacing. The tree builder then builds a tree under each gate,
 branch and tap with ``-clk_nets``, and separate trees for ``clk_cfg``
 and ``clk_pix``.
 
-Balancing then takes the latest ``clk_core`` tree's mean latency as its
+Balancing then takes the latest ``clk_core`` register of any tree as its
 target and puts ``BUFx4f`` delay cells (about 16 ps each at SS) in front
-of the driver of every earlier tree, on the driver's clock input alone,
-until each tree's mean is within half a step of the target. A buffer
-there drives one pin and adds a known step, whereas one after the driver
-drives the whole root net, macro feeds included, and added 50 ps to the
-banks' tree in one step.
+of the driver of every earlier tree, as many as keep the tree's latest
+register at or before the target. Behind a gate the cells go after the
+gate, in front of the tree's own loads, so that the macro feeds on the
+gated net do not take them. A cell on the whole gated net added 50 ps to
+the banks' tree in one step.
 
 Macro clock pins are taken off before the tree is built. The macros of
 each root net are then split by location into groups of up to four. Each
 group hangs on a ``BUFx12f`` beside the root's driver, with repeaters to
 a buffer at the group's centroid, and each macro is fed from there through
-its own repeaters and a ``BUFx6f`` at the pin. The gate thus drives its
+its own repeaters and a ``BUFx12f`` at the pin. The gate thus drives its
 tree and one pin for each group (run 19's banks' gate drove 17 loads and
-lost 94 ps in the extracted wire). The macros are clocked ahead of the
-registers, and their registered inputs meet the macros' 50 ps hold
-without hold buffers. The nets from the divider to the ``clk_cfg`` buffer
+lost 94 ps in the extracted wire). After the registers are balanced, each
+macro clock pin that arrives before the middle of its domain's register
+span takes whole ``BUFx4f`` steps in front of its pin buffer up to that
+middle. A macro that arrives later keeps its time. The nets from the divider to the ``clk_cfg`` buffer
 are kept from repair from placement on (in run 29, repaired at placement
 and resize, they kept three buffers on the clock path), and the divider's
 data loads (its own input and the next flop of its scan chain) hang on a
@@ -265,8 +266,40 @@ repairs setup and then hold at both corners. Hold repair leaves out the
 endpoints of ``clk_cfg``: with both corners in one session, a divided
 clock takes the slow corner's latency up to its divider at the fast
 corner too, and those paths read about 200 ps worse than with one corner
-loaded. ``make trunk-report`` gives insertion delay and skew by region
-and domain, one corner a session.
+loaded.
+
+``make trunk-report`` gives insertion delay and skew one corner a
+session, for every clock pin of a domain: the registers of each region,
+the macro clock pins and the divider. Clock gates are not counted,
+because they pass the clock on. The skew and the insertion delay of a
+domain are taken over all of its sinks. On a trial build of commit
+d5a1900 at the CTS stage (placement estimate) the report gives:
+
+==============================  ==================  ==================
+sinks, SS / FF                  before the macro    with the macro
+                                balance             balance
+==============================  ==================  ==================
+``clk_core`` registers          314.5 to 387.5 ps   314.5 to 387.5 ps
+                                / 221.7 to 282.2    / 221.7 to 282.2
+``clk_core`` macros             263.4 to 455.7 ps   316.6 to 383.6 ps
+                                / 181.9 to 321.6    / 216.5 to 280.7
+divider                         196.9 / 147.8 ps    196.9 / 147.8 ps
+``clk_core`` skew, all sinks    258.8 / 173.8 ps    190.5 / 134.4 ps
+``clk_core`` skew, no divider   192.3 / 139.7 ps    73.0 / 65.7 ps
+``clk_pix`` skew, all sinks     9.4 / 9.9 ps        16.4 / 12.4 ps
+``clk_cfg`` skew, all sinks     17.6 / 14.9 ps      17.6 / 14.9 ps
+==============================  ==================  ==================
+
+The divider misses the 80 ps skew limit. It is clocked from a tap of its
+own, ahead of the regional trees, so that ``clk_cfg`` meets its 420 ps
+insertion limit. Its output reaches the ``clk_cfg`` registers about
+220 ps after its clock pin at SS (196.9 ps at the pin, 417.7 ps at the
+latest ``clk_cfg`` register). Within 80 ps of the latest ``clk_core``
+register it would need at least 110 ps more, which would take
+``clk_cfg`` to about 528 ps. The check therefore fails on ``clk_core``
+skew at both corners. At SS it also fails on ``clk_core`` insertion
+(387.5 ps, a register of the scheduler), with or without the macro
+balance, on this estimate.
 
 Routing and the final database
 ------------------------------
