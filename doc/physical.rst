@@ -299,7 +299,12 @@ register it would need at least 110 ps more, which would take
 ``clk_cfg`` to about 528 ps. The check therefore fails on ``clk_core``
 skew at both corners. At SS it also fails on ``clk_core`` insertion
 (387.5 ps, a register of the scheduler), with or without the macro
-balance, on this estimate.
+balance, on this estimate. At global route the same build reads
+81.0 ps of ``clk_core`` skew at SS without the divider, from the
+translation macros (295.8 ps) to the latest register (376.8 ps), and
+78.0 ps over the registers alone. The tree stage times the macro runs
+about 27 ps later than the report does, so the macros land in the lower
+half of the register span rather than at its middle.
 
 Routing and the final database
 ------------------------------
