@@ -59,6 +59,13 @@ set_input_delay {*}$cfg_reference -min 0 $axil_inputs
 set_output_delay {*}$cfg_reference -max 1000 $axil_outputs
 set_output_delay {*}$cfg_reference -min 0 $axil_outputs
 
+# the reset mask of the AXI4-Lite outputs is a clk_core register that changes only at the core edges that are clk_cfg
+# edges, or where clk_cfg stops, so its paths to these outputs have a whole clk_cfg period (an assertion in hydrus_rpf
+# holds the register to those edges)
+set axil_masked [get_ports {s_axil_awready s_axil_wready s_axil_arready s_axil_bvalid s_axil_rvalid irq}]
+set_multicycle_path -setup -start 2 -from [get_cells axil_open*] -to $axil_masked
+set_multicycle_path -hold -start 1 -from [get_cells axil_open*] -to $axil_masked
+
 # pixel egress
 set pix_reference [at_mean_arrival clk_pix]
 set pix_inputs [get_ports -filter "direction == input" pix_*]

@@ -261,6 +261,9 @@ module hydrus_rpf #(
             axil_open <= rst_cfg_in_core_n_s;
     end
 
+    // the SDC gives the AXI4-Lite outputs two clk_core periods from axil_open
+    assert property (@(posedge clk_core_g) axil_open != $past(axil_open) |-> $past(cfg_phase) || !$past(core_held_n[1]));
+
     assign m_axi_arvalid = sched_arvalid & axi_open;
     assign s_axil_bvalid = regs_bvalid & axil_open;
     assign s_axil_rvalid = regs_rvalid & axil_open;

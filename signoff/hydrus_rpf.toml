@@ -80,9 +80,11 @@ reason = "the egress FIFO pointers cross in Gray code, the write pointer through
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_cfg_n", "rst_pix_n"]
-to = ["u_clk_ctrl.u_rst_core_sync.stage", "u_clk_ctrl.u_rst_cfg_sync.stage", "u_clk_ctrl.u_rst_pix_sync.stage"]
+to = ["u_clk_ctrl.u_rst_core_sync.stage", "u_clk_ctrl.u_rst_cfg_sync.stage", "u_clk_ctrl.u_rst_pix_sync.stage",
+  "u_rst_cfg_in_core_sync.stage"]
 modes = ["func"]
-reason = "each reset is asserted asynchronously at its pin and synchronized in its own domain on assertion and release"
+reason = """each reset is asserted asynchronously at its pin and synchronized in its own domain on assertion and release; \
+the configuration reset is also synchronized on clk_core, which masks the AXI4-Lite outputs while clk_cfg is stopped"""
 
 [[crossing]]
 scheme = "reset"

@@ -14,8 +14,10 @@ module fourstate_tb;
   localparam int HANDSHAKE_EDGES = 64;
   localparam int REPORT_LIMIT = 20;
 
-  // AXI valids and readies and irq are low from this clk_core edge after the core reset asserts
-  localparam int RESET_OUTPUT_EDGES = 3;
+  // clk_core edge of the core reset from which the outputs are low (interface, Resets): m_axi_arvalid from the third,
+  // the AXI4-Lite valids and readies and irq from the fifth, which stops clk_cfg
+  localparam int MASTER_RESET_EDGES = 3;
+  localparam int SLAVE_RESET_EDGES = 5;
 
   localparam logic [11:0] A_STATUS = 12'h004;
   localparam logic [11:0] A_ID = 12'h038;
@@ -132,8 +134,8 @@ module fourstate_tb;
     if (rst_core_n === 1'b0) begin
       reset_edges++;
       outputs = {irq, s_axil_arready, s_axil_wready, s_axil_awready, s_axil_rvalid, s_axil_bvalid, m_axi_arvalid};
-      if (reset_edges >= RESET_OUTPUT_EDGES)
-        for (int i = 0; i < 7; i++)
+      for (int i = 0; i < 7; i++)
+        if (reset_edges >= (i == 0 ? MASTER_RESET_EDGES : SLAVE_RESET_EDGES))
           if (outputs[i] !== 1'b0) begin
             reset_faults[i]++;
             reset_last[i] = reset_edges;
@@ -233,8 +235,8 @@ module fourstate_tb;
     #0.1;
     rst_core_n = 1'b1;
     rst_pix_n = 1'b1;
-    $display("checked %0d clk_core edges of the core reset from edge %0d", reset_edges - RESET_OUTPUT_EDGES + 1,
-             RESET_OUTPUT_EDGES);
+    $display("checked %0d clk_core edges of the core reset, m_axi_arvalid from edge %0d, the AXI4-Lite outputs and irq from edge %0d",
+             reset_edges, MASTER_RESET_EDGES, SLAVE_RESET_EDGES);
     for (int i = 0; i < 7; i++)
       if (reset_faults[i] > 0) begin
         $display("FAIL: %s not low at %0d edges of the core reset, the last at edge %0d", reset_name(i),
