@@ -100,6 +100,7 @@ signoff:
 	step views $(MAKE) views; \
 	step signoff signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS); \
 	step trunk-report $(MAKE) trunk-report TRUNK_STAGE=final; \
+	grep -h '^OPEN' $(REPORTS)/trunk_final_ss.txt $(REPORTS)/trunk_final_ff.txt || true; \
 	step check-floorplan $(MAKE) check-floorplan; \
 	step fourstate $(MAKE) fourstate; \
 	step scan-sim $(MAKE) scan-sim SCAN_ODB=$(BUILD)/final.odb; \

@@ -68,8 +68,19 @@ set names [dict create clk_core_free free]
 foreach region [dict keys $clock_regions] { dict set names [dict get $clock_regions $region net] $region }
 set roots {clk_core clk_core_g trunk clk_cfg clk_cfg cfg clk_pix clk_pix_g pix}
 
+# rows of signoff/pending that this report answers
+set pending_rows {}
+if {[file exists signoff/pending]} {
+  set stream [open signoff/pending]
+  foreach line [split [read $stream] "\n"] {
+    if {[regexp {^(hydrus_rpf:trunk:\S+)} $line -> key]} { lappend pending_rows $key }
+  }
+  close $stream
+}
+
 sta::worst_slack_cmd max
 set failures 0
+set opens 0
 set rows [dict create]
 set domains [dict create]
 foreach {clock root group} $roots {
@@ -82,7 +93,7 @@ foreach {clock root group} $roots {
       continue
     }
     dict lappend rows [list $group $clock $kind] $latency
-    dict lappend domains $clock [list $latency [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $kind]
+    dict lappend domains $clock [list $latency [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $kind $group]
   }
 }
 
@@ -136,8 +147,20 @@ foreach clock [dict keys $max_latency] {
     puts [format "FAIL %s insertion %.1f ps over %.1f ps at %s" $clock $high $limit $last]
     incr failures
   }
-  if {$high - $low > $max_skew} {
+  # a skew miss that only the divider makes is open while signoff/pending lists it; the rest must still meet the limit
+  set rest [lsort -real -index 0 [lsearch -all -inline -not -exact -index 3 $sorted divider]]
+  set rest_skew [expr {[lindex $rest end 0] - [lindex $rest 0 0]}]
+  set row "hydrus_rpf:trunk:${clock}_divider_skew"
+  set listed [expr {[lsearch -exact $pending_rows $row] >= 0}]
+  if {$high - $low > $max_skew && $listed && $rest_skew <= $max_skew} {
+    puts [format "OPEN %s skew %.1f ps over %.1f ps, %s to %s; %.1f ps without the divider (signoff/pending)" $clock \
+      [expr {$high - $low}] $max_skew $first $last $rest_skew]
+    incr opens
+  } elseif {$high - $low > $max_skew} {
     puts [format "FAIL %s skew %.1f ps over %.1f ps, %s to %s" $clock [expr {$high - $low}] $max_skew $first $last]
+    incr failures
+  } elseif {$listed} {
+    puts "FAIL $row is listed in signoff/pending, but $clock meets its skew limit"
     incr failures
   }
 }
@@ -150,5 +173,11 @@ if {$share < $min_gated_share} {
   puts [format "FAIL gated share %.1f %% under %.1f %%" $share $min_gated_share]
   incr failures
 }
-puts [expr {$failures == 0 ? "CHECK PASS trunk $corner" : "CHECK FAIL trunk $corner, $failures failures"}]
+if {$failures > 0} {
+  puts "CHECK FAIL trunk $corner, $failures failures"
+} elseif {$opens > 0} {
+  puts "CHECK OPEN trunk $corner, $opens open in signoff/pending"
+} else {
+  puts "CHECK PASS trunk $corner"
+}
 exit [expr {$failures != 0}]
