@@ -129,10 +129,15 @@ module fourstate_tb;
   endtask
 
   // outputs held low through the power-on core reset
+  // edges are counted on the rise and the outputs judged on the fall, after the edge has acted
   always @(posedge clk_core) begin
+    if (rst_core_n === 1'b0)
+      reset_edges++;
+  end
+
+  always @(negedge clk_core) begin
     logic [6:0] outputs;
     if (rst_core_n === 1'b0) begin
-      reset_edges++;
       outputs = {irq, s_axil_arready, s_axil_wready, s_axil_awready, s_axil_rvalid, s_axil_bvalid, m_axi_arvalid};
       for (int i = 0; i < 7; i++)
         if (reset_edges >= (i == 0 ? MASTER_RESET_EDGES : SLAVE_RESET_EDGES))
