@@ -14,6 +14,7 @@ module hydrus_clk_ctrl (
     input  logic frame_copy,
     input  logic fetch_idle,
     input  logic sb_full,
+    input  logic sb_settled,
     input  logic free_req,
     input  logic rp_pt_pending,
     input  logic fifo_full_core,
@@ -201,7 +202,7 @@ module hydrus_clk_ctrl (
 
     assign plane_active = !plane_stopped | start_pending;
     assign plane_control = plane_changing | start_pending | stop_request;
-    assign fetch_parked = sb_full & fetch_idle;
+    assign fetch_parked = sb_full & sb_settled & fetch_idle;
     assign readout_parked = vblank_core & fifo_full_core;
 
     always_ff @(posedge clk_core_g) begin

@@ -155,6 +155,7 @@ module hydrus_rpf #(
     logic [8:0]   sb_head;
     logic         sb_credit;
     logic         sb_full;
+    logic         sb_settled;
     logic [9:0]   sb_landed_ahead;
     logic         pt_valid;
     logic [1:0]   pt_tag;
@@ -192,6 +193,7 @@ module hydrus_rpf #(
         .frame_copy          (frame_copy),
         .fetch_idle          (sched_idle & xlat_idle),
         .sb_full             (sb_full),
+        .sb_settled          (sb_settled),
         .free_req            (free_req),
         .rp_pt_pending       (rp_pt_pending),
         .fifo_full_core      (fifo_full_core),
@@ -446,6 +448,7 @@ module hydrus_rpf #(
         .sb_head           (sb_head),
         .sb_credit         (sb_credit),
         .sb_full           (sb_full),
+        .sb_settled        (sb_settled),
         .sb_landed_ahead   (sb_landed_ahead),
         .r_valid           (m_axi_rvalid),
         .r_ready           (m_axi_rready),

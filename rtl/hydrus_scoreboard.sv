@@ -14,6 +14,7 @@ module hydrus_scoreboard #(
     output logic [8:0]  sb_head,
     output logic        sb_credit,
     output logic        sb_full,
+    output logic        sb_settled,
     output logic [9:0]  sb_landed_ahead,
 
     input  logic        r_valid,
@@ -280,6 +281,15 @@ module hydrus_scoreboard #(
     end
 
     assign sb_landed_ahead = landed_ahead;
+
+    // the frontier steps only on ss edges, so ss may park on a full ring only once the frontier has reached the
+    // head; registered to keep the compare off the enable path, which delays a park by one cycle
+    always_ff @(posedge clk) begin
+        if (!rst_n || ring_clear)
+            sb_settled <= 1'b1;
+        else
+            sb_settled <= landed_ahead == allocated;
+    end
 
     // the one-hot frontier follows the binary one from the first reset on
     logic frontier_set = 1'b0;
