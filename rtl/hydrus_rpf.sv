@@ -344,6 +344,7 @@ module hydrus_rpf #(
 
     hydrus_sched u_sched (
         .clk                (clk_core_ss),
+        .clk_core_g         (clk_core_g),
         .rst_n              (rst_core_n_s),
         .en_wt              (en_wt),
         .en_ss              (en_ss),

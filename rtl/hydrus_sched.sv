@@ -1,5 +1,6 @@
 module hydrus_sched (
     input  logic        clk,
+    input  logic        clk_core_g,
     input  logic        rst_n,
     input  logic        en_wt,
     input  logic        en_ss,
@@ -155,8 +156,25 @@ module hydrus_sched (
     end
 
     // read request priority
-    always_ff @(posedge clk) begin
-        buffered_pixels <= {1'b0, ro_buffered_pixels} + (vblank_core ? {1'b0, act_vblank_credit} : 17'd0);
+    // the sum runs on the ungated clock, so that it is current when ss reopens after a park. The credit is held
+    // for six edges after the blanking falls, because a frontier step takes six registers to reach
+    // ro_buffered_pixels and the credit must not drop ahead of the tiles that landed before the fall
+    logic [4:0] vblank_history;
+    logic       credit_held;
+
+    always_ff @(posedge clk_core_g) begin
+        if (!rst_n) begin
+            vblank_history <= 5'd0;
+            credit_held <= 1'b0;
+        end
+        else begin
+            vblank_history <= {vblank_history[3:0], vblank_core};
+            credit_held <= vblank_core | (|vblank_history);
+        end
+    end
+
+    always_ff @(posedge clk_core_g) begin
+        buffered_pixels <= {1'b0, ro_buffered_pixels} + (credit_held ? {1'b0, act_vblank_credit} : 17'd0);
         urgent <= buffered_pixels < {1'b0, act_deadline};
     end
 
