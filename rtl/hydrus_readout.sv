@@ -180,19 +180,26 @@ module hydrus_readout #(
     // the banks compute their own stall from the same registers; this copy saves a round trip across the banks
     // before the issue decision, and runs on the ungated clock so that it is current whenever ro opens
     logic [15:0] bank_writes;
+    logic [15:0] writes_next;
+
+    always_comb begin
+        for (int bank = 0; bank < 16; bank++)
+            writes_next[bank] = land_valid && {land_slot[0], land_beat} == 3'(bank >> 1);
+    end
 
     always_ff @(posedge clk_core_g) begin
-        for (int bank = 0; bank < 16; bank++) begin
-            if (!rst_n)
-                bank_writes[bank] <= 1'b0;
-            else
-                bank_writes[bank] <= land_valid && {land_slot[0], land_beat} == 3'(bank >> 1);
-        end
+        if (!rst_n)
+            bank_writes <= 16'd0;
+        else
+            bank_writes <= writes_next;
     end
 
     // issue decision
     logic       read_valid;
+    logic       read_part;
+    logic       read_last;
     logic       read_fire;
+    logic [15:0] read_left;
     access_t    read_access;
     logic       capture;
     access_t    capture_access;
@@ -226,7 +233,11 @@ module hydrus_readout #(
 
     // a read is issued only if its capture cannot overwrite pairs still to be emitted,
     // and emission never stalls because FIFO room is reserved at issue
-    assign read_fire = read_valid && !(|(read_banks & bank_writes));
+    // an access is read in parts. Each cycle it takes the banks that no beat writes in that cycle and leaves the
+    // rest for later, so a landing beat holds only its own two banks. The check against bank_writes matters only
+    // in the first cycle after ro reopens
+    assign read_part = read_valid && !(|(read_banks & bank_writes));
+    assign read_fire = read_part && read_last;
     assign block_free = read_valid ? read_fire && read_access.pairs <= 4'd1
                       : capture ? capture_access.pairs <= 4'd2
                       : emit_left <= 4'd3;
@@ -360,21 +371,38 @@ module hydrus_readout #(
             next_tile_banks = 16'd0;
     end
 
+    logic [15:0] access_banks;
+    logic [15:0] left_after;
+
+    assign access_banks = tile_banks | next_tile_banks;
+    assign left_after = read_part ? read_left & ~read_banks : read_left;
+
     always_ff @(posedge clk) begin
         if (!rst_n || ring_clear || frame_start) begin
             read_valid <= 1'b0;
             read_release <= 1'b0;
+            read_left <= 16'd0;
             read_banks <= 16'd0;
+            read_last <= 1'b0;
         end
         else if (decide) begin
             read_valid <= 1'b1;
             read_release <= band_end;
-            read_banks <= tile_banks | next_tile_banks;
+            read_left <= access_banks;
+            read_banks <= access_banks & ~writes_next;
+            read_last <= !(|(access_banks & writes_next));
         end
         else if (read_fire) begin
             read_valid <= 1'b0;
             read_release <= 1'b0;
+            read_left <= 16'd0;
             read_banks <= 16'd0;
+            read_last <= 1'b0;
+        end
+        else if (read_valid) begin
+            read_left <= left_after;
+            read_banks <= left_after & ~writes_next;
+            read_last <= !(|(left_after & writes_next));
         end
     end
 
@@ -421,28 +449,34 @@ module hydrus_readout #(
     logic         emit_eof;
     logic [2:0]   emit_index;
 
+    logic [15:0] capture_banks;
+
     always_ff @(posedge clk) begin
-        if (!rst_n || ring_clear || frame_start)
+        if (!rst_n || ring_clear || frame_start) begin
             capture <= 1'b0;
-        else
+            capture_banks <= 16'd0;
+        end
+        else begin
             capture <= read_fire;
+            capture_banks <= read_part ? read_banks : 16'd0;
+        end
     end
 
     always_ff @(posedge clk) begin
-        if (read_fire)
+        if (read_part)
             capture_access <= read_access;
     end
 
+    // each part of an access is taken as it is read
     always_ff @(posedge clk) begin
-        if (capture) begin
-            for (int t = 0; t < TILES; t++) begin
-                for (int row = 0; row < ROWS; row++) begin
-                    logic [1:0] beat;
-                    logic [3:0] bank;
-                    beat = ROWS == 4 ? 2'(row) : {capture_access.group, 1'(row)};
-                    bank = {capture_access.parity ^ 1'(t), beat, 1'b0};
+        for (int t = 0; t < TILES; t++) begin
+            for (int row = 0; row < ROWS; row++) begin
+                logic [1:0] beat;
+                logic [3:0] bank;
+                beat = ROWS == 4 ? 2'(row) : {capture_access.group, 1'(row)};
+                bank = {capture_access.parity ^ 1'(t), beat, 1'b0};
+                if (capture_banks[bank])
                     block[t][row] <= {read_data[64 * int'(bank) + 64 +: 64], read_data[64 * int'(bank) +: 64]};
-                end
             end
         end
     end
