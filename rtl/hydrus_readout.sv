@@ -8,6 +8,7 @@ module hydrus_readout #(
 
     input  logic          frame_start,
     input  logic          ring_clear,
+    input  logic          plane_changing,
     input  logic [1:0]    act_format,
     input  logic [1:0]    act_rotation,
     input  logic          act_mirror,
@@ -249,8 +250,13 @@ module hydrus_readout #(
     assign next_tile_select_n = ~slot_next_select;
     assign coord_done = coord_valid && coord_result_slot == scan_slot;
 
+    // the readout stops as soon as the frame controller leaves RUNNING, so a stopped frame writes no more pairs
+    logic halt;
+
+    assign halt = !rst_n || plane_changing;
+
     always_ff @(posedge clk) begin
-        if (!rst_n || ring_clear) begin
+        if (!rst_n || plane_changing && !frame_start) begin
             active <= 1'b0;
             pending <= 1'b0;
         end
@@ -361,7 +367,7 @@ module hydrus_readout #(
     end
 
     always_ff @(posedge clk) begin
-        if (!rst_n || ring_clear || frame_start) begin
+        if (halt) begin
             read_valid <= 1'b0;
             read_release <= 1'b0;
             read_banks <= 16'd0;
@@ -422,7 +428,7 @@ module hydrus_readout #(
     logic [2:0]   emit_index;
 
     always_ff @(posedge clk) begin
-        if (!rst_n || ring_clear || frame_start)
+        if (halt)
             capture <= 1'b0;
         else
             capture <= read_fire;
@@ -448,7 +454,7 @@ module hydrus_readout #(
     end
 
     always_ff @(posedge clk) begin
-        if (!rst_n || ring_clear || frame_start)
+        if (halt)
             emit_left <= 4'd0;
         else if (capture)
             emit_left <= capture_access.pairs;
@@ -538,7 +544,7 @@ module hydrus_readout #(
     // entries carry the parity taken at frame start, so pairs that a drain still writes
     // after the next vblank rise are dropped by the pixel side
     always_ff @(posedge clk) begin
-        if (!rst_n || ring_clear || frame_start)
+        if (halt)
             pair_valid <= 1'b0;
         else
             pair_valid <= emit_left != 4'd0;
@@ -575,7 +581,7 @@ module hydrus_readout #(
     assign committed_two = committed + pairs_two;
 
     always_ff @(posedge clk) begin
-        if (!rst_n || ring_clear || frame_start) begin
+        if (halt) begin
             reserved <= 6'd0;
             room_one <= 1'b0;
             room_two <= 1'b0;
@@ -705,7 +711,7 @@ module hydrus_readout #(
     assign wait_hit = wait_valid && count_slot == slot && land_valid && land_slot == slot && land_beat == need;
 
     always_ff @(posedge clk) begin
-        if (!rst_n || ring_clear || frame_start)
+        if (halt)
             hit_history <= 2'd0;
         else
             hit_history <= {hit_history[0], wait_hit};
@@ -721,7 +727,7 @@ module hydrus_readout #(
             armed <= 1'b1;
     end
 
-    assert property (@(posedge clk) disable iff (!armed || !rst_n || ring_clear || frame_start)
+    assert property (@(posedge clk) disable iff (!armed || halt)
         !(hit_history[1] && !(read_valid && read_slot == slot_history[1] && read_need == need_history[1])));
 
     // the one-hot groups follow the slots from the first frame start on

@@ -523,6 +523,7 @@ module hydrus_rpf #(
         .rst_n              (rst_core_n_s),
         .frame_start        (frame_start),
         .ring_clear         (ring_clear),
+        .plane_changing     (plane_changing),
         .act_format         (act_format),
         .act_rotation       (act_rotation),
         .act_mirror         (act_mirror),
