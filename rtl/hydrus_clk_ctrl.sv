@@ -32,8 +32,8 @@ module hydrus_clk_ctrl (
     output logic rst_core_n_s,
     output logic rst_cfg_n_s,
     output logic rst_pix_n_s,
-    output logic rst_pix_in_core_n_s,
-    output logic rst_core_in_pix_n_s,
+    output logic fifo_core_run,
+    output logic fifo_pix_run,
 
     output logic vblank_core,
     output logic vblank_rise_core,
@@ -84,19 +84,54 @@ module hydrus_clk_ctrl (
         .q     (rst_pix_n_s)
     );
 
+    // reset requests across the egress FIFO
+    // a reset raises a request that is held until the other side's copy of it comes back, and each side stays
+    // flushed until that copy has dropped again, so a reset of any length in its own domain flushes both sides
+    logic core_request;
+    logic core_request_pix;
+    logic core_request_back;
+    logic pix_request;
+    logic pix_request_core;
+    logic pix_request_back;
+
+    always_ff @(posedge clk_core_g) begin
+        core_request <= !rst_core_n_s | (core_request & !core_request_back);
+    end
+
+    always_ff @(posedge clk_pix_g) begin
+        pix_request <= !rst_pix_n_s | (pix_request & !pix_request_back);
+    end
+
     hydrus_sync u_rst_pix_in_core_sync (
         .clk   (clk_core_g),
         .rst_n (1'b1),
-        .d     (rst_pix_n_s),
-        .q     (rst_pix_in_core_n_s)
+        .d     (pix_request),
+        .q     (pix_request_core)
+    );
+
+    hydrus_sync u_rst_pix_back_sync (
+        .clk   (clk_pix_g),
+        .rst_n (1'b1),
+        .d     (pix_request_core),
+        .q     (pix_request_back)
     );
 
     hydrus_sync u_rst_core_in_pix_sync (
         .clk   (clk_pix_g),
         .rst_n (1'b1),
-        .d     (rst_core_n_s),
-        .q     (rst_core_in_pix_n_s)
+        .d     (core_request),
+        .q     (core_request_pix)
     );
+
+    hydrus_sync u_rst_core_back_sync (
+        .clk   (clk_core_g),
+        .rst_n (1'b1),
+        .d     (core_request_pix),
+        .q     (core_request_back)
+    );
+
+    assign fifo_core_run = !(core_request | core_request_back | pix_request_core);
+    assign fifo_pix_run = rst_pix_n_s & !(pix_request | pix_request_back | core_request_pix);
 
     // divider
     logic       divide;
@@ -163,8 +198,8 @@ module hydrus_clk_ctrl (
             enable_core <= cfg_enable;
     end
 
-    assign stop_request = !enable_core | !rst_pix_in_core_n_s;
-    assign start_event = vblank_rise_core & enable_core & rst_pix_in_core_n_s;
+    assign stop_request = !enable_core | pix_request_core;
+    assign start_event = vblank_rise_core & enable_core & !pix_request_core;
 
     always_ff @(posedge clk_core_g) begin
         if (!rst_core_n_s)
@@ -217,7 +252,7 @@ module hydrus_clk_ctrl (
             en_ss <= (plane_active & (plane_control | free_seen | !fetch_parked)) | capture_seen;
             en_rp <= plane_active;
             en_rb <= plane_active;
-            en_ro <= !rst_pix_in_core_n_s | (plane_active & (plane_control | free_seen | !readout_parked));
+            en_ro <= pix_request_core | (plane_active & (plane_control | free_seen | !readout_parked));
         end
     end
 

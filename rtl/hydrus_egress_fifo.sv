@@ -1,8 +1,7 @@
 module hydrus_egress_fifo (
     input  logic        clk_core_ro,
     input  logic        clk_core_g,
-    input  logic        rst_core_n_s,
-    input  logic        rst_pix_in_core_n_s,
+    input  logic        core_run,
     input  logic        vblank_rise_core,
 
     input  logic        write_valid,
@@ -16,7 +15,7 @@ module hydrus_egress_fifo (
 
     input  logic        clk_pix_g,
     input  logic        rst_pix_n_s,
-    input  logic        rst_core_in_pix_n_s,
+    input  logic        pix_run,
     input  logic        pix_vblank,
     input  logic        pix_ready,
     output logic        pix_valid,
@@ -24,13 +23,6 @@ module hydrus_egress_fifo (
     output logic        pix_eol,
     output logic [79:0] pix_data
 );
-
-    logic core_run;
-    logic pix_run;
-
-    // either reset flushes both sides
-    assign core_run = rst_core_n_s && rst_pix_in_core_n_s;
-    assign pix_run = rst_pix_n_s && rst_core_in_pix_n_s;
 
     // write side
     logic       write_fire;
@@ -121,8 +113,8 @@ module hydrus_egress_fifo (
     );
 
     // write pointer seen by the pixel side
-    // three stages against the two of the cross reset, so a core reset holds this side
-    // before it can see the cleared pointer
+    // the core's reset request is set an edge before the write pointer clears and crosses in two stages against
+    // these three, so this side is flushed before it can see the cleared pointer
     logic [5:0] write_gray_pix;
 
     for (genvar bit_index = 0; bit_index < 6; bit_index++) begin : g_write_sync

@@ -86,8 +86,8 @@ module hydrus_rpf #(
     logic rst_core_n_s;
     logic rst_cfg_n_s;
     logic rst_pix_n_s;
-    logic rst_pix_in_core_n_s;
-    logic rst_core_in_pix_n_s;
+    logic fifo_core_run;
+    logic fifo_pix_run;
     logic vblank_core;
     logic vblank_rise_core;
     logic enable_core;
@@ -208,8 +208,8 @@ module hydrus_rpf #(
         .rst_core_n_s        (rst_core_n_s),
         .rst_cfg_n_s         (rst_cfg_n_s),
         .rst_pix_n_s         (rst_pix_n_s),
-        .rst_pix_in_core_n_s (rst_pix_in_core_n_s),
-        .rst_core_in_pix_n_s (rst_core_in_pix_n_s),
+        .fifo_core_run       (fifo_core_run),
+        .fifo_pix_run        (fifo_pix_run),
         .vblank_core         (vblank_core),
         .vblank_rise_core    (vblank_rise_core),
         .enable_core         (enable_core),
@@ -572,8 +572,7 @@ module hydrus_rpf #(
     hydrus_egress_fifo u_egress_fifo (
         .clk_core_ro         (clk_core_ro),
         .clk_core_g          (clk_core_g),
-        .rst_core_n_s        (rst_core_n_s),
-        .rst_pix_in_core_n_s (rst_pix_in_core_n_s),
+        .core_run            (fifo_core_run),
         .vblank_rise_core    (vblank_rise_core),
         .write_valid         (pair_valid),
         .write_pixels        (pair_pixels),
@@ -585,7 +584,7 @@ module hydrus_rpf #(
         .frame_parity_core   (frame_parity_core),
         .clk_pix_g           (clk_pix_g),
         .rst_pix_n_s         (rst_pix_n_s),
-        .rst_core_in_pix_n_s (rst_core_in_pix_n_s),
+        .pix_run             (fifo_pix_run),
         .pix_vblank          (pix_vblank),
         .pix_ready           (pix_ready),
         .pix_valid           (pix_valid),

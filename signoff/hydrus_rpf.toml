@@ -85,10 +85,10 @@ modes = ["func"]
 reason = "each reset is asserted asynchronously at its pin and synchronized in its own domain on assertion and release"
 
 [[crossing]]
-scheme = "reset"
-from = ["u_clk_ctrl.u_rst_core_sync.q", "u_clk_ctrl.u_rst_pix_sync.q"]
-modes = ["func"]
-reason = "a reset of either side of the egress FIFO reaches the other side through a reset synchronizer, so both sides flush"
+scheme = "synchroniser"
+from = ["u_clk_ctrl.core_request", "u_clk_ctrl.pix_request", "u_clk_ctrl.u_rst_core_in_pix_sync.stage", "u_clk_ctrl.u_rst_pix_in_core_sync.stage"]
+reason = "a reset of either side of the egress FIFO sets a request that is held until its copy returns through the other domain's two-stage synchronizer, and each side stays flushed until the returned copy drops, so both sides flush whatever the reset's length and the clock ratio"
+
 
 # committed views equal the ones that make views builds from the final database
 
