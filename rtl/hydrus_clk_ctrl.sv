@@ -18,6 +18,7 @@ module hydrus_clk_ctrl (
     input  logic rp_pt_pending,
     input  logic fifo_full_core,
     input  logic capture_wake,
+    input  logic frame_rise,
 
     output logic clk_core_g,
     output logic clk_core_wt,
@@ -34,9 +35,10 @@ module hydrus_clk_ctrl (
     output logic rst_pix_n_s,
     output logic fifo_core_run,
     output logic fifo_pix_run,
+    output logic frame_count_run,
+    output logic frame_count_clear,
 
     output logic vblank_core,
-    output logic vblank_rise_core,
     output logic enable_core,
     output logic start_pending,
     output logic stop_request,
@@ -133,6 +135,11 @@ module hydrus_clk_ctrl (
     assign fifo_core_run = !(core_request | core_request_back | pix_request_core);
     assign fifo_pix_run = rst_pix_n_s & !(pix_request | pix_request_back | core_request_pix);
 
+    // the pixel side counts frames outside its own reset, and clears the count only while the core is known to
+    // hold its side flushed
+    assign frame_count_run = rst_pix_n_s & !pix_request;
+    assign frame_count_clear = pix_request & pix_request_back;
+
     // divider
     logic       divide;
     logic       clk_cfg_div;
@@ -168,25 +175,13 @@ module hydrus_clk_ctrl (
     // that the two agree from any power-up state; a register of its own would start apart from the divider
     assign cfg_phase = divider_hold_n[1] & !divide;
 
-    // vertical blanking
-    logic vblank_last;
-
+    // vertical blanking, for the blanking credit and the readout's parking
     hydrus_sync u_vblank_sync (
         .clk   (clk_core_g),
         .rst_n (rst_core_n_s),
         .d     (pix_vblank),
         .q     (vblank_core)
     );
-
-    // a blanking interval already under way at reset release is not a frame start
-    always_ff @(posedge clk_core_g) begin
-        if (!rst_core_n_s)
-            vblank_last <= 1'b1;
-        else
-            vblank_last <= vblank_core;
-    end
-
-    assign vblank_rise_core = vblank_core & !vblank_last;
 
     // frame start and stop requests
     logic start_event;
@@ -199,7 +194,7 @@ module hydrus_clk_ctrl (
     end
 
     assign stop_request = !enable_core | pix_request_core;
-    assign start_event = vblank_rise_core & enable_core & !pix_request_core;
+    assign start_event = frame_rise & enable_core & !pix_request_core;
 
     always_ff @(posedge clk_core_g) begin
         if (!rst_core_n_s)

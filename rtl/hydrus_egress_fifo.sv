@@ -2,20 +2,22 @@ module hydrus_egress_fifo (
     input  logic        clk_core_ro,
     input  logic        clk_core_g,
     input  logic        core_run,
-    input  logic        vblank_rise_core,
 
     input  logic        write_valid,
     input  logic [79:0] write_pixels,
     input  logic        write_sof,
     input  logic        write_eol,
-    input  logic        write_parity,
+    input  logic [4:0]  write_tag,
     output logic        fifo_full_core,
     output logic [5:0]  fifo_pairs_core,
-    output logic        frame_parity_core,
+    output logic        frame_rise_core,
+    output logic [4:0]  frame_tag_core,
 
     input  logic        clk_pix_g,
     input  logic        rst_pix_n_s,
     input  logic        pix_run,
+    input  logic        frame_count_run,
+    input  logic        frame_count_clear,
     input  logic        pix_vblank,
     input  logic        pix_ready,
     output logic        pix_valid,
@@ -33,7 +35,7 @@ module hydrus_egress_fifo (
 
     assign write_fire = write_valid && core_run;
     assign write_pointer_next = write_pointer + 6'd1;
-    assign write_entry = {9'd0, write_parity, write_eol, write_sof, write_pixels};
+    assign write_entry = {5'd0, write_tag, write_eol, write_sof, write_pixels};
 
     always_ff @(posedge clk_core_ro) begin
         if (!core_run) begin
@@ -72,17 +74,28 @@ module hydrus_egress_fifo (
     assign fifo_pairs_core = write_pointer - read_pointer_core;
     assign fifo_full_core = fifo_pairs_core[5];
 
-    // core frame parity
-    logic parity_core;
+    // frame count seen by the core
+    // a change of the count is a frame start, except in the two cycles after a flush, when the synchronizer can
+    // still show a count that the pixel side cleared at its own reset
+    logic [4:0] frame_gray;
+    logic [4:0] frame_gray_core;
+    logic [1:0] settle;
 
-    always_ff @(posedge clk_core_g) begin
-        if (!core_run)
-            parity_core <= 1'b0;
-        else if (vblank_rise_core)
-            parity_core <= !parity_core;
+    for (genvar bit_index = 0; bit_index < 5; bit_index++) begin : g_frame_sync
+        hydrus_sync #(.STAGES(2)) u_sync (
+            .clk   (clk_core_g),
+            .rst_n (1'b1),
+            .d     (frame_gray[bit_index]),
+            .q     (frame_gray_core[bit_index])
+        );
     end
 
-    assign frame_parity_core = parity_core ^ vblank_rise_core;
+    always_ff @(posedge clk_core_g) begin
+        settle <= {settle[0], !core_run};
+        frame_tag_core <= frame_gray_core;
+    end
+
+    assign frame_rise_core = core_run && settle == 2'b00 && frame_gray_core != frame_tag_core;
 
     // storage, pixels and flags split over two macros
     logic        read_issue;
@@ -126,31 +139,6 @@ module hydrus_egress_fifo (
         );
     end
 
-    // pixel frame parity
-    logic vblank_last;
-    logic vblank_rise;
-    logic parity_pix;
-    logic armed;
-
-    assign vblank_rise = pix_vblank && !vblank_last;
-
-    // after a flush every entry is dropped until the next vblank rise, so pairs of a
-    // frame cut short by a pixel reset never leave
-    always_ff @(posedge clk_pix_g) begin
-        if (!pix_run) begin
-            vblank_last <= 1'b1;
-            parity_pix <= 1'b0;
-            armed <= 1'b0;
-        end
-        else begin
-            vblank_last <= pix_vblank;
-            if (vblank_rise) begin
-                parity_pix <= !parity_pix;
-                armed <= 1'b1;
-            end
-        end
-    end
-
     // read side
     logic        read_pending;
     logic        skid_valid;
@@ -161,10 +149,15 @@ module hydrus_egress_fifo (
     logic        out_free;
     logic        accept;
     logic [1:0]  held;
+    logic        vblank_last;
+    logic        vblank_rise;
+    logic        rise_seen;
+    logic [4:0]  frame_number;
+    logic [4:0]  frame_number_next;
 
     assign take = out_valid && pix_ready;
     assign out_free = !out_valid || take;
-    assign accept = read_pending && armed && !vblank_rise && read_entry[82] == parity_pix;
+    assign accept = read_pending && !vblank_rise && !rise_seen && read_entry[86:82] == frame_gray;
     assign held = {1'b0, out_valid} + {1'b0, skid_valid} + {1'b0, read_pending} - {1'b0, take};
     assign read_issue = pix_run && write_gray_pix != read_gray && held <= 2'd1;
 
@@ -202,6 +195,32 @@ module hydrus_egress_fifo (
             out_entry <= skid_valid ? skid_entry : read_entry[81:0];
         if (accept && (skid_valid || !out_free))
             skid_entry <= read_entry[81:0];
+    end
+
+    // frame count
+    assign vblank_rise = pix_vblank && !vblank_last && frame_count_run;
+    assign frame_number_next = frame_number + 5'd1;
+
+    always_ff @(posedge clk_pix_g) begin
+        if (!rst_pix_n_s)
+            vblank_last <= 1'b1;
+        else
+            vblank_last <= pix_vblank;
+    end
+
+    always_ff @(posedge clk_pix_g) begin
+        if (frame_count_clear) begin
+            rise_seen <= 1'b0;
+            frame_number <= 5'd0;
+            frame_gray <= 5'd0;
+        end
+        else begin
+            rise_seen <= vblank_rise;
+            if (rise_seen) begin
+                frame_number <= frame_number_next;
+                frame_gray <= frame_number_next ^ (frame_number_next >> 1);
+            end
+        end
     end
 
     assign pix_valid = out_valid;

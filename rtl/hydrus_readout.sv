@@ -42,12 +42,12 @@ module hydrus_readout #(
     input  logic [1023:0] read_data,
 
     input  logic [5:0]    fifo_pairs_core,
-    input  logic          frame_parity_core,
+    input  logic [4:0]    frame_tag_core,
     output logic          pair_valid,
     output logic [79:0]   pair_pixels,
     output logic          pair_sof,
     output logic          pair_eol,
-    output logic          pair_parity,
+    output logic [4:0]    pair_tag,
 
     output logic [15:0]   ro_buffered_pixels,
     output logic          ev_frame_done,
@@ -118,7 +118,7 @@ module hydrus_readout #(
     logic       found;
     logic       last_band;
     logic       coord_done;
-    logic       frame_parity;
+    logic [4:0] frame_tag;
     logic       pair_eof;
 
     // rows needed by this line
@@ -277,7 +277,7 @@ module hydrus_readout #(
             scan_slot <= 9'd0;
             found <= 1'b0;
             last_band <= 1'b0;
-            frame_parity <= frame_parity_core;
+            frame_tag <= frame_tag_core;
         end
         else begin
             if (pair_valid && pair_eof)
@@ -541,8 +541,7 @@ module hydrus_readout #(
     end
 
     // pair register, written into the egress FIFO at the next edge
-    // entries carry the parity taken at frame start, so pairs that a drain still writes
-    // after the next vblank rise are dropped by the pixel side
+    // entries carry the frame count taken at frame start, and the pixel side drops those of other frames
     always_ff @(posedge clk) begin
         if (halt)
             pair_valid <= 1'b0;
@@ -555,7 +554,7 @@ module hydrus_readout #(
         pair_sof <= emit_sof && emit_index == 3'd0;
         pair_eol <= emit_eol && emit_left == 4'd1;
         pair_eof <= emit_eof && emit_left == 4'd1;
-        pair_parity <= frame_parity;
+        pair_tag <= frame_tag;
     end
 
     // FIFO room for the next cycle is registered, with every sum formed ahead of the

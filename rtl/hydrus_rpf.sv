@@ -88,8 +88,10 @@ module hydrus_rpf #(
     logic rst_pix_n_s;
     logic fifo_core_run;
     logic fifo_pix_run;
+    logic frame_count_run;
+    logic frame_count_clear;
+    logic frame_rise_core;
     logic vblank_core;
-    logic vblank_rise_core;
     logic enable_core;
     logic start_pending;
     logic stop_request;
@@ -196,6 +198,7 @@ module hydrus_rpf #(
         .rp_pt_pending       (rp_pt_pending),
         .fifo_full_core      (fifo_full_core),
         .capture_wake        (capture_wake),
+        .frame_rise          (frame_rise_core),
         .clk_core_g          (clk_core_g),
         .clk_core_wt         (clk_core_wt),
         .clk_core_ss         (clk_core_ss),
@@ -210,8 +213,9 @@ module hydrus_rpf #(
         .rst_pix_n_s         (rst_pix_n_s),
         .fifo_core_run       (fifo_core_run),
         .fifo_pix_run        (fifo_pix_run),
+        .frame_count_run     (frame_count_run),
+        .frame_count_clear   (frame_count_clear),
         .vblank_core         (vblank_core),
-        .vblank_rise_core    (vblank_rise_core),
         .enable_core         (enable_core),
         .start_pending       (start_pending),
         .stop_request        (stop_request),
@@ -424,12 +428,12 @@ module hydrus_rpf #(
     logic [7:0]    read_address_even;
     logic [7:0]    read_address_odd;
     logic [1023:0] read_data;
-    logic          frame_parity_core;
+    logic [4:0]    frame_tag_core;
     logic          pair_valid;
     logic [79:0]   pair_pixels;
     logic          pair_sof;
     logic          pair_eol;
-    logic          pair_parity;
+    logic [4:0]    pair_tag;
 
     hydrus_scoreboard #(
         .SIDES (TRANSPOSE_W / 4)
@@ -554,12 +558,12 @@ module hydrus_rpf #(
         .read_address_odd   (read_address_odd),
         .read_data          (read_data),
         .fifo_pairs_core    (fifo_pairs_core),
-        .frame_parity_core  (frame_parity_core),
+        .frame_tag_core     (frame_tag_core),
         .pair_valid         (pair_valid),
         .pair_pixels        (pair_pixels),
         .pair_sof           (pair_sof),
         .pair_eol           (pair_eol),
-        .pair_parity        (pair_parity),
+        .pair_tag           (pair_tag),
         .ro_buffered_pixels (ro_buffered_pixels),
         .ev_frame_done      (ev_frame_done),
         .ro_active          (ro_active),
@@ -573,18 +577,20 @@ module hydrus_rpf #(
         .clk_core_ro         (clk_core_ro),
         .clk_core_g          (clk_core_g),
         .core_run            (fifo_core_run),
-        .vblank_rise_core    (vblank_rise_core),
         .write_valid         (pair_valid),
         .write_pixels        (pair_pixels),
         .write_sof           (pair_sof),
         .write_eol           (pair_eol),
-        .write_parity        (pair_parity),
+        .write_tag           (pair_tag),
         .fifo_full_core      (fifo_full_core),
         .fifo_pairs_core     (fifo_pairs_core),
-        .frame_parity_core   (frame_parity_core),
+        .frame_rise_core     (frame_rise_core),
+        .frame_tag_core      (frame_tag_core),
         .clk_pix_g           (clk_pix_g),
         .rst_pix_n_s         (rst_pix_n_s),
         .pix_run             (fifo_pix_run),
+        .frame_count_run     (frame_count_run),
+        .frame_count_clear   (frame_count_clear),
         .pix_vblank          (pix_vblank),
         .pix_ready           (pix_ready),
         .pix_valid           (pix_valid),

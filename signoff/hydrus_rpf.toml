@@ -70,7 +70,12 @@ reason = "scan_out shows the last flop of a chain, which only the tester samples
 scheme = "synchroniser"
 from = ["pix_vblank"]
 to = ["u_clk_ctrl.u_vblank_sync.stage"]
-reason = "pix_vblank is timed on clk_pix at the pins and enters the core through a two-stage synchronizer"
+reason = "pix_vblank is timed on clk_pix at the pins and enters the core through a two-stage synchronizer, for the blanking credit and the readout's parking only"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_egress_fifo.frame_gray"]
+reason = "the pixel side's frame count crosses in Gray code through two stages, and the core starts a frame at each change it sees"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -88,7 +93,6 @@ reason = "each reset is asserted asynchronously at its pin and synchronized in i
 scheme = "synchroniser"
 from = ["u_clk_ctrl.core_request", "u_clk_ctrl.pix_request", "u_clk_ctrl.u_rst_core_in_pix_sync.stage", "u_clk_ctrl.u_rst_pix_in_core_sync.stage"]
 reason = "a reset of either side of the egress FIFO sets a request that is held until its copy returns through the other domain's two-stage synchronizer, and each side stays flushed until the returned copy drops, so both sides flush whatever the reset's length and the clock ratio"
-
 
 # committed views equal the ones that make views builds from the final database
 
