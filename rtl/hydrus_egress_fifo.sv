@@ -12,6 +12,7 @@ module hydrus_egress_fifo (
     output logic [5:0]  fifo_pairs_core,
     output logic        frame_rise_core,
     output logic [4:0]  frame_tag_core,
+    output logic        frame_left_core,
 
     input  logic        clk_pix_g,
     input  logic        rst_pix_n_s,
@@ -80,6 +81,7 @@ module hydrus_egress_fifo (
     logic [4:0] frame_gray;
     logic [4:0] frame_gray_core;
     logic [1:0] settle;
+    logic       frame_left;
 
     for (genvar bit_index = 0; bit_index < 5; bit_index++) begin : g_frame_sync
         hydrus_sync #(.STAGES(2)) u_sync (
@@ -89,6 +91,13 @@ module hydrus_egress_fifo (
             .q     (frame_gray_core[bit_index])
         );
     end
+
+    hydrus_sync #(.STAGES(2)) u_left_sync (
+        .clk   (clk_core_g),
+        .rst_n (1'b1),
+        .d     (frame_left),
+        .q     (frame_left_core)
+    );
 
     always_ff @(posedge clk_core_g) begin
         settle <= {settle[0], !core_run};
@@ -198,6 +207,8 @@ module hydrus_egress_fifo (
     end
 
     // frame count
+    // the count steps a cycle after the rise, so that the core sees the pairs left at the rise no later than the
+    // new count
     assign vblank_rise = pix_vblank && !vblank_last && frame_count_run;
     assign frame_number_next = frame_number + 5'd1;
 
@@ -211,11 +222,15 @@ module hydrus_egress_fifo (
     always_ff @(posedge clk_pix_g) begin
         if (frame_count_clear) begin
             rise_seen <= 1'b0;
+            frame_left <= 1'b0;
             frame_number <= 5'd0;
             frame_gray <= 5'd0;
         end
         else begin
             rise_seen <= vblank_rise;
+            if (vblank_rise)
+                frame_left <= pix_run
+                              && (out_valid && !take || skid_valid || read_pending || write_gray_pix != read_gray);
             if (rise_seen) begin
                 frame_number <= frame_number_next;
                 frame_gray <= frame_number_next ^ (frame_number_next >> 1);

@@ -91,6 +91,7 @@ module hydrus_rpf #(
     logic frame_count_run;
     logic frame_count_clear;
     logic frame_rise_core;
+    logic frame_left_core;
     logic vblank_core;
     logic enable_core;
     logic start_pending;
@@ -377,6 +378,7 @@ module hydrus_rpf #(
         .vblank_core        (vblank_core),
         .ro_active          (ro_active),
         .fifo_pairs_core    (fifo_pairs_core),
+        .frame_left_core    (frame_left_core),
         .act_qos_normal     (act_qos_normal),
         .act_qos_urgent     (act_qos_urgent),
         .act_deadline       (act_deadline),
@@ -586,6 +588,7 @@ module hydrus_rpf #(
         .fifo_pairs_core     (fifo_pairs_core),
         .frame_rise_core     (frame_rise_core),
         .frame_tag_core      (frame_tag_core),
+        .frame_left_core     (frame_left_core),
         .clk_pix_g           (clk_pix_g),
         .rst_pix_n_s         (rst_pix_n_s),
         .pix_run             (fifo_pix_run),

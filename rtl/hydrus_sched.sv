@@ -36,6 +36,7 @@ module hydrus_sched (
     input  logic        vblank_core,
     input  logic        ro_active,
     input  logic [5:0]  fifo_pairs_core,
+    input  logic        frame_left_core,
 
     input  logic [3:0]  act_qos_normal,
     input  logic [3:0]  act_qos_urgent,
@@ -94,7 +95,8 @@ module hydrus_sched (
     assign frame_copy = state == STARTING & !copied;
     assign frame_start = state == STARTING & copied;
     assign ring_clear = state == DRAINING & drained;
-    assign ev_underrun = running & start_pending & (ro_active | fifo_pairs_core != 6'd0);
+    // pairs still in the macros or held on the pixel side at the rise are unsent
+    assign ev_underrun = running & start_pending & (ro_active | fifo_pairs_core != 6'd0 | frame_left_core);
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin

@@ -79,6 +79,11 @@ reason = "the pixel side's frame count crosses in Gray code through two stages, 
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_egress_fifo.frame_left"]
+reason = "a level latched at each counted rise, a pixel clock before the count steps, so the core sees it no later than the new count"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_egress_fifo.read_gray", "u_egress_fifo.write_gray"]
 reason = "the egress FIFO pointers cross in Gray code, the write pointer through three stages and the read pointer through two"
 
