@@ -85,7 +85,9 @@ reason = "a level latched at each counted rise, a pixel clock before the count s
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_egress_fifo.read_gray", "u_egress_fifo.write_gray"]
-reason = "the egress FIFO pointers cross in Gray code, the write pointer through three stages and the read pointer through two"
+gated_by = ["u_clk_ctrl.core_request", "u_clk_ctrl.u_rst_core_back_sync.q", "u_clk_ctrl.u_rst_pix_in_core_sync.q",
+  "u_clk_ctrl.pix_request", "u_clk_ctrl.u_rst_pix_back_sync.q", "u_clk_ctrl.u_rst_core_in_pix_sync.q"]
+reason = "the egress FIFO pointers cross in Gray code, the write pointer through three stages and the read pointer through two, and each side clears its synchronizers while its half is flushed"
 
 [[crossing]]
 scheme = "reset"
@@ -96,7 +98,7 @@ reason = "each reset is asserted asynchronously at its pin and synchronized in i
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_clk_ctrl.core_request", "u_clk_ctrl.pix_request", "u_clk_ctrl.u_rst_core_in_pix_sync.stage", "u_clk_ctrl.u_rst_pix_in_core_sync.stage"]
+from = ["u_clk_ctrl.core_request", "u_clk_ctrl.pix_request", "u_clk_ctrl.u_rst_core_in_pix_sync.q", "u_clk_ctrl.u_rst_pix_in_core_sync.q"]
 reason = "a reset of either side of the egress FIFO sets a request that is held until its copy returns through the other domain's two-stage synchronizer, and each side stays flushed until the returned copy drops, so both sides flush whatever the reset's length and the clock ratio"
 
 # committed views equal the ones that make views builds from the final database
