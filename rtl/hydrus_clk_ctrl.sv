@@ -19,6 +19,7 @@ module hydrus_clk_ctrl (
     input  logic rp_pt_pending,
     input  logic fifo_full_core,
     input  logic capture_wake,
+    input  logic frame_rise,
 
     output logic clk_core_g,
     output logic clk_core_wt,
@@ -33,11 +34,12 @@ module hydrus_clk_ctrl (
     output logic rst_core_n_s,
     output logic rst_cfg_n_s,
     output logic rst_pix_n_s,
-    output logic rst_pix_in_core_n_s,
-    output logic rst_core_in_pix_n_s,
+    output logic fifo_core_run,
+    output logic fifo_pix_run,
+    output logic frame_count_run,
+    output logic frame_count_clear,
 
     output logic vblank_core,
-    output logic vblank_rise_core,
     output logic enable_core,
     output logic start_pending,
     output logic stop_request,
@@ -85,19 +87,59 @@ module hydrus_clk_ctrl (
         .q     (rst_pix_n_s)
     );
 
+    // reset requests across the egress FIFO
+    // a reset raises a request that is held until the other side's copy of it comes back, and each side stays
+    // flushed until that copy has dropped again, so a reset of any length in its own domain flushes both sides
+    logic core_request;
+    logic core_request_pix;
+    logic core_request_back;
+    logic pix_request;
+    logic pix_request_core;
+    logic pix_request_back;
+
+    always_ff @(posedge clk_core_g) begin
+        core_request <= !rst_core_n_s | (core_request & !core_request_back);
+    end
+
+    always_ff @(posedge clk_pix_g) begin
+        pix_request <= !rst_pix_n_s | (pix_request & !pix_request_back);
+    end
+
     hydrus_sync u_rst_pix_in_core_sync (
         .clk   (clk_core_g),
         .rst_n (1'b1),
-        .d     (rst_pix_n_s),
-        .q     (rst_pix_in_core_n_s)
+        .d     (pix_request),
+        .q     (pix_request_core)
+    );
+
+    hydrus_sync u_rst_pix_back_sync (
+        .clk   (clk_pix_g),
+        .rst_n (1'b1),
+        .d     (pix_request_core),
+        .q     (pix_request_back)
     );
 
     hydrus_sync u_rst_core_in_pix_sync (
         .clk   (clk_pix_g),
         .rst_n (1'b1),
-        .d     (rst_core_n_s),
-        .q     (rst_core_in_pix_n_s)
+        .d     (core_request),
+        .q     (core_request_pix)
     );
+
+    hydrus_sync u_rst_core_back_sync (
+        .clk   (clk_core_g),
+        .rst_n (1'b1),
+        .d     (core_request_pix),
+        .q     (core_request_back)
+    );
+
+    assign fifo_core_run = !(core_request | core_request_back | pix_request_core);
+    assign fifo_pix_run = rst_pix_n_s & !(pix_request | pix_request_back | core_request_pix);
+
+    // the pixel side counts frames outside its own reset, and clears the count only while the core is known to
+    // hold its side flushed
+    assign frame_count_run = rst_pix_n_s & !pix_request;
+    assign frame_count_clear = pix_request & pix_request_back;
 
     // divider
     logic       divide;
@@ -134,25 +176,13 @@ module hydrus_clk_ctrl (
     // that the two agree from any power-up state; a register of its own would start apart from the divider
     assign cfg_phase = divider_hold_n[1] & !divide;
 
-    // vertical blanking
-    logic vblank_last;
-
+    // vertical blanking, for the blanking credit and the readout's parking
     hydrus_sync u_vblank_sync (
         .clk   (clk_core_g),
         .rst_n (rst_core_n_s),
         .d     (pix_vblank),
         .q     (vblank_core)
     );
-
-    // a blanking interval already under way at reset release is not a frame start
-    always_ff @(posedge clk_core_g) begin
-        if (!rst_core_n_s)
-            vblank_last <= 1'b1;
-        else
-            vblank_last <= vblank_core;
-    end
-
-    assign vblank_rise_core = vblank_core & !vblank_last;
 
     // frame start and stop requests
     logic start_event;
@@ -164,8 +194,8 @@ module hydrus_clk_ctrl (
             enable_core <= cfg_enable;
     end
 
-    assign stop_request = !enable_core | !rst_pix_in_core_n_s;
-    assign start_event = vblank_rise_core & enable_core & rst_pix_in_core_n_s;
+    assign stop_request = !enable_core | pix_request_core;
+    assign start_event = frame_rise & enable_core & !pix_request_core;
 
     always_ff @(posedge clk_core_g) begin
         if (!rst_core_n_s)
@@ -218,7 +248,7 @@ module hydrus_clk_ctrl (
             en_ss <= (plane_active & (plane_control | free_seen | !fetch_parked)) | capture_seen;
             en_rp <= plane_active;
             en_rb <= plane_active;
-            en_ro <= !rst_pix_in_core_n_s | (plane_active & (plane_control | free_seen | !readout_parked));
+            en_ro <= pix_request_core | (plane_active & (plane_control | free_seen | !readout_parked));
         end
     end
 

@@ -8,6 +8,7 @@ module hydrus_readout #(
 
     input  logic          frame_start,
     input  logic          ring_clear,
+    input  logic          plane_changing,
     input  logic [1:0]    act_format,
     input  logic [1:0]    act_rotation,
     input  logic          act_mirror,
@@ -41,12 +42,12 @@ module hydrus_readout #(
     input  logic [1023:0] read_data,
 
     input  logic [5:0]    fifo_pairs_core,
-    input  logic          frame_parity_core,
+    input  logic [4:0]    frame_tag_core,
     output logic          pair_valid,
     output logic [79:0]   pair_pixels,
     output logic          pair_sof,
     output logic          pair_eol,
-    output logic          pair_parity,
+    output logic [4:0]    pair_tag,
 
     output logic [15:0]   ro_buffered_pixels,
     output logic          ev_frame_done,
@@ -117,7 +118,7 @@ module hydrus_readout #(
     logic       found;
     logic       last_band;
     logic       coord_done;
-    logic       frame_parity;
+    logic [4:0] frame_tag;
     logic       pair_eof;
 
     // rows needed by this line
@@ -260,8 +261,13 @@ module hydrus_readout #(
     assign next_tile_select_n = ~slot_next_select;
     assign coord_done = coord_valid && coord_result_slot == scan_slot;
 
+    // the readout stops as soon as the frame controller leaves RUNNING, so a stopped frame writes no more pairs
+    logic halt;
+
+    assign halt = !rst_n || plane_changing;
+
     always_ff @(posedge clk) begin
-        if (!rst_n || ring_clear) begin
+        if (!rst_n || plane_changing && !frame_start) begin
             active <= 1'b0;
             pending <= 1'b0;
         end
@@ -282,7 +288,7 @@ module hydrus_readout #(
             scan_slot <= 9'd0;
             found <= 1'b0;
             last_band <= 1'b0;
-            frame_parity <= frame_parity_core;
+            frame_tag <= frame_tag_core;
         end
         else begin
             if (pair_valid && pair_eof)
@@ -378,7 +384,7 @@ module hydrus_readout #(
     assign left_after = read_part ? read_left & ~read_banks : read_left;
 
     always_ff @(posedge clk) begin
-        if (!rst_n || ring_clear || frame_start) begin
+        if (halt) begin
             read_valid <= 1'b0;
             read_release <= 1'b0;
             read_left <= 16'd0;
@@ -452,7 +458,7 @@ module hydrus_readout #(
     logic [15:0] capture_banks;
 
     always_ff @(posedge clk) begin
-        if (!rst_n || ring_clear || frame_start) begin
+        if (halt) begin
             capture <= 1'b0;
             capture_banks <= 16'd0;
         end
@@ -482,7 +488,7 @@ module hydrus_readout #(
     end
 
     always_ff @(posedge clk) begin
-        if (!rst_n || ring_clear || frame_start)
+        if (halt)
             emit_left <= 4'd0;
         else if (capture)
             emit_left <= capture_access.pairs;
@@ -569,10 +575,9 @@ module hydrus_readout #(
     end
 
     // pair register, written into the egress FIFO at the next edge
-    // entries carry the parity taken at frame start, so pairs that a drain still writes
-    // after the next vblank rise are dropped by the pixel side
+    // entries carry the frame count taken at frame start, and the pixel side drops those of other frames
     always_ff @(posedge clk) begin
-        if (!rst_n || ring_clear || frame_start)
+        if (halt)
             pair_valid <= 1'b0;
         else
             pair_valid <= emit_left != 4'd0;
@@ -583,7 +588,7 @@ module hydrus_readout #(
         pair_sof <= emit_sof && emit_index == 3'd0;
         pair_eol <= emit_eol && emit_left == 4'd1;
         pair_eof <= emit_eof && emit_left == 4'd1;
-        pair_parity <= frame_parity;
+        pair_tag <= frame_tag;
     end
 
     // FIFO room for the next cycle is registered, with every sum formed ahead of the
@@ -609,7 +614,7 @@ module hydrus_readout #(
     assign committed_two = committed + pairs_two;
 
     always_ff @(posedge clk) begin
-        if (!rst_n || ring_clear || frame_start) begin
+        if (halt) begin
             reserved <= 6'd0;
             room_one <= 1'b0;
             room_two <= 1'b0;
@@ -739,7 +744,7 @@ module hydrus_readout #(
     assign wait_hit = wait_valid && count_slot == slot && land_valid && land_slot == slot && land_beat == need;
 
     always_ff @(posedge clk) begin
-        if (!rst_n || ring_clear || frame_start)
+        if (halt)
             hit_history <= 2'd0;
         else
             hit_history <= {hit_history[0], wait_hit};
@@ -755,7 +760,7 @@ module hydrus_readout #(
             armed <= 1'b1;
     end
 
-    assert property (@(posedge clk) disable iff (!armed || !rst_n || ring_clear || frame_start)
+    assert property (@(posedge clk) disable iff (!armed || halt)
         !(hit_history[1] && !(read_valid && read_slot == slot_history[1] && read_need == need_history[1])));
 
     // the one-hot groups follow the slots from the first frame start on

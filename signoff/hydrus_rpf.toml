@@ -70,12 +70,24 @@ reason = "scan_out shows the last flop of a chain, which only the tester samples
 scheme = "synchroniser"
 from = ["pix_vblank"]
 to = ["u_clk_ctrl.u_vblank_sync.stage"]
-reason = "pix_vblank is timed on clk_pix at the pins and enters the core through a two-stage synchronizer"
+reason = "pix_vblank is timed on clk_pix at the pins and enters the core through a two-stage synchronizer, for the blanking credit and the readout's parking only"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_egress_fifo.frame_gray"]
+reason = "the pixel side's frame count crosses in Gray code through two stages, and the core starts a frame at each change it sees"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_egress_fifo.frame_left"]
+reason = "a level latched at each counted rise, a pixel clock before the count steps, so the core sees it no later than the new count"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_egress_fifo.read_gray", "u_egress_fifo.write_gray"]
-reason = "the egress FIFO pointers cross in Gray code, the write pointer through three stages and the read pointer through two"
+gated_by = ["u_clk_ctrl.core_request", "u_clk_ctrl.u_rst_core_back_sync.q", "u_clk_ctrl.u_rst_pix_in_core_sync.q",
+  "u_clk_ctrl.pix_request", "u_clk_ctrl.u_rst_pix_back_sync.q", "u_clk_ctrl.u_rst_core_in_pix_sync.q"]
+reason = "the egress FIFO pointers cross in Gray code, the write pointer through three stages and the read pointer through two, and each side clears its synchronizers while its half is flushed"
 
 [[crossing]]
 scheme = "reset"
@@ -87,10 +99,9 @@ reason = """each reset is asserted asynchronously at its pin and synchronized in
 the configuration reset is also synchronized on clk_core, which masks the AXI4-Lite outputs while clk_cfg is stopped"""
 
 [[crossing]]
-scheme = "reset"
-from = ["u_clk_ctrl.u_rst_core_sync.q", "u_clk_ctrl.u_rst_pix_sync.q"]
-modes = ["func"]
-reason = "a reset of either side of the egress FIFO reaches the other side through a reset synchronizer, so both sides flush"
+scheme = "synchroniser"
+from = ["u_clk_ctrl.core_request", "u_clk_ctrl.pix_request", "u_clk_ctrl.u_rst_core_in_pix_sync.q", "u_clk_ctrl.u_rst_pix_in_core_sync.q"]
+reason = "a reset of either side of the egress FIFO sets a request that is held until its copy returns through the other domain's two-stage synchronizer, and each side stays flushed until the returned copy drops, so both sides flush whatever the reset's length and the clock ratio"
 
 # committed views equal the ones that make views builds from the final database
 
