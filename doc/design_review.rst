@@ -34,7 +34,8 @@ DR6     serious   The readout region stayed open through the whole      The read
                                                                                                                               since a bench may not reach inside the design.
 DR7     serious   ARQOS counted every landed pixel, so it stayed        Buffered pixels are counted in output order up to     ``test=qos``, with the exact bound limited to
                   normal until underrun, and went urgent on every       the first tile that has not landed, plus the FIFO,    states with no tile landed whole.
-                  plane at frame start.                                 plus a blanking credit while ``pix_vblank`` is high.
+                  plane at frame start.                                 plus a blanking credit from the rise to six cycles
+                                                                        after the fall.
 DR8     serious   The five-cycle R-to-readout budget left out the       The distribution registers are the banks' write       ``test=latency`` (beat-to-pair time at the pins
                   banks' own registers, and a per-slot landed flag      inputs, and the per-slot beat count is the landed     on every slot), pipeline model.
                   made beat 0 wait for beat 3.                          state, per beat.
@@ -48,8 +49,8 @@ R1      serious   At 90 degrees on a 4096-pixel-wide surface the        The set 
                   walk's pages fell into one cache set, so              output line, so one band's pages never share a set.   degrees, every page-table entry read once per
                   translations were evicted before use.                                                                       frame).
 R2      serious   Pixels left in the egress FIFO by an underrun or a    Every frame start stops any unfinished frame, and     ``test=underrun``, also with a pair held at the
-                  stop were sent at the start of the next frame and     entries carry a frame parity, so the pixel side       port.
-                  shifted every later frame.                            discards those of earlier frames.
+                  stop were sent at the start of the next frame and     entries carry a frame count that only the pixel side  port, and with rises 7, 28 and 91 pixel cycles
+                  shifted every later frame.                            steps, so it discards those of earlier frames.        apart.
 R3      serious   Cached translations survived a change of page table,  Every frame start invalidates the whole cache after   ``test=commit`` (new entries at the same base
                   so a new frame read released memory.                  the drain. Software keeps the table unchanged while   between frames).
                                                                         a frame uses it.
@@ -97,14 +98,15 @@ DR13    serious   A core reset while the capture waits for its macro    A clear 
                   read or hand-off leaves IRQ_STATUS.read_error set     interface gives each reset's outcome, and the         a configuration reset at 8 offsets after a read
                   and valid clear for ever, and the bound on valid      testbench disarms the bound across a core reset.      error, with FAULT_TILE read across each release.
                   breaks in the core reset test.
-DR14    serious   The capture reads a macro while the readout's result  Each coordinate read is tagged with its requester,   ``test=capture``: the error beat stepped over 12
-                  for another slot is held until its next read. A       and each result register loads only on its own       consecutive core cycles on band-end tiles of
-                  result register loaded on every read gives the        requester's read.                                    both slot parities, frames checked pixel by
-                  readout the capture's end-of-band bits.                                                                    pixel.
-DR15    serious   Changing rtl/ in place makes ``make`` rebuild the     rtl/, tb/ and the flow stay at release 1.0. The 1.1   ``make signoff``: SIGNOFF PASS of both
-                  1.0 database and check it against 1.1's RTL and       change is a patch in eco/ applied to a copy, and the  configurations from one clean checkout (runs/release.rst).
-                  testbench, so equiv and the new tests fail on 1.0.    ECO has its own sign-off configuration with the same
-                                                                        limits, a frozen table and its own targets.
+DR14    serious   The capture reads a macro while the readout's result  Each coordinate read is tagged with its requester,    ``test=capture``: the error beat stepped over 12
+                  for another slot is held until its next read. A       and each result register loads only on its own        consecutive core cycles on band-end tiles of
+                  result register loaded on every read gives the        requester's read.                                     both slot parities, frames checked pixel by
+                  readout the capture's end-of-band bits.                                                                     pixel.
+DR15    serious   Changing rtl/ in place makes ``make`` rebuild the     Release 1.1 kept rtl/, tb/ and the flow at release    ``make signoff`` at 88b413e signed off both
+                  1.0 database and check it against 1.1's RTL and       1.0, with its change as a patch in eco/ applied to a  configurations from one clean checkout. Since
+                  testbench, so equiv and the new tests fail on 1.0.    copy and its own sign-off configuration. Release 1.2  release 1.2, one configuration from rtl/
+                                                                        holds the change in rtl/ and tb/ and is laid out      (runs/release.rst).
+                                                                        anew, and eco/ keeps the ECO, which runs at 88b413e.
 DR16    minor     About 33 new ss flops on the leaf nearest the         The new flops hang on the earliest leaves of their    The trunk report of the ECO's placement and of
                   coordinate macros add some 10 ps to that leaf,        tree, at most three to a leaf, and the trunk is       its final database at SS and FF (run 42:
                   against 8.1 ps of insertion and 5.2 ps of skew        reported at both corners right after the ECO's        ``clk_core`` insertion 341.9 ps and skew 74.8 ps

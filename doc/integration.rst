@@ -401,13 +401,6 @@ The following points are open as well.
 * In release 1.0 the scoreboard writes each tile's x and y into its
   coordinate macros, but no output depends on them, so a fault in those
   fields is not seen by any test. Release 1.1 reads them in FAULT_TILE.
-* ``m_axi_arqos`` can carry QOS.urgent for about 4 cycles just after
-  ``pix_vblank`` falls while the buffered pixels are well above DEADLINE.
-  The scheduler drops the blanking credit six cycles before the readout's
-  frontier count takes the last landed tile. A probe met it in 43 of
-  12,040 blanking falls at 90 and 270 degrees. It is not fixed in either
-  release, and a memory system that reacts to ARQOS sees a short false
-  raise of priority at those falls.
 * Only the shift mode of scan is constrained. There is no capture-mode
   SDC and no test pattern or fault coverage figure.
 * The block has been placed, extracted and signed off alone, in R0. Six

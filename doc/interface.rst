@@ -110,9 +110,10 @@ with RGB565 at 0 and 180 degrees it holds 32 under a stall from the
 frame's first pair.
 
 ``pix_vblank`` must stay high, and low, for at least two ``clk_core``
-periods, because the core samples it through a synchronizer. With
-``clk_core`` slower than ``clk_pix`` a pulse or gap of one pixel cycle
-could otherwise be missed by the core.
+periods and at least one ``clk_pix`` period. The pixel side counts its
+rises, and the core reads that count through a synchronizer, which must
+see it change by one step between two ``clk_core`` edges. The core also
+samples the level itself for the blanking credit.
 
 AXI4-Lite slave (clk_cfg) and interrupt
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -314,11 +315,13 @@ Frames
 ------
 
 A frame starts at each rising edge of ``pix_vblank`` while ``CTRL.enable``
-is set. At that edge, in this order:
+is set. The rise is the ``clk_pix`` edge at which ``pix_vblank`` is first
+sampled high, and the core acts on it about two ``clk_pix`` plus three
+``clk_core`` cycles later. From that rise, in this order:
 
 1. A frame still in progress is stopped and drained, as on a disable.
    If any of its pixels has not left the port, ``IRQ_STATUS.underrun`` is
-   set.
+   set. A pair taken at the ``clk_pix`` edge of the rise has left.
 2. Pixels of earlier frames still in the egress FIFO are discarded by the
    pixel side. They never appear at the port.
 3. Every translation cache entry is invalidated.
@@ -332,14 +335,12 @@ FRAME_COUNT does not count it, and ``commit`` stays set unless the reset
 is a configuration reset, which clears it.
 
 A rise while ``rst_core_n`` or ``rst_pix_n`` is asserted may or may not
-start a frame, and so may a rise within three ``clk_core`` cycles plus four
-``clk_pix`` cycles after ``rst_core_n`` is released, within four
-``clk_pix`` cycles after ``rst_pix_n`` is released, or within two
-``clk_core`` cycles before the ``clk_cfg`` edge that takes a write of
-``CTRL.enable``. Every later rise with ``enable`` set starts one. A rise
-near a reset's release can be seen by the core and not by the pixel side,
-which then discards the pixels of every later frame until a reset of
-either side is released with ``pix_vblank`` low.
+start a frame, and so may a rise within eight ``clk_core`` plus four
+``clk_pix`` cycles after either reset is released, or within four
+``clk_core`` plus two ``clk_pix`` cycles before the ``clk_cfg`` edge that
+takes a write of ``CTRL.enable``. Every later rise with ``enable`` set
+starts one, and the core and the pixel side always agree on which frame a
+pair belongs to.
 
 ``IRQ_STATUS.frame_done`` is set when the frame's last pixel pair has been
 written into the egress FIFO. Software must keep the page table and the
@@ -348,7 +349,9 @@ surface unchanged while a frame that uses them is being fetched.
 A disable (``CTRL.enable`` cleared) stops the plane. The walk stops, the
 AR handshake in progress completes, every outstanding read lands and is
 dropped, every slot is freed and the plane becomes idle
-(``STATUS.stopped``). Pixels already in the egress FIFO still leave. A
+(``STATUS.stopped``). The readout stops writing pairs at once, and the
+pairs already on the egress side (at most 34) still leave, with the few
+that the readout writes in the cycles that the disable takes to reach it. A
 dropped read that returns an error response still sets ``read_error``,
 and FAULT_TILE can capture it. A later enable takes effect at the next
 frame start. A frame stopped by a disable or a reset is no longer in
@@ -383,8 +386,8 @@ which a capture is loaded                   while valid is clear, where a releas
                                             nothing. The capture is loaded.
 FAULT_TILE read in the clk_cfg cycle in     The read returns the value from before the load.
 which a capture is loaded
-reorder bank written by a beat and read by  The write goes first, and the read waits one core
-the readout in one cycle                    cycle.
+reorder bank written by a beat and read by  The write goes first. The readout reads the access's
+the readout in one cycle                    other banks in that cycle and this one later.
 slot freed by the readout and reissued      A slot is reissued no earlier than the cycle after
                                             its release, and its new beats never mix with old
                                             ones.
@@ -433,24 +436,28 @@ rst_pix_n                      The pixel side resets and the egress FIFO is flus
                                at the next frame start. A capture in flight completes.
 =============================  ==========================================================
 
-No port accepts a transfer while the logic behind it is in reset.
-``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are low while
-either the core or the configuration reset is asserted inside the block.
-The core reset reaches them through a ``clk_cfg`` register, and the
-divider runs for two more ``clk_core`` cycles after the core reset asserts,
-so they are low before ``clk_cfg`` stops. A transfer accepted on the last
-``clk_cfg`` edge before it stops gets its response after the reset.
-``pix_valid`` is low until both sides of the egress FIFO are out of reset
-and ``pix_vblank`` has risen after that, so pairs written before a flush
-never leave.
-``m_axi_arvalid`` is low during a core reset. An AXI4-Lite transfer
-presented in the first ``clk_cfg`` cycle after a reset ends is accepted in
-the next cycle, as at any other time, and the first ``clk_pix`` edge after
-the pixel reset ends can take ``pix_ready``. For the AXI4-Lite port a core
-reset ends at the first ``clk_cfg`` edge after ``clk_cfg`` restarts,
-because the ready mask follows the core reset through a ``clk_cfg``
-register, so a transfer held across the release is accepted at the third
-``clk_cfg`` edge after the restart.
+No port accepts a transfer while the logic behind it is in reset. In a
+core reset ``m_axi_arvalid`` is low from the third ``clk_core`` rising
+edge after ``rst_core_n`` asserts, from any power-up state, until the third
+edge after its release. ``s_axil_awready``, ``s_axil_wready``,
+``s_axil_arready``, ``s_axil_bvalid``, ``s_axil_rvalid`` and ``irq`` are
+low from the fifth ``clk_core`` edge after ``rst_core_n`` asserts, the edge
+that stops ``clk_cfg``, until the first ``clk_cfg`` edge after ``clk_cfg``
+restarts, which is the fifth ``clk_core`` edge after the release. While
+``rst_cfg_n`` is asserted they are low from the first ``clk_cfg`` edge on
+or after the third ``clk_core`` edge after it asserts, and they return the
+same way after its release. A transfer accepted on the last ``clk_cfg``
+edge before ``clk_cfg`` stops gets its response after the restart.
+An AXI4-Lite transfer presented in the first ``clk_cfg`` cycle after a
+reset ends is accepted in the next cycle, as at any other time, and the
+first ``clk_pix`` edge after the pixel reset ends can take ``pix_ready``.
+
+Either reset flushes both sides of the egress FIFO at any ratio of the
+clocks. The side that was reset stays flushed for about two ``clk_core``
+plus four ``clk_pix`` cycles after its reset ends, and the other side for a
+similar time after it has seen the reset. ``pix_valid`` is low after a
+flush until a frame that started after it sends its first pair, so pairs
+written before a flush never leave.
 
 The configuration reset must stay asserted for at least two ``clk_cfg``
 edges, which needs a running ``clk_core`` outside a core reset. The core

@@ -258,7 +258,8 @@ ss          ring, AR register, outstanding count, beat count of every slot, the 
 rp          R port registers, landing registers with ``rd_last``
 rb          distribution registers, bank cells
 ungated     first level of the lookup (the group's counts and its tag), the readout's copy
-            of the bank write enables, ``free_seen``, the ss enable register
+            of the bank write enables, ``free_seen``, the ss enable register, the scheduler's
+            buffered-pixel sum and blanking credit
 ro          second level of the lookup (the slot's count, the slot and the tag match), the
             read-address register, the readout's position, band scan and release point
 ==========  =================================================================================
@@ -379,7 +380,7 @@ section.
      -
    * - does the readout run in DRAINING
      - implied, since only pixels already in the FIFO still leave
-     - no, it stops when the frame controller leaves RUNNING, and the ring clear drops its position and held releases
+     - no, it stops and drops its position when the frame controller leaves RUNNING, and the ring clear drops its held releases
      -
    * - what happens to a pending frame start on a disable or pixel reset
      - nothing
@@ -395,8 +396,8 @@ section.
      -
    * - how does a read of several banks wait when one of them is written
      - a read that meets a write waits one cycle
-     - the whole access waits
-     -
+     - the banks that no beat writes are read in that cycle and the written ones later
+     - the pipeline model keeps the earlier rule, in which the whole access waits
 
 Counterexamples
 ---------------
@@ -466,7 +467,7 @@ Left out
 --------
 
 The message model leaves out pixel values, the transpose block and
-unpacking, the FIFO's frame parity and pointers, and its size. In the RTL
+unpacking, the FIFO's frame count and pointers, and its size. In the RTL
 the 32 FIFO entries, the skid register and the output register hold 34
 pairs under a stall, while the model's FIFO is an occupancy of
 ``FIFO_DEPTH`` pairs. It also leaves out ARQOS and the deadline, the four-cycle issue spacing, the cache's sets and

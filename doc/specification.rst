@@ -92,8 +92,12 @@ Slot s, beat b and half h (the 64-bit halves of a beat) are stored in bank
 {s[0], b, h} at address s[8:1]. One slot's tile therefore lies in eight
 banks, and two consecutive slots in all sixteen. Each bank is a
 ``fakeram_256x64`` single-port macro behind ``hydrus_sram_256x64``. A bank
-takes a write or a read in a cycle. A beat's write goes first, and a
-readout read that meets it waits one cycle.
+takes a write or a read in a cycle. A beat's write goes first. A readout
+access reads in each cycle those of its banks that no beat writes, and
+the rest in later cycles, so it completes within one cycle plus the run of
+beats that land back to back on the banks still to be read. That is two
+cycles when each burst's beats land together and in order, and at most 257
+cycles under any order that the interface allows.
 
 The path from an R beat at the port to the readout's read of it takes five
 core clock edges without contention:
@@ -247,23 +251,30 @@ ARQOS is QOS.urgent while the buffered pixels are below DEADLINE, and
 QOS.normal otherwise. The buffered pixels are the pixels in output order
 from the readout position up to the first tile that has not fully landed,
 plus the pixel pairs in the egress FIFO times two, plus VBLANK_CREDIT
-while ``pix_vblank`` is high. The landed frontier moves one tile per cycle
-at most, and the sum is registered, so ARQOS follows it with a delay of a
-few cycles. The frontier is counted in whole tiles, which can understate
+from the cycle after the synchronized ``pix_vblank`` rise to the sixth
+core cycle after its fall. The credit is held those six cycles because a
+step of the landed frontier takes six registers to reach the count, and
+the band's next line must be counted before the credit drops. The landed
+frontier moves one tile per cycle at most, and the sum is registered on
+ungated ``clk_core``, so ARQOS follows it with a delay of a few cycles. The frontier is counted in whole tiles, which can understate
 the buffered pixels by part of a tile but never overstates them.
 
 Frame control
 ~~~~~~~~~~~~~
 
 The frame controller sits in the scheduler. Its states are STOPPED,
-DRAINING, STARTING and RUNNING. A frame start request (a ``pix_vblank``
-rise with ``enable`` set) moves the controller from STOPPED to STARTING,
+DRAINING, STARTING and RUNNING. A frame start request (a change of the
+pixel side's frame count, seen in the core with ``enable`` set, see Egress
+FIFO) moves the controller from STOPPED to STARTING,
 and from RUNNING to DRAINING first. A disable, a configuration reset or a pixel reset
 also goes to DRAINING, and from there to STOPPED. DRAINING waits until no
 AR request is presented and no read is outstanding, then frees every slot
 and returns the ring pointers and beat counts to zero. STARTING
 invalidates the cache, copies the shadow set if commit is set, and starts
-the walk, the prefetcher and the readout at the frame's first tile.
+the walk, the prefetcher and the readout at the frame's first tile. The
+readout stops as soon as the controller leaves RUNNING. Its position and
+its read, capture and emission state are cleared in DRAINING and STARTING,
+so a stopped frame writes no further pairs into the egress FIFO.
 
 Readout
 ~~~~~~~
@@ -303,7 +314,7 @@ Egress FIFO
 
 The FIFO has 32 entries of 92 bits, split over two ``fakeregfile_32x46``
 macros. An entry holds the two pixels, ``sof``, ``eol`` and the frame
-parity in its low 83 bits, and the rest are written as zero. The write
+count (bits 86:82) in its low 87 bits, and the rest are written as zero. The write
 side runs on ``clk_core_ro`` and the read side on ``clk_pix``. The
 pointers are 6 bits wide and cross in Gray code, the write pointer
 through three stages and the read pointer through two. The core side
@@ -327,19 +338,33 @@ holds up to 34 pairs (the 32 entries in the macros, the skid register and
 the output register), fewer when a tile's segment does not fit whole, as
 given in the Hydrus-RPF interface, section Pixel egress.
 
-The core side toggles its frame parity at every synchronized ``pix_vblank``
-rise and writes it into each entry. The pixel side toggles its own at every
-``pix_vblank`` rise and discards entries of the other parity, so pixels of
-an earlier frame never leave. The output and skid registers are emptied
-at that rise as well.
+Only the pixel side counts frames. Its frame count is five bits in Gray
+code and steps one ``clk_pix`` cycle after each ``pix_vblank`` rise that it
+samples (low at one ``clk_pix`` edge and high at the next) outside its own
+flush. The core reads the count through a two-stage synchronizer, starts a
+frame at each change that it sees, and writes that count into every entry
+of the frame. Both sides therefore count the same rises. The pixel side
+empties the output and skid registers at a rise and accepts only entries
+whose count equals its own, dropping the others one per ``clk_pix`` cycle.
+An earlier frame's entries would match again only after 32 rises, at least
+64 ``clk_pix`` cycles, and they are all dropped within about 38, so pixels
+of an earlier frame never leave. At each rise the pixel side also latches
+whether it still held a pair (in the output or skid register, in a read in
+flight, or as an entry that it can see), and the core adds that level to
+its underrun decision when it sees the new count.
 
-A reset of either side flushes both. Each side's reset reaches the other
-through a synchronizer, and the write pointer crosses through three stages
-against the reset's two, so the pixel side is always in reset before it
-can see a pointer that the core reset has changed. After a flush the pixel
-side discards every entry until its next ``pix_vblank`` rise, so
-``pix_valid`` stays low until both sides are out of reset and a new frame
-has begun. Pairs of a frame cut short by a reset therefore never leave.
+A reset of either side flushes both, at any ratio of the clocks. The reset
+raises a request in its own domain, which is held until its copy has
+crossed to the other side and back through two-stage synchronizers, and
+each side stays flushed until that copy has dropped again. The core's
+request is set an edge before its write pointer clears and crosses in two
+stages against the pointer's three, so the pixel side is flushed before it
+can see the cleared pointer. The pixel side clears its frame count only
+once the core has seen its request, and the core ignores changes of the
+count for two cycles after its flush, so the count that the core reads
+after a reset is the one that the pixel side holds. After a flush no
+entry is written until a frame starts. Pairs of a frame cut short by a
+reset therefore never leave.
 
 Clocks and gating
 -----------------
@@ -361,23 +386,25 @@ Hold uncertainty is 10 ps for every clock. ``clk_cfg`` is synchronous to
 ======  ===========  =====================================================
 region  gated net    closes when
 ======  ===========  =====================================================
-wt      clk_core_wt  plane stopped, or reorder buffer full with the fetch
-                     idle
-ss      clk_core_ss  plane stopped, or reorder buffer full with the fetch
-                     idle
+wt      clk_core_wt  plane stopped, or reorder buffer full and landed to
+                     its head with the fetch idle
+ss      clk_core_ss  plane stopped, or reorder buffer full and landed to
+                     its head with the fetch idle
 rp      clk_core_rp  plane stopped
 rb      clk_core_rb  plane stopped
 ro      clk_core_ro  plane stopped, or ``pix_vblank`` high with the egress
                      FIFO full
 ======  ===========  =====================================================
 
-The fetch is idle when the scheduler presents no AR request
+The ring is landed to its head when the landed frontier has reached the
+last allocated slot, so that ARQOS counts every landed tile while ss is
+parked. The fetch is idle when the scheduler presents no AR request
 (``m_axi_arvalid`` high counts), issues none in the current cycle and has
 no read outstanding, and the translator has no page-table read
 outstanding or waiting. wt, ss and ro are held open while the frame
 controller is in DRAINING or STARTING and while a frame start or a stop
-request is pending, and ro is also held open while the pixel reset is
-asserted in the core domain, so that the egress FIFO's write side is
+request is pending, and ro is also held open while the pixel side's reset
+request is seen in the core, so that the egress FIFO's write side is
 flushed.
 
 Each gate is an ICG cell behind ``hydrus_icg``, whose enable is a register
@@ -404,9 +431,10 @@ reset is asserted inside the block, so every flop behind a gate sees its
 synchronous reset. In shift mode ``test_mode`` opens every gate through its
 test enable and selects ``scan_clk`` at each clock root. The ungated
 ``clk_core`` flops are the enable registers, the divider, the synchronizers,
-the reset synchronizers, the scoreboard's first level of the readout's
-beat count lookup, and the readout's frontier count and copy of the bank
-writes, 328 of the 6,582 ``clk_core`` flops (5.0%) in run 35.
+the reset synchronizers and reset requests, the masks of the AXI outputs,
+the scoreboard's first level of the readout's beat count lookup, the
+readout's frontier count and copy of the bank writes, and the scheduler's
+buffered-pixel sum with its blanking credit.
 
 Floorplan
 ---------
