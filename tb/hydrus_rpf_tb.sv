@@ -2656,7 +2656,12 @@ module hydrus_rpf_tb;
         qos_blank_fall();
         qos_parked();
       end
-      "latency": test_latency();
+      // the page-table read behind a parked ring shares the latency run, since the bench is held to twelve runs
+      "latency": begin
+        test_latency();
+        parked_entry_trial(0);
+        parked_entry_trial(1);
+      end
       "capture": test_capture();
       // the commit checks share the powerup run, since the bench is held to twelve runs
       "powerup": begin
@@ -3656,6 +3661,63 @@ module hydrus_rpf_tb;
     end
     wait_idle();
     check_irq_status();
+  endtask
+
+  // the ring fills and lands whole behind a stalled blender while the next band's entries are read. The beat of
+  // tile 512's entry is held (waiting clear), or a later entry read waits for arready (waiting set). The fetch is
+  // not idle then, so the request must be taken and its beat counted, and the plane must drain after the frame
+  task automatic parked_entry_trial(bit waiting);
+    plane_set_t s = make_set(0, 0, 0, 64, 9);
+    logic [39:0] entry = page_entry(s, 8);
+    string held_as = waiting ? "waiting for arready" : "in flight";
+    int f, i;
+    reset_all();
+    program_set(s);
+    reg_write(A_CTRL, 32'h3);
+    if (waiting) memory_speed(400, 400, 0, 0, 1000, 0);
+    else begin
+      memory_speed(20, 20, 0, 0, 1000, 0);
+      hold_request(0, entry, 0);
+    end
+    ready_mode = READY_FORCED;
+    ready_force = 0;
+    start_frame(200.0, f);
+    for (i = 0; i < 20000 && issue_count < SLOTS; i++) @(posedge clk_core);
+    if (waiting) ar_hold = 1;
+
+    // every pixel burst of the ring landed, with a page-table read still held
+    for (i = 0; i < 20000; i++) begin
+      @(posedge clk_core);
+      if (pixel_outstanding != 0 || issue_count != SLOTS) continue;
+      if (waiting ? m_axi_arvalid === 1'b1 && m_axi_arid[9] === 1'b1
+                  : entry_outstanding == 1 && entry_reads.exists(longint'(entry)))
+        break;
+    end
+    if (i == 20000)
+      fail($sformatf("bench error: ring not landed behind a held page-table read (%0d bursts, %0d and %0d outstanding)",
+                     issue_count, pixel_outstanding, entry_outstanding));
+    wait_cycles(300);
+
+    // the read completes with the blender still stalled
+    if (waiting) ar_hold = 0;
+    else hold_at[0] = core_cycle + 1;
+    for (i = 0; i < 6000 && (entry_outstanding != 0 || m_axi_arvalid === 1'b1); i++) @(posedge clk_core);
+    if (entry_outstanding != 0 || m_axi_arvalid === 1'b1)
+      fail($sformatf("%0d page-table reads outstanding and arvalid %b %0d cycles after the release",
+                     entry_outstanding, m_axi_arvalid, i));
+    if (!waiting && !(entry_delivered.exists(longint'(entry)) && entry_delivered[longint'(entry)] > frame_rise[f]))
+      fail($sformatf("held page-table beat for %h not taken with the ring parked", entry));
+    if (issue_count != SLOTS) fail($sformatf("%0d pixel bursts with the ring full, expected %0d", issue_count, SLOTS));
+
+    memory_speed(20, 20, 0, 0, 1000, 0);
+    hold_on[0] = 0;
+    ready_mode = READY_HIGH;
+    wait_frame(f, 60000.0);
+    wait_idle();
+    reg_write(A_CTRL, 32'h0);
+    wait_stopped(20000.0);
+    $display("page-table read %s behind the parked ring: %0d of %0d pairs sent", held_as, frame_sent[f],
+             frame_pairs[f]);
   endtask
 
   task automatic test_powerup();
