@@ -34,8 +34,8 @@ DR6     serious   The readout region stayed open through the whole      The read
                                                                                                                               since a bench may not reach inside the design.
 DR7     serious   ARQOS counted every landed pixel, so it stayed        Buffered pixels are counted in output order up to     ``test=qos``, with the exact bound limited to
                   normal until underrun, and went urgent on every       the first tile that has not landed, plus the FIFO,    states with no tile landed whole.
-                  plane at frame start.                                 plus a blanking credit from the rise to six cycles
-                                                                        after the fall.
+                  plane at frame start.                                 plus a blanking credit from the rise to eight
+                                                                        cycles after the fall.
 DR8     serious   The five-cycle R-to-readout budget left out the       The distribution registers are the banks' write       ``test=latency`` (beat-to-pair time at the pins
                   banks' own registers, and a per-slot landed flag      inputs, and the per-slot beat count is the landed     on every slot), pipeline model.
                   made beat 0 wait for beat 3.                          state, per beat.

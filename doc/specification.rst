@@ -251,10 +251,11 @@ ARQOS is QOS.urgent while the buffered pixels are below DEADLINE, and
 QOS.normal otherwise. The buffered pixels are the pixels in output order
 from the readout position up to the first tile that has not fully landed,
 plus the pixel pairs in the egress FIFO times two, plus VBLANK_CREDIT
-from the cycle after the synchronized ``pix_vblank`` rise to the sixth
-core cycle after its fall. The credit is held those six cycles because a
-step of the landed frontier takes six registers to reach the count, and
-the band's next line must be counted before the credit drops. The landed
+from the cycle after the synchronized ``pix_vblank`` rise to the eighth
+core cycle after its fall. The credit is held those eight cycles because
+a beat takes two registers at the R port and a step of the landed
+frontier six more to reach the count, and the band's next line must be
+counted before the credit drops. The landed
 frontier moves one tile per cycle at most, and the sum is registered on
 ungated ``clk_core``, so ARQOS follows it with a delay of a few cycles. The frontier is counted in whole tiles, which can understate
 the buffered pixels by part of a tile but never overstates them.
@@ -439,12 +440,13 @@ buffered-pixel sum with its blanking credit.
 Floorplan
 ---------
 
-The die is a rectangle of 1.6:1 with the long side south. Its area is the
-synthesized cell area plus the macro area, divided by the starting
-utilization of 0.54. At the 4x2 transpose size the cells take 5,707 um2 and
-the 22 macros 12,865 um2, which gives 234.36 x 146.88 um (34,423 um2) on the
-site and row grid (234.36 x 147.96 um before the frontier change of the
-scoreboard, 235.44 x 146.88 um at the freeze). Every wide interface is on
+The die is a rectangle of about 1.6:1 with the long side south. Its area
+is the synthesized cell area plus the macro area, divided by the starting
+utilization of 0.54. The height is the row grid step (1.08 um) nearest
+1.6:1, and the width the largest site grid step (1.08 um) that keeps the
+utilization at or above 0.54. At the 4x2 transpose size the cells take
+5,840 um2 and the 22 macros 12,865 um2, which gives 235.44 x 146.88 um
+(34,581 um2, 54.1%). Every wide interface is on
 the south edge. The AXI4 read master is on the west half in the NoC port's
 order, ``clk_core`` and ``rst_core_n`` are in the middle, and the egress
 port, ``clk_pix`` and ``rst_pix_n`` are on the east half in the blender's

@@ -159,18 +159,19 @@ module hydrus_sched (
 
     // read request priority
     // the sum runs on the ungated clock, so that it is current when ss reopens after a park. The credit is held
-    // for six edges after the blanking falls, because a frontier step takes six registers to reach
-    // ro_buffered_pixels and the credit must not drop ahead of the tiles that landed before the fall
-    logic [4:0] vblank_history;
+    // for eight edges after the blanking falls, because a beat takes the R port and landing registers and a
+    // frontier step six more to reach ro_buffered_pixels, and the credit must not drop ahead of the tiles that
+    // landed by the fall
+    logic [6:0] vblank_history;
     logic       credit_held;
 
     always_ff @(posedge clk_core_g) begin
         if (!rst_n) begin
-            vblank_history <= 5'd0;
+            vblank_history <= 7'd0;
             credit_held <= 1'b0;
         end
         else begin
-            vblank_history <= {vblank_history[3:0], vblank_core};
+            vblank_history <= {vblank_history[5:0], vblank_core};
             credit_held <= vblank_core | (|vblank_history);
         end
     end

@@ -33,9 +33,11 @@ foreach inst [[ord::get_db_block] getInsts] {
     set std_area [expr {$std_area + $area}]
   }
 }
+# the height is the grid step nearest the aspect ratio and the width the largest grid step that keeps the utilization
+# at or above the target, so the die never grows past the area that the target gives
 set die_area [expr {($macro_area + $std_area) / $target_utilization}]
-set height [expr {ceil(sqrt($die_area / $aspect_ratio) / $row_height / 4) * $row_height * 4}]
-set width [expr {ceil($die_area / $height / $site_width / 20) * $site_width * 20}]
+set height [expr {round(sqrt($die_area / $aspect_ratio) / $row_height / 4) * $row_height * 4}]
+set width [expr {floor($die_area / $height / $site_width / 20) * $site_width * 20}]
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, die %.3f x %.3f um" $std_area $macro_area $width $height]
 
 initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $width $height] \
