@@ -63,3 +63,14 @@ the fix would change the scheduler's cells in the layout. Coverage,
 mutants, gate-level simulation, the four-state check and synthesis were
 not run with it. The shift register would run on the gated ``ss`` clock,
 and a credit held across an ``ss`` closure was not tested.
+
+Fix in release 1.2
+------------------
+
+Release 1.2 holds the credit for eight edges after ``vblank_core`` falls,
+on ungated ``clk_core`` (runs/rtl_changes.rst, change 11). Six edges, the
+candidate above, cleared the bench from zeros but not from gatesim's random
+starts, because a beat that lands at the fall also passes the R port and
+landing registers. test=qos now has blanking-fall trials (the band's last
+tile released 6 cycles before to 5 cycles after the fall) that failed on
+d5a1900 and pass on the release.

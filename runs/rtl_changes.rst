@@ -200,3 +200,125 @@ synthesized netlist.
    (99.9% of lines, 99.4% of branches), mutants (27 of 30, control 20 of
    20, survivors 8, 11 and 14 as before) and gatesim on the synthesized
    netlist (all twelve tests from seeds 1 to 3 and from all ones) pass.
+
+Release 1.2
+-----------
+
+Release 1.2 takes the FAULT_TILE change of release 1.1 into rtl/ and tb/
+(commit d5a1900, which equals eco/fault_tile.patch applied) and mends the
+faults below, found by simulations at the ports of release 1.1 at the 4x2
+and 8x4 transpose sizes. Each has a test in the project's testbench that
+failed on d5a1900 and passes on the mended RTL. The block is laid out anew
+from rtl/ (run 45, runs/release.rst). Synthesized cell area went from
+5,764.7 um2 (d5a1900) to 5,840.3 um2 (45,748 cells, 7,131 registers).
+
+7. ``hydrus_readout``: the readout stops when the frame controller leaves
+   RUNNING, and its position, read, capture, emission, pair and room state
+   are cleared in DRAINING and STARTING.
+
+   Reason: during a drain the readout went on reading landed tiles and
+   writing their pairs with the stopped frame's one-bit parity. After a
+   disable up to 263 pairs left, and after a second rise or a pixel reset
+   a stopped frame's pairs left as the next frame's first ones. Tests:
+   test=disable (disable after 50 pairs with reads outstanding, and two
+   rises with A's beats held; on d5a1900 ``frame 5 sent more than 46 pairs
+   after it was stopped with 53 sent`` and ``pixel mismatch in frame 13
+   pair 0``), test=resets (pixel reset after one frame start; ``pixel
+   mismatch in frame 43 pair 0``). A bound of 34 pairs plus the stop's
+   window is now held on every disable and configuration reset of the
+   bench, and it also failed three earlier cases on d5a1900 (test=disable,
+   test=resets and test=errors, 301 to 514 pairs after the stop).
+
+8. ``hydrus_egress_fifo``, ``hydrus_clk_ctrl``: one frame count, kept by
+   the pixel side (five bits, Gray code), replaces the two frame parities.
+   The core starts a frame at each change of the count that it sees and
+   writes the count into every entry, and the pixel side accepts only
+   entries of its own count.
+
+   Reason: each side toggled its own parity from its own release, so a
+   rise seen by one side alone put them out of step for good (a core reset
+   released in blanking gave five reads with no rise and then no pair of
+   any later frame; a rise at the pixel reset's release did the same), and
+   a second rise within the 32 pixel cycles that the drop of old entries
+   takes made them current again. Tests: test=resets (core reset of 6 to
+   40 edges inside a 3,000-cycle blanking: ``request with no frame started:
+   id 200`` and four frames timed out; rise 1 to 4 pixel cycles after a
+   pixel reset: offset 2 failed), test=underrun (rises 7, 28 and 91 pixel
+   cycles apart: the 7 and 28 cases sent a pair of the earlier frame).
+
+9. ``hydrus_clk_ctrl``: each reset across the egress FIFO is a request
+   held until its copy has come back from the other side, and each side
+   stays flushed until the copy has dropped.
+
+   Reason: the cross-reset synchronizers sampled the other side's
+   synchronized reset with no stretch, so a core reset shorter than a
+   ``clk_pix`` period (clk_pix at 8 ns, 4 core edges) flushed only the
+   core side, and stale pairs left with no frame. Tests: test=resets (clk_pix
+   at 8 ns and 20 ns with 4- and 10-edge core resets, clk_core at 20 ns
+   with a 4-edge pixel reset; on d5a1900 ``pix_valid with no pair due``
+   and ``request of frame 95 after the plane was stopped``).
+
+10. ``hydrus_egress_fifo``, ``hydrus_sched``: at each counted rise the pixel
+    side latches whether it still held a pair, and underrun takes that
+    level beside ``ro_active`` and the FIFO count.
+
+    Reason: the last one or two pairs of a frame, in the output and skid
+    registers, did not count as unsent. Test: test=underrun (a 1 x 3 tile
+    frame with 1, 2, 2 and 7 pairs left; on d5a1900 ``IRQ_STATUS 0001 after
+    a frame start with 1 of 24 pairs unsent, expected underrun``).
+
+11. ``hydrus_scoreboard``, ``hydrus_clk_ctrl``: ss parks on a full ring
+    only once the landed frontier has reached the head (``sb_settled``).
+    ``hydrus_sched``: the buffered-pixel sum and its credit run on
+    ungated ``clk_core``, and the credit is held eight edges after the
+    blanking falls.
+
+    Reason: ss parked with the frontier two slots short of the last landed
+    one, and the sum froze with it, so the first bursts after a band's
+    release read urgent with about 6,200 pixels buffered (test=qos, parked
+    ring: ``ARQOS 8, expected normal 6 with at least 8126 pixels
+    buffered``). The credit dropped before the last landed tile reached
+    the count (runs/arqos_probe.rst), and test=qos's blanking-fall trials
+    failed on d5a1900. A hold of six edges, which counts the frontier's
+    registers alone, passed the bench from zeros but failed gatesim's
+    random starts on the synthesized netlist at one trial (tile released
+    one cycle after the fall: ``ARQOS 8, expected normal 6 with at least
+    168 pixels buffered for 24 cycles``), and the RTL bench failed the same
+    way with ``+verilator+rand+reset+2`` at seeds 1 and 2. A beat also takes
+    the R port and landing registers, so the hold is eight edges, which
+    passes seeds 1 to 3 and zeros.
+
+12. ``hydrus_readout``: an access reads in each cycle those of its banks
+    that no beat writes, and the rest later.
+
+    Reason: at 8x4, 90 degrees, an access covers all sixteen banks, and
+    any landing beat held the whole access (a read waited 1,358 core
+    cycles). Test: ``make bench-8x4`` (the testbench at TRANSPOSE_W 8 and
+    TRANSPOSE_H 4, outside sign-off, which cannot override parameters):
+    on d5a1900 ``1280 empty pixel cycles in frame 0 with the data landed
+    over 100 ns before, the first at pair 2952``; after the change none.
+    The second case reported (12 x 199 tiles) showed no gap on d5a1900 in
+    the bench and is not reproduced.
+
+13. ``hydrus_rpf``, ``hydrus_regs``: ``m_axi_arvalid`` is masked by a
+    register on ungated ``clk_core`` that the core reset clears, and the
+    AXI4-Lite valids, readies and ``irq`` by one that changes only at
+    ``clk_cfg`` edges or where the divider stops ``clk_cfg``, from a
+    ``clk_core`` copy of ``rst_cfg_n``.
+
+    Reason: those outputs were cleared only at ``clk_cfg`` edges, and
+    ``clk_cfg`` is held through a core reset, so a power-on core reset
+    left them at their power-up values. Test: ``make fourstate`` (all three
+    resets from power-up; ``m_axi_arvalid`` must be low from the third core
+    edge and the AXI4-Lite outputs and ``irq`` from the fifth; on d5a1900
+    all six AXI4-Lite outputs were unknown at all 38 edges judged). The SDC
+    gives the mask's paths to the AXI4-Lite outputs two ``clk_core``
+    periods, and an assertion in ``hydrus_rpf`` holds the register to
+    ``clk_cfg`` edges.
+
+The floorplan rule changed with the area. A trial placement of the mended
+RTL gave 234.36 x 147.96 um (34,675.9 um2), over the outline goal of
+34,600 um2, because the height was rounded up on the row grid and then the
+width on the site grid. The height is now the grid step nearest 1.6:1 and
+the width is rounded down, so the utilization is 54.1% at the floorplan and
+the die 235.44 x 146.88 um (34,581.4 um2), the outline of the RTL freeze.
