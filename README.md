@@ -40,6 +40,30 @@ change only documents and records, and add the `eco-image` target, which
 drew the picture below from run 44's ECO database. No row stands in
 signoff/pending.
 
+Release 1.2 is on main but is not laid out or signed off. rtl/ and tb/
+hold release 1.1's change (commit d5a1900) and the mends of
+runs/rtl_changes.rst (Release 1.2): the readout stops on leaving RUNNING,
+one frame count kept by the pixel side, reset requests held until the
+other side of the egress FIFO has seen them, underrun with pairs held on
+the pixel side, the park on a landed ring and the held blanking credit
+for ARQOS, bank reads around landing writes at 8x4, and the AXI outputs
+low in reset. The trunk report now measures every clock sink, macros and
+the clk_cfg divider included. On 556fb15, sign-off's lock, design, bench
+(17 of 17), coverage and mutants (29 of 30, 20 of 20 in control logic)
+pass, and so do `make fourstate` and `make bench-8x4`; CI passed, 7 of 7,
+in 12 minutes. The layout is open: run 45 (`make signoff THREADS=12` on a
+clean checkout of fbbf4c5) stopped at global route with an overflow of
+64, one track a cell along x 94 um below the banks, and run 46 (556fb15,
+10% of the tracks kept for the detailed router, same build from global
+route on) routed with no overflow but left 5,144 router markers after
+three closure rounds (setup +23.2 ps at SS, hold +8.7 ps at FF in the
+last round), so `make signoff` failed at closure. The die is 235.44 x
+146.88 um (34,581.4 um2, aspect 1.603) at 54.1% utilization. signoff/pending
+lists the clk_cfg divider's skew as a miss: its clock pin is about 190 ps
+ahead of the latest clk_core register, because moving it within 80 ps
+would take clk_cfg over its 420 ps insertion limit. The targets below are
+release 1.1's.
+
 ![final hydrus_rpf of release 1.1, run 44](runs/hydrus_rpf_eco_final.png)
 
 ## Targets
@@ -132,16 +156,16 @@ repository. The ASAP7 platform is taken from `$FLOW_HOME/platforms/asap7`.
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the CI test: `make ci` |
-| `make ci` | sign-off's lock, design, bench, coverage and mutants checks for release 1.0 and for the 1.1 copy, beside synthesis, floorplan and placement with sign-off's early checks, the floorplan and scan target check, the gated-flop and SLVT check, the four-state and scan shift simulations and the reference model's self-test; it ends with a line of passed and failed steps (9 minutes on a clean checkout of 2819bfb with an empty HOME; 6 passed, 0 failed) |
+| `make ci` | sign-off's lock, design, bench, coverage and mutants checks, beside synthesis, floorplan and placement with sign-off's early checks, the floorplan and scan target check, the gated-flop and SLVT check, the four-state and scan shift simulations and the reference model's self-test; it ends with a line of passed and failed steps (9 minutes on a clean checkout of 2819bfb with an empty HOME; 6 passed, 0 failed) |
 | `make resize tree scan-clock cts groute route close final views trunk-report` | the back end after placement (flow/backend.mk, flow/views.mk); `make close` runs the closure rounds on the routed database with their stop rule |
 | `make image`, `make image-final` | the pictures of the placed and the final block in runs/ |
-| `make signoff THREADS=12` | the whole 1.0 flow to the final database (with the ECO and both sign-offs, 143 minutes in run 43 and 178 in run 44 at 12 threads; the flow repeats exactly at a fixed thread count), then every step even after a failure: the views with their SDC and pin order checks, `signoff run`, the trunk report, the floorplan check, both simulations and the gated-flop and SLVT check; beside those checks the 1.1 ECO to its final database, then the same steps for it (`make eco-signoff`); it fails at the end if any step failed |
-| `make eco-src`, `make eco-synth`, `make eco-final`, `make eco-views`, `make eco-image` | the 1.1 copy of rtl/ and tb/ with the patch applied, its synthesis, the ECO on the 1.0 final database through routing, closure and the final stage (eco/eco.mk), its views and its picture in runs/ |
+| `make signoff THREADS=12` | the whole flow to the final database, then every step even after a failure: the views with their SDC and pin order checks, `signoff run`, the trunk report, the floorplan check, both simulations and the gated-flop and SLVT check; it fails at the end if any step failed |
+| `make eco-final` and the other eco targets | release 1.1's ECO (eco/eco.mk), at commit 88b413e only |
 | `make bench-8x4`, `make bench-4x2` | the testbench's throughput run (`+test=throughput`, or the runs in `BENCH_TESTS`) built by Verilator with the design at that transpose size, which the sign-off bench cannot set; it ends with a line BENCH PASS or BENCH FAIL |
 | `make fourstate`, `make scan-sim` | the four-state reset simulation and the scan shift simulation; `make fourstate-fails` and `make scan-sim-fails` show each failing on a bad input |
 | `make synth`, `make floorplan`, `make place` | one flow stage each; a stage reruns when the content of its inputs changes |
 | `make model` | the Murphi models and the reference model's self-test (outside CI; needs the Debian package rumur, which `make -C model tools` installs) |
-| `signoff run signoff/hydrus_rpf.toml --only design,bench` | the testbench on the RTL; for release 1.1, `make eco-src` and then `signoff run signoff/hydrus_rpf_eco.toml --only design,bench` |
+| `signoff run signoff/hydrus_rpf.toml --only design,bench` | the testbench on the RTL |
 
 Build results go to `build/`, which should be a link to a folder outside
 the checkout.
