@@ -23,9 +23,10 @@ proc route_overflow {text} {
 # globally at 29% of M2 and 30% of M3, but detailed routing of run 14 left 58,766 violations after its first pass,
 # mostly shorts and end-of-line keep-outs on M2 to M4. The kit flow's 0.25 overflowed the horizontal layers below
 # and beside the banks and did not converge in 14 extra rounds (run 16); 0.15 converged in 12 (about 13 minutes).
-# Release 1.2's readout takes the landing signals across the block, and at 0.15 run 45 left an overflow of 64, one
-# track a cell along the column at x 94 um below the banks where the west-to-east nets cross; 0.10 gives those back
-set_global_routing_layer_adjustment [join $routing_layers -] 0.10
+# At 0.15 run 45 left an overflow of 64 along the column at x 94 um below the banks, in the scoreboard's array;
+# at 0.10 run 46 routed globally with none, but its detailed routing kept 6,481 markers after five passes, in the
+# same array; the placement now spreads the cells at their scan size (place.tcl), and the reserve is 0.15 again
+set_global_routing_layer_adjustment [join $routing_layers -] 0.15
 
 utl::teeStringBegin
 global_route -congestion_iterations 20 -allow_congestion -verbose -congestion_report_file $report_dir/route_congestion.rpt
