@@ -23,11 +23,13 @@ proc route_overflow {text} {
 # globally at 29% of M2 and 30% of M3, but detailed routing of run 14 left 58,766 violations after its first pass,
 # mostly shorts and end-of-line keep-outs on M2 to M4. The kit flow's 0.25 overflowed the horizontal layers below
 # and beside the banks and did not converge in 14 extra rounds (run 16); 0.15 converged in 12 (about 13 minutes).
-# At 0.15 run 45 left an overflow of 64 along the column at x 94 um below the banks, in the scoreboard's array;
-# at 0.10 run 46 routed globally with none, but its detailed routing kept 6,481 markers after five passes, in the
-# same array; the placement now spreads the cells at their scan size (place.tcl), and the reserve is 0.15 again
-set_global_routing_layer_adjustment [join $routing_layers -] 0.15
-
+# At 0.15 on every layer run 45 left an overflow of 64 along the column at x 94 um below the banks, in the
+# scoreboard's array, and so did run 47 (101, with the flops swapped before global placement); at 0.10 on every
+# layer run 46 routed globally with none, but its detailed routing kept 6,481 markers after five passes in the same
+# array, 2,720 of them on M2, 1,436 on M3 and 1,567 on M4. So M2 and M3, where the cells' pins are reached, keep
+# 15% for the detailed router, and the layers above, which take the long east-west wires, keep run 46's 10%
+set_global_routing_layer_adjustment M2-M3 0.15
+set_global_routing_layer_adjustment M4-M7 0.10
 utl::teeStringBegin
 global_route -congestion_iterations 20 -allow_congestion -verbose -congestion_report_file $report_dir/route_congestion.rpt
 set overflow [route_overflow [utl::teeStringEnd]]

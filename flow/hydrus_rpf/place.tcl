@@ -16,27 +16,18 @@ set_routing_layers -signal [join $routing_layers -] -clock [join $clock_routing_
 # under 25%, and the router's markers of run 25 sat in that strip above the R channel's pins (143 pins at x 43 to
 # 115 um on the south edge): 2,566 of 2,654 after routing in x 60 to 110 um, y 0 to 60 um; at 0.42 the strip takes
 # 37% and reaches x 200 um (global placement alone on run 25's floorplan)
-# the flops are swapped for their scan twins before global placement, so that the placer spreads the cells at the
-# size they keep: swapped after it, they grew the placed cell area by 18% (run 46: 5,839 to 6,892 um2) in the bins
-# that the placer had filled to its target, and the routed markers of run 46 (6,481 after five passes, 1,185 of
-# them end-of-line keep-outs and 1,001 shorts on M2) sat in the scoreboard's array below banks 1 and 2
-# the scan enable, one net on every flop, is taken off during global placement so that it does not pull them
-# together, and put back before the chains are stitched
-set scan_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
-set flops [scan_replace $scan_twins scan_en]
-set scan_enable [port_net scan_en]
-foreach flop $flops { [$flop findITerm SE] disconnect }
 set place_density 0.42
 global_placement -density $place_density
-foreach flop $flops { [$flop findITerm SE] connect $scan_enable }
 save_stage global
 stage_time global_placement $start
 
-# scan: stitch by location into chains that each keep to one clock domain
+# scan: swap, then stitch by location into chains that each keep to one clock domain
 set start [clock seconds]
 set scan_chains 16
+set scan_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set lockup_cell DLLx1_ASAP7_75t_L
 set chain_band_um 5.4
+set flops [scan_replace $scan_twins scan_en]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 # the clk_cfg divider is clocked ahead of the regional trees; at a chain's end it would be the register of a
 # scan_out port, which the functional SDC times against clk_core (run 33's first placement ended chain 10 on it)
