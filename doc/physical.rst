@@ -310,8 +310,12 @@ Routing and the final database
 ------------------------------
 
 ``groute.tcl`` routes globally on M2 to M7 (clock nets on M4 to M7) with
-15% of every layer's tracks kept for the detailed router and up to 20
-congestion iterations, and stops on any overflow. It then repairs
+15% of the tracks of M2 and M3 and 10% of those of M4 to M7 kept for the
+detailed router, and up to 20 congestion iterations, and stops on any
+overflow. With 15% on every layer, run 45 overflowed by 64 along one
+column of the scoreboard's array below the banks; with 10% on every
+layer, run 46 routed globally but its detailed routing kept 6,481
+markers in the same array, most on M2 to M4. It then repairs
 setup, then hold without giving up setup, on the global route's
 parasitics, routes the changed nets again, and saves ``groute.odb``.
 Repair removes some of the port buffers that placement put in (47 ports

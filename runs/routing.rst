@@ -563,3 +563,68 @@ did not gain. The repair's estimate of the rerouted nets was 30 ps
 better than their extracted wires. The round's first attempt stopped in
 the routing session on creating the trunk's odd rule again (ODB-1005),
 and the round now keeps the rule that the second round gave.
+
+Release 1.2: the scoreboard's array (runs 45 to 48)
+---------------------------------------------------
+
+Run 45 took a clean checkout of fbbf4c5, the RTL of release 1.2, through
+``make signoff THREADS=12``. The floorplan is 235.44 x 146.88 um. Setup
+after the tree's repair was +10.7 ps, and global route, with 15% of
+every layer's tracks kept, stopped with an overflow of 64, all of it
+horizontal, in the gcells at x 94.05 to 94.62 um from y 0.5 to 51 um:
+one track too few a gcell along one column of the strip below banks 1
+and 2.
+
+Run 46 routed run 45's tree again with 10% kept on every layer (556fb15).
+Global route had no overflow, and setup after its repair was -56.9 ps at
+SS, into ``u_scoreboard.frontier_group``. Five detailed passes left
+44,763, 20,507, 20,987, 8,901 and 6,481 markers: 2,720 on M2, 1,567 on
+M4 and 1,436 on M3, mostly end-of-line keep-outs and shorts, and 6,476
+of the 6,481 within x 70 to 130 um and y 0 to 60 um. The three closure
+rounds routed again to 5,322, 5,109 and 5,144 markers after nine passes
+each, with the judged setup at -18.4, +18.6 and +23.2 ps and hold at
+-17.1, -16.0 and +8.7 ps, and ``make close`` stopped with ``close: not
+met after 3 rounds``.
+
+The window holds the scoreboard's slot array: in run 46's placement
+8,458 of its 9,455 cells are the scoreboard's, and 2,516 nets have pins
+on both sides of x 94.3 um with one below y 52 um, 1,592 of them driven
+by the scoreboard. It is not denser at placement than in release 1.0:
+release 1.0's RTL, placed with a79fc68's flow for this comparison, put
+1,457 um2 of cells in the window against run 46's 1,247 um2, and placed
+wire grew 3.2% (586.8k to 605.4k um). The cells grow 12% between
+placement and global route (6,892 to 7,745 um2), through repair, the
+tree and the hold buffers.
+
+Run 47 swapped the flops for their scan twins before global placement
+(7798e80), so that the placer would spread them at their final size. On
+a clean checkout at 12 threads it placed 632.7k um of wire (+4.5%),
+setup was -168.7 ps placed, +16.6 ps after resize and +10.2 ps after the
+tree, and global route, at 15% on every layer, stopped with an overflow
+of 101 (M4 57, M2 21, M6 17), now at x 100 to 130 um, with 945k um of
+wire against run 46's 855k. The swap went back to its place after global
+placement (5116663).
+
+Three global routes on finished trees, 4 threads each, tried the reserve
+by layer, keeping 15% of M2 and M3, where the cells' pins are reached:
+
+======  ===========  =================  ========  ============  ==========================
+trial   tree         M4 to M7 reserve   overflow  wire (um)     setup before / after repair
+======  ===========  =================  ========  ============  ==========================
+47a     run 46       5%                 0         843,986       -113.2 / -67.1 ps
+48      run 46       10%                0         862,346       -116.6 / +10.4 ps
+47b     run 47       5%                 0         883,836       -589.9 ps / stopped
+======  ===========  =================  ========  ============  ==========================
+
+Run 48 took the second into the flow (the reserve is ``route_reserve`` in
+setup.tcl, which the closure rounds' global routes take too) and routed
+it in five passes at 12 threads: 40,754, 18,934, 19,119, 7,501 and 5,061
+markers (M2 2,253, M4 1,155, M3 1,089), 5,010 of them in the same window.
+Its closure rounds were not run.
+
+Two placement changes were tried and not taken. Padding every cell by
+one site in detailed placement, on run 46's tree, moved the cells 0.1 um
+on average: the rows there are half empty, so the cells already had the
+room. Routability-driven global placement, on run 46's floorplan,
+inflated the cells by 2.2% and stopped with its own congestion estimate
+at 1.04, over its target of 1.

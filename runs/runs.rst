@@ -96,6 +96,21 @@ run   RTL         size       stage        WNS (ps)    TNS (ps)      hold (ps)   
       of 7fba973             from                                                                              checkout of 88b413e;
                              closure                                                                           SIGNOFF PASS, 30 and 31;
                              round 1                                                                           --release passed)
+45    fbbf4c5     4x2        global       \-          \-            \-          64,       \-     \-            routing (release 1.2, clean
+                             route,                                             failed                         checkout)
+                             failed
+46    fbbf4c5     4x2        closure      +23.2       \-            +8.7        0         5,144  \-            routing (10% reserve, run
+                             round 3                                                                           45's tree)
+47    fbbf4c5     4x2        global       \-          \-            \-          101,      \-     \-            routing (flops swapped
+                             route,                                             failed                         before placement, clean
+                             failed                                                                            checkout of 7798e80)
+47a   fbbf4c5     4x2        global       -67.1       -2,285        \-          0         \-     \-            routing (reserve trial on
+                             route                                                                             run 46's tree)
+47b   fbbf4c5     4x2        global       \-          \-            \-          0         \-     \-            routing (reserve trial on
+                             route,                                                                            run 47's tree)
+                             stopped
+48    fbbf4c5     4x2        detailed     +10.4       0             \-          0         5,061  \-            routing (reserve by layer,
+                             route                                                                             run 46's tree)
 33    4e1b860     4x2        global       \-          \-            \-          85,       \-     \-            rtl_changes (change 5,
                              route,                                             failed                         withdrawn)
                              failed
@@ -252,6 +267,22 @@ routing.rst         the routing reserve, placement density and detailed routing
 signoff_run.rst     the sign-offs of runs 19, 20, 22, 25, 29, 31, 32 and 35
 eco.rst             release 1.1, the FAULT_TILE ECO on release 1.0's database
 ==================  ==========================================================
+
+Runs 45 to 48 are release 1.2's RTL (fbbf4c5; the later commits leave
+rtl/ unchanged), at 12 threads unless said otherwise; their records are
+in routing.rst (Release 1.2). Run 45 is ``make signoff`` on a clean
+checkout of fbbf4c5, stopped by global route's overflow; its setup after
+the tree's repair was +10.7 ps. Run 46 routed run 45's tree with 10% of
+every layer's tracks kept (556fb15) through three closure rounds, and its
+WNS and hold are the last round's judge. Run 47 is ``make signoff`` on a
+clean checkout of 7798e80 (flops swapped before global placement),
+stopped by global route's overflow; its setup after the tree's repair
+was +10.2 ps. Runs 47a and 47b are global routes of trees on 4 threads
+with 15% of M2 and M3 and 5% of M4 to M7 kept; 47a's figures are after
+its repair, and 47b was stopped in its repair. Run 48 is run 46's tree
+routed globally (4 threads) with the reserve of 5116663 and then in
+detailed passes at 12 threads; its WNS is global route's after repair,
+and its DRC the router's markers after five passes.
 
 Runs 36 to 39 are the closure flow (runs/closure.rst), on the RTL of
 7fba973, whose RTL the later commits leave unchanged. Run 36's WNS and

@@ -89,7 +89,7 @@ proc route_overflow {text} {
   return $overflow
 }
 if {!$incremental} {
-  set_global_routing_layer_adjustment [join $routing_layers -] 0.15
+  set_route_reserve
   utl::teeStringBegin
   global_route -congestion_iterations 100 -allow_congestion -verbose -congestion_report_file $report_dir/${name}_congestion.rpt
   set overflow [route_overflow [utl::teeStringEnd]]

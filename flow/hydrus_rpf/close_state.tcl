@@ -107,9 +107,8 @@ proc eco_incremental {} {
 }
 
 proc eco_incremental_start {} {
-  global routing_layers
   if {![eco_incremental]} return
-  set_global_routing_layer_adjustment [join $routing_layers -] 0.15
+  set_route_reserve
   global_route -start_incremental
 }
 

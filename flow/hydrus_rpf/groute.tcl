@@ -28,8 +28,8 @@ proc route_overflow {text} {
 # layer run 46 routed globally with none, but its detailed routing kept 6,481 markers after five passes in the same
 # array, 2,720 of them on M2, 1,436 on M3 and 1,567 on M4. So M2 and M3, where the cells' pins are reached, keep
 # 15% for the detailed router, and the layers above, which take the long east-west wires, keep run 46's 10%
-set_global_routing_layer_adjustment M2-M3 0.15
-set_global_routing_layer_adjustment M4-M7 0.10
+# (route_reserve in setup.tcl, which the closure rounds' global routes take too)
+set_route_reserve
 utl::teeStringBegin
 global_route -congestion_iterations 20 -allow_congestion -verbose -congestion_report_file $report_dir/route_congestion.rpt
 set overflow [route_overflow [utl::teeStringEnd]]

@@ -11,6 +11,12 @@ set corner_tag {ss SS ff FF tt TT}
 set macro_halo 1.08
 set routing_layers {M2 M7}
 set clock_routing_layers {M4 M7}
+# share of each layer's tracks that global routing keeps for the detailed router, used by every global route
+# (groute.tcl gives the reasons)
+set route_reserve {M2-M3 0.15 M4-M7 0.10}
+proc set_route_reserve {} {
+  foreach {layers share} $::route_reserve { set_global_routing_layer_adjustment $layers $share }
+}
 
 # clock regions: gated net and the modules whose flops it clocks
 set clock_regions {

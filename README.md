@@ -51,18 +51,21 @@ low in reset. The trunk report now measures every clock sink, macros and
 the clk_cfg divider included. On 556fb15, sign-off's lock, design, bench
 (17 of 17), coverage and mutants (29 of 30, 20 of 20 in control logic)
 pass, and so do `make fourstate` and `make bench-8x4`; CI passed, 7 of 7,
-in 12 minutes. The layout is open: run 45 (`make signoff THREADS=12` on a
-clean checkout of fbbf4c5) stopped at global route with an overflow of
-64, one track a cell along x 94 um below the banks, and run 46 (556fb15,
-10% of the tracks kept for the detailed router, same build from global
-route on) routed with no overflow but left 5,144 router markers after
-three closure rounds (setup +23.2 ps at SS, hold +8.7 ps at FF in the
-last round), so `make signoff` failed at closure. The die is 235.44 x
-146.88 um (34,581.4 um2, aspect 1.603) at 54.1% utilization. signoff/pending
-lists the clk_cfg divider's skew as a miss: its clock pin is about 190 ps
-ahead of the latest clk_core register, because moving it within 80 ps
-would take clk_cfg over its 420 ps insertion limit. The targets below are
-release 1.1's.
+in 12 minutes. The layout is open. The die is 235.44 x 146.88 um
+(34,581.4 um2, aspect 1.603) at 54.1% utilization. Detailed routing does
+not converge in the scoreboard's slot array below banks 1 and 2 (x 70 to
+130 um, y 0 to 60 um): run 46 left 6,481 router markers after five
+passes and 5,144 after three closure rounds (setup +23.2 ps at SS, hold
++8.7 ps at FF in the last round), and run 48, with 15% of M2 and M3 and
+10% of M4 to M7 kept at global route, 5,061 after five passes, all but
+51 in that window. With 15% kept on every layer global route overflows
+there (runs 45 and 47). The runs, the trials and what they showed are in
+[runs/routing.rst](runs/routing.rst) (Release 1.2). So no release 1.2
+layout, views, picture or sign-off record exists, and `make signoff`
+stops at closure. signoff/pending lists the clk_cfg divider's skew as a
+miss: its clock pin is about 190 ps ahead of the latest clk_core
+register, because moving it within 80 ps would take clk_cfg over its 420
+ps insertion limit. The targets below are release 1.1's.
 
 ![final hydrus_rpf of release 1.1, run 44](runs/hydrus_rpf_eco_final.png)
 
@@ -119,13 +122,6 @@ Known weaknesses:
   after its page-table entry arrives; frames that open with a run of
   translation faults broke it in 1.1's tests, so those frames run with a
   deadline of 0 and ARQOS is not judged there.
-- ARQOS can read urgent for about 4 cycles just after `pix_vblank`
-  falls while the buffered pixels are well above DEADLINE, because the
-  scheduler drops the blanking credit six cycles before the readout's
-  frontier count takes the last landed tile. A probe met it in 43 of
-  12,040 blanking falls at 90 and 270 degrees. It is a design error of
-  release 1.0, kept in 1.1, and not fixed; the cause, the reach and a
-  candidate fix are in [runs/arqos_probe.rst](runs/arqos_probe.rst).
 - After a core reset alone, FAULT_TILE can stay clear while an IRQ_STATUS
   fault bit is set (the tile is unknown), as the interface states; the
   test accepts either outcome for resets in the capture's window.
@@ -145,6 +141,22 @@ Known weaknesses:
   later change to the trunk's rule must keep that in view.
 - The SRAM views are typical only, so macro timing and power are
   estimates.
+- Release 1.2: the 8x4 transpose size is checked only by `make
+  bench-8x4`, outside sign-off, whose bench cannot set parameters; the
+  second 8x4 case of the fault report (12 x 199 tiles at 90 degrees)
+  showed no gap on release 1.1 in the bench and has no test of its own.
+- Release 1.2: some testbench bounds are the bench's own, not the
+  specification's: ARQOS is judged over a 24-cycle history with a
+  64-pixel margin, an empty pixel cycle counts as starvation once the
+  tiles that it needs have been at the port 100 ns, and a disable or
+  reset may let at most 34 pairs leave after a stop window of 12 to 32
+  cycles.
+- Release 1.2: the place stage's timing report, taken right after the
+  scan swap, reads the AXI4-Lite outputs' two-period multicycle from
+  `axil_open` as lost (clk_cfg -322.2 ps in run 47's placement); the
+  resize stage's fresh session reads +537.5 ps for the same paths.
+- Release 1.2: in the mutation check on 556fb15 (CI) the one survivor
+  is a reorder bank's clock inverted, as in the table above.
 
 ## Running
 
