@@ -325,7 +325,8 @@ input loads or output driver are not all buffers or hold cells
 sign-off counts it as a buffer. ``route.tcl``
 starts detailed routing from that database only when the worst setup
 slack is within ``ROUTE_WNS_LIMIT`` (250 ps unless given), stops it after
-``ROUTE_END_ITER`` + 1 passes (five unless given), saves
+``ROUTE_END_ITER`` + 1 passes (30 unless given) or once no marker is
+left, saves
 ``droute.odb``, and adds filler cells.
 
 Closure rounds

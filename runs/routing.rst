@@ -620,7 +620,28 @@ Run 48 took the second into the flow (the reserve is ``route_reserve`` in
 setup.tcl, which the closure rounds' global routes take too) and routed
 it in five passes at 12 threads: 40,754, 18,934, 19,119, 7,501 and 5,061
 markers (M2 2,253, M4 1,155, M3 1,089), 5,010 of them in the same window.
-Its closure rounds were not run.
+Its closure rounds were not run. Run 48b routed the same global route
+again with ``ROUTE_END_ITER=29`` (12 threads, in a folder of its own).
+Its first five passes repeated run 48's exactly, and the next ones went
+on down: 3,821, 3,136, 2,620, 2,177, 1,780, 1,195, 787, 475 and 440
+markers after the fourteenth pass, about 8 minutes a pass, so the limit
+of five passes stopped a routing that was still converging. The flow
+now allows 30 passes (``ROUTE_END_ITER`` 29; the router stops early
+once no marker is left). Run 48b's routing reached no database that
+this record counts; its closure rounds were not run.
+
+Run 48a tried the floorplan on the same RTL with 3 threads, in a
+checkout of its own: the read channel between the bank rows at 2.16 um
+(twice the halo) instead of 8.64 um, so that the strip below the banks,
+where the array sits, is 6.48 um taller (bank row 0 from y 58.32 um).
+It placed 599.1k um of wire (run 46: 605.4k), setup was -84.4 ps placed
+and +13.6 ps after the tree's repair, and global route had no overflow
+after 14 rounds, with 839,796 um of wire (run 48: 862,346) and -118.5
+ps before repair. The repair then stopped in its incremental global
+route on ``clk_core_trunk`` (GRT-0183, heap underflow during 3D maze
+routing). A second try, with a full global route after the repair in
+place of the incremental one, was stopped to leave the cores to run
+48b. The floorplan is unchanged.
 
 Two placement changes were tried and not taken. Padding every cell by
 one site in detailed placement, on run 46's tree, moved the cells 0.1 um

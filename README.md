@@ -59,7 +59,9 @@ passes and 5,144 after three closure rounds (setup +23.2 ps at SS, hold
 +8.7 ps at FF in the last round), and run 48, with 15% of M2 and M3 and
 10% of M4 to M7 kept at global route, 5,061 after five passes, all but
 51 in that window. With 15% kept on every layer global route overflows
-there (runs 45 and 47). The runs, the trials and what they showed are in
+there (runs 45 and 47). The same routing with more passes went on down
+(run 48b: 440 markers after fourteen), so the flow now allows 30
+passes. No routed database of release 1.2 is clean yet. The runs, the trials and what they showed are in
 [runs/routing.rst](runs/routing.rst) (Release 1.2). So no release 1.2
 layout, views, picture or sign-off record exists, and `make signoff`
 stops at closure. signoff/pending lists the clk_cfg divider's skew as a
@@ -142,9 +144,10 @@ Known weaknesses:
 - The SRAM views are typical only, so macro timing and power are
   estimates.
 - Release 1.2: the 8x4 transpose size is checked only by `make
-  bench-8x4`, outside sign-off, whose bench cannot set parameters; the
-  second 8x4 case of the fault report (12 x 199 tiles at 90 degrees)
-  showed no gap on release 1.1 in the bench and has no test of its own.
+  bench-8x4`, outside sign-off, whose bench cannot set parameters; an
+  8x4 frame of 12 x 199 tiles at 90 degrees with reads in order after
+  100 core cycles showed no gap on release 1.1 in the bench, so the
+  mend has no test of its own for that case.
 - Release 1.2: some testbench bounds are the bench's own, not the
   specification's: ARQOS is judged over a 24-cycle history with a
   64-pixel margin, an empty pixel cycle counts as starvation once the
@@ -155,8 +158,9 @@ Known weaknesses:
   scan swap, reads the AXI4-Lite outputs' two-period multicycle from
   `axil_open` as lost (clk_cfg -322.2 ps in run 47's placement); the
   resize stage's fresh session reads +537.5 ps for the same paths.
-- Release 1.2: in the mutation check on 556fb15 (CI) the one survivor
-  is a reorder bank's clock inverted, as in the table above.
+- Release 1.2: in the mutation check of CI on 133cbae the one survivor
+  is a reorder bank's clock inverted, as in the table above; two mutants
+  were judged equivalent by the check and one set aside by its rule.
 
 ## Running
 
@@ -168,7 +172,7 @@ repository. The ASAP7 platform is taken from `$FLOW_HOME/platforms/asap7`.
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the CI test: `make ci` |
-| `make ci` | sign-off's lock, design, bench, coverage and mutants checks, beside synthesis, floorplan and placement with sign-off's early checks, the floorplan and scan target check, the gated-flop and SLVT check, the four-state and scan shift simulations and the reference model's self-test; it ends with a line of passed and failed steps (9 minutes on a clean checkout of 2819bfb with an empty HOME; 6 passed, 0 failed) |
+| `make ci` | sign-off's lock, design, bench, coverage and mutants checks, beside synthesis, floorplan and placement with sign-off's early checks, the floorplan and scan target check, the gated-flop and SLVT check, the four-state and scan shift simulations and the reference model's self-test; it ends with a line of passed and failed steps (13 minutes for `bash .ci/run` on a clean checkout of 133cbae with an empty HOME; 7 passed, 0 failed) |
 | `make resize tree scan-clock cts groute route close final views trunk-report` | the back end after placement (flow/backend.mk, flow/views.mk); `make close` runs the closure rounds on the routed database with their stop rule |
 | `make image`, `make image-final` | the pictures of the placed and the final block in runs/ |
 | `make signoff THREADS=12` | the whole flow to the final database, then every step even after a failure: the views with their SDC and pin order checks, `signoff run`, the trunk report, the floorplan check, both simulations and the gated-flop and SLVT check; it fails at the end if any step failed |
