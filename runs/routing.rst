@@ -593,8 +593,8 @@ by the scoreboard. It is not denser at placement than in release 1.0:
 release 1.0's RTL, placed with a79fc68's flow for this comparison, put
 1,457 um2 of cells in the window against run 46's 1,247 um2, and placed
 wire grew 3.2% (586.8k to 605.4k um). The cells grow 12% between
-placement and global route (6,892 to 7,745 um2), through repair, the
-tree and the hold buffers.
+placement and routing (6,892 to 7,745 um2), through repair, the tree
+and the hold buffers.
 
 Run 47 swapped the flops for their scan twins before global placement
 (7798e80), so that the placer would spread them at their final size. On

@@ -111,6 +111,12 @@ run   RTL         size       stage        WNS (ps)    TNS (ps)      hold (ps)   
                              stopped
 48    fbbf4c5     4x2        detailed     +10.4       0             \-          0         5,061  \-            routing (reserve by layer,
                              route                                                                             run 46's tree)
+48a   fbbf4c5     4x2        global       -118.5      -4,176        \-          0         \-     \-            routing (read channel
+                             route,                                                                            2.16 um, 3 threads)
+                             failed
+48b   fbbf4c5     4x2        detailed     +10.4       0             \-          0         440    \-            routing (run 48 with more
+                             route,                                                                            passes)
+                             stopped
 33    4e1b860     4x2        global       \-          \-            \-          85,       \-     \-            rtl_changes (change 5,
                              route,                                             failed                         withdrawn)
                              failed
@@ -282,7 +288,11 @@ with 15% of M2 and M3 and 5% of M4 to M7 kept; 47a's figures are after
 its repair, and 47b was stopped in its repair. Run 48 is run 46's tree
 routed globally (4 threads) with the reserve of 5116663 and then in
 detailed passes at 12 threads; its WNS is global route's after repair,
-and its DRC the router's markers after five passes.
+and its DRC the router's markers after five passes. Run 48a is the
+read-channel trial on a checkout of its own at 3 threads, whose global
+route's repair failed; its WNS and TNS are global route's before
+repair. Run 48b is run 48's global route routed again with up to 30
+passes; its DRC is the markers after the fourteenth pass.
 
 Runs 36 to 39 are the closure flow (runs/closure.rst), on the RTL of
 7fba973, whose RTL the later commits leave unchanged. Run 36's WNS and
