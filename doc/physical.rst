@@ -374,7 +374,8 @@ sessions on the extracted parasitics of the database before it:
 - ``close_route.tcl`` routes the nets that changed, along the guides
   that the repair sessions' incremental global route gave them against
   every other net's, with every other wire kept, in at most
-  ``CLOSE_END_ITER`` + 1 passes (nine). Run 36's first round routed
+  ``CLOSE_END_ITER`` + 1 passes (30, fewer once no marker is left;
+  run 46's rounds kept about 5,100 markers after nine). Run 36's first round routed
   every net again from a new global route instead, and the new wires
   undid its repairs (setup from +10.3 to -6.5 ps, slew from 81 to 78
   pins). Routing the changed nets alone around kept wires, from a

@@ -103,7 +103,9 @@ $(ROUTED): $(STAMPS)/route
 # after CLOSE_ROUNDS rounds
 CLOSE_ROUNDS ?= 3
 CLOSE_SLEW_MARGIN ?= 10
-CLOSE_END_ITER ?= 8
+# each round's routing stops after CLOSE_END_ITER + 1 passes, or earlier once no marker is left; run 46's rounds
+# ended at about 5,100 markers after nine passes each, on a routing that had started from 6,481 (runs/routing.rst)
+CLOSE_END_ITER ?= 29
 $(CLOSED): $(STAMPS)/close
 	@mkdir -p $(LOGS)
 	BUILD=$(BUILD) THREADS=$(THREADS) PIN="$(PIN)" SDC=$(SDC) SHIFT_SDC=$(SHIFT_SDC) CLOSE_ROUNDS=$(CLOSE_ROUNDS) \
