@@ -52,19 +52,19 @@ the clk_cfg divider included. On 556fb15, sign-off's lock, design, bench
 (17 of 17), coverage and mutants (29 of 30, 20 of 20 in control logic)
 pass, and so do `make fourstate` and `make bench-8x4`; CI passed, 7 of 7,
 in 12 minutes. The layout is open. The die is 235.44 x 146.88 um
-(34,581.4 um2, aspect 1.603) at 54.1% utilization. Detailed routing does
-not converge in the scoreboard's slot array below banks 1 and 2 (x 70 to
-130 um, y 0 to 60 um): run 46 left 6,481 router markers after five
-passes and 5,144 after three closure rounds (setup +23.2 ps at SS, hold
-+8.7 ps at FF in the last round), and run 48, with 15% of M2 and M3 and
-10% of M4 to M7 kept at global route, 5,061 after five passes, all but
-51 in that window. With 15% kept on every layer global route overflows
-there (runs 45 and 47). The same routing with more passes went on down
-(run 48b: 440 markers after fourteen), so the flow now allows 30
-passes. No routed database of release 1.2 is clean yet. The runs, the trials and what they showed are in
-[runs/routing.rst](runs/routing.rst) (Release 1.2). So no release 1.2
-layout, views, picture or sign-off record exists, and `make signoff`
-stops at closure. signoff/pending lists the clk_cfg divider's skew as a
+(34,581.4 um2, aspect 1.603) at 54.1% utilization. Detailed routing has
+not yet finished clean in the scoreboard's slot array below banks 1 and
+2 (x 70 to 130 um, y 0 to 60 um): run 46 left 6,481 router markers after
+five passes and 5,144 after three closure rounds (setup +23.2 ps at SS,
+hold +8.7 ps at FF in the last round), and run 48, with 15% of M2 and M3
+and 10% of M4 to M7 kept at global route, 5,061 after five passes, all
+but 51 in that window. With 15% kept on every layer global route
+overflows there (runs 45 and 47). The same routing with more passes went
+on down (run 48b: 440 markers after fourteen), so the flow now allows
+30 passes in the route stage and in each closure round; no whole run
+has used that yet. The runs, the trials and what they showed are in
+[runs/routing.rst](runs/routing.rst) (Release 1.2). No release 1.2
+layout, views, picture or sign-off record exists. signoff/pending lists the clk_cfg divider's skew as a
 miss: its clock pin is about 190 ps ahead of the latest clk_core
 register, because moving it within 80 ps would take clk_cfg over its 420
 ps insertion limit. The targets below are release 1.1's.
