@@ -639,9 +639,13 @@ and +13.6 ps after the tree's repair, and global route had no overflow
 after 14 rounds, with 839,796 um of wire (run 48: 862,346) and -118.5
 ps before repair. The repair then stopped in its incremental global
 route on ``clk_core_trunk`` (GRT-0183, heap underflow during 3D maze
-routing). A second try, with a full global route after the repair in
-place of the incremental one, was stopped to leave the cores to run
-48b. The floorplan is unchanged.
+routing). A second try (nice 10, beside run 48b), with a full global
+route after the repair in place of the incremental one, ended with no
+overflow, 841,011 um of wire and setup -105.5 ps (run 48: +10.4 ps).
+Without the incremental route, the repair timed the nets of its new
+cells without global routes, which may account for the difference; that
+was not checked. It was not routed in detail, and the floorplan is
+unchanged.
 
 Two placement changes were tried and not taken. Padding every cell by
 one site in detailed placement, on run 46's tree, moved the cells 0.1 um
