@@ -623,12 +623,15 @@ markers (M2 2,253, M4 1,155, M3 1,089), 5,010 of them in the same window.
 Its closure rounds were not run. Run 48b routed the same global route
 again with ``ROUTE_END_ITER=29`` (12 threads, in a folder of its own).
 Its first five passes repeated run 48's exactly, and the next ones went
-on down: 3,821, 3,136, 2,620, 2,177, 1,780, 1,195, 787, 475 and 440
-markers after the fourteenth pass, about 8 minutes a pass, so the limit
-of five passes stopped a routing that was still converging. The flow
-now allows 30 passes (``ROUTE_END_ITER`` 29; the router stops early
-once no marker is left). Run 48b's routing reached no database that
-this record counts; its closure rounds were not run.
+on down: 3,821, 3,136, 2,620, 2,177, 1,780, 1,195, 787, 475, 440, 402
+and 368 markers, then 367 after the seventeenth and again after the
+eighteenth pass, 8 to 12 minutes a pass. So the limit of five passes
+stopped a routing that was still gaining, but more passes alone stall
+at about 370 markers in the window. The flow now allows 30 passes
+(``ROUTE_END_ITER`` 29; the router stops early once no marker is left),
+and the markers that they leave still need more room for the array.
+Run 48b was stopped in its nineteenth pass and saved no database; its
+closure rounds were not run.
 
 Run 48a tried the floorplan on the same RTL with 3 threads, in a
 checkout of its own: the read channel between the bank rows at 2.16 um

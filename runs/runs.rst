@@ -114,7 +114,7 @@ run   RTL         size       stage        WNS (ps)    TNS (ps)      hold (ps)   
 48a   fbbf4c5     4x2        global       -118.5      -4,176        \-          0         \-     \-            routing (read channel
                              route,                                                                            2.16 um, 3 threads)
                              failed
-48b   fbbf4c5     4x2        detailed     +10.4       0             \-          0         440    \-            routing (run 48 with more
+48b   fbbf4c5     4x2        detailed     +10.4       0             \-          0         367    \-            routing (run 48 with more
                              route,                                                                            passes)
                              stopped
 33    4e1b860     4x2        global       \-          \-            \-          85,       \-     \-            rtl_changes (change 5,
@@ -292,7 +292,8 @@ and its DRC the router's markers after five passes. Run 48a is the
 read-channel trial on a checkout of its own at 3 threads, whose global
 route's repair failed; its WNS and TNS are global route's before
 repair. Run 48b is run 48's global route routed again with up to 30
-passes; its DRC is the markers after the fourteenth pass.
+passes, stopped in the nineteenth; its DRC is the markers after the
+eighteenth pass.
 
 Runs 36 to 39 are the closure flow (runs/closure.rst), on the RTL of
 7fba973, whose RTL the later commits leave unchanged. Run 36's WNS and

@@ -60,9 +60,10 @@ hold +8.7 ps at FF in the last round), and run 48, with 15% of M2 and M3
 and 10% of M4 to M7 kept at global route, 5,061 after five passes, all
 but 51 in that window. With 15% kept on every layer global route
 overflows there (runs 45 and 47). The same routing with more passes went
-on down (run 48b: 440 markers after fourteen), so the flow now allows
-30 passes in the route stage and in each closure round; no whole run
-has used that yet. The runs, the trials and what they showed are in
+on down and then stalled (run 48b: 367 markers after the seventeenth
+and the eighteenth pass), so the flow now allows 30 passes in the route
+stage and in each closure round, and the array still needs more room;
+no whole run has used the new limits yet. The runs, the trials and what they showed are in
 [runs/routing.rst](runs/routing.rst) (Release 1.2). No release 1.2
 layout, views, picture or sign-off record exists. signoff/pending lists the clk_cfg divider's skew as a
 miss: its clock pin is about 190 ps ahead of the latest clk_core
