@@ -29,6 +29,7 @@ module hydrus_regs (
     input  logic         s_axil_rready,
     output logic         irq,
     input  logic         axil_open,
+    input  logic         axil_shown,
 
     input  logic         en_ss,
     input  logic         en_rp,
@@ -125,6 +126,7 @@ module hydrus_regs (
 
     // write channel
     logic        reset_clear;
+    logic        shown_clear;
     logic        core_running;
     logic        write_ready;
     logic        write_fire;
@@ -134,15 +136,17 @@ module hydrus_regs (
     logic [31:0] write_bits;
     logic [31:0] write_clear;
 
-    // core_running holds the readies low up to the first clk_cfg edge after a core reset ends. axil_open is in
-    // reset_clear as well as on the valids, so that no transfer completes on one side of the port alone when the
-    // mask falls between two clk_cfg edges
+    // core_running holds the readies low up to the first clk_cfg edge after a core reset ends. The readies at the
+    // port are masked by axil_open, as the valids are, and every handshake and response clear is taken with
+    // axil_shown, the mask as the port showed it before the edge, so that no transfer or response completes on one
+    // side of the port alone
     always_ff @(posedge clk_cfg) begin
         core_running <= rst_core_n_s;
     end
 
     assign reset_clear = rst_cfg_n_s & core_running & axil_open;
-    assign write_fire = write_ready & s_axil_awvalid & s_axil_wvalid & reset_clear;
+    assign shown_clear = rst_cfg_n_s & core_running & axil_shown;
+    assign write_fire = write_ready & s_axil_awvalid & s_axil_wvalid & shown_clear;
     assign s_axil_awready = write_ready & reset_clear;
     assign s_axil_wready = write_ready & reset_clear;
 
@@ -151,7 +155,7 @@ module hydrus_regs (
         if (!rst_cfg_n_s)
             write_ready <= 1'b0;
         else
-            write_ready <= s_axil_awvalid & s_axil_wvalid & !s_axil_bvalid & !write_ready & reset_clear;
+            write_ready <= s_axil_awvalid & s_axil_wvalid & !s_axil_bvalid & !write_ready & shown_clear;
     end
     assign write_index = s_axil_awaddr[11:2];
     assign write_mapped = write_index <= 10'd15;
@@ -168,7 +172,7 @@ module hydrus_regs (
             s_axil_bvalid <= 1'b1;
             s_axil_bresp <= write_mapped ? OKAY : SLVERR;
         end
-        else if (s_axil_bready) begin
+        else if (s_axil_bready & axil_shown) begin
             s_axil_bvalid <= 1'b0;
         end
     end
@@ -281,14 +285,14 @@ module hydrus_regs (
     logic [31:0] read_value;
     logic        read_mapped;
 
-    assign read_fire = read_ready & s_axil_arvalid & reset_clear;
+    assign read_fire = read_ready & s_axil_arvalid & shown_clear;
     assign s_axil_arready = read_ready & reset_clear;
 
     always_ff @(posedge clk_cfg) begin
         if (!rst_cfg_n_s)
             read_ready <= 1'b0;
         else
-            read_ready <= s_axil_arvalid & !s_axil_rvalid & !read_ready & reset_clear;
+            read_ready <= s_axil_arvalid & !s_axil_rvalid & !read_ready & shown_clear;
     end
     assign read_index = s_axil_araddr[11:2];
 
@@ -326,7 +330,7 @@ module hydrus_regs (
             s_axil_rvalid <= 1'b1;
             s_axil_rresp <= read_mapped ? OKAY : SLVERR;
         end
-        else if (s_axil_rready) begin
+        else if (s_axil_rready & axil_shown) begin
             s_axil_rvalid <= 1'b0;
         end
     end

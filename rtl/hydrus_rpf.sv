@@ -105,6 +105,7 @@ module hydrus_rpf #(
     // output masks
     logic axi_open;
     logic axil_open;
+    logic axil_shown;
     logic [1:0] core_held_n;
     logic sched_arvalid;
     logic regs_bvalid;
@@ -268,6 +269,13 @@ module hydrus_rpf #(
             axil_open <= rst_cfg_in_core_n_s;
     end
 
+    // the mask as the port showed it in the core cycle before each edge. A clk_cfg register sees this copy's value
+    // from before the edge in gates and in simulation alike, while in simulation it sees axil_open as the same edge
+    // has just written it, so the register file completes its handshakes from the copy
+    always_ff @(posedge clk_core_g) begin
+        axil_shown <= axil_open;
+    end
+
     // the SDC gives the AXI4-Lite outputs two clk_core periods from axil_open
     assert property (@(posedge clk_core_g) axil_open != $past(axil_open) |-> $past(cfg_phase) || !$past(core_held_n[1]));
 
@@ -301,6 +309,7 @@ module hydrus_rpf #(
         .s_axil_rready     (s_axil_rready),
         .irq               (irq),
         .axil_open         (axil_open),
+        .axil_shown        (axil_shown),
         .en_ss             (en_ss),
         .en_rp             (en_rp),
         .en_ro             (en_ro),
