@@ -73,7 +73,7 @@ set pending_rows {}
 if {[file exists signoff/pending]} {
   set stream [open signoff/pending]
   foreach line [split [read $stream] "\n"] {
-    if {[regexp {^(trunk:\S+)} $line -> key]} { lappend pending_rows $key }
+    if {[regexp {^(trunk_\S+)} $line -> key]} { lappend pending_rows $key }
   }
   close $stream
 }
@@ -150,7 +150,7 @@ foreach clock [dict keys $max_latency] {
   # a skew miss that only the divider makes is open while signoff/pending lists it; the rest must still meet the limit
   set rest [lsort -real -index 0 [lsearch -all -inline -not -exact -index 3 $sorted divider]]
   set rest_skew [expr {[lindex $rest end 0] - [lindex $rest 0 0]}]
-  set row "trunk:${clock}_divider_skew"
+  set row "trunk_${clock}_divider_skew"
   set listed [expr {[lsearch -exact $pending_rows $row] >= 0}]
   if {$high - $low > $max_skew && $listed && $rest_skew <= $max_skew} {
     puts [format "OPEN %s skew %.1f ps over %.1f ps, %s to %s; %.1f ps without the divider (signoff/pending)" $clock \
