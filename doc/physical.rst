@@ -92,7 +92,9 @@ west to east. The two halves of a beat form a mirrored pair, half 0 in
 ``MY`` and half 1 in ``R0``, so that both pin sides face one 9.72 um pin
 channel, which holds the pair's distribution registers. The backs of
 neighbouring pairs are 2.16 um apart, twice the halo, so no rows remain
-between them. The read channel between the two rows is 8.64 um.
+between them. The read channel between the two rows is 2.16 um, also
+twice the halo, so it carries routing only and the strip below the
+southern row keeps the height for the scoreboard's array.
 
 A halo of 1.08 um surrounds every macro. Rows are cut to it by
 ``tapcell``, which also places ``TAPCELL_ASAP7_75t_L`` every 25 um.

@@ -10,7 +10,10 @@ set site_width 0.054
 set row_height 0.27
 set core_margin 1.08
 set macro_pin_channel 9.72
-set bank_read_channel 8.64
+# the read channel between the bank rows is the two halos and nothing more, so it holds no rows and carries
+# routing only; at 8.64 um the scoreboard's array in the strip below the banks kept 367 router markers after 18
+# passes (run 48b), and the 6.48 um that the strip gains routed globally with 2.6% less wire (run 48a)
+set bank_read_channel 2.16
 set edge_margin 2.16
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
