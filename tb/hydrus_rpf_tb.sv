@@ -183,6 +183,7 @@ module hydrus_rpf_tb;
   int  core_flush_countdown;
   bit  core_reset_seen, pix_reset_seen, cfg_reset_seen;
   bit  previous_cfg_phase;
+  bit  cfg_restarted;
 
   // register model
   logic [31:0] shadow [16];
@@ -788,6 +789,7 @@ module hydrus_rpf_tb;
     pix_reset_seen = 0;
     cfg_reset_seen = 0;
     previous_cfg_phase = 0;
+    cfg_restarted = 0;
 
     for (int i = 0; i < 16; i++) shadow[i] = 0;
     model_enable = 0;
@@ -1021,6 +1023,7 @@ module hydrus_rpf_tb;
     end
     if (cfg_phase === 1'b1) begin
       if (last_tick_edge == core_cycle - 2) tick_step = $realtime - tick_time;
+      cfg_restarted = last_tick_edge != core_cycle - 2;
       last_tick_edge = core_cycle;
       tick_time = $realtime;
     end
@@ -1030,7 +1033,7 @@ module hydrus_rpf_tb;
 
     if (cfg_phase === 1'b1 && model_live) begin
       cfg_ticks++;
-      cfg_core_ticks++;
+      if (rst_core_n) cfg_core_ticks++;
       if (rst_cfg_n) begin
         cfg_reset_ticks = 0;
         cfg_run_ticks++;
@@ -1074,8 +1077,9 @@ module hydrus_rpf_tb;
       fail($sformatf("cfg_phase did not alternate (%b twice)", cfg_phase));
     if (core_reset_edges >= 5 && cfg_phase !== 1'b0) fail("cfg_phase high during a core reset");
 
-    // AXI4-Lite ready outputs are masked in a core reset
-    if (core_reset_edges >= 3 && (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_arready !== 1'b0))
+    // AXI4-Lite ready outputs are masked from the fifth edge of a core reset, the edge that stops clk_cfg, so a
+    // transfer can still be taken at the last clk_cfg edge, the third or fourth
+    if (core_reset_edges >= 6 && (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_arready !== 1'b0))
       fail("AXI4-Lite ready high during a core reset");
 
     // the AR register sits behind a gate that may start closed, and the enable register opens it one edge
@@ -1611,8 +1615,11 @@ module hydrus_rpf_tb;
       fail($sformatf("s_axil_awready %b after the write was seen for %0d cycles", seen_awready, write_seen));
     if (read_eligible && seen_arready !== (read_seen > 0))
       fail($sformatf("s_axil_arready %b after the read was seen for %0d cycles", seen_arready, read_seen));
-    if (write_response_due && !seen_bvalid) fail("no write response in the cycle after the write was accepted");
-    if (read_response_due && !seen_rvalid) fail("no read response in the cycle after the read was accepted");
+    // a core reset masks the responses up to the first clk_cfg edge after the restart
+    if (write_response_due && !seen_bvalid && !cfg_restarted)
+      fail("no write response in the cycle after the write was accepted");
+    if (read_response_due && !seen_rvalid && !cfg_restarted)
+      fail("no read response in the cycle after the read was accepted");
     write_seen = write_eligible && !write_taken ? write_seen + 1 : 0;
     read_seen = read_eligible && !read_taken ? read_seen + 1 : 0;
     write_response_due = write_taken;
@@ -1632,7 +1639,7 @@ module hydrus_rpf_tb;
     if (seen_arready && !s_axil_arvalid) fail("s_axil_arready high without s_axil_arvalid");
 
     // write response
-    if (previous_bvalid && !previous_bready && (!seen_bvalid || seen_bresp !== previous_bresp))
+    if (previous_bvalid && !previous_bready && !cfg_restarted && (!seen_bvalid || seen_bresp !== previous_bresp))
       fail("write response changed before it was taken");
     if (seen_bvalid && !write_owed) fail("write response with no write accepted");
     if (seen_bvalid && s_axil_bready) write_owed = 0;
@@ -1649,7 +1656,7 @@ module hydrus_rpf_tb;
     end
 
     // read response
-    if (previous_rvalid && !previous_rready &&
+    if (previous_rvalid && !previous_rready && !cfg_restarted &&
         (!seen_rvalid || seen_rresp !== previous_rresp_value || seen_rdata !== previous_rdata))
       fail("read response changed before it was taken");
     if (seen_rvalid && !read_owed) fail("read response with no read accepted");
@@ -2646,6 +2653,7 @@ module hydrus_rpf_tb;
         test_resets();
         test_capture_resets();
         test_frame_resets();
+        test_lite_resets();
       end
       "underrun": test_underrun();
       "commit": test_commit();
@@ -4585,6 +4593,157 @@ module hydrus_rpf_tb;
       wait_frame(f, 20000.0);
     end
     wait_idle();
+  endtask
+
+  // AXI4-Lite transfers around a core reset
+
+  // a write and a read presented each lead core cycles before a core reset, for every lead and length below, with
+  // the response readies high from the presentation or low until after the restart
+  task automatic test_lite_resets();
+    int transfers = 0, last_edge = 0, restarted = 0;
+    $display("[%0t] AXI4-Lite transfers presented 0 to 8 core cycles before a core reset of 4 to 12 edges", $realtime);
+    reset_all();
+    for (int lead = 0; lead <= 8; lead++) begin
+      for (int edges = 4; edges <= 12; edges++) begin
+        lite_reset_trial(lead, edges, 1, last_edge, restarted);
+        lite_reset_trial(lead, edges, 0, last_edge, restarted);
+        transfers += 4;
+      end
+    end
+    $display("AXI4-Lite across core resets: %0d transfers, %0d taken on the last clk_cfg edge with the ready high, %s",
+             transfers, last_edge, $sformatf("%0d taken after the restart", restarted));
+    if (last_edge == 0) fail("bench error: no transfer taken on the last clk_cfg edge before a core reset stops it");
+    if (restarted == 0) fail("bench error: no transfer held across a core reset");
+  endtask
+
+  function automatic string lite_reset_text(longint accept_tick, longint release_tick, int lead, int edges);
+    string taken = accept_tick > release_tick ? "after the restart" :
+                   accept_tick == release_tick ? "on the last clk_cfg edge before the stop" : "before the stop";
+    return $sformatf("taken %s, presented %0d core cycles before a core reset of %0d edges", taken, lead, edges);
+  endfunction
+
+  task automatic lite_reset_trial(int lead, int edges, bit ready_first, inout int last_edge, inout int restarted);
+    longint release_tick = -1;
+    longint write_tick, read_tick;
+    lite_align();
+    fork
+      begin
+        repeat (lead) @(negedge clk_core);
+        rst_core_n = 0;
+        core_reset_begin();
+        repeat (edges) @(negedge clk_core);
+        release_tick = cfg_ticks;
+        rst_core_n = 1;
+      end
+      lite_reset_write(lead, edges, ready_first, release_tick, write_tick);
+      lite_reset_read(lead, edges, ready_first, release_tick, read_tick);
+    join
+    if (ready_first) last_edge += (write_tick == release_tick) + (read_tick == release_tick);
+    restarted += (write_tick > release_tick) + (read_tick > release_tick);
+
+    // no second response
+    @(negedge clk_core);
+    s_axil_bready = 1;
+    s_axil_rready = 1;
+    repeat (4) begin
+      @(cfg_tick);
+      if (seen_bvalid)
+        fail({"AXI4-Lite: one response for each accepted transfer, a second for the write ",
+              lite_reset_text(write_tick, release_tick, lead, edges)});
+      if (seen_rvalid)
+        fail({"AXI4-Lite: one response for each accepted transfer, a second for the read ",
+              lite_reset_text(read_tick, release_tick, lead, edges)});
+    end
+    @(negedge clk_core);
+    s_axil_bready = 0;
+    s_axil_rready = 0;
+    reg_check(A_QOS);
+  endtask
+
+  // the valids are held up to the handshake, as the protocol requires, so a transfer not taken before the stop is
+  // taken after the restart. The masks lift at the first clk_cfg edge after the restart, so every response is taken
+  // by the second edge after the later of the handshake and the restart.
+  task automatic lite_reset_write(int lead, int edges, bit ready_first, ref longint release_tick,
+                                  output longint accept_tick);
+    logic [31:0] data = random32();
+    bit answered = 0;
+    accept_tick = -1;
+    s_axil_awaddr = A_QOS;
+    s_axil_wdata = data;
+    s_axil_wstrb = 4'hF;
+    s_axil_awvalid = 1;
+    s_axil_wvalid = 1;
+    s_axil_bready = ready_first;
+    while (accept_tick < 0 && !(release_tick >= 0 && cfg_ticks > release_tick + 4)) begin
+      @(cfg_tick);
+      if (seen_bvalid) fail("AXI4-Lite: write response before the write was taken at the port");
+      if (seen_awready && seen_wready) begin
+        accept_tick = cfg_ticks;
+        model_write(A_QOS, data, 4'hF, core_cycle);
+      end
+      @(negedge clk_core);
+    end
+    s_axil_awvalid = 0;
+    s_axil_wvalid = 0;
+    s_axil_awaddr = 12'(random32());
+    s_axil_wdata = random32();
+    if (accept_tick < 0) begin
+      fail("time-out: write held across a core reset not taken within 4 clk_cfg edges of the release");
+      s_axil_bready = 0;
+      return;
+    end
+
+    while (!answered && !(release_tick >= 0 && cfg_ticks >= accept_tick + 2 && cfg_ticks >= release_tick + 2)) begin
+      if (release_tick >= 0 && cfg_ticks > release_tick) s_axil_bready = 1;
+      @(cfg_tick);
+      if (seen_bvalid && s_axil_bready) begin
+        answered = 1;
+        if (seen_bresp !== 2'b00) fail($sformatf("write to QOS across a core reset answered %b", seen_bresp));
+      end
+      @(negedge clk_core);
+    end
+    s_axil_bready = 0;
+    if (!answered)
+      fail({"AXI4-Lite: one response for each accepted transfer, none for the write ",
+            lite_reset_text(accept_tick, release_tick, lead, edges)});
+  endtask
+
+  task automatic lite_reset_read(int lead, int edges, bit ready_first, ref longint release_tick,
+                                 output longint accept_tick);
+    bit answered = 0;
+    accept_tick = -1;
+    s_axil_araddr = A_ID;
+    s_axil_arvalid = 1;
+    s_axil_rready = ready_first;
+    while (accept_tick < 0 && !(release_tick >= 0 && cfg_ticks > release_tick + 4)) begin
+      @(cfg_tick);
+      if (seen_rvalid) fail("AXI4-Lite: read response before the read was taken at the port");
+      if (seen_arready) accept_tick = cfg_ticks;
+      @(negedge clk_core);
+    end
+    s_axil_arvalid = 0;
+    s_axil_araddr = 12'(random32());
+    if (accept_tick < 0) begin
+      fail("time-out: read held across a core reset not taken within 4 clk_cfg edges of the release");
+      s_axil_rready = 0;
+      return;
+    end
+
+    while (!answered && !(release_tick >= 0 && cfg_ticks >= accept_tick + 2 && cfg_ticks >= release_tick + 2)) begin
+      if (release_tick >= 0 && cfg_ticks > release_tick) s_axil_rready = 1;
+      @(cfg_tick);
+      if (seen_rvalid && s_axil_rready) begin
+        answered = 1;
+        if (seen_rresp !== 2'b00 || seen_rdata !== ID_VALUE)
+          fail($sformatf("read of ID across a core reset answered %b %h, expected 00 %h", seen_rresp, seen_rdata,
+                         ID_VALUE));
+      end
+      @(negedge clk_core);
+    end
+    s_axil_rready = 0;
+    if (!answered)
+      fail({"AXI4-Lite: one response for each accepted transfer, none for the read ",
+            lite_reset_text(accept_tick, release_tick, lead, edges)});
   endtask
 
 endmodule
