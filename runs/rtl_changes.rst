@@ -316,6 +316,31 @@ from rtl/ (run 45, runs/release.rst). Synthesized cell area went from
     periods, and an assertion in ``hydrus_rpf`` holds the register to
     ``clk_cfg`` edges.
 
+14. ``hydrus_rpf``, ``hydrus_regs``: the register file takes every
+    handshake and every response clear with ``axil_shown``, a ``clk_core``
+    copy of ``axil_open`` made at every edge, which holds the mask as the
+    port showed it before the ``clk_cfg`` edge. The port's readies and
+    valids are still masked by ``axil_open``.
+
+    Reason: ``s_axil_bvalid`` and ``s_axil_rvalid`` were cleared at any
+    ``clk_cfg`` edge at which the ready was high, also at the first edge
+    after a core reset, where the port still masked them, so a master
+    that held BREADY or RREADY high from the handshake never saw the
+    response of a transfer taken on the last ``clk_cfg`` edge before the
+    stop. ``axil_open`` itself cannot gate the clear: in simulation a
+    ``clk_cfg`` register sees the value that the same ``clk_core`` edge has
+    just written, and in gates the value from before it. The copy reads the
+    same in both. Test: test=resets (a write of QOS and a read of ID
+    presented 0 to 8 core cycles before core resets of 4 to 12 edges, 324
+    transfers; on b30cb2f the 18 taken on the last ``clk_cfg`` edge with
+    the ready held high got no response: ``AXI4-Lite: one response for
+    each accepted transfer, none for the write taken on the last clk_cfg
+    edge before the stop``). The testbench's monitor expected the readies
+    low from the third core reset edge and a response in the first
+    ``clk_cfg`` cycle after the restart; it now follows the interface
+    (low from the fifth edge, responses masked up to the first ``clk_cfg``
+    edge after the restart).
+
 The floorplan rule changed with the area. A trial placement of the mended
 RTL gave 234.36 x 147.96 um (34,675.9 um2), over the outline goal of
 34,600 um2, because the height was rounded up on the row grid and then the

@@ -162,6 +162,22 @@ Known weaknesses:
 - Release 1.2: in the mutation check of CI on 133cbae the one survivor
   is a reorder bank's clock inverted, as in the table above; two mutants
   were judged equivalent by the check and one set aside by its rule.
+- Release 1.2: in simulation a `clk_cfg` register sees what a `clk_core`
+  register wrote on the same edge, and in gates the value from before
+  it, because `clk_cfg` comes from a divider register. The AXI4-Lite
+  handshakes take the mask through `axil_shown` for that reason, but
+  `core_running` in the register file still samples the core reset's
+  synchronizer that way, so in gates the readies can stay high one
+  `clk_cfg` edge longer into a core reset than simulation shows. The
+  port stays consistent, because the same register gates the readies
+  and the handshakes. Test=resets therefore reaches a transfer on the
+  last `clk_cfg` edge before the stop only when that edge is the third
+  after the assertion, not the fourth.
+- Release 1.2: the testbench's AXI4-Lite monitor leaves the first
+  `clk_cfg` edge after a core reset's restart out of its response
+  checks, where the responses are masked, so a response that changed
+  across a restart is caught only by test=resets' own trials, which
+  check their transfers' contents.
 
 ## Running
 
