@@ -19,6 +19,8 @@ set delay_cell BUFx4f_ASAP7_75t_SL
 set repeater_cell BUFx12f_ASAP7_75t_SL
 set inverter_cell INVx4_ASAP7_75t_SL
 set repeater_step 60.0
+# regions whose gate sits halfway from their registers' centroid to their macros' centroid
+set macro_tap_regions {rb}
 set gate_cell ICGx8DC_ASAP7_75t_SL
 set mux_cell AO22x2_ASAP7_75t_SL
 set divider_cell SDFHx2_ASAP7_75t_SL
@@ -79,6 +81,14 @@ foreach region [dict keys $clock_regions] {
   swap_cell $gate $gate_cell
   set sinks [lmap iterm [$gated_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
   set xy [centroid $sinks]
+  # every macro run starts at the gate; the reorder banks span the die, and with the gate at their registers'
+  # centroid, which lay at x 95 um in run 49, the runs to the east banks came out 78 ps later than the west ones at
+  # global route, over the insertion limit
+  if {$region in $macro_tap_regions} {
+    set region_macros [lmap pair $macro_pins {expr {[lindex $pair 1] eq $gated_name ? [lindex $pair 0] : [continue]}}]
+    set macro_xy [centroid $region_macros]
+    set xy [list [expr {([lindex $xy 0] + [lindex $macro_xy 0]) / 2}] [expr {([lindex $xy 1] + [lindex $macro_xy 1]) / 2}]]
+  }
   move_inst $gate $xy
   set feed [repeater_chain $trunk clk_trunk_$region $trunk_xy $xy $repeater_step]
   set tap_net [add_buffer clk_tap_$region $tap_cell $feed clk_tap_${region}_net [offset $xy -3 0]]
