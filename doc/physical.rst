@@ -199,7 +199,11 @@ Clock tree
 and its mux, as every switching port needs a buffer, and builds the
 ``clk_core`` trunk by hand from the core clock mux at the south pin: one ``BUFx16f`` root, then chains of
 ``BUFx12f`` repeaters every 60 um along an L to a tap at the centroid of
-each region's registers, with the region's gate beside it. The gates are
+each region's registers, with the region's gate beside it. The reorder
+banks' gate sits halfway from that centroid to the banks' centroid
+instead, because every bank's clock run starts at the gate and the banks
+span the die: in run 49 the registers' centroid lay at x 95 um and the
+east banks' runs arrived 78 ps after the west ones at global route. The gates are
 ``ICGx8DC``, the largest of the kit's clock gates with the same function
 as ``ICGx4``: the scheduler's gate drives four branch feeds, and an
 ``ICGx4`` there took 63 ps with a 139 ps output slew. The scheduler
@@ -312,12 +316,13 @@ Routing and the final database
 ------------------------------
 
 ``groute.tcl`` routes globally on M2 to M7 (clock nets on M4 to M7) with
-15% of the tracks of M2 and M3 and 10% of those of M4 to M7 kept for the
+20% of the tracks of M2 and M3 and 10% of those of M4 to M7 kept for the
 detailed router, and up to 20 congestion iterations, and stops on any
 overflow. With 15% on every layer, run 45 overflowed by 64 along one
 column of the scoreboard's array below the banks; with 10% on every
 layer, run 46 routed globally but its detailed routing kept 6,481
-markers in the same array, most on M2 to M4. It then repairs
+markers in the same array, most on M2 to M4, and with 15% of M2 and M3
+the router stalled at 367 markers there (run 48b). It then repairs
 setup, then hold without giving up setup, on the global route's
 parasitics, routes the changed nets again, and saves ``groute.odb``.
 Repair removes some of the port buffers that placement put in (47 ports

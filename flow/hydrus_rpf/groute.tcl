@@ -27,8 +27,10 @@ proc route_overflow {text} {
 # scoreboard's array, and so did run 47 (101, with the flops swapped before global placement); at 0.10 on every
 # layer run 46 routed globally with none, but its detailed routing kept 6,481 markers after five passes in the same
 # array, 2,720 of them on M2, 1,436 on M3 and 1,567 on M4. So M2 and M3, where the cells' pins are reached, keep
-# 15% for the detailed router, and the layers above, which take the long east-west wires, keep run 46's 10%
-# (route_reserve in setup.tcl, which the closure rounds' global routes take too)
+# more for the detailed router, and the layers above, which take the long east-west wires, keep run 46's 10%
+# (route_reserve in setup.tcl, which the closure rounds' global routes take too). At 15% of M2 and M3 the router
+# still stalled at about 370 markers in the array (run 48b); with the taller strip of the 2.16 um read channel,
+# 20% routed globally without overflow and the router's first passes left about 40% fewer markers (run 50)
 set_route_reserve
 utl::teeStringBegin
 global_route -congestion_iterations 20 -allow_congestion -verbose -congestion_report_file $report_dir/route_congestion.rpt

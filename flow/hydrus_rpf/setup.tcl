@@ -13,7 +13,7 @@ set routing_layers {M2 M7}
 set clock_routing_layers {M4 M7}
 # share of each layer's tracks that global routing keeps for the detailed router, used by every global route
 # (groute.tcl gives the reasons)
-set route_reserve {M2-M3 0.15 M4-M7 0.10}
+set route_reserve {M2-M3 0.20 M4-M7 0.10}
 proc set_route_reserve {} {
   foreach {layers share} $::route_reserve { set_global_routing_layer_adjustment $layers $share }
 }
