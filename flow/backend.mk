@@ -83,7 +83,7 @@ $(GROUTED): $(STAMPS)/groute
 # after it is to take up, and stops after ROUTE_END_ITER + 1 passes, or earlier once no marker is left
 # (runs/routing.rst). Five passes sufficed up to release 1.1 (run 35: 149 markers); release 1.2's scoreboard array
 # still had 5,061 after five and went on down to 367 after seventeen, where it stalled (run 48b), so up to 30 are
-# allowed Run 20 reached -106.2 ps at global route on the
+# allowed. Run 20 reached -106.2 ps at global route on the
 # readout-to-scoreboard fault paths, where its repair had read +17.3 ps before the changed nets were routed again;
 # the ECO on run 19's routed database took the same paths from -153.6 to +5.0 ps, and run 25's first round took
 # its routed database from -206.9 to +6.2 ps. Placed at a density of 0.42 (run 29), global route read -194.9 ps,

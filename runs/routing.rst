@@ -647,8 +647,7 @@ route after the repair in place of the incremental one, ended with no
 overflow, 841,011 um of wire and setup -105.5 ps (run 48: +10.4 ps).
 Without the incremental route, the repair timed the nets of its new
 cells without global routes, which may account for the difference; that
-was not checked. It was not routed in detail, and the floorplan is
-unchanged.
+was not checked. It was not routed in detail; run 49 took the floorplan up.
 
 Two placement changes were tried and not taken. Padding every cell by
 one site in detailed placement, on run 46's tree, moved the cells 0.1 um
@@ -656,3 +655,75 @@ on average: the rows there are half empty, so the cells already had the
 room. Routability-driven global placement, on run 46's floorplan,
 inflated the cells by 2.2% and stopped with its own congestion estimate
 at 1.04, over its target of 1.
+
+Release 1.2: runs 49 and 50
+---------------------------
+
+Run 49 took a clean checkout of 551aa97, with the AXI4-Lite response
+mend in the RTL and the 2.16 um read channel, through ``make cts`` at 12
+threads and global route at 6. The mended RTL synthesized to 5,792.1 um2,
+so the die is 234.36 x 146.88 um. Global route had no overflow and 823,285
+um of wire (run 48: 862,346), and its repair met the GRT-0183 failure of
+run 48a no more. Setup after the tree's repair was +13.2 ps, and after
+global route's repair -72.9 ps, into ``u_scoreboard.frontier_group``.
+The 4.32 um read channel, tried beside it on the same synthesis (3
+threads, a checkout of its own), routed globally without overflow with
+848,217 um and setup -142.5 ps after repair. Before run 49, run 48a's
+tree had been routed globally again with every clock net kept from
+repair (``set_dont_touch``), and the repair stopped with GRT-0183 on
+``clk_core_trunk`` before it changed any cell, so the failure was not
+the repair's own work on the clock nets.
+
+Run 49's detailed passes fell as run 48b's did, within about a tenth:
+
+======  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======
+run     0       1       2       3       4       5       6       7       8       9       10      11
+======  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======
+48b     40,754  18,934  19,119  7,501   5,061   3,821   3,136   2,620   2,177   1,780   1,195   787
+49      39,168  17,236  17,967  7,169   4,700   3,441   2,767   2,490   2,323   1,856   1,192   700
+======  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======
+
+Its clock was worse than run 48's. The trunk report on its global route
+gave ``clk_core`` 362.6 ps of insertion (limit 350) at bank 15 and the
+reorder banks' runs from 284.5 to 362.6 ps, rising from west to east
+about 25 ps a bank pair. The banks' gate stood at the centroid of their
+distribution registers, (95.4, 116.3) um, and every bank's run starts
+at the gate. The 4.32 um trial, whose gate came out at (118.7, 115.1)
+um, had the banks from 286.8 to 311.6 ps. Run 49 was stopped in its
+twelfth pass.
+
+Run 50 took run 49's placement with two changes. The banks' gate now
+sits halfway from the registers' centroid to the banks' centroid
+(fdfd65e), at (115.4, 98.6) um, and at the tree the banks' runs were
+estimated at 277.6 to 351.9 ps against run 49's 323.5 to 416.6 ps, with
+the ``clk_core`` spread without the divider at 56.6 ps. Global route kept
+20% of M2 and M3 (85955f0) and had no overflow, with 833,433 um of wire
+and setup -20.8 ps after repair (4 endpoints).
+
+Run 50 was routed in detail at 12 threads, in 145 minutes, and its 30
+passes left 34,701, 13,573, 14,425, 4,135, 2,665, 1,724, 1,403, 1,116,
+977, 653, 379, 297, 196, 137, 134, 114, 93, 93, 65, 54, 49, 38, 37, 36,
+34, 34, 34, 12, 12 and 9 markers. The nine are five metal spacings and
+four shorts on M2 and M3, seven of them against a VSS or VDD stripe, at
+x 88.9 to 99.9 um and y 16 to 49.4 um, inside the array's window. Setup
+on the placement estimate of the routed database was +16.4 ps. The
+closure rounds' judge of the routed database, on extracted parasitics, read setup
+-89.5 ps at SS, hold -51.0 ps at FF in both modes, and 198 pins over the
+slew limit with its margin; the rounds were still running when this
+record was written.
+
+======  =========  ========  ============  ===========  ============  ========
+run     channel    M2, M3    wire (um)     setup (ps)   banks' runs   markers
+======  =========  ========  ============  ===========  ============  ========
+48b     8.64 um    15%       862,346       +10.4        \-            367
+49      2.16 um    15%       823,285       -72.9        284.5-362.6   700 (12)
+49a     4.32 um    15%       848,217       -142.5       286.8-311.6   \-
+50      2.16 um    20%       833,433       -20.8        278.0-305.4   9
+======  =========  ========  ============  ===========  ============  ========
+
+Wire and setup are global route's after repair, the banks' runs the
+trunk report's at global route (SS), and the markers the router's after
+the last pass (run 49: the eleventh of twelve started). At run 50's
+global route the trunk report gave ``clk_core`` 341.3 ps of insertion
+and 63.3 ps of spread without the divider (limits 350 and 80 ps), and
+94.3% of the ``clk_core`` registers behind a regional gate.

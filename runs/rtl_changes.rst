@@ -339,7 +339,9 @@ from rtl/ (run 45, runs/release.rst). Synthesized cell area went from
     low from the third core reset edge and a response in the first
     ``clk_cfg`` cycle after the restart; it now follows the interface
     (low from the fifth edge, responses masked up to the first ``clk_cfg``
-    edge after the restart).
+    edge after the restart). Synthesis of the mended RTL gave 45,182 cells
+    and 5,792.1 um2 (run 49), so the floorplan rule now gives 234.36 x
+    146.88 um (34,422.8 um2, aspect 1.596).
 
 The floorplan rule changed with the area. A trial placement of the mended
 RTL gave 234.36 x 147.96 um (34,675.9 um2), over the outline goal of

@@ -117,6 +117,13 @@ run   RTL         size       stage        WNS (ps)    TNS (ps)      hold (ps)   
 48b   fbbf4c5     4x2        detailed     +10.4       0             \-          0         367    \-            routing (run 48 with more
                              route,                                                                            passes)
                              stopped
+49    bf5dea4     4x2        detailed     -72.9       -2,110.9      -35.2       0         700    \-            routing (read channel
+                             route,                                                                            2.16 um, clean checkout
+                             stopped                                                                           of 551aa97)
+49a   bf5dea4     4x2        global       -142.5      -1,207.9      -46.9       0         \-     \-            routing (read channel
+                             route                                                                             4.32 um)
+50    bf5dea4     4x2        detailed     -20.8       -28.8         -35.2       0         9      7,616 um2     routing (banks' gate,
+                             route                                                                             20% of M2 and M3)
 33    4e1b860     4x2        global       \-          \-            \-          85,       \-     \-            rtl_changes (change 5,
                              route,                                             failed                         withdrawn)
                              failed
@@ -293,7 +300,13 @@ read-channel trial on a checkout of its own at 3 threads, whose global
 route's repair failed; its WNS and TNS are global route's before
 repair. Run 48b is run 48's global route routed again with up to 30
 passes, stopped in the nineteenth; its DRC is the markers after the
-eighteenth pass.
+eighteenth pass. Runs 49, 49a and 50 carry the AXI4-Lite response mend
+(bf5dea4); their WNS, TNS and hold are global route's after repair.
+Run 49 was stopped in its twelfth detailed pass, and its DRC is the
+markers after the eleventh. Run 49a is global route alone. Run 50 is
+run 49's placement with fdfd65e's tree and 85955f0's reserve, routed in
+30 passes; its DRC is the markers after the last, and its cell area the
+routed database's.
 
 Runs 36 to 39 are the closure flow (runs/closure.rst), on the RTL of
 7fba973, whose RTL the later commits leave unchanged. Run 36's WNS and

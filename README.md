@@ -45,30 +45,32 @@ hold release 1.1's change (commit d5a1900) and the mends of
 runs/rtl_changes.rst (Release 1.2): the readout stops on leaving RUNNING,
 one frame count kept by the pixel side, reset requests held until the
 other side of the egress FIFO has seen them, underrun with pairs held on
-the pixel side, the park on a landed ring and the held blanking credit
-for ARQOS, bank reads around landing writes at 8x4, and the AXI outputs
-low in reset. The trunk report now measures every clock sink, macros and
-the clk_cfg divider included. On 556fb15, sign-off's lock, design, bench
-(17 of 17), coverage and mutants (29 of 30, 20 of 20 in control logic)
-pass, and so do `make fourstate` and `make bench-8x4`; CI passed, 7 of 7,
-in 12 minutes. The layout is open. The die is 235.44 x 146.88 um
-(34,581.4 um2, aspect 1.603) at 54.1% utilization. Detailed routing has
-not yet finished clean in the scoreboard's slot array below banks 1 and
-2 (x 70 to 130 um, y 0 to 60 um): run 46 left 6,481 router markers after
-five passes and 5,144 after three closure rounds (setup +23.2 ps at SS,
-hold +8.7 ps at FF in the last round), and run 48, with 15% of M2 and M3
-and 10% of M4 to M7 kept at global route, 5,061 after five passes, all
-but 51 in that window. With 15% kept on every layer global route
-overflows there (runs 45 and 47). The same routing with more passes went
-on down and then stalled (run 48b: 367 markers after the seventeenth
-and the eighteenth pass), so the flow now allows 30 passes in the route
-stage and in each closure round, and the array still needs more room;
-no whole run has used the new limits yet. The runs, the trials and what they showed are in
-[runs/routing.rst](runs/routing.rst) (Release 1.2). No release 1.2
-layout, views, picture or sign-off record exists. signoff/pending lists the clk_cfg divider's skew as a
-miss: its clock pin is about 190 ps ahead of the latest clk_core
-register, because moving it within 80 ps would take clk_cfg over its 420
-ps insertion limit. The targets below are release 1.1's.
+the pixel side, the park on a landed ring and the held blanking credit for
+ARQOS, bank reads around landing writes at 8x4, the AXI outputs low in
+reset, and AXI4-Lite handshakes and response clears taken from the mask as
+the port showed it, so that a response pending at a core reset is not
+lost. The trunk report measures every clock sink, macros and the clk_cfg
+divider included. CI on 215187d passed, 7 of 7 (design, bench, coverage
+and mutants among them), in 15 minutes beside a layout run. The mended RTL
+gives a die of 234.36 x 146.88 um (34,422.8 um2, aspect 1.596) at 54.2%
+utilization. The read channel between the bank rows is now 2.16 um, so the
+strip below the banks, where the scoreboard's slot array sits, is 6.48 um
+taller; the reorder banks' clock gate sits between their registers and the
+banks; and global route keeps 20% of M2 and M3. The layout is open:
+detailed routing has not yet finished without markers in the scoreboard's
+array below banks 1 and 2. Run 50 (run 49's placement of the mended RTL
+with the new gate and reserve) routed globally without overflow and in
+detail to 9 markers after 30 passes, all in the array's window on M2 and
+M3 and most of them against a power stripe; the closure rounds, whose
+judge read setup -89.5 ps, hold -51.0 ps and 198 slew pins on the routed
+database's extracted parasitics, were not finished. The runs, the trials
+and what they showed are in [runs/routing.rst](runs/routing.rst) (Release
+1.2). No release 1.2 layout, views, picture or sign-off record exists.
+signoff/pending lists the clk_cfg divider's skew as a miss of the trunk
+report (row trunk_clk_core_divider_skew): its clock pin is about 190 ps
+ahead of the latest clk_core register, because moving it within 80 ps
+would take clk_cfg over its 420 ps insertion limit. The targets below are
+release 1.1's.
 
 ![final hydrus_rpf of release 1.1, run 44](runs/hydrus_rpf_eco_final.png)
 
@@ -159,7 +161,8 @@ Known weaknesses:
   scan swap, reads the AXI4-Lite outputs' two-period multicycle from
   `axil_open` as lost (clk_cfg -322.2 ps in run 47's placement); the
   resize stage's fresh session reads +537.5 ps for the same paths.
-- Release 1.2: in the mutation check of CI on 133cbae the one survivor
+- Release 1.2: in the mutation check of CI on 133cbae, and again on
+  215187d, the one survivor
   is a reorder bank's clock inverted, as in the table above; two mutants
   were judged equivalent by the check and one set aside by its rule.
 - Release 1.2: in simulation a `clk_cfg` register sees what a `clk_core`
