@@ -445,8 +445,8 @@ is the synthesized cell area plus the macro area, divided by the starting
 utilization of 0.54. The height is the row grid step (1.08 um) nearest
 1.6:1, and the width the largest site grid step (1.08 um) that keeps the
 utilization at or above 0.54. At the 4x2 transpose size the cells take
-5,840 um2 and the 22 macros 12,865 um2, which gives 235.44 x 146.88 um
-(34,581 um2, 54.1%). Every wide interface is on
+5,792 um2 and the 22 macros 12,865 um2, which gives 234.36 x 146.88 um
+(34,423 um2, 54.2%). Every wide interface is on
 the south edge. The AXI4 read master is on the west half in the NoC port's
 order, ``clk_core`` and ``rst_core_n`` are in the middle, and the egress
 port, ``clk_pix`` and ``rst_pix_n`` are on the east half in the blender's
