@@ -709,8 +709,14 @@ x 88.9 to 99.9 um and y 16 to 49.4 um, inside the array's window. Setup
 on the placement estimate of the routed database was +16.4 ps. The
 closure rounds' judge of the routed database, on extracted parasitics, read setup
 -89.5 ps at SS, hold -51.0 ps at FF in both modes, and 198 pins over the
-slew limit with its margin; the rounds were still running when this
-record was written.
+slew limit with its margin. The first round changed 725 cells. Its
+routing of the 1,411 nets that they touch stopped on DRT-1231 (no access
+point on ``u_scoreboard.beat_count[219]$_SDFFE_PP0P_/SE``, a cell that
+the round had not changed), and its second attempt, which routes every
+signal net again along its stored guide, had left 37,343, 14,881, 14,910
+and 4,802 markers after four passes when it was stopped. At the route
+stage's pace that attempt alone takes over two hours, so a round that
+meets DRT-1231 now costs a whole detailed route.
 
 ======  =========  ========  ============  ===========  ============  ========
 run     channel    M2, M3    wire (um)     setup (ps)   banks' runs   markers
