@@ -65,15 +65,15 @@ M3 and most of them against a power stripe; the closure rounds, whose
 judge read setup -89.5 ps, hold -51.0 ps and 198 slew pins on the routed
 database's extracted parasitics, were not finished: the first round's
 routing met DRT-1231 on a scan flop's pin (see the weakness below) and
-went on to route every net again, which takes over two hours, and the
-session ended in it. The runs, the trials and what they showed are in
-[runs/routing.rst](runs/routing.rst) (Release 1.2). No release 1.2 layout,
-views, picture or sign-off record exists. signoff/pending lists the
-clk_cfg divider's skew as a miss of the trunk report (row
-trunk_clk_core_divider_skew): its clock pin is about 190 ps ahead of the
-latest clk_core register, because moving it within 80 ps would take
-clk_cfg over its 420 ps insertion limit. The targets below are release
-1.1's.
+went on to route every net again, which took 145 minutes in the route
+stage, and it was stopped there after four passes. The runs, the trials
+and what they showed are in [runs/routing.rst](runs/routing.rst) (Release
+1.2). No release 1.2 layout, views, picture or sign-off record exists.
+signoff/pending lists the clk_cfg divider's skew as a miss of the trunk
+report (row trunk_clk_core_divider_skew): its clock pin is about 190 ps
+ahead of the latest clk_core register, because moving it within 80 ps
+would take clk_cfg over its 420 ps insertion limit. The targets below are
+release 1.1's.
 
 ![final hydrus_rpf of release 1.1, run 44](runs/hydrus_rpf_eco_final.png)
 
@@ -143,8 +143,8 @@ Known weaknesses:
   and run 36's second round); pin access finds points for every pin,
   and the cause is not found. The round then routes every net along its
   stored guides. Runs 37 to 41 met none; run 50's first round met it on
-  `u_scoreboard.beat_count[219]`, and its full routing then takes as
-  long as the route stage (145 minutes in run 50).
+  `u_scoreboard.beat_count[219]`, and a full routing of run 50 took 145
+  minutes in its route stage.
 - The router reads a kept wire of a net with a non-default rule at the
   layer's default width, so the closure rounds route with the trunk
   rules' spacing raised by the width's excess (runs/closure.rst); a
