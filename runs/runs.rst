@@ -304,8 +304,8 @@ eighteenth pass. Runs 49, 49a and 50 carry the AXI4-Lite response mend
 (bf5dea4); their WNS, TNS and hold are global route's after repair.
 Run 49 was stopped in its twelfth detailed pass, and its DRC is the
 markers after the eleventh. Run 49a is global route alone. Run 50 is
-run 49's placement with fdfd65e's tree and 85955f0's reserve, routed in
-30 passes; its DRC is the markers after the last, and its cell area the
+run 49's placement with fdfd65e's tree and 85955f0's reserve (tree and
+global route at 4 threads, detailed routing at 12), routed in 30 passes; its DRC is the markers after the last, and its cell area the
 routed database's.
 
 Runs 36 to 39 are the closure flow (runs/closure.rst), on the RTL of
