@@ -51,7 +51,7 @@ CLOSE_SCRIPTS := $(SESSION) $(BACKEND_LIBS) $(SDC) $(SHIFT_SDC) $(BLOCK)/extract
   $(BLOCK)/close_fast.tcl $(BLOCK)/close_slew.tcl $(BLOCK)/close_route.tcl $(BLOCK)/close_judge.tcl
 $(STAMPS)/close: FORCE $(ROUTED)
 	@scripts/stamp.sh $@ $(ROUTED) $(CLOSE_SCRIPTS) -vrounds=$(CLOSE_ROUNDS) -vmargin=$(CLOSE_SLEW_MARGIN) \
-	  -vpasses=$(CLOSE_END_ITER)
+	  -vpasses=$(CLOSE_END_ITER) -vattempts=$(CLOSE_ROUTE_ATTEMPTS)
 # the final database comes from the closure rounds; FINAL_FROM=route takes the routed database as it is
 FINAL_FROM ?= closed
 $(STAMPS)/final: FORCE $(BUILD)/$(FINAL_FROM).odb
@@ -107,11 +107,14 @@ CLOSE_SLEW_MARGIN ?= 10
 # each round's routing stops after CLOSE_END_ITER + 1 passes, or earlier once no marker is left; run 46's rounds
 # ended at about 5,100 markers after nine passes each, on a routing that had started from 6,481 (runs/routing.rst)
 CLOSE_END_ITER ?= 29
+# a routing attempt that meets a pin without an access point (DRT-1231) starts again with that pin's cell's nets
+# unrouted; the last attempt routes every signal net along its stored guide (close_route.tcl)
+CLOSE_ROUTE_ATTEMPTS ?= 8
 $(CLOSED): $(STAMPS)/close
 	@mkdir -p $(LOGS)
 	BUILD=$(BUILD) THREADS=$(THREADS) PIN="$(PIN)" SDC=$(SDC) SHIFT_SDC=$(SHIFT_SDC) CLOSE_ROUNDS=$(CLOSE_ROUNDS) \
 	  CLOSE_SLEW_MARGIN=$(CLOSE_SLEW_MARGIN) CLOSE_END_ITER=$(CLOSE_END_ITER) \
-	  $(BLOCK)/close.sh 2>&1 | tee $(LOGS)/close.log
+	  CLOSE_ROUTE_ATTEMPTS=$(CLOSE_ROUTE_ATTEMPTS) $(BLOCK)/close.sh 2>&1 | tee $(LOGS)/close.log
 	@cat $(REPORTS)/close_rounds.txt
 
 $(FINAL): $(STAMPS)/final

@@ -75,10 +75,11 @@ for round in $(seq 1 "$CLOSE_ROUNDS"); do
     session "${name}_fast" "${common[@]}" $block/close_fast.tcl
     session "${name}_slew" "${common[@]}" ECO_SLEW_MARGIN="$CLOSE_SLEW_MARGIN" $block/close_slew.tcl
 
-    # a pin without an access point ends the routing session with code 3, and it starts again
+    # a pin without an access point ends the routing session with code 3, and it starts again (close_route.tcl)
     rm -f "$reports/${name}_access_pins.txt"
-    for attempt in 1 2 3; do
-        env "${common[@]}" ECO_FAST_HOLD=1 ECO_END_ITER="$CLOSE_END_ITER" ECO_ATTEMPT=$attempt $PIN \
+    for attempt in $(seq 1 "$CLOSE_ROUTE_ATTEMPTS"); do
+        env "${common[@]}" ECO_FAST_HOLD=1 ECO_END_ITER="$CLOSE_END_ITER" ECO_ATTEMPT=$attempt \
+            ECO_ATTEMPTS="$CLOSE_ROUTE_ATTEMPTS" $PIN \
             openroad -no_init -no_splash -threads "$THREADS" -exit $block/close_route.tcl > "$logs/${name}_route.log" 2>&1
         status=$?
         [ $status -eq 3 ] || break

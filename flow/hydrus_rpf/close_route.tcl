@@ -40,6 +40,7 @@ proc add_cell_nets {nets_name pin} {
   }
 }
 foreach pin $access_pins { add_cell_nets nets $pin }
+if {[llength $access_pins] > 0} { puts "eco: [llength $access_pins] pins without an access point in earlier attempts" }
 
 # the nets at the markers that the source's routing left are routed again too (run 38's second round kept one M2
 # marker beside a bank's pin, which sign-off's routing check then failed)
@@ -65,15 +66,20 @@ if {$::env(ECO_WIRES) eq "all"} {
   }
 }
 # a round that keeps the other wires (incremental) can meet a pin without an access point on a cell that it did not
-# change, and then another in each attempt (run 35's second round: a scan flop's SE pin in each of four attempts).
-# From the second attempt on, every signal net loses its wires and the router routes the whole block along the
-# guides stored with the database, which the repair sessions' incremental global routes kept up to date
+# change, whose nets it did not touch, and then another in the next attempt (run 35's second round: a scan flop's
+# SE pin in each of four attempts; run 50's first round: the SE pin of u_scoreboard.beat_count[219]$_SDFFE_PP0P_,
+# with no changed cell within 3 um, 3.5 minutes into the session). Each attempt adds the nets of the cells of every
+# pin met so far, which then lose their wires and are routed again, as the sign-off tool's notes on closing advise.
+# Only the last of ECO_ATTEMPTS attempts routes every signal net again along the guides stored with the database,
+# which the repair sessions' incremental global routes kept up to date: that takes about as long as the route stage
+# (run 50: 145 minutes), where an attempt that stops on a pin costs its pin access analysis, about four minutes
 set attempt_number [expr {[info exists ::env(ECO_ATTEMPT)] ? $::env(ECO_ATTEMPT) : 1}]
-if {$incremental && $attempt_number >= 2} {
+set attempt_limit [expr {[info exists ::env(ECO_ATTEMPTS)] ? $::env(ECO_ATTEMPTS) : 1}]
+if {$incremental && $attempt_number >= 2 && $attempt_number >= $attempt_limit} {
   foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial]} { dict set nets [$net getName] $net }
   }
-  puts "eco: attempt $attempt_number, every signal net is routed again along its stored guide"
+  puts "eco: attempt $attempt_number of $attempt_limit, every signal net is routed again along its stored guide"
 }
 destroy_wires $nets
 puts "eco: [llength $changed] cells changed, [dict size $nets] nets to route again"
