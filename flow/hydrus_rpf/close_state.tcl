@@ -59,21 +59,67 @@ proc changed_cells {file} {
   return $changed
 }
 
-# only new and resized cells move into legal places: every cell unchanged since FILE is locked meanwhile
-proc place_changed_cells {file} {
+# only new and resized cells move into legal places: every cell unchanged since FILE is locked meanwhile. The cells
+# in SPREAD stay free too, with SITES of padding on each side while they are legalized (spread_marker_cells)
+proc place_changed_cells {file {spread {}} {sites 0}} {
   lassign [read_eco_state $file] before
   set held {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
+    if {$inst in $spread} continue
     if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] && \
         [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend held $inst
     }
   }
+  # the placer's own command for the padding of one cell takes database cells (set_placement_padding wants STA ones)
+  foreach inst $spread { dpl::set_padding_inst $inst $sites $sites }
   detailed_placement
+  foreach inst $spread { dpl::set_padding_inst $inst 0 0 }
   foreach inst $held { $inst setPlacementStatus PLACED }
   check_placement -verbose
+}
+
+# run 50's routing and its first closure round left their router markers in the scoreboard's array below banks 1
+# and 2, most of them round x 89 um and y 16 to 19 um in both, beside the stacked vias of a VSS stripe, whose M3 and
+# M4 pads close the tracks next to the cells' pins; the cells there fill 19 to 54% of each row (x 84 to 94 um, y
+# 14.6 to 21 um of the round's database) but crowd the column beside the stripe. The signal cells within MARGIN um
+# of a marker in REPORT, other than those on a clock net, are returned, to be legalized with padding so that they
+# move apart into the free sites around them
+proc spread_marker_cells {report margin} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  require {[file exists $report]} "eco: no marker report $report"
+  set handle [open $report]
+  set text [read $handle]
+  close $handle
+  set boxes {}
+  foreach {- x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+    lappend boxes [lmap value [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] \
+      [expr {$y1 + $margin}]] {expr {round($value * $dbu)}}]
+  }
+  require {[llength $boxes] == [regexp -all {violation type:} $text]} "eco: a marker of $report has no box"
+  set cells {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] getType] ne "CORE"} continue
+    set clock 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { set clock 1 }
+    }
+    if {$clock} continue
+    set box [$inst getBBox]
+    foreach marker $boxes {
+      lassign $marker x0 y0 x1 y1
+      if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+        lappend cells $inst
+        break
+      }
+    }
+  }
+  puts "eco: [llength $cells] cells within $margin um of [llength $boxes] markers are spread"
+  return $cells
 }
 
 # signal nets on every cell changed since FILE, and every net whose pins changed, such as a tie's or a port's whose
