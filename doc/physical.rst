@@ -390,14 +390,26 @@ sessions on the extracted parasitics of the database before it:
   510 um detours in run 22 (extracted setup -607.1 ps).
 
 A pin without an access point (DRT-1231) ends the routing session with
-code 3, and the session starts again with the wires of that pin's cell's
-nets removed too, at most three times. From the second attempt on, a
-round that kept the other wires removes every signal net's wires and
-routes the block along the guides stored with the database. Run 35 met
-such pins in three of its five rounds, each an SE or SI pin of a scan
-flop that the round had not changed. The cells within 3 um of each of
-those six flops were the same before and after the round's repairs, so
-a new or moved neighbour is not the cause; the cause is still open.
+code 3, and the session starts again with the wires of the nets of every
+such pin's cell removed too, at most ``CLOSE_ROUTE_ATTEMPTS`` times
+(eight). Only the last attempt of a round that kept the other wires
+removes every signal net's wires and routes the block along the guides
+stored with the database, which takes about as long as the route stage.
+Run 35 met such pins in three of its five rounds, and run 51's first
+round met three in three attempts, each an SE or SI pin of a scan flop
+that the round had not changed. The cells within 3 um of run 35's six
+flops were the same before and after the round's repairs, and on run
+51's first round pin access gave each pin of its three flops a
+preferred access point before the routing, so the cause is still open.
+
+The functional repair session also legalizes the signal cells within
+1 um of each marker that the round's source left, other than cells on a
+clock net, with three sites of padding on each side, so that they move
+apart into the free sites around them; their nets are then routed again
+with the changed ones. Four of the nine markers of run 50's routing and
+five of the seven of its first round stood round x 89 um, y 16 to 19 um,
+beside a VSS stripe's stacked vias, in rows that the cells fill to 19 to
+54%.
 
 The judge (``close_judge.tcl``) extracts each round and times it one
 corner and mode a session, as sign-off does: setup at SS and slew and

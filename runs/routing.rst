@@ -733,3 +733,53 @@ the last pass (run 49: the eleventh of twelve started). At run 50's
 global route the trunk report gave ``clk_core`` 341.3 ps of insertion
 and 63.3 ps of spread without the divider (limits 350 and 80 ps), and
 94.3% of the ``clk_core`` registers behind a regional gate.
+
+Release 1.2: run 51, closure rounds on run 50
+---------------------------------------------
+
+Run 51 is ``make close THREADS=12`` on a clone of 0bd0cce with run 50's
+build (stamps regenerated, so that only the closure rounds ran). 0bd0cce
+starts a routing attempt that stops on DRT-1231 again with the nets of
+every such pin's cell unrouted, and leaves the full routing to the last
+of eight attempts. The judge of the routed database read what it had
+read before: setup -89.5 ps at SS, hold -51.0 ps at FF in both modes,
+198 pins over the slew limit with its margin, none over capacitance.
+
+The first round changed 725 cells. Its routing stopped three times on a
+scan flop's pin without an access point, each a cell that the round had
+not changed: ``u_scoreboard.beat_count[219]$_SDFFE_PP0P_/SE`` in the
+first pass (4.4 minutes), ``u_readout.count_slot[8]$_DFF_P_/SE`` in the
+third (9.6 minutes) and ``u_scoreboard.fault_flag[403]$_SDFFE_PP0P_/SI``
+in the eleventh (30.5 minutes). ``pin_access`` on the round's database
+before routing gave every pin of the three flops one preferred access
+point. The fourth attempt routed the 1,426 nets in 30 passes and 117
+minutes, 162 minutes for the round's routing in all:
+
+======  ======  ======  ======  ======  ======  ======  ======  ======  ======
+1       2       3       4       5       6       7       8       9       10
+======  ======  ======  ======  ======  ======  ======  ======  ======  ======
+12,254  3,232   2,538   1,410   1,009   746     635     499     480     339
+161     112     80      74      67      63      63      63      50      45
+44      44      13      13      13      13      13      8       8       7
+======  ======  ======  ======  ======  ======  ======  ======  ======  ======
+
+The round's judge read setup -18.7 ps, hold -33.9 ps in both modes, 18
+slew pins and none over capacitance. Five of its seven markers stood
+round x 89 um, y 16.7 to 18.9 um, beside the VSS stripe's stacked vias
+at x 88.9 um, as four of the route stage's nine had, one at (94.3,
+35.1) um and one at (105.3, 26.0) um. The cells in the rows there fill
+19 to 54% of each row from x 84 to 94 um.
+
+The second round changed 36 cells, and its repair sessions' estimate
+read setup +20.8 ps and hold +10.0 ps at FF. Its routing of 96 nets took
+30 passes and 61 minutes: 2,632, 678, 505, 253, 188, 142, 130, 110, 91,
+77, 68, 68, 9, 9, and 5 from the fifteenth pass on. Four of the five
+markers are nets of the first round's markers at the same places
+(``_20648_``, ``_21432_``, ``_22481_``, ``_35640_``), routed again in
+both rounds. The judge read setup -158.1 ps, hold -24.5 ps in both
+modes, 11 slew pins. The worst path runs from
+``u_scoreboard.frontier_group[3]`` to ``frontier_group[14]``, through
+net ``_30499_`` (``u_scoreboard.g14453_``, OR5x2, to ``g14496_``), whose
+extracted capacitance rose from 20.4 fF after the first round to 39.6 fF
+after the second, so the OR4x1 behind it took 237.7 ps: the round routed
+that net again round a detour. The stage went on to a third round.

@@ -124,6 +124,8 @@ run   RTL         size       stage        WNS (ps)    TNS (ps)      hold (ps)   
                              route                                                                             4.32 um)
 50    bf5dea4     4x2        detailed     -20.8       -28.8         -35.2       0         9      7,616 um2     routing (banks' gate,
                              route                                                                             20% of M2 and M3)
+51    bf5dea4     4x2        closure      -158.1      \-            -24.5       0         5      \-            routing (run 50's closure
+                             round 2                                                                           rounds)
 33    4e1b860     4x2        global       \-          \-            \-          85,       \-     \-            rtl_changes (change 5,
                              route,                                             failed                         withdrawn)
                              failed
@@ -306,7 +308,9 @@ Run 49 was stopped in its twelfth detailed pass, and its DRC is the
 markers after the eleventh. Run 49a is global route alone. Run 50 is
 run 49's placement with fdfd65e's tree and 85955f0's reserve (tree and
 global route at 4 threads, detailed routing at 12), routed in 30 passes; its DRC is the markers after the last, and its cell area the
-routed database's.
+routed database's. Run 51 is the closure rounds on run 50's routed database (0bd0cce,
+12 threads); its WNS and hold are its second round's judge, and its DRC
+the router's markers after that round.
 
 Runs 36 to 39 are the closure flow (runs/closure.rst), on the RTL of
 7fba973, whose RTL the later commits leave unchanged. Run 36's WNS and

@@ -82,11 +82,11 @@ proc place_changed_cells {file {spread {}} {sites 0}} {
 }
 
 # run 50's routing and its first closure round left their router markers in the scoreboard's array below banks 1
-# and 2, most of them round x 89 um and y 16 to 19 um in both, beside the stacked vias of a VSS stripe, whose M3 and
-# M4 pads close the tracks next to the cells' pins; the cells there fill 19 to 54% of each row (x 84 to 94 um, y
-# 14.6 to 21 um of the round's database) but crowd the column beside the stripe. The signal cells within MARGIN um
-# of a marker in REPORT, other than those on a clock net, are returned, to be legalized with padding so that they
-# move apart into the free sites around them
+# and 2, four of nine and five of seven round x 89 um and y 16 to 19 um, beside the stacked vias of a VSS stripe,
+# whose M3 and M4 pads close the tracks next to the cells' pins; the cells there fill 19 to 54% of each row (x 84 to
+# 94 um, y 14.6 to 21 um of the round's database) but crowd the column beside the stripe. The signal cells within
+# MARGIN um of a marker in REPORT, other than those on a clock net, are returned, to be legalized with padding so
+# that they move apart into the free sites around them
 proc spread_marker_cells {report margin} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]

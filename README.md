@@ -50,25 +50,29 @@ ARQOS, bank reads around landing writes at 8x4, the AXI outputs low in
 reset, and AXI4-Lite handshakes and response clears taken from the mask as
 the port showed it, so that a response pending at a core reset is not
 lost. The trunk report measures every clock sink, macros and the clk_cfg
-divider included. CI on 215187d passed, 7 of 7 (design, bench, coverage
-and mutants among them), in 15 minutes beside a layout run. The mended RTL
+divider included. CI (`bash .ci/run` on a clean clone of 0bd0cce with an
+empty HOME) passed, 7 of 7 (design, bench, coverage and mutants among
+them), in 8 minutes beside a closure run. The mended RTL
 gives a die of 234.36 x 146.88 um (34,422.8 um2, aspect 1.596) at 54.2%
 utilization. The read channel between the bank rows is now 2.16 um, so the
 strip below the banks, where the scoreboard's slot array sits, is 6.48 um
 taller; the reorder banks' clock gate sits between their registers and the
-banks; and global route keeps 20% of M2 and M3. The layout is open:
-detailed routing has not yet finished without markers in the scoreboard's
-array below banks 1 and 2. Run 50 (run 49's placement of the mended RTL
-with the new gate and reserve) routed globally without overflow and in
-detail to 9 markers after 30 passes, all in the array's window on M2 and
-M3 and most of them against a power stripe; the closure rounds, whose
-judge read setup -89.5 ps, hold -51.0 ps and 198 slew pins on the routed
-database's extracted parasitics, were not finished: the first round's
-routing met DRT-1231 on a scan flop's pin (see the weakness below) and
-went on to route every net again, which took 145 minutes in the route
-stage, and it was stopped there after four passes. The runs, the trials
-and what they showed are in [runs/routing.rst](runs/routing.rst) (Release
-1.2). No release 1.2 layout, views, picture or sign-off record exists.
+banks; and global route keeps 20% of M2 and M3. The layout is open: the
+router has not yet cleared the markers in the scoreboard's array below
+banks 1 and 2, and the closure rounds have not met timing. Run 50 (run
+49's placement of the mended RTL with the new gate and reserve) routed
+globally without overflow and in detail to 9 markers after 30 passes.
+Run 51, its closure rounds, read setup -89.5 ps, hold -51.0 ps and 198
+slew pins on the routed database's extracted parasitics; after the first
+round -18.7 ps, -33.9 ps, 18 pins and 7 markers, after the second
+-158.1 ps (one rerouted net of the scoreboard took a detour), -24.5 ps,
+11 pins and 5 markers. Most of those markers stand at the same few nets
+beside a VSS stripe's stacked vias at x 89 um, and the two rounds'
+routings took 162 and 61 minutes. The closure rounds now spread the cells
+at the source's markers apart; that change has no finished round yet.
+The runs and what they showed are in [runs/routing.rst](runs/routing.rst)
+(Release 1.2). No release 1.2 layout, views, picture or sign-off record
+exists.
 signoff/pending lists the clk_cfg divider's skew as a miss of the trunk
 report (row trunk_clk_core_divider_skew): its clock pin is about 190 ps
 ahead of the latest clk_core register, because moving it within 80 ps
@@ -139,12 +143,14 @@ Known weaknesses:
 - Only the shift mode of scan is constrained; there is no capture-mode
   SDC, test pattern or fault coverage figure.
 - The routing sessions of a closure round can meet a pin without an
-  access point on a scan flop that the round did not change (run 35,
-  and run 36's second round); pin access finds points for every pin,
-  and the cause is not found. The round then routes every net along its
-  stored guides. Runs 37 to 41 met none; run 50's first round met it on
-  `u_scoreboard.beat_count[219]`, and a full routing of run 50 took 145
-  minutes in its route stage.
+  access point (DRT-1231) on a scan flop that the round did not change
+  (run 35, run 36's second round, and run 51's first round, three flops
+  in the first, third and eleventh pass of three attempts); pin access
+  gives every such pin an access point before the routing, and the cause
+  is not found. Each new attempt leaves the nets of those pins' cells
+  unrouted, and only the eighth routes every net along its stored
+  guides. Run 51's first round lost 45 minutes in its three stopped
+  attempts.
 - The router reads a kept wire of a net with a non-default rule at the
   layer's default width, so the closure rounds route with the trunk
   rules' spacing raised by the width's excess (runs/closure.rst); a
