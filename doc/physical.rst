@@ -402,15 +402,6 @@ flops were the same before and after the round's repairs, and on run
 51's first round pin access gave each pin of its three flops a
 preferred access point before the routing, so the cause is still open.
 
-The functional repair session also legalizes the signal cells within
-1 um of each marker that the round's source left, other than cells on a
-clock net, with three sites of padding on each side, so that they move
-apart into the free sites around them; their nets are then routed again
-with the changed ones. Four of the nine markers of run 50's routing and
-five of the seven of its first round stood round x 89 um, y 16 to 19 um,
-beside a VSS stripe's stacked vias, in rows that the cells fill to 19 to
-54%.
-
 The judge (``close_judge.tcl``) extracts each round and times it one
 corner and mode a session, as sign-off does: setup at SS and slew and
 capacitance at SS with the test ports' case analysis lifted, in

@@ -783,3 +783,19 @@ net ``_30499_`` (``u_scoreboard.g14453_``, OR5x2, to ``g14496_``), whose
 extracted capacitance rose from 20.4 fF after the first round to 39.6 fF
 after the second, so the OR4x1 behind it took 237.7 ps: the round routed
 that net again round a detour. The stage went on to a third round.
+
+Two trials of the second round, each by hand with the closure scripts
+on a copy of the first round's database, legalized the signal cells
+near the first round's markers apart before routing. With three sites
+of padding on each cell within 1 um of a marker (d440f71), the round
+changed 63 cells and routed 181 nets in 30 passes: 5,060, 1,674, 1,321,
+996, 785, 672, 598, 572, 559, 472, 288, 184, 156, 101, 91, 82, 82, 82,
+104, 96, 88, 51, 42, 41, 40, 40, 40, 32, 32 and 27 markers, 19 of them
+at x 89 um, y 16 to 18 um, where the round without it left four; its
+judge read setup -77.9 ps, hold -24.4 ps in both modes and 17 slew pins.
+With the column below the M5 stripes beside each marker kept free as
+well (9e107a3; 85 cells, 240 nets), the routing had 137 markers after
+15 passes, against the plain round's 9 after 13, when it was stopped.
+Both changes are withdrawn from the
+closure scripts. The third round of the plain stage (13 cells, 47 nets)
+was stopped in its fourth pass, to leave memory for the trials.

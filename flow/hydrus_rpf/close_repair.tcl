@@ -112,12 +112,7 @@ if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 2} message]} 
 unset_path_exceptions -hold -to [get_clocks clk_cfg]
 buffer_bare_ports BUFx2_ASAP7_75t_R
 
-# the cells at the source's router markers move apart with three sites of padding on each side and out of the
-# column below any supply stripe beside a marker (close_state.tcl), and their nets are then routed again with the
-# changed ones
-set marker_report [expr {$source eq "route" ? "$report_dir/route_drc.rpt" : "$report_dir/${source}_drc.rpt"}]
-lassign [spread_marker_cells $marker_report 1.0] spread keep_out
-place_changed_cells $build_dir/${name}_before.state $spread 3 $keep_out
+place_changed_cells $build_dir/${name}_before.state
 eco_incremental_end ${name}_repair
 save_stage ${name}_repair
 stage_time ${name}_repair $start

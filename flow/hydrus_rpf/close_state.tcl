@@ -59,100 +59,21 @@ proc changed_cells {file} {
   return $changed
 }
 
-# only new and resized cells move into legal places: every cell unchanged since FILE is locked meanwhile. The cells
-# in SPREAD stay free too, with SITES of padding on each side while they are legalized, and the boxes in KEEP_OUT
-# (database units) are placement blockages meanwhile (spread_marker_cells)
-proc place_changed_cells {file {spread {}} {sites 0} {keep_out {}}} {
+# only new and resized cells move into legal places: every cell unchanged since FILE is locked meanwhile
+proc place_changed_cells {file} {
   lassign [read_eco_state $file] before
   set held {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
-    if {$inst in $spread} continue
     if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] && \
         [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend held $inst
     }
   }
-  # the placer's own command for the padding of one cell takes database cells (set_placement_padding wants STA ones)
-  foreach inst $spread { dpl::set_padding_inst $inst $sites $sites }
-  set blockages [lmap box $keep_out {odb::dbBlockage_create [ord::get_db_block] {*}$box}]
   detailed_placement
-  foreach blockage $blockages { odb::dbBlockage_destroy $blockage }
-  foreach inst $spread { dpl::set_padding_inst $inst 0 0 }
   foreach inst $held { $inst setPlacementStatus PLACED }
   check_placement -verbose
-}
-
-# run 50's routing and its first closure round left their router markers in the scoreboard's array below banks 1
-# and 2, four of nine and five of seven round x 89 um and y 16 to 19 um, beside the stacked vias of a VSS stripe,
-# whose M3 and M4 pads close the tracks next to the cells' pins; the cells there fill 19 to 54% of each row (x 84 to
-# 94 um, y 14.6 to 21 um of the round's database) but crowd the column below the stripes, where the cells at those
-# markers have their pins, and the second round's routing left four of its five markers on the same nets. Returns
-# the signal cells within MARGIN um of a marker in REPORT, other than those on a clock net, to be legalized with
-# padding so that they move apart into the free sites round them, and a keep-out box for each marker within 0.6 um
-# of an M5 supply stripe: the column below the stripes there, 0.1 um wider on each side, over 1 um above and below
-# the marker, from which those cells move out (on the first round's database the columns moved the cells at the
-# markers by up to 1.1 um)
-proc spread_marker_cells {report margin} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  require {[file exists $report]} "eco: no marker report $report"
-  set handle [open $report]
-  set text [read $handle]
-  close $handle
-  set m5 [[ord::get_db_tech] findLayer M5]
-  set stripes {}
-  foreach supply {VDD VSS} {
-    foreach swire [[$block findNet $supply] getSWires] {
-      foreach box [$swire getWires] {
-        if {![$box isVia] && [$box getTechLayer] eq $m5 && [$box getDY] > [$box getDX]} { lappend stripes $box }
-      }
-    }
-  }
-  require {[llength $stripes] > 0} "eco: no M5 supply stripe"
-  set boxes {}
-  set keep_out {}
-  foreach {- x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
-    lappend boxes [lmap value [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] \
-      [expr {$y1 + $margin}]] {expr {round($value * $dbu)}}]
-    set x [expr {round(($x0 + $x1) / 2.0 * $dbu)}]
-    set y [expr {round(($y0 + $y1) / 2.0 * $dbu)}]
-    set near [expr {round(0.6 * $dbu)}]
-    set low {}
-    set high {}
-    foreach stripe $stripes {
-      if {[$stripe yMin] > $y || [$stripe yMax] < $y || [$stripe xMax] < $x - $near || [$stripe xMin] > $x + $near} continue
-      lappend low [$stripe xMin]
-      lappend high [$stripe xMax]
-    }
-    if {[llength $low] == 0} continue
-    set side [expr {round(0.1 * $dbu)}]
-    lappend keep_out [list [expr {[tcl::mathfunc::min {*}$low] - $side}] [expr {$y - $dbu}] \
-      [expr {[tcl::mathfunc::max {*}$high] + $side}] [expr {$y + $dbu}]]
-  }
-  require {[llength $boxes] == [regexp -all {violation type:} $text]} "eco: a marker of $report has no box"
-  set cells {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] getType] ne "CORE"} continue
-    set clock 0
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { set clock 1 }
-    }
-    if {$clock} continue
-    set box [$inst getBBox]
-    foreach marker [concat $boxes $keep_out] {
-      lassign $marker x0 y0 x1 y1
-      if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
-        lappend cells $inst
-        break
-      }
-    }
-  }
-  puts "eco: [llength $cells] cells within $margin um of [llength $boxes] markers are spread, [llength $keep_out]\
-    columns below supply stripes kept free"
-  return [list $cells $keep_out]
 }
 
 # signal nets on every cell changed since FILE, and every net whose pins changed, such as a tie's or a port's whose

@@ -68,8 +68,10 @@ round -18.7 ps, -33.9 ps, 18 pins and 7 markers, after the second
 -158.1 ps (one rerouted net of the scoreboard took a detour), -24.5 ps,
 11 pins and 5 markers. Most of those markers stand at the same few nets
 beside a VSS stripe's stacked vias at x 89 um, and the two rounds'
-routings took 162 and 61 minutes. The closure rounds now spread the cells
-at the source's markers apart; that change has no finished round yet.
+routings took 162 and 61 minutes. Spreading the cells at the first
+round's markers apart before the second round's routing left 27 markers
+there, 19 of them at the same spot, so the rounds do not do it; a fix
+before routing is the next step.
 The runs and what they showed are in [runs/routing.rst](runs/routing.rst)
 (Release 1.2). No release 1.2 layout, views, picture or sign-off record
 exists.
