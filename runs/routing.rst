@@ -791,7 +791,7 @@ of padding on each cell within 1 um of a marker (d440f71), the round
 changed 63 cells and routed 181 nets in 30 passes: 5,060, 1,674, 1,321,
 996, 785, 672, 598, 572, 559, 472, 288, 184, 156, 101, 91, 82, 82, 82,
 104, 96, 88, 51, 42, 41, 40, 40, 40, 32, 32 and 27 markers, 19 of them
-at x 89 um, y 16 to 18 um, where the round without it left four; its
+at x 89 um, y 16 to 18 um, where the round without it left three; its
 judge read setup -77.9 ps, hold -24.4 ps in both modes and 17 slew pins.
 With the column below the M5 stripes beside each marker kept free as
 well (9e107a3; 85 cells, 240 nets), the routing had 137 markers after
