@@ -7,7 +7,7 @@ KIT_GDS := $(foreach vt,L R SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 # cores for the back-end sessions, e.g. PIN="taskset -c 7-14"
 PIN ?=
-BACKEND_LIBS := flow/lib/report.tcl flow/lib/clock_tree.tcl flow/lib/ports.tcl
+BACKEND_LIBS := flow/lib/keepout.tcl flow/lib/report.tcl flow/lib/clock_tree.tcl flow/lib/ports.tcl
 
 RESIZED := $(BUILD)/resize.odb
 TREE_DB := $(BUILD)/tree.odb

@@ -1,6 +1,7 @@
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/../lib/session.tcl
 source [file dirname [info script]]/../lib/report.tcl
+source [file dirname [info script]]/../lib/keepout.tcl
 source [file dirname [info script]]/../lib/ports.tcl
 source [file dirname [info script]]/../lib/clock_tree.tcl
 source [file dirname [info script]]/../lib/clock_build.tcl
@@ -27,6 +28,8 @@ eco_incremental_start
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 remove_fillers
+# the round's cells are legalized outside the keep-outs below the M5 straps, as at placement
+puts "keepout: [create_strap_keepouts] boxes below the $strap_keepout_layer straps"
 write_eco_state $build_dir/${name}_before.state
 file delete -force $report_dir/${name}_access_pins.txt
 

@@ -2,6 +2,7 @@ source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/../lib/session.tcl
 source [file dirname [info script]]/../lib/scan.tcl
 source [file dirname [info script]]/../lib/report.tcl
+source [file dirname [info script]]/../lib/keepout.tcl
 set start [clock seconds]
 
 open_stage floorplan
@@ -17,6 +18,8 @@ set_routing_layers -signal [join $routing_layers -] -clock [join $clock_routing_
 # 115 um on the south edge): 2,566 of 2,654 after routing in x 60 to 110 um, y 0 to 60 um; at 0.42 the strip takes
 # 37% and reaches x 200 um (global placement alone on run 25's floorplan)
 set place_density 0.42
+# the keep-outs below the M5 straps stay in the database until the fill (keepout.tcl)
+puts "keepout: [create_strap_keepouts] boxes below the $strap_keepout_layer straps"
 global_placement -density $place_density
 save_stage global
 stage_time global_placement $start

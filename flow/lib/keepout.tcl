@@ -1,0 +1,61 @@
+# placement keep-outs below the M5 supply straps of the standard-cell grid: each strap meets the M2 rails at every
+# row edge through stacked vias M2 to M5, whose M3 and M4 pads take the tracks there, and every router marker of
+# runs 50 and 51 sat against such a stack of a VSS strap in the scoreboard's array (doc/physical.rst)
+set strap_keepout_layer M5
+# sites kept free beyond each strap pair's outer edges
+set strap_keepout_margin_um 0.108
+
+# the straps of the core grid: M5 wires of VDD and VSS that cross standard-cell rows
+proc strap_keepout_boxes {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set margin [expr {round($::strap_keepout_margin_um * $dbu)}]
+  set rows_y {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend rows_y [list [$box yMin] [$box yMax]]
+  }
+  set boxes {}
+  foreach name {VDD VSS} {
+    set net [$block findNet $name]
+    require {$net ne "NULL"} "no supply net $name"
+    foreach swire [$net getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire isVia]} { continue }
+        set layer [$wire getTechLayer]
+        if {$layer eq "NULL" || [$layer getName] ne $::strap_keepout_layer} { continue }
+        if {[$wire getDY] <= [$wire getDX]} { continue }
+        set over_rows 0
+        foreach span $rows_y {
+          if {[lindex $span 0] < [$wire yMax] && [lindex $span 1] > [$wire yMin]} { set over_rows 1; break }
+        }
+        if {$over_rows} {
+          lappend boxes [list [expr {[$wire xMin] - $margin}] [$wire yMin] [expr {[$wire xMax] + $margin}] [$wire yMax]]
+        }
+      }
+    }
+  }
+  return $boxes
+}
+
+# hard placement blockages over the boxes; returns their count
+proc create_strap_keepouts {} {
+  set block [ord::get_db_block]
+  set boxes [strap_keepout_boxes]
+  require {[llength $boxes] > 0} "no $::strap_keepout_layer strap over the rows"
+  foreach box $boxes {
+    odb::dbBlockage_create $block {*}$box
+  }
+  return [llength $boxes]
+}
+
+# removes every placement blockage; returns their count
+proc remove_strap_keepouts {} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach blockage [$block getBlockages] {
+    odb::dbBlockage_destroy $blockage
+    incr count
+  }
+  return $count
+}
