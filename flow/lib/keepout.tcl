@@ -38,15 +38,39 @@ proc strap_keepout_boxes {} {
   return $boxes
 }
 
-# hard placement blockages over the boxes; returns their count
+# hard placement blockages over the boxes, cut round the fixed cells (the taps) that the floorplan put there, so
+# that every cell stays legal; returns the count of blockages
 proc create_strap_keepouts {} {
   set block [ord::get_db_block]
   set boxes [strap_keepout_boxes]
   require {[llength $boxes] > 0} "no $::strap_keepout_layer strap over the rows"
-  foreach box $boxes {
-    odb::dbBlockage_create $block {*}$box
+  set fixed {}
+  foreach inst [$block getInsts] {
+    if {[$inst isFixed] && ![$inst isBlock]} { lappend fixed [$inst getBBox] }
   }
-  return [llength $boxes]
+  set count 0
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    # fixed cells inside the box, by their lower edge
+    set cuts {}
+    foreach bbox $fixed {
+      if {[$bbox xMin] < $x1 && [$bbox xMax] > $x0 && [$bbox yMin] < $y1 && [$bbox yMax] > $y0} {
+        lappend cuts [list [$bbox yMin] [$bbox yMax] [$bbox xMin] [$bbox xMax]]
+      }
+    }
+    set y $y0
+    foreach cut [lsort -integer -index 0 $cuts] {
+      lassign $cut cy0 cy1 cx0 cx1
+      if {$cy0 > $y} { odb::dbBlockage_create $block $x0 $y $x1 $cy0; incr count }
+      set top [expr {min($cy1, $y1)}]
+      set bottom [expr {max($cy0, $y0)}]
+      if {$cx0 > $x0} { odb::dbBlockage_create $block $x0 $bottom $cx0 $top; incr count }
+      if {$cx1 < $x1} { odb::dbBlockage_create $block $cx1 $bottom $x1 $top; incr count }
+      set y [expr {max($y, $top)}]
+    }
+    if {$y < $y1} { odb::dbBlockage_create $block $x0 $y $x1 $y1; incr count }
+  }
+  return $count
 }
 
 # removes every placement blockage; returns their count
