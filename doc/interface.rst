@@ -103,10 +103,9 @@ output pair is presented and not taken, and it passes that pair to the
 outputs when the blender takes the one in front of it.
 
 The readout writes a tile's segment of a line into the FIFO only whole.
-A segment is one pair at 90 and 270 degrees, two at 0 and 180 degrees,
-and four with RGB565 at 0 and 180 degrees. With ``TRANSPOSE_W`` 8 and
-``TRANSPOSE_H`` 4 a segment at 90 and 270 degrees is two pairs, because
-one bank access then reads the segments of two tiles. With T pairs of
+A segment is one pair at 90 and 270 degrees with ``TRANSPOSE_H`` 2 and
+two with ``TRANSPOSE_H`` 4, two at 0 and 180 degrees, and four with
+RGB565 at 0 and 180 degrees. With T pairs of
 the frame taken before the stall, the block holds 34 - ((T + 2) mod
 segment) pairs, so with RGB565 at 0 and 180 degrees it holds 32 under a
 stall from the frame's first pair.
