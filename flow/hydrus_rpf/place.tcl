@@ -18,10 +18,12 @@ set_routing_layers -signal [join $routing_layers -] -clock [join $clock_routing_
 # 115 um on the south edge): 2,566 of 2,654 after routing in x 60 to 110 um, y 0 to 60 um; at 0.42 the strip takes
 # 37% and reaches x 200 um (global placement alone on run 25's floorplan)
 set place_density 0.42
-# the keep-outs below the M5 straps stay in the database until the fill (keepout.tcl)
-puts "keepout: [create_strap_keepouts] boxes below the $strap_keepout_layer straps"
 global_placement -density $place_density
 save_stage global
+# the keep-outs below the M5 straps (keepout.tcl) come after global placement, which spreads the cells at the same
+# target density 12% further with them (placed HPWL 627.5k um against 560.1k um on run 49's floorplan), and stay in
+# the database until the fill; legalization moves the cells out of them
+puts "keepout: [create_strap_keepouts] blockages below the $strap_keepout_layer straps"
 stage_time global_placement $start
 
 # scan: swap, then stitch by location into chains that each keep to one clock domain
