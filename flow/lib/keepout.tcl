@@ -1,15 +1,28 @@
-# placement keep-outs below the M5 supply straps of the standard-cell grid: each strap meets the M2 rails at every
-# row edge through stacked vias M2 to M5, whose M3 and M4 pads take the tracks there, and every router marker of
-# runs 50 and 51 sat against such a stack of a VSS strap in the scoreboard's array (doc/physical.rst)
+# placement keep-outs below the M5 supply straps in the strip below the reorder banks' southern row, where the
+# scoreboard's slot array sits: each strap meets the M2 rails at every row edge through stacked vias M2 to M5, whose
+# M3 and M4 pads take the tracks there, and every router marker of runs 50 and 51 sat against such a stack of a VSS
+# strap in that array (doc/physical.rst)
 set strap_keepout_layer M5
-# sites kept free beyond each strap pair's outer edges
+# kept free beyond each strap pair's outer edges: two placement sites
 set strap_keepout_margin_um 0.108
+# the strip ends this far below the lowest reorder bank (its halo)
+set strap_keepout_bank_master fakeram_256x64
+set strap_keepout_bank_gap_um 1.08
 
-# the straps of the core grid: M5 wires of VDD and VSS that cross standard-cell rows
+# the straps of the core grid in the strip: M5 wires of VDD and VSS that cross standard-cell rows there
 proc strap_keepout_boxes {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set margin [expr {round($::strap_keepout_margin_um * $dbu)}]
+  set strip_top {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $::strap_keepout_bank_master} {
+      set y [[$inst getBBox] yMin]
+      if {$strip_top eq "" || $y < $strip_top} { set strip_top $y }
+    }
+  }
+  require {$strip_top ne ""} "no $::strap_keepout_bank_master macro"
+  set strip_top [expr {$strip_top - round($::strap_keepout_bank_gap_um * $dbu)}]
   set rows_y {}
   foreach row [$block getRows] {
     set box [$row getBBox]
@@ -29,8 +42,9 @@ proc strap_keepout_boxes {} {
         foreach span $rows_y {
           if {[lindex $span 0] < [$wire yMax] && [lindex $span 1] > [$wire yMin]} { set over_rows 1; break }
         }
-        if {$over_rows} {
-          lappend boxes [list [expr {[$wire xMin] - $margin}] [$wire yMin] [expr {[$wire xMax] + $margin}] [$wire yMax]]
+        if {$over_rows && [$wire yMin] < $strip_top} {
+          lappend boxes [list [expr {[$wire xMin] - $margin}] [$wire yMin] [expr {[$wire xMax] + $margin}] \
+            [expr {min([$wire yMax], $strip_top)}]]
         }
       }
     }
