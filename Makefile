@@ -40,7 +40,7 @@ $(STAMPS)/floorplan: FORCE $(NETLIST)
 	@scripts/stamp.sh $@ $(NETLIST) $(BUILD)/synth/hierarchy.tsv $(SESSION) flow/lib/pins.tcl doc/interface.rst $(SDC) \
 	  $(BLOCK)/floorplan.tcl $(BLOCK)/macros.tcl $(BLOCK)/pins.tcl $(BLOCK)/grid.tcl
 $(STAMPS)/place: FORCE $(FLOORPLAN)
-	@scripts/stamp.sh $@ $(FLOORPLAN) $(SESSION) flow/lib/scan.tcl flow/lib/report.tcl flow/lib/keepout.tcl $(SDC) $(SHIFT_SDC) \
+	@scripts/stamp.sh $@ $(FLOORPLAN) $(SESSION) flow/lib/scan.tcl flow/lib/report.tcl $(SDC) $(SHIFT_SDC) \
 	  $(BLOCK)/place.tcl
 
 # stages

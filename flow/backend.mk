@@ -7,7 +7,7 @@ KIT_GDS := $(foreach vt,L R SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 # cores for the back-end sessions, e.g. PIN="taskset -c 7-14"
 PIN ?=
-BACKEND_LIBS := flow/lib/keepout.tcl flow/lib/report.tcl flow/lib/clock_tree.tcl flow/lib/ports.tcl
+BACKEND_LIBS := flow/lib/report.tcl flow/lib/clock_tree.tcl flow/lib/ports.tcl
 
 RESIZED := $(BUILD)/resize.odb
 TREE_DB := $(BUILD)/tree.odb
@@ -48,7 +48,7 @@ $(STAMPS)/route: FORCE $(GROUTED)
 	@scripts/stamp.sh $@ $(GROUTED) $(SESSION) $(BACKEND_LIBS) $(SDC) $(BLOCK)/route.tcl -vlimit=$(ROUTE_WNS_LIMIT) -vpasses=$(ROUTE_END_ITER)
 CLOSE_SCRIPTS := $(SESSION) $(BACKEND_LIBS) $(SDC) $(SHIFT_SDC) $(BLOCK)/extract.tcl flow/lib/clock_build.tcl \
   flow/lib/timed_gates.tcl $(BLOCK)/close.sh $(BLOCK)/close_state.tcl $(BLOCK)/close_repair.tcl $(BLOCK)/close_shift.tcl \
-  $(BLOCK)/close_fast.tcl $(BLOCK)/close_slew.tcl $(BLOCK)/close_route.tcl $(BLOCK)/close_judge.tcl
+  $(BLOCK)/close_fast.tcl $(BLOCK)/close_slew.tcl $(BLOCK)/close_route.tcl $(BLOCK)/close_judge.tcl flow/lib/keepout.tcl
 $(STAMPS)/close: FORCE $(ROUTED)
 	@scripts/stamp.sh $@ $(ROUTED) $(CLOSE_SCRIPTS) -vrounds=$(CLOSE_ROUNDS) -vmargin=$(CLOSE_SLEW_MARGIN) \
 	  -vpasses=$(CLOSE_END_ITER) -vattempts=$(CLOSE_ROUTE_ATTEMPTS)
@@ -101,8 +101,8 @@ $(ROUTED): $(STAMPS)/route
 # kept, and is then extracted and judged one corner at a time. Run 36's first round routed every net again instead,
 # and the new wires undid its repairs: setup went from +10.3 to -6.5 ps and slew from 81 to 78 pins. The rounds stop
 # once setup at SS, hold at FF in both modes, slew and capacitance are met; they fail when a round gains nothing or
-# after CLOSE_ROUNDS rounds
-CLOSE_ROUNDS ?= 3
+# after CLOSE_ROUNDS rounds (release 1.2's run 51 took four)
+CLOSE_ROUNDS ?= 4
 CLOSE_SLEW_MARGIN ?= 10
 # each round's routing stops after CLOSE_END_ITER + 1 passes, or earlier once no marker is left; run 46's rounds
 # ended at about 5,100 markers after nine passes each, on a routing that had started from 6,481 (runs/routing.rst)

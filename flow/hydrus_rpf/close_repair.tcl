@@ -28,9 +28,14 @@ eco_incremental_start
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 remove_fillers
-# the round's cells are legalized outside the keep-outs below the M5 straps, as at placement
-puts "keepout: [create_strap_keepouts] boxes below the $strap_keepout_layer straps"
 write_eco_state $build_dir/${name}_before.state
+
+# cells at the source's router markers whose outlines lie below an M5 strap pair move out to the nearest free sites,
+# every other cell held (keepout.tcl): run 51's third round kept two markers, each against the stacked vias of a
+# strap pair above two such cells, that three rounds had routed again in place
+set marker_report [expr {$source eq "route" ? "$report_dir/route_drc.rpt" : "$report_dir/${source}_drc.rpt"}]
+set moved [move_out_of_straps [marker_strap_cells [read_markers $marker_report]]]
+puts "eco: [llength $moved] cells at the markers moved out from below the straps: [lmap inst $moved {$inst getName}]"
 file delete -force $report_dir/${name}_access_pins.txt
 
 # clock nets whose register pins see more than 50 ps of slew at SS (the limit is 60 ps at TT, where these wires

@@ -1,7 +1,6 @@
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/../lib/session.tcl
 source [file dirname [info script]]/../lib/report.tcl
-source [file dirname [info script]]/../lib/keepout.tcl
 source [file dirname [info script]]/close_state.tcl
 set start [clock seconds]
 
@@ -164,8 +163,6 @@ puts $handle "route_attempts [expr {$attempt + 1}]"
 puts $handle "violations $violations"
 close $handle
 
-# the keep-outs go before the fill, which leaves no site empty
-puts "keepout: [remove_strap_keepouts] blockages removed"
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect

@@ -2,7 +2,6 @@ source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/../lib/session.tcl
 source [file dirname [info script]]/../lib/scan.tcl
 source [file dirname [info script]]/../lib/report.tcl
-source [file dirname [info script]]/../lib/keepout.tcl
 set start [clock seconds]
 
 open_stage floorplan
@@ -20,10 +19,6 @@ set_routing_layers -signal [join $routing_layers -] -clock [join $clock_routing_
 set place_density 0.42
 global_placement -density $place_density
 save_stage global
-# the keep-outs below the M5 straps (keepout.tcl) come after global placement, which spreads the cells at the same
-# target density 12% further with them (placed HPWL 627.5k um against 560.1k um on run 49's floorplan), and stay in
-# the database until the fill; legalization moves the cells out of them
-puts "keepout: [create_strap_keepouts] blockages below the $strap_keepout_layer straps"
 stage_time global_placement $start
 
 # scan: swap, then stitch by location into chains that each keep to one clock domain

@@ -1,7 +1,6 @@
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/../lib/session.tcl
 source [file dirname [info script]]/../lib/report.tcl
-source [file dirname [info script]]/../lib/keepout.tcl
 
 set ::clock_tree_built 1
 open_stage groute
@@ -30,8 +29,6 @@ close $handle
 write_db $build_dir/droute.odb
 
 # plain fill, so that no new metal meets the routed wires; the filler takes each gap's threshold flavour
-# the keep-outs go before the fill, which leaves no site empty
-puts "keepout: [remove_strap_keepouts] blockages removed"
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
