@@ -36,6 +36,11 @@ write_eco_state $build_dir/${name}_before.state
 set marker_report [expr {$source eq "route" ? "$report_dir/route_drc.rpt" : "$report_dir/${source}_drc.rpt"}]
 set moved [move_out_of_straps [marker_strap_cells [read_markers $marker_report]]]
 puts "eco: [llength $moved] cells at the markers moved out from below the straps: [lmap inst $moved {$inst getName}]"
+# their nets get new guides before the repair, which crashed on the moves' pending routes in run 51's fourth round
+if {[llength $moved] > 0} {
+  eco_incremental_end ${name}_move
+  eco_incremental_start
+}
 file delete -force $report_dir/${name}_access_pins.txt
 
 # clock nets whose register pins see more than 50 ps of slew at SS (the limit is 60 ps at TT, where these wires
