@@ -351,7 +351,15 @@ sessions on the extracted parasitics of the database before it:
   (``close_state.tcl``). It gives each clock net whose register pins see
   over 50 ps of slew at SS a copy of its driver beside the far half of
   its pins, and splits ties only where one still drives more than one
-  pin. It repairs slew, capacitance and fan-out with the case analysis
+  pin. Each cell with a pin on a net of one of the source's router
+  markers, within 1 um of that marker, whose outline lies below an M5
+  strap pair or two placement sites beside it, moves out to the nearest
+  free sites with every other cell locked (``flow/lib/keepout.tcl``).
+  Such a strap meets the M2 rails at every row edge through stacked
+  vias, whose M3 and M4 pads take the tracks there; run 51's third round
+  left two markers, each against the stacked vias of a VSS strap above
+  two cells of the marker's nets, which three rounds had routed again in
+  place. It repairs slew, capacitance and fan-out with the case analysis
   on ``test_mode`` and ``scan_en`` lifted, because held nets show no slew
   (run 20 left 0.879 ns on ``test_mode``'s). It then repairs setup with
   the repair's last gasp (without it, run 22's first attempt left

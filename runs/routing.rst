@@ -799,3 +799,65 @@ well (9e107a3; 85 cells, 240 nets), the routing had 137 markers after
 Both changes are withdrawn from the
 closure scripts. The third round of the plain stage (13 cells, 47 nets)
 was stopped in its fourth pass, to leave memory for the trials.
+
+Release 1.2: run 51's later rounds, and keep-outs below the straps (runs 52 to 54)
+-----------------------------------------------------------------------------------
+
+Run 51's third round ran again by hand with the closure scripts of
+0bd0cce on a clone of the same build (``close_repair.tcl`` to
+``close_judge.tcl`` as ``close.sh`` runs them, routing at 3 threads).
+It changed 13 cells; its first routing attempt stopped on
+``u_scoreboard.fault_flag[184]$_SDFFE_PP0P_/SE`` (DRT-1231, 2 minutes
+in), and the second routed 52 nets in 103 minutes: 1,555, 399, 289,
+151, 119, 98, 79, 75, then 14, 4, 3 and 2 markers from the seventeenth
+pass on. Its judge read setup -3.2 ps at SS, hold +5.1 ps at FF, shift
+hold +10.0 ps and 3 slew pins. The two markers were the nets of the
+earlier rounds' at the same places: an M2 short of ``_20648_`` and
+``net1820`` at (89.3, 18.1) um and an M3 short of ``_35640_`` with VSS
+at (94.3, 35.1) um. Both lay against the stacked vias of a strap pair,
+each above two cells of the marker's nets whose outlines lay below the
+pair: ``u_scoreboard.g1904_`` and ``g1905_`` at x 88.9 to 89.4 um (VSS
+strap at 88.92 to 89.04 um, VDD at 89.112 to 89.232 um), and
+``g1066_`` and ``g1071_`` at x 94.0 to 94.6 um.
+
+From 4be33fb each round first moves such cells out from below the
+strap pair, every other cell locked (``flow/lib/keepout.tcl``); from
+d8f83c6 their nets are routed globally again before the repair, because
+the first try of the fourth round crashed in ``repair_design`` (signal
+11) with the four moves still pending in the incremental global route.
+The fourth round, by hand with d8f83c6's scripts at 12 threads, moved
+the four cells by up to 0.4 um, changed 7 cells and routed 37 nets in
+one attempt and 38 minutes: 1,363, 371, 244, 147, 104, 102, 96, 89, 89,
+3, then 2, and 1 from the 25th pass on. Both markers were gone; the one
+left is a new M2 short of ``_34578_`` and the clock leaf net
+``clknet_leaf_121_clk_core_ss_2`` at (105.1, 2.0) um, beside the VSS
+strap at x 105.12 um. Its judge read setup -13.9 ps (from
+``u_scoreboard.beat_count[168]`` to ``frontier_group[14]``, through the
+OR5x2 ``g14453_`` on the net that the second round had detoured, 22.5
+fF), hold +5.1 ps, shift hold +10.0 ps and 14 slew pins, 5 of them at
+451 to 455 ps against the 320 ps limit on the C pins that
+``u_scoreboard.g1903_`` drives, one of them the moved ``g1904_``'s.
+
+Three runs tried to keep cells out from below the straps from placement
+on, each on run 50's synthesis and floorplan at 12 threads, and each is
+withdrawn (commits 14d1311 to 02bb8df, taken out again in 4be33fb):
+
+- Run 52 set hard placement blockages over every M5 strap pair of the
+  core and two sites beside it before global placement (461 boxes). Its
+  placed stage stopped in ``check_placement``, because the blockages
+  covered 453 fixed tap cells. With the blockages cut round the taps
+  (1,039), the placer spread the cells 12% further at the same target
+  density (placed HPWL 627.5k against run 49's 560.1k um); global route
+  had no overflow but needed 948,462 um of wire against run 50's
+  833,433 um, and the run was stopped.
+- Run 53 set the same blockages after global placement, so that
+  legalization moved the cells out of them (total displacement 5,557 um
+  after the repair, 0.1 um on average). Global route had no overflow at
+  842,988 um, and its setup after repair was +15.4 ps, but the
+  incremental global route after the repair (1,573 buffers, 8 hold
+  buffers) stopped on congestion (GRT-0116, with a hint to lower the 10%
+  reserve of M4 to M7 to 8%), where run 50's had passed. Where the
+  congestion lay was not read.
+- Run 54 kept the blockages to the strip below the reorder banks'
+  southern row (118 strap boxes, 364 blockages). It was stopped in its
+  global route to leave the cores to run 51's rounds.

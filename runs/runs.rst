@@ -126,6 +126,15 @@ run   RTL         size       stage        WNS (ps)    TNS (ps)      hold (ps)   
                              route                                                                             20% of M2 and M3)
 51    bf5dea4     4x2        closure      -158.1      \-            -24.5       0         5      \-            routing (run 50's closure
                              round 2                                                                           rounds)
+52    bf5dea4     4x2        global       \-          \-            \-          0         \-     \-            routing (keep-outs before
+                             route,                                                                            global placement)
+                             stopped
+53    bf5dea4     4x2        global       +15.4       0             -48.8       0,        \-     \-            routing (keep-outs after
+                             route,                                             failed                         global placement)
+                             failed
+54    bf5dea4     4x2        global       \-          \-            \-          \-        \-     \-            routing (keep-outs in the
+                             route,                                                                            strip below the banks)
+                             stopped
 33    4e1b860     4x2        global       \-          \-            \-          85,       \-     \-            rtl_changes (change 5,
                              route,                                             failed                         withdrawn)
                              failed
@@ -310,7 +319,13 @@ run 49's placement with fdfd65e's tree and 85955f0's reserve (tree and
 global route at 4 threads, detailed routing at 12), routed in 30 passes; its DRC is the markers after the last, and its cell area the
 routed database's. Run 51 is the closure rounds on run 50's routed database (0bd0cce,
 12 threads); its WNS and hold are its second round's judge, and its DRC
-the router's markers after that round.
+the router's markers after that round. Runs 52 to 54 kept cells out
+from below the M5 straps from placement on (14d1311 to 02bb8df; place,
+resize, tree and global route at 12 threads, run 54's global route at
+4), on run 50's synthesis and floorplan. Run 53's WNS and hold are its
+global route's repair's own last figures, before the incremental global
+route that failed on congestion; its overflow is the first global
+route's.
 
 Runs 36 to 39 are the closure flow (runs/closure.rst), on the RTL of
 7fba973, whose RTL the later commits leave unchanged. Run 36's WNS and
