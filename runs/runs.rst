@@ -124,8 +124,8 @@ run   RTL         size       stage        WNS (ps)    TNS (ps)      hold (ps)   
                              route                                                                             4.32 um)
 50    bf5dea4     4x2        detailed     -20.8       -28.8         -35.2       0         9      7,616 um2     routing (banks' gate,
                              route                                                                             20% of M2 and M3)
-51    bf5dea4     4x2        closure      -158.1      \-            -24.5       0         5      \-            routing (run 50's closure
-                             round 2                                                                           rounds)
+51    bf5dea4     4x2        closure      -13.9       \-            +5.1        0         1      \-            routing (run 50's closure
+                             round 4                                                                           rounds)
 52    bf5dea4     4x2        global       \-          \-            \-          0         \-     \-            routing (keep-outs before
                              route,                                                                            global placement)
                              stopped
@@ -317,9 +317,13 @@ Run 49 was stopped in its twelfth detailed pass, and its DRC is the
 markers after the eleventh. Run 49a is global route alone. Run 50 is
 run 49's placement with fdfd65e's tree and 85955f0's reserve (tree and
 global route at 4 threads, detailed routing at 12), routed in 30 passes; its DRC is the markers after the last, and its cell area the
-routed database's. Run 51 is the closure rounds on run 50's routed database (0bd0cce,
-12 threads); its WNS and hold are its second round's judge, and its DRC
-the router's markers after that round. Runs 52 to 54 kept cells out
+routed database's. Run 51 is the closure rounds on run 50's routed database
+(rounds 1 and 2 by ``make close`` at 0bd0cce at 12 threads, round 3
+by hand with 0bd0cce's scripts routing at 3 threads, round 4 by hand
+with d8f83c6's at 12); its WNS
+and hold are its fourth round's judge, and its DRC the router's markers
+after that round. A fifth round was routing when the machine that held
+run 51's build was replaced, and its build is lost. Runs 52 to 54 kept cells out
 from below the M5 straps from placement on (14d1311 to 02bb8df; place,
 resize, tree and global route at 12 threads, run 54's global route at
 4), on run 50's synthesis and floorplan. Run 53's WNS and hold are its
