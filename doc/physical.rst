@@ -421,7 +421,13 @@ the round's routing left no marker, and ``closed.odb`` is then that
 round's database. The nets at the markers that a round's source left
 are routed again in the round. The rounds fail when a round improves
 neither the worst timing miss nor the count of pins over a limit and
-markers, or after ``CLOSE_ROUNDS`` rounds (three).
+markers, or after ``CLOSE_ROUNDS`` rounds (four). A round that was
+routed and judged is kept by a later ``make close`` when the stage's
+inputs other than the number of rounds and the content of the database
+that the round started from are unchanged (``close.sh`` keeps a key of
+both in ``stamps/close_close1`` and on), so that a run that was cut off,
+or that failed after its last round, goes on from the last kept round,
+with more rounds if ``CLOSE_ROUNDS`` is raised.
 
 The slew session also buffers the far loads of any net still over the
 slew limit after ``repair_design``, halfway between the driver and their

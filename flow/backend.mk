@@ -101,7 +101,8 @@ $(ROUTED): $(STAMPS)/route
 # kept, and is then extracted and judged one corner at a time. Run 36's first round routed every net again instead,
 # and the new wires undid its repairs: setup went from +10.3 to -6.5 ps and slew from 81 to 78 pins. The rounds stop
 # once setup at SS, hold at FF in both modes, slew and capacitance are met; they fail when a round gains nothing or
-# after CLOSE_ROUNDS rounds (release 1.2's run 51 took four)
+# after CLOSE_ROUNDS rounds (release 1.2's run 51 had not met them after four). A make close with more rounds keeps the
+# rounds already routed and judged on the same inputs (close.sh)
 CLOSE_ROUNDS ?= 4
 CLOSE_SLEW_MARGIN ?= 10
 # each round's routing stops after CLOSE_END_ITER + 1 passes, or earlier once no marker is left; run 46's rounds

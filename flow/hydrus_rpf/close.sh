@@ -35,6 +35,12 @@ judge() {
     for pid in "${pids[@]}"; do
         wait "$pid" || { echo "close: judging $stage failed"; exit 1; }
     done
+    judged "$stage"
+}
+
+# the figures of a judged stage, from its reports
+judged() {
+    local stage=$1
     setup=$(figure "$reports/${stage}_judge_func_ss.txt" func_setup_ps)
     hold=$(figure "$reports/${stage}_judge_func_ff.txt" func_hold_ps)
     shift_hold=$(figure "$reports/${stage}_judge_shift_ff.txt" shift_hold_ps)
@@ -55,21 +61,33 @@ extract() {
     session "extract_$1" EXTRACT_STAGE="$1" $block/extract.tcl
 }
 
+# a stage that ended, judged, in an earlier run of this script is kept when the close stage's inputs (its stamp, the
+# number of rounds aside) and the content of the database that it started from are as they were then, so that a run
+# cut off or ended after some rounds, or run again with more rounds, goes on from the last kept stage
+stamps=$BUILD/stamps
+stage_key() {
+    { grep -v '^-vrounds=' "$stamps/close"; sha256sum < "$BUILD/$1.odb"; } | sha256sum | cut -d' ' -f1
+}
+kept() {
+    local stage=$1 source=$2 file
+    [ -f "$stamps/close_$stage" ] && [ "$(cat "$stamps/close_$stage")" = "$(stage_key "$source")" ] || return 1
+    for file in "$BUILD/$stage.odb" "$BUILD/$stage.spef" "$reports/${stage}_judge_func_ss.txt" \
+        "$reports/${stage}_judge_func_ff.txt" "$reports/${stage}_judge_shift_ff.txt"; do
+        [ -f "$file" ] || return 1
+    done
+    [ "$stage" = route ] || [ -f "$reports/${stage}_violations.txt" ] && [ -f "$reports/${stage}_drc.rpt" ]
+}
+keep() {
+    stage_key "$2" > "$stamps/close_$1"
+}
+
 round_ok() {
     [ "$(deficit)" = "0.0" ] && [ "$slew" -eq 0 ] && [ "$cap" -eq 0 ] && [ "$markers" -eq 0 ]
 }
 
-rm -f "$table" "$BUILD/closed.odb"
-printf '%-8s %10s %10s %10s %6s %6s\n' stage setup_ss hold_ff shift_ff slew cap > "$table"
-extract route
-judge route
-previous_deficit=$(deficit)
-previous_pins=$((slew + cap + $(figure "$reports/route_violations.txt" violations)))
-
-source=route
-for round in $(seq 1 "$CLOSE_ROUNDS"); do
-    name=close$round
-    common=(ECO_SOURCE="$source" ECO_NAME="$name" ECO_WIRES=incremental SDC="$SDC")
+# one round: the repair sessions, the routing of the changed nets, extraction and judging
+run_round() {
+    local common=(ECO_SOURCE="$source" ECO_NAME="$name" ECO_WIRES=incremental SDC="$SDC") attempt status
     session "$name" "${common[@]}" $block/close_repair.tcl
     session "${name}_shift" "${common[@]}" SHIFT_SDC="$SHIFT_SDC" $block/close_shift.tcl
     session "${name}_fast" "${common[@]}" $block/close_fast.tcl
@@ -92,6 +110,35 @@ for round in $(seq 1 "$CLOSE_ROUNDS"); do
 
     extract "$name"
     judge "$name"
+}
+
+rm -f "$table" "$BUILD/closed.odb"
+printf '%-8s %10s %10s %10s %6s %6s\n' stage setup_ss hold_ff shift_ff slew cap > "$table"
+if kept route route; then
+    echo "close: route's judge kept"
+    judged route
+else
+    rm -f "$stamps/close_route"
+    extract route
+    judge route
+    keep route route
+fi
+previous_deficit=$(deficit)
+previous_pins=$((slew + cap + $(figure "$reports/route_violations.txt" violations)))
+
+source=route
+for round in $(seq 1 "$CLOSE_ROUNDS"); do
+    name=close$round
+    if kept "$name" "$source"; then
+        echo "close: round $round ($name) kept"
+        markers=$(figure "$reports/${name}_violations.txt" violations)
+        [[ $markers =~ ^[0-9]+$ ]] || { echo "close: kept round $name has no marker count"; exit 1; }
+        judged "$name"
+    else
+        rm -f "$stamps/close_$name"
+        run_round
+        keep "$name" "$source"
+    fi
     if round_ok; then
         cp "$BUILD/$name.odb" "$BUILD/closed.odb"
         echo "close: met after round $round ($name)"
