@@ -135,6 +135,8 @@ run   RTL         size       stage        WNS (ps)    TNS (ps)      hold (ps)   
 54    bf5dea4     4x2        global       \-          \-            \-          \-        \-     \-            routing (keep-outs in the
                              route,                                                                            strip below the banks)
                              stopped
+55    bf5dea4     4x2        detailed     -20.8       -28.8         -35.2       0         9      7,616 um2     routing (run 50 from an
+                             route                                                                             empty build folder)
 33    4e1b860     4x2        global       \-          \-            \-          85,       \-     \-            rtl_changes (change 5,
                              route,                                             failed                         withdrawn)
                              failed
@@ -330,6 +332,15 @@ resize, tree and global route at 12 threads, run 54's global route at
 global route's repair's own last figures, before the incremental global
 route that failed on congestion; its overflow is the first global
 route's.
+Run 55 is ``make groute THREADS=4`` then ``make route THREADS=12`` on
+1f30264 (up to the route stage, the flow of 0bd0cce, with only the
+interface document's segment sentence changed among the floorplan's
+inputs) in an empty build folder. Run 50's tree, global and detailed
+routes ran at the same thread counts and its placement at 12; run 55
+gave run 50's figures: setup -20.8 ps after the global route's repair
+with 833,433 um of wire, the same markers after each of the 30 detailed
+passes down to 9, and +16.4 ps on the routed database's placement
+estimate, in 174 minutes of detailed routing.
 
 Runs 36 to 39 are the closure flow (runs/closure.rst), on the RTL of
 7fba973, whose RTL the later commits leave unchanged. Run 36's WNS and

@@ -58,23 +58,27 @@ utilization. The read channel between the bank rows is now 2.16 um, so the
 strip below the banks, where the scoreboard's slot array sits, is 6.48 um
 taller; the reorder banks' clock gate sits between their registers and the
 banks; and global route keeps 20% of M2 and M3. The layout is open: the
-router has not yet cleared the markers in the scoreboard's array below
-banks 1 and 2, and the closure rounds have not met timing. Run 50 (run
+closure rounds have not yet met timing with no router marker. Run 50 (run
 49's placement of the mended RTL with the new gate and reserve) routed
-globally without overflow and in detail to 9 markers after 30 passes.
-Run 51, its closure rounds, read setup -89.5 ps, hold -51.0 ps and 198
-slew pins on the routed database's extracted parasitics; after the first
-round -18.7 ps, -33.9 ps, 18 pins and 7 markers, after the second
--158.1 ps (one rerouted net of the scoreboard took a detour), -24.5 ps,
-11 pins and 5 markers. Most of those markers stand at the same few nets
-beside a VSS stripe's stacked vias at x 89 um, and the two rounds'
-routings took 162 and 61 minutes. Spreading the cells at the first
-round's markers apart before the second round's routing left 27 markers
-there, 19 of them at the same spot, so the rounds do not do it; a fix
-before routing is the next step.
-The runs and what they showed are in [runs/routing.rst](runs/routing.rst)
-(Release 1.2). No release 1.2 layout, views, picture or sign-off record
-exists.
+globally without overflow and in detail to 9 markers after 30 passes;
+run 55 repeated it from an empty build folder to the same figures,
+pass for pass. Run 51, the closure rounds on run 50, read setup
+-89.5 ps, hold -51.0 ps and 198 slew pins on the routed database's
+extracted parasitics; after the first round -18.7 ps, -33.9 ps, 18 pins
+and 7 markers, after the second -158.1 ps (one rerouted net of the
+scoreboard took a detour), -24.5 ps, 11 pins and 5 markers, and after
+the fourth -13.9 ps, +5.1 ps, 14 pins and 1 marker. The markers stand
+against the stacked vias of the M5 strap pairs above the scoreboard's
+array, where cells of the markers' nets lie below the pair; each round
+now moves such cells out first (flow/lib/keepout.tcl), which cleared
+the two markers that three rounds had left in place. Keep-outs below the
+straps from placement on (runs 52 to 54) spread the cells or congested
+the global route after repair, and are withdrawn. A round's routing
+takes one to three hours, and `make close` keeps the rounds already
+judged on unchanged inputs, so that a closure run that was cut off goes
+on from the last of them. The runs and what they showed are in
+[runs/routing.rst](runs/routing.rst) (Release 1.2). No release 1.2
+layout, views, picture or sign-off record exists.
 signoff/pending lists the clk_cfg divider's skew as a miss of the trunk
 report (row trunk_clk_core_divider_skew): its clock pin is about 190 ps
 ahead of the latest clk_core register, because moving it within 80 ps
