@@ -137,6 +137,9 @@ run   RTL         size       stage        WNS (ps)    TNS (ps)      hold (ps)   
                              stopped
 55    bf5dea4     4x2        detailed     -20.8       -28.8         -35.2       0         9      7,616 um2     routing (run 50 from an
                              route                                                                             empty build folder)
+56    bf5dea4     4x2        closure      -89.5       \-            -51.0       0         9      \-            routing (run 55's closure
+                             round 1,                                                                          rounds)
+                             stopped
 33    4e1b860     4x2        global       \-          \-            \-          85,       \-     \-            rtl_changes (change 5,
                              route,                                             failed                         withdrawn)
                              failed
@@ -341,6 +344,10 @@ gave run 50's figures: setup -20.8 ps after the global route's repair
 with 833,433 um of wire, the same markers after each of the 30 detailed
 passes down to 9, and +16.4 ps on the routed database's placement
 estimate, in 174 minutes of detailed routing.
+Run 56 is the closure rounds on run 55 (``make close THREADS=12``,
+056c21c's closure scripts), stopped in its first round's routing; its
+WNS, hold and DRC are the judge of the routed database that it started
+from.
 
 Runs 36 to 39 are the closure flow (runs/closure.rst), on the RTL of
 7fba973, whose RTL the later commits leave unchanged. Run 36's WNS and

@@ -62,7 +62,8 @@ closure rounds have not yet met timing with no router marker. Run 50 (run
 49's placement of the mended RTL with the new gate and reserve) routed
 globally without overflow and in detail to 9 markers after 30 passes;
 run 55 repeated it from an empty build folder to the same figures,
-pass for pass. Run 51, the closure rounds on run 50, read setup
+pass for pass, and run 56, its closure rounds, was stopped in the first
+round's routing. Run 51, the closure rounds on run 50, read setup
 -89.5 ps, hold -51.0 ps and 198 slew pins on the routed database's
 extracted parasitics; after the first round -18.7 ps, -33.9 ps, 18 pins
 and 7 markers, after the second -158.1 ps (one rerouted net of the
@@ -156,7 +157,14 @@ Known weaknesses:
   is not found. Each new attempt leaves the nets of those pins' cells
   unrouted, and only the eighth routes every net along its stored
   guides. Run 51's first round lost 45 minutes in its three stopped
-  attempts.
+  attempts, and run 56's first round, on the same routed database with
+  736 cells changed against 725, stopped on the same first two pins in
+  the same order.
+- A closure round moves every cell with a pin on a net of a marker,
+  within 1 um of it and below a strap pair, flops included, so it can
+  move clock sinks by a few tenths of a micron; their clock nets are
+  then routed again with the round's other changed nets (run 51's fifth
+  round moved three scan flops).
 - The router reads a kept wire of a net with a non-default rule at the
   layer's default width, so the closure rounds route with the trunk
   rules' spacing raised by the width's excess (runs/closure.rst); a
