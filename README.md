@@ -50,9 +50,9 @@ ARQOS, bank reads around landing writes at 8x4, the AXI outputs low in
 reset, and AXI4-Lite handshakes and response clears taken from the mask as
 the port showed it, so that a response pending at a core reset is not
 lost. The trunk report measures every clock sink, macros and the clk_cfg
-divider included. CI (`bash .ci/run` on a clean clone of 0bd0cce with an
-empty HOME) passed, 7 of 7 (design, bench, coverage and mutants among
-them), in 8 minutes beside a closure run. The mended RTL
+divider included. CI (`bash .ci/run` on a clean clone of 9c0bb17 with an empty HOME)
+passed, 7 of 7 (design, bench, coverage and mutants among them), in 11
+minutes beside a closure run (run 56). The mended RTL
 gives a die of 234.36 x 146.88 um (34,422.8 um2, aspect 1.596) at 54.2%
 utilization. The read channel between the bank rows is now 2.16 um, so the
 strip below the banks, where the scoreboard's slot array sits, is 6.48 um
@@ -187,7 +187,7 @@ Known weaknesses:
   `axil_open` as lost (clk_cfg -322.2 ps in run 47's placement); the
   resize stage's fresh session reads +537.5 ps for the same paths.
 - Release 1.2: in the mutation check of CI on 133cbae, and again on
-  215187d, the one survivor
+  215187d, 1f30264 and 9c0bb17, the one survivor
   is a reorder bank's clock inverted, as in the table above; two mutants
   were judged equivalent by the check and one set aside by its rule.
 - Release 1.2: in simulation a `clk_cfg` register sees what a `clk_core`
