@@ -5,7 +5,7 @@ ICARUS := iverilog -g2012
 VERILATOR := verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
   -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
 
-.PHONY: fourstate fourstate-fails scan-sim scan-sim-fails bench-8x4 bench-4x2
+.PHONY: fourstate fourstate-fails scan-sim scan-sim-fails bench-8x4 bench-4x2 prove-banks prove-banks-fails
 
 # kit cells from Liberty, for both simulations
 $(SIM_CELLS): scripts/sim_cells.tcl flow/lib/libs.tcl $(BLOCK)/setup.tcl
@@ -89,3 +89,27 @@ bench-8x4 bench-4x2: bench-%: $(SIM_CELLS)
 	  grep -qx 'BENCH PASS' $(SIMS)/bench_$*/$$test.log || failed=1; \
 	done; \
 	if [ $$failed = 0 ]; then echo "BENCH $* PASS: $(BENCH_TESTS)"; else echo "BENCH $* FAIL: $(BENCH_TESTS)"; false; fi
+
+# proof that the readout never reads a reorder bank in the cycle that captures its output, at each transpose size
+# (sby, outside CI)
+PROVE := $(BUILD)/prove
+PROVE_FILES := tb/formal/readout_banks.sby tb/formal/readout_banks_top.sv tb/formal/readout_banks_check.sv
+
+define prove_run
+	@rm -rf $(1); mkdir -p $(1)
+	cp $(PROVE_FILES) $(1)/
+	$(2) > $(1)/hydrus_readout.sv
+	cd $(1) && sby -f readout_banks.sby > sby.log 2>&1; \
+	  grep -E 'DONE|Assert failed' $(1)/sby.log
+endef
+
+prove-banks: rtl/hydrus_readout.sv $(PROVE_FILES)
+	$(call prove_run,$(PROVE)/pass,cat rtl/hydrus_readout.sv)
+	@[ $$(grep -c 'DONE (PASS, rc=0)' $(PROVE)/pass/sby.log) -eq 3 ] || { echo "PROVE BANKS FAIL"; false; }
+	@echo "PROVE BANKS PASS: 4x2 8x2 8x4"
+
+# bad input: the next access may start in the cycle that captures a two-tile access
+prove-banks-fails: rtl/hydrus_readout.sv $(PROVE_FILES)
+	$(call prove_run,$(PROVE)/fails,sed "s/read_access.pairs <= 4'd1/read_access.pairs <= 4'd2/" rtl/hydrus_readout.sv)
+	grep -q "size_8x4.*Assert failed in readout_banks_top: readout_banks_check.sv" $(PROVE)/fails/sby.log
+	@echo "prove-banks-fails: caught"
