@@ -278,7 +278,12 @@ loaded.
 session, for every clock pin of a domain: the registers of each region,
 the macro clock pins and the divider. Clock gates are not counted,
 because they pass the clock on. The skew and the insertion delay of a
-domain are taken over all of its sinks. On a trial build of commit
+domain are taken over all of its sinks. The final database is timed on
+its extracted parasitics, the global route on its guides, and earlier
+stages on the placement estimate. Only the guides show a clock net that
+global routing sent round congestion, which the placement estimate
+took as straight (run 55: 425.9 ps of ``clk_core`` insertion on the
+guides against 341.3 ps, and 444.9 ps once routed). On a trial build of commit
 d5a1900 at the CTS stage (placement estimate) the report gives:
 
 ==============================  ==================  ==================

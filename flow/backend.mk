@@ -133,17 +133,20 @@ $(FINAL_GDS): $(FINAL) $(BUILD)/klayout.lyt
 	  -rd in_files="$(KIT_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/gds.log 2>&1 || (tail -20 $(LOGS)/gds.log; false)
 
-# insertion delay and skew by region, one corner a session, on the extracted parasitics for the final database;
-# limits can be given on the command line
+# insertion delay and skew by region, one corner a session, on the extracted parasitics for the final database and
+# on the guides for the global route; limits can be given on the command line
 trunk-report:
 	@mkdir -p $(REPORTS)
 	for corner in ss ff; do \
 	  TRUNK_ODB=$(BUILD)/$(TRUNK_STAGE).odb TRUNK_CORNER=$$corner \
 	  $(if $(filter final,$(TRUNK_STAGE)),TRUNK_SPEF=$(BUILD)/final_$$corner.spef) \
+	  $(if $(filter groute,$(TRUNK_STAGE)),TRUNK_ESTIMATE=global_routing) \
 	  SDC=$(SDC) $(PIN) $(OPENROAD) scripts/trunk_report.tcl \
 	    2>&1 | grep -v -E '^\[(INFO|WARNING)' | tee $(REPORTS)/trunk_$(TRUNK_STAGE)_$$corner.txt; \
 	done
-	@! grep -q '^CHECK FAIL' $(REPORTS)/trunk_$(TRUNK_STAGE)_ss.txt $(REPORTS)/trunk_$(TRUNK_STAGE)_ff.txt
+	@for corner in ss ff; do \
+	  grep -q -E '^CHECK (PASS|OPEN) ' $(REPORTS)/trunk_$(TRUNK_STAGE)_$$corner.txt || { echo "trunk-report: no pass at $$corner"; exit 1; }; \
+	done
 
 # sign-off reads [files] from build/hydrus_rpf/$stage; another build folder is reached by a relative stage
 signoff-full: $(FINAL_GDS)

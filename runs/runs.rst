@@ -140,6 +140,8 @@ run   RTL         size       stage        WNS (ps)    TNS (ps)      hold (ps)   
 56    bf5dea4     4x2        closure      -89.5       \-            -51.0       0         9      \-            routing (run 55's closure
                              round 1,                                                                          rounds)
                              stopped
+57    bf5dea4     4x2        closure      -72.2       \-            -33.7       0         7      \-            routing (run 55's first
+                             round 1                                                                           round, clock detours)
 33    4e1b860     4x2        global       \-          \-            \-          85,       \-     \-            rtl_changes (change 5,
                              route,                                             failed                         withdrawn)
                              failed
@@ -347,7 +349,9 @@ estimate, in 174 minutes of detailed routing.
 Run 56 is the closure rounds on run 55 (``make close THREADS=12``,
 056c21c's closure scripts), stopped in its first round's routing; its
 WNS, hold and DRC are the judge of the routed database that it started
-from.
+from. Run 57 is the same command again; its row is its first round's
+judge, and it was stopped in the second round once the trunk report
+showed the routed clock nets' detours.
 
 Runs 36 to 39 are the closure flow (runs/closure.rst), on the RTL of
 7fba973, whose RTL the later commits leave unchanged. Run 36's WNS and

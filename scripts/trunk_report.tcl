@@ -21,8 +21,15 @@ source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 if {[info exists ::env(TRUNK_SPEF)]} {
   read_spef $::env(TRUNK_SPEF)
 } else {
+  # a globally routed database is timed on its guides, because a clock net that global routing sent round a detour
+  # shows only there (run 55: 341.3 ps of clk_core insertion on the placement estimate, 425.9 ps on the guides)
   set_wire_rc -clock -layer M5
-  estimate_parasitics -placement
+  set estimate [expr {[info exists ::env(TRUNK_ESTIMATE)] ? $::env(TRUNK_ESTIMATE) : "placement"}]
+  if {$estimate ni {placement global_routing}} {
+    puts "CHECK FAIL unknown estimate $estimate"
+    exit 1
+  }
+  estimate_parasitics -$estimate
 }
 
 # every clock pin below a domain's root, through buffers, inverters and clock gates; a sink takes the group of the

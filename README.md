@@ -50,9 +50,9 @@ ARQOS, bank reads around landing writes at 8x4, the AXI outputs low in
 reset, and AXI4-Lite handshakes and response clears taken from the mask as
 the port showed it, so that a response pending at a core reset is not
 lost. The trunk report measures every clock sink, macros and the clk_cfg
-divider included. CI (`bash .ci/run` on a clean clone of 9c0bb17 with an empty HOME)
-passed, 7 of 7 (design, bench, coverage and mutants among them), in 11
-minutes beside a closure run (run 56). The mended RTL
+divider included. CI (`bash .ci/run` on a clean clone of b4bf793 with an empty HOME)
+passed, 7 of 7 (design, bench, coverage and mutants among them), in 8
+minutes beside a closure run (run 57). The mended RTL
 gives a die of 234.36 x 146.88 um (34,422.8 um2, aspect 1.596) at 54.2%
 utilization. The read channel between the bank rows is now 2.16 um, so the
 strip below the banks, where the scoreboard's slot array sits, is 6.48 um
@@ -63,7 +63,18 @@ closure rounds have not yet met timing with no router marker. Run 50 (run
 globally without overflow and in detail to 9 markers after 30 passes;
 run 55 repeated it from an empty build folder to the same figures,
 pass for pass, and run 56, its closure rounds, was stopped in the first
-round's routing. Run 51, the closure rounds on run 50, read setup
+round's routing. Run 57, the same closure run again, ended its first
+round at setup -72.2 ps, hold -33.7 ps, 31 slew pins and 7 markers, and
+was stopped in the second: the routed clock tree misses the trunk
+report's limits (clk_core insertion 444.9 ps against 350 ps at SS, and
+126.8 ps of spread in the scoreboard's gated group against 80 ps),
+because global routing sent some clock nets round congestion
+(`clknet_0_clk_core_ss_2` is routed over 228.5 um for pins 56.1 um
+apart). Routed alone, the same clock nets take direct routes, so the
+next routing must give the clock nets their routes before the signal
+nets; closure rounds, which route only the nets that they change, cannot
+mend it. The trunk report at global route now times the guides, where
+run 55's global route fails it. Run 51, the closure rounds on run 50, read setup
 -89.5 ps, hold -51.0 ps and 198 slew pins on the routed database's
 extracted parasitics; after the first round -18.7 ps, -33.9 ps, 18 pins
 and 7 markers, after the second -158.1 ps (one rerouted net of the
