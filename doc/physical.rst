@@ -23,7 +23,7 @@ make target     result                                      contents
 ``tree``        ``tree.odb``                                clock trunk, regional trees, macro clocks
 ``scan-clock``  ``scan_clock.odb``                          scan clock feeds balanced in shift mode
 ``cts``         ``cts.odb``                                 setup and hold repair after the tree
-``groute``      ``groute.odb``                              global route and repair
+``groute``      ``guides.odb``, ``groute.odb``              global route, clock nets first, and repair
 ``route``       ``route.odb``                               detailed route, filler
 ``close``       ``route.spef``, ``closeN.odb``,             closure rounds on extracted parasitics, each
                 ``closed.odb``                              rerouted, judged one corner at a time
@@ -320,16 +320,20 @@ half of the register span rather than at its middle.
 Routing and the final database
 ------------------------------
 
-``groute.tcl`` routes globally on M2 to M7 (clock nets on M4 to M7) with
+``guides.tcl`` routes globally on M2 to M7 (clock nets on M4 to M7) with
 20% of the tracks of M2 and M3 and 10% of those of M4 to M7 kept for the
 detailed router, and up to 20 congestion iterations, and stops on any
-overflow. With 15% on every layer, run 45 overflowed by 64 along one
+overflow. The clock nets, the trunk's nets among them, are routed first
+on their own, with every other signal net held, and after the route of
+every net they take those routes back. Routed with the signal nets,
+some clock nets were sent round congestion, and run 55's clock tree
+missed its insertion limit by 95 ps once routed. With 15% on every layer, run 45 overflowed by 64 along one
 column of the scoreboard's array below the banks; with 10% on every
 layer, run 46 routed globally but its detailed routing kept 6,481
 markers in the same array, most on M2 to M4, and with 15% of M2 and M3
-the router stalled at 367 markers there (run 48b). It then repairs
-setup, then hold without giving up setup, on the global route's
-parasitics, routes the changed nets again, and saves ``groute.odb``.
+the router stalled at 367 markers there (run 48b). ``groute.tcl`` then
+repairs setup, then hold without giving up setup, on the parasitics of
+those guides, routes the changed nets again, and saves ``groute.odb``.
 Repair removes some of the port buffers that placement put in (47 ports
 met logic directly in run 19), so a ``BUFx2`` goes at every port whose
 input loads or output driver are not all buffers or hold cells

@@ -43,7 +43,7 @@ $(STAMPS)/scan_clock: FORCE $(TREE_DB)
 $(STAMPS)/cts: FORCE $(SCAN_CLOCK_DB)
 	@scripts/stamp.sh $@ $(SCAN_CLOCK_DB) $(SESSION) $(BACKEND_LIBS) $(SDC) $(BLOCK)/cts_repair.tcl
 $(STAMPS)/groute: FORCE $(CTS_DB)
-	@scripts/stamp.sh $@ $(CTS_DB) $(SESSION) $(BACKEND_LIBS) $(SDC) $(BLOCK)/groute.tcl
+	@scripts/stamp.sh $@ $(CTS_DB) $(SESSION) $(BACKEND_LIBS) $(SDC) $(BLOCK)/guides.tcl $(BLOCK)/groute.tcl
 $(STAMPS)/route: FORCE $(GROUTED)
 	@scripts/stamp.sh $@ $(GROUTED) $(SESSION) $(BACKEND_LIBS) $(SDC) $(BLOCK)/route.tcl -vlimit=$(ROUTE_WNS_LIMIT) -vpasses=$(ROUTE_END_ITER)
 CLOSE_SCRIPTS := $(SESSION) $(BACKEND_LIBS) $(SDC) $(SHIFT_SDC) $(BLOCK)/extract.tcl flow/lib/clock_build.tcl \
@@ -76,6 +76,7 @@ $(CTS_DB): $(STAMPS)/cts
 	@cat $(REPORTS)/cts_slack.txt
 
 $(GROUTED): $(STAMPS)/groute
+	SDC=$(SDC) $(PIN) $(OPENROAD) $(BLOCK)/guides.tcl > $(LOGS)/guides.log 2>&1 || (tail -20 $(LOGS)/guides.log; false)
 	SDC=$(SDC) $(PIN) $(OPENROAD) $(BLOCK)/groute.tcl > $(LOGS)/groute.log 2>&1 || (tail -20 $(LOGS)/groute.log; false)
 	@cat $(REPORTS)/route_overflow.txt $(REPORTS)/groute_slack.txt
 

@@ -142,6 +142,8 @@ run   RTL         size       stage        WNS (ps)    TNS (ps)      hold (ps)   
                              stopped
 57    bf5dea4     4x2        closure      -72.2       \-            -33.7       0         7      \-            routing (run 55's first
                              round 1                                                                           round, clock detours)
+58    bf5dea4     4x2        global       -9.8        -31.8         +9.0        0         \-     \-            routing (clock nets
+                             route                                                                             routed first)
 33    4e1b860     4x2        global       \-          \-            \-          85,       \-     \-            rtl_changes (change 5,
                              route,                                             failed                         withdrawn)
                              failed
@@ -351,7 +353,10 @@ Run 56 is the closure rounds on run 55 (``make close THREADS=12``,
 WNS, hold and DRC are the judge of the routed database that it started
 from. Run 57 is the same command again; its row is its first round's
 judge, and it was stopped in the second round once the trunk report
-showed the routed clock nets' detours.
+showed the routed clock nets' detours. Run 58 is ``make groute`` with
+the clock nets routed first; its hold is clk_core's, because the repair
+at global route leaves clk_cfg's out (-115.7 ps with both corners in one
+session).
 
 Runs 36 to 39 are the closure flow (runs/closure.rst), on the RTL of
 7fba973, whose RTL the later commits leave unchanged. Run 36's WNS and

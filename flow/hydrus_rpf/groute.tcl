@@ -6,42 +6,12 @@ set start [clock seconds]
 
 # the tree is built, so the SDC's port budgets follow it
 set ::clock_tree_built 1
-open_stage cts
+open_stage guides
 set_routing_layers -signal [join $routing_layers -] -clock [join $clock_routing_layers -]
 set_wire_rc -clock -layer M5
 
-# total overflow from the router's final congestion table, which it prints only when verbose
-proc route_overflow {text} {
-  set overflow -1
-  foreach line [split $text \n] {
-    if {[regexp {^Total\s.*\s(\d+)\s*$} $line -> value]} { set overflow $value }
-  }
-  return $overflow
-}
-
-# part of each layer's tracks is kept from global routing for the detailed router; with none, run 13 routed
-# globally at 29% of M2 and 30% of M3, but detailed routing of run 14 left 58,766 violations after its first pass,
-# mostly shorts and end-of-line keep-outs on M2 to M4. The kit flow's 0.25 overflowed the horizontal layers below
-# and beside the banks and did not converge in 14 extra rounds (run 16); 0.15 converged in 12 (about 13 minutes).
-# At 0.15 on every layer run 45 left an overflow of 64 along the column at x 94 um below the banks, in the
-# scoreboard's array, and so did run 47 (101, with the flops swapped before global placement); at 0.10 on every
-# layer run 46 routed globally with none, but its detailed routing kept 6,481 markers after five passes in the same
-# array, 2,720 of them on M2, 1,436 on M3 and 1,567 on M4. So M2 and M3, where the cells' pins are reached, keep
-# more for the detailed router, and the layers above, which take the long east-west wires, keep run 46's 10%
-# (route_reserve in setup.tcl, which the closure rounds' global routes take too). At 15% of M2 and M3 the router
-# still stalled at about 370 markers in the array (run 48b); with the taller strip of the 2.16 um read channel,
-# 20% routed globally without overflow and the router's first passes left about 40% fewer markers (run 50)
+# repair on the parasitics of the guides that the guides stage saved, at both corners, then route the changes again
 set_route_reserve
-utl::teeStringBegin
-global_route -congestion_iterations 20 -allow_congestion -verbose -congestion_report_file $report_dir/route_congestion.rpt
-set overflow [route_overflow [utl::teeStringEnd]]
-puts "route: global overflow $overflow"
-set handle [open $report_dir/route_overflow.txt w]
-puts $handle "overflow $overflow"
-close $handle
-require {$overflow == 0} "global routing left an overflow of $overflow"
-
-# repair on global-route parasitics at both corners, then route the changes again
 estimate_parasitics -global_routing
 report_clock_slack $report_dir/groute_slack_before.txt
 global_route -start_incremental

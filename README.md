@@ -70,11 +70,16 @@ report's limits (clk_core insertion 444.9 ps against 350 ps at SS, and
 126.8 ps of spread in the scoreboard's gated group against 80 ps),
 because global routing sent some clock nets round congestion
 (`clknet_0_clk_core_ss_2` is routed over 228.5 um for pins 56.1 um
-apart). Routed alone, the same clock nets take direct routes, so the
-next routing must give the clock nets their routes before the signal
-nets; closure rounds, which route only the nets that they change, cannot
-mend it. The trunk report at global route now times the guides, where
-run 55's global route fails it. Run 51, the closure rounds on run 50, read setup
+apart). Closure rounds, which route only the nets that they change,
+cannot mend that. The global route now routes the clock nets alone
+first and gives them those routes back after the route of every net
+(flow/hydrus_rpf/guides.tcl), and the trunk report at global route times
+the guides. On run 55's placement and tree (run 58) that gives no
+overflow, setup -9.8 ps after repair, and 24.8 ps of spread in the
+scoreboard's group against 96.9 ps, but 351.8 ps of clk_core insertion
+on the guides, 1.8 ps over the limit; the tree has no margin before
+routing (351.6 ps on the placement estimate). Run 58 was not routed in
+detail. Run 51, the closure rounds on run 50, read setup
 -89.5 ps, hold -51.0 ps and 198 slew pins on the routed database's
 extracted parasitics; after the first round -18.7 ps, -33.9 ps, 18 pins
 and 7 markers, after the second -158.1 ps (one rerouted net of the
