@@ -50,9 +50,9 @@ ARQOS, bank reads around landing writes at 8x4, the AXI outputs low in
 reset, and AXI4-Lite handshakes and response clears taken from the mask as
 the port showed it, so that a response pending at a core reset is not
 lost. The trunk report measures every clock sink, macros and the clk_cfg
-divider included. CI (`bash .ci/run` on a clean clone of b4bf793 with an empty HOME)
-passed, 7 of 7 (design, bench, coverage and mutants among them), in 8
-minutes beside a closure run (run 57). The mended RTL
+divider included. CI (`bash .ci/run` on a clean clone of 5a7ea1c with an empty HOME)
+passed, 7 of 7 (design, bench, coverage and mutants among them), in 9
+minutes. The mended RTL
 gives a die of 234.36 x 146.88 um (34,422.8 um2, aspect 1.596) at 54.2%
 utilization. The read channel between the bank rows is now 2.16 um, so the
 strip below the banks, where the scoreboard's slot array sits, is 6.48 um
