@@ -79,8 +79,8 @@ overflow, setup -9.8 ps after repair, and 24.8 ps of spread in the
 scoreboard's group against 96.9 ps, but 351.8 ps of clk_core insertion
 on the guides, 1.8 ps over the limit; the tree has no margin before
 routing (351.6 ps on the placement estimate). Run 58's detailed
-routing left about twice run 50's markers after each of its first three
-passes (61,243, 32,869 and 32,787), likely because the swapped clock
+routing left two to five times run 50's markers after each of its first
+four passes (61,243, 32,869, 32,787 and 20,167), likely because the swapped clock
 guides lie on tracks that the route of every net gave to signal nets
 (where the markers lay was not read), and it was stopped unfinished. Run 51, the closure rounds on run 50, read setup
 -89.5 ps, hold -51.0 ps and 198 slew pins on the routed database's
