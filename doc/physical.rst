@@ -197,9 +197,15 @@ Clock tree
 
 ``flow/hydrus_rpf/clock.tcl`` puts a ``BUFx12f`` between each clock port
 and its mux, as every switching port needs a buffer, and builds the
-``clk_core`` trunk by hand from the core clock mux at the south pin: one ``BUFx16f`` root, then chains of
-``BUFx12f`` repeaters every 60 um along an L to a tap at the centroid of
-each region's registers, with the region's gate beside it. The reorder
+``clk_core`` trunk by hand from the core clock mux at the south pin: one ``BUFx16f`` root, then for each run a
+``BUFx12f`` beside the root and a chain of ``BUFx12f`` repeaters every
+60 um along an L to the region's gate, at the centroid of its
+registers. With the runs on the root net itself their first repeaters
+stood together 60 um up, and the root's input to a first repeater's
+output took 98 ps at SS on the tree stage's estimate, against 36 ps for
+a later stage; and a tap buffer in front of each gate took 17 ps (run
+59's trial trees; the latest ``clk_core`` register moved from 364.4 to
+341.1 ps on the tree stage's estimate with both changes). The reorder
 banks' gate sits halfway from that centroid to the banks' centroid
 instead, because every bank's clock run starts at the gate and the banks
 span the die: in run 49 the registers' centroid lay at x 95 um and the
@@ -324,10 +330,18 @@ Routing and the final database
 20% of the tracks of M2 and M3 and 10% of those of M4 to M7 kept for the
 detailed router, and up to 20 congestion iterations, and stops on any
 overflow. The clock nets, the trunk's nets among them, are routed first
-on their own, with every other signal net held, and after the route of
-every net they take those routes back. Routed with the signal nets,
-some clock nets were sent round congestion, and run 55's clock tree
-missed its insertion limit by 95 ps once routed. With 15% on every layer, run 45 overflowed by 64 along one
+on their own, with every other signal net held, and keep those routes.
+Routed with the signal nets, some clock nets were sent round
+congestion, and run 55's clock tree missed its insertion limit by 95 ps
+once routed. The signal nets are then routed with the clock nets held
+and their tracks taken: for that route only, each clock net's guide on
+M4 to M7, away from its pins, carries an obstruction one track wide (two
+on M4 and M5 and three on M6 and M7 for the trunk's rule), on a track of
+the gcell row or column that no other such strip has taken. Run 58
+instead routed every net and then gave the clock nets their own guides
+back, so the signal nets' guides counted the clock nets' tracks on other
+paths, and its detailed route left 61,243 markers after the first pass,
+against run 50's 34,701. With 15% on every layer, run 45 overflowed by 64 along one
 column of the scoreboard's array below the banks; with 10% on every
 layer, run 46 routed globally but its detailed routing kept 6,481
 markers in the same array, most on M2 to M4, and with 15% of M2 and M3

@@ -57,6 +57,16 @@ set loads [lmap iterm [$root_net getITerms] {expr {[$iterm isInputSignal] ? $ite
 foreach iterm $loads { $iterm disconnect }
 set trunk_xy [offset $core_xy 0 1.5]
 set trunk [add_buffer clk_trunk_root $root_cell $root_net clk_core_trunk $trunk_xy]
+# each run leaves the root through a buffer of its own beside it. With the runs on the root net itself, their first
+# repeaters stood together 60 um up and the root drove them all over that shared wire: 98 ps from the root's input
+# to a first repeater's output at SS on the tree stage's estimate (run 59's first tree), against 36 ps a stage further on
+set trunk_fans 0
+proc trunk_fan {name} {
+  global trunk trunk_xy trunk_fans repeater_cell
+  set xy [offset $trunk_xy [expr {$trunk_fans - 3.0}] 1.5]
+  incr trunk_fans
+  return [list [add_buffer clk_trunk_fan_$name $repeater_cell $trunk clk_trunk_fan_${name}_net $xy] $xy]
+}
 
 # sinks split in halves along their longer side, for regions too large for one tree
 proc bisect {iterms levels} {
@@ -90,9 +100,10 @@ foreach region [dict keys $clock_regions] {
     set xy [list [expr {([lindex $xy 0] + [lindex $macro_xy 0]) / 2}] [expr {([lindex $xy 1] + [lindex $macro_xy 1]) / 2}]]
   }
   move_inst $gate $xy
-  set feed [repeater_chain $trunk clk_trunk_$region $trunk_xy $xy $repeater_step]
-  set tap_net [add_buffer clk_tap_$region $tap_cell $feed clk_tap_${region}_net [offset $xy -3 0]]
-  [$gate findITerm CLK] connect $tap_net
+  lassign [trunk_fan $region] fan_net fan_xy
+  set feed [repeater_chain $fan_net clk_trunk_$region $fan_xy $xy $repeater_step]
+  # the run's last repeater drives the gate: a tap buffer between them took 17 ps at SS (run 59's first tree)
+  [$gate findITerm CLK] connect $feed
   set levels [expr {max(0, round(log(double([llength $sinks]) / $sinks_per_tree) / log(2)))}]
   if {$levels == 0} {
     lappend tree_nets $gated_name
@@ -160,7 +171,8 @@ foreach iterm [list [$divider_inst findITerm QN] [[find_inst u_clk_ctrl.u_cfg_bu
 [[[find_inst u_clk_ctrl.u_cfg_buf] findITerm Y] getNet] setDoNotTouch 1
 move_inst [find_inst u_clk_ctrl.u_cfg_mux.u_mux] [offset $cfg_xy 6 0]
 move_inst [find_inst u_clk_ctrl.u_cfg_mux.u_select_inv] [offset $cfg_xy 6 1]
-set feed [repeater_chain $trunk clk_trunk_cfg $trunk_xy $cfg_xy $repeater_step]
+lassign [trunk_fan cfg] fan_net fan_xy
+set feed [repeater_chain $fan_net clk_trunk_cfg $fan_xy $cfg_xy $repeater_step]
 set divider_net [add_buffer clk_tap_divider $tap_cell $feed clk_tap_divider_net [offset $cfg_xy -3 0]]
 [$divider_inst findITerm CLK] connect $divider_net
 
@@ -172,7 +184,8 @@ foreach iterm $loads {
   lappend free_sinks $iterm
 }
 set free_xy [centroid $free_sinks]
-set feed [repeater_chain $trunk clk_trunk_free $trunk_xy $free_xy $repeater_step]
+lassign [trunk_fan free] fan_net fan_xy
+set feed [repeater_chain $fan_net clk_trunk_free $fan_xy $free_xy $repeater_step]
 set free_net [add_buffer clk_tap_free $tap_cell $feed clk_core_free $free_xy]
 # the ungated sinks lie all over the die, and one tree over them spread by 38 ps (307 to 345 ps at SS, 12/20
 # trial): they are split in four by location, each part on a branch buffer at its centroid, balanced apart
@@ -199,7 +212,7 @@ foreach net [$block getNets] {
 # legal places for the trunk, then held
 detailed_placement
 set trunk_insts [list clk_trunk_root clk_tap_divider clk_tap_free u_clk_ctrl.u_core_mux.u_mux u_clk_ctrl.u_pix_mux.u_mux]
-foreach region [dict keys $clock_regions] { lappend trunk_insts clk_tap_$region [format $gate_path $region] }
+foreach region [dict keys $clock_regions] { lappend trunk_insts [format $gate_path $region] }
 foreach name $trunk_insts { [find_inst $name] setPlacementStatus FIRM }
 foreach inst [$block getInsts] {
   if {[string match clk_trunk_* [$inst getName]] || [string match clk_branch_* [$inst getName]]} { $inst setPlacementStatus FIRM }

@@ -61,7 +61,57 @@ foreach net [$block getNets] {
 foreach net $held { $net clearSpecial }
 puts "guides: [dict size $clock_guides] clock nets routed alone, [llength $held] signal nets held"
 
-# every net
+# the signal nets are then routed with the clock nets held and their tracks taken: a strip of the clock net's
+# width in tracks (the trunk's rule: two on M4 and M5, three on M6 and M7) along each of its guides on the clock
+# layers is an obstruction for this route only. Run 58 instead routed every net and gave the clock nets their own
+# guides after it, so the signal nets' guides counted the clock nets' tracks on other paths, and its detailed route
+# left 61,243 markers after the first pass against run 50's 34,701
+set track_grids {}
+foreach layer_name {M4 M5 M6 M7} {
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set grid [$block findTrackGrid $layer]
+  set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
+  dict set track_grids [$layer getName] [list $horizontal [expr {$horizontal ? [$grid getGridY] : [$grid getGridX]}]]
+}
+set trunk_rule [$block findNonDefaultRule clock_trunk]
+set strips {}
+set used {}
+set strip_tracks 0
+dict for {name guides} $clock_guides {
+  set net [$block findNet $name]
+  set on_trunk [expr {[$net getNonDefaultRule] ne "NULL"}]
+  foreach entry $guides {
+    lassign $entry layer via_layer x_low y_low x_high y_high congested on_term jumper
+    set layer_name [$layer getName]
+    if {![dict exists $track_grids $layer_name] || $on_term} continue
+    lassign [dict get $track_grids $layer_name] horizontal tracks
+    set width [expr {!$on_trunk ? 1 : ($layer_name in {M6 M7} ? 3 : 2)}]
+    # tracks across the guide, one gcell wide, each taken at most once by the strips of a gcell row or column
+    set low [expr {$horizontal ? $y_low : $x_low}]
+    set high [expr {$horizontal ? $y_high : $x_high}]
+    set inside [lmap track $tracks {expr {$track >= $low && $track < $high ? $track : [continue]}}]
+    if {[llength $inside] < $width + 1} continue
+    set key "$layer_name $low"
+    set first [expr {[dict exists $used $key] ? [dict get $used $key] : 0}]
+    if {$first + $width > [llength $inside]} continue
+    dict set used $key [expr {$first + $width}]
+    set pitch [expr {[lindex $inside 1] - [lindex $inside 0]}]
+    set strip_low [expr {[lindex $inside $first] - $pitch / 2}]
+    set strip_high [expr {[lindex $inside [expr {$first + $width - 1}]] + $pitch / 2}]
+    if {$horizontal} {
+      lappend strips [odb::dbObstruction_create $block $layer $x_low $strip_low $x_high $strip_high]
+    } else {
+      lappend strips [odb::dbObstruction_create $block $layer $strip_low $y_low $strip_high $y_high]
+    }
+    incr strip_tracks $width
+  }
+}
+puts "guides: [llength $strips] strips over [llength [dict keys $used]] gcell rows and columns, $strip_tracks tracks"
+require {[llength $strips] > 0} "guides: no clock net's tracks were taken"
+set clock_nets [lmap name [dict keys $clock_guides] {$block findNet $name}]
+foreach net $clock_nets { $net setSpecial }
+
+# the signal nets
 utl::teeStringBegin
 global_route -congestion_iterations 20 -allow_congestion -verbose -congestion_report_file $report_dir/route_congestion.rpt
 set overflow [route_overflow [utl::teeStringEnd]]
@@ -70,10 +120,10 @@ set handle [open $report_dir/route_overflow.txt w]
 puts $handle "overflow $overflow"
 close $handle
 require {$overflow == 0} "global routing left an overflow of $overflow"
+foreach strip $strips { odb::dbObstruction_destroy $strip }
+foreach net $clock_nets { $net clearSpecial }
 
-# the clock nets take back their own routes. The full route counted their tracks on other paths, and they are
-# about 3% of the wire (run 55's build: 25,491 um alone against 834,222 um for every net). The later sessions read
-# the guides from the database
+# the clock nets get their own routes back; the later sessions read the guides from the database
 dict for {name guides} $clock_guides {
   set net [$block findNet $name]
   foreach guide [$net getGuides] { odb::dbGuide_destroy $guide }
