@@ -23,7 +23,8 @@ make target     result                                      contents
 ``tree``        ``tree.odb``                                clock trunk, regional trees, macro clocks
 ``scan-clock``  ``scan_clock.odb``                          scan clock feeds balanced in shift mode
 ``cts``         ``cts.odb``                                 setup and hold repair after the tree
-``groute``      ``guides.odb``, ``groute.odb``              global route, clock nets first, and repair
+``groute``      ``guides.odb``, ``repaired.odb``,           global route, clock nets first, repair, and
+                ``groute.odb``                              global route of the repaired database
 ``route``       ``route.odb``                               detailed route, filler
 ``close``       ``route.spef``, ``closeN.odb``,             closure rounds on extracted parasitics, each
                 ``closed.odb``                              rerouted, judged one corner at a time
@@ -347,7 +348,15 @@ layer, run 46 routed globally but its detailed routing kept 6,481
 markers in the same array, most on M2 to M4, and with 15% of M2 and M3
 the router stalled at 367 markers there (run 48b). ``groute.tcl`` then
 repairs setup, then hold without giving up setup, on the parasitics of
-those guides, routes the changed nets again, and saves ``groute.odb``.
+those guides, in a session of its own, and saves ``repaired.odb``. It
+routes the changed nets again only for its own estimate, since in a new
+session the router's incremental route does not count the other nets'
+routes from the database: run 59's first global route so gave 8,874
+nets new guides, with about 96,000 um less guide on M4 to M7, and its
+detailed route left 65,223 markers after the first pass. ``guides.tcl``
+then routes the repaired database again from the start, clock nets
+first, and saves ``groute.odb``, and ``groute_slack.tcl`` reports its
+slack on the new guides.
 Repair removes some of the port buffers that placement put in (47 ports
 met logic directly in run 19), so a ``BUFx2`` goes at every port whose
 input loads or output driver are not all buffers or hold cells

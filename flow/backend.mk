@@ -43,7 +43,8 @@ $(STAMPS)/scan_clock: FORCE $(TREE_DB)
 $(STAMPS)/cts: FORCE $(SCAN_CLOCK_DB)
 	@scripts/stamp.sh $@ $(SCAN_CLOCK_DB) $(SESSION) $(BACKEND_LIBS) $(SDC) $(BLOCK)/cts_repair.tcl
 $(STAMPS)/groute: FORCE $(CTS_DB)
-	@scripts/stamp.sh $@ $(CTS_DB) $(SESSION) $(BACKEND_LIBS) $(SDC) $(BLOCK)/guides.tcl $(BLOCK)/groute.tcl
+	@scripts/stamp.sh $@ $(CTS_DB) $(SESSION) $(BACKEND_LIBS) $(SDC) $(BLOCK)/guides.tcl $(BLOCK)/groute.tcl \
+	  $(BLOCK)/groute_slack.tcl
 $(STAMPS)/route: FORCE $(GROUTED)
 	@scripts/stamp.sh $@ $(GROUTED) $(SESSION) $(BACKEND_LIBS) $(SDC) $(BLOCK)/route.tcl -vlimit=$(ROUTE_WNS_LIMIT) -vpasses=$(ROUTE_END_ITER)
 CLOSE_SCRIPTS := $(SESSION) $(BACKEND_LIBS) $(SDC) $(SHIFT_SDC) $(BLOCK)/extract.tcl flow/lib/clock_build.tcl \
@@ -76,8 +77,13 @@ $(CTS_DB): $(STAMPS)/cts
 	@cat $(REPORTS)/cts_slack.txt
 
 $(GROUTED): $(STAMPS)/groute
-	SDC=$(SDC) $(PIN) $(OPENROAD) $(BLOCK)/guides.tcl > $(LOGS)/guides.log 2>&1 || (tail -20 $(LOGS)/guides.log; false)
+	GUIDES_FROM=cts GUIDES_TO=guides SDC=$(SDC) $(PIN) $(OPENROAD) $(BLOCK)/guides.tcl > $(LOGS)/guides.log 2>&1 \
+	  || (tail -20 $(LOGS)/guides.log; false)
 	SDC=$(SDC) $(PIN) $(OPENROAD) $(BLOCK)/groute.tcl > $(LOGS)/groute.log 2>&1 || (tail -20 $(LOGS)/groute.log; false)
+	GUIDES_FROM=repaired GUIDES_TO=groute SDC=$(SDC) $(PIN) $(OPENROAD) $(BLOCK)/guides.tcl > $(LOGS)/guides_repaired.log \
+	  2>&1 || (tail -20 $(LOGS)/guides_repaired.log; false)
+	SDC=$(SDC) $(PIN) $(OPENROAD) $(BLOCK)/groute_slack.tcl > $(LOGS)/groute_slack.log 2>&1 \
+	  || (tail -20 $(LOGS)/groute_slack.log; false)
 	@cat $(REPORTS)/route_overflow.txt $(REPORTS)/groute_slack.txt
 
 # detailed routing starts only when setup at global route is within ROUTE_WNS_LIMIT ps, which the timing ECO

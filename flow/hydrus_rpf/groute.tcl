@@ -10,7 +10,11 @@ open_stage guides
 set_routing_layers -signal [join $routing_layers -] -clock [join $clock_routing_layers -]
 set_wire_rc -clock -layer M5
 
-# repair on the parasitics of the guides that the guides stage saved, at both corners, then route the changes again
+# repair on the parasitics of the guides that the guides stage saved, at both corners. The changes are routed here
+# for the repair's own estimate only: in a new session the incremental route does not count the other nets' routes
+# from the database, and run 59's first global route so put about 2,000 changed nets on M2 and M3 over the others
+# (44,000 um more guide on M2 than the route of every net), and its detailed route left 65,223 markers after the
+# first pass. The repaired database is routed again by the guides stage, from the start (backend.mk)
 set_route_reserve
 estimate_parasitics -global_routing
 report_clock_slack $report_dir/groute_slack_before.txt
@@ -33,6 +37,6 @@ buffer_bare_ports BUFx2_ASAP7_75t_R
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
-report_clock_slack $report_dir/groute_slack.txt
-save_stage groute
-stage_time global_route $start
+report_clock_slack $report_dir/repair_slack.txt
+save_stage repaired
+stage_time repair $start

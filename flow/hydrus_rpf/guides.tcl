@@ -3,8 +3,12 @@ source [file dirname [info script]]/../lib/session.tcl
 source [file dirname [info script]]/../lib/report.tcl
 set start [clock seconds]
 
+# GUIDES_FROM and GUIDES_TO name the stages read and saved: the tree (cts) before repair, and the repaired database
+# after it (backend.mk)
+set from_stage $::env(GUIDES_FROM)
+set to_stage $::env(GUIDES_TO)
 set ::clock_tree_built 1
-open_stage cts
+open_stage $from_stage
 set_routing_layers -signal [join $routing_layers -] -clock [join $clock_routing_layers -]
 set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
@@ -134,5 +138,5 @@ dict for {name guides} $clock_guides {
     $guide setIsJumper $jumper
   }
 }
-save_stage guides
-stage_time guides $start
+save_stage $to_stage
+stage_time $to_stage $start
