@@ -349,11 +349,13 @@ markers in the same array, most on M2 to M4, and with 15% of M2 and M3
 the router stalled at 367 markers there (run 48b). ``groute.tcl`` then
 repairs setup, then hold without giving up setup, on the parasitics of
 those guides, in a session of its own, and saves ``repaired.odb``. It
-routes the changed nets again only for its own estimate, since in a new
-session the router's incremental route does not count the other nets'
-routes from the database: run 59's first global route so gave 8,874
-nets new guides, with about 96,000 um less guide on M4 to M7, and its
-detailed route left 65,223 markers after the first pass. ``guides.tcl``
+routes the changed nets again only for its own estimate. In a new
+session the router's incremental route, started from the guides in the
+database, gave 8,874 nets new guides in run 59's first global route,
+with about 96,000 um less guide on M4 to M7 than the full route had
+given them, and that detailed route left 65,223 markers after the first
+pass (run 50: 34,701); why the incremental route moves so much was not
+found. ``guides.tcl``
 then routes the repaired database again from the start, clock nets
 first, and saves ``groute.odb``, and ``groute_slack.tcl`` reports its
 slack on the new guides.
