@@ -40,70 +40,46 @@ change only documents and records, and add the `eco-image` target, which
 drew the picture below from run 44's ECO database. No row stands in
 signoff/pending.
 
-Release 1.2 is on main but is not laid out or signed off. rtl/ and tb/
-hold release 1.1's change (commit d5a1900) and the mends of
-runs/rtl_changes.rst (Release 1.2): the readout stops on leaving RUNNING,
-one frame count kept by the pixel side, reset requests held until the
-other side of the egress FIFO has seen them, underrun with pairs held on
-the pixel side, the park on a landed ring and the held blanking credit for
-ARQOS, bank reads around landing writes at 8x4, the AXI outputs low in
-reset, and AXI4-Lite handshakes and response clears taken from the mask as
-the port showed it, so that a response pending at a core reset is not
-lost. The trunk report measures every clock sink, macros and the clk_cfg
-divider included. CI (`bash .ci/run` on a clean clone of 5a7ea1c with an empty HOME)
-passed, 7 of 7 (design, bench, coverage and mutants among them), in 9
-minutes. The mended RTL
-gives a die of 234.36 x 146.88 um (34,422.8 um2, aspect 1.596) at 54.2%
-utilization. The read channel between the bank rows is now 2.16 um, so the
-strip below the banks, where the scoreboard's slot array sits, is 6.48 um
-taller; the reorder banks' clock gate sits between their registers and the
-banks; and global route keeps 20% of M2 and M3. The layout is open: the
-closure rounds have not yet met timing with no router marker. Run 50 (run
-49's placement of the mended RTL with the new gate and reserve) routed
-globally without overflow and in detail to 9 markers after 30 passes;
-run 55 repeated it from an empty build folder to the same figures,
-pass for pass, and run 56, its closure rounds, was stopped in the first
-round's routing. Run 57, the same closure run again, ended its first
-round at setup -72.2 ps, hold -33.7 ps, 31 slew pins and 7 markers, and
-was stopped in the second: the routed clock tree misses the trunk
-report's limits (clk_core insertion 444.9 ps against 350 ps at SS, and
-126.8 ps of spread in the scoreboard's gated group against 80 ps),
-because global routing sent some clock nets round congestion
-(`clknet_0_clk_core_ss_2` is routed over 228.5 um for pins 56.1 um
-apart). Closure rounds, which route only the nets that they change,
-cannot mend that. The global route now routes the clock nets alone
-first and gives them those routes back after the route of every net
-(flow/hydrus_rpf/guides.tcl), and the trunk report at global route times
-the guides. On run 55's placement and tree (run 58) that gives no
-overflow, setup -9.8 ps after repair, and 24.8 ps of spread in the
-scoreboard's group against 96.9 ps, but 351.8 ps of clk_core insertion
-on the guides, 1.8 ps over the limit; the tree has no margin before
-routing (351.6 ps on the placement estimate). Run 58's detailed
-routing left two to five times run 50's markers after each of its first
-four passes (61,243, 32,869, 32,787 and 20,167), likely because the swapped clock
-guides lie on tracks that the route of every net gave to signal nets
-(where the markers lay was not read), and it was stopped unfinished. Run 51, the closure rounds on run 50, read setup
--89.5 ps, hold -51.0 ps and 198 slew pins on the routed database's
-extracted parasitics; after the first round -18.7 ps, -33.9 ps, 18 pins
-and 7 markers, after the second -158.1 ps (one rerouted net of the
-scoreboard took a detour), -24.5 ps, 11 pins and 5 markers, and after
-the fourth -13.9 ps, +5.1 ps, 14 pins and 1 marker. The markers stand
-against the stacked vias of the M5 strap pairs above the scoreboard's
-array, where cells of the markers' nets lie below the pair; each round
-now moves such cells out first (flow/lib/keepout.tcl), which cleared
-the two markers that three rounds had left in place. Keep-outs below the
-straps from placement on (runs 52 to 54) spread the cells or congested
-the global route after repair, and are withdrawn. A round's routing
-takes one to three hours, and `make close` keeps the rounds already
-judged on unchanged inputs, so that a closure run that was cut off goes
-on from the last of them. The runs and what they showed are in
-[runs/routing.rst](runs/routing.rst) (Release 1.2). No release 1.2
-layout, views, picture or sign-off record exists.
-signoff/pending lists the clk_cfg divider's skew as a miss of the trunk
-report (row trunk_clk_core_divider_skew): its clock pin is about 190 ps
-ahead of the latest clk_core register, because moving it within 80 ps
-would take clk_cfg over its 420 ps insertion limit. The targets below are
-release 1.1's.
+Release 1.2 is on main but is not laid out or signed off, so the last
+finished layout and the hand-off are release 1.1's, commit 88b413e.
+Release 1.1 has the faults below, found by simulations driven and checked
+at its ports; each input is legal under the interface document. Their
+mends are in rtl/ and tb/ on main (runs/rtl_changes.rst, Release 1.2),
+each with its test in the testbench, and every case passes in simulation
+at the 4x2, 8x2, 4x4 and 8x4 transpose sizes; none of them reaches the
+hand-off until a release 1.2 layout is signed off.
+
+| fault in release 1.1 | severity | mend |
+|---|---|---|
+| After CTRL.enable is written 0, or at a reset, the readout goes on through the drain, so pixels of a stopped or cut frame leave, some as a later frame's first pairs | serious | change 7 |
+| After a reset, the core and pixel sides' frame parities can fall out of step for good, and then no pair of any later frame leaves; a second pix_vblank rise soon after the first can bring a pair of an old frame back | serious (the second case minor) | change 8 |
+| A reset shorter than the other side's clock period is missed across the egress FIFO: stale pairs leave, or frames are lost | serious | change 9 |
+| At TRANSPOSE_W 8 and TRANSPOSE_H 4 the egress starves at 90 and 270 degrees while R beats land back to back | serious at that size | change 12 |
+| IRQ_STATUS.underrun stays clear when the frame's last one or two pairs wait on the pixel side | minor | change 10 |
+| ARQOS is urgent with the buffered pixels well above DEADLINE: on the first three bursts after ss parks on a full ring, and for about four cycles after pix_vblank falls | minor | change 11 |
+| BVALID, RVALID, irq and the AXI4-Lite readies are undefined through a power-on core reset, and ARVALID for its first edges | minor | changes 13 and 14 |
+| The trunk report's skew figure leaves out the macro clock pins, which the clock flow feeds early through their own repeaters, so the skew target is not shown met with every sink | eased target | the trunk report measures every sink |
+
+Change 14 also mends a fault that change 13 brought in, and that release
+1.1 does not have: an AXI4-Lite response pending at a core reset was lost
+when the master held BREADY or RREADY high. eco/ holds release 1.1's ECO,
+which the release 1.2 layout does not need; it runs at commit 88b413e
+(eco/eco.mk), outside the build and CI.
+
+The release 1.2 layout is under way, and runs/routing.rst (Release 1.2)
+holds its runs. The clock nets are routed globally on their own first,
+so that congestion cannot send them round, and the signal nets then
+with the clock nets' tracks taken. From an empty build folder, run 59
+routed globally without overflow, with setup -45.4 ps after repair, and
+the trunk report on its guides gave 333.3 ps of clk_core insertion at SS
+and 68.3 ps of clk_core skew without the divider. Its detailed routing,
+the closure rounds, the final database, the views and the sign-off are
+still to come. signoff/pending lists the clk_cfg divider's skew as a
+miss of the trunk report (row trunk_clk_core_divider_skew): its clock
+pin is 153.3 ps ahead of the latest clk_core register at SS on run
+59's guides, because
+moving it within 80 ps would take clk_cfg over its 420 ps insertion
+limit. The targets below are release 1.1's.
 
 ![final hydrus_rpf of release 1.1, run 44](runs/hydrus_rpf_eco_final.png)
 
@@ -125,7 +101,7 @@ earlier runs in [runs/runs.rst](runs/runs.rst) and
 | scan_clk | 100 MHz, shift only | setup +6,990.7 ps at SS in sign-off's shift mode | met |
 | hold at SS, TT and FF | no negative slack, 10 ps uncertainty | func +33.0, +17.7, +10.0 ps; shift +18.7, +17.7, +9.2 ps | met |
 | insertion delay | 350 ps clk_core and clk_pix, 420 ps clk_cfg | SS: 341.9, 133.9, 384.8 ps; FF: 235.3, 85.3, 256.3 ps (trunk report) | met |
-| skew per domain, regions included | 80 ps | SS: 74.8 ps for clk_core, 3.4 for clk_pix, 14.7 for clk_cfg; FF: 53.4, 3.9, 14.8 ps | met |
+| skew per domain, regions included | 80 ps | SS: 74.8 ps for clk_core, 3.4 for clk_pix, 14.7 for clk_cfg; FF: 53.4, 3.9, 14.8 ps, over register clock pins only | met for registers; macro clock pins not measured |
 | port budgets | AXI 555 ps, egress 1.14 ns, AXI4-Lite 1.0 ns | in the SDC of both modes; met in sign-off's slack and clocks checks | met |
 | SLVT share | at most 35% of cells | 21.8% (11,645 of 53,430) | met |
 | gated clk_core flops | at least 90% | 95.0% (6,297 of 6,625 register clock pins) | met |
