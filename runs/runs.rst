@@ -144,6 +144,8 @@ run   RTL         size       stage        WNS (ps)    TNS (ps)      hold (ps)   
                              round 1                                                                           round, clock detours)
 58    bf5dea4     4x2        global       -9.8        -31.8         +9.0        0         \-     \-            routing (clock nets
                              route                                                                             routed first)
+59    bf5dea4     4x2        detailed     -45.4       -1,248.3      +9.7        0         7      7,594 um2     routing (tree margin,
+                             route                                                                             clock tracks taken)
 33    4e1b860     4x2        global       \-          \-            \-          85,       \-     \-            rtl_changes (change 5,
                              route,                                             failed                         withdrawn)
                              failed
@@ -357,6 +359,15 @@ showed the routed clock nets' detours. Run 58 is ``make groute`` with
 the clock nets routed first; its hold is clk_core's, because the repair
 at global route leaves clk_cfg's out (-115.7 ps with both corners in one
 session).
+Run 59 is an empty build folder on 52259e0 and c3078f2 (synthesis to
+the global route at 8 threads, detailed routing at 12): the trunk with a
+buffer for each run at the root and no tap before the gates, and the
+global route repaired and then routed again from the start with the
+clock tracks taken. Its WNS, TNS and hold are the second global route's
+(clk_core hold), its DRC the markers after the detailed route's last
+pass, and its cell area the routed database's. Its first global route,
+with the repair's incremental route kept, left 65,223 markers after its
+detailed route's first pass, and that route was stopped.
 
 Runs 36 to 39 are the closure flow (runs/closure.rst), on the RTL of
 7fba973, whose RTL the later commits leave unchanged. Run 36's WNS and
