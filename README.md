@@ -70,16 +70,19 @@ The release 1.2 layout is under way, and runs/routing.rst (Release 1.2)
 holds its runs. The clock nets are routed globally on their own first,
 so that congestion cannot send them round, and the signal nets then
 with the clock nets' tracks taken. From an empty build folder, run 59
-routed globally without overflow, with setup -45.4 ps after repair, and
-the trunk report on its guides gave 333.3 ps of clk_core insertion at SS
-and 68.3 ps of clk_core skew without the divider. Its detailed routing,
-the closure rounds, the final database, the views and the sign-off are
-still to come. signoff/pending lists the clk_cfg divider's skew as a
-miss of the trunk report (row trunk_clk_core_divider_skew): its clock
-pin is 153.3 ps ahead of the latest clk_core register at SS on run
-59's guides, because
-moving it within 80 ps would take clk_cfg over its 420 ps insertion
-limit. The targets below are release 1.1's.
+routed globally without overflow (setup -45.4 ps after repair) and in
+detail to 7 markers in 83 minutes. On the routed database's extracted
+parasitics the trunk report gives 334.8 ps of clk_core insertion at SS
+and 75.6 ps of clk_core skew without the divider (limits 350 and
+80 ps), and timing reads setup -105.1 ps at SS, hold -14.1 ps at FF,
+shift hold -29.2 ps and 342 pins over the slew limit with its margin,
+which the closure rounds are to take up. The closure rounds, the final
+database, the views and the sign-off are still to come.
+signoff/pending lists the clk_cfg divider's skew as a miss of the trunk
+report (row trunk_clk_core_divider_skew): its clock pin is 160.9 ps
+ahead of the latest clk_core register at SS on run 59's routed
+database, because moving it within 80 ps would take clk_cfg over its
+420 ps insertion limit. The targets below are release 1.1's.
 
 ![final hydrus_rpf of release 1.1, run 44](runs/hydrus_rpf_eco_final.png)
 
