@@ -157,7 +157,17 @@ Known weaknesses:
   guides. Run 51's first round lost 45 minutes in its three stopped
   attempts, and run 56's first round, on the same routed database with
   736 cells changed against 725, stopped on the same first two pins in
-  the same order.
+  the same order; run 59's first round, on a new layout of the same
+  placement, stopped on the first of them again.
+- Release 1.2: the signal nets are routed globally with the clock nets'
+  tracks taken. On run 59's routed database 40 two-pin nets are over
+  twice their HPWL plus 20 um (2,932 um more in all), and the worst
+  setup path on its extraction runs through one of them (pins 33.7 um
+  apart, 128.7 um of wire), whose guide goes 44 um north and back where
+  a trial route of every net with the clock nets took it straight.
+- Release 1.2: on run 59's routed database the clk_core skew without the
+  divider is 75.6 ps at SS, 4.4 ps under the limit, so a closure round
+  that moves clock sinks or splits a leaf net has little room.
 - A closure round moves every cell with a pin on a net of a marker,
   within 1 um of it and below a strap pair, flops included, so it can
   move clock sinks by a few tenths of a micron; their clock nets are
