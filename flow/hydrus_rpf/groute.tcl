@@ -11,10 +11,10 @@ set_routing_layers -signal [join $routing_layers -] -clock [join $clock_routing_
 set_wire_rc -clock -layer M5
 
 # repair on the parasitics of the guides that the guides stage saved, at both corners. The changes are routed here
-# for the repair's own estimate only: in a new session the incremental route does not count the other nets' routes
-# from the database, and run 59's first global route so put about 2,000 changed nets on M2 and M3 over the others
-# (44,000 um more guide on M2 than the route of every net), and its detailed route left 65,223 markers after the
-# first pass. The repaired database is routed again by the guides stage, from the start (backend.mk)
+# for the repair's own estimate only: in a new session the incremental route, started from the guides in the database,
+# gave 8,874 nets new guides in run 59's first global route, with about 96,000 um less guide on M4 to M7 than the full
+# route had given them, and that detailed route left 65,223 markers after the first pass against run 50's 34,701. The
+# repaired database is routed again by the guides stage, from the start (backend.mk)
 set_route_reserve
 estimate_parasitics -global_routing
 report_clock_slack $report_dir/groute_slack_before.txt
